@@ -1,0 +1,648 @@
+===========================
+Diopside-AMUX specification
+===========================
+
+Diopside-AMUX is the Iub AAL2-to-IP multiplexer of the cell-site backhaul chip. It takes AAL2
+minicells out of ATM cells, gathers them into UDP bundles for the Ethernet MAC, and turns the
+bundles that come back from the MAC into cells again. The block is one flat level, ``amux``, in
+sky130hd. It contains nine 512x32 SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8) and about
+38,000 standard cells (estimate). There is no hardened partition, so the flat timing of this level
+is the sign-off timing.
+
+Ports, formats and registers are specified in doc/interface.rst.
+
+
+Data flow
+=========
+
+The core runs on clk_core at 83.33 MHz (12.0 ns) with 32-bit words. Every unit passes one word per
+cycle with valid and ready, and bytes are big-endian inside a word.
+
+Forward path:
+
+- cell_rx packs the 16-bit beats of a cell into 13 words and writes them into the cell ingress
+  FIFO, which crosses from clk_cell to clk_core.
+- minicell_extractor parses the AAL2 CPS packets of each cell. A minicell that straddles two cells
+  is joined with the part saved for its connection. Whole minicells leave with the bundle of their
+  connection.
+- bundle_mux appends each minicell, behind a connection byte, to the open packet of its bundle in
+  the page pool. It closes a packet by size, by timer or under pool pressure, and queues closed
+  packets per bundle in order.
+- packet_builder takes closed packets round-robin, puts the bundle's IPv4 header, UDP header and
+  control word in front from the template store, patches lengths and checksum, and writes the
+  packet into the packet egress FIFO. pkt_tx sends it to the MAC in 16-bit beats on clk_pkt.
+
+Reverse path:
+
+- pkt_rx packs beats into words for the packet ingress FIFO (clk_pkt to clk_core).
+- bundle_matcher checks the IPv4 and UDP headers, compares the UDP destination port with all
+  enabled bundles at once, and splits the payload into minicells. A minicell is passed on only when
+  all of its bytes have arrived.
+- cell_packer packs the minicells into a partial cell per connection. A cell is sent when it is
+  full or when its CU timer expires, through the cell egress FIFO to cell_tx.
+
+Configuration enters on the register ring in the west. ring_node passes each frame on with a
+fixed latency and hands accesses for this block to cfg_bus in clk_core. cfg_bus reaches the units
+along the center band through pipeline registers. Each unit holds its own registers, so the
+matcher's UDP port table sits beside its compare. The prescaler in cfg_bus gives the tick on which
+all timers count.
+
+Each direction sustains one cell per 26 clk_cell cycles (668.7 ns, or 55.7 core cycles). The
+testbench measures this over its sustained workload and prints ``FIGURE ingress_cell_cycles`` and
+``FIGURE egress_cell_cycles``, the mean clk_cell cycles per cell, and both must be at most 26.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 50 12
+
+   * - unit
+     - clock
+     - function
+     - cells (estimate)
+   * - cell_rx, cell_tx
+     - clk_cell
+     - beat and word packing, cell handshakes
+     - 800
+   * - cell_fifo (ingress and egress)
+     - clk_cell, clk_core
+     - two cell slots of 13 words in flops, Gray-coded slot pointers, start flag per word
+     - 4,500
+   * - minicell_extractor
+     - clk_core
+     - STF, OSF, minicell header and HEC, byte-position loop, save and reload of partial minicells
+     - 6,000
+   * - bundle_mux
+     - clk_core
+     - per-bundle state, page allocation and links, size, timer and pool-pressure close, closed
+       packet queues
+     - 9,000
+   * - packet_builder
+     - clk_core
+     - round-robin grant, template read, length and checksum patch, control word, page free
+     - 4,500
+   * - pkt_fifo (two), pkt_rx, pkt_tx
+     - clk_pkt, clk_core
+     - word FIFOs of 32 entries with Gray pointers, beat and word packing
+     - 3,000
+   * - bundle_matcher
+     - clk_core
+     - IPv4 and UDP checks, UDP port compare over all bundles, minicell split and HEC
+     - 3,500
+   * - cell_packer
+     - clk_core
+     - partial cells per connection, STF and OSF, CU timers
+     - 5,000
+   * - ring_node, cfg_bus
+     - clk_ring, clk_core
+     - ring pass-through, access crossing, pipelined configuration bus, tick prescaler
+     - 2,500
+
+The primitives sit behind wrappers and are counted in their users: sram_512x32 and sram_bank for
+the macros, clock_gate (the kit's sdlclkp), sync_bit (two-flop synchronizer), reset_sync and
+xing_reset.
+
+Minicell extractor
+------------------
+
+The extractor keeps a parse state per connection (bytes held, minicell length, last SN, in sync) in
+the state word of the partial-minicell store, and a valid bit per connection in flops. When a
+cell's header word leaves the FIFO, the state word is read on port 1. The first payload word
+enters the parser at most 3 core cycles after the header word, together with that state.
+
+One word can end a minicell and start the next header, so the byte-position update is a one-cycle
+loop. The next position is computed for all four byte lanes in parallel from the current position
+and the LI bytes of the word, and then selected. The loop is one add and one mux deep. Two assembly
+buffers hold the minicell being finished and the one being started.
+
+Back-to-back cells on one connection stream without a bubble. The extractor keeps the live state
+and partial minicell of the connection it is working on, and uses them in place of the store's copy
+when the next header carries the same connection. A header for a connection whose save is still
+being written (cells A, B, A) is served from the save buffer. A save writes the state word first,
+and a save of one connection on port 0 runs at the same time as the reload of the next on port 1.
+
+The extractor may hold the FIFO when both assembly buffers are full or a reload is pending. A cell
+is 13 words against 55.7 core cycles per cell, so these stalls never limit throughput.
+
+Bundle multiplexer and packet builder
+-------------------------------------
+
+bundle_mux keeps, for each bundle, its enable, the open packet (first page, last page, byte count,
+pages held, timer deadline) and a queue of closed packets. The next-page links and the free list
+are flops. Each append is decided at the minicell's header. The size check and the page need are
+taken there, and an append that finds too few free pages waits, so a close never falls inside a
+minicell. Timer deadlines are compared with a global tick counter, one bundle per cycle.
+
+The builder grants round-robin among bundles with a closed packet. The pointer advances on each
+grant and the grant is held to the end of the packet, as "Round-Robin and Its Measured Cost" (The
+core idea) describes. The builder reads the control word and checksum base on port 0 of the
+template store while the header words come on port 1. It follows the page links on port 1 of the
+pool and frees each page after its last word.
+
+Reverse path
+------------
+
+The matcher assembles each minicell in its own buffer and passes it on only when all of its bytes
+are in, so a minicell that eop cuts short never reaches a cell that may already be sent. The path
+from the matcher in the north-east to cell_packer in the west carries two or three pipeline
+registers. cell_packer keeps byte count, SN, carry-over and CU deadline of each connection in
+flops, and the cell bytes and ATM header in the partial-cell store.
+
+Ring and configuration bus
+--------------------------
+
+ring_node is the only clk_ring logic and sits in the west. Each byte leaves it 16 clk_ring cycles
+after it entered. An access for this block crosses to clk_core with held address and data and a
+four-phase request and acknowledge, each way through sync_bit. cfg_bus takes one access at a time,
+drives the unit selects through a register stage and returns the response through another. A
+unit acknowledges within 8 core cycles. The ring cannot stall, so the node writes into the frame
+whether it performed the access or refused it.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 30 15 15
+
+   * - store
+     - instance
+     - macros
+     - organization
+     - port 0 (read and write)
+     - port 1 (read)
+   * - partial-minicell store
+     - u_pms
+     - 2
+     - address {conn[5:0], word[3:0]}. Word 0 state, words 1 to 12 held minicell bytes
+     - extractor saves
+     - state read and reload
+   * - page pool
+     - u_pool
+     - 4
+     - 128 pages of 64 bytes, address {page[6:0], word[3:0]}
+     - bundle_mux writes with byte masks
+     - builder reads
+   * - template store
+     - u_tpl
+     - 1
+     - 8 words per bundle for 64 bundles, address {bundle[5:0], word[2:0]}
+     - ring accesses, builder reads word 7
+     - builder reads words 0 to 6
+   * - partial-cell store
+     - u_pcs
+     - 2
+     - address {conn[5:0], word[3:0]}. Words 0 to 11 cell payload, word 12 ATM header
+     - cell_packer and ring header writes
+     - cell reads for sending
+
+Each macro sits behind sram_512x32, and sram_bank joins two or four of them into one address space.
+The macro gives read data after the falling edge of its clock, so a read has half a cycle. The
+wrapper captures dout in a register placed beside the macro, and users see a read latency of two
+cycles. A read and a write of one address on the two ports in one cycle give undefined data. The
+units avoid this, and where only software can avoid it (template words and ATM headers) the
+interface specification says so.
+
+The macro views are typical only, and sign-off derates them by 10%. Any figure below that uses
+the macro's read time is an estimate.
+
+The stored state does not survive a reset. Each store keeps a valid bit per connection in flops,
+cleared by rst_core_n and by any write of the connection's configuration, and a cleared bit makes
+the stored state read as empty. Software enables a connection or bundle only after its ATM header
+or template words are written.
+
+
+Bundle close under pool pressure
+================================
+
+The pool cannot hold all bundles near their full 512 bytes. At even load an open bundle is on
+average half full (256 bytes, 4 pages) and holds one partly filled page more, about 4.5 pages.
+32 bundles then need about 144 pages and 48 need about 216, against 128 in the pool. Some bundles
+must therefore close early:
+
+- When fewer than BUNDLES + 8 pages are free and the closed queues hold fewer than 8 pages in
+  total, bundle_mux closes the open bundle that holds the most pages (the lowest index on a tie).
+- It closes at most one bundle per cycle and uses the registered page count.
+- An append that still finds too few free pages waits and counts PAGE_WAITS.
+
+We close the largest bundle rather than the one that needs a page, because the needy bundle may
+hold nothing (bundle 20 empty while bundles 0 to 15 hold all 128 pages). Pages in the closed queues
+come back as the builder sends them, so no further bundle is closed while those queues hold 8
+pages or more.
+
+The reserve comes from the worst burst we found. 30 bundles hold 4 pages each, ending on a page
+boundary, and 8 pages are free. 30 cells arrive, one per bundle, and each completes a held minicell
+of which 47 of 48 bytes were held and carries eleven 4-byte minicells. Each cell then appends a
+49-byte entry and eleven 5-byte entries (104 bytes), which takes two new pages per bundle. That is
+60 pages within the 20.1 us of 30 cells, while the builder frees about 41 at the MAC's 125 MB/s.
+A reserve of 8 gives 49 pages and falls 11 short.
+
+The need grows with the number of open bundles, so the reserve does too. In one cell time
+(668.7 ns) the builder frees about 1.3 pages. A burst over N bundles needs 2N pages and finds
+BUNDLES + 8 + 1.3N, which covers it for any N up to BUNDLES. In the burst above the supply is
+40 + 41 = 81 pages against 60.
+
+The reserve costs packet length. At even load over 32 bundles the open bundles share about 80
+pages (128 less the reserve and up to 8 queued), so packets close at about 4 pages (256 bytes)
+instead of 8 (estimate from the even-load model).
+
+The builder frees pages only while the MAC takes packets. If pkt_out_ready stays low, or the packet
+side is in reset, the pool empties, appends wait, and back pressure reaches cell_in_ready.
+
+
+Sizing parameter
+================
+
+BUNDLES (16 to 48, planned 32) is the one parameter of ``amux``. It scales the bundle state, the
+arbiter, the matcher's port compare and the sequence counters of the control word. The bundle
+index is 6 bits everywhere, and the template store always has room for 64 bundles. BUNDLES is set
+once after the first synthesis, to the value that comes nearest 38,000 cells, and is frozen with
+the outline.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+We derive the outline from the macros and the estimated cell area:
+
+- Nine macros of 683.1 x 416.54 um give 2.56 mm².
+- About 0.45 mm² of standard cells (estimate for 38,000 cells).
+- At 45% utilization over the core, macros included, the core needs (2.56 + 0.45) / 0.45 =
+  6.7 mm².
+- A 5:1 strip of 6.7 mm² is 1.16 mm high and 5.79 mm long. We take 5,800 x 1,160 um (6.73 mm²).
+
+The height holds two macro rows (833 um) with two lanes of about 100 um and a center band of about
+120 um. The north row of five macros is 3,656 um long with its channels and the south row of four
+is 2,912 um, so each row leaves one end of the strip open for logic. The outline is fixed at RTL
+freeze from the measured cell area.
+
+::
+
+   north edge   pkt_in_*, pkt_out_*, clk_pkt (east third)
+   north lane   builder read side, packet FIFOs, pkt_rx, pkt_tx, matcher         ~100 um
+   north row    [extractor and packer logic]   P0  P1  P2  P3  T     (R0)        417 um
+   center band  extractor, cell_packer, bundle_mux, cfg_bus                       ~120 um
+   south row    S0  S1  C0  C1   (MX)   [logic, clk_core root]                    417 um
+   south lane   ingress FIFO under S0 S1, egress FIFO under C0 C1                  ~100 um
+   south edge   cell_in_* (under S0 S1), clk_cell, cell_out_* (under C0 C1), clk_core
+
+   west edge    ring_in_*, clk_ring, rst_*, scan_in, scan_en, scan_mode
+   east edge    ring_out_*, scan_out
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 14 19 19
+
+   * - macros
+     - store
+     - row
+     - orientation
+     - port 0 data faces
+     - port 1 data faces
+   * - P0 to P3
+     - page pool (u_pool)
+     - north, east part
+     - R0
+     - center band (bundle_mux writes)
+     - north lane (builder)
+   * - T
+     - template store (u_tpl)
+     - north, east end
+     - R0
+     - center band
+     - north lane (builder)
+   * - S0, S1
+     - partial-minicell store (u_pms)
+     - south, west end
+     - MX
+     - center band (extractor saves)
+     - south lane (beside the ingress FIFO)
+   * - C0, C1
+     - partial-cell store (u_pcs)
+     - south, east of S1
+     - MX
+     - center band (cell_packer)
+     - south lane (beside the egress FIFO)
+
+The macro pins are taken from the LEF. Data pins lie on the long edges, port 0's address and
+controls on the west side and most of port 1's address on the east side. The placement rules are:
+
+- Channels between macros are at least 60 um wide.
+- No macro is closer than 40 um to the west or east die edge, so the end macros keep access to
+  their side pins.
+- Each macro's top edge lies about 0.8 um above a multiple of 6.9 um. For example, top edges at
+  518.3 um (75 x 6.9 + 0.8) and 1,056.5 um (153 x 6.9 + 0.8) give a south lane of 101.8 um, a
+  center band of 121.7 um and a north lane of 103.5 um.
+
+The forward path runs west to east, from the ATM pins under S0 and S1 to the MAC pins in the
+north-east. C0 and C1 sit beside S0 and S1, so the ATM bus and clk_cell stay in the west. All
+clk_ring registers sit in the west with the ring node, and ring_out is driven to the east edge from
+the node's output register through buffers only.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - interface
+     - edge
+     - position
+   * - cell_in_*
+     - south
+     - under S0 and S1
+   * - cell_out_*
+     - south
+     - under C0 and C1
+   * - clk_cell
+     - south
+     - west half, between the cell buses
+   * - clk_core
+     - south
+     - just east of C1, near the middle of the edge
+   * - pkt_in_*, pkt_out_*, clk_pkt
+     - north
+     - east third
+   * - ring_in_*, clk_ring, rst_*
+     - west
+     -
+   * - ring_out_*
+     - east
+     -
+   * - scan_in, scan_en, scan_mode
+     - west
+     -
+   * - scan_out
+     - east
+     -
+
+Routing and power
+-----------------
+
+Signals route on met1 to met4. The macros block met1 to met4, so nothing routes over a macro and
+the signals that cross a row go through its channels. The grid has met1 rails, met4 straps over the
+cell area and wide met5 straps across the whole width, which are the block's supply pins. The
+chip's grid joins the met5 straps at the west and east edges, so static IR drop is analyzed with
+sources at both ends of each strap. Each macro is joined to met5 through its own grid and counted
+at 6 mW. The limit is 3% static IR drop per rail.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 16 24
+
+   * - clock
+     - period
+     - root
+     - insertion target
+     - sinks
+   * - clk_core
+     - 12.0 ns
+     - south edge, just east of C1
+     - 3.5 ns (macros 3.0 ns)
+     - core units, configuration registers, nine macros
+   * - clk_cell
+     - 25.72 ns
+     - south edge, west half
+     - 3.0 ns
+     - cell_rx, cell_tx, cell sides of the cell FIFOs
+   * - clk_pkt
+     - 16.0 ns
+     - north edge, east third
+     - 3.0 ns
+     - pkt_rx, pkt_tx, packet sides of the packet FIFOs
+   * - clk_ring
+     - 40.0 ns
+     - west edge
+     - 3.0 ns
+     - ring_node
+
+The four clocks are asynchronous to each other, and there are no generated or divided clocks. The
+insertion targets balance the block with its neighbors' trees. Insertion delay is the mean clock
+latency at the registers of a domain, measured at ss. Skew within a domain, scheduled sinks aside,
+must be at most 0.6 ns at every corner. Clock gates are the kit's sdlclkp behind clock_gate.
+
+The one scheduled offset puts the clock pins of all nine macros 0.5 ns early (3.0 ns against 3.5 ns
+at the registers). A read has only the half cycle after the macro's falling edge, while the address
+and write paths into the macro have a full cycle. The early macro clock moves 0.5 ns from the full
+cycle paths to each half-cycle read. It costs no hold. On the paths into the macro, the macro
+samples 0.5 ns before the registers launch, which adds hold margin. On the read side dout changes
+only after the falling edge, half a cycle after the capture edge.
+
+The farthest macro is about 3 mm from the clk_core root. A clkbuf_16 trunk costs 0.3 to 0.56 ns
+per mm at ss, so it reaches the far macros in well under 3.0 ns and each sink can be padded to its
+target. An offset of 1.0 ns could not be built within 150 ps at the far macros, which is why we
+plan 0.5 ns. The offset is confirmed or resized at the first placement from the read paths' slack,
+and must be within 150 ps of its planned value at ss. The skew schedule lists the offset, its paths
+and its planned and achieved latency.
+
+Hold uncertainty is 50 ps and hold buffers must stay under 8% of standard-cell area. Crossings get
+set_max_delay with set_false_path -hold, and scan chains are stitched by location inside one
+domain, so neither adds hold buffers without reason.
+
+
+Timing budgets
+==============
+
+Setup uncertainty is 3% of each period (0.36 ns on clk_core). At clk_core a register-to-register
+path has 12.0 ns less 0.36 ns of uncertainty, about 0.55 ns of 5% derate and about 0.3 ns of setup,
+which leaves about 10.8 ns. Six levels of logic at about 1.2 ns each and 0.8 ns of clock-to-q and
+setup use 8.0 ns and leave about 2.8 ns. A buffered wire costs up to about 1 ns per mm at ss. We
+keep wire below 2 ns, so any path that crosses more than a third of the strip (1.9 mm) is
+registered on the way.
+
+A macro read starts at the falling edge, 6.0 ns into the cycle. dout follows about 0.6 ns later
+with the derate, and the capture register at 12.0 ns less 0.36 ns and setup leaves about 4.5 ns for
+wire (estimate). The early macro clock adds 0.5 ns to this. The capture register sits beside the
+macro, so the margin mainly covers the typical-only macro model.
+
+Port budgets are counted from the mean clock arrival at the registers. All ports are registered
+inside the block, so the time left inside is one port register's path to or from the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 22 26
+
+   * - ports
+     - clock
+     - input delay (min, max)
+     - output delay
+     - time inside (period less delay and uncertainty)
+   * - cell_*
+     - clk_cell
+     - 0.4 ns, 11.6 ns
+     - 11.6 ns
+     - 13.3 ns
+   * - pkt_*
+     - clk_pkt
+     - 0 ns, 6.4 ns
+     - 7.2 ns
+     - 9.1 ns in, 8.3 ns out
+   * - ring_*
+     - clk_ring
+     - 0 ns, 20 ns
+     - 20 ns
+     - 18.8 ns
+
+ring_out crosses the whole strip on buffers within its 18.8 ns. Scan ports have no budget.
+
+
+Scan and modes
+==============
+
+The block has two modes:
+
+- ``func``: scan_en and scan_mode are 0 and the clocks run at their own periods.
+- ``shift``: scan_en and scan_mode are 1 and each of the four clock ports is driven at 25 MHz
+  (40 ns). scan_mode forces the outputs of the reset synchronizers inactive, and the clock gates
+  pass the clock through their test enable, which is tied to scan_en.
+
+Every flop is a scan flop except the first stage of each synchronizer. There are ten chains, seven
+in clk_core and one each in clk_cell, clk_pkt and clk_ring, from scan_in[9:0] on the west edge to
+scan_out[9:0] on the east edge. No chain crosses a domain, so no lockup latches are needed, and no
+chain ends on a synchronizer's first stage. The chains are stitched by location after the first
+global placement. In the RTL scan_out is tied to 0.
+
+
+Resets
+======
+
+Each domain has its own reset port (rst_core_n, rst_cell_n, rst_pkt_n, rst_ring_n). A reset is
+asserted asynchronously and released through reset_sync, two stages on the domain's own clock.
+
+A crossing is reset when either of its domains is reset, by a handshake in xing_reset on each
+side. A side whose domain is reset raises its request at once. The far side samples the request
+through sync_bit and mirrors it in its acknowledge, which returns through sync_bit. Each side holds
+its crossing logic in xrst while any phase of either exchange is open, and clears its pointers or
+request synchronously on xrst. Nothing is cleared asynchronously in a domain that keeps running.
+A port whose logic or FIFO side is in reset or xrst holds its ready (or valid) low. Each FIFO word
+carries a start flag (first word of a cell, sop of a packet), and after any xrst the reader drops
+words until a start.
+
+Reset of one domain
+-------------------
+
+rst_core_n clears all core registers. The configuration returns to its reset values, so all
+connections and bundles are disabled, the counters read 0, all pages of the pool are free and the
+sequence numbers restart. All five crossings enter xrst. Cells and packets inside the block are
+lost. cell_tx abandons a cell in mid-cell, and pkt_tx ends an open packet with the beat it holds
+marked eop. The ring node refuses accesses to the core while the crossing is held and sets the
+sticky core-reset bit in RING_STATUS.
+
+rst_cell_n clears cell_rx, cell_tx and the cell sides of both cell FIFOs. On the ingress crossing
+reset the extractor discards the cell in progress and clears the valid bits of all connections,
+its live state and its save buffer, so each connection restarts out of sync. On the egress side
+the FIFO's core half holds ready low and cell_packer waits. The cell it was writing into the FIFO
+is lost, while its partial cells and timers are kept. The rest of the core runs on.
+
+rst_pkt_n clears pkt_rx, pkt_tx and the packet sides of both packet FIFOs. The builder still reads
+the packet in progress to its end and frees its pages, but drops its words, and starts no new
+packet while the crossing is held. Closed packets wait in their queues, and bundle_mux goes on
+appending. On the ingress side the matcher drops the packet in progress with its partial minicell
+and waits for the next sop.
+
+rst_ring_n clears the ring node, and no frame passes while it lasts. The core keeps its
+configuration and its traffic. The ring crossing reset sets the sticky core-reset bit, so software
+can see that an access may have been lost.
+
+Minimum reset length
+--------------------
+
+A reset must last until each crossing of its domain has finished the asserting half of the
+handshake, so that both sides are held when it ends. Counted in cycles of the slower clock of a
+crossing:
+
+- The request is raised at once by the reset.
+- The far side's two-stage synchronizer takes up to 3 cycles, because the request arrives at any
+  phase.
+- The far acknowledge flop takes 1 cycle.
+- The acknowledge returns through a two-stage synchronizer on the near side, again up to 3 cycles.
+- The near side registers it in 1 cycle.
+
+That is 3 + 1 + 3 + 1 = 8 cycles. A reset's minimum length is therefore 8 cycles of the slowest
+clock among its crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - reset
+     - crossings
+     - slowest clock
+     - minimum length
+   * - rst_core_n
+     - cell ingress, cell egress, packet egress, packet ingress, ring
+     - clk_ring, 40.0 ns
+     - 320 ns
+   * - rst_cell_n
+     - cell ingress, cell egress
+     - clk_cell, 25.72 ns
+     - 206 ns
+   * - rst_pkt_n
+     - packet egress, packet ingress
+     - clk_pkt, 16.0 ns
+     - 128 ns
+   * - rst_ring_n
+     - ring
+     - clk_ring, 40.0 ns
+     - 320 ns
+
+The request is latched, so shorter pulses also reset the crossings, but only these lengths are
+specified and tested.
+
+
+Decisions
+=========
+
+These rules settle what the plan left open. Their exact form is given in doc/interface.rst.
+
+- A connection byte precedes every minicell in a bundle. It is counted in the 512 bytes and in the
+  page need, and the matcher passes the connection on to cell_packer. Connections of one bundle can
+  share a CID.
+- The pool reserve is BUNDLES + 8 pages, with no close while the closed queues hold 8 pages or
+  more. The largest open bundle closes first, the lowest index on a tie, at most one per cycle.
+- pkt_tx presents a beat only once it holds the next beat or knows the beat is the last. A core
+  reset in mid-packet then ends the packet with the held beat marked eop, and pkt_tx drops FIFO
+  words until the next sop. The truncated packet is shorter than its IPv4 total length.
+- The cell ingress crossing reset clears the valid bits of all connections, the live state and the
+  save buffer of the extractor.
+- Any write of CONN_CFG invalidates that connection's valid bit, live state, save buffer entry and
+  pending save. A save in flight for it never sets the valid bit again.
+- Closes that meet on one bundle in one cycle close it once, counted by the first reason of size,
+  pool and timer. A page allocation and a page free in one cycle both take effect.
+- A ring access to the template store waits in a one-word buffer while the builder uses port 0,
+  and completes within 4 cycles. Software disables a bundle before it changes the bundle's template.
+- The extractor checks, in order, the connection's enable, STF parity and OSF, SN, the OSF of a
+  continued minicell, then each header's HEC and LI. The accepted LI is 0 to 44. The HEC is CRC-5
+  with generator x^5 + x^2 + 1.
+- The matcher parses up to the IPv4 total length, skips the control word and drops a minicell that
+  eop or the total length cuts short. UDP checksums are sent as 0 and not checked.
+- cell_packer sends a cell the moment it fills. The CU timer pads a cell with zero bytes, so a
+  padded cell holds only whole minicells, with at its start the tail of a minicell continued from
+  the previous cell. Any PACK_CFG write empties the connection's partial cell.
+- The ring frame is 9 bytes with a status byte (done, refused in reset, refused busy) and a fixed
+  latency of 16 clk_ring cycles. A read is decided at its fourth byte and a write at its eighth. A
+  ring-domain RING_STATUS register works while the core is in reset.
+- All timers count ticks from one prescaler (TICK_DIV), and a timeout applies to packets and
+  cells that start after it is written.
+
+
+Model checking
+==============
+
+The Murphi models of the extractor pipeline and of the messages between bundle_mux, the timers and
+the builder, and what they found, are described in doc/models.rst.
