@@ -1,0 +1,85 @@
+# PROJECT CHECKS
+# The targets that the sign-off command does not measure, judged on the final layout. Each
+# check prints one table and exits 1 on a miss, or 2 when it cannot run.
+CHECKS_DIR ?= build/checks
+FINAL_DIR ?= $(or $(BUILD_DIR),build/amux)/final
+FINAL_DEF ?= $(FINAL_DIR)/amux.def
+FINAL_NETLIST ?= $(FINAL_DIR)/amux.v
+FINAL_SPEF_SS ?= $(FINAL_DIR)/amux_ss_100C_1v60.spef
+FINAL_SPEF_TT ?= $(FINAL_DIR)/amux_tt_025C_1v80.spef
+FINAL_SPEF_FF ?= $(FINAL_DIR)/amux_ff_n40C_1v95.spef
+FINAL_CHAINS ?= $(FINAL_DIR)/scan_chains.txt
+
+CHECK_TCL = openroad -no_splash -exit -no_init
+CHECK_FINAL = LAYOUT_DEF=$(FINAL_DEF) \
+  SPEF_SS=$(FINAL_SPEF_SS) SPEF_TT=$(FINAL_SPEF_TT) SPEF_FF=$(FINAL_SPEF_FF) \
+  SDC_FUNC=constraints/func.sdc MODES="func constraints/func.sdc shift constraints/shift.sdc" \
+  SKEW_TABLE=$(CHECKS_DIR)/skew_schedule.rst CHECKS_DIR=$(CHECKS_DIR)
+
+# The bad layout has no wires, so it is read without SPEF.
+CASE_DIR = $(CHECKS_DIR)/cases
+CHECK_CASE = LAYOUT_DEF=tests/cases/clock_tree_bad.def SPEF_SS= SPEF_TT= SPEF_FF= \
+  SDC_FUNC=tests/cases/clock_tree_bad.sdc MODES="func tests/cases/clock_tree_bad.sdc" \
+  SKEW_TABLE=$(CASE_DIR)/skew_schedule.rst CHECKS_DIR=$(CASE_DIR)
+
+# Runs a check, keeps its log and prints its table without the tool's messages.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@$(1) > $(CHECKS_DIR)/$(2).log 2>&1; status=$$?; \
+	  grep -v -E '^(\[INFO|\[WARNING|OpenROAD |Features included|This program|Components of)' $(CHECKS_DIR)/$(2).log; \
+	  echo "$(2): exit $$status, log in $(CHECKS_DIR)/$(2).log"; exit $$status
+endef
+
+# Runs a check on its bad input. It passes only when the check misses (exit 1).
+define expect_miss
+	@mkdir -p $(CASE_DIR)
+	@$(1) > $(CASE_DIR)/$(2).log 2>&1; status=$$?; \
+	  grep -v -E '^(\[INFO|\[WARNING|OpenROAD |Features included|This program|Components of)' $(CASE_DIR)/$(2).log; \
+	  if [ $$status -eq 1 ]; then echo "$(2)-bad: the check failed as it must"; \
+	  else echo "$(2)-bad: expected a miss (exit 1), got exit $$status"; exit 1; fi
+endef
+
+.PHONY: checks checks-bad
+.PHONY: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-utilization check-scan-shift
+.PHONY: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad check-clock-slew-bad check-scan-shift-bad
+
+checks: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-utilization check-scan-shift
+
+checks-bad: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad check-clock-slew-bad check-scan-shift-bad
+
+# FINAL LAYOUT
+check-clock-tree:
+	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/clock_tree.tcl,clock_tree)
+
+check-skew-schedule:
+	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/skew_schedule.tcl,skew_schedule)
+
+check-hold-buffers:
+	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/hold_buffers.tcl,hold_buffers)
+
+check-clock-slew:
+	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/clock_slew.tcl,clock_slew)
+
+check-utilization:
+	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/utilization.tcl,utilization)
+
+check-scan-shift:
+	$(call run_check,SCAN_WORK=$(CHECKS_DIR)/scan scripts/scan_shift.sh $(FINAL_NETLIST) $(FINAL_CHAINS),scan_shift)
+
+# BAD INPUTS
+# One small layout misses insertion, skew, the SRAM offsets, the hold-buffer share and the
+# clock slew limit. The netlist has a chain cut after its second flop.
+check-clock-tree-bad:
+	$(call expect_miss,$(CHECK_CASE) $(CHECK_TCL) scripts/clock_tree.tcl,clock_tree)
+
+check-skew-schedule-bad:
+	$(call expect_miss,$(CHECK_CASE) $(CHECK_TCL) scripts/skew_schedule.tcl,skew_schedule)
+
+check-hold-buffers-bad:
+	$(call expect_miss,$(CHECK_CASE) $(CHECK_TCL) scripts/hold_buffers.tcl,hold_buffers)
+
+check-clock-slew-bad:
+	$(call expect_miss,$(CHECK_CASE) $(CHECK_TCL) scripts/clock_slew.tcl,clock_slew)
+
+check-scan-shift-bad:
+	$(call expect_miss,SCAN_WORK=$(CASE_DIR)/scan scripts/scan_shift.sh tests/cases/scan_broken_chain.v tests/cases/scan_broken_chain_chains.txt,scan_shift)

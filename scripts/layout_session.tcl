@@ -1,0 +1,134 @@
+# SETTINGS
+# Every input is an environment variable, so that make can point the checks at any layout.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set platform_lef_dir $::env(FLOW_HOME)/platforms/sky130hd/lef
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+set layout_def [setting LAYOUT_DEF build/amux/final/amux.def]
+set layout_lefs [setting LAYOUT_LEFS [list \
+  $platform_lef_dir/sky130_fd_sc_hd.tlef \
+  $platform_lef_dir/sky130_fd_sc_hd_merged.lef \
+  $sram_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef]]
+set macro_libs [setting MACRO_LIBS $sram_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
+set checks_dir [setting CHECKS_DIR build/checks]
+
+# CORNERS
+# Name, cell library and the variable that names the corner's SPEF. The SRAM has a typical
+# view only, which every corner reads.
+set corners [dict create \
+  ss_100C_1v60 [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib SPEF_SS] \
+  tt_025C_1v80 [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib SPEF_TT] \
+  ff_n40C_1v95 [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib SPEF_FF]]
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    puts "ERROR: cannot read $path"
+    exit 2
+  }
+}
+
+proc read_layout {} {
+  foreach lef $::layout_lefs {
+    require_file $lef
+    read_lef $lef
+  }
+  require_file $::layout_def
+  read_def $::layout_def
+}
+
+# TIMING SESSION
+# One corner and one mode a session, with the clocks propagated as sign-off times them.
+# Returns the SPEF that was read, or an empty string.
+proc read_corner {corner sdc} {
+  lassign [dict get $::corners $corner] cell_lib spef_variable
+  read_liberty $cell_lib
+  foreach lib $::macro_libs {
+    require_file $lib
+    read_liberty $lib
+  }
+  read_layout
+  require_file $sdc
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set spef [setting $spef_variable ""]
+  if {$spef ne ""} {
+    require_file $spef
+    read_spef $spef
+    set annotation [with_output_to_variable report_parasitic_annotation]
+    if {[regexp {Found (\d+) unannotated drivers} $annotation -> missing] && $missing > 0} {
+      puts "note: $missing drivers have no parasitics in $spef"
+    }
+  } else {
+    puts "note: no SPEF for $corner, so wires carry no parasitics"
+  }
+  return $spef
+}
+
+# A macro is a cell of LEF class BLOCK. The SRAM's Liberty does not mark it as a macro.
+proc is_macro {cell} {
+  [[sta::sta_to_db_inst $cell] getMaster] isBlock
+}
+
+# Macros are the scheduled sinks, so they never count as registers of a domain.
+proc register_latencies {clock} {
+  set latencies {}
+  if {[get_clocks -quiet $clock] eq ""} {
+    return {}
+  }
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[is_macro [$pin instance]]} {
+      continue
+    }
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  return $latencies
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# SESSIONS
+# Runs the calling script again in one session per entry of jobs ({variable value ...} each)
+# and returns the lines that those sessions print behind "ROW". Their notes are kept in
+# session_notes. A session that fails, or prints no row, ends the check.
+set session_notes {}
+
+proc run_sessions {script jobs} {
+  file mkdir $::checks_dir/logs
+  set rows {}
+  foreach job $jobs {
+    dict for {name value} $job {
+      set ::env($name) $value
+    }
+    set log $::checks_dir/logs/[file rootname [file tail $script]]_[join [dict values $job] _].log
+    set failed [catch {exec [info nameofexecutable] -exit -no_init $script >& $log} message]
+    dict for {name value} $job {
+      unset ::env($name)
+    }
+    set found 0
+    set channel [open $log]
+    while {[gets $channel line] >= 0} {
+      if {[string match "ROW *" $line]} {
+        lappend rows [lrange $line 1 end]
+        incr found
+      } elseif {[string match "note: *" $line] && $line ni $::session_notes} {
+        lappend ::session_notes $line
+      }
+    }
+    close $channel
+    if {$failed || !$found} {
+      puts "ERROR: the session for {$job} failed, see $log"
+      puts [exec tail -n 5 $log]
+      exit 2
+    }
+  }
+  return $rows
+}
