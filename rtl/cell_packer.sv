@@ -1,0 +1,641 @@
+// Cell packer: per-connection partial cells, STF, CU timers and cell send.
+module cell_packer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        tick,
+  input  logic        scan_en,
+
+  // minicells from the matcher
+  input  logic        mc_valid,
+  output logic        mc_ready,
+  input  logic [31:0] mc_data,
+  input  logic        mc_first,
+  input  logic        mc_last,
+  input  logic [5:0]  mc_len,
+  input  logic [5:0]  mc_conn,
+
+  // partial-cell store
+  output logic        pcs_p0_en,
+  output logic        pcs_p0_we,
+  output logic [3:0]  pcs_p0_wmask,
+  output logic [9:0]  pcs_p0_addr,
+  output logic [31:0] pcs_p0_wdata,
+  input  logic [31:0] pcs_p0_rdata,
+  output logic        pcs_p1_en,
+  output logic [9:0]  pcs_p1_addr,
+  input  logic [31:0] pcs_p1_rdata,
+
+  // cell egress FIFO write side
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [31:0] out_data,
+  output logic        out_first,
+  output logic [5:0]  out_conn,
+  input  logic        out_xrst,
+
+  // configuration
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata
+);
+
+  localparam int COUNTERS     = 3;
+  localparam int CELLS_OUT    = 0;
+  localparam int CELLS_PADDED = 1;
+  localparam int MC_DROPPED   = 2;
+
+  localparam logic [3:0] HEADER_WORD = 4'd12;
+  localparam logic [3:0] STAMP_WORD  = 4'd13;
+
+  // CONFIGURATION REQUEST
+  // Every access is registered and performed in the next cycle. The data path holds in
+  // that cycle, so a PACK_CFG write never meets a state update of the same connection.
+  logic        cfg_pending;
+  logic        cfg_pending_write;
+  logic [11:0] cfg_pending_addr;
+  logic [31:0] cfg_pending_wdata;
+  logic        cfg_pack;
+  logic        cfg_timeout;
+  logic        cfg_header;
+  logic        cfg_counter;
+  logic        pack_write;
+  logic        header_access;
+  logic [5:0]  cfg_conn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pending       <= 1'b0;
+      cfg_pending_write <= 1'b0;
+      cfg_pending_addr  <= 12'd0;
+      cfg_pending_wdata <= 32'd0;
+    end else begin
+      cfg_pending <= cfg_valid;
+      if (cfg_valid) begin
+        cfg_pending_write <= cfg_write;
+        cfg_pending_addr  <= cfg_addr;
+        cfg_pending_wdata <= cfg_wdata;
+      end
+    end
+  end
+
+  assign cfg_conn      = cfg_pending_addr[5:0];
+  assign cfg_pack      = (cfg_pending_addr[11:6] == 6'h00);
+  assign cfg_timeout   = (cfg_pending_addr == 12'h100);
+  assign cfg_header    = (cfg_pending_addr[11:6] == 6'h08);
+  assign cfg_counter   = (cfg_pending_addr[11:2] == 10'h0C0) && (cfg_pending_addr[1:0] != 2'd3);
+  assign pack_write    = cfg_pending && cfg_pending_write && cfg_pack;
+  assign header_access = cfg_pending && cfg_header;
+
+  // TIMER BASE
+  logic [15:0] tick_count;
+  logic [15:0] cu_timeout;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= 16'd0;
+      cu_timeout <= 16'd200;
+    end else begin
+      if (tick) begin
+        tick_count <= tick_count + 16'd1;
+      end
+      if (cfg_pending && cfg_pending_write && cfg_timeout) begin
+        cu_timeout <= cfg_pending_wdata[15:0];
+      end
+    end
+  end
+
+  // PER-CONNECTION STATE
+  // The byte count, SN and armed bit of a connection change together through one write
+  // port, so each connection's group sits behind its own clock gate. The start stamp of
+  // the CU timer is kept in the store (word 13) and read back by the timer scan.
+  logic [63:0] conn_enable;
+  logic [63:0] conn_sn;
+  logic [63:0] conn_armed;
+  logic [5:0]  conn_fill [64];
+
+  logic        state_write;       // data path stores a new byte count
+  logic [5:0]  state_conn;
+  logic [5:0]  state_fill;
+  logic        state_sn;
+  logic        group_write;
+  logic [5:0]  group_conn;
+  logic [5:0]  group_fill;
+  logic        group_sn;
+  logic        arm_valid;         // stamp write pending: first byte entered an empty cell
+  logic [5:0]  arm_conn;
+
+  assign group_write = pack_write || state_write;
+  assign group_conn  = pack_write ? cfg_conn : state_conn;
+  assign group_fill  = pack_write ? 6'd0 : state_fill;
+  assign group_sn    = pack_write ? 1'b0 : state_sn;
+
+  for (genvar conn = 0; conn < 64; conn++) begin : g_conn
+    logic       group_clk;
+    logic [5:0] fill;
+    logic       sn;
+    logic       armed;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write && (group_conn == 6'(conn))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill  <= 6'd0;
+        sn    <= 1'b0;
+        armed <= 1'b0;
+      end else begin
+        fill  <= group_fill;
+        sn    <= group_sn;
+        armed <= (group_fill != 6'd0);
+      end
+    end
+
+    assign conn_fill[conn]  = fill;
+    assign conn_sn[conn]    = sn;
+    assign conn_armed[conn] = armed;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      conn_enable <= 64'd0;
+    end else if (pack_write) begin
+      conn_enable[cfg_conn] <= cfg_pending_wdata[31];
+    end
+  end
+
+  // CU TIMER SCAN
+  // Armed connections are visited in turn and their stamps read on port 1 in cycles the
+  // send engine leaves free. An arm of the same connection while a read or a request is
+  // in flight makes it void, because the stamp read may be the old one.
+  logic [5:0]  scan_index;
+  logic        scan_read;
+  logic        scan_result;
+  logic [5:0]  scan_result_conn;
+  logic        scan_age_valid;
+  logic [5:0]  scan_age_conn;
+  logic [15:0] scan_age;
+  logic        timer_valid;
+  logic [5:0]  timer_conn;
+  logic        timer_take;
+  logic        send_read;
+
+  assign scan_read = !send_read && conn_armed[scan_index]
+                  && !(arm_valid && (arm_conn == scan_index));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_index     <= 6'd0;
+      scan_age_valid <= 1'b0;
+      scan_age_conn  <= 6'd0;
+      scan_age       <= 16'd0;
+      timer_valid    <= 1'b0;
+      timer_conn     <= 6'd0;
+    end else begin
+      if (scan_read || !conn_armed[scan_index]) begin
+        scan_index <= scan_index + 6'd1;
+      end
+
+      scan_age_valid <= scan_result && !(arm_valid && (arm_conn == scan_result_conn));
+      scan_age_conn  <= scan_result_conn;
+      scan_age       <= tick_count - pcs_p1_rdata[15:0];
+
+      if (timer_take || (arm_valid && (arm_conn == timer_conn))) begin
+        timer_valid <= 1'b0;
+      end else if (!timer_valid && scan_age_valid && !(arm_valid && (arm_conn == scan_age_conn))
+                   && (scan_age >= cu_timeout)) begin
+        timer_valid <= 1'b1;
+        timer_conn  <= scan_age_conn;
+      end
+    end
+  end
+
+  // SEND ENGINE STATE
+  logic        send_busy;
+  logic [5:0]  send_conn;
+  logic [5:0]  send_fill;
+  logic        send_padded;
+  logic [3:0]  send_reads;        // reads sent, header first
+  logic [3:0]  send_popped;
+  logic        send_start;
+  logic [5:0]  start_conn;
+  logic [5:0]  start_fill;
+  logic        start_padded;
+  logic        send_done;
+
+  // DATA PATH
+  typedef enum logic [1:0] {
+    PATH_IDLE,
+    PATH_RUN,
+    PATH_DROP
+  } path_state_t;
+
+  path_state_t path_state;
+  logic [5:0]  current_conn;
+  logic [5:0]  current_fill;      // payload bytes after the STF
+  logic        current_sn;
+  logic [5:0]  current_osf;       // continuation bytes at the start of the cell
+  logic [5:0]  current_rest;      // minicell bytes still to place
+  logic [1:0]  current_offset;    // bytes of the input word already placed
+
+  logic [5:0]  load_conn;
+  logic        load_enable;
+  logic [5:0]  load_fill;
+  logic        load_sn;
+  logic        load_armed;
+  logic        path_hold;
+
+  assign path_hold = cfg_pending;
+
+  // A send starts only if the egress crossing was out of reset in the cycle before. The
+  // registered copy keeps the input off the 64-way read. A send that starts as the reset
+  // arrives is abandoned like one in progress.
+  logic egress_reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egress_reset_seen <= 1'b1;
+    end else begin
+      egress_reset_seen <= out_xrst;
+    end
+  end
+
+  // One 64-way read serves both the minicell load and the timer take.
+  assign timer_take  = (path_state == PATH_IDLE) && !path_hold && timer_valid
+                    && !send_busy && !egress_reset_seen;
+  assign load_conn   = timer_take ? timer_conn : mc_conn;
+  assign load_enable = conn_enable[load_conn];
+  assign load_fill   = conn_fill[load_conn];
+  assign load_sn     = conn_sn[load_conn];
+  assign load_armed  = conn_armed[load_conn];
+
+  logic [5:0]  position;
+  logic [1:0]  lane;
+  logic [3:0]  store_word;
+  logic [2:0]  word_left;
+  logic [2:0]  available;
+  logic [2:0]  room;
+  logic [2:0]  chunk;
+  logic [5:0]  fill_after;
+  logic        cell_full;
+  logic        interlock;
+  logic        chunk_go;
+  logic        word_done;
+  logic        minicell_done;
+  logic [1:0]  shift;
+  logic [31:0] rotated;
+  logic [3:0]  chunk_mask;
+  logic [7:0]  stf;
+
+  assign position   = current_fill + 6'd1;
+  assign lane       = position[1:0];
+  assign store_word = position[5:2];
+  assign word_left  = 3'd4 - 3'(current_offset);
+  assign available  = (current_rest < 6'(word_left)) ? current_rest[2:0] : word_left;
+  assign room       = 3'd4 - 3'(lane);
+  assign chunk      = (available < room) ? available : room;
+  assign fill_after = current_fill + 6'(chunk);
+  assign cell_full  = (fill_after == 6'd47);
+
+  // A write into the cell being sent waits until that word has been read.
+  assign interlock = send_busy && (send_conn == current_conn)
+                  && (5'(send_reads) < (5'(store_word) + 5'd2));
+
+  assign chunk_go      = (path_state == PATH_RUN) && !path_hold && !arm_valid && mc_valid
+                      && !interlock && !(cell_full && (send_busy || egress_reset_seen));
+  assign word_done     = (3'(current_offset) + chunk == 3'd4) || (6'(chunk) == current_rest);
+  assign minicell_done = (6'(chunk) == current_rest);
+
+  // input byte current_offset onto the lane of the next free position
+  assign shift = current_offset - lane;
+
+  always_comb begin
+    case (shift)
+      2'd0:    rotated = mc_data;
+      2'd1:    rotated = {mc_data[23:0], mc_data[31:24]};
+      2'd2:    rotated = {mc_data[15:0], mc_data[31:16]};
+      default: rotated = {mc_data[7:0], mc_data[31:8]};
+    endcase
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      chunk_mask[3 - index] = (3'(index) >= 3'(lane)) && (3'(index) < (3'(lane) + chunk));
+    end
+  end
+
+  // STF with odd parity over the whole byte
+  assign stf = {current_osf, current_sn, ~^{current_osf, current_sn}};
+
+  // send start, from a full cell or from the timer
+  assign send_start   = (chunk_go && cell_full) || (timer_take && load_armed);
+  assign start_conn   = timer_take ? timer_conn : current_conn;
+  assign start_fill   = timer_take ? load_fill : 6'd47;
+  assign start_padded = timer_take;
+
+  assign state_write = chunk_go || (timer_take && load_armed);
+  assign state_conn  = timer_take ? timer_conn : current_conn;
+  assign state_fill  = (timer_take || cell_full) ? 6'd0 : fill_after;
+  assign state_sn    = timer_take ? !load_sn : (current_sn ^ cell_full);
+
+  always_comb begin
+    mc_ready = 1'b0;
+    case (path_state)
+      PATH_IDLE: mc_ready = !path_hold && !timer_take && mc_valid && !mc_first;
+      PATH_RUN:  mc_ready = chunk_go && word_done;
+      default:   mc_ready = !path_hold;
+    endcase
+  end
+
+  logic count_drop;
+
+  assign count_drop = (path_state == PATH_IDLE) && !path_hold && !timer_take
+                   && mc_valid && mc_first && !load_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_state     <= PATH_IDLE;
+      current_conn   <= 6'd0;
+      current_fill   <= 6'd0;
+      current_sn     <= 1'b0;
+      current_osf    <= 6'd0;
+      current_rest   <= 6'd0;
+      current_offset <= 2'd0;
+      arm_valid      <= 1'b0;
+      arm_conn       <= 6'd0;
+    end else begin
+      if (chunk_go && (current_fill == 6'd0)) begin
+        arm_valid <= 1'b1;
+        arm_conn  <= current_conn;
+      end else if (!header_access) begin
+        arm_valid <= 1'b0;
+      end
+      case (path_state)
+        PATH_IDLE: begin
+          if (!path_hold && !timer_take && mc_valid && mc_first) begin
+            current_conn   <= mc_conn;
+            current_fill   <= load_fill;
+            current_sn     <= load_sn;
+            current_osf    <= 6'd0;
+            current_rest   <= mc_len;
+            current_offset <= 2'd0;
+            path_state     <= load_enable ? PATH_RUN : PATH_DROP;
+          end
+        end
+        PATH_RUN: begin
+          if (pack_write && (cfg_conn == current_conn)) begin
+            path_state <= PATH_DROP;
+          end else if (chunk_go) begin
+            current_rest   <= current_rest - 6'(chunk);
+            current_offset <= current_offset + chunk[1:0];
+            if (cell_full) begin
+              current_fill <= 6'd0;
+              current_sn   <= !current_sn;
+              current_osf  <= current_rest - 6'(chunk);
+            end else begin
+              current_fill <= fill_after;
+            end
+            if (minicell_done) begin
+              path_state <= PATH_IDLE;
+            end
+          end
+        end
+        default: begin
+          if (mc_ready && mc_valid && mc_last) begin
+            path_state <= PATH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // STORE PORT 0
+  // Data path writes, ATM header writes and reads from the ring share one registered port.
+  logic [2:0]  header_read_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pcs_p0_en    <= 1'b0;
+      pcs_p0_we    <= 1'b0;
+      pcs_p0_wmask <= 4'd0;
+      pcs_p0_addr  <= 10'd0;
+      pcs_p0_wdata <= 32'd0;
+    end else if (header_access) begin
+      pcs_p0_en    <= 1'b1;
+      pcs_p0_we    <= cfg_pending_write;
+      pcs_p0_wmask <= 4'b1111;
+      pcs_p0_addr  <= {cfg_conn, HEADER_WORD};
+      pcs_p0_wdata <= cfg_pending_wdata;
+    end else if (arm_valid) begin
+      pcs_p0_en    <= 1'b1;
+      pcs_p0_we    <= 1'b1;
+      pcs_p0_wmask <= 4'b1111;
+      pcs_p0_addr  <= {arm_conn, STAMP_WORD};
+      pcs_p0_wdata <= {16'd0, tick_count};
+    end else if (chunk_go) begin
+      pcs_p0_en    <= 1'b1;
+      pcs_p0_we    <= 1'b1;
+      pcs_p0_wmask <= chunk_mask | ((current_fill == 6'd0) ? 4'b1000 : 4'b0000);
+      pcs_p0_addr  <= {current_conn, store_word};
+      pcs_p0_wdata <= (current_fill == 6'd0) ? {stf, rotated[23:0]} : rotated;
+    end else begin
+      pcs_p0_en <= 1'b0;
+      pcs_p0_we <= 1'b0;
+    end
+  end
+
+  // SEND ENGINE
+  // Port 1 carries the send reads and, in the cycles left over, the stamp reads of the
+  // timer scan. Send reads go out only while the output queue has room for every word
+  // in flight.
+  logic [31:0] queue_data  [4];
+  logic [3:0]  queue_first;
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_count;
+  logic [1:0]  inflight;
+  logic        pop;
+  logic [2:0]  read_pending;
+  logic [2:0]  read_scan;
+  logic [2:0]  read_void;
+  logic [5:0]  read_tag [3];
+  logic        push;
+  logic [3:0]  push_tag;
+  logic [31:0] push_data;
+
+  assign pop        = out_valid && out_ready;
+  assign send_read  = send_busy && (send_reads != 4'd13) && !header_access && !out_xrst
+                   && ((3'(queue_count) + 3'(inflight) - 3'(pop)) < 3'd4);
+  assign push       = read_pending[2] && !read_scan[2];
+  assign push_tag   = read_tag[2][3:0];
+
+  assign scan_result      = read_pending[2] && read_scan[2] && !read_void[2];
+  assign scan_result_conn = read_tag[2];
+
+  // bytes after the cell's fill go out as zero padding
+  always_comb begin
+    push_data = pcs_p1_rdata;
+    if (push_tag != 4'd0) begin
+      for (int index = 0; index < 4; index++) begin
+        if ((6'(push_tag - 4'd1) * 6'd4 + 6'(index)) > send_fill) begin
+          push_data[31 - 8 * index -: 8] = 8'd0;
+        end
+      end
+    end
+  end
+
+  assign send_done = pop && (send_popped == 4'd12);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_busy    <= 1'b0;
+      send_conn    <= 6'd0;
+      send_fill    <= 6'd0;
+      send_padded  <= 1'b0;
+      send_reads   <= 4'd0;
+      send_popped  <= 4'd0;
+      pcs_p1_en    <= 1'b0;
+      pcs_p1_addr  <= 10'd0;
+      read_pending <= 3'd0;
+      read_scan    <= 3'd0;
+      read_void    <= 3'd0;
+      for (int stage = 0; stage < 3; stage++) begin
+        read_tag[stage] <= 6'd0;
+      end
+      inflight    <= 2'd0;
+      queue_head  <= 2'd0;
+      queue_tail  <= 2'd0;
+      queue_count <= 3'd0;
+    end else if (out_xrst && send_busy) begin
+      // The egress crossing was reset: the cell is abandoned and its words dropped.
+      send_busy    <= 1'b0;
+      pcs_p1_en    <= 1'b0;
+      read_pending <= 3'd0;
+      inflight     <= 2'd0;
+      queue_head   <= 2'd0;
+      queue_tail   <= 2'd0;
+      queue_count  <= 3'd0;
+    end else begin
+      if (send_start) begin
+        send_busy   <= 1'b1;
+        send_conn   <= start_conn;
+        send_fill   <= start_fill;
+        send_padded <= start_padded;
+        send_reads  <= 4'd0;
+        send_popped <= 4'd0;
+      end else begin
+        if (send_read) begin
+          send_reads <= send_reads + 4'd1;
+        end
+        if (pop) begin
+          send_popped <= send_popped + 4'd1;
+        end
+        if (send_done) begin
+          send_busy <= 1'b0;
+        end
+      end
+
+      pcs_p1_en <= send_read || scan_read;
+      if (send_read) begin
+        pcs_p1_addr <= {send_conn, (send_reads == 4'd0) ? HEADER_WORD : (send_reads - 4'd1)};
+      end else begin
+        pcs_p1_addr <= {scan_index, STAMP_WORD};
+      end
+
+      read_pending <= {read_pending[1:0], send_read || scan_read};
+      read_scan    <= {read_scan[1:0], !send_read};
+      read_tag[0]  <= send_read ? 6'(send_reads) : scan_index;
+      read_tag[1]  <= read_tag[0];
+      read_tag[2]  <= read_tag[1];
+      read_void[0] <= 1'b0;
+      for (int stage = 1; stage < 3; stage++) begin
+        read_void[stage] <= read_void[stage - 1]
+                         || (arm_valid && (arm_conn == read_tag[stage - 1]));
+      end
+
+      inflight    <= inflight + 2'(send_read) - 2'(push);
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+      if (push) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_data[queue_tail]  <= push_data;
+      queue_first[queue_tail] <= (push_tag == 4'd0);
+    end
+  end
+
+  assign out_valid = (queue_count != 3'd0);
+  assign out_data  = queue_data[queue_head];
+  assign out_first = queue_first[queue_head];
+  assign out_conn  = send_conn;
+
+  // COUNTERS
+  logic [15:0]         counter [COUNTERS];
+  logic [COUNTERS-1:0] counter_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_event <= '0;
+      for (int index = 0; index < COUNTERS; index++) begin
+        counter[index] <= 16'd0;
+      end
+    end else begin
+      counter_event[CELLS_OUT]    <= send_done;
+      counter_event[CELLS_PADDED] <= send_done && send_padded;
+      counter_event[MC_DROPPED]   <= count_drop;
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (counter_event[index] && (counter[index] != 16'hFFFF)) begin
+          counter[index] <= counter[index] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // CONFIGURATION RESPONSE
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = 32'd0;
+    if (cfg_pack) begin
+      read_value = {conn_enable[cfg_conn], 31'd0};
+    end else if (cfg_timeout) begin
+      read_value = {16'd0, cu_timeout};
+    end else if (cfg_counter) begin
+      read_value = {16'd0, counter[cfg_pending_addr[1:0]]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_read_delay <= 3'd0;
+      cfg_ack           <= 1'b0;
+      cfg_rdata         <= 32'd0;
+    end else begin
+      header_read_delay <= {header_read_delay[1:0], header_access && !cfg_pending_write};
+      if (header_read_delay[2]) begin
+        cfg_ack   <= 1'b1;
+        cfg_rdata <= pcs_p0_rdata;
+      end else if (cfg_pending && !(header_access && !cfg_pending_write)) begin
+        cfg_ack   <= 1'b1;
+        cfg_rdata <= cfg_pending_write ? 32'd0 : read_value;
+      end else begin
+        cfg_ack   <= 1'b0;
+        cfg_rdata <= 32'd0;
+      end
+    end
+  end
+
+endmodule
