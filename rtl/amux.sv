@@ -1,6 +1,6 @@
 // AAL2-to-IP multiplexer top level with its clock crossings, units and memories.
 module amux #(
-  parameter int BUNDLES = 32
+  parameter int BUNDLES = 16  // set from the first synthesis, nearest 38,000 cells
 ) (
   input  logic        clk_core,
   input  logic        clk_cell,
