@@ -386,7 +386,9 @@ cell_packer builds one cell at a time per connection:
 - SN is 0 in the first cell after rst_core_n or after a PACK_CFG write that sets the enable bit,
   and toggles with every cell sent on the connection. P gives odd parity.
 - CU_TIMEOUT ticks after the first byte enters an empty cell, the cell is sent with the rest padded
-  with zero bytes (within one tick period). A padded cell holds only whole minicells, with at its
+  with zero bytes. The send comes within one tick period plus 128 core cycles of that deadline,
+  because the deadline scan visits each connection once in 64 cycles at the least and reads the
+  start stamps on the store's port 1 only in cycles that sending leaves free. A padded cell holds only whole minicells, with at its
   start the tail of a minicell continued from the previous cell.
 - The header bytes come from ATM_HEADER of the connection.
 
@@ -682,9 +684,10 @@ Cell packer
      - [15:0] ticks from the first byte of a cell to its padded send
    * - 0x5200 + c
      - ATM_HEADER[c]
-     - W
+     - RW
      - none
-     - header bytes of the connection's cells, [31:24] first. Reads return 0
+     - header bytes of the connection's cells, [31:24] first. Kept in the partial-cell store and
+       read back from it
    * - 0x5300
      - CELLS_OUT
      - R

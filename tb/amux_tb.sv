@@ -1317,7 +1317,7 @@ module amux_tb;
     check_reg(REG_PACK_CFG + 16'd7, 32'h8000_0000, "PACK_CFG fields");
     reg_write(REG_PACK_CFG + 16'd7, 32'h0);
     reg_write(REG_ATM_HEADER + 16'd7, 32'h1234_5678);
-    check_reg(REG_ATM_HEADER + 16'd7, 32'h0, "ATM_HEADER read");
+    check_reg(REG_ATM_HEADER + 16'd7, 32'h1234_5678, "ATM_HEADER read");
     reg_write(REG_BUNDLE_TIMEOUT, 32'h0001_0203);
     check_reg(REG_BUNDLE_TIMEOUT, 32'h0000_0203, "BUNDLE_TIMEOUT");
     reg_write(REG_CU_TIMEOUT, 32'h0004_0506);
@@ -1522,7 +1522,7 @@ module amux_tb;
         if (sb.cells_seen != cells_before + 1 || !sb.cell_out_padded_log[$])
           sb.fail($sformatf("CU timer: %0d cells within %0.0f ns", sb.cells_seen - cells_before,
                             t1 - t0));
-        else if (t1 - t0 < tick_ns * (timeout - 1) || t1 - t0 > tick_ns * (timeout + 1) + 600.0)
+        else if (t1 - t0 < tick_ns * (timeout - 1) || t1 - t0 > tick_ns * (timeout + 1) + 128 * core_period + 600.0)
           sb.fail($sformatf("CU timer of %0d ticks of %0.0f ns sent after %0.0f ns", timeout,
                             tick_ns, t1 - t0));
       end
