@@ -1,0 +1,136 @@
+BUNDLES ?= 32
+RTL_DIR ?= rtl
+BUILD_DIR ?= build/amux
+DIE_OUTLINE ?=
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR DIE_OUTLINE
+
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+VIEW_DIR := $(BUILD_DIR)/views
+SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(VIEW_DIR)/$(SRAM).lef
+SYNTH_DIR := $(BUILD_DIR)/synth
+STAMP_DIR := $(BUILD_DIR)/stamps
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place equiv cts route final model check-floorplan check-floorplan-bad clean FORCE
+all: place
+
+.DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates. Its stamp holds
+# the inputs' sums and settings, and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define timed
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@start=$$(date +%s); $(1) > $(LOG_DIR)/$(2).log 2>&1; status=$$?; \
+	  echo "$(2) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(REPORT_DIR)/run_times.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(2).log; fi; exit $$status
+endef
+
+# RUN-TIME VIEWS
+# The SRAM Liberty loses the 0.04 ns slew limit on address and mask pins, which no cell meets;
+# the constraints hold those pins instead. The SRAM LEF gets antenna gate areas on its inputs,
+# which it lacks, so that the router protects the nets into it.
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef Makefile
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+
+$(STAMP_DIR)/synth.sum: $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF),BUNDLES=$(BUNDLES) THREADS=$(THREADS))
+
+$(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(call timed,$(SYNTH_STEP),synth)
+	cp $(SYNTH_DIR)/synth.v $@
+	@grep -E "FLOW-040|^cells|^registers|^area" $(LOG_DIR)/synth.log
+
+# FLOORPLAN AND POWER GRID
+floorplan: $(BUILD_DIR)/pdn.odb
+
+$(STAMP_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS))
+
+$(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	$(call timed,NETLIST=$(BUILD_DIR)/synth.v $(LAYOUT_STEP) flow/floorplan.tcl,floorplan)
+
+$(STAMP_DIR)/pdn.sum: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl tools/tools.mk,THREADS=$(THREADS))
+
+$(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sum
+	$(call timed,$(LAYOUT_STEP) flow/pdn.tcl,pdn)
+
+# PLACEMENT
+place: $(BUILD_DIR)/place.odb
+
+$(STAMP_DIR)/place.sum: $(BUILD_DIR)/pdn.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk,THREADS=$(THREADS))
+
+$(BUILD_DIR)/place.odb: $(STAMP_DIR)/place.sum
+	$(call timed,$(LAYOUT_STEP) flow/place.tcl,place)
+
+# EQUIVALENCE
+# The placed netlist, scan chains stitched, against the RTL.
+EQUIV_DB = $(BUILD_DIR)/place.odb
+equiv: $(BUILD_DIR)/place.odb
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_INPUTS)
+	cp $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(EQUIV_INPUTS)/cells.lib
+	cp $(SRAM_LIB) $(EQUIV_INPUTS)/sram.lib
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_INPUTS)/stages
+	cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
+	$(call timed,$(EQUIV_REFERENCE),equiv_reference)
+	$(call timed,$(EQUIV_NETLIST_STEP),equiv_netlist)
+	$(call timed,$(EQUIV_STEP),equiv)
+
+# LATER STAGES
+cts route final:
+	@echo "$@: not built yet"
+	@exit 1
+
+# CHECKS
+# The placed design against the floorplan and scan targets, and the same check on a floorplan
+# that breaks them, which must fail.
+FLOORPLAN_CHECK = openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD_DIR)/place.odb
+	CHECK_DEF=$(BUILD_DIR)/place.def SRAM_LEF=$(SRAM_LEF) $(FLOORPLAN_CHECK)
+
+check-floorplan-bad: $(SRAM_LEF)
+	@if CHECK_DEF=tests/cases/bad_floorplan.def SRAM_LEF=$(SRAM_LEF) $(FLOORPLAN_CHECK); then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else echo "check-floorplan-bad: the check failed as it must"; fi
+
+# MODEL
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+model:
+	@echo "model: model/murphi/model.mk is not there yet"
+	@exit 1
+endif
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,235 @@
+source flow/setup.tcl
+
+# DESIGN
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_verilog $::env(NETLIST)
+link_design amux
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# MACROS BY STORE
+# Macros are found by master and sorted by their store and bank index.
+set stores {u_pms {} u_pcs {} u_pool {} u_tpl {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set name [$inst getName]
+  if {![regexp {^(u_pms|u_pcs|u_pool|u_tpl)[./]} $name -> store]} {
+    error "macro $name belongs to no known store"
+  }
+  set bank 0
+  regexp {g_ram\[([0-9]+)\]} $name -> bank
+  dict lappend stores $store [list $bank $inst]
+}
+foreach {store count} {u_pms 2 u_pcs 2 u_pool 4 u_tpl 1} {
+  set banks [lsort -integer -index 0 [dict get $stores $store]]
+  if {[llength $banks] != $count} {
+    error "$store has [llength $banks] macros, $count expected"
+  }
+  dict set stores $store [lmap entry $banks {lindex $entry 1}]
+}
+set south_row [concat [dict get $stores u_pms] [dict get $stores u_pcs]]
+set north_row [concat [dict get $stores u_pool] [dict get $stores u_tpl]]
+set sram [lindex $south_row 0]
+set macro_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
+
+# OUTLINE
+# The strip holds the macros and the cells at the target utilization. Until RTL freeze it
+# follows the netlist; then the outline is fixed in DIE_OUTLINE (width height in um).
+set site_width 0.46
+set row_height 2.72
+set core_margin_x [expr {12 * $site_width}]
+set core_margin_y [expr {2 * $row_height}]
+if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+  lassign $::env(DIE_OUTLINE) die_width die_height
+} else {
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  set macro_area [expr {9 * $macro_width * $macro_height}]
+  set die_area [expr {($macro_area + $cell_area) / $target_utilization}]
+  set die_width [expr {sqrt($die_area * $strip_aspect)}]
+  set die_height [expr {$die_area / $die_width}]
+  puts [format "outline: cells %.0f um2, macros %.0f um2, die %.1f x %.1f um" \
+    $cell_area $macro_area $die_width $die_height]
+}
+set core_width [expr {$site_width * ceil(($die_width - 2 * $core_margin_x) / $site_width)}]
+set core_height [expr {$row_height * ceil(($die_height - 2 * $core_margin_y) / $row_height)}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $platform_dir/make_tracks.tcl
+
+# MACRO PLACEMENT
+# South row, mirrored, from the west: S0 S1 C0 C1. North row, upright, ending in the east:
+# P0 P1 P2 P3 T. Top edges sit 0.8 um above a multiple of 6.9 um, which routed clean.
+set pitch [expr {$macro_width + $macro_channel}]
+set south_top [expr {$top_edge_pitch * ceil(($lane_height + $macro_height - $top_edge_offset) / $top_edge_pitch) + $top_edge_offset}]
+set north_top [expr {$top_edge_pitch * floor(($die_height - $lane_height - $top_edge_offset) / $top_edge_pitch) + $top_edge_offset}]
+set south_y [expr {$south_top - $macro_height}]
+set north_y [expr {$north_top - $macro_height}]
+set x $edge_clearance
+foreach inst $south_row {
+  place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX -exact
+  set x [expr {$x + $pitch}]
+}
+set x [expr {$die_width - $edge_clearance - [llength $north_row] * $pitch + $macro_channel}]
+foreach inst $north_row {
+  place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
+  set x [expr {$x + $pitch}]
+}
+foreach inst [concat $south_row $north_row] {
+  $inst setPlacementStatus FIRM
+}
+
+# READ CAPTURE BANDS
+# A read gets half a cycle from the falling edge, so each wrapper's read registers are held in
+# a band along the macro edge that carries their dout pins: port 0 faces the center band and
+# port 1 the lane outside the row. Upright macros have dout0 on the south edge, mirrored ones
+# on the north edge.
+set band_height [expr {int(20 * $dbu)}]
+set halo_dbu [expr {int($macro_halo * $dbu)}]
+set wrappers {}
+foreach inst [concat $south_row $north_row] {
+  dict set wrappers [string range [$inst getName] 0 end-8] $inst
+}
+set bands {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)\.(p[01])_(rdata|read_pending)} [$inst getName] -> wrapper port]} continue
+  if {![dict exists $wrappers $wrapper]} continue
+  set macro [dict get $wrappers $wrapper]
+  set key "$wrapper $port"
+  if {![dict exists $bands $key]} {
+    set box [$macro getBBox]
+    set below [expr {($port eq "p0") == ([$macro getOrient] eq "R0")}]
+    if {$below} {
+      set y2 [expr {[$box yMin] - $halo_dbu}]
+      set y1 [expr {$y2 - $band_height}]
+    } else {
+      set y1 [expr {[$box yMax] + $halo_dbu}]
+      set y2 [expr {$y1 + $band_height}]
+    }
+    set region [odb::dbRegion_create $block "read_[dict size $bands]"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+    dict set bands $key $region
+  }
+  [dict get $bands $key] addInst $inst
+}
+puts "floorplan: [dict size $bands] read capture bands"
+
+# CHANNEL BLOCKAGES
+# Soft blockages keep logic out of the channels between macros and beside the end macros,
+# whose mouths would otherwise overflow in global routing. Buffers may still go there.
+set spans {}
+foreach row [list $south_row $north_row] {
+  set boxes [lmap inst $row {$inst getBBox}]
+  set first [lindex $boxes 0]
+  set last [lindex $boxes end]
+  lappend spans [list [[$block getCoreArea] xMin] [$first xMin] [$first yMin] [$first yMax]]
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    set left [lindex $boxes [expr {$i - 1}]]
+    set right [lindex $boxes $i]
+    lappend spans [list [$left xMax] [$right xMin] [$left yMin] [$left yMax]]
+  }
+  lappend spans [list [$last xMax] [[$block getCoreArea] xMax] [$last yMin] [$last yMax]]
+}
+foreach span $spans {
+  lassign $span x1 x2 y1 y2
+  if {$x2 - $x1 > 14 * $dbu} {
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setSoft
+  }
+}
+
+# UNIT REGIONS
+# The ring node's clk_ring registers stay in the west, beside the ring input, so that the ring
+# tree stays short and ring_out is driven across the strip by buffers alone. The packet ports'
+# registers stay in the north lane of the east third, under their pins. Left free, the placer
+# drew both towards the middle of the strip.
+set core [$block getCoreArea]
+set ring_box [list [$core xMin] [expr {int($south_top * $dbu) + $halo_dbu}] \
+  [expr {int(700 * $dbu)}] [$core yMax]]
+set packet_box [list [expr {int(($die_width * 2.0 / 3.0 - 200) * $dbu)}] \
+  [expr {int($north_top * $dbu) + $halo_dbu}] [$core xMax] [$core yMax]]
+foreach {name box pattern} [list ring $ring_box {^u_ring_node\.} packet $packet_box {^u_pkt_(rx|tx)\.}] {
+  set region [odb::dbRegion_create $block unit_$name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts "floorplan: $count registers in the $name region"
+}
+
+# ROWS AND TAPS
+# Rows stop a halo short of every macro, which keeps cells off the macro pins.
+tapcell -distance 14 -tapcell_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Each interface faces its neighbour: the ATM bus south under the stores that serve it, the MAC
+# bus north in the east third, the ring and scan inputs west, the ring and scan outputs east.
+proc span_of {insts} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x1 [[[lindex $insts 0] getBBox] xMin]
+  set x2 [[[lindex $insts end] getBBox] xMax]
+  return [format "%.2f-%.2f" [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+}
+proc ports_like {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set s1_right [expr {[[[lindex $south_row 1] getBBox] xMax] / double($dbu)}]
+set c0_left [expr {[[[lindex $south_row 2] getBBox] xMin] / double($dbu)}]
+set c1_right [expr {[[[lindex $south_row 3] getBBox] xMax] / double($dbu)}]
+set pkt_left [expr {$die_width * 2.0 / 3.0}]
+set pkt_right [expr {$die_width - $edge_clearance}]
+set pkt_middle [expr {($pkt_left + $pkt_right) / 2.0}]
+
+set_io_pin_constraint -region bottom:[span_of [lrange $south_row 0 1]] -group -order \
+  -pin_names [ports_like {cell_in_valid cell_in_ready cell_in_soc cell_in_conn[*] cell_in_data[*] cell_out_ready}]
+set_io_pin_constraint -region bottom:[span_of [lrange $south_row 2 3]] -group -order \
+  -pin_names [ports_like {cell_out_valid cell_out_soc cell_out_conn[*] cell_out_data[*]}]
+set_io_pin_constraint -region bottom:[format "%.2f-%.2f" [expr {$s1_right + 10}] [expr {$c0_left - 10}]] \
+  -pin_names clk_cell
+set_io_pin_constraint -region bottom:[format "%.2f-%.2f" [expr {$c1_right + 10}] [expr {$c1_right + 50}]] \
+  -pin_names clk_core
+set_io_pin_constraint -region top:[format "%.2f-%.2f" [expr {$pkt_middle - 20}] [expr {$pkt_middle + 20}]] \
+  -pin_names clk_pkt
+set_io_pin_constraint -region top:[format "%.2f-%.2f" $pkt_left [expr {$pkt_middle - 25}]] -group -order \
+  -pin_names [ports_like {pkt_in_valid pkt_in_ready pkt_in_sop pkt_in_eop pkt_in_odd pkt_in_data[*]}]
+set_io_pin_constraint -region top:[format "%.2f-%.2f" [expr {$pkt_middle + 25}] $pkt_right] -group -order \
+  -pin_names [ports_like {pkt_out_valid pkt_out_ready pkt_out_sop pkt_out_eop pkt_out_odd pkt_out_data[*]}]
+set_io_pin_constraint -region left:* -group -order \
+  -pin_names [ports_like {ring_in_valid ring_in_sof ring_in_data[*] clk_ring}]
+set_io_pin_constraint -region left:* -group -order \
+  -pin_names [ports_like {rst_core_n rst_cell_n rst_pkt_n rst_ring_n scan_en scan_mode scan_in[*]}]
+set_io_pin_constraint -region right:* -group -order \
+  -pin_names [ports_like {ring_out_valid ring_out_sof ring_out_data[*] scan_out[*]}]
+place_pins -hor_layers met3 -ver_layers met2
+
+# SCAN FLOPS
+set scan_step swap
+source flow/scan.tcl
+
+# OUTPUT
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,124 @@
+source flow/setup.tcl
+read_db $build_dir/pdn.odb
+read_sdc constraints/func.sdc
+use_rc max
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# FIRST PLACEMENT
+# Places the unstitched design, so that the chains can follow the cells. The cells fill a
+# sixth of the free area; a density of 0.65 keeps each unit together, where 0.5 left the
+# first placements over a nanosecond further from the core clock.
+set place_density 0.65
+global_placement -timing_driven -virtual_cts -density $place_density
+
+# SCAN CHAINS
+set scan_step stitch
+source flow/scan.tcl
+
+# PLACEMENT
+global_placement -incremental -timing_driven -virtual_cts -density $place_density
+
+# The floorplan's regions guide global placement only. The legalizer treats a region as a
+# fence for every other cell, which pushed the gates of the regions' registers hundreds of
+# microns away, so the regions go before repair and legalization.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# RESET TREES
+# Each domain's synchronized reset reaches thousands of flops along the strip. Repair strings
+# buffers along its Steiner route, which took the core's reset release past 13 ns, so the
+# tree builder makes each reset tree instead, as it does a clock tree.
+proc tree_buffers {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+    lappend found $inst
+    set out [[$inst findITerm X] getNet]
+    if {$out ne "NULL"} { lappend found {*}[tree_buffers $out] }
+  }
+  return $found
+}
+proc async_loads {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] in {RESET_B SET_B}} {
+      incr count
+    } elseif {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} { incr count [async_loads $out] }
+    }
+  }
+  return $count
+}
+set block [ord::get_db_block]
+set reset_nets {}
+set reset_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  if {$driver eq "" || [regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} continue
+  if {[async_loads $net] < 200} continue
+  lappend reset_nets [$net getName]
+  lappend reset_buffers {*}[tree_buffers $net]
+}
+if {[llength $reset_buffers]} {
+  remove_buffers [lmap inst $reset_buffers {get_cells [$inst getName]}]
+}
+puts "place: reset trees on [llength $reset_nets] nets"
+clock_tree_synthesis -clk_nets $reset_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+unset_propagated_clock [all_clocks]
+
+# REPAIR
+# Slew, load and fanout at every corner, the scan enable's tree included, then setup.
+buffer_ports
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.0
+repair_design -case_ports
+detailed_placement
+
+# A second setup repair on the legal placement closes much of what legalization moved.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+# Setup at the slow corner by clock, the SRAMs' half-cycle reads (from dout after the falling
+# edge) and their full-cycle inputs, and the limits at every corner.
+estimate_parasitics -placement
+set report $report_dir/place
+report_design_area > $report.area.txt
+check_setup -verbose > $report.check_setup.txt
+report_worst_slack -max -digits 3 > $report.wns.txt
+report_tns -digits 3 >> $report.wns.txt
+report_checks -path_delay max -format end -group_path_count 1 -scene $slow_corner -digits 3 > $report.groups.txt
+foreach clock {clk_core clk_cell clk_pkt clk_ring} {
+  report_checks -path_delay max -group_path_count 3 -to [get_clocks $clock] -scene $slow_corner \
+    -fields {slew cap fanout} -digits 3 > $report.setup.$clock.txt
+}
+set sram_outputs [get_pins -hierarchical {*u_macro/dout0* *u_macro/dout1*}]
+set sram_inputs [get_pins -hierarchical {*u_macro/addr* *u_macro/din0* *u_macro/wmask0* *u_macro/csb* *u_macro/web0}]
+report_checks -path_delay max -through $sram_outputs -group_path_count 5 -scene $slow_corner \
+  -fields {slew cap fanout} -digits 3 > $report.sram_read.txt
+report_checks -path_delay max -to $sram_inputs -group_path_count 5 -scene $slow_corner \
+  -fields {slew cap fanout} -digits 3 > $report.sram_inputs.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.txt
+
+# OUTPUT
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v

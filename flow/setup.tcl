@@ -1,0 +1,65 @@
+# SETTINGS
+# Floorplan and scan targets, read by the stages and by scripts/check_floorplan.tcl.
+set target_utilization 0.45
+set strip_aspect 5.0
+set edge_clearance 41.4
+set macro_channel 60.72
+set lane_height 100.0
+set macro_halo 5.0
+set top_edge_pitch 6.9
+set top_edge_offset 0.8
+set scan_chains {clk_core 7 clk_cell 1 clk_pkt 1 clk_ring 1}
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_layer met5
+
+# PATHS
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# VIEWS
+# The SRAM's LEF and Liberty are run-time copies: the LEF with antenna gate areas on the
+# inputs, the Liberty without its 0.04 ns slew limit on address and mask pins.
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef $build_dir/views/$sram_master.lef
+set sram_lib $build_dir/views/${sram_master}_TT_1p8V_25C.lib
+
+# CORNERS
+# Setup is judged at the slow corner with the largest RC, hold also at the fast corner with
+# the smallest, and the typical corner serves power.
+set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
+set corner_rc {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit_dir/lib/sky130_fd_sc_hd__$corner.lib
+  read_liberty -corner $corner $sram_lib
+}
+
+# CELLS
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+  sky130_fd_sc_hd__dlclkp_*
+}
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# PARASITICS
+# Estimates follow sky130A's extraction rules: max for setup work at the slow corner, min
+# for hold work at the fast corner. The platform's file gives the via resistances, which the
+# rules lack; with PLATFORM_DIR set, its wire values leave the rules in force.
+set ::env(PLATFORM_DIR) $platform_dir
+proc use_rc {rc} {
+  global rc_rules_dir platform_dir
+  set_extraction_rules_file -flow $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
+  source $platform_dir/setRC.tcl
+}
