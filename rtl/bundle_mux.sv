@@ -115,6 +115,23 @@ module bundle_mux #(
 
   logic [10:0] stage_total;
   logic [6:0]  stage_page_end;
+  logic [9:0]  stage_end;                     // bundle bytes once the staged entry is in
+
+  // ONE-CYCLE DECISION
+  logic        recent_valid;
+  logic [5:0]  recent_bundle;
+  logic [9:0]  recent_end;
+  logic        head_enabled;
+  logic        fast_valid;
+  logic        fast_stale;
+  logic        fast_need;
+  logic [9:0]  fast_end;
+  logic        forward_room;
+  logic        forward_need;
+  logic [9:0]  forward_end;
+  logic        recent_room;
+  logic        recent_need;
+  logic [9:0]  recent_next;
 
   // APPEND
   logic        header_ready;
@@ -151,13 +168,15 @@ module bundle_mux #(
   logic [5:0]  pool_bundle;
 
   logic        write_now;
-  logic [1:0]  rotate_lane;
-  logic [31:0] rotate_prev;
-  logic [31:8] rotate_cur;                    // the lowest byte of a word always moves to the next pool word
-  logic [31:0] rotate_data;
+  logic        flush_merge;
+  logic        merge_now;
+  logic [31:0] commit_data;
+  logic [3:0]  commit_mask;
+  logic [31:8] writer_cur;                    // the lowest byte of a word always moves to the next pool word
+  logic [31:0] writer_data;
+  logic [3:0]  writer_mask;
+  logic [31:0] write_data;
   logic [3:0]  write_mask;
-  logic [6:0]  write_page_now;
-  logic [3:0]  write_word_now;
 
   // CLOSE PORT
   logic        close_request_valid;
@@ -295,10 +314,47 @@ module bundle_mux #(
   assign head_closing  = closing_valid && (head_bundle == closing_bundle);
   assign stage_closing = closing_valid && stage_valid && stage_first && (stage_bundle == closing_bundle);
   assign stage_load    = head_valid && (!stage_valid || stage_take);
+  assign head_enabled  = head_in_range && bundle_enable[head_slot];
+
+  // ONE-CYCLE DECISION
+  // A header of the bundle appended last finds its byte count in a flop rather than behind
+  // the bundle multiplexer, so it is decided as it enters the stage and can commit in the
+  // next cycle. The path is taken only while no entry can pass 512 bytes, so a size close
+  // is always decided in the two-cycle path. Both byte counts are evaluated in parallel,
+  // and the late append commit only selects between them.
+  assign forward_room = (stage_end <= 10'(PAYLOAD_LIMIT - 49));
+  assign forward_need = (stage_end[5:0] == 6'd0)
+                     || (({1'b0, stage_end[5:0]} + 7'(head_len) + 7'd1) > 7'd64);
+  assign forward_end  = stage_end + 10'(head_len) + 10'd1;
+  assign recent_room  = (recent_end <= 10'(PAYLOAD_LIMIT - 49));
+  assign recent_need  = (recent_end[5:0] == 6'd0)
+                     || (({1'b0, recent_end[5:0]} + 7'(head_len) + 7'd1) > 7'd64);
+  assign recent_next  = recent_end + 10'(head_len) + 10'd1;
+
+  assign fast_stale = bundle_stale[head_slot] && !(head_forward && append_new_packet);
+  assign fast_need  = head_forward ? forward_need : recent_need;
+  assign fast_end   = head_forward ? forward_end : recent_next;
+  assign fast_valid = head_first && !head_closing
+                   && (head_forward ? forward_room
+                                    : (recent_valid && (head_bundle == recent_bundle) && recent_room));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_valid  <= 1'b0;
+      recent_bundle <= 6'd0;
+      recent_end    <= 10'd0;
+    end else if (append_commit) begin
+      recent_valid  <= 1'b1;
+      recent_bundle <= stage_bundle;
+      recent_end    <= stage_end;
+    end else if (closing_valid && (closing_bundle == recent_bundle)) begin
+      recent_valid <= 1'b0;
+    end
+  end
 
   // DECISION STAGE
-  // A header spends one cycle here to register the size check and the page need, then waits
-  // for its close, a free page or the writer.
+  // A header spends one cycle here to register the size check and the page need, unless it
+  // was decided on entry, then waits for its close, a free page or the writer.
   assign stage_total    = 11'(stage_bytes) + 11'(stage_len) + 11'd1;
   assign stage_page_end = {1'b0, stage_bytes[5:0]} + 7'(stage_len) + 7'd1;
 
@@ -320,6 +376,7 @@ module bundle_mux #(
       stage_close_first <= 1'b0;
       stage_close_size  <= 1'b0;
       stage_need        <= 1'b0;
+      stage_end         <= 10'd0;
     end else begin
       if (stage_load) begin
         stage_valid     <= 1'b1;
@@ -329,8 +386,15 @@ module bundle_mux #(
         stage_len       <= head_len;
         stage_conn      <= head_conn;
         stage_bundle    <= head_bundle;
-        stage_enabled   <= head_in_range && bundle_enable[head_slot];
-        stage_decided   <= 1'b0;
+        stage_enabled   <= head_enabled;
+        stage_decided   <= fast_valid;
+        if (fast_valid) begin
+          stage_drop        <= !head_enabled;
+          stage_close_first <= fast_stale;
+          stage_close_size  <= 1'b0;
+          stage_need        <= fast_need;
+          stage_end         <= fast_end;
+        end
         if (head_closing) begin
           stage_bytes     <= 10'd0;
           stage_last_page <= bundle_last_page[head_slot];
@@ -349,6 +413,7 @@ module bundle_mux #(
       end else if (stage_closing) begin
         stage_bytes <= 10'd0;
         stage_stale <= 1'b0;
+        stage_end   <= 10'(stage_len) + 10'd1;
         if (stage_decided) begin
           stage_close_first <= 1'b0;
           stage_need        <= 1'b1;
@@ -359,6 +424,7 @@ module bundle_mux #(
         stage_close_first <= (stage_bytes != 10'd0) && (stage_stale || stage_total > 11'(PAYLOAD_LIMIT));
         stage_close_size  <= stage_total > 11'(PAYLOAD_LIMIT);
         stage_need        <= (stage_bytes[5:0] == 6'd0) || (stage_page_end > 7'd64);
+        stage_end         <= append_new_bytes;
       end
     end
   end
@@ -366,7 +432,7 @@ module bundle_mux #(
   assign header_ready  = stage_valid && stage_first && stage_decided && !stage_drop && !stage_close_first
                       && !stage_closing;
   assign page_wait     = header_ready && stage_need && !alloc_ready;
-  assign append_commit = header_ready && !page_wait && !flush_pending;
+  assign append_commit = header_ready && !page_wait && (!flush_pending || flush_merge);
   assign data_write    = stage_valid && !stage_first && !drop_active && !flush_pending;
 
   always_comb begin
@@ -431,42 +497,52 @@ module bundle_mux #(
   // Pool word k of an entry takes the last bytes of minicell word k - 1 and the first bytes
   // of word k, a rotation by the entry's start lane plus one for the connection byte. The
   // connection byte stands in for word -1, and a flush cycle writes the bytes left over after
-  // the last minicell word.
-  assign write_now = append_commit || data_write || flush_pending;
+  // the last minicell word. When the next entry of the same bundle starts in that word, its
+  // first write carries the leftover bytes as well and no flush cycle is spent.
+  assign flush_merge = flush_pending && (stage_bundle == write_bundle) && (append_lane != 2'd0);
+  assign merge_now   = append_commit && flush_pending;
+  assign write_now   = append_commit || data_write || flush_pending;
+  assign writer_cur  = flush_pending ? 24'd0 : stage_data[31:8];
 
   always_comb begin
-    if (append_commit) begin
-      rotate_lane    = append_lane;
-      rotate_prev    = {26'd0, stage_conn};
-      rotate_cur     = stage_data[31:8];
-      write_page_now = append_start_page;
-      write_word_now = append_pos[5:2];
-      case (append_lane)
-        2'd1:    write_mask = 4'b0111;
-        2'd2:    write_mask = 4'b0011;
-        2'd3:    write_mask = 4'b0001;
-        default: write_mask = 4'b1111;
-      endcase
-      if (append_last_index == 4'd0) begin
-        write_mask = write_mask & append_end_mask;
-      end
-    end else begin
-      rotate_lane    = write_lane;
-      rotate_prev    = write_prev;
-      rotate_cur     = flush_pending ? 24'd0 : stage_data[31:8];
-      write_page_now = write_page;
-      write_word_now = write_word;
-      write_mask     = (write_count == write_last_index) ? write_end_mask : 4'b1111;
+    case (append_lane)
+      2'd0:    commit_data = {8'(stage_conn), stage_data[31:8]};
+      2'd1:    commit_data = {8'd0, 8'(stage_conn), stage_data[31:16]};
+      2'd2:    commit_data = {16'd0, 8'(stage_conn), stage_data[31:24]};
+      default: commit_data = {24'd0, 8'(stage_conn)};
+    endcase
+    case (append_lane)
+      2'd1:    commit_mask = 4'b0111;
+      2'd2:    commit_mask = 4'b0011;
+      2'd3:    commit_mask = 4'b0001;
+      default: commit_mask = 4'b1111;
+    endcase
+    if (append_last_index == 4'd0) begin
+      commit_mask = commit_mask & append_end_mask;
     end
   end
 
   always_comb begin
-    case (rotate_lane)
-      2'd0:    rotate_data = {rotate_prev[7:0], rotate_cur[31:8]};
-      2'd1:    rotate_data = {rotate_prev[15:0], rotate_cur[31:16]};
-      2'd2:    rotate_data = {rotate_prev[23:0], rotate_cur[31:24]};
-      default: rotate_data = rotate_prev;
+    case (write_lane)
+      2'd0:    writer_data = {write_prev[7:0], writer_cur[31:8]};
+      2'd1:    writer_data = {write_prev[15:0], writer_cur[31:16]};
+      2'd2:    writer_data = {write_prev[23:0], writer_cur[31:24]};
+      default: writer_data = write_prev;
     endcase
+    writer_mask = (write_count == write_last_index) ? write_end_mask : 4'b1111;
+  end
+
+  always_comb begin
+    write_data = writer_data;
+    write_mask = writer_mask;
+    if (append_commit) begin
+      write_mask = commit_mask | (merge_now ? writer_mask : 4'b0000);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!(merge_now && writer_mask[3 - lane])) begin
+          write_data[31 - 8 * lane -: 8] = commit_data[31 - 8 * lane -: 8];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -482,8 +558,9 @@ module bundle_mux #(
       pool_p0_we <= write_now;
       if (write_now) begin
         pool_p0_wmask <= write_mask;
-        pool_p0_addr  <= {write_page_now, write_word_now};
-        pool_p0_wdata <= rotate_data;
+        pool_p0_addr  <= append_commit ? {append_start_page, append_pos[5:2]}
+                                       : {write_page, write_word};
+        pool_p0_wdata <= write_data;
         pool_bundle   <= append_commit ? stage_bundle : write_bundle;
       end
     end

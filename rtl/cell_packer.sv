@@ -222,7 +222,6 @@ module cell_packer (
   logic [5:0]  send_fill;
   logic        send_padded;
   logic [3:0]  send_reads;        // reads sent, header first
-  logic [3:0]  send_popped;
   logic        send_start;
   logic [5:0]  start_conn;
   logic [5:0]  start_fill;
@@ -452,28 +451,46 @@ module cell_packer (
 
   // SEND ENGINE
   // Port 1 carries the send reads and, in the cycles left over, the stamp reads of the
-  // timer scan. Send reads go out only while the output queue has room for every word
-  // in flight.
-  logic [31:0] queue_data  [4];
-  logic [3:0]  queue_first;
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
-  logic [1:0]  inflight;
-  logic        pop;
-  logic [2:0]  read_pending;
-  logic [2:0]  read_scan;
-  logic [2:0]  read_void;
-  logic [5:0]  read_tag [3];
-  logic        push;
-  logic [3:0]  push_tag;
-  logic [31:0] push_data;
+  // timer scan. The output queue holds more than a whole cell, so a full cell leaves the
+  // store while the egress FIFO is still busy with the cells before it. The data path then
+  // goes on filling the next cell of the connection instead of waiting for cell_tx.
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
-  assign pop        = out_valid && out_ready;
-  assign send_read  = send_busy && (send_reads != 4'd13) && !header_access && !out_xrst
-                   && ((3'(queue_count) + 3'(inflight) - 3'(pop)) < 3'd4);
-  assign push       = read_pending[2] && !read_scan[2];
-  assign push_tag   = read_tag[2][3:0];
+  logic [31:0]            queue_data   [QUEUE_DEPTH];
+  logic [5:0]             queue_conn   [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_first;
+  logic [QUEUE_DEPTH-1:0] queue_last;
+  logic [QUEUE_DEPTH-1:0] queue_padded;
+  logic [QUEUE_BITS-1:0]  queue_head;
+  logic [QUEUE_BITS-1:0]  queue_tail;
+  logic [QUEUE_BITS:0]    queue_count;
+  logic                   queue_open;     // the head cell is partly in the FIFO
+  logic                   queue_drop;     // rest of a cell cut by an egress reset
+  logic                   head_valid;     // output register
+  logic                   head_last;
+  logic                   head_padded;
+  logic                   head_load;
+  logic [1:0]             inflight;
+  logic                   pop;
+  logic                   discard;
+  logic                   leave;
+  logic [2:0]             read_pending;
+  logic [2:0]             read_scan;
+  logic [2:0]             read_void;
+  logic [5:0]             read_tag [3];
+  logic                   push;
+  logic [3:0]             push_tag;
+  logic [31:0]            push_data;
+
+  assign pop       = out_valid && out_ready;
+  assign discard   = queue_drop && head_valid;
+  assign leave     = pop || discard;
+  assign head_load = (queue_count != '0) && (!head_valid || leave);
+  assign send_read = send_busy && (send_reads != 4'd13) && !header_access
+                  && ((queue_count + (QUEUE_BITS+1)'(inflight)) < (QUEUE_BITS+1)'(QUEUE_DEPTH));
+  assign push      = read_pending[2] && !read_scan[2];
+  assign push_tag  = read_tag[2][3:0];
 
   assign scan_result      = read_pending[2] && read_scan[2] && !read_void[2];
   assign scan_result_conn = read_tag[2];
@@ -490,7 +507,8 @@ module cell_packer (
     end
   end
 
-  assign send_done = pop && (send_popped == 4'd12);
+  // The send ends once its last word is in the queue.
+  assign send_done = send_busy && (send_reads == 4'd13) && (inflight == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -499,7 +517,6 @@ module cell_packer (
       send_fill    <= 6'd0;
       send_padded  <= 1'b0;
       send_reads   <= 4'd0;
-      send_popped  <= 4'd0;
       pcs_p1_en    <= 1'b0;
       pcs_p1_addr  <= 10'd0;
       read_pending <= 3'd0;
@@ -508,19 +525,7 @@ module cell_packer (
       for (int stage = 0; stage < 3; stage++) begin
         read_tag[stage] <= 6'd0;
       end
-      inflight    <= 2'd0;
-      queue_head  <= 2'd0;
-      queue_tail  <= 2'd0;
-      queue_count <= 3'd0;
-    end else if (out_xrst && send_busy) begin
-      // The egress crossing was reset: the cell is abandoned and its words dropped.
-      send_busy    <= 1'b0;
-      pcs_p1_en    <= 1'b0;
-      read_pending <= 3'd0;
-      inflight     <= 2'd0;
-      queue_head   <= 2'd0;
-      queue_tail   <= 2'd0;
-      queue_count  <= 3'd0;
+      inflight <= 2'd0;
     end else begin
       if (send_start) begin
         send_busy   <= 1'b1;
@@ -528,13 +533,9 @@ module cell_packer (
         send_fill   <= start_fill;
         send_padded <= start_padded;
         send_reads  <= 4'd0;
-        send_popped <= 4'd0;
       end else begin
         if (send_read) begin
           send_reads <= send_reads + 4'd1;
-        end
-        if (pop) begin
-          send_popped <= send_popped + 4'd1;
         end
         if (send_done) begin
           send_busy <= 1'b0;
@@ -559,28 +560,86 @@ module cell_packer (
                          || (arm_valid && (arm_conn == read_tag[stage - 1]));
       end
 
-      inflight    <= inflight + 2'(send_read) - 2'(push);
-      queue_count <= queue_count + 3'(push) - 3'(pop);
+      inflight <= inflight + 2'(send_read) - 2'(push);
+    end
+  end
+
+  // OUTPUT QUEUE
+  // The queue word at the head waits in an output register, so the FIFO's write side sees
+  // flops. An egress reset cuts the cell being written into the FIFO. Its remaining words
+  // are dropped here, and whole cells behind it are sent once the crossing is out of reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      queue_open  <= 1'b0;
+      queue_drop  <= 1'b0;
+      head_valid  <= 1'b0;
+      head_last   <= 1'b0;
+      head_padded <= 1'b0;
+      out_data    <= 32'd0;
+      out_first   <= 1'b0;
+      out_conn    <= 6'd0;
+    end else begin
+      queue_count <= queue_count + (QUEUE_BITS+1)'(push) - (QUEUE_BITS+1)'(head_load);
       if (push) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 1'b1;
       end
-      if (pop) begin
-        queue_head <= queue_head + 2'd1;
+      if (head_load) begin
+        queue_head  <= queue_head + 1'b1;
+        head_valid  <= 1'b1;
+        head_last   <= queue_last[queue_head];
+        head_padded <= queue_padded[queue_head];
+        out_data    <= queue_data[queue_head];
+        out_first   <= queue_first[queue_head];
+        out_conn    <= queue_conn[queue_head];
+      end else if (leave) begin
+        head_valid <= 1'b0;
+      end
+      if (out_xrst && queue_open) begin
+        queue_open <= 1'b0;
+        queue_drop <= 1'b1;
+      end else if (pop) begin
+        queue_open <= !head_last;
+      end else if (discard && head_last) begin
+        queue_drop <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_data[queue_tail]  <= push_data;
-      queue_first[queue_tail] <= (push_tag == 4'd0);
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [31:0] data;
+    logic [5:0]  conn;
+    logic        first;
+    logic        last;
+    logic        padded;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (queue_tail == QUEUE_BITS'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // Storage is always written before it is read, so it has no reset.
+    always_ff @(posedge entry_clk) begin
+      data   <= push_data;
+      conn   <= send_conn;
+      first  <= (push_tag == 4'd0);
+      last   <= (push_tag == 4'd12);
+      padded <= send_padded;
     end
+
+    assign queue_data[entry]   = data;
+    assign queue_conn[entry]   = conn;
+    assign queue_first[entry]  = first;
+    assign queue_last[entry]   = last;
+    assign queue_padded[entry] = padded;
   end
 
-  assign out_valid = (queue_count != 3'd0);
-  assign out_data  = queue_data[queue_head];
-  assign out_first = queue_first[queue_head];
-  assign out_conn  = send_conn;
+  assign out_valid = head_valid && !queue_drop;
 
   // COUNTERS
   logic [15:0]         counter [COUNTERS];
@@ -593,8 +652,8 @@ module cell_packer (
         counter[index] <= 16'd0;
       end
     end else begin
-      counter_event[CELLS_OUT]    <= send_done;
-      counter_event[CELLS_PADDED] <= send_done && send_padded;
+      counter_event[CELLS_OUT]    <= pop && head_last;
+      counter_event[CELLS_PADDED] <= pop && head_last && head_padded;
       counter_event[MC_DROPPED]   <= count_drop;
       for (int index = 0; index < COUNTERS; index++) begin
         if (counter_event[index] && (counter[index] != 16'hFFFF)) begin

@@ -105,53 +105,41 @@ module cell_rx (
   end
 
   // WORD ASSEMBLY
+  // The word goes to the FIFO from the beat register without a register of its own, so a
+  // cell commits one cycle after its last beat and the slot count behind cell_in_ready
+  // is one cycle more current.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       build_active <= 1'b0;
       build_beat   <= 5'd0;
       build_high   <= 16'd0;
       build_conn   <= 6'd0;
-      wr_valid     <= 1'b0;
-      wr_data      <= 32'd0;
-      wr_first     <= 1'b0;
-      wr_conn      <= 6'd0;
-      wr_last      <= 1'b0;
-      wr_abort     <= 1'b0;
     end else if (wr_xrst) begin
       build_active <= 1'b0;
       build_beat   <= 5'd0;
-      wr_valid     <= 1'b0;
-      wr_abort     <= 1'b0;
-    end else begin
-      wr_abort <= beat_valid & beat_soc & build_active;
-
-      if (wr_ready) begin
-        wr_valid <= 1'b0;
-      end
-
-      if (beat_valid) begin
-        if (beat_soc) begin
-          build_active <= 1'b1;
-          build_beat   <= 5'd1;
-          build_high   <= beat_data;
-          build_conn   <= beat_conn;
-        end else if (build_active) begin
-          build_beat <= build_beat + 5'd1;
-          if (build_beat == LAST_BEAT) begin
-            build_active <= 1'b0;
-          end
-          if (build_beat[0]) begin
-            wr_valid <= 1'b1;
-            wr_data  <= {build_high, beat_data};
-            wr_first <= (build_beat == 5'd1);
-            wr_conn  <= build_conn;
-            wr_last  <= (build_beat == LAST_BEAT);
-          end else begin
-            build_high <= beat_data;
-          end
+    end else if (beat_valid) begin
+      if (beat_soc) begin
+        build_active <= 1'b1;
+        build_beat   <= 5'd1;
+        build_high   <= beat_data;
+        build_conn   <= beat_conn;
+      end else if (build_active) begin
+        build_beat <= build_beat + 5'd1;
+        if (build_beat == LAST_BEAT) begin
+          build_active <= 1'b0;
+        end
+        if (!build_beat[0]) begin
+          build_high <= beat_data;
         end
       end
     end
   end
+
+  assign wr_valid = beat_valid & ~beat_soc & build_active & build_beat[0] & ~wr_xrst;
+  assign wr_data  = {build_high, beat_data};
+  assign wr_first = (build_beat == 5'd1);
+  assign wr_conn  = build_conn;
+  assign wr_last  = (build_beat == LAST_BEAT);
+  assign wr_abort = beat_valid & beat_soc & build_active & ~wr_xrst;
 
 endmodule

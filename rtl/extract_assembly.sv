@@ -158,7 +158,7 @@ module extract_assembly (
   logic        rl_active;
   logic        rl_has_buffer;
   logic        rl_buffer;
-  logic        rl_landed;
+  logic        rl_in_port;          // the last reload word is in the write register
   logic [5:0]  rl_conn;
   logic [3:0]  rl_words;
   logic [3:0]  rl_issued;
@@ -201,6 +201,8 @@ module extract_assembly (
   // SENDER SIDE
   logic        send0;
   logic        send1;
+  logic        ready0;
+  logic        ready1;
   logic        head_valid;
   logic        head_id;
   logic [3:0]  send_index;
@@ -219,7 +221,7 @@ module extract_assembly (
   assign swap = stage_first & (stage_source != SOURCE_LIVE);
   assign save_last = save_active & (save_index == save_words);
   assign save_busy_next = save_active & ~save_last;
-  assign wait_reload = stage_first & (stage_source == SOURCE_STORE) & stage_continue & ~rl_landed;
+  assign wait_reload = stage_first & (stage_source == SOURCE_STORE) & stage_continue & ~rl_in_port;
   assign wait_save = swap & old_ok & save_busy_next;
   // A crossing reset clears every register a word could change, so it is not needed here.
   assign phase1 = stage_valid & ~a_done & ~wait_reload & ~wait_save;
@@ -373,7 +375,7 @@ module extract_assembly (
       rl_active <= 1'b0;
       rl_has_buffer <= 1'b0;
       rl_buffer <= 1'b0;
-      rl_landed <= 1'b0;
+      rl_in_port <= 1'b0;
       rl_conn <= 6'd0;
       rl_words <= 4'd0;
       rl_issued <= 4'd0;
@@ -381,11 +383,11 @@ module extract_assembly (
     end else if (flush) begin
       rl_active <= 1'b0;
       rl_has_buffer <= 1'b0;
-      rl_landed <= 1'b0;
+      rl_in_port <= 1'b0;
     end else if (reload_start) begin
       rl_active <= 1'b1;
       rl_has_buffer <= 1'b0;
-      rl_landed <= 1'b0;
+      rl_in_port <= 1'b0;
       rl_conn <= reload_conn;
       rl_words <= reload_words;
       rl_issued <= 4'd0;
@@ -393,7 +395,7 @@ module extract_assembly (
     end else if (reload_consume) begin
       rl_active <= 1'b0;
       rl_has_buffer <= 1'b0;
-      rl_landed <= 1'b0;
+      rl_in_port <= 1'b0;
     end else begin
       if (rl_alloc) begin
         rl_has_buffer <= 1'b1;
@@ -405,8 +407,11 @@ module extract_assembly (
       if (reload_return) begin
         rl_returned <= rl_returned + 4'd1;
       end
-      // The last word lands in the buffer one cycle after it returns.
-      rl_landed <= rl_active & rl_has_buffer & (rl_returned == rl_words);
+      // The first word may write the buffer once the last reload word is in the write
+      // register, because the two writes then land in different cycles.
+      if (reload_return & (rl_returned + 4'd1 == rl_words)) begin
+        rl_in_port <= 1'b1;
+      end
     end
   end
 
@@ -539,10 +544,15 @@ module extract_assembly (
   end
 
   // SEND ORDER
+  // A buffer is sent from the cycle after its last bytes were parsed, while they are still
+  // in the write register. Only one buffer completes in a cycle, so of a completed and a
+  // sending buffer the sending one is older.
   assign send0 = status[0] == BUFFER_SEND;
   assign send1 = status[1] == BUFFER_SEND;
-  assign head_valid = send0 | send1;
-  assign head_id = (send0 & send1) ? older : send1;
+  assign ready0 = send0 | (status[0] == BUFFER_COMPLETE);
+  assign ready1 = send1 | (status[1] == BUFFER_COMPLETE);
+  assign head_valid = ready0 | ready1;
+  assign head_id = (ready0 & ready1) ? ((send0 & send1) ? older : send1) : ready1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

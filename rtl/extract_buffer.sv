@@ -31,6 +31,24 @@ module extract_buffer (
   end
 
   // READ PORT
-  assign read_data = (read_index < 4'd12) ? storage[32 * read_index +: 32] : 32'd0;
+  // A byte still in the write register is read from there, so a minicell can be sent in
+  // the cycle after its last bytes were parsed.
+  logic [3:0]  row;
+  logic [31:0] stored;
+  logic [3:0]  pending;
+  logic [31:0] current;
+
+  assign row     = (read_index < 4'd12) ? read_index : 4'd0;
+  assign stored  = storage[32 * row +: 32];
+  assign pending = write_enable[4 * row +: 4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      current[31 - 8 * lane -: 8] = pending[lane] ? write_data[31 - 8 * lane -: 8]
+                                                  : stored[31 - 8 * lane -: 8];
+    end
+  end
+
+  assign read_data = (read_index < 4'd12) ? current : 32'd0;
 
 endmodule

@@ -810,11 +810,10 @@ module tb_reverse;
         xrst_request = 1'b0;
         out_xrst  = 1'b1;
         out_ready = 1'b0;
-        if (u_packer.send_busy) begin
-          cells_abandoned++;
-          resync[int'(u_packer.send_conn)] = 1'b1;
-          cells_done[int'(u_packer.send_conn)]++;
-        end
+        // the packer drops the rest of the cell that the FIFO was taking
+        cells_abandoned++;
+        resync[cell_conn] = 1'b1;
+        cells_done[cell_conn]++;
         cell_open = 1'b0;
         repeat (12) @(negedge clk);
         out_xrst = 1'b0;
