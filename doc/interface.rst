@@ -861,7 +861,8 @@ therefore waits for ready. A reset shorter than its minimum length is not specif
        ingress packet in progress and its partial minicell lost. Queued packets sent afterwards
    * - rst_ring_n
      - 320 ns
-     - ring_out_valid 0, ring_in ignored, and frames inside the node are lost
+     - ring_out_valid, ring_out_sof and ring_out_data 0 until the first byte after the reset has
+       crossed the node, ring_in ignored, and frames inside the node are lost
      - core registers and traffic unchanged. RING_STATUS bit 0 set. Whether an access whose frame
        was lost had been performed is not specified
 

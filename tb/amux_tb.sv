@@ -172,12 +172,18 @@ module amux_tb;
     .ready     (pkt_out_ready)
   );
 
+  // Between frames the ring may carry any byte; ring_idle_noise puts one on the idle cycles.
+  logic [7:0] master_data;
+  logic       ring_idle_noise = 1'b0;
+
+  assign ring_in_data = (ring_idle_noise && !ring_in_valid) ? 8'hA5 : master_data;
+
   ring_master u_ring (
     .clk        (clk_ring),
     .rst_ring_n (rst_ring_n),
     .out_valid  (ring_in_valid),
     .out_sof    (ring_in_sof),
-    .out_data   (ring_in_data),
+    .out_data   (master_data),
     .in_valid   (ring_out_valid),
     .in_sof     (ring_out_sof),
     .in_data    (ring_out_data)
@@ -1283,10 +1289,45 @@ module amux_tb;
   endtask
 
   // RUN: RING
+  ring_frame f_probe;
+
+  // The pass-through registers are cleared by rst_ring_n, so the ring output is all zero
+  // during the reset and until the first byte after it has crossed the node.
+  task automatic ring_reset_output_check();
+    int bad;
+    bad = 0;
+    ring_idle_noise = 1'b1;
+    repeat (20) @(posedge clk_ring);
+    fork
+      pulse_reset("ring", 320.0);
+      begin
+        #(1.0);
+        while (!rst_ring_n) begin
+          @(negedge clk_ring);
+          if (ring_out_valid || ring_out_sof || ring_out_data != 8'h00) bad++;
+        end
+      end
+    join
+    repeat (15) begin
+      @(negedge clk_ring);
+      if (ring_out_valid || ring_out_sof || ring_out_data != 8'h00) bad++;
+    end
+    ring_idle_noise = 1'b0;
+    if (bad != 0) sb.fail($sformatf("ring output not zero in %0d cycles during or after rst_ring_n", bad));
+    u_ring.refused_reset_ok = 1;
+    do begin
+      f_probe = new(8'h02, 8'h01, REG_ID, 32'h0);
+      u_ring.access(f_probe);
+    end while (f_probe.status != 8'h01);
+    u_ring.refused_reset_ok = 0;
+    reg_write(REG_RING_STATUS, 32'h1);
+  endtask
+
   task automatic run_ring();
     bit [31:0] value;
     ring_frame f;
     ring_frame burst[$];
+
 
     // identity, reset values, register fields
     check_reg(REG_ID, ID_VALUE, "ID");
@@ -1436,6 +1477,15 @@ module amux_tb;
     wait_delivered(20000.0, "ring");
     #(2000.0);
     check_counters("ring");
+    // every bundle's port entry reads back as written
+    for (int b = 0; b < sb.bundles; b++) begin
+      reg_write(REG_MATCH_CFG + 16'(b), {b[0], 15'd0, 16'h5A00 ^ 16'(b * 16'h0111)});
+    end
+    for (int b = 0; b < sb.bundles; b++) begin
+      check_reg(REG_MATCH_CFG + 16'(b), {b[0], 15'd0, 16'h5A00 ^ 16'(b * 16'h0111)}, "MATCH_CFG entry");
+      reg_write(REG_MATCH_CFG + 16'(b), 32'h0);
+    end
+    ring_reset_output_check();
   endtask
 
   // RUN: TIMERS
