@@ -134,3 +134,8 @@ endif
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# OWN CHECKS AND LANDING TESTS
+include scripts/checks.mk
+include tools/xcheck.mk
+include scripts/ci.mk

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup figures at ss_100C_1v60 in ns
+(clk_core unless the row says otherwise), with ideal clocks before the clock tree. Hold, overflow
+and DRC are "none" where the run stopped before the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth32
+     - working tree before 6c89e32
+     - synthesis, BUNDLES 32
+     - +0.001 (estimate)
+     - none
+     - none
+     - none
+     - none
+     - 45,316 cells, 3.14 mm2
+     - sizing.rst
+   * - synth16
+     - working tree before 6c89e32
+     - synthesis, BUNDLES 16
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 40,933 cells, 3.07 mm2
+     - sizing.rst
+   * - place32
+     - working tree before 6c89e32
+     - placement, BUNDLES 32
+     - -1.229
+     - not kept
+     - none
+     - none
+     - none
+     - 3.48 mm2, 50%
+     - sizing.rst
+   * - run1
+     - 8e58119
+     - placement, BUNDLES 16
+     - +2.274
+     - 0.000
+     - none
+     - none
+     - none
+     - 48,074 cells, 3.54 mm2, 51%
+     - run1.rst

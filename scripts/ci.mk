@@ -1,0 +1,39 @@
+# LANDING TESTS
+# Each step prints one line "ci: NAME pass" or "ci: NAME FAIL"; the last line counts them.
+CI_DIR := build/ci
+CI_STEPS := signoff-function place check-floorplan check-floorplan-bad equiv signoff-early
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/results.txt
+	@for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    echo "ci: $$step pass" | tee -a $(CI_DIR)/results.txt; \
+	  else \
+	    echo "ci: $$step FAIL" | tee -a $(CI_DIR)/results.txt; tail -25 $(CI_DIR)/$$step.log; \
+	  fi; \
+	done
+	@passed=$$(grep -c ' pass$$' $(CI_DIR)/results.txt); failed=$$(grep -c ' FAIL$$' $(CI_DIR)/results.txt); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-signoff-function:
+	signoff run signoff/amux.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-function
+
+ci-place: place
+
+ci-check-floorplan: check-floorplan
+
+ci-check-floorplan-bad: check-floorplan-bad
+
+ci-equiv: equiv
+
+ci-signoff-early: $(BUILD_DIR)/place.def
+	signoff run signoff/amux.toml --early $(BUILD_DIR)/place.def --out $(CI_DIR)/signoff-early
+
+# PICTURE
+# The README's picture is made from the placed layout and committed with this target as its generator.
+picture: $(BUILD_DIR)/place.def $(SRAM_LEF)
+	LAYOUT_DEF=$(BUILD_DIR)/place.def SRAM_LEF=$(SRAM_LEF) PICTURE=$(BUILD_DIR)/place_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(BUILD_DIR)/place_full.png -resize 1400x -colors 64 doc/img/placement.png

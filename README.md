@@ -1,0 +1,73 @@
+# Diopside-AMUX
+
+Diopside-AMUX is the Iub AAL2-to-IP multiplexer block of a cell-site backhaul pseudowire chip. It
+takes AAL2 minicells out of ATM cells from the ATM-layer neighbour, gathers them into UDP bundles
+for the Ethernet MAC, and turns the bundles that come back into cells again. It is one flat level,
+`amux`, in sky130hd: four asynchronous clocks (clk_core at 83.33 MHz), nine 512x32 SRAM macros and
+about 48,000 standard cells after synthesis, placed in a 5:1 strip between its two neighbours.
+
+![Placement of amux](doc/img/placement.png)
+
+The picture is the placed layout of run `run1` (commit 8e58119, `make place`, then `make picture`).
+The north row holds the page pool and the template store, the south row the partial-minicell and
+partial-cell stores.
+
+**The block is not signed off.** It has been taken through synthesis and placement; clock trees,
+routing, GDS and the whole sign-off run are the next work.
+
+## Targets and results
+
+Figures come from commit 8e58119 unless a row says otherwise. "Run" names the record in `runs/`.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| bench, 12 runs on the RTL | BENCH PASS | 12 of 12 pass | signoff `--only design,bench` | met |
+| ingress cells | at most 26 clk_cell cycles per cell | 26.000 | bench run workload | met |
+| egress cells | at most 26 clk_cell cycles per cell | 26.000 | bench run workload | met |
+| line and branch coverage | 90% | passed | signoff `--only coverage` | met |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 before the two new tests; control passed | signoff `--only mutants` | open |
+| cells after synthesis | about 38,000 (BUNDLES 16 to 48) | 48,074 at BUNDLES 16 | run1 | over, see below |
+| setup at ss_100C_1v60, placed, ideal clocks | clk_core slack no worse than -0.6 ns | clk_core +2.27 ns, others met | run1 | met |
+| half-cycle SRAM read slack at placement | positive | +2.53 ns (ideal clocks, no offset) | run1 | met |
+| utilization after placement | 45% start | 51% | run1 | noted |
+| placed netlist equal to the RTL | proved | EQUIVALENT, scan_en held at 0 | run1 | met, see runs/run1.rst |
+| insertion delay, skew, offsets, hold buffers, IR drop, DRC, LVS | specification's Targets | not measured | none | open |
+
+The cell count is over the specification's estimate at the smallest accepted BUNDLES. The bundle
+state, the closed-packet queues and the page links are flops, and the two packet FIFOs hold 32
+words each in flops; doc/specification.rst gives the breakdown by unit.
+
+## What is closed and what is open
+
+Closed:
+- The specification, the interface description and the design review table (doc/).
+- Both Murphi models (`make model`, run outside CI), doc/models.rst.
+- The whole RTL at full size and the self-checking testbench with its reference model. All twelve
+  runs pass, and both throughput figures are at 26.000.
+- Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan insertion and
+  placement, with placed timing inside the 5% mark at ss.
+
+Open:
+- Mutants: 24 of 30 were caught before the two tests added in 8e58119; the survivors and the reason
+  for each are listed in runs/rtl_bench.rst.
+- Equivalence of the placed netlist with the RTL passes on run1, but the checker reports 57,629
+  candidate instances as dropped, which has not been traced yet (runs/run1.rst).
+- Clock trees, routing, ECO, GDS, LEF, timing views, the skew schedule and the whole sign-off run.
+- The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
+- The locked limits give `cells = 76000`, twice the specification's estimate of 38,000.
+
+## Using the repository
+
+Tools needed: the machine's `signoff` command (the project's sign-off), Verilator, OpenROAD and the
+flow tools listed in tools/README.rst, with the sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts'
+sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in tools/.
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs' content changes |
+| `make model` | the Murphi models (needs Debian's rumur) |
+| `make checks`, `make xcheck` | the project's own checks of the targets that the sign-off command does not measure |
+| `make picture` | the README picture from the placed layout |
+
+`build/` should be a link to a folder outside the checkout (for example under /var/cache).
