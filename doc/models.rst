@@ -139,6 +139,18 @@ What it leaves out
 - A parser stall lets the model choose the stalled word's event again. This
   adds behaviours and loses none.
 
+The RTL differs from this model in three ways that were not modelled again:
+
+- It has no copy of the save buffer. The evicted assembly buffer is the save
+  buffer.
+- A header whose connection is being saved takes the buffer back and cancels
+  the rest of the save, where the model lets the save finish.
+- A reload holds the cell's first word until the partial minicell is back,
+  where the model holds only a completing minicell.
+
+The bench run aba_bypass covers these cases on the RTL, but the model's proof of
+ownership and data does not extend to them.
+
 Rules for the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
