@@ -72,14 +72,22 @@ set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 # Chains 0 to 6 are clocked by clk_core, 7 by clk_cell, 8 by clk_pkt and 9 by clk_ring. The
 # tester gets a fifth of the core period on each side of every chain.
 set core_clock [at_mean_arrival clk_core]
-set_input_delay {*}$core_clock 2.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_clock 2.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$cell_clock 2.4 [get_ports scan_in[7]]
-set_output_delay {*}$cell_clock 2.4 [get_ports scan_out[7]]
-set_input_delay {*}$pkt_clock 2.4 [get_ports scan_in[8]]
-set_output_delay {*}$pkt_clock 2.4 [get_ports scan_out[8]]
-set_input_delay {*}$ring_clock 2.4 [get_ports scan_in[9]]
-set_output_delay {*}$ring_clock 2.4 [get_ports scan_out[9]]
+set_input_delay {*}$core_clock -max 2.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_clock -max 2.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$cell_clock -max 2.4 [get_ports scan_in[7]]
+set_input_delay {*}$cell_clock -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$cell_clock -max 2.4 [get_ports scan_out[7]]
+set_output_delay {*}$cell_clock -min 0.0 [get_ports scan_out[7]]
+set_input_delay {*}$pkt_clock -max 2.4 [get_ports scan_in[8]]
+set_input_delay {*}$pkt_clock -min 0.0 [get_ports scan_in[8]]
+set_output_delay {*}$pkt_clock -max 2.4 [get_ports scan_out[8]]
+set_output_delay {*}$pkt_clock -min 0.0 [get_ports scan_out[8]]
+set_input_delay {*}$ring_clock -max 2.4 [get_ports scan_in[9]]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports scan_in[9]]
+set_output_delay {*}$ring_clock -max 2.4 [get_ports scan_out[9]]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports scan_out[9]]
 
 # RESETS
 # Each reset port is asserted asynchronously and released through the reset synchronizer of its

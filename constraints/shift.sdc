@@ -45,14 +45,22 @@ set core_clock [at_mean_arrival clk_core]
 set cell_clock [at_mean_arrival clk_cell]
 set pkt_clock [at_mean_arrival clk_pkt]
 set ring_clock [at_mean_arrival clk_ring]
-set_input_delay {*}$core_clock 8.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_clock 8.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$cell_clock 8.0 [get_ports scan_in[7]]
-set_output_delay {*}$cell_clock 8.0 [get_ports scan_out[7]]
-set_input_delay {*}$pkt_clock 8.0 [get_ports scan_in[8]]
-set_output_delay {*}$pkt_clock 8.0 [get_ports scan_out[8]]
-set_input_delay {*}$ring_clock 8.0 [get_ports scan_in[9]]
-set_output_delay {*}$ring_clock 8.0 [get_ports scan_out[9]]
+set_input_delay {*}$core_clock -max 8.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_clock -max 8.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$cell_clock -max 8.0 [get_ports scan_in[7]]
+set_input_delay {*}$cell_clock -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$cell_clock -max 8.0 [get_ports scan_out[7]]
+set_output_delay {*}$cell_clock -min 0.0 [get_ports scan_out[7]]
+set_input_delay {*}$pkt_clock -max 8.0 [get_ports scan_in[8]]
+set_input_delay {*}$pkt_clock -min 0.0 [get_ports scan_in[8]]
+set_output_delay {*}$pkt_clock -max 8.0 [get_ports scan_out[8]]
+set_output_delay {*}$pkt_clock -min 0.0 [get_ports scan_out[8]]
+set_input_delay {*}$ring_clock -max 8.0 [get_ports scan_in[9]]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports scan_in[9]]
+set_output_delay {*}$ring_clock -max 8.0 [get_ports scan_out[9]]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports scan_out[9]]
 
 # FUNCTIONAL PORTS
 # Not used while shifting; they keep a fifth of the period so that no path is left untimed.
@@ -62,12 +70,18 @@ set pkt_inputs [get_ports {pkt_in_valid pkt_in_data[*] pkt_in_sop pkt_in_eop pkt
 set pkt_outputs [get_ports {pkt_in_ready pkt_out_valid pkt_out_data[*] pkt_out_sop pkt_out_eop pkt_out_odd}]
 set ring_inputs [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
-set_input_delay {*}$cell_clock 8.0 $cell_inputs
-set_output_delay {*}$cell_clock 8.0 $cell_outputs
-set_input_delay {*}$pkt_clock 8.0 $pkt_inputs
-set_output_delay {*}$pkt_clock 8.0 $pkt_outputs
-set_input_delay {*}$ring_clock 8.0 $ring_inputs
-set_output_delay {*}$ring_clock 8.0 $ring_outputs
+set_input_delay {*}$cell_clock -max 8.0 $cell_inputs
+set_input_delay {*}$cell_clock -min 0.0 $cell_inputs
+set_output_delay {*}$cell_clock -max 8.0 $cell_outputs
+set_output_delay {*}$cell_clock -min 0.0 $cell_outputs
+set_input_delay {*}$pkt_clock -max 8.0 $pkt_inputs
+set_input_delay {*}$pkt_clock -min 0.0 $pkt_inputs
+set_output_delay {*}$pkt_clock -max 8.0 $pkt_outputs
+set_output_delay {*}$pkt_clock -min 0.0 $pkt_outputs
+set_input_delay {*}$ring_clock -max 8.0 $ring_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
+set_output_delay {*}$ring_clock -max 8.0 $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
 # RESETS
 # The reset ports still reach the reset synchronizers' own flops asynchronously.
