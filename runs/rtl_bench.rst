@@ -70,7 +70,7 @@ passed. The survivors:
    survivor 101 (control): rtl/bundle_matcher.sv:402: '!conn_bad' stuck at 1
    survivor 102 (control): rtl/bundle_mux.sv:781: 'closing_bundle == scan1_bundle' inverted
 
-Commit 8e58119 answers survivors 6 and 25 with better tests: the ring run reads back every
+Commit 8e58119 aims at survivors 6 and 25 with better tests: the ring run reads back every
 bundle's MATCH_CFG entry with its own value, and drives bytes on the idle ring cycles across a
 ring reset while checking that the output stays zero. The second check was seen to fail on a copy
 of the ring node without the reset of its pass-through data. The others need a page allocated
@@ -78,3 +78,10 @@ twice under pool pressure (3), a power-up state other than zero in the simulator
 spare-descriptor pick with more than half of the descriptors in use (26), a connection byte of 64
 or more in a packet whose other checks pass (101), and a timer expiry in the cycle its bundle is
 closed (102). They are open.
+
+The same run at 14588a8, with those tests in, caught 25 of 30: survivor 6 is now caught, survivor
+25 still survives. The new ring check fails on our own copy of the ring node without the reset,
+where the register holds during the reset, but the sign-off command's mutant drops the reset so
+that the register keeps shifting, and the ring run still passes with it (run 25 of
+build/lead/fn2). We have not found why; the row amux:mutants:all in signoff/pending carries the
+figure.
