@@ -694,6 +694,22 @@ module amux_tb;
     #(3000.0);
     check_counters("pool_reserve");
     check_reg(REG_FREE_PAGES, 32'd128, "FREE_PAGES after the drain");
+
+    // tiny packets close by timer while the MAC is stopped, so that every closed-packet
+    // descriptor is taken and freed again in a new order
+    reg_write(REG_TICK_DIV, 32'd9);
+    reg_write(REG_BUNDLE_TIMEOUT, 32'd2);
+    u_pkt_out.mode = 2;
+    sb.li_min = 0;
+    sb.fwd_budget = 96;
+    wait_forward_idle();
+    #(20000.0);
+    u_pkt_out.mode = 0;
+    stop_traffic();
+    wait_delivered(150000.0, "pool after the descriptor run");
+    #(3000.0);
+    check_counters("pool_reserve descriptors");
+    check_reg(REG_FREE_PAGES, 32'd128, "FREE_PAGES after the descriptor run");
   endtask
 
   // RUN: CELLS A, B, A
