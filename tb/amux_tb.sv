@@ -682,6 +682,8 @@ module amux_tb;
     end
     reg_read(REG_FREE_PAGES, value);
     sb.note($sformatf("free pages with the MAC stopped: %0d", value));
+    // an append waits only for a page that is not there, so the pool must be empty by now
+    if (value != 0) sb.fail($sformatf("%0d pages free while appends wait for a page", value));
     u_pkt_out.mode = 1;
     u_pkt_out.ready_percent = 50;
     #(20000.0);
