@@ -83,5 +83,11 @@ The same run at 14588a8, with those tests in, caught 25 of 30: survivor 6 is now
 25 still survives. The new ring check fails on our own copy of the ring node without the reset,
 where the register holds during the reset, but the sign-off command's mutant drops the reset so
 that the register keeps shifting, and the ring run still passes with it (run 25 of
-build/lead/fn2). We have not found why; the row amux:mutants:all in signoff/pending carries the
-figure.
+build/lead/fn2). We have not found why.
+
+Commit 826b9c1 answers survivor 3: an append waits only when no page is left, so the pool-reserve
+run now fails if FREE_PAGES is not zero with the MAC stopped and appends waiting. The check fails
+on a copy of the free map with the compare of one page inverted. The run at that commit
+(build/lead/fn3) caught 26 of 30 over all modules (86.7%, at least 85% needed) and 18 of 20 in
+control logic (90%, at least 70% needed), so the mutants check passes. Survivors 11, 17, 25 and 26
+over all modules and 101 and 102 in control logic remain.

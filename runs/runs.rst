@@ -58,3 +58,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - 48,074 cells, 3.54 mm2, 51%
      - run1.rst
+   * - ci1
+     - 9d1bcba
+     - placement (landing test)
+     - +2.291
+     - 0.000
+     - none
+     - none
+     - none
+     - 48,074 cells
+     - run1.rst

@@ -25,7 +25,7 @@ Figures come from commit 8e58119 unless a row says otherwise. "Run" names the re
 | ingress cells | at most 26 clk_cell cycles per cell | 26.000 | bench run workload | met |
 | egress cells | at most 26 clk_cell cycles per cell | 26.000 | bench run workload | met |
 | line and branch coverage | 90% | passed | signoff `--only coverage` | met |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30 before the two new tests; control passed | signoff `--only mutants` | open |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 18 of 20 in control (commit 826b9c1) | signoff `--only mutants` | met |
 | cells after synthesis | about 38,000 (BUNDLES 16 to 48) | 48,074 at BUNDLES 16 | run1 | over, see below |
 | setup at ss_100C_1v60, placed, ideal clocks | clk_core slack no worse than -0.6 ns | clk_core +2.27 ns, others met | run1 | met |
 | half-cycle SRAM read slack at placement | positive | +2.53 ns (ideal clocks, no offset) | run1 | met |
@@ -43,13 +43,15 @@ Closed:
 - The specification, the interface description and the design review table (doc/).
 - Both Murphi models (`make model`, run outside CI), doc/models.rst.
 - The whole RTL at full size and the self-checking testbench with its reference model. All twelve
-  runs pass, and both throughput figures are at 26.000.
+  runs pass, both throughput figures are at 26.000, coverage and mutants pass.
+- The landing test: `bash .ci/run` on a clean clone with an empty HOME took about 11 minutes at
+  commit 9d1bcba and passed all six steps.
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan insertion and
   placement, with placed timing inside the 5% mark at ss.
 
 Open:
-- Mutants: 24 of 30 were caught before the two tests added in 8e58119; the survivors and the reason
-  for each are listed in runs/rtl_bench.rst.
+- Six mutants survive the bench (four over all modules, two in control logic); the check passes, and
+  runs/rtl_bench.rst lists each with what a test would need.
 - Equivalence of the placed netlist with the RTL passes on run1, but the checker reports 57,629
   candidate instances as dropped, which has not been traced yet (runs/run1.rst).
 - Clock trees, routing, ECO, GDS, LEF, timing views, the skew schedule and the whole sign-off run.
