@@ -374,7 +374,8 @@ checksum (the ones'-complement sum of the ten header words must be 0xFFFF), at l
 a UDP destination port equal to MATCH_CFG of an enabled bundle. No other field is checked. The
 packet is then parsed up to its IPv4 total length, and bytes after it (Ethernet padding) are
 ignored. The 4-byte control word is skipped, and the entries that follow are split into minicells.
-Each minicell's HEC and LI are checked, and a minicell is passed on to its connection only when all
+Each minicell's HEC, CID and LI are checked (CID 0 would read as padding in a cell, so it counts
+as a header error), and a minicell is passed on to its connection only when all
 of its bytes have arrived.
 
 cell_packer builds one cell at a time per connection:
@@ -919,7 +920,7 @@ Malformed input
    * - connection byte of 64 or more
      - rest of the packet dropped
      - BAD_ENTRY
-   * - minicell header with a bad HEC, or LI 45 to 63, in a packet
+   * - minicell header with a bad HEC, CID 0, or LI 45 to 63, in a packet
      - rest of the packet dropped
      - HDR_ERRORS (0x4103)
    * - minicell cut short by eop or by the total length

@@ -546,7 +546,7 @@ package amux_ref_pkg;
           counts[CNT_CUT_MINICELLS]++;
           break;
         end
-        if (!header_ok(p[pos+1], p[pos+2], p[pos+3])) begin
+        if (p[pos+1] == 8'h00 || !header_ok(p[pos+1], p[pos+2], p[pos+3])) begin
           counts[CNT_MATCH_HDR_ERRORS]++;
           break;
         end

@@ -521,7 +521,8 @@ module bundle_matcher #(
   assign stage_ready  = !stage_valid || !stage_end || (queue_count != 2'd2);
   assign stage_commit = stage_valid && stage_ready;
   assign stage_live   = stage_commit && stage_payload && !stage_stop;
-  assign hec_bad      = stage_header && (hec_expected != stage_hec[4:0]);
+  // A CID 0 minicell would read as padding once packed into a cell, so it counts as a bad header.
+  assign hec_bad      = stage_header && ((hec_expected != stage_hec[4:0]) || (stage_cid == 8'd0));
   assign header_error = stage_header && (stage_li_bad || hec_bad);
   assign push         = stage_live && stage_end && !header_error;
   assign hec_feedback = stage_live && hec_bad && !stage_final;

@@ -1210,7 +1210,7 @@ module amux_tb;
     push_packet(p);
 
     // entry faults after good minicells
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < 4; kind++) begin
       body.delete();
       for (int i = 0; i < 3; i++) begin
         m = sb.sender[i].build($urandom_range(30, 0));
@@ -1220,6 +1220,12 @@ module amux_tb;
       case (kind)
         0: m = sb.sender[1].build(12, 1);
         1: m = sb.sender[1].build($urandom_range(63, 45));
+        3: begin
+          // CID 0 with a good HEC, which a cell would read as padding
+          m = sb.sender[1].build(12);
+          m[0] = 8'h00;
+          m[2][4:0] = hec5(8'h00, m[1][7:2], {m[1][1:0], m[2][7:5]});
+        end
         default: m = sb.sender[1].build(12);
       endcase
       body.push_back(kind == 2 ? 8'(64 + $urandom_range(191, 0)) : 8'd1);
