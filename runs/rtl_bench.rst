@@ -91,3 +91,20 @@ on a copy of the free map with the compare of one page inverted. The run at that
 (build/lead/fn3) caught 26 of 30 over all modules (86.7%, at least 85% needed) and 18 of 20 in
 control logic (90%, at least 70% needed), so the mutants check passes. Survivors 11, 17, 25 and 26
 over all modules and 101 and 102 in control logic remain.
+
+CID 0 in a received bundle
+--------------------------
+
+The matcher passed an entry whose minicell had CID 0 and a good HEC on to the packer, where it reads
+as padding in the cell and the far end loses the rest of the cell. We added the case to the
+truncated run before changing the RTL, and it failed:
+
+::
+
+   BENCH ERROR at 71882.9 ns: cell_out: conn 1 padding byte 29 is 31
+   BENCH ERROR at 193867.8 ns: truncated: MATCHER HDR_ERRORS reads 2, expected 3
+
+The matcher now counts CID 0 with the HEC errors and drops the rest of the packet (23d3ebd). The
+truncated run passes on seeds 1 to 3, the reverse-path unit bench passes at 16, 32 and 48 bundles,
+and the sign-off function checks pass (build/lead/fn4: mutants 26 of 30 and 18 of 20, the same
+survivors).
