@@ -11,6 +11,12 @@ gds = "build/amux/final/amux.gds"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model.sv"]
 
+# The macro view limits address and mask slew to 0.04 ns, which no cell drives; the constraints
+# hold these pins to the data-path limit of clk_core instead.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is below what any kit cell drives"
+
 # MODES
 [[mode]]
 name = "func"
