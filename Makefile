@@ -1,4 +1,4 @@
-BUNDLES ?= 32
+BUNDLES ?= 16
 RTL_DIR ?= rtl
 BUILD_DIR ?= build/amux
 DIE_OUTLINE ?=
