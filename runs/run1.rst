@@ -1,8 +1,10 @@
-run1: placement at BUNDLES 16
-=============================
+run1: placement, built at BUNDLES 32
+====================================
 
 run1 is `make place` with `BUILD_DIR=build/run1` at commit 8e58119, four threads. It is the first
-placement of the RTL after the throughput fixes and the figure source of the README.
+placement of the RTL after the throughput fixes. The Makefile then passed BUNDLES 32 to synthesis
+by default, although the top level is set to 16, so run1 is the 32-bundle block; run2 repeats it
+at 16.
 
 Synthesis gave 48,074 cells, 16,920 of them registers. Floorplan, power grid, scan swap, global
 placement with chain stitching, repair at both corners and detailed placement took 80 s in all.

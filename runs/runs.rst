@@ -50,7 +50,7 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - sizing.rst
    * - run1
      - 8e58119
-     - placement, BUNDLES 16
+     - placement, BUNDLES 32 (Makefile default then)
      - +2.274
      - 0.000
      - none
@@ -60,7 +60,7 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - run1.rst
    * - ci1
      - 9d1bcba
-     - placement (landing test)
+     - placement (landing test), BUNDLES 32
      - +2.291
      - 0.000
      - none
@@ -68,3 +68,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - 48,074 cells
      - run1.rst
+   * - run2
+     - 7454bbb
+     - placement, BUNDLES 16
+     - +0.914
+     - 0.000
+     - none
+     - none
+     - none
+     - 42,013 cells, 3.45 mm2, 51%
+     - run2.rst

@@ -33,5 +33,5 @@ path is a read through the 64-entry CONN_CFG table. In run1, at BUNDLES 16 and w
 the worst clk_core endpoint has +2.27 ns; we did not trace which change removed the earlier miss.
 
 The throughput fixes of commit 4f61f99 added an output queue to cell_packer and bypasses to the
-extractor, which took the count at BUNDLES 16 to 48,074 (run1). The specification's estimate of
-38,000 cells is not met; the excess is listed as open in the README.
+extractor. At BUNDLES 32 the count is then 48,074 (run1); the count at 16 is in run2. The
+specification's estimate of 38,000 cells is not met; the excess is listed as open in the README.
