@@ -44,8 +44,9 @@ Closed:
 - Both Murphi models (`make model`, run outside CI), doc/models.rst.
 - The whole RTL at full size and the self-checking testbench with its reference model. All twelve
   runs pass, both throughput figures are at 26.000, coverage and mutants pass.
-- The landing test: `bash .ci/run` on a clean clone with an empty HOME takes about 11 minutes and
-  passed all six steps at commits 9d1bcba and 23d3ebd (both then built BUNDLES 32 by default).
+- The landing test: `bash .ci/run` on a clean clone with an empty HOME takes about 11 minutes. It
+  passed all six steps at commit dc808a4 with BUNDLES 16, and gave run2's figures again (42,013
+  cells, clk_core +0.914 ns), so the flow repeats exactly at four threads.
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan insertion and
   placement, with placed timing inside the 5% mark at ss, and a placed netlist proved equal to the RTL.
 
