@@ -10,6 +10,7 @@ SYNTH_STEP = DESIGN_TOP=amux SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) BUNDLES=$
 # LAYOUT
 # laypnr runs the flow's OpenROAD Tcl, one stage a run.
 LAYOUT_STEP = laypnr -threads $(THREADS) -no_splash -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # EQUIVALENCE
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build folder with

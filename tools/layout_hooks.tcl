@@ -1,0 +1,31 @@
+# LAYOUT HOOKS
+# The flow's stages call these for the steps where laypnr's own options are used. flow/setup.tcl
+# sources this file from LAYOUT_HOOKS, which tools.mk sets.
+
+# Timing-driven placement that times the ports against the clock latency still to come.
+proc place_cells {density args} {
+  global_placement -timing_driven -virtual_cts -density $density {*}$args
+}
+
+# Slew, load and fanout repair that also covers ports under case analysis, such as scan_en.
+proc repair_limits {} {
+  repair_design -case_ports
+}
+
+# The tree builder spends skew on timing unless the skew is bounded.
+proc build_clock_trees {root buffers max_skew} {
+  clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew
+}
+
+# Counts the routing rule violations left in the design and writes them to a file.
+proc report_route_violations {file} {
+  detailed_route -check_only -output_drc $file
+}
+
+# Repair on extracted wires: each round is routed and extracted again, and a round that makes
+# timing worse is taken back.
+proc repair_routed {rules rounds setup_margin hold_margin bottom top} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
