@@ -9,17 +9,17 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 # FIRST PLACEMENT
 # Places the unstitched design, so that the chains can follow the cells. The cells fill a
-# sixth of the free area; a density of 0.65 keeps each unit together, where 0.5 left the
-# first placements over a nanosecond further from the core clock.
-set place_density 0.65
-global_placement -timing_driven -virtual_cts -density $place_density
+# sixth of the free area. A density of 0.65 packed the center band and both lanes, and global
+# routing overflowed by 10,492; at 0.45 it was 7,129, and placed slack rose from 0.91 to 1.79 ns.
+set place_density 0.45
+place_cells $place_density
 
 # SCAN CHAINS
 set scan_step stitch
 source flow/scan.tcl
 
 # PLACEMENT
-global_placement -incremental -timing_driven -virtual_cts -density $place_density
+place_cells $place_density -incremental
 
 # The floorplan's regions guide global placement only. The legalizer treats a region as a
 # fence for every other cell, which pushed the gates of the regions' registers hundreds of
@@ -84,15 +84,15 @@ unset_propagated_clock [all_clocks]
 # Slew, load and fanout at every corner, the scan enable's tree included, then setup.
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 repair_timing -setup -setup_margin 0.0
-repair_design -case_ports
+repair_limits
 detailed_placement
 
 # A second setup repair on the legal placement closes much of what legalization moved.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
-repair_design -case_ports
+repair_limits
 detailed_placement
 check_placement -verbose
 
@@ -105,16 +105,16 @@ report_design_area > $report.area.txt
 check_setup -verbose > $report.check_setup.txt
 report_worst_slack -max -digits 3 > $report.wns.txt
 report_tns -digits 3 >> $report.wns.txt
-report_checks -path_delay max -format end -group_path_count 1 -scene $slow_corner -digits 3 > $report.groups.txt
+report_checks -path_delay max -format end -group_path_count 1 -scenes $slow_corner -digits 3 > $report.groups.txt
 foreach clock {clk_core clk_cell clk_pkt clk_ring} {
-  report_checks -path_delay max -group_path_count 3 -to [get_clocks $clock] -scene $slow_corner \
+  report_checks -path_delay max -group_path_count 3 -to [get_clocks $clock] -scenes $slow_corner \
     -fields {slew cap fanout} -digits 3 > $report.setup.$clock.txt
 }
 set sram_outputs [get_pins -hierarchical {*u_macro/dout0* *u_macro/dout1*}]
 set sram_inputs [get_pins -hierarchical {*u_macro/addr* *u_macro/din0* *u_macro/wmask0* *u_macro/csb* *u_macro/web0}]
-report_checks -path_delay max -through $sram_outputs -group_path_count 5 -scene $slow_corner \
+report_checks -path_delay max -through $sram_outputs -group_path_count 5 -scenes $slow_corner \
   -fields {slew cap fanout} -digits 3 > $report.sram_read.txt
-report_checks -path_delay max -to $sram_inputs -group_path_count 5 -scene $slow_corner \
+report_checks -path_delay max -to $sram_inputs -group_path_count 5 -scenes $slow_corner \
   -fields {slew cap fanout} -digits 3 > $report.sram_inputs.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.txt
 

@@ -13,6 +13,11 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set supply_layer met5
 
+# HOOKS
+# Steps that take the layout tool's own options are wrapped in procedures of the tool's
+# folder, named by LAYOUT_HOOKS.
+source $::env(LAYOUT_HOOKS)
+
 # PATHS
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports

@@ -1,0 +1,83 @@
+source flow/setup.tcl
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# LAYOUT
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/amux.odb
+write_def $final_dir/amux.def
+write_verilog $final_dir/amux.v
+write_verilog -include_pwr_gnd -remove_cells [list $tap_master {*}$fill_masters] $final_dir/amux_pg.v
+write_abstract_lef -bloat_occupied_layers $final_dir/amux.lef
+write_sdc $final_dir/amux.sdc
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through the flops' SCD and Q to its scan output.
+# Repair may have put buffers, delay cells and inverter pairs on the way, so the search goes
+# through every cell with one input.
+proc next_scan_flop {net depth} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal] && [[$term getMTerm] getName] eq "SCD"} {
+      return [$term getInst]
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set inputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
+    }
+    if {$inputs != 1} continue
+    set out "NULL"
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} { set out [$pin getNet] }
+    }
+    if {$out eq "NULL"} continue
+    set found [next_scan_flop $out [expr {$depth - 1}]]
+    if {$found ne ""} {
+      return $found
+    }
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set chain_file [open $final_dir/scan_chains.txt w]
+for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set flops {}
+  set flop [next_scan_flop [$port getNet] 64]
+  while {$flop ne "" && [llength $flops] < 100000} {
+    lappend flops $flop
+    set flop [next_scan_flop [[$flop findITerm Q] getNet] 64]
+  }
+  set clock [get_name [get_property [get_pins [string map {[ \\[ ] \\]} [[lindex $flops 0] getName]]/CLK] clocks]]
+  puts $chain_file "$chain $clock [llength $flops]"
+}
+close $chain_file
+
+# PARASITICS
+# One extraction for each corner, with the sky130A rules that the corner's timing uses.
+foreach {corner rc} $corner_rc {
+  extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
+  write_spef $final_dir/amux_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $final_dir/amux_$corner.spef
+}
+
+# REPORTS
+set report $report_dir/final
+report_design_area > $report.area.txt
+report_worst_slack -max -digits 3 > $report.wns.txt
+report_worst_slack -min -digits 3 >> $report.wns.txt
+report_tns -digits 3 >> $report.wns.txt
+report_checks -path_delay max -format end -group_path_count 1 -scenes $slow_corner -digits 3 > $report.groups.txt
+report_checks -path_delay min -format end -group_path_count 1 -scenes $fast_corner -digits 3 >> $report.groups.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.txt
