@@ -83,3 +83,22 @@ check-clock-slew-bad:
 
 check-scan-shift-bad:
 	$(call expect_miss,SCAN_WORK=$(CASE_DIR)/scan scripts/scan_shift.sh tests/cases/scan_broken_chain.v tests/cases/scan_broken_chain_chains.txt,scan_shift)
+
+# IR FEED POINTS
+# The [power] sources of the sign-off configuration must match the met5 straps of the layout.
+.PHONY: check-power-sources
+check-power-sources:
+	python3 scripts/power_sources.py $(FINAL_DEF) --compare signoff/amux.toml
+
+# SIGN-OFF
+# The whole sign-off on the final layout, recorded in runs/signoff.csv, then the project's own
+# checks and their bad inputs. Every step runs; the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/amux.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	for target in checks check-power-sources checks-bad xcheck xcheck-bad; do \
+	  $(MAKE) -k --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
