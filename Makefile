@@ -23,7 +23,7 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equiv cts route final model check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place equiv cts route eco final model check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 .DELETE_ON_ERROR:
@@ -72,13 +72,13 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 floorplan: $(BUILD_DIR)/pdn.odb
 
 $(STAMP_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	$(call timed,NETLIST=$(BUILD_DIR)/synth.v $(LAYOUT_STEP) flow/floorplan.tcl,floorplan)
 
 $(STAMP_DIR)/pdn.sum: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/pdn.tcl tools/tools.mk,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sum
 	$(call timed,$(LAYOUT_STEP) flow/pdn.tcl,pdn)
@@ -87,7 +87,7 @@ $(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sum
 place: $(BUILD_DIR)/place.odb
 
 $(STAMP_DIR)/place.sum: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	$(call timed,$(LAYOUT_STEP) flow/place.tcl,place)
@@ -105,10 +105,60 @@ equiv: $(BUILD_DIR)/place.odb
 	$(call timed,$(EQUIV_NETLIST_STEP),equiv_netlist)
 	$(call timed,$(EQUIV_STEP),equiv)
 
-# LATER STAGES
-cts route final:
-	@echo "$@: not built yet"
-	@exit 1
+# CLOCK TREES
+cts: $(BUILD_DIR)/cts.odb
+
+$(STAMP_DIR)/cts.sum: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+
+$(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
+	$(call timed,$(LAYOUT_STEP) flow/cts.tcl,cts)
+
+# ROUTING
+# Global routing with repair and antenna diodes, then detailed routing and fill.
+route: $(BUILD_DIR)/route.odb
+
+$(STAMP_DIR)/route_global.sum: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/route.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+
+$(BUILD_DIR)/route_global.odb: $(STAMP_DIR)/route_global.sum
+	$(call timed,$(LAYOUT_STEP) flow/route.tcl,route_global)
+
+$(STAMP_DIR)/route.sum: $(BUILD_DIR)/route_global.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/detail.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+
+$(BUILD_DIR)/route.odb: $(STAMP_DIR)/route.sum
+	$(call timed,$(LAYOUT_STEP) flow/detail.tcl,route)
+
+# REPAIR ON THE ROUTED LAYOUT
+eco: $(BUILD_DIR)/eco.odb
+
+$(STAMP_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+
+$(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
+	$(call timed,$(LAYOUT_STEP) flow/eco.tcl,eco)
+
+# FINAL LAYOUT
+# The DEF, netlists, abstract, constraints and parasitics of each corner, then the GDS.
+FINAL_OUT := $(BUILD_DIR)/final
+final: $(FINAL_OUT)/amux.gds
+
+$(STAMP_DIR)/final.sum: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/final.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+
+$(FINAL_OUT)/amux.def: $(STAMP_DIR)/final.sum
+	$(call timed,$(LAYOUT_STEP) flow/final.tcl,final)
+
+# KLayout streams the DEF with the kit's cell layouts and the SRAM's.
+PYTHON_EXE ?= python3
+GDS_MERGE = $(PYTHON_EXE) scripts/gds_merge.py --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+  --gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  --gds $(SRAM_DIR)/gds/$(SRAM).gds
+
+$(FINAL_OUT)/amux.gds: $(FINAL_OUT)/amux.def scripts/gds_merge.py
+	$(call timed,$(GDS_MERGE) --def $< --out $@,gds)
 
 # CHECKS
 # The placed design against the floorplan and scan targets, and the same check on a floorplan
