@@ -1332,7 +1332,9 @@ package amux_ref_pkg;
               if (rev_expected[c][i].loss_event < 0 && rev_expected[c][i].position >= rev_position - 300)
                 rev_expected[c][i].loss_event = index;
           end
-          for (int b = 0; b < CONNS; b++) seq_slack[b] = 4;
+          // Each reset may use up to four numbers of a bundle. The allowance adds up over
+          // resets that pass before the bundle's next packet, which clears it.
+          for (int b = 0; b < CONNS; b++) seq_slack[b] += 4;
         end
         default: e.budget_bytes = 0;
       endcase
