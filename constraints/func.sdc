@@ -31,8 +31,9 @@ set_load 0.01 [all_outputs]
 
 # DESIGN RULES
 # The SRAM view limits address and mask slew to 0.04 ns, below what any cell drives. The flow
-# reads a copy without that limit, and the macro pins are held to this one, which covers the
-# core's data paths as the rest of that view does.
+# reads a copy without that limit. The design-wide limit is the cells' own 1.5 ns, and every
+# SRAM input lies on a clk_core data path, which is held to the 0.5 ns default of the SRAM view.
+set_max_transition 1.5 [current_design]
 set_max_transition -data_path 0.5 [get_clocks clk_core]
 
 # A fanout bound makes the resets and the scan enable, which reach thousands of flops, get

@@ -30,6 +30,7 @@ set_load 0.01 [all_outputs]
 
 # DESIGN RULES
 # Held as in functional mode; the SRAM view's own limit on address and mask pins is out of reach.
+set_max_transition 1.5 [current_design]
 set_max_transition -data_path 0.5 [get_clocks clk_core]
 
 # A fanout bound makes the resets and the scan enable, which reach thousands of flops, get

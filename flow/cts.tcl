@@ -1,9 +1,9 @@
 source flow/setup.tcl
 read_db $build_dir/place.odb
-read_sdc constraints/func.sdc
+read_constraints
 use_rc max
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -88,8 +88,9 @@ dict for {clock target} $insertion_targets {
 }
 
 # SRAM CLOCK DRIVERS
-# Each SRAM clock pin gets a clkbuf_8 fed from the nearest buffer of the clk_core tree that
-# arrives early enough, then delay cells at the pin until it is within tolerance of plan.
+# Each SRAM clock pin gets a clkbuf_8 beside a buffer of the clk_core tree that arrives early
+# enough, then delay cells at the pin until it is within tolerance of plan. The tree buffer is
+# sought close to the pin first, so that the new wire stays short and its edge sharp.
 set macro_target [expr {[dict get $achieved clk_core] + $macro_offset}]
 set tree_buffers {}
 foreach inst [$block getInsts] {
@@ -106,15 +107,19 @@ foreach term $macro_terms {
   set slack_needed 0.45
   while 1 {
     set best ""
-    set best_distance 1e12
-    foreach entry $tree_buffers {
-      lassign $entry out x y arrival
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      if {$arrival + $slack_needed + $wire_delay * $distance > $macro_target} continue
-      if {$distance < $best_distance} {
-        set best $entry
-        set best_distance $distance
+    foreach radius {250 500 1000 1e9} {
+      set best_arrival -1
+      foreach entry $tree_buffers {
+        lassign $entry out x y arrival
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > $radius} continue
+        if {$arrival + $slack_needed + $wire_delay * $distance > $macro_target} continue
+        if {$arrival > $best_arrival} {
+          set best $entry
+          set best_arrival $arrival
+        }
       }
+      if {$best ne ""} break
     }
     if {$best eq ""} {
       error "cts: no tree buffer arrives early enough for [[$term getInst] getName]/[[$term getMTerm] getName]"
@@ -155,7 +160,7 @@ set_dont_touch [get_cells [concat $pad_cells $macro_cells]]
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
 # constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 
 # REPAIR

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $build_dir/route_global.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 use_rc max
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,11 +1,10 @@
 source flow/setup.tcl
 read_db $build_dir/pdn.odb
-read_sdc constraints/func.sdc
+read_constraints
 use_rc max
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # FIRST PLACEMENT
 # Places the unstitched design, so that the chains can follow the cells. The cells fill a

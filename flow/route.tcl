@@ -1,11 +1,11 @@
 source flow/setup.tcl
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 use_rc max
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # GLOBAL ROUTE
 # Signals stay on met1 to met4; met5 holds the supply straps alone. The lower layers lose most

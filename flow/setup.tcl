@@ -56,6 +56,9 @@ set_dont_use {
 }
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+
+# conb_1 breaks npc.2 beside some cells, so it keeps a site free on each side.
+set padded_masters [list $tie_master]
 set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # PARASITICS
@@ -67,4 +70,14 @@ proc use_rc {rc} {
   global rc_rules_dir platform_dir
   set_extraction_rules_file -flow $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
   source $platform_dir/setRC.tcl
+}
+
+# CONSTRAINTS
+# Shift mode times every input from 0 ns, below the 0.4 ns minimum of the functional cell
+# interface. The stages read the functional constraints with those inputs from 0 ns as well, so
+# that hold repair covers both modes.
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+  set inputs [get_ports {cell_in_valid cell_in_data[*] cell_in_soc cell_in_conn[*] cell_out_ready}]
+  set_input_delay {*}[at_mean_arrival clk_cell] -min 0.0 $inputs
 }
