@@ -1,7 +1,9 @@
 BUNDLES ?= 16
 RTL_DIR ?= rtl
 BUILD_DIR ?= build/amux
-DIE_OUTLINE ?=
+# The outline was fixed at RTL freeze: 45% of the die for the synthesized cells and macros
+# (525,978 and 2,560,846 um2), a 5:1 strip, snapped to the site and row grid.
+DIE_OUTLINE ?= 5856.72 1172.32
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow

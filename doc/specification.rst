@@ -283,6 +283,33 @@ The height holds two macro rows (833 um) with two lanes of about 100 um and a ce
 is 2,912 um, so each row leaves one end of the strip open for logic. The outline is fixed at RTL
 freeze from the measured cell area.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section, with BUNDLES at 16. Synthesis gives
+42,004 cells with 525,978 um² of standard-cell area. With the 2,560,846 um² of the macros at 45%
+utilization, a 5:1 strip and the site and row grid, the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - width (um)
+     - height (um)
+     - area (mm²)
+   * - die
+     - 5,856.72
+     - 1,172.32
+     - 6.866
+   * - core
+     - 5,845.68
+     - 1,161.44
+     - 6.789
+
+The Makefile sets this outline (``DIE_OUTLINE``), so a later change of cell area no longer moves
+it. From now on an RTL change needs a reason from a report, a review or a failing test, and the
+commit that makes it states that reason.
+
 ::
 
    north edge   pkt_in_*, pkt_out_*, clk_pkt (east third)
