@@ -78,3 +78,23 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - 42,013 cells, 3.45 mm2, 51%
      - run2.rst
+   * - signoff1
+     - 46cad3d
+     - whole sign-off on the routed layout, BUNDLES 16
+     - +0.019 (sign-off, all modes and corners)
+     - 0.000
+     - -0.020 (shift, ff)
+     - 7,129 at global route, 0 after detailed routing
+     - 12 markers (ct.1_b 10, npc.2 2)
+     - 42,004 cells, 0.86 mm2 of cells, 51%
+     - signoff1.rst
+   * - signoff2
+     - 9618f5e
+     - whole sign-off on the routed layout, BUNDLES 16
+     - -0.058 (sign-off, one SRAM read)
+     - -0.058
+     - +0.054
+     - 7,392 at global route, 0 after detailed routing
+     - 1 marker (npc.2)
+     - 42,004 cells, 0.88 mm2 of cells, 51.7%
+     - signoff2.rst

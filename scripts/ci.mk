@@ -37,3 +37,9 @@ picture: $(BUILD_DIR)/place.def $(SRAM_LEF)
 	LAYOUT_DEF=$(BUILD_DIR)/place.def SRAM_LEF=$(SRAM_LEF) PICTURE=$(BUILD_DIR)/place_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert $(BUILD_DIR)/place_full.png -resize 1400x -colors 64 doc/img/placement.png
+
+# The routed picture comes from the final DEF in the same way.
+picture-final: $(FINAL_OUT)/amux.def $(SRAM_LEF)
+	LAYOUT_DEF=$(FINAL_OUT)/amux.def SRAM_LEF=$(SRAM_LEF) PICTURE=$(BUILD_DIR)/final_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(BUILD_DIR)/final_full.png -resize 1400x -colors 64 doc/img/routed.png

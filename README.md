@@ -6,61 +6,84 @@ for the Ethernet MAC, and turns the bundles that come back into cells again. It 
 `amux`, in sky130hd: four asynchronous clocks (clk_core at 83.33 MHz), nine 512x32 SRAM macros and
 about 42,000 standard cells after synthesis, placed in a 5:1 strip between its two neighbours.
 
-![Placement of amux](doc/img/placement.png)
+![Routed layout of amux](doc/img/routed.png)
 
-The picture is the placed layout of run `run2` (commit 7454bbb, `make place`, then `make picture`).
-The north row holds the page pool and the template store, the south row the partial-minicell and
-partial-cell stores.
+The picture is the routed layout of run `signoff2` (commit 9618f5e, `make final`, then
+`make picture-final`). The north row holds the page pool and the template store, the south row
+the partial-minicell and partial-cell stores; the clock root is east of the south row.
 
-**The block is not signed off.** It has been taken through synthesis and placement; clock trees,
-routing, GDS and the whole sign-off run are the next work.
+**The block is not signed off.** It has been taken through every stage to GDS, and the whole
+sign-off has run on the routed layout in both modes at every corner (signoff2: 23 checks pass, six
+fail). The misses are listed below and in signoff/pending, each with its figure.
 
 ## Targets and results
 
-Layout figures come from run2 at commit 7454bbb, function figures from the sign-off run at 23d3ebd. "Run" names the record in `runs/`.
+Figures come from run signoff2 at commit 9618f5e (`make signoff`: the sign-off command and the
+project's checks on the final layout) unless the row names another run. "Run" names the record in
+`runs/`. Timing is at ss_100C_1v60 with extracted parasitics, 5% OCV and the locked uncertainty.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| bench, 12 runs on the RTL | BENCH PASS | 12 of 12 pass | signoff `--only design,bench` | met |
-| ingress cells | at most 26 clk_cell cycles per cell | 26.000 | bench run workload | met |
-| egress cells | at most 26 clk_cell cycles per cell | 26.000 | bench run workload | met |
-| line and branch coverage | 90% | passed | signoff `--only coverage` | met |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 18 of 20 in control | signoff `--only mutants` | met |
-| cells after synthesis | about 38,000 (BUNDLES 16 to 48) | 42,013 at BUNDLES 16 | run2 | over, see below |
-| setup at ss_100C_1v60, placed, ideal clocks | clk_core slack no worse than -0.6 ns | clk_core +0.914 ns, others met | run2 | met |
-| half-cycle SRAM read slack at placement | positive | +2.50 ns (ideal clocks, no offset; estimate) | run2 | met |
-| utilization after placement | 45% start | 51% | run2 | noted |
-| placed netlist equal to the RTL | proved | EQUIVALENT, scan_en held at 0 | run2 | met, see runs/run1.rst |
-| insertion delay, skew, offsets, hold buffers, IR drop, DRC, LVS | specification's Targets | not measured | none | open |
+| bench, 12 runs on the RTL | all pass | 12 of 12, and 24 of 24 on the synthesized and final netlists | signoff2 | met |
+| ingress and egress cells | at most 26 clk_cell cycles per cell | 26.000 and 26.000 | signoff2 | met |
+| line and branch coverage | 90% | 98.4% and 97.3% | signoff2 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 18 of 20 | signoff2 | open |
+| cells after synthesis | about 38,000 | 42,004 at BUNDLES 16 | signoff2 | over, see below |
+| setup, every mode and corner | slack not negative | -0.058 ns on one half-cycle SRAM read, all else met | signoff2 | open |
+| hold, every mode and corner | slack not negative | +0.054 ns | signoff2 | met |
+| slew, capacitance and fanout | Liberty's and the constraints' | 23 pins over 0.5 ns at ss | signoff2 | open |
+| clock pin slew at typical | 150 ps | 194.7 ps, 17 pins over | signoff2 | open |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others | 4.530, 3.075 (clk_cell), 4.028 (clk_pkt), 3.019 (clk_ring) | signoff2 | open for clk_core and clk_pkt |
+| skew within a domain, every corner | 0.6 ns | 0.506 ns clk_core at ss, 0.392 ns the most of the others | signoff2 | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 16 of 18 within, u_pool.g_ram[2] and [3] clk1 +0.162 and +0.444 ns off | signoff2 | open |
+| hold buffers | under 8% of standard-cell area | 0.80% | signoff2 | met |
+| static IR drop | 3% per rail | 1.14% (20.5 mV) | signoff2 | met |
+| DRC (kit deck) and LVS | clean | 1 npc.2 marker; LVS clean | signoff2 | open |
+| antenna | clean | 1 net into an SRAM data pin | signoff2 | open |
+| routing | no open, short or rule violation | clean, 5.94 m of wire | signoff2 | met |
+| crossings, equivalence, structure | pass | pass (4,327 crossings under 7 schemes) | signoff2 | met |
+| utilization | 45% at the start | 51.7% of the core, macros included | signoff2 | noted |
 
 The cell count is over the specification's estimate at the smallest accepted BUNDLES. The bundle
 state, the closed-packet queues and the page links are flops, and the two packet FIFOs hold 32
 words each in flops; runs/sizing.rst gives the figures by unit.
 
+Flat timing across a hierarchy does not apply: the block is one flat level with no hardened
+partition, and sign-off times it flat.
+
 ## What is closed and what is open
 
 Closed:
-- The specification, the interface description and the design review table (doc/).
-- Both Murphi models (`make model`, run outside CI), doc/models.rst.
-- The whole RTL at full size and the self-checking testbench with its reference model. All twelve
-  runs pass, both throughput figures are at 26.000, coverage and mutants pass.
-- The landing test: `bash .ci/run` on a clean clone with an empty HOME takes about 11 minutes. It
-  passed all six steps at commit dc808a4 with BUNDLES 16, and gave run2's figures again (42,013
-  cells, clk_core +0.914 ns), so the flow repeats exactly at four threads.
-- Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan insertion and
-  placement, with placed timing inside the 5% mark at ss, and a placed netlist proved equal to the RTL.
+- The specification, the interface description and the design review table (doc/), both Murphi
+  models (`make model`, run outside CI) and doc/models.rst.
+- The whole RTL at full size, frozen with the outline (doc/specification.rst, "RTL freeze": die
+  5,856.72 x 1,172.32 um, core 5,845.68 x 1,161.44 um), and the self-checking testbench with its
+  reference model. All twelve runs pass on the RTL and on both netlists.
+- The flow from synthesis to GDS: scan insertion and stitching, placement, clock trees with the
+  SRAM offsets, global and detailed routing, antenna diodes, repair on extracted wires, fill, the
+  final DEF, netlists, LEF abstract, per-corner SPEF and the GDS streamed by KLayout.
+- The whole sign-off and the project's checks (`make signoff`), run twice on the routed layout
+  (runs/signoff1.rst, runs/signoff2.rst, runs/signoff.csv by `--record`).
+- Skew within every domain at every corner, hold buffers, IR drop, LVS, routing, crossings and
+  equivalence.
+- The landing test: `bash .ci/run` on a clean clone with an empty HOME (about 12 minutes).
 
 Open:
-- Six mutants survive the bench (four over all modules, two in control logic); the check passes, and
-  runs/rtl_bench.rst lists each with what a test would need.
-- Equivalence of the placed netlist with the RTL passes on run2, but the checker reports 55,476
-  candidate instances as dropped, which has not been traced yet (runs/run1.rst). The job also
-  takes an X of the RTL as either value, because some reads in the RTL run past the end of an array.
-- The planned -0.5 ns macro clock offset is kept, although run2 shows that a zero offset leaves more
-  margin on the macro inputs; the first clock-tree run decides (runs/run2.rst).
-- Clock trees, routing, ECO, GDS, LEF, timing views, the skew schedule and the whole sign-off run.
+- Insertion delay on clk_core (4.53 ns against 3.5) and clk_pkt (4.03 against 3.0). The tree
+  builder's trees are 11 to 16 stages of 0.3 to 0.5 ns at ss and vary by a nanosecond between
+  placements; trials with other settings and a hand-built trunk were slower (runs/signoff1.rst).
+- One setup miss of 58 ps on a half-cycle SRAM read, 23 slew misses on long nets, 17 register
+  clock pins over 150 ps at typical, one antenna fault into an SRAM data pin, one npc.2 marker and
+  two SRAM clock offsets that moved during the last repair. runs/signoff2.rst gives the cause of
+  each and the next fixes.
+- Mutants: 25 of 30 caught. Mutant 8 (the receive FIFO's ready level) survives since the
+  reference model's sequence allowance became cumulative; four registers without reset survive as
+  before (runs/rtl_bench.rst).
+- Equivalence of the placed netlist with the RTL passes, but the checker reports candidate
+  instances as dropped, which has not been traced yet (runs/run1.rst).
 - The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
 - The locked limits give `cells = 76000`, twice the specification's estimate of 38,000.
+- Timing views (Liberty per corner) of the block are not written yet; the LEF abstract is.
 
 ## Using the repository
 
@@ -71,9 +94,10 @@ sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in too
 | command | what it does |
 |---|---|
 | `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages to the final DEF and GDS in `build/amux/final`, each redone only when its inputs' content changes |
+| `make signoff` | every stage, then the whole sign-off (`signoff run signoff/amux.toml --record`) and the project's checks with their bad inputs |
+| `make checks`, `make xcheck` | the project's own checks of the targets that the sign-off command does not measure: insertion and skew, the skew schedule, hold buffers, clock slew, utilization, the scan shift through every chain, and the four-state reset simulation |
 | `make model` | the Murphi models (needs Debian's rumur) |
-| `make checks`, `make xcheck` | the project's own checks of the targets that the sign-off command does not measure |
-| `make picture` | the README picture from the placed layout |
+| `make picture`, `make picture-final` | the pictures of the placed and the routed layout |
 
 `build/` should be a link to a folder outside the checkout (for example under /var/cache).
