@@ -1308,6 +1308,28 @@ module amux_tb;
     wait_reverse_idle();
     reg_write(REG_TICK_DIV, 32'd0);
     wait_delivered(30000.0, "truncated");
+
+    // Runs of one-beat runts between short packets while a slow ATM neighbor keeps the packet
+    // ingress FIFO near full. Each runt is a whole FIFO word, so the FIFO fills at a word a beat
+    // rather than one every two beats, and a beat taken without room shows as a runt missing
+    // from PKT_DROPPED.
+    u_cell_out.mode = 1;
+    u_cell_out.ready_percent = 50;
+    u_pkt_in.stall_cycles = 0;
+    u_pkt_in.measure = 1;
+    for (int i = 0; i < 40; i++) begin
+      push_packet(sb.make_packet(i % 4, 30, 90).data);
+      repeat ($urandom_range(16, 4)) begin
+        octets_t runt;
+        repeat ($urandom_range(2, 1)) runt.push_back(8'($urandom));
+        push_packet(runt);
+      end
+    end
+    wait_reverse_idle();
+    u_pkt_in.measure = 0;
+    if (u_pkt_in.stall_cycles == 0) sb.fail("pkt_in_ready never fell while runts arrived");
+    u_cell_out.mode = 0;
+    wait_delivered(40000.0, "runts");
     #(3000.0);
     check_counters("truncated");
   endtask
@@ -1774,7 +1796,7 @@ module amux_tb;
       "pool_reserve": limit = 1.5e6;
       "reset_phases": limit = 1.0e6;
       "reconfigure", "aba_bypass": limit = 0.7e6;
-      "random_start", "timers", "shared_bundle": limit = 0.5e6;
+      "random_start", "timers", "shared_bundle", "truncated": limit = 0.5e6;
       default: limit = 0.4e6;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit));
