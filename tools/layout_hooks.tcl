@@ -24,8 +24,9 @@ proc report_route_violations {file} {
 
 # Repair on extracted wires: each round is routed and extracted again, and a round that makes
 # timing worse is taken back.
-proc repair_routed {rules rounds setup_margin hold_margin bottom top} {
+proc repair_routed {rules rounds setup_margin hold_margin limit_margin bottom top} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
