@@ -25,7 +25,7 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equiv cts route eco final model check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place equiv cts route eco final views model check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 .DELETE_ON_ERROR:
@@ -144,7 +144,8 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 # FINAL LAYOUT
 # The DEF, netlists, abstract, constraints and parasitics of each corner, then the GDS.
 FINAL_OUT := $(BUILD_DIR)/final
-final: $(FINAL_OUT)/amux.gds
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+final: $(FINAL_OUT)/amux.gds views
 
 $(STAMP_DIR)/final.sum: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/final.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
@@ -161,6 +162,16 @@ GDS_MERGE = $(PYTHON_EXE) scripts/gds_merge.py --lyt $(FLOW_HOME)/platforms/sky1
 
 $(FINAL_OUT)/amux.gds: $(FINAL_OUT)/amux.def scripts/gds_merge.py
 	$(call timed,$(GDS_MERGE) --def $< --out $@,gds)
+
+# TIMING VIEWS
+# A Liberty model of the block for each corner, from the final SPEF of that corner.
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_OUT)/amux_$(corner).lib)
+
+$(FINAL_OUT)/views.sdc: $(FINAL_OUT)/amux.def constraints/func.sdc
+	grep -v '^set_driving_cell' constraints/func.sdc > $@
+
+$(FINAL_OUT)/amux_%.lib: $(FINAL_OUT)/amux.def $(FINAL_OUT)/views.sdc flow/views.tcl
+	$(call timed,VIEW_CORNER=$* $(LAYOUT_STEP) flow/views.tcl,views_$*)
 
 # CHECKS
 # The placed design against the floorplan and scan targets, and the same check on a floorplan

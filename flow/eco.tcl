@@ -95,7 +95,42 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
     if {$grown} continue
-    if {![string match macro_clock* [$driver getName]]} continue
+    if {![string match macro_clock* [$driver getName]]} {
+      # A leaf buffer at its largest size gets a twin on the same input for the far half of its
+      # registers. Only leaves are split this way, so the new input wire stays short.
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || ![regexp {__clkbuf_} $master]} continue
+      set loads {}
+      set leaf 1
+      lassign [$driver getLocation] driver_x driver_y
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        if {[[$term getMTerm] getName] ne "CLK"} { set leaf 0 }
+        lassign [term_xy $term] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $term]
+      }
+      if {!$leaf || [llength $loads] < 2} continue
+      set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $far {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set twin [odb::dbInst_create $block [$driver getMaster] clock_twin_$split]
+      $twin setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
+      $twin setPlacementStatus PLACED
+      [$twin findITerm A] connect [$input getNet]
+      set twin_net [odb::dbNet_create $block clock_twin_$split]
+      $twin_net setSigType CLOCK
+      [$twin findITerm X] connect $twin_net
+      foreach load $far {
+        [lindex $load 3] disconnect
+        [lindex $load 3] connect $twin_net
+      }
+      incr split
+      continue
+    }
 
     # An SRAM feed may take another stage, since its delay cells are trimmed below. The
     # repeater goes halfway to its loads.
@@ -117,7 +152,7 @@ for {set round 0} {$round < 4} {incr round} {
     incr split
   }
 }
-puts "eco: [llength $resized] clock cells sized up and $split SRAM feeds repeated for slew"
+puts "eco: [llength $resized] clock cells sized up and $split clock nets split or repeated for slew"
 
 for {set round 0} {$round < 100} {incr round} {
   set rows [core_latencies]
@@ -205,6 +240,10 @@ foreach inst $macros {
   }
 }
 set_dont_touch [get_cells {macro_clock_* clk_*_pad*}]
+
+# and2_0 beside some buffers breaks npc.2. It keeps a free site on each side from here on, which
+# moves only the few cells around it.
+set_placement_padding -masters [concat $padded_masters sky130_fd_sc_hd__and2_0] -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
@@ -214,7 +253,90 @@ set_propagated_clock [all_clocks]
 # REPAIR ON EXTRACTED WIRES
 # Detours around the congested bands leave long nets whose slew only shows once the wires are
 # extracted. Repair runs on the maximum RC, and each round is routed and extracted again.
-repair_routed $rules_max 4 0.0 0.05 met1 met4
+# The SRAM feeds keep the latency they were trimmed to.
+foreach inst [$block getInsts] {
+  if {![string match macro_clock* [$inst getName]]} continue
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set_dont_touch [get_nets [string map {[ \\[ ] \\]} [[$term getNet] getName]]] }
+  }
+}
+
+# The margins cover the difference between this extraction and sign-off's, which was 70 ps of
+# setup on an SRAM read and a score of slew misses on long nets.
+repair_routed $rules_max 4 0.1 0.05 10 met1 met4
+
+# SRAM INPUT ANTENNAS
+# The router's antenna check does not count the SRAM input pins, whose gate area comes from the
+# LEF copy, and sign-off found one met4 wire into a data pin at 1,516 times that area. Every
+# SRAM input whose net reaches it on met4 gets a diode beside the pin.
+set met4 [[ord::get_db_tech] findLayer met4]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+global_route -start_incremental
+foreach inst $macros {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term isOutputSignal]} continue
+    if {[regexp {^clk} [[$term getMTerm] getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set on_met4 0
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {[$shape getTechLayer] eq $met4} { set on_met4 1; break }
+    }
+    if {!$on_met4} continue
+    lassign [term_xy $term] x y
+    set diode [odb::dbInst_create $block $diode_master sram_antenna_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr diodes
+  }
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+puts "eco: $diodes diodes beside SRAM inputs"
+
+# LAST SLEW MISSES
+# What the timing rounds leave over the limits is mended by sizing up the driver, which adds no
+# cell and leaves the wires where they are.
+extract_parasitics -ext_model_file $rules_max -for_timing
+report_check_types -max_slew -violators > $report_dir/eco.slew_left.txt
+set grown 0
+global_route -start_incremental
+set report [open $report_dir/eco.slew_left.txt]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin]} continue
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} continue
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+  set driver [net_driver [$term getNet]]
+  if {$driver eq ""} continue
+  set feed [string match macro_clock* [$driver getName]]
+  if {[$driver isDoNotTouch] && !$feed} continue
+  if {![regexp {^(.*)_([0-9]+)$} [[$driver getMaster] getName] -> base size]} continue
+  foreach bigger {2 4 6 8 12 16} {
+    if {$bigger <= $size} continue
+    set master [[ord::get_db] findMaster ${base}_$bigger]
+    if {$master ne "NULL"} {
+      if {$feed} { unset_dont_touch [get_cells [$driver getName]] }
+      replace_cell [$driver getName] ${base}_$bigger
+      if {$feed} { set_dont_touch [get_cells [$driver getName]] }
+      incr grown
+      break
+    }
+  }
+}
+close $report
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+puts "eco: $grown drivers of slew misses sized up"
 
 # FILL
 filler_placement $fill_masters
