@@ -121,7 +121,7 @@ for {set round 0} {$round < 4} {incr round} {
       $twin setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
       $twin setPlacementStatus PLACED
       [$twin findITerm A] connect [$input getNet]
-      set twin_net [odb::dbNet_create $block clock_twin_$split]
+      set twin_net [odb::dbNet_create $block clock_twin_net_$split]
       $twin_net setSigType CLOCK
       [$twin findITerm X] connect $twin_net
       foreach load $far {

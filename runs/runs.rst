@@ -98,3 +98,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - 1 marker (npc.2)
      - 42,004 cells, 0.88 mm2 of cells, 51.7%
      - signoff2.rst
+   * - signoff3
+     - bb581ca
+     - stopped after 10 minutes: the netlist checks could not read the final netlist
+     - met (sign-off, before the stop)
+     - 0.000
+     - met
+     - 7,392 at global route, 0 after detailed routing
+     - not run
+     - 42,004 cells
+     - signoff3.rst
