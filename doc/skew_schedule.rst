@@ -22,8 +22,8 @@ and clk1 of each) are scheduled 0.5 ns ahead of the clk_core registers' mean lat
 
 The offset costs no hold: the macro captures its inputs before the registers launch new ones, and
 dout changes only after the falling edge. It is kept at the planned -0.5 ns, although placement
-with ideal clocks argued for zero (run2), because with real trees the tightest path of the block is
-a half-cycle read (u_tpl port 1 into p1_rdata), while the full-cycle inputs keep over 0.9 ns.
+with ideal clocks argued for zero (run2), because with real trees the half-cycle reads were the tightest paths of the block (u_tpl
+port 1 into p1_rdata missed by 58 ps in signoff2), while the full-cycle inputs keep over 0.9 ns.
 
 How it is built and measured
 ----------------------------
@@ -38,7 +38,7 @@ layout without OCV derates and fails where a pin is more than 0.15 ns off its of
 Achieved
 --------
 
-The table below is the check's output for run signoff2, in ns at ss_100C_1v60. "Planned" is the
+The table below is the check's output for run signoff4, in ns at ss_100C_1v60. "Planned" is the
 planned latency (the 3.5 ns register target less 0.5 ns). "Achieved" is the pin's latency and
 "offset" its distance from the register mean, which is the figure held to plan. "Slack in" is the
 worst setup slack into the pin's port, "slack out" that of the half-cycle read from its dout
@@ -47,4 +47,6 @@ worst setup slack into the pin's port, "slack out" that of the half-cycle read f
 .. include:: skew_schedule_table.rst
 
 The clk_core registers themselves arrive later than the 3.5 ns target (see the README's open
-items), so every achieved latency is late by the same amount, while each offset is on plan.
+items), so every achieved latency is late by the same amount. Sixteen of the eighteen offsets are on plan;
+u_pool.g_ram[2] clk1 and u_pool.g_ram[3] clk1 are 0.161 and 0.439 ns late, which the repair stage's
+own reading does not show (open in the README).

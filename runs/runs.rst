@@ -108,3 +108,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - not run
      - 42,004 cells
      - signoff3.rst
+   * - signoff4
+     - c609214
+     - whole sign-off on the routed layout, BUNDLES 16
+     - +0.367 (sign-off, all modes and corners)
+     - 0.000
+     - +0.052
+     - 7,392 at global route, 0 after detailed routing
+     - none
+     - 42,004 cells, 0.88 mm2 of cells, 51.7%
+     - signoff4.rst

@@ -8,41 +8,45 @@ about 42,000 standard cells after synthesis, placed in a 5:1 strip between its t
 
 ![Routed layout of amux](doc/img/routed.png)
 
-The picture is the routed layout of run `signoff2` (commit 9618f5e, `make final`, then
+The picture is the routed layout of run `signoff4` (commit c609214, `make final`, then
 `make picture-final`). The north row holds the page pool and the template store, the south row
 the partial-minicell and partial-cell stores; the clock root is east of the south row.
 
-**The block is not signed off.** It has been taken through every stage to GDS, and the whole
-sign-off has run on the routed layout in both modes at every corner (signoff2: 23 checks pass, six
-fail). The misses are listed below and in signoff/pending, each with its figure.
+**The block is not signed off.** It has been taken through every stage to GDS, LEF and timing
+views, and the whole sign-off has run on the routed layout in both modes at every corner. In
+signoff4, 26 checks pass; one antenna fault and 16 slew misses remain, and the insertion delay of
+two clocks and two SRAM clock offsets miss their targets. Each miss is listed below and in
+signoff/pending with its figure.
 
 ## Targets and results
 
-Figures come from run signoff2 at commit 9618f5e (`make signoff`: the sign-off command and the
-project's checks on the final layout) unless the row names another run. "Run" names the record in
-`runs/`. Timing is at ss_100C_1v60 with extracted parasitics, 5% OCV and the locked uncertainty.
+Figures come from run signoff4 at commit c609214 (`make signoff`: the sign-off command and the
+project's checks on the final layout). "Run" names the record in `runs/`. Timing is at every
+corner of both modes with extracted parasitics, 5% OCV and the locked uncertainty; latencies are
+at ss_100C_1v60.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| bench, 12 runs on the RTL | all pass | 12 of 12, and 24 of 24 on the synthesized and final netlists | signoff2 | met |
-| ingress and egress cells | at most 26 clk_cell cycles per cell | 26.000 and 26.000 | signoff2 | met |
-| line and branch coverage | 90% | 98.4% and 97.3% | signoff2 | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 18 of 20 | signoff2 | open |
-| cells after synthesis | about 38,000 | 42,004 at BUNDLES 16 | signoff2 | over, see below |
-| setup, every mode and corner | slack not negative | -0.058 ns on one half-cycle SRAM read, all else met | signoff2 | open |
-| hold, every mode and corner | slack not negative | +0.054 ns | signoff2 | met |
-| slew, capacitance and fanout | Liberty's and the constraints' | 23 pins over 0.5 ns at ss | signoff2 | open |
-| clock pin slew at typical | 150 ps | 194.7 ps, 17 pins over | signoff2 | open |
-| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others | 4.530, 3.075 (clk_cell), 4.028 (clk_pkt), 3.019 (clk_ring) | signoff2 | open for clk_core and clk_pkt |
-| skew within a domain, every corner | 0.6 ns | 0.506 ns clk_core at ss, 0.392 ns the most of the others | signoff2 | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 16 of 18 within, u_pool.g_ram[2] and [3] clk1 +0.162 and +0.444 ns off | signoff2 | open |
-| hold buffers | under 8% of standard-cell area | 0.80% | signoff2 | met |
-| static IR drop | 3% per rail | 1.14% (20.5 mV) | signoff2 | met |
-| DRC (kit deck) and LVS | clean | 1 npc.2 marker; LVS clean | signoff2 | open |
-| antenna | clean | 1 net into an SRAM data pin | signoff2 | open |
-| routing | no open, short or rule violation | clean, 5.94 m of wire | signoff2 | met |
-| crossings, equivalence, structure | pass | pass (4,327 crossings under 7 schemes) | signoff2 | met |
-| utilization | 45% at the start | 51.7% of the core, macros included | signoff2 | noted |
+| bench, 12 runs on the RTL | all pass | 12 of 12, and 24 of 24 on the synthesized and final netlists | signoff4 | met |
+| ingress and egress cells | at most 26 clk_cell cycles per cell | 26.000 and 26.000 | signoff4 | met |
+| line and branch coverage | 90% | 98.4% and 97.4% | signoff4 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 | signoff4 | met |
+| cells after synthesis | about 38,000 | 42,004 at BUNDLES 16 | signoff4 | over, see below |
+| setup, every mode and corner | slack not negative | +0.367 ns | signoff4 | met |
+| hold, every mode and corner | slack not negative | +0.052 ns | signoff4 | met |
+| slew, capacitance and fanout | Liberty's and the constraints' | 16 pins over 0.5 ns at ss, all on clk_core tree nets | signoff4 | open |
+| clock pin slew at typical | 150 ps | 145.5 ps | signoff4 | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others | 4.530 (clk_core), 3.075 (clk_cell), 4.033 (clk_pkt), 3.019 (clk_ring) | signoff4 | open for clk_core and clk_pkt |
+| skew within a domain, every corner | 0.6 ns | 0.506 ns clk_core, 0.527 ns clk_pkt at ss, less elsewhere | signoff4 | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 16 of 18 within; u_pool.g_ram[2] and [3] clk1 +0.161 and +0.439 ns off | signoff4 | open |
+| hold buffers | under 8% of standard-cell area | 0.80% | signoff4 | met |
+| static IR drop | 3% per rail | 1.14% (20.5 mV) | signoff4 | met |
+| DRC (kit deck) and LVS | clean | clean | signoff4 | met |
+| antenna | clean | 1 net into an SRAM data pin | signoff4 | open |
+| routing | no open, short or rule violation | clean, 5.94 m of wire | signoff4 | met |
+| crossings, equivalence, structure, gate-level runs | pass | pass (4,327 crossings under 7 schemes) | signoff4 | met |
+| scan shift through every chain, four-state reset run | pass | pass (10 chains) | signoff4 | met |
+| utilization | 45% at the start | 51.7% of the core, macros included | signoff4 | noted |
 
 The cell count is over the specification's estimate at the smallest accepted BUNDLES. The bundle
 state, the closed-packet queues and the page links are flops, and the two packet FIFOs hold 32
@@ -60,30 +64,34 @@ Closed:
   5,856.72 x 1,172.32 um, core 5,845.68 x 1,161.44 um), and the self-checking testbench with its
   reference model. All twelve runs pass on the RTL and on both netlists.
 - The flow from synthesis to GDS: scan insertion and stitching, placement, clock trees with the
-  SRAM offsets, global and detailed routing, antenna diodes, repair on extracted wires, fill, the
-  final DEF, netlists, LEF abstract, per-corner SPEF and the GDS streamed by KLayout.
-- The whole sign-off and the project's checks (`make signoff`), run twice on the routed layout
-  (runs/signoff1.rst, runs/signoff2.rst, runs/signoff.csv by `--record`).
-- Skew within every domain at every corner, hold buffers, IR drop, LVS, routing, crossings and
-  equivalence.
-- The landing test: `bash .ci/run` on a clean clone with an empty HOME (about 12 minutes).
+  SRAM offsets, global and detailed routing, antenna diodes, repair on extracted wires, fill, and
+  the final DEF, netlists, LEF abstract, per-corner SPEF and Liberty views, and the GDS streamed
+  by KLayout. The skew schedule is in doc/skew_schedule.rst.
+- The whole sign-off and the project's checks (`make signoff`), run four times on routed layouts
+  (runs/signoff1.rst to signoff4.rst; runs/signoff.csv holds signoff4's figures from `--record`).
+- Setup and hold in every mode and corner, clock pin slew, skew, hold buffers, IR drop, DRC, LVS,
+  routing, crossings, equivalence, mutants and coverage.
+- The landing test: `bash .ci/run` on a clean clone with an empty HOME passed all six steps at
+  commit c609214 in about 13 minutes.
 
 Open:
 - Insertion delay on clk_core (4.53 ns against 3.5) and clk_pkt (4.03 against 3.0). The tree
   builder's trees are 11 to 16 stages of 0.3 to 0.5 ns at ss and vary by a nanosecond between
   placements; trials with other settings and a hand-built trunk were slower (runs/signoff1.rst).
-- One setup miss of 58 ps on a half-cycle SRAM read, 23 slew misses on long nets, 17 register
-  clock pins over 150 ps at typical, one antenna fault into an SRAM data pin, one npc.2 marker and
-  two SRAM clock offsets that moved during the last repair. runs/signoff2.rst gives the cause of
-  each and the next fixes.
-- Mutants: 25 of 30 caught. Mutant 8 (the receive FIFO's ready level) survives since the
-  reference model's sequence allowance became cumulative; four registers without reset survive as
-  before (runs/rtl_bench.rst).
+- 16 slew misses on clk_core tree nets, one antenna fault into an SRAM data pin, and two SRAM
+  clock offsets that the repair stage reads on plan but the final extraction does not.
+  runs/signoff4.rst gives the cause of each and the next fixes.
+- Mutants: 26 of 30 caught, one above the bar. Four registers without reset and one inverted
+  arbiter node survive (runs/rtl_bench.rst).
+- On seeds other than the sign-off's seed 1, five bench runs on the RTL fail (resets seed 19:
+  "cell_out: conn 2 SN 1, expected 0"; random_start seeds 22, 29, 30 and 33: a PACKETS_OUT or
+  CELLS_OUT count of 0 where 1 is expected). They were seen in a seed sweep and not traced.
+- The bench's random traffic depends on the order of processes in one time step, so the runs on
+  the netlists do not see the same stimulus as those on the RTL.
 - Equivalence of the placed netlist with the RTL passes, but the checker reports candidate
   instances as dropped, which has not been traced yet (runs/run1.rst).
 - The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
 - The locked limits give `cells = 76000`, twice the specification's estimate of 38,000.
-- Timing views (Liberty per corner) of the block are not written yet; the LEF abstract is.
 
 ## Using the repository
 
