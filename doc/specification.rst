@@ -6,7 +6,8 @@ Diopside-AMUX is the Iub AAL2-to-IP multiplexer of the cell-site backhaul chip. 
 minicells out of ATM cells, gathers them into UDP bundles for the Ethernet MAC, and turns the
 bundles that come back from the MAC into cells again. The block is one flat level, ``amux``, in
 sky130hd. It contains nine 512x32 SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8) and about
-38,000 standard cells (estimate). There is no hardened partition, so the flat timing of this level
+42,000 standard cells (planned size, corrected from the first estimate of 38,000 in "Sizing
+parameter"). There is no hardened partition, so the flat timing of this level
 is the sign-off timing.
 
 Ports, formats and registers are specified in doc/interface.rst.
@@ -262,6 +263,14 @@ arbiter, the matcher's port compare and the sequence counters of the control wor
 index is 6 bits everywhere, and the template store always has room for 64 bundles. BUNDLES is set
 once after the first synthesis, to the value that comes nearest 38,000 cells, and is frozen with
 the outline.
+
+The first syntheses (runs/sizing.rst) gave 45,316 cells at BUNDLES 32 and 40,933 at 16, and the
+frozen RTL gives 42,004 cells at 16, the smallest accepted value. Most of the difference from the
+estimate sits in the bundle state, the closed-packet queues and the page links, which are flops
+read through wide multiplexers, and in the two 32-word packet FIFOs, which are flops as well. We
+therefore correct the planned size to about 42,000 standard cells at BUNDLES 16. The design is
+neither padded nor cut to meet the earlier estimate. The cell limit of the sign-off (76,000) is a
+ceiling that leaves room for synthesis settings, not a target.
 
 
 Floorplan

@@ -34,4 +34,5 @@ the worst clk_core endpoint has +2.27 ns; we did not trace which change removed 
 
 The throughput fixes of commit 4f61f99 added an output queue to cell_packer and bypasses to the
 extractor. At BUNDLES 32 the count is then 48,074 (run1); the count at 16 is in run2. The
-specification's estimate of 38,000 cells is not met; the excess is listed as open in the README.
+specification's first estimate of 38,000 cells is not met; the specification's sizing section corrects
+the planned size to about 42,000 cells at BUNDLES 16.

@@ -72,3 +72,9 @@ max = 26
 [[goal]]
 figure = "bench_egress_cell_cycles"
 max = 26
+
+# OUTLINE AT RTL FREEZE
+# Die 5,856.72 x 1,172.32 um, from 45% starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 6865950
