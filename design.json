@@ -92,6 +92,8 @@
    "tb/pkt_sink.sv",
    "tb/pkt_source.sv",
    "tb/ring_master.sv",
+   "tb/rr_checker.sv",
+   "tb/reset_checks.sv",
    "tb/amux_tb.sv"
   ],
   "inc": [],

@@ -172,6 +172,25 @@ module amux_tb;
     .ready     (pkt_out_ready)
   );
 
+  rr_checker u_rr (
+    .clk       (clk_pkt),
+    .rst_pkt_n (rst_pkt_n),
+    .valid     (pkt_out_valid),
+    .ready     (pkt_out_ready),
+    .data      (pkt_out_data),
+    .sop       (pkt_out_sop),
+    .eop       (pkt_out_eop),
+    .odd       (pkt_out_odd)
+  );
+
+  reset_checks u_reset_checks (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data)
+  );
+
   // Between frames the ring may carry any byte; ring_idle_noise puts one on the idle cycles.
   logic [7:0] master_data;
   logic       ring_idle_noise = 1'b0;
@@ -437,11 +456,40 @@ module amux_tb;
     reg_write(REG_RING_STATUS, 32'h1);
     check_reg(REG_FREE_PAGES, 32'd128, "FREE_PAGES after reset");
     check_reg(REG_CELLS_OUT, 32'd0, "CELLS_OUT after reset");
+    check_core_reset_values();
     configure(run_tick_div, run_bundle_timeout, run_cu_timeout);
     if (resume) begin
       sb.fwd_pause = 0;
       sb.rev_pause = 0;
     end
+  endtask
+
+  // Registers that no traffic after the reset can change yet, read in one burst.
+  task automatic check_core_reset_values();
+    bit [15:0] address[$];
+    bit [31:0] value[$];
+    string name[$];
+    ring_frame f[$];
+    address = '{REG_TICK_DIV, REG_BUNDLE_TIMEOUT, REG_CU_TIMEOUT, REG_MIN_FREE_PAGES,
+                REG_CLOSE_SIZE, REG_CLOSE_TIMER, REG_CLOSE_POOL, REG_PAGE_WAITS, REG_PACKETS_OUT,
+                REG_CELLS_PADDED, REG_CONN_CFG, REG_BUNDLE_CFG, REG_MATCH_CFG, REG_PACK_CFG};
+    value = '{32'd83, 32'd1000, 32'd200, 32'd128, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+              32'd0, 32'd0, 32'd0, 32'd0};
+    name = '{"TICK_DIV", "BUNDLE_TIMEOUT", "CU_TIMEOUT", "MIN_FREE_PAGES", "CLOSE_SIZE",
+             "CLOSE_TIMER", "CLOSE_POOL", "PAGE_WAITS", "PACKETS_OUT", "CELLS_PADDED",
+             "CONN_CFG[0]", "BUNDLE_CFG[0]", "MATCH_CFG[0]", "PACK_CFG[0]"};
+    foreach (address[i]) begin
+      ring_frame read;
+      read = new(8'h02, 8'h01, address[i], 32'h0);
+      f.push_back(read);
+      u_ring.post(read);
+    end
+    u_ring.flush();
+    foreach (f[i])
+      if (f[i].status != 8'h01) sb.fail($sformatf("read of %s after a core reset refused", name[i]));
+      else if (f[i].rdata != value[i])
+        sb.fail($sformatf("%s reads %08x after a core reset, reset value %08x", name[i], f[i].rdata,
+                          value[i]));
   endtask
 
   task automatic ring_reset(input realtime length);
@@ -1039,6 +1087,23 @@ module amux_tb;
       sb.fwd_pause = 0;
       sb.rev_pause = 0;
     end
+
+    // all four at their minimum lengths, asserted in one instant
+    #(8000.0);
+    sb.fwd_pause = 1;
+    sb.rev_pause = 1;
+    u_ring.refused_reset_ok = 1;
+    fork
+      pulse_reset("core", CORE_RESET_NS);
+      pulse_reset("cell", CELL_RESET_NS);
+      pulse_reset("pkt", PKT_RESET_NS);
+      pulse_reset("ring", RING_RESET_NS);
+    join
+    restore_after_core_reset(0);
+    #(2000.0);
+    check_counters("after the minimum-length resets");
+    sb.fwd_pause = 0;
+    sb.rev_pause = 0;
     finish_reset_traffic();
   endtask
 
@@ -1234,6 +1299,27 @@ module amux_tb;
       body.push_back(8'd1);
       foreach (m[j]) body.push_back(m[j]);
       push_packet(sb.bundle_packet(0, body));
+    end
+
+    // A connection byte of 64 or more at the start of a word, before a header that is bad too.
+    // The rest of the packet is dropped unread, so only BAD_ENTRY counts.
+    for (int kind = 0; kind < 3; kind++) begin
+      body.delete();
+      case (kind)
+        0: m = sb.sender[2].build(12, 1);
+        1: m = sb.sender[2].build(50);
+        default: begin
+          m = sb.sender[2].build(12);
+          m[0] = 8'h00;
+          m[2][4:0] = hec5(8'h00, m[1][7:2], {m[1][1:0], m[2][7:5]});
+        end
+      endcase
+      body.push_back(8'(64 + 70 * kind));
+      foreach (m[j]) body.push_back(m[j]);
+      m = sb.sender[2].build(8);
+      body.push_back(8'd2);
+      foreach (m[j]) body.push_back(m[j]);
+      push_packet(sb.bundle_packet(2, body));
     end
 
     // cut by eop inside a minicell, and exactly at an entry boundary
@@ -1668,6 +1754,62 @@ module amux_tb;
     wait_delivered(40000.0, "timers");
     #(3000.0);
     check_counters("timers");
+    closed_queue_full(used);
+    check_counters("timers after the full closed queue");
+  endtask
+
+  // With the MAC stopped, one long packet holds the builder and 31 packets of one entry each
+  // close by timer behind it, so 31 of the 32 closed-packet descriptors are taken. Each close
+  // must be counted before the MAC resumes, and the packets then leave in round-robin order.
+  task automatic closed_queue_full(input int chosen[5]);
+    bit [31:0] timer_before;
+    bit [31:0] timer_after;
+    int packets_before;
+    int first;
+    octets_t m;
+    first = chosen[0];
+    reg_write(REG_TICK_DIV, 32'd9);
+    reg_write(REG_BUNDLE_TIMEOUT, 32'd40);
+    reg_read(REG_CLOSE_TIMER, timer_before);
+    packets_before = sb.packets_seen;
+    u_pkt_out.mode = 2;
+    u_rr.arm();
+
+    // the long packet
+    u_rr.expect_packet(first);
+    for (int i = 0; i < 4; i++) begin
+      m = sb.sender[first].build(44);
+      sb.sender[first].queue_minicell(m);
+      u_rr.expect_entry(first, first, m);
+    end
+    flush_sender(first);
+    wait_forward_idle();
+    #(6000.0);
+    reg_write(REG_BUNDLE_TIMEOUT, 32'd3);
+
+    // one short entry per cell, five cells apart on each bundle
+    for (int k = 0; k < 31; k++) begin
+      int c;
+      c = chosen[(k + 1) % 5];
+      m = sb.sender[c].build(3 + k % 29);
+      sb.sender[c].queue_minicell(m);
+      u_rr.expect_packet(c);
+      u_rr.expect_entry(c, c, m);
+      push_cell(c);
+    end
+    wait_forward_idle();
+    #(3000.0);
+    reg_read(REG_CLOSE_TIMER, timer_after);
+    if (timer_after - timer_before != 32'd32)
+      sb.fail($sformatf("closed queue: %0d timer closes with the MAC stopped, expected 32",
+                        timer_after - timer_before));
+
+    u_pkt_out.mode = 0;
+    while (sb.packets_seen < packets_before + 32 && $realtime < 4.0e5) #(500.0);
+    u_rr.finish("closed queue");
+    reg_write(REG_TICK_DIV, 32'd0);
+    wait_delivered(20000.0, "closed queue");
+    #(2000.0);
   endtask
 
   // RUN: SHARED BUNDLE
@@ -1795,8 +1937,8 @@ module amux_tb;
       "workload": limit = 1.2e6;
       "pool_reserve": limit = 1.5e6;
       "reset_phases": limit = 1.0e6;
-      "reconfigure", "aba_bypass": limit = 0.7e6;
-      "random_start", "timers", "shared_bundle", "truncated": limit = 0.5e6;
+      "reconfigure", "aba_bypass", "random_start", "timers": limit = 0.7e6;
+      "shared_bundle", "truncated": limit = 0.5e6;
       default: limit = 0.4e6;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit));
