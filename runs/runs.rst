@@ -118,3 +118,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - 42,004 cells, 0.88 mm2 of cells, 51.7%
      - signoff4.rst
+   * - mutants1
+     - working tree on d8ab0ee (bench changes of mutants.rst)
+     - RTL bench, coverage and mutants
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - mutants.rst

@@ -1,0 +1,126 @@
+Diopside-AMUX verification
+==========================
+
+The block is verified by one self-checking testbench at the top level (``tb/amux_tb.sv`` with
+the reference model in ``model/amux_ref_pkg.sv``) and by the unit benches in ``tests/unit``. The
+top-level bench has twelve runs, named by their ``+test`` argument in design.json. Each run
+configures the block over the ring, drives its own traffic and checks every cell, packet, ring
+frame and counter against the model. The sign-off command builds the bench with the RTL, runs it
+for line and branch coverage, and runs it again on each drawn mutant.
+
+Port checkers
+-------------
+
+The neighbours of the bench check their ports in every run and every cycle:
+
+- cell_in_ready is 0 while rst_cell_n is asserted, and from the ninth clk_cell cycle of a
+  rst_core_n on. pkt_in_ready follows the same rule with rst_pkt_n and clk_pkt.
+- cell_out_valid is 0 during rst_cell_n, and pkt_out_valid is 0 during rst_pkt_n. A beat that is
+  presented stays unchanged until it is taken.
+- Every ring byte of a frame leaves the node 16 clk_ring cycles after it entered. Only the read
+  data and status bytes of this node's accesses may change.
+- ring_out_valid, ring_out_sof and ring_out_data are 0 during rst_ring_n and for 16 clk_ring
+  cycles after it ends (``tb/reset_checks.sv``). The node leaves its reset two edges after the
+  port, and the first byte that it takes then needs 16 more edges to reach ring_out. A register
+  of the pass-through pipeline that kept its pre-reset value would show in this window.
+- The packet output can be checked grant by grant (``tb/rr_checker.sv``). A test lists the
+  packets that it has closed, each with its entries. The first packet may come from any listed
+  bundle, and every later one must come from the next bundle after the last granted one that
+  still has a listed packet, as "Round-Robin and Its Measured Cost" (The core idea) describes.
+  Each packet must carry exactly its listed entries in order.
+
+Resets
+------
+
+The specification asks for each reset to be tested alone in mid-traffic, for an access in the
+first cycle after each reset ends, for each reset at its minimum length alone and together from a
+random start state, and for a reset in each cycle of a transfer between clocks. The table names
+the runs that cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - case
+     - core
+     - cell
+     - pkt
+     - ring
+   * - alone in mid-traffic
+     - ``resets`` (twice, each in mid-packet on pkt_out), ``reset_phases``
+     - ``resets``, ``reset_phases``
+     - ``resets``, ``reset_phases``
+     - ``resets``, ``reset_phases``, ``ring`` (with bytes on the idle ring cycles)
+   * - reset values after the reset
+     - ``resets``, ``reset_phases``, ``random_start``: RING_STATUS, FREE_PAGES, CELLS_OUT, the
+       timer and prescaler registers, MIN_FREE_PAGES, the close, page-wait, packet and padding
+       counters and the enables read back as their reset values before the block is configured
+       again. The first packet of each bundle has sequence number 0 and the first cell of each
+       connection SN 0 (model)
+     - every run: the port checkers above, and the extractor model restarts each connection out
+       of sync
+     - every run: the port checkers above
+     - every run: ring output 0 for 16 cycles. ``resets``, ``reset_phases``: RING_STATUS reads 1
+       and TICK_DIV keeps its value
+   * - access in the first cycle after the reset
+     - ``resets``, ``reset_phases``: a cell and a packet meet the ports at the release and a ring
+       read is posted at once, refused until the crossing handshake is over
+     - ``resets``, ``reset_phases``: the neighbour keeps its beat or starts a new cell at the
+       release, chosen at random for each reset
+     - ``resets``, ``reset_phases``: as for cell
+     - ``resets``, ``reset_phases``: a read of RING_STATUS is posted in the first cycle
+   * - minimum length, alone
+     - ``resets`` (320 ns)
+     - ``resets`` (206 ns)
+     - ``resets`` (128 ns)
+     - ``resets`` (320 ns)
+   * - minimum length, all together
+     - ``random_start``, last round: all four asserted in one instant at their minimum lengths
+     - as for core
+     - as for core
+     - as for core
+   * - random start state
+     - ``random_start``: three rounds of all four resets at random lengths up to 200 ns above the
+       minimum and skews up to 60 ns, with the stores full of partial minicells, partial cells
+       and pages. The mutant runs start every register at all ones, and the gate-level runs
+       from three random starts and from all ones
+     - as for core
+     - as for core
+     - as for core
+   * - in each cycle of a transfer between clocks
+     - ``reset_phases``: 8 points, at cell_in beats 0, 6, 12 and 18 and pkt_out beats 1, 3, 5 and 7
+     - ``reset_phases``: at each of the 26 beats of a cell on cell_in, moved by 0.97 ns per step
+       within the clk_cell period
+     - ``reset_phases``: 10 beats on pkt_in and 10 on pkt_out
+     - ``reset_phases``: each of the first 12 cycles of a read frame
+
+Two further checks cover what the bench cannot see:
+
+- ``make xcheck`` runs ``tests/xcheck/xcheck_tb.sv`` in the four-state simulator from power-up X
+  with clock phases from three seeds. Each reset is released after its minimum length, and the
+  run fails when a control output is still unknown. ``make xcheck-bad`` runs it on a copy with one
+  valid register left without reset, which must fail.
+- ``make check-scan-shift`` shifts patterns through every scan chain of the final netlist with
+  scan_mode and scan_en at 1, from random register values. ``make check-scan-shift-bad`` runs it
+  on a netlist whose chain is cut after its second flop, which must fail.
+
+Gaps in the reset plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The sweeps of ``reset_phases`` move the reset across the beats at a port. They do not place a
+  reset on every cycle of the FIFO pointer crossings and handshakes inside the block, and the core
+  sweep has only 8 points.
+- Whether the neighbour keeps its beat or starts a new cell or packet after a cell or packet reset
+  is drawn at random, so a single seed does not show both cases at every reset.
+- The top-level bench runs at BUNDLES 16 only.
+
+Closed-packet queue
+-------------------
+
+The ``timers`` run ends with the packet output stopped while one long packet holds the builder
+and 31 packets of one entry each close by timer behind it, five cells apart on each of five
+bundles. With the builder's packet taken, 31 of the 32 closed-packet descriptors are in use.
+CLOSE_TIMER must have risen by 32 before the output resumes, and the packets must then leave in
+round-robin order with their entries, checked by ``tb/rr_checker.sv``. Note that the interface
+description does not state how many closed packets can wait. With 32 descriptors in use a further
+close waits for the builder.
