@@ -173,6 +173,8 @@ $(FINAL_OUT)/views.sdc: $(FINAL_OUT)/amux.def constraints/func.sdc
 $(FINAL_OUT)/amux_%.lib: $(FINAL_OUT)/amux.def $(FINAL_OUT)/views.sdc flow/views.tcl
 	$(call timed,VIEW_CORNER=$* $(LAYOUT_STEP) flow/views.tcl,views_$*)
 
+include scripts/handoff.mk
+
 # CHECKS
 # The placed design against the floorplan and scan targets, and the same check on a floorplan
 # that breaks them, which must fail.
