@@ -2,8 +2,9 @@ Skew schedule
 =============
 
 Every register of a domain is clocked at the domain's insertion delay, within the 0.6 ns skew
-bound. The one intentional offset is on clk_core: the clock pins of the nine SRAM macros (clk0
-and clk1 of each) are scheduled 0.5 ns ahead of the clk_core registers' mean latency.
+bound. The one intentional offset is on clk_core: the 18 clock pins of the nine SRAM macros
+(clk0 and clk1 of each) are scheduled 0.5 ns ahead of the clk_core registers' mean latency, and
+each must be within 0.15 ns of that offset at ss_100C_1v60.
 
 .. list-table::
    :header-rows: 1
@@ -14,39 +15,72 @@ and clk1 of each) are scheduled 0.5 ns ahead of the clk_core registers' mean lat
      - paths that gain
      - paths that pay
    * - SRAM clocks early
-     - clk0 and clk1 of u_pms (2), u_pcs (2), u_pool (4) and u_tpl (1)
-     - -0.5 ns from the clk_core register mean, each pin within 0.15 ns at ss
-     - half-cycle reads, from dout after the macro clock's falling edge to the capture registers
-       p0_rdata and p1_rdata beside the macro
-     - full-cycle inputs into addr, din, wmask, csb and web, which are captured 0.5 ns earlier
+     - clk0 and clk1 of u_pms (2 macros), u_pcs (2), u_pool (4) and u_tpl (1)
+     - -0.5 ns from the clk_core register mean (3.0 ns against the 3.5 ns register target)
+     - half-cycle reads, from dout after the macro clock's falling edge into the capture
+       registers p0_rdata and p1_rdata of the wrapper
+     - full-cycle inputs into addr, din, wmask, csb and web, which the macro captures 0.5 ns
+       earlier
 
-The offset costs no hold: the macro captures its inputs before the registers launch new ones, and
-dout changes only after the falling edge. It is kept at the planned -0.5 ns, although placement
-with ideal clocks argued for zero (run2), because with real trees the half-cycle reads were the tightest paths of the block (u_tpl
-port 1 into p1_rdata missed by 58 ps in signoff2), while the full-cycle inputs keep over 0.9 ns.
+A read has only the half cycle after the falling edge, while the inputs have a whole cycle, so
+the offset moves 0.5 ns of margin from the inputs to the reads. It costs no hold on the paying
+side: the macro samples its inputs before the registers launch new ones, which adds to their hold
+margin. The reads do lose 0.5 ns of hold, but dout changes only after the falling edge, half a
+cycle after the capture edge. The tables below give the hold slack of both sides at the fast
+corner.
+
+We kept the planned -0.5 ns although placement with ideal clocks argued for zero (run2), because
+with real trees the half-cycle reads were the tightest paths of the block (u_tpl port 1 into
+p1_rdata missed by 58 ps in signoff2).
+
+Latencies that are not offsets
+------------------------------
+
+Some stages of the trees add latency to part of a domain by construction. None of them is
+scheduled, and the sinks behind them are held to the domain's mean within the skew bound like any
+other register.
+
+- Root padding. When a domain's tree arrives earlier than its insertion target, delay cells are
+  placed at its root beside the clock port. They move every sink of the domain alike.
+- Clock gates. The kit's sdlclkp behind clock_gate is a stage on each gated branch (the rows of
+  the cell FIFOs and the per-connection and per-bundle state of the extractor, the matcher and the
+  packer). The tree builder counts the gate as part of the tree and balances the registers behind
+  it with the rest of the domain. In shift mode the gates pass the clock through their test
+  enable, so the same stage stays in the path.
+- SRAM clock feeds. The SRAM clock pins leave the clk_core tree before it is built, and each gets
+  a clkbuf_8 beside a tree buffer that arrives early enough, with delay cells at the pin. These
+  cells only build the offset above.
+- Repair. The repair stage sizes tree drivers and gives some leaf buffers a twin that shares their
+  loads. This changes single latencies by small amounts, which the skew bound covers.
 
 How it is built and measured
 ----------------------------
 
 The clock stage takes the SRAM clock pins off clk_core before the tree builder runs. Once the
-trees stand, each pin is fed by a clkbuf_8 beside a tree buffer that arrives early enough, sought
-within 250 um of the pin first, and delay cells at the pin bring it to plan on estimated wires.
-The repair stage measures again on extracted wires at the slow corner and adds or removes delay
-cells until every pin is within 0.1 ns of plan. `make check-skew-schedule` measures the final
-layout without OCV derates and fails where a pin is more than 0.15 ns off its offset.
+trees stand, each pin is fed by its own driver beside a tree buffer, sought within 250 um of the
+pin first, and delay cells at the pin bring it to plan on estimated wires. The repair stage
+measures again on extracted wires at the slow corner and adds or removes delay cells until every
+pin is within 0.1 ns of plan. `make check-skew-schedule` measures the final layout without OCV
+derates and fails where a pin is more than 0.15 ns off its offset.
 
 Achieved
 --------
 
-The table below is the check's output for run signoff4, in ns at ss_100C_1v60. "Planned" is the
-planned latency (the 3.5 ns register target less 0.5 ns). "Achieved" is the pin's latency and
-"offset" its distance from the register mean, which is the figure held to plan. "Slack in" is the
-worst setup slack into the pin's port, "slack out" that of the half-cycle read from its dout
-(with the derates; "-" where the port's data is not read).
+The tables below are written by scripts/skew_schedule.tcl from the final layout
+(`make skew-schedule-doc DOC_RUN=NAME` after the run's sign-off). The figures included now come
+from run signoff4 at commit c609214, and the clock trees are still being reworked, so they will
+change.
+
+In the first table "planned" is the planned latency (the 3.5 ns register target less 0.5 ns),
+"achieved" is the pin's latency, "offset" its distance from the register mean and "error" the
+distance of that offset from -0.5 ns, which is the figure held to 0.15 ns. Latencies are taken at
+ss_100C_1v60 without OCV derates, as the insertion and skew figures are. The other two tables give
+the worst path on each side of every pin with the derates, setup at ss_100C_1v60 and hold at
+ff_n40C_1v95. A dash marks a port whose read data is not used (port 0 of u_pms and u_pool). The
+SRAM has a typical view only, so every slack in these tables is an estimate.
 
 .. include:: skew_schedule_table.rst
 
-The clk_core registers themselves arrive later than the 3.5 ns target (see the README's open
-items), so every achieved latency is late by the same amount. Sixteen of the eighteen offsets are on plan;
-u_pool.g_ram[2] clk1 and u_pool.g_ram[3] clk1 are 0.161 and 0.439 ns late, which the repair stage's
-own reading does not show (open in the README).
+Because the clk_core registers arrive later than the 3.5 ns target, every achieved latency is late
+by about the same amount, and only the offset is held to plan. Pins that miss their offset are
+listed among the open items of the README.
