@@ -25,7 +25,7 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equiv cts route eco final views model check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place equiv equiv-bad cts route eco final views model check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 .DELETE_ON_ERROR:
@@ -95,7 +95,8 @@ $(BUILD_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	$(call timed,$(LAYOUT_STEP) flow/place.tcl,place)
 
 # EQUIVALENCE
-# The placed netlist, scan chains stitched, against the RTL.
+# The placed netlist, scan chains stitched, against the RTL. The netlist step fails if a
+# register lies outside every compared cone, and the verdict check if the proof lets anything off.
 EQUIV_DB = $(BUILD_DIR)/place.odb
 equiv: $(BUILD_DIR)/place.odb
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_INPUTS)
@@ -105,7 +106,20 @@ equiv: $(BUILD_DIR)/place.odb
 	cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
 	$(call timed,$(EQUIV_REFERENCE),equiv_reference)
 	$(call timed,$(EQUIV_NETLIST_STEP),equiv_netlist)
+	@grep "^equiv:" $(LOG_DIR)/equiv_netlist.log
 	$(call timed,$(EQUIV_STEP),equiv)
+	@$(EQUIV_VERDICT) $(EQUIV_DIR)/report.json "$(EQUIV_ASSUMES)"
+
+# One gate of the netlist changed, which the proof must find.
+equiv-bad: equiv
+	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)
+	cp -r $(EQUIV_INPUTS) $(EQUIV_BAD_DIR)/in
+	cp $(EQUIV_JOB) $(EQUIV_BAD_DIR)/job.yaml
+	$(EQUIV_BAD_EDIT) $(EQUIV_BAD_DIR)/in/net.v
+	@$(EQUIV_BAD_STEP) > $(LOG_DIR)/equiv_bad.log 2>&1; status=$$?; \
+	  $(EQUIV_BAD_SUMMARY) $(LOG_DIR)/equiv_bad.log; \
+	  if [ $$status -eq 1 ]; then echo "equiv-bad: the check failed as it must"; \
+	  else echo "equiv-bad: exit $$status, where a changed netlist must give 1"; exit 1; fi
 
 # CLOCK TREES
 cts: $(BUILD_DIR)/cts.odb
