@@ -128,3 +128,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - none
      - mutants.rst
+   * - equiv1
+     - working tree on d8ab0ee
+     - equivalence of the placed netlist with the RTL, BUNDLES 16, and its bad case
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 42,013 cells, 55,476 tap cells left out of the compared netlist
+     - equivalence.rst
