@@ -218,3 +218,4 @@ clean:
 include scripts/checks.mk
 include tools/xcheck.mk
 include scripts/ci.mk
+include tb/bench.mk

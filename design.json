@@ -104,8 +104,8 @@
    "+test=pool_reserve +seed=1",
    "+test=aba_bypass +seed=1",
    "+test=reconfigure +seed=1",
-   "+test=random_start +seed=1",
-   "+test=resets +seed=1",
+   "+test=random_start +seeds=1_22_29_30_33",
+   "+test=resets +seeds=1_19",
    "+test=reset_phases +seed=1",
    "+test=cps_errors +seed=1",
    "+test=truncated +seed=1",

@@ -192,6 +192,53 @@ package amux_ref_pkg;
     return {p[at], p[at+1], p[at+2], p[at+3]};
   endfunction
 
+  // STIMULUS STREAMS
+  // Each process that makes stimulus draws from its own generator, seeded from the run's seed and
+  // a stream number, so that the stimulus does not depend on the order in which processes run
+  // within a time step, nor on the simulator's own random state.
+  localparam int STREAM_TEST        = 1;
+  localparam int STREAM_FORWARD     = 2;
+  localparam int STREAM_REVERSE     = 3;
+  localparam int STREAM_CELL_SOURCE = 4;
+  localparam int STREAM_CELL_SINK   = 5;
+  localparam int STREAM_PKT_SOURCE  = 6;
+  localparam int STREAM_PKT_SINK    = 7;
+  localparam int STREAM_RING        = 8;
+  localparam int STREAM_SENDER      = 100;  // plus the connection
+  localparam int STREAM_PACKER_SIDE = 200;  // plus the connection
+
+  // splitmix64
+  class stream_random;
+    bit [63:0] state;
+
+    function new(int seed, int stream);
+      state = {32'(seed), 32'(stream)};
+      void'(word());
+    endfunction
+
+    function bit [31:0] word();
+      bit [63:0] z;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      z = z ^ (z >> 31);
+      return z[63:32];
+    endfunction
+
+    // like $urandom_range: both limits included, in either order
+    function int range(int high, int low = 0);
+      int span;
+      if (high < low) begin
+        span = high;
+        high = low;
+        low = span;
+      end
+      span = high - low + 1;
+      return low + int'(word() % 32'(span));
+    endfunction
+  endclass
+
   // MINICELL RECORD
   class minicell;
     int conn = 0;
@@ -299,10 +346,12 @@ package amux_ref_pkg;
     int head_left = 0;        // bytes of the first minicell in the stream already sent
     int made = 0;
     octets_t generated[$];
+    stream_random random;
 
-    function new(int c, bit [7:0] id);
+    function new(int c, bit [7:0] id, int seed, int stream);
       conn = c;
       cid = id;
+      random = new(seed, stream);
     endfunction
 
     function octets_t build(int li, bit bad_hec = 0, bit [7:0] use_cid = 0);
@@ -311,14 +360,14 @@ package amux_ref_pkg;
       bit [4:0] hec;
       bit [7:0] c;
       c = (use_cid != 0) ? use_cid : cid;
-      uui = 5'($urandom);
+      uui = 5'(random.word());
       hec = hec5(c, 6'(li), uui);
-      if (bad_hec) hec = hec ^ (5'd1 << $urandom_range(4, 0));
+      if (bad_hec) hec = hec ^ (5'd1 << random.range(4, 0));
       m.push_back(c);
       m.push_back({6'(li), uui[4:3]});
       m.push_back({uui[2:0], hec});
       m.push_back(8'(made));
-      for (int i = 1; i <= li; i++) m.push_back(i == 1 ? 8'(conn) : 8'($urandom));
+      for (int i = 1; i <= li; i++) m.push_back(i == 1 ? 8'(conn) : 8'(random.word()));
       made++;
       return m;
     endfunction
@@ -587,6 +636,11 @@ package amux_ref_pkg;
     int bundle_timeout = 1000;
     int cu_timeout = 200;
 
+    // stimulus streams of the test body and of the two traffic generators
+    stream_random test_random;
+    stream_random forward_random;
+    stream_random reverse_random;
+
     // forward stimulus
     cps_sender sender[CONNS];
     cell_item cell_queue[$];
@@ -613,7 +667,8 @@ package amux_ref_pkg;
     int packets_truncated = 0;
     bit fwd_pause = 0;
 
-    // reverse stimulus
+    // reverse stimulus; minicells for the packer have their own senders, apart from the forward ones
+    cps_sender packer_sender[CONNS];
     packet_item packet_queue[$];
     int rev_bundles[$];
     int rev_budget = 0;
@@ -637,6 +692,13 @@ package amux_ref_pkg;
     int pack_mc_dropped = 0;
     realtime core_epoch_after = 0; // cells starting later belong to the block after a core reset
     bit core_epoch_pending = 0;
+    realtime counted_after = 0;    // cells and packets starting later are in the block's counters
+
+    // transactions at the ports over the whole run, for comparing simulations
+    int total_cells_in = 0;
+    int total_cells_out = 0;
+    int total_packets_in = 0;
+    int total_packets_out = 0;
 
     // timing records
     realtime packet_sop_time[$];
@@ -651,7 +713,10 @@ package amux_ref_pkg;
     reset_event events[$];
     bit domain_in_reset[string];
 
-    function new();
+    function new(int seed = 1);
+      test_random = new(seed, STREAM_TEST);
+      forward_random = new(seed, STREAM_FORWARD);
+      reverse_random = new(seed, STREAM_REVERSE);
       extractor = new;
       matcher = new;
       core_registers_reset();
@@ -661,7 +726,10 @@ package amux_ref_pkg;
         atm_header[c] = 0;
         for (int w = 0; w < 8; w++) template_word[c][w] = 0;
       end
-      for (int c = 0; c < CONNS; c++) sender[c] = new(c, 8'(16 + c % 32));
+      for (int c = 0; c < CONNS; c++) begin
+        sender[c] = new(c, 8'(16 + c % 32), seed, STREAM_SENDER + c);
+        packer_sender[c] = new(c, 8'(16 + c % 32), seed, STREAM_PACKER_SIDE + c);
+      end
       fwd_budget = 0;
       rev_budget = 0;
     endfunction
@@ -683,11 +751,11 @@ package amux_ref_pkg;
       bit [7:0] ttl;
       bit [31:0] src;
       bit [31:0] dst;
-      tos = 8'($urandom);
-      ident = 16'($urandom);
-      ttl = 8'($urandom_range(255, 1));
-      src = $urandom;
-      dst = $urandom;
+      tos = 8'(test_random.word());
+      ident = 16'(test_random.word());
+      ttl = 8'(test_random.range(255, 1));
+      src = test_random.word();
+      dst = test_random.word();
       template_word[b][0] = {8'h45, tos, 16'h0000};
       template_word[b][1] = {ident, 16'h4000};
       template_word[b][2] = {ttl, 8'd17, 16'h0000};
@@ -704,7 +772,7 @@ package amux_ref_pkg;
       base = csum_add(base, src[15:0]);
       base = csum_add(base, dst[31:16]);
       base = csum_add(base, dst[15:0]);
-      template_word[b][7] = {16'hC000 | 16'($urandom_range(16'h3FFF, 0)), base};
+      template_word[b][7] = {16'hC000 | 16'(test_random.range(16'h3FFF, 0)), base};
     endfunction
 
     function int bundle_of_port(bit [15:0] dst_port);
@@ -797,9 +865,9 @@ package amux_ref_pkg;
         fwd_turn = (fwd_turn + 1) % fwd_conns.size();
         c = fwd_conns[fwd_turn];
       end else begin
-        c = fwd_conns[$urandom_range(fwd_conns.size() - 1, 0)];
+        c = fwd_conns[forward_random.range(fwd_conns.size() - 1, 0)];
       end
-      while (sender[c].pending() < 47) sender[c].add($urandom_range(li_max, li_min));
+      while (sender[c].pending() < 47) sender[c].add(forward_random.range(li_max, li_min));
       item = make_cell(c);
       item.gap = fwd_gap;
       if (fwd_budget > 0) fwd_budget--;
@@ -810,7 +878,7 @@ package amux_ref_pkg;
       cell_item item;
       item = new;
       item.conn = c;
-      item.header = $urandom;
+      item.header = sender[c].random.word();
       sender[c].next_cell(item.payload);
       item.serial = cells_made++;
       return item;
@@ -819,6 +887,7 @@ package amux_ref_pkg;
     // a cell whose 26 beats were all taken
     function void cell_accepted(cell_item item);
       bit lost;
+      total_cells_in++;
       lost = 0;
       foreach (events[i]) begin
         reset_event e;
@@ -919,10 +988,21 @@ package amux_ref_pkg;
       int pos;
       bit [15:0] seq;
       realtime first_entry;
+      bit counted;
+      string remark;
+
+      // A packet that started before the last core reset ended was counted in PACKETS_OUT before
+      // the reset cleared it, or never.
+      counted = t_sop >= counted_after;
+      total_packets_out++;
+      remark = "";
+      if (cut_ok) remark = ", may be cut";
+      if (!counted) remark = {remark, ", built before the core reset"};
+      if (verbose) note($sformatf("pkt_out: %0d bytes, sop at %0.1f ns%s", p.size(), t_sop, remark));
       if (p.size() < 32) begin
         if (!cut_ok) fail($sformatf("pkt_out: packet of %0d bytes", p.size()));
         if (cut_ok) packets_truncated++;
-        if (cut_ok) packets_seen++;
+        if (cut_ok && counted) packets_seen++;
         return;
       end
       b = bundle_of_port({p[22], p[23]});
@@ -930,7 +1010,7 @@ package amux_ref_pkg;
         fail($sformatf("pkt_out: UDP destination port %04x of no bundle", {p[22], p[23]}));
         return;
       end
-      packets_seen++;
+      if (counted) packets_seen++;
       total_length = {p[2], p[3]};
       payload = total_length - 32;
       if (payload < 1 || payload > 512)
@@ -1020,7 +1100,8 @@ package amux_ref_pkg;
     endfunction
 
     // REVERSE STIMULUS
-    function packet_item make_packet(int b, int payload_min, int payload_max);
+    function packet_item make_packet(int b, int payload_min, int payload_max,
+                                     stream_random random = null);
       packet_item item;
       octets_t body;
       int target;
@@ -1031,52 +1112,54 @@ package amux_ref_pkg;
         for (int c = 0; c < CONNS; c++)
           if (conn_bundle[c] == b && (pack_enabled[c] || conn_enabled[c])) conns.push_back(c);
       if (conns.size() == 0) conns.push_back(b);
-      target = $urandom_range(payload_max, payload_min);
+      if (random == null) random = test_random;
+      target = random.range(payload_max, payload_min);
       while (1) begin
         int c;
         int li;
         octets_t m;
-        c = conns[$urandom_range(conns.size() - 1, 0)];
-        li = $urandom_range(li_max, li_min);
+        c = conns[random.range(conns.size() - 1, 0)];
+        li = random.range(li_max, li_min);
         if (body.size() + li + 5 > target) begin
           li = target - body.size() - 5;
           if (li < 0) break;
           if (li > 44) li = 44;
         end
-        m = sender[c].build(li);
+        m = packer_sender[c].build(li);
         body.push_back(8'(c));
         foreach (m[i]) body.push_back(m[i]);
         if (body.size() + 5 > target) break;
       end
       item = new;
-      item.data = bundle_packet(b, body);
+      item.data = bundle_packet(b, body, random);
       return item;
     endfunction
 
-    function octets_t bundle_packet(int b, octets_t body);
+    function octets_t bundle_packet(int b, octets_t body, stream_random random = null);
       octets_t p;
       bit [15:0] total_length;
       bit [15:0] sum;
+      if (random == null) random = test_random;
       total_length = 16'(32 + body.size());
       p.push_back(8'h45);
-      p.push_back(8'($urandom));
+      p.push_back(8'(random.word()));
       p.push_back(total_length[15:8]);
       p.push_back(total_length[7:0]);
-      repeat (4) p.push_back(8'($urandom));
-      p.push_back(8'($urandom_range(255, 1)));
+      repeat (4) p.push_back(8'(random.word()));
+      p.push_back(8'(random.range(255, 1)));
       p.push_back(8'd17);
       p.push_back(8'h00);
       p.push_back(8'h00);
-      repeat (8) p.push_back(8'($urandom));
-      p.push_back(8'($urandom));
-      p.push_back(8'($urandom));
+      repeat (8) p.push_back(8'(random.word()));
+      p.push_back(8'(random.word()));
+      p.push_back(8'(random.word()));
       p.push_back(match_port[b][15:8]);
       p.push_back(match_port[b][7:0]);
       p.push_back(8'(((12 + body.size()) >> 8)));
       p.push_back(8'(12 + body.size()));
-      p.push_back(8'($urandom));
-      p.push_back(8'($urandom));
-      repeat (4) p.push_back(8'($urandom));
+      p.push_back(8'(random.word()));
+      p.push_back(8'(random.word()));
+      repeat (4) p.push_back(8'(random.word()));
       foreach (body[i]) p.push_back(body[i]);
       sum = ~header_sum(p);
       p[10] = sum[15:8];
@@ -1097,8 +1180,8 @@ package amux_ref_pkg;
       packet_item item;
       if (packet_queue.size() > 0) return packet_queue.pop_front();
       if (rev_pause || rev_budget == 0 || rev_bundles.size() == 0) return null;
-      item = make_packet(rev_bundles[$urandom_range(rev_bundles.size() - 1, 0)],
-                         rev_payload_min, rev_payload_max);
+      item = make_packet(rev_bundles[reverse_random.range(rev_bundles.size() - 1, 0)],
+                         rev_payload_min, rev_payload_max, reverse_random);
       item.gap = rev_gap;
       if (rev_budget > 0) rev_budget--;
       return item;
@@ -1109,6 +1192,7 @@ package amux_ref_pkg;
     function void packet_started(packet_item item, octets_t taken);
       int port_bundle[int];
       longint start;
+      total_packets_in++;
       start = rev_position;
       foreach (events[i])
         if (events[i].domain == "core" && item.t_first >= events[i].start &&
@@ -1192,15 +1276,14 @@ package amux_ref_pkg;
       int pos;
       bit padded;
       bit resync;
-      if (core_epoch_pending && t_soc > core_epoch_after) begin
-        core_epoch_pending = 0;
-        for (int c = 0; c < CONNS; c++) begin
-          rx_held[c].delete();
-          rx_expect_sn[c] = 0;
-          rx_resync[c] = 0;
-        end
-      end
-      cells_seen++;
+      bit counted;
+      if (core_epoch_pending && t_soc > core_epoch_after) start_core_epoch();
+
+      // CELLS_OUT counts a cell as it enters the egress FIFO, so one that started on the port
+      // before the last core reset ended is not in the counter
+      counted = t_soc >= counted_after;
+      total_cells_out++;
+      if (counted) cells_seen++;
       if (header != atm_header[conn])
         fail($sformatf("cell_out: conn %0d header %08x, expected %08x", conn, header,
                        atm_header[conn]));
@@ -1274,12 +1357,29 @@ package amux_ref_pkg;
           break;
         end
       end
-      if (padded) cells_padded++;
-      if (verbose) note($sformatf("cell_out: conn %0d SN %0d OSF %0d%s, soc at %0.1f ns", conn, sn, osf,
-                                 padded ? " padded" : "", t_soc));
+      if (padded && counted) cells_padded++;
+      if (verbose) begin
+        string remark;
+        remark = "";
+        if (padded) remark = " padded";
+        if (!counted) remark = {remark, " (sent before the core reset)"};
+        note($sformatf("cell_out: conn %0d SN %0d OSF %0d%s, soc at %0.1f ns", conn, sn, osf, remark,
+                       t_soc));
+      end
       cell_out_time.push_back(t_soc);
       cell_out_conn_log.push_back(conn);
       cell_out_padded_log.push_back(padded);
+    endfunction
+
+    // The packer's SN and held minicells restart after a core reset, which the next cell seen
+    // after the old cells have left makes effective.
+    function void start_core_epoch();
+      core_epoch_pending = 0;
+      for (int c = 0; c < CONNS; c++) begin
+        rx_held[c].delete();
+        rx_expect_sn[c] = 0;
+        rx_resync[c] = 0;
+      end
     endfunction
 
     // RESET EVENTS
@@ -1292,6 +1392,7 @@ package amux_ref_pkg;
       e.stop = t + 1.0e9;
       index = events.size();
       domain_in_reset[domain] = 1;
+      if (verbose) note($sformatf("%s reset begins", domain));
       case (domain)
         "core": begin
           e.budget_bytes = -1;
@@ -1304,11 +1405,16 @@ package amux_ref_pkg;
           core_registers_reset();
           core_epoch_pending = 1;
           core_epoch_after = t + 8 * 25.72;
+          counted_after = 1.0e18;
         end
         "cell": begin
           // forward: the cells in the ingress FIFO and under the extractor; reverse: the cells
           // in the egress FIFO, in cell_tx and the one being written
           e.budget_bytes = 2 * (5 * 47 + 2 * 48);
+
+          // A core reset whose epoch no cell has started yet must not clear the resync below
+          // when the first cell after this reset arrives.
+          if (core_epoch_pending && t > core_epoch_after) start_core_epoch();
           for (int c = 0; c < CONNS; c++) begin
             foreach (fwd_expected[c][i])
               if (fwd_expected[c][i].loss_event < 0 &&
@@ -1344,6 +1450,7 @@ package amux_ref_pkg;
 
     function void reset_end(string domain, realtime t);
       domain_in_reset[domain] = 0;
+      if (domain == "core") counted_after = t;
       for (int i = events.size() - 1; i >= 0; i--)
         if (events[i].domain == domain) begin
           events[i].stop = t;

@@ -108,3 +108,197 @@ The matcher now counts CID 0 with the HEC errors and drops the rest of the packe
 truncated run passes on seeds 1 to 3, the reverse-path unit bench passes at 16, 32 and 48 bundles,
 and the sign-off function checks pass (build/lead/fn4: mutants 26 of 30 and 18 of 20, the same
 survivors).
+
+Failing seeds and stimulus streams
+----------------------------------
+
+A seed sweep on the RTL before this change had five runs failing on seeds other than 1:
+
+::
+
+   resets, seed 19:        BENCH ERROR at 54367.1 ns: cell_out: conn 2 SN 1, expected 0
+   random_start, seed 22:  BENCH ERROR at 289742.1 ns: after reset 2: PACKETS_OUT reads 0, expected 1
+   random_start, seed 29:  BENCH ERROR at 223065.4 ns: after reset 1: CELLS_OUT reads 0, expected 1
+   random_start, seed 30:  BENCH ERROR at 219741.4 ns: after reset 1: CELLS_OUT reads 0, expected 1
+   random_start, seed 33:  BENCH ERROR at 283181.1 ns: after reset 2: PACKETS_OUT reads 0, expected 1
+
+We traced all five to the scoreboard. The RTL behaves as the interface specification says, and
+it is unchanged.
+
+The four random_start failures have one cause. CELLS_OUT counts a cell when cell_packer writes its
+last word into the egress FIFO, and PACKETS_OUT counts a packet when the builder issues its last
+word. A cell or packet whose last beat is on the port when rst_core_n falls is therefore counted
+before the reset clears the counter, and it still ends on the port, because a beat already
+presented stays until it is taken. The scoreboard counted it at the port, after it had cleared
+its own counts for the reset, and so expected 1. With the scoreboard's reset and port notes on
+(`+verbose`):
+
+::
+
+   seed 30:  [155750.8 ns] core reset begins
+             [155755.2 ns] cell_out: conn 0 SN 0 OSF 0, soc at 154906.4 ns
+   seed 22:  [225636.3 ns] core reset begins
+             [225640.0 ns] pkt_out: 113 bytes, sop at 224712.0 ns, may be cut
+
+Seeds 29 and 33 show the same with a padded cell 3.4 ns and a packet 6.9 ns after the reset
+began. The scoreboard now counts a cell or packet in CELLS_OUT, CELLS_PADDED and PACKETS_OUT only
+if it started on the port after the last core reset ended. Anything that started earlier was
+counted before the reset or never, and the block starts nothing new until it is configured again.
+
+The resets failure came from the power-up reset. The scoreboard restarts the packer's SN and held
+minicells for a core reset at the first cell seen after it, so that cells still leaving the block
+are judged by the old state. In seed 19 the first cell reset (51555.5 ns) came before any cell had
+left cell_out. It dropped cells of connections 2 and 0 in the egress FIFO, whose SN 0 was used, and
+marked every connection to resynchronize. The first cell seen afterwards (52901.0 ns) then applied
+the pending power-up restart and cleared those marks, so the next cells of connections 2 and 0,
+with SN 1, failed. A cell reset that begins after the restart point of a pending core reset now
+applies that restart first.
+
+Directed steps and seed lists
+-----------------------------
+
+The seeds that failed no longer give the same stimulus once the bench draws from its own streams
+(below), so each cause also has a directed step that meets it on any seed:
+
+- resets cuts the first cell on cell_out with a cell reset, before any cell has left the block.
+- random_start starts the core reset of round 0 while the last beat of a cell is on cell_out and
+  that of round 1 while the last beat of a packet is on pkt_out. The other three resets follow
+  60 to 120 ns later, so that the beat is taken first. Round 2 stays fully random.
+
+With each scoreboard fix taken out again, the directed steps fail on seeds 1 to 6: random_start
+on 6 of 6 ("after reset 0: PACKETS_OUT reads 0, expected 1", "CELLS_OUT reads 0, expected 1"),
+and resets on 5 of 6 ("cell_out: conn 1 SN 1, expected 0").
+
+The failing seeds stay in the bench through a seed list. `+seeds=1_22_29_30_33` runs the test
+once for each seed in turn within one simulation. Each later seed starts from all four resets
+with a new scoreboard and new streams, and keeps the clock phases of the first seed. design.json
+gives random_start `+seeds=1_22_29_30_33` and resets `+seeds=1_19`, so the bench keeps twelve
+runs. The RTL simulation time of all runs in sign-off went from 17.6 s to 20.0 s, under the 40 s
+allowed.
+
+Stimulus independent of process order
+-------------------------------------
+
+Every random draw of the bench now comes from a splitmix64 generator of its own stream, seeded
+from the run's seed and a stream number, and nothing reads $urandom. The streams are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - drawn by
+   * - test body
+     - the test task of the run: reset lengths and skews, templates, ATM headers, directed packets
+   * - forward and reverse traffic
+     - the cell and packet generators, called by the two source neighbors
+   * - one per neighbor
+     - cell and packet sources (reset response, idle beats), the two sinks (ready), ring master
+       (idle bytes)
+   * - one per connection and direction
+     - minicell contents, with the packer's minicells built apart from the extractor's
+
+The test body also waits on falling clock edges, and the ring master's access and flush tasks do
+the same, so that the test never shares a time step with the neighbors, which act on rising
+edges.
+
+Each run prints one line of transactions at the ports, for example
+`transactions: test resets, seed 19: 74 cells in, 60 cells out, 27 packets in, 44 packets out`.
+Sign-off's gate-level check (24 of 24 passed, 272 s) ran every run on the synthesized and the
+final netlist, from three random starts and from all ones. All 17 lines, and the scoreboard's
+summary lines, were the same in every one of these eight simulations as on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, seed
+     - cells in
+     - cells out
+     - packets in
+     - packets out
+   * - workload, 1
+     - 456
+     - 524
+     - 69
+     - 49
+   * - pool_reserve, 1
+     - 591
+     - 0
+     - 0
+     - 110
+   * - aba_bypass, 1
+     - 264
+     - 0
+     - 0
+     - 25
+   * - reconfigure, 1
+     - 69
+     - 11
+     - 6
+     - 25
+   * - random_start, 1 / 22 / 29 / 30 / 33
+     - 32 / 41 / 30 / 46 / 38
+     - 21 / 28 / 19 / 34 / 28
+     - 12 / 17 / 14 / 14 / 15
+     - 14 / 20 / 12 / 20 / 15
+   * - resets, 1 / 19
+     - 71 / 74
+     - 63 / 60
+     - 27 / 27
+     - 39 / 44
+   * - reset_phases, 1
+     - 327
+     - 254
+     - 119
+     - 182
+   * - cps_errors, 1
+     - 248
+     - 0
+     - 0
+     - 101
+   * - truncated, 1
+     - 0
+     - 220
+     - 450
+     - 0
+   * - ring, 1
+     - 94
+     - 0
+     - 0
+     - 94
+   * - timers, 1
+     - 71
+     - 6
+     - 6
+     - 36
+   * - shared_bundle, 1
+     - 120
+     - 205
+     - 40
+     - 39
+
+Before the change, the last whole sign-off run on the same final layout (bench as at d8ab0ee)
+gave other summaries on the final netlist than on the RTL in 6 of 12 runs, for example:
+
+::
+
+   shared_bundle, RTL:    forward: 212 minicells delivered, 0 lost to resets; reverse: 397 delivered, 0 lost; 41 packets, 223 cells out
+   shared_bundle, final:  forward: 210 minicells delivered, 0 lost to resets; reverse: 377 delivered, 0 lost; 42 packets, 207 cells out
+   pool_reserve, RTL:     forward: 1043 minicells delivered, 0 lost to resets; reverse: 0 delivered, 0 lost; 110 packets, 0 cells out
+   pool_reserve, final:   forward: 1035 minicells delivered, 0 lost to resets; reverse: 0 delivered, 0 lost; 108 packets, 0 cells out
+
+Run fn5 (`signoff run signoff/amux.toml --only design,bench,coverage,mutants -j 3`, same tree)
+passed all four checks. Coverage rose from 98.4% of lines and 97.4% of branches to 98.9% and
+97.9%. The mutants check caught 26 of 30 over all modules and 18 of 20 in control logic, as before,
+with the same survivors (11, 17, 25, 26, 101 and 102). The RTL simulation time of the bench was
+24.1 s in fn5, where three checks shared the machine, and 20.0 s in a run of design and bench
+alone.
+
+What is still open or unchecked:
+
+- A delay of the test body can still end on a neighbor's rising edge when two clocks' phases line
+  up to the picosecond. This was not seen in the 24 gate-level simulations or the sweep.
+- After a cell reset or a packet reset alone, the counters are not compared with the model. The
+  reset runs compare them only after rst_core_n, which clears them. By the RTL, CELLS_OUT counts
+  a cell as it enters the egress FIFO, so it also counts a cell that a cell reset then drops
+  there. Whether the register map's "cells sent" means that has not been settled.
+- Later seeds in a seed list keep the clock phases of the first seed.

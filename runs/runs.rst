@@ -138,3 +138,33 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - 42,013 cells, 55,476 tap cells left out of the compared netlist
      - equivalence.rst
+   * - gates1
+     - working tree on d8ab0ee, before the stimulus streams were committed
+     - sign-off gate-level runs of the bench on the synthesized and final netlists in build/amux, 24 of 24 pass, counts as on the RTL
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rtl_bench.rst
+   * - sweep1
+     - working tree on d8ab0ee, before the stimulus streams were committed
+     - seed sweep on the RTL, 12 runs, seeds 1 to 20, 240 of 240 pass
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - seed_sweep.rst
+   * - fn5
+     - working tree on d8ab0ee, before the stimulus streams were committed
+     - sign-off design, bench, coverage and mutants: lines 98.9%, branches 97.9%, mutants 26 of 30 and 18 of 20
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rtl_bench.rst

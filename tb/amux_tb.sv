@@ -330,7 +330,7 @@ module amux_tb;
       for (int w = 0; w < 8; w++) post_write(REG_TEMPLATE + 16'(8 * b + w), sb.template_word[b][w]);
     end
     for (int c = 0; c < CONNS; c++)
-      if (want_conn[c] || want_pack[c]) post_write(REG_ATM_HEADER + 16'(c), $urandom);
+      if (want_conn[c] || want_pack[c]) post_write(REG_ATM_HEADER + 16'(c), sb.test_random.word());
     u_ring.flush();
     if (sb.verbose) sb.note($sformatf("tables written, %0d refused busy so far", u_ring.refused_busy));
     for (int b = 0; b < sb.bundles; b++) begin
@@ -356,16 +356,18 @@ module amux_tb;
   endtask
 
   // TRAFFIC
+  // The test body waits on falling edges, so that it never shares a time step with the
+  // neighbors, which act on rising edges.
   task automatic wait_forward_idle();
     while (sb.cell_queue.size() > 0 || u_cell_in.busy() ||
            (sb.fwd_budget != 0 && !sb.fwd_pause && sb.fwd_conns.size() > 0))
-      @(posedge clk_cell);
+      @(negedge clk_cell);
   endtask
 
   task automatic wait_reverse_idle();
     while (sb.packet_queue.size() > 0 || u_pkt_in.busy() ||
            (sb.rev_budget != 0 && !sb.rev_pause && sb.rev_bundles.size() > 0))
-      @(posedge clk_pkt);
+      @(negedge clk_pkt);
   endtask
 
   task automatic wait_delivered(input realtime limit_ns, input string what);
@@ -440,8 +442,8 @@ module amux_tb;
     sb.rev_pause = 1;
     pulse_reset("core", length);
     if (sb.fwd_conns.size() > 0) begin
-      c = sb.fwd_conns[$urandom_range(sb.fwd_conns.size() - 1, 0)];
-      if (sb.sender[c].pending() < 47) sb.sender[c].add($urandom_range(44, 0));
+      c = sb.fwd_conns[sb.test_random.range(sb.fwd_conns.size() - 1, 0)];
+      if (sb.sender[c].pending() < 47) sb.sender[c].add(sb.test_random.range(44, 0));
       push_cell(c);
     end
     if (sb.rev_bundles.size() > 0) push_packet(sb.make_packet(sb.rev_bundles[0], 40, 200).data);
@@ -500,7 +502,7 @@ module amux_tb;
     // access in the first cycle after the reset
     f = new(8'h02, 8'h01, REG_RING_STATUS, 32'h0);
     u_ring.post(f);
-    while (!f.done) @(posedge clk_ring);
+    while (!f.done) @(negedge clk_ring);
     if (!f.lost && f.status == 8'h01 && f.rdata[0] != 1'b1)
       sb.fail($sformatf("RING_STATUS %08x in the first access after rst_ring_n", f.rdata));
     u_ring.refused_reset_ok = 1;
@@ -521,7 +523,7 @@ module amux_tb;
     int guard;
     guard = 0;
     do begin
-      @(posedge clk_cell);
+      @(negedge clk_cell);
       guard++;
     end while (u_cell_in.present_beat != k && guard < 2000);
   endtask
@@ -530,7 +532,7 @@ module amux_tb;
     int guard;
     guard = 0;
     do begin
-      @(posedge clk_pkt);
+      @(negedge clk_pkt);
       guard++;
     end while (u_pkt_out.present_beat != k && guard < 5000);
   endtask
@@ -539,9 +541,27 @@ module amux_tb;
     int guard;
     guard = 0;
     do begin
-      @(posedge clk_pkt);
+      @(negedge clk_pkt);
       guard++;
     end while (u_pkt_in.present_beat != k && guard < 5000);
+  endtask
+
+  task automatic wait_cell_out_last_beat();
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge clk_cell);
+      guard++;
+    end while (u_cell_out.count != 25 && guard < 20000);
+  endtask
+
+  task automatic wait_pkt_out_last_beat();
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge clk_pkt);
+      guard++;
+    end while (!(u_pkt_out.bytes_left() > 0 && u_pkt_out.bytes_left() <= 2) && guard < 20000);
   endtask
 
   // traffic for the reset runs: eight connections on four bundles with short timers
@@ -594,16 +614,16 @@ module amux_tb;
     // sustained window
     fork
       begin
-        while (sb.cells_completed < 150) @(posedge clk_cell);
+        while (sb.cells_completed < 150) @(negedge clk_cell);
         u_cell_in.measure = 1;
       end
       begin
-        while (sb.cells_seen < 40) @(posedge clk_cell);
+        while (sb.cells_seen < 40) @(negedge clk_cell);
         u_cell_out.measure = 1;
         u_pkt_in.measure = 1;
       end
     join
-    while (sb.cells_completed < cells_total - 5) @(posedge clk_cell);
+    while (sb.cells_completed < cells_total - 5) @(negedge clk_cell);
     u_cell_in.measure = 0;
     u_cell_out.measure = 0;
     u_pkt_in.measure = 0;
@@ -824,12 +844,12 @@ module amux_tb;
       u_pkt_out.mode = 2;
       guard = 0;
       while (guard < 12000 && !(u_cell_in.busy() && !cell_in_ready)) begin
-        @(posedge clk_cell);
+        @(negedge clk_cell);
         guard++;
       end
-      repeat ($urandom_range(300, 40)) @(posedge clk_cell);
+      repeat (sb.test_random.range(300, 40)) @(negedge clk_cell);
       u_pkt_out.mode = 0;
-      repeat ($urandom_range(200, 80)) @(posedge clk_cell);
+      repeat (sb.test_random.range(200, 80)) @(negedge clk_cell);
     end
     stop_traffic();
     reg_write(REG_TICK_DIV, 32'd0);
@@ -928,14 +948,14 @@ module amux_tb;
       sb.cell_queue.push_back(a0);
       sb.cell_queue.push_back(a1);
       sb.cell_queue.push_back(a2);
-      while (u_cell_in.current != a1) @(posedge clk_cell);
+      while (u_cell_in.current != a1) @(negedge clk_cell);
       offset = 40.0 * k - 200.0;
       if (offset > 0) #(offset);
       begin
         ring_frame f;
         f = new(8'h01, 8'h01, REG_CONN_CFG + 16'(b), {1'b1, 25'd0, 6'(want_bundle[b])});
         u_ring.post(f);
-        while (!f.done) @(posedge clk_ring);
+        while (!f.done) @(negedge clk_ring);
       end
       wait_forward_idle();
       sb.fwd_expected[b].push_back(first);
@@ -970,7 +990,7 @@ module amux_tb;
       octets_t m;
       minicell dropped[$];
       for (int i = 0; i < 2; i++) begin
-        m = sb.sender[5].build(10);
+        m = sb.packer_sender[5].build(10);
         body.push_back(8'd5);
         foreach (m[j]) body.push_back(m[j]);
       end
@@ -1054,15 +1074,25 @@ module amux_tb;
     for (int round = 0; round < 3; round++) begin
       realtime length[4];
       realtime skew[4];
-      #($urandom_range(15000, 5000) * 1.0);
+      #(sb.test_random.range(15000, 5000) * 1.0);
+
+      // Round 0 starts the core reset while the last beat of a cell is on cell_out, round 1 while
+      // the last beat of a packet is on pkt_out, so that it ends on the port after the block has
+      // cleared its counters. The other resets come late enough for that beat to be taken.
+      if (round == 0) wait_cell_out_last_beat();
+      if (round == 1) wait_pkt_out_last_beat();
       sb.fwd_pause = 1;
       sb.rev_pause = 1;
       u_ring.refused_reset_ok = 1;
-      length[0] = CORE_RESET_NS + $urandom_range(200, 0);
-      length[1] = CELL_RESET_NS + $urandom_range(200, 0);
-      length[2] = PKT_RESET_NS + $urandom_range(200, 0);
-      length[3] = RING_RESET_NS + $urandom_range(200, 0);
-      for (int i = 0; i < 4; i++) skew[i] = $urandom_range(60000, 0) / 1000.0;
+      length[0] = CORE_RESET_NS + sb.test_random.range(200, 0);
+      length[1] = CELL_RESET_NS + sb.test_random.range(200, 0);
+      length[2] = PKT_RESET_NS + sb.test_random.range(200, 0);
+      length[3] = RING_RESET_NS + sb.test_random.range(200, 0);
+      for (int i = 0; i < 4; i++) skew[i] = sb.test_random.range(60000, 0) / 1000.0;
+      if (round < 2) begin
+        skew[0] = 0.0;
+        for (int i = 1; i < 4; i++) skew[i] += 60.0;
+      end
       fork
         begin
           #(skew[0]);
@@ -1115,9 +1145,15 @@ module amux_tb;
     domains[2] = "ring";
     domains[3] = "core";
     start_reset_traffic();
+
+    // The first cell on cell_out is cut by a cell reset, so that the packer's SN moves on before
+    // any cell has left the block.
+    while (!cell_out_valid) @(negedge clk_cell);
+    repeat (sb.test_random.range(20, 0)) @(negedge clk_cell);
+    pulse_reset("cell", CELL_RESET_NS);
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 4; i++) begin
-        #($urandom_range(5000, 2500) * 1.0);
+        #(sb.test_random.range(5000, 2500) * 1.0);
         case (domains[i])
           "cell": pulse_reset("cell", CELL_RESET_NS);
           "pkt": pulse_reset("pkt", PKT_RESET_NS);
@@ -1125,7 +1161,7 @@ module amux_tb;
           default: begin
             int truncated;
             truncated = sb.packets_truncated;
-            wait_pkt_out_beat($urandom_range(12, 2));
+            wait_pkt_out_beat(sb.test_random.range(12, 2));
             core_reset(CORE_RESET_NS);
             #(2000.0);
             if (sb.packets_truncated != truncated + 1)
@@ -1158,7 +1194,7 @@ module amux_tb;
       ring_frame f;
       f = new(8'h02, 8'h01, REG_CELLS_IN, 32'h0);
       u_ring.post(f);
-      repeat (k + 1) @(posedge clk_ring);
+      repeat (k + 1) @(negedge clk_ring);
       #(k * 1.3);
       ring_reset(RING_RESET_NS);
       #(600.0);
@@ -1197,27 +1233,27 @@ module amux_tb;
     for (int n = 0; n < 260; n++) begin
       int c;
       int kind;
-      c = $urandom_range(7, 0);
-      while (sb.sender[c].pending() < 47 && $urandom_range(9, 0) != 0) begin
+      c = sb.test_random.range(7, 0);
+      while (sb.sender[c].pending() < 47 && sb.test_random.range(9, 0) != 0) begin
         int li;
-        kind = $urandom_range(99, 0);
-        li = $urandom_range(44, 0);
+        kind = sb.test_random.range(99, 0);
+        li = sb.test_random.range(44, 0);
         if (kind < 4) sb.sender[c].add(li, 1);
-        else if (kind < 7) sb.sender[c].add($urandom_range(63, 45));
+        else if (kind < 7) sb.sender[c].add(sb.test_random.range(63, 45));
         else sb.sender[c].add(li);
       end
       item = sb.make_cell(c);
-      kind = $urandom_range(99, 0);
+      kind = sb.test_random.range(99, 0);
       if (kind < 4) begin
         item.payload[0] = item.payload[0] ^ 8'h01;
       end else if (kind < 7) begin
-        item.payload[0] = make_stf(6'($urandom_range(63, 48)), item.payload[0][1]);
+        item.payload[0] = make_stf(6'(sb.test_random.range(63, 48)), item.payload[0][1]);
       end else if (kind < 11) begin
         continue;
       end else if (kind < 15 && item.payload[0][7:2] > 0 && item.payload[0][7:2] < 47) begin
-        item.payload[0] = make_stf(6'($urandom_range(46, 0)), item.payload[0][1]);
+        item.payload[0] = make_stf(6'(sb.test_random.range(46, 0)), item.payload[0][1]);
       end
-      if ($urandom_range(19, 0) == 0) item.gap = $urandom_range(60, 1);
+      if (sb.test_random.range(19, 0) == 0) item.gap = sb.test_random.range(60, 1);
       sb.cell_queue.push_back(item);
     end
     wait_forward_idle();
@@ -1278,24 +1314,24 @@ module amux_tb;
     for (int kind = 0; kind < 4; kind++) begin
       body.delete();
       for (int i = 0; i < 3; i++) begin
-        m = sb.sender[i].build($urandom_range(30, 0));
+        m = sb.packer_sender[i].build(sb.test_random.range(30, 0));
         body.push_back(8'(i));
         foreach (m[j]) body.push_back(m[j]);
       end
       case (kind)
-        0: m = sb.sender[1].build(12, 1);
-        1: m = sb.sender[1].build($urandom_range(63, 45));
+        0: m = sb.packer_sender[1].build(12, 1);
+        1: m = sb.packer_sender[1].build(sb.test_random.range(63, 45));
         3: begin
           // CID 0 with a good HEC, which a cell would read as padding
-          m = sb.sender[1].build(12);
+          m = sb.packer_sender[1].build(12);
           m[0] = 8'h00;
           m[2][4:0] = hec5(8'h00, m[1][7:2], {m[1][1:0], m[2][7:5]});
         end
-        default: m = sb.sender[1].build(12);
+        default: m = sb.packer_sender[1].build(12);
       endcase
-      body.push_back(kind == 2 ? 8'(64 + $urandom_range(191, 0)) : 8'd1);
+      body.push_back(kind == 2 ? 8'(64 + sb.test_random.range(191, 0)) : 8'd1);
       foreach (m[j]) body.push_back(m[j]);
-      m = sb.sender[1].build(8);
+      m = sb.packer_sender[1].build(8);
       body.push_back(8'd1);
       foreach (m[j]) body.push_back(m[j]);
       push_packet(sb.bundle_packet(0, body));
@@ -1326,11 +1362,11 @@ module amux_tb;
     p = sb.make_packet(3, 200, 300).data;
     push_packet(p[0:p.size() - 8]);
     body.delete();
-    m = sb.sender[3].build(30);
+    m = sb.packer_sender[3].build(30);
     body.push_back(8'd3);
     foreach (m[j]) body.push_back(m[j]);
     p = sb.bundle_packet(1, body);
-    m = sb.sender[3].build(30);
+    m = sb.packer_sender[3].build(30);
     body.push_back(8'd3);
     foreach (m[j]) body.push_back(m[j]);
     p[2] = sb.bundle_packet(1, body)[2];
@@ -1349,13 +1385,13 @@ module amux_tb;
     end
     push_packet(p);
     p = sb.make_packet(2, 10, 20).data;
-    repeat ($urandom_range(30, 9)) p.push_back(8'($urandom));
+    repeat (sb.test_random.range(30, 9)) p.push_back(8'(sb.test_random.word()));
     push_packet(p);
 
     // odd byte counts
     for (int i = 0; i < 6; i++) begin
       body.delete();
-      m = sb.sender[4].build(2 * $urandom_range(20, 0));
+      m = sb.packer_sender[4].build(2 * sb.test_random.range(20, 0));
       body.push_back(8'd4);
       foreach (m[j]) body.push_back(m[j]);
       push_packet(sb.bundle_packet(2, body));
@@ -1368,28 +1404,28 @@ module amux_tb;
 
     // the packer's connection 7 is disabled
     body.delete();
-    m = sb.sender[7].build(20);
+    m = sb.packer_sender[7].build(20);
     body.push_back(8'd7);
     foreach (m[j]) body.push_back(m[j]);
     push_packet(sb.bundle_packet(3, body));
 
     // connection 5 holds 40 bytes, a 48-byte minicell fills the cell and is then cut by eop
     body.delete();
-    m = sb.sender[5].build(32);
+    m = sb.packer_sender[5].build(32);
     body.push_back(8'd5);
     foreach (m[j]) body.push_back(m[j]);
-    m = sb.sender[5].build(0);
+    m = sb.packer_sender[5].build(0);
     body.push_back(8'd5);
     foreach (m[j]) body.push_back(m[j]);
     push_packet(sb.bundle_packet(2, body));
     body.delete();
-    m = sb.sender[5].build(44);
+    m = sb.packer_sender[5].build(44);
     body.push_back(8'd5);
     foreach (m[j]) body.push_back(m[j]);
     p = sb.bundle_packet(2, body);
     push_packet(p[0:32 + 1 + 20]);
     for (int i = 0; i < 3; i++) push_packet(sb.make_packet(2, 60, 150).data);
-    for (int i = 0; i < 20; i++) push_packet(sb.make_packet($urandom_range(3, 0), 33, 512).data);
+    for (int i = 0; i < 20; i++) push_packet(sb.make_packet(sb.test_random.range(3, 0), 33, 512).data);
 
     wait_reverse_idle();
     reg_write(REG_TICK_DIV, 32'd0);
@@ -1405,9 +1441,9 @@ module amux_tb;
     u_pkt_in.measure = 1;
     for (int i = 0; i < 40; i++) begin
       push_packet(sb.make_packet(i % 4, 30, 90).data);
-      repeat ($urandom_range(16, 4)) begin
+      repeat (sb.test_random.range(16, 4)) begin
         octets_t runt;
-        repeat ($urandom_range(2, 1)) runt.push_back(8'($urandom));
+        repeat (sb.test_random.range(2, 1)) runt.push_back(8'(sb.test_random.word()));
         push_packet(runt);
       end
     end
@@ -1429,7 +1465,7 @@ module amux_tb;
     int bad;
     bad = 0;
     ring_idle_noise = 1'b1;
-    repeat (20) @(posedge clk_ring);
+    repeat (20) @(negedge clk_ring);
     fork
       pulse_reset("ring", 320.0);
       begin
@@ -1497,7 +1533,7 @@ module amux_tb;
     check_reg(REG_CU_TIMEOUT, 32'h0000_0506, "CU_TIMEOUT");
     for (int i = 0; i < 8; i++) begin
       bit [31:0] word;
-      word = $urandom;
+      word = sb.test_random.word();
       reg_write(REG_TEMPLATE + 16'(8 * 63 + i), word);
       check_reg(REG_TEMPLATE + 16'(8 * 63 + i), word, "template word");
     end
@@ -1534,7 +1570,7 @@ module amux_tb;
     // back-to-back frames: each is done or refused busy, and a refused one is not performed
     u_ring.auto_retry = 0;
     for (int i = 0; i < 24; i++) begin
-      f = new((i % 3 == 2) ? 8'h02 : 8'h01, 8'h01, REG_TEMPLATE + 16'(8 * 62 + i % 8), $urandom);
+      f = new((i % 3 == 2) ? 8'h02 : 8'h01, 8'h01, REG_TEMPLATE + 16'(8 * 62 + i % 8), sb.test_random.word());
       burst.push_back(f);
       u_ring.post(f);
     end
@@ -1600,7 +1636,7 @@ module amux_tb;
     sb.fwd_budget = -1;
     for (int i = 0; i < 30; i++) begin
       bit [31:0] word;
-      word = $urandom;
+      word = sb.test_random.word();
       reg_write(REG_TEMPLATE + 16'(8 * 40 + i % 8), word);
       check_reg(REG_TEMPLATE + 16'(8 * 40 + i % 8), word, "template word under traffic");
     end
@@ -1660,12 +1696,12 @@ module amux_tb;
         int b;
         realtime t0;
         realtime t1;
-        b = used[$urandom_range(4, 0)];
+        b = used[sb.test_random.range(4, 0)];
         flush_sender(b);
         wait_forward_idle();
         #(tick_ns * (timeout + 3));
         packets_before = sb.packets_seen;
-        sb.sender[b].add($urandom_range(20, 0));
+        sb.sender[b].add(sb.test_random.range(20, 0));
         flush_sender(b);
         wait_forward_idle();
         t0 = $realtime;
@@ -1689,9 +1725,9 @@ module amux_tb;
         realtime t1;
         octets_t body;
         octets_t m;
-        c = used[$urandom_range(4, 0)];
+        c = used[sb.test_random.range(4, 0)];
         cells_before = sb.cells_seen;
-        m = sb.sender[c].build($urandom_range(30, 0));
+        m = sb.packer_sender[c].build(sb.test_random.range(30, 0));
         body.push_back(8'(c));
         foreach (m[j]) body.push_back(m[j]);
         push_packet(sb.bundle_packet(want_bundle[c], body));
@@ -1732,7 +1768,7 @@ module amux_tb;
       wait_forward_idle();
       #(tick_ns * 30);
       u_pkt_out.mode = 0;
-      while (sb.packets_seen < packets_before + 10 && $realtime < 2.0e6) #(200.0);
+      while (sb.packets_seen < packets_before + 10 && $realtime < seed_start + 2.0e6) #(200.0);
       for (int i = packets_before + 1; i < sb.packet_bundle_log.size(); i++) begin
         int previous;
         int wanted;
@@ -1827,6 +1863,7 @@ module amux_tb;
       want_bundle_enable[conns[i] % 32] = 1;
       want_match[conns[i] % 32] = 1;
       sb.sender[conns[i]].cid = (conns[i] % 32 == 3) ? 8'd8 : 8'd9;
+      sb.packer_sender[conns[i]].cid = sb.sender[conns[i]].cid;
       sb.fwd_conns.push_back(conns[i]);
     end
     configure(9, 25, 25);
@@ -1849,58 +1886,99 @@ module amux_tb;
   endtask
 
   // MAIN
-  initial begin
-    real period;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if ($value$plusargs("period_ns=%f", period)) core_period = period;
-    void'($urandom(seed));
-    sb = new;
-    sb.verbose = $test$plusargs("verbose");
-    void'($value$plusargs("error_limit=%d", sb.error_limit));
-    for (int i = 0; i < 4; i++) clock_phase[i] = $urandom_range(9000, 0) / 1000.0;
-    clocks_on = 1;
-    $display("amux_tb: test %s, seed %0d, clk_core %0.2f ns", test_name, seed, core_period);
-    if (!$value$plusargs("ring_gap=%d", u_ring.gap)) u_ring.gap = 7;
+  // "+seeds=1_19_22" runs the test once for each seed of the list, one after the other. Each seed
+  // after the first starts from all four resets, with new stimulus streams and a new scoreboard,
+  // while the clocks keep the phases of the first seed.
+  int seeds[$];
+  int failed_seeds[$];
+  realtime seed_start = 0;
 
-    // power-up: every reset from time 0, released in random order
-    begin
-      realtime release_at[4];
-      release_at[0] = CORE_RESET_NS + $urandom_range(300, 0);
-      release_at[1] = CELL_RESET_NS + $urandom_range(300, 0);
-      release_at[2] = PKT_RESET_NS + $urandom_range(300, 0);
-      release_at[3] = RING_RESET_NS + $urandom_range(300, 0);
-      void'(sb.reset_begin("core", 0.0));
-      void'(sb.reset_begin("cell", 0.0));
-      void'(sb.reset_begin("pkt", 0.0));
-      void'(sb.reset_begin("ring", 0.0));
-      u_ring.refused_reset_ok = 1;
-      fork
-        begin
-          #(release_at[0]);
-          rst_core_n = 1'b1;
-          sb.reset_end("core", $realtime);
-        end
-        begin
-          #(release_at[1]);
-          rst_cell_n = 1'b1;
-          sb.reset_end("cell", $realtime);
-        end
-        begin
-          #(release_at[2]);
-          rst_pkt_n = 1'b1;
-          sb.reset_end("pkt", $realtime);
-        end
-        begin
-          #(release_at[3]);
-          rst_ring_n = 1'b1;
-          sb.reset_end("ring", $realtime);
-        end
-      join
+  function automatic void read_seeds();
+    string list;
+    string number;
+    if (!$value$plusargs("seeds=%s", list)) begin
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      seeds.push_back(seed);
+      return;
     end
-    wait_core_ready();
-    find_bundle_count();
+    number = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.substr(i, i) == "_") begin
+        if (number.len() > 0) seeds.push_back(number.atoi());
+        number = "";
+      end else begin
+        number = {number, list.substr(i, i)};
+      end
+    end
+  endfunction
 
+  // every reset from the given time, released in random order
+  task automatic power_up();
+    realtime release_at[4];
+    realtime t0;
+    t0 = $realtime;
+    release_at[0] = CORE_RESET_NS + sb.test_random.range(300, 0);
+    release_at[1] = CELL_RESET_NS + sb.test_random.range(300, 0);
+    release_at[2] = PKT_RESET_NS + sb.test_random.range(300, 0);
+    release_at[3] = RING_RESET_NS + sb.test_random.range(300, 0);
+    void'(sb.reset_begin("core", t0));
+    void'(sb.reset_begin("cell", t0));
+    void'(sb.reset_begin("pkt", t0));
+    void'(sb.reset_begin("ring", t0));
+    rst_core_n = 1'b0;
+    rst_cell_n = 1'b0;
+    rst_pkt_n = 1'b0;
+    rst_ring_n = 1'b0;
+    u_ring.refused_reset_ok = 1;
+    fork
+      begin
+        #(release_at[0]);
+        rst_core_n = 1'b1;
+        sb.reset_end("core", $realtime);
+      end
+      begin
+        #(release_at[1]);
+        rst_cell_n = 1'b1;
+        sb.reset_end("cell", $realtime);
+      end
+      begin
+        #(release_at[2]);
+        rst_pkt_n = 1'b1;
+        sb.reset_end("pkt", $realtime);
+      end
+      begin
+        #(release_at[3]);
+        rst_ring_n = 1'b1;
+        sb.reset_end("ring", $realtime);
+      end
+    join
+  endtask
+
+  // New streams for the neighbors, each on the falling edge of its own clock, away from the
+  // rising edge on which it draws.
+  task automatic restart_neighbors(input int run_seed);
+    @(negedge clk_cell);
+    u_cell_in.restart(run_seed);
+    u_cell_out.restart(run_seed);
+    @(negedge clk_pkt);
+    u_pkt_in.restart(run_seed);
+    u_pkt_out.restart(run_seed);
+    @(negedge clk_ring);
+    u_ring.restart(run_seed);
+  endtask
+
+  function automatic void clear_plan();
+    for (int c = 0; c < CONNS; c++) begin
+      want_conn[c] = 0;
+      want_bundle[c] = 0;
+      want_pack[c] = 0;
+      want_bundle_enable[c] = 0;
+      want_match[c] = 0;
+    end
+    ring_idle_noise = 1'b0;
+  endfunction
+
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "pool_reserve": run_pool_reserve();
@@ -1916,20 +1994,74 @@ module amux_tb;
       "shared_bundle": run_shared_bundle();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
-    sb.final_check();
-    if (test_name != "ring" && sb.fwd_delivered + sb.rev_delivered == 0)
-      sb.fail("the run carried no traffic");
-    sb.note($sformatf("forward: %0d minicells delivered, %0d lost to resets; reverse: %0d delivered, %0d lost; %0d packets, %0d cells out",
-                      sb.fwd_delivered, sb.fwd_lost, sb.rev_delivered, sb.rev_lost,
-                      sb.packets_seen, sb.cells_seen));
-    if (sb.errors != 0) $display("BENCH FAIL: %0d errors", sb.errors);
+  function automatic amux_scoreboard new_scoreboard(input int run_seed);
+    amux_scoreboard board;
+    board = new(run_seed);
+    board.verbose = $test$plusargs("verbose");
+    void'($value$plusargs("error_limit=%d", board.error_limit));
+    return board;
+  endfunction
+
+  initial begin
+    real period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if (!$value$plusargs("ring_gap=%d", u_ring.gap)) u_ring.gap = 7;
+    read_seeds();
+
+    // streams of the first seed before the clocks start
+    seed = seeds[0];
+    sb = new_scoreboard(seed);
+    u_cell_in.restart(seed);
+    u_cell_out.restart(seed);
+    u_pkt_in.restart(seed);
+    u_pkt_out.restart(seed);
+    u_ring.restart(seed);
+    for (int i = 0; i < 4; i++) clock_phase[i] = sb.test_random.range(9000, 0) / 1000.0;
+    clocks_on = 1;
+
+    foreach (seeds[n]) begin
+      seed = seeds[n];
+      seed_start = $realtime;
+      $display("amux_tb: test %s, seed %0d, clk_core %0.2f ns", test_name, seed, core_period);
+      if (n > 0) begin
+        rst_core_n = 1'b0;
+        rst_cell_n = 1'b0;
+        rst_pkt_n = 1'b0;
+        rst_ring_n = 1'b0;
+        sb = new_scoreboard(seed);
+        clear_plan();
+        restart_neighbors(seed);
+      end
+      power_up();
+      wait_core_ready();
+      find_bundle_count();
+      run_test();
+
+      sb.final_check();
+      if (test_name != "ring" && sb.fwd_delivered + sb.rev_delivered == 0)
+        sb.fail("the run carried no traffic");
+      sb.note($sformatf("forward: %0d minicells delivered, %0d lost to resets; reverse: %0d delivered, %0d lost; %0d packets, %0d cells out",
+                        sb.fwd_delivered, sb.fwd_lost, sb.rev_delivered, sb.rev_lost,
+                        sb.packets_seen, sb.cells_seen));
+      $display("transactions: test %s, seed %0d: %0d cells in, %0d cells out, %0d packets in, %0d packets out",
+               test_name, seed, sb.total_cells_in, sb.total_cells_out, sb.total_packets_in,
+               sb.total_packets_out);
+      if (sb.errors != 0) begin
+        $display("amux_tb: seed %0d failed with %0d errors", seed, sb.errors);
+        failed_seeds.push_back(seed);
+      end
+    end
+
+    if (failed_seeds.size() != 0) $display("BENCH FAIL: %0d of %0d seeds failed", failed_seeds.size(), seeds.size());
     else $display("BENCH PASS");
     $finish;
   end
 
   // WATCHDOG
-  // each run's limit is about 1.6 times its normal length, so a hang costs little time
+  // each seed's limit is about 1.6 times its normal length, so a hang costs little time
   initial begin
     realtime limit;
     #(1.0);
@@ -1942,10 +2074,16 @@ module amux_tb;
       default: limit = 0.4e6;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit));
-    #(limit);
-    $display("BENCH ERROR: watchdog after %0.1f ns in test %s", limit, test_name);
-    $display("BENCH FAIL: watchdog");
-    $finish;
+    forever begin
+      realtime started;
+      started = seed_start;
+      #(started + limit - $realtime);
+      if (seed_start == started) begin
+        $display("BENCH ERROR: watchdog after %0.1f ns in test %s, seed %0d", limit, test_name, seed);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
   end
 
   // PROGRESS

@@ -13,6 +13,7 @@ module cell_sink (
   import amux_ref_pkg::*;
 
   bit powered = 0;        // the domain's reset has been released once
+  stream_random random;
 
   // ready policy: 0 always, 1 random at ready_percent, 2 held low
   int mode = 0;
@@ -38,6 +39,18 @@ module cell_sink (
   longint last_soc_cycle = 0;
 
   initial ready = 1'b0;
+
+  // a new seed of a seed list, while every reset is asserted
+  function automatic void restart(int seed);
+    random = new(seed, STREAM_CELL_SINK);
+    mode = 0;
+    ready_percent = 70;
+    count = 0;
+    reset_in_cell = 0;
+    held_valid = 0;
+    measure = 0;
+    measured_cells = 0;
+  endfunction
 
   always @(posedge clk) begin
     cycle++;
@@ -101,7 +114,7 @@ module cell_sink (
     // READY
     case (mode)
       0: ready <= 1'b1;
-      1: ready <= ($urandom_range(99, 0) < ready_percent);
+      1: ready <= (random.range(99, 0) < ready_percent);
       default: ready <= 1'b0;
     endcase
   end

@@ -13,6 +13,7 @@ module cell_source (
   import amux_ref_pkg::*;
 
   bit powered = 0;        // the domain's reset has been released once
+  stream_random random;
 
   cell_item current;
   int beat = 0;
@@ -38,6 +39,19 @@ module cell_source (
   function automatic bit busy();
     if (current != null) return 1;
     return 0;
+  endfunction
+
+  // a new seed of a seed list, while every reset is asserted
+  function automatic void restart(int seed);
+    random = new(seed, STREAM_CELL_SOURCE);
+    current = null;
+    beat = 0;
+    cut = 0;
+    wait_cycles = 0;
+    cell_reset_seen = 0;
+    measure = 0;
+    measured_cells = 0;
+    ready_low_cycles = 0;
   endfunction
 
   function automatic logic [15:0] beat_word(cell_item c, int k);
@@ -104,7 +118,7 @@ module cell_source (
       if (!rst_cell_n && !cell_reset_seen) begin
         cell_reset_seen = 1;
         if (current != null) begin
-          if ($urandom_range(1, 0) == 1) begin
+          if (random.range(1, 0) == 1) begin
             current = null;
             cut = 0;
           end
@@ -129,7 +143,7 @@ module cell_source (
     if (current == null) begin
       valid <= 1'b0;
       soc <= 1'b0;
-      data <= 16'($urandom);
+      data <= 16'(random.word());
       present_beat <= -1;
     end else if (wait_cycles > 0) begin
       wait_cycles--;
@@ -140,7 +154,7 @@ module cell_source (
       valid <= 1'b1;
       data <= beat_word(current, beat);
       soc <= (beat == 0) && !current.stray;
-      conn <= (beat == 0) ? 6'(current.conn) : 6'($urandom);
+      conn <= (beat == 0) ? 6'(current.conn) : 6'(random.word());
       present_beat <= beat;
     end
   end

@@ -13,6 +13,7 @@ module pkt_sink (
   import amux_ref_pkg::*;
 
   bit powered = 0;        // the domain's reset has been released once
+  stream_random random;
 
   // ready policy: 0 always, 1 random at ready_percent, 2 held low
   int mode = 0;
@@ -31,6 +32,22 @@ module pkt_sink (
   int present_beat = -1;
 
   initial ready = 1'b0;
+
+  // bytes of the open packet still to come by its IPv4 total length, -1 before it is known
+  function automatic int bytes_left();
+    if (!open || bytes.size() < 4) return -1;
+    return int'({bytes[2], bytes[3]}) - bytes.size();
+  endfunction
+
+  // a new seed of a seed list, while every reset is asserted
+  function automatic void restart(int seed);
+    random = new(seed, STREAM_PKT_SINK);
+    mode = 0;
+    ready_percent = 70;
+    open = 0;
+    bytes.delete();
+    held_valid = 0;
+  endfunction
 
   always @(posedge clk) begin
     cycle++;
@@ -81,7 +98,7 @@ module pkt_sink (
     // READY
     case (mode)
       0: ready <= 1'b1;
-      1: ready <= ($urandom_range(99, 0) < ready_percent);
+      1: ready <= (random.range(99, 0) < ready_percent);
       default: ready <= 1'b0;
     endcase
   end

@@ -14,6 +14,7 @@ module pkt_source (
   import amux_ref_pkg::*;
 
   bit powered = 0;        // the domain's reset has been released once
+  stream_random random;
 
   packet_item current;
   int beat = 0;
@@ -35,6 +36,19 @@ module pkt_source (
   function automatic bit busy();
     if (current != null) return 1;
     return 0;
+  endfunction
+
+  // a new seed of a seed list, while every reset is asserted
+  function automatic void restart(int seed);
+    random = new(seed, STREAM_PKT_SOURCE);
+    current = null;
+    beat = 0;
+    cut = 0;
+    wait_cycles = 0;
+    pkt_reset_seen = 0;
+    measure = 0;
+    stall_cycles = 0;
+    idle_cycles = 0;
   endfunction
 
   function automatic int beat_count(packet_item p);
@@ -98,7 +112,7 @@ module pkt_source (
       if (!rst_pkt_n && !pkt_reset_seen) begin
         pkt_reset_seen = 1;
         if (current != null) begin
-          if ($urandom_range(1, 0) == 1) begin
+          if (random.range(1, 0) == 1) begin
             current = null;
             cut = 0;
           end
@@ -124,7 +138,7 @@ module pkt_source (
       sop <= 1'b0;
       eop <= 1'b0;
       odd <= 1'b0;
-      data <= 16'($urandom);
+      data <= 16'(random.word());
       present_beat <= -1;
     end else if (wait_cycles > 0) begin
       wait_cycles--;
@@ -139,7 +153,7 @@ module pkt_source (
       last = (beat == beats - 1) && current.cut_at == 0 && !current.stray;
       single = (2 * beat + 1 >= current.data.size());
       valid <= 1'b1;
-      data <= {current.data[2 * beat], single ? 8'($urandom) : current.data[2 * beat + 1]};
+      data <= {current.data[2 * beat], single ? 8'(random.word()) : current.data[2 * beat + 1]};
       sop <= (beat == 0) && !current.stray;
       eop <= last;
       odd <= last && single;

@@ -19,7 +19,10 @@ module reset_checks (
   int bad_cycles = 0;
 
   // RING OUTPUT DURING AND AFTER RST_RING_N
+  // The bench moves rst_ring_n on falling edges, so each sample waits 1 ps for an asynchronous
+  // reset of the same edge to reach the outputs.
   always @(negedge clk_ring) begin
+    #1ps;
     if (rst_ring_n) powered = 1;
     if (powered) begin
       if (!rst_ring_n) begin

@@ -13,6 +13,7 @@ module ring_master (
   import amux_ref_pkg::*;
 
   bit powered = 0;        // the domain's reset has been released once
+  stream_random random;
 
   localparam int LATENCY = 16;
 
@@ -33,6 +34,21 @@ module ring_master (
   int refused_reset = 0;
   int lost_frames = 0;
 
+  // a new seed of a seed list, while every reset is asserted
+  function automatic void restart(int seed);
+    random = new(seed, STREAM_RING);
+    pending.delete();
+    flight.delete();
+    current = null;
+    gap_left = 0;
+    auto_retry = 1;
+    refused_reset_ok = 0;
+    done_count = 0;
+    refused_busy = 0;
+    refused_reset = 0;
+    lost_frames = 0;
+  endfunction
+
   function automatic void post(ring_frame f);
     pending.push_back(f);
   endfunction
@@ -42,13 +58,15 @@ module ring_master (
     return pending.size() + flight.size();
   endfunction
 
+  // Callers wait on the falling edge, so that their posts and reads never share a time step with
+  // the frame logic on the rising edge, whatever order the simulator runs the two in.
   task automatic access(ring_frame f);
     post(f);
-    while (!f.done) @(posedge clk);
+    while (!f.done) @(negedge clk);
   endtask
 
   task automatic flush();
-    while (busy() != 0) @(posedge clk);
+    while (busy() != 0) @(negedge clk);
   endtask
 
   // the whole frame is back: judge it
@@ -183,7 +201,7 @@ module ring_master (
     end else begin
       out_valid <= 1'b0;
       out_sof <= 1'b0;
-      out_data <= 8'($urandom);
+      out_data <= 8'(random.word());
       if (gap_left > 0) gap_left--;
     end
   end
