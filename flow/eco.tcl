@@ -265,78 +265,89 @@ foreach inst [$block getInsts] {
 # setup on an SRAM read and a score of slew misses on long nets.
 repair_routed $rules_max 4 0.1 0.05 10 met1 met4
 
-# SRAM INPUT ANTENNAS
-# The router's antenna check does not count the SRAM input pins, whose gate area comes from the
-# LEF copy, and sign-off found one met4 wire into a data pin at 1,516 times that area. Every
-# SRAM input whose net reaches it on met4 gets a diode beside the pin.
-set met4 [[ord::get_db_tech] findLayer met4]
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diodes 0
-global_route -start_incremental
-foreach inst $macros {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term isOutputSignal]} continue
-    if {[regexp {^clk} [[$term getMTerm] getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set on_met4 0
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-      if {[$shape getTechLayer] eq $met4} { set on_met4 1; break }
-    }
-    if {!$on_met4} continue
-    lassign [term_xy $term] x y
-    set diode [odb::dbInst_create $block $diode_master sram_antenna_$diodes]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    incr diodes
-  }
-}
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
-puts "eco: $diodes diodes beside SRAM inputs"
-
 # LAST SLEW MISSES
-# What the timing rounds leave over the limits is mended by sizing up the driver, which adds no
-# cell and leaves the wires where they are.
-extract_parasitics -ext_model_file $rules_max -for_timing
-report_check_types -max_slew -violators > $report_dir/eco.slew_left.txt
+# What the timing rounds leave over the limits is mended at the driver, in up to three rounds,
+# each routed and extracted again. A driver is sized up, which adds no cell and leaves the wires
+# where they are. A tie cell cannot grow, so each far load of a slow constant net gets a tie cell
+# of its own beside it. Repeaters moved or added here, in the crowded channel beside the template
+# store, broke the route, so nets longer than their driver can carry are left to the rounds above.
+set tie_reach 50.0
+
+proc distance {from to} {
+  expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($::dbu)}
+}
+
 set grown 0
-global_route -start_incremental
-set report [open $report_dir/eco.slew_left.txt]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin]} continue
-  set inst [$block findInst [string map {\\ {}} $name]]
-  if {$inst eq "NULL"} continue
-  set term [$inst findITerm $pin]
-  if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-  set driver [net_driver [$term getNet]]
-  if {$driver eq ""} continue
-  set feed [string match macro_clock* [$driver getName]]
-  if {[$driver isDoNotTouch] && !$feed} continue
-  if {![regexp {^(.*)_([0-9]+)$} [[$driver getMaster] getName] -> base size]} continue
-  foreach bigger {2 4 6 8 12 16} {
-    if {$bigger <= $size} continue
-    set master [[ord::get_db] findMaster ${base}_$bigger]
-    if {$master ne "NULL"} {
+set ties 0
+for {set round 0} {$round < 3} {incr round} {
+  extract_parasitics -ext_model_file $rules_max -for_timing
+  report_check_types -max_slew -violators > $report_dir/eco.slew_left_$round.txt
+  set slow_nets {}
+  set slow_pins {}
+  set report [open $report_dir/eco.slew_left_$round.txt]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    if {[lsearch $slow_nets [$term getNet]] < 0} { lappend slow_nets [$term getNet] }
+    lappend slow_pins $term
+  }
+  close $report
+  puts "eco: round $round, [llength $slow_nets] nets over the slew limit"
+  if {![llength $slow_nets]} break
+
+  set changed 0
+  global_route -start_incremental
+  foreach net $slow_nets {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+
+    # TIE CELLS
+    if {$master eq $tie_master} {
+      set tie_pin ""
+      foreach term [$driver getITerms] {
+        if {[$term getNet] eq $net} { set tie_pin [[$term getMTerm] getName] }
+      }
+      if {$tie_pin eq ""} continue
+      foreach term $slow_pins {
+        if {[$term getNet] ne $net || [distance [term_xy $term] [term_xy [$driver findITerm $tie_pin]]] < $tie_reach} continue
+        set tie [odb::dbInst_create $block [$driver getMaster] slew_tie_$ties]
+        $tie setLocation {*}[term_xy $term]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block slew_tie_net_$ties]
+        $tie_net setSigType SIGNAL
+        [$tie findITerm $tie_pin] connect $tie_net
+        $term disconnect
+        $term connect $tie_net
+        incr ties
+        incr changed
+      }
+      continue
+    }
+
+    # SIZING
+    set feed [string match macro_clock* [$driver getName]]
+    if {[$driver isDoNotTouch] && !$feed} continue
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} continue
+    foreach bigger {2 4 6 8 12 16} {
+      if {$bigger <= $size || [[ord::get_db] findMaster ${base}_$bigger] eq "NULL"} continue
       if {$feed} { unset_dont_touch [get_cells [$driver getName]] }
       replace_cell [$driver getName] ${base}_$bigger
       if {$feed} { set_dont_touch [get_cells [$driver getName]] }
       incr grown
+      incr changed
       break
     }
   }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  if {!$changed} break
 }
-close $report
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
-puts "eco: $grown drivers of slew misses sized up"
+puts "eco: $grown drivers sized up and $ties tie cells added for slew"
 
 # FILL
 filler_placement $fill_masters

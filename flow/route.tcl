@@ -7,6 +7,62 @@ use_rc max
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
+# SRAM INPUT BUFFERS
+# The antenna check credits an SRAM input with its own gate area alone, with no diode and no other
+# gate of its net, so all the met4 of a shared or long net counts against 0.06 um2. Each input gets
+# a buffer of its own in the first row outside the pin, unless its net is already a single short
+# wire from its driver. The buffers and their nets are kept out of repair, so the wire stays short.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_reach 15.0
+set pin_clearance [expr {$macro_halo + 2.0}]
+
+proc term_center {term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set macro_box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    lassign [term_center $term] x y
+    set driver ""
+    set sinks 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other } else { incr sinks }
+    }
+    if {$driver ne "" && $sinks == 1 && ![llength [$net getBTerms]]} {
+      lassign [term_center $driver] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $pin_reach * $dbu} continue
+    }
+    set clearance [expr {$pin_clearance * $dbu}]
+    set pin_box [$term getBBox]
+    if {[$pin_box xMin] <= [$macro_box xMin]} {
+      set x [expr {[$macro_box xMin] - $clearance}]
+    } elseif {[$pin_box xMax] >= [$macro_box xMax]} {
+      set x [expr {[$macro_box xMax] + $clearance}]
+    } elseif {[$pin_box yMax] >= [$macro_box yMax]} {
+      set y [expr {[$macro_box yMax] + $clearance}]
+    } else {
+      set y [expr {[$macro_box yMin] - $clearance}]
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]/[[$term getMTerm] getName]]]
+    lappend pin_buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_input -net_name sram_input]
+  }
+}
+foreach buffer $pin_buffers {
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+detailed_placement
+puts "route: [llength $pin_buffers] buffers at SRAM inputs"
+
 # GLOBAL ROUTE
 # Signals stay on met1 to met4; met5 holds the supply straps alone. The lower layers lose most
 # capacity to the rails and pin access.
