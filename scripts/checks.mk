@@ -42,10 +42,12 @@ endef
 .PHONY: checks checks-bad
 .PHONY: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-utilization check-scan-shift
 .PHONY: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad check-clock-slew-bad check-scan-shift-bad
+.PHONY: check-sram-antenna check-sram-antenna-bad
 
 checks: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-utilization check-scan-shift
 
-checks-bad: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad check-clock-slew-bad check-scan-shift-bad
+checks-bad: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad check-clock-slew-bad check-scan-shift-bad \
+  check-sram-antenna-bad
 
 # FINAL LAYOUT
 check-clock-tree:
@@ -83,6 +85,18 @@ check-clock-slew-bad:
 
 check-scan-shift-bad:
 	$(call expect_miss,SCAN_WORK=$(CASE_DIR)/scan scripts/scan_shift.sh tests/cases/scan_broken_chain.v tests/cases/scan_broken_chain_chains.txt,scan_shift)
+
+# SRAM INPUT ANTENNAS
+# The routed wire on each SRAM input against the gate area of the LEF copy, with no diode counted.
+# It counts more wire than sign-off's antenna check, so it is a reading outside make checks.
+# The bad layout takes a data input through a met3 jog into a long met4 run.
+SRAM_ANTENNA = $(PYTHON_EXE) scripts/sram_antenna.py --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEF)
+
+check-sram-antenna: $(SRAM_LEF)
+	$(call run_check,$(SRAM_ANTENNA) --def $(FINAL_DEF),sram_antenna)
+
+check-sram-antenna-bad: $(SRAM_LEF)
+	$(call expect_miss,$(SRAM_ANTENNA) --def tests/cases/sram_antenna_bad.def,sram_antenna)
 
 # IR FEED POINTS
 # The [power] sources of the sign-off configuration must match the met5 straps of the layout.
