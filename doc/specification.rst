@@ -216,6 +216,31 @@ cleared by rst_core_n and by any write of the connection's configuration, and a 
 the stored state read as empty. Software enables a connection or bundle only after its ATM header
 or template words are written.
 
+The macro's LEF gives no antenna figures, and neither does OpenRAM, which generated it. The flow's
+run-time copy of the LEF gives every input an antenna gate area of 0.06 um2. That figure is not
+the macro's. The SPICE netlist of sky130_sram_2kbyte_1rw1r_32x512_8 in the sky130A PDK's SRAM macro
+library gives the real gate areas:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - inputs
+     - first gate inside the macro
+     - gate area
+   * - din0, addr0, addr1, wmask0, csb0, csb1, web0
+     - D of one input register (sky130_fd_bd_sram__openram_dff): nfet 1.0/0.15 um, pfet 3.0/0.15 um
+     - 0.6 um2
+   * - clk0, clk1
+     - clock driver of the control logic (pdriver_2)
+     - 0.222 um2
+
+We keep 0.06 um2, a tenth of the register input, because the LEF does not state the antenna area
+of the macro's own wiring from pin to gate, and because sign-off's antenna check credits a macro
+input with no diode. With the side-area ratio of 400 on met3 and met4, the wire joined to an input
+may then have at most 24 um2 of side wall on each layer, which is about 14 um of minimum-width
+wire.
+
 
 Bundle close under pool pressure
 ================================
