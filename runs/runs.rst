@@ -168,3 +168,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - none
      - rtl_bench.rst
+   * - antenna
+     - working tree on d8ab0ee
+     - route, repair and final layout from signoff4's clock trees; sign-off's electrical, antenna, slack and routing checks only
+     - +0.176 (sign-off, all modes and corners)
+     - 0.000
+     - +0.040
+     - 8,122 at global route, 0 after detailed routing
+     - not run (routing check clean)
+     - 282 buffers at SRAM inputs, 390 diodes fewer
+     - antenna.rst
