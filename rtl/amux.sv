@@ -66,7 +66,7 @@ module amux #(
   logic rst_pkt_sync_n;
   logic rst_ring_sync_n;
 
-  // Scan chains are stitched after placement.
+  // scan chains stitched after placement
   assign scan_out = 10'd0;
 
   reset_sync u_rst_core_sync (

@@ -38,8 +38,10 @@ module bundle_argmax #(
         logic [5:0]            pick_index;
 
         assign left_wins  = g_level[level-1].value[2*node] >= g_level[level-1].value[2*node+1];
-        assign pick_value = left_wins ? g_level[level-1].value[2*node] : g_level[level-1].value[2*node+1];
-        assign pick_index = left_wins ? g_level[level-1].index[2*node] : g_level[level-1].index[2*node+1];
+        assign pick_value = left_wins ? g_level[level-1].value[2*node]
+                                      : g_level[level-1].value[2*node+1];
+        assign pick_index = left_wins ? g_level[level-1].index[2*node]
+                                      : g_level[level-1].index[2*node+1];
 
         if ((level % 2 == 1) || (level == LEVELS)) begin : g_stage
           always_ff @(posedge clk or negedge rst_n) begin

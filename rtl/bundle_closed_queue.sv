@@ -50,8 +50,8 @@ module bundle_closed_queue #(
   logic [BW-1:0]          pop_slot;          // bundle of the pop being answered
   logic [BW-1:0]          close_slot;
 
-  // The pick is registered, so it is one cycle old. A close in the previous cycle may have
-  // taken it, so no close is accepted right after another.
+  // The registered pick is one cycle old and may have gone to a close in the previous cycle,
+  // so no close is accepted right after another.
   bundle_first_set #(
     .WIDTH (DESCRIPTORS)
   ) u_first_spare (
@@ -76,10 +76,11 @@ module bundle_closed_queue #(
   assign close_take  = close_valid && close_ready && (close_bundle < 6'(BUNDLES));
 
   // POP
-  // The head index is registered in the pop cycle and the descriptor is read from it in the
-  // next, so no read goes through two levels of muxes. The response is that second cycle. The
-  // builder never pops one bundle in two cycles in a row, so the head it reads is settled.
-  assign pop_request      = pop_valid && (pop_bundle < 6'(BUNDLES)) && closed_mask[pop_bundle[BW-1:0]];
+  // The head index is registered in the pop cycle and the descriptor read from it in the next,
+  // which is the response cycle, so no read goes through two levels of muxes. The builder never
+  // pops one bundle in two cycles in a row, so the head it reads is settled.
+  assign pop_request      = pop_valid && (pop_bundle < 6'(BUNDLES))
+                         && closed_mask[pop_bundle[BW-1:0]];
   assign close_slot       = close_bundle[BW-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,14 +99,15 @@ module bundle_closed_queue #(
 
   assign pop_was_tail     = (pop_head == queue_tail[pop_slot]);
   assign close_tail       = queue_tail[close_slot];
-  assign close_after_tail = closed_mask[close_slot] && !(pop_take && pop_slot == close_slot && pop_was_tail);
+  assign close_after_tail = closed_mask[close_slot]
+                         && !(pop_take && pop_slot == close_slot && pop_was_tail);
 
   assign pop_resp_valid = pop_take;
   assign pop_page       = desc_page[pop_head];
   assign pop_bytes      = desc_bytes[pop_head];
 
   // DESCRIPTOR STORE
-  // Page, bytes and next pointer are always written before they are read.
+  // written before read, no reset
   always_ff @(posedge clk) begin
     if (close_take) begin
       desc_page[spare_index]  <= close_page;

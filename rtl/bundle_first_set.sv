@@ -39,7 +39,8 @@ module bundle_first_set #(
         end else begin : g_upper
           // Bit level-1 tells the right half. Lower bits come from the chosen half.
           assign first[node] = left_any ? g_level[level-1].first[2*node]
-                                        : (g_level[level-1].first[2*node+1] | IW'(1 << (level - 1)));
+                                        : (g_level[level-1].first[2*node+1]
+                                           | IW'(1 << (level - 1)));
         end
       end
     end

@@ -26,8 +26,8 @@ module bundle_free_list (
   logic         allocated_last;
 
   // FREE PAGE PICK
-  // The lowest free page is registered. It is one cycle old, so no page is handed out in the
-  // cycle after an allocation. Appends are at least two cycles apart, so this never waits.
+  // The registered lowest free page is one cycle old, so no page is handed out in the cycle
+  // after an allocation. Appends are at least two cycles apart and never wait for this.
   bundle_first_set #(
     .WIDTH (128)
   ) u_first_free (

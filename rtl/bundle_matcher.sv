@@ -1,4 +1,4 @@
-// Bundle matcher: IPv4/UDP checks, port match and minicell split of incoming bundles.
+// Bundle matcher with IPv4/UDP checks, port match and minicell split of incoming bundles.
 module bundle_matcher #(
   parameter int BUNDLES = 32
 ) (
@@ -120,7 +120,7 @@ module bundle_matcher #(
     end
   end
 
-  // Checks in the order of the header fields, decided at word 7 or at an early eop
+  // checks in header field order, decided at word 7 or an early eop
   assign verdict_drop = header_bad
                      || !checksum_good
                      || (word_eop && (word_nbytes != 3'd4));
@@ -167,10 +167,9 @@ module bundle_matcher #(
   end
 
   // HEADER CHECKSUM
-  // The two halves of a word are added first and the sum joins the total a cycle later,
-  // so each cycle holds one two-input add. The ones'-complement sum is 0xFFFF when the
-  // low half of the plain sum is the complement of its carries. The check runs freely and
-  // is ready three cycles after word 4, before word 7 can arrive.
+  // The two halves of a word are added first and the sum joins the total a cycle later, so each
+  // cycle holds one two-input add. The check runs freely and is ready three cycles after word 4,
+  // before word 7 can arrive.
   logic [16:0] halves_sum;
   logic        halves_valid;
   logic        halves_first;
@@ -191,6 +190,7 @@ module bundle_matcher #(
       if (halves_valid) begin
         checksum_sum <= (halves_first ? 20'd0 : checksum_sum) + 20'(halves_sum);
       end
+      // 0xFFFF in ones' complement when the low half complements the carries
       checksum_good <= (checksum_sum[15:4] == 12'hFFF)
                     && (checksum_sum[3:0] == ~checksum_sum[19:16]);
     end
@@ -220,13 +220,11 @@ module bundle_matcher #(
   );
 
   // ENTRY PARSER
-  // An entry is [conn][CID][LI,UUI][UUI,HEC][payload]. The parser tracks the entry
-  // position of lane 0: in the head phase it is 0 to 2 and LI is not yet known, in the
-  // body phase parse_rest counts the entry bytes from lane 0 on. Entries are at least
-  // five bytes long, so a word holds at most one entry boundary.
+  // An entry is [conn][CID][LI,UUI][UUI,HEC][payload] and at least five bytes long, so a word
+  // holds at most one entry boundary. The parser tracks the entry position of lane 0.
   logic       parse_head;
-  logic [1:0] parse_position;
-  logic [5:0] parse_rest;
+  logic [1:0] parse_position;               // head phase, 0 to 2, LI not yet known
+  logic [5:0] parse_rest;                   // body phase, entry bytes from lane 0 on
   logic       parse_need_hec;
   logic       parse_stop;
   logic [7:0] head_conn;
@@ -649,9 +647,9 @@ module bundle_matcher #(
     assign buffer_word[slot] = slot_data;
   end
 
-  // Oldest slot still needed: the word before the one being read out, the oldest queued
-  // minicell, the one in stage 2, or the open entry from its CID on. The next minicell
-  // starts at the earliest in the last word of the one being read out.
+  // The oldest slot still needed is the word before the one being read out, the oldest queued
+  // minicell, the one in stage 2, or the open entry from its CID on. The next minicell starts
+  // at the earliest in the last word of the one being read out.
   always_comb begin
     if (emit_state == EMIT_SEND) begin
       keep_slot = emit_slot - 5'd1;
@@ -783,9 +781,9 @@ module bundle_matcher #(
   end
 
   // COUNTERS
-  // Events are registered before the shared incrementer. Packet events come from a
-  // header word and are held one cycle more: stage 2 then holds that header word, so no
-  // two counters move in one cycle.
+  // Events are registered before the shared incrementer. Packet events come from a header word
+  // and are held one cycle more. Stage 2 then holds that header word, so no two counters move in
+  // one cycle.
   logic [15:0]         counter [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] event_now;
@@ -806,7 +804,8 @@ module bundle_matcher #(
 
   assign event_now[PKT_DROPPED]   = dropped_late;
   assign event_now[PORT_MISSES]   = missed_late;
-  assign event_now[BAD_ENTRY]     = stage_live && (stage_conn_bad || (stage_next_bad && !header_error));
+  assign event_now[BAD_ENTRY]     = stage_live
+                                 && (stage_conn_bad || (stage_next_bad && !header_error));
   assign event_now[HDR_ERRORS]    = stage_live && header_error;
   assign event_now[CUT_MINICELLS] = stage_live && stage_cut && !header_error;
 

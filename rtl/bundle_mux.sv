@@ -1,4 +1,4 @@
-// Bundle multiplexer: appends minicell entries to per-bundle packets in the page pool.
+// Bundle multiplexer that appends minicell entries to per-bundle packets in the page pool.
 module bundle_mux #(
   parameter int BUNDLES = 32
 ) (
@@ -172,7 +172,7 @@ module bundle_mux #(
   logic        merge_now;
   logic [31:0] commit_data;
   logic [3:0]  commit_mask;
-  logic [31:8] writer_cur;                    // the lowest byte of a word always moves to the next pool word
+  logic [31:8] writer_cur;                    // bits 7:0 always go to the next pool word
   logic [31:0] writer_data;
   logic [3:0]  writer_mask;
   logic [31:0] write_data;
@@ -305,23 +305,23 @@ module bundle_mux #(
   end
 
   // STATE READ FOR THE NEXT HEADER
-  // A header that enters the decision stage in the cycle in which the previous header of the
-  // same bundle commits, or its bundle closes, takes the new values, since the registers change
-  // only at the edge. A header already in the stage is updated by a close of its bundle.
+  // A header entering the decision stage in the cycle in which the previous header of its bundle
+  // commits, or its bundle closes, takes the new values, because the registers change only at
+  // the edge. A header already in the stage is updated by a close of its bundle.
   assign head_in_range = (head_bundle < 6'(BUNDLES));
   assign head_slot     = head_in_range ? head_bundle[BW-1:0] : '0;
   assign head_forward  = append_commit && (head_bundle == stage_bundle);
   assign head_closing  = closing_valid && (head_bundle == closing_bundle);
-  assign stage_closing = closing_valid && stage_valid && stage_first && (stage_bundle == closing_bundle);
+  assign stage_closing = closing_valid && stage_valid && stage_first
+                      && (stage_bundle == closing_bundle);
   assign stage_load    = head_valid && (!stage_valid || stage_take);
   assign head_enabled  = head_in_range && bundle_enable[head_slot];
 
   // ONE-CYCLE DECISION
-  // A header of the bundle appended last finds its byte count in a flop rather than behind
-  // the bundle multiplexer, so it is decided as it enters the stage and can commit in the
-  // next cycle. The path is taken only while no entry can pass 512 bytes, so a size close
-  // is always decided in the two-cycle path. Both byte counts are evaluated in parallel,
-  // and the late append commit only selects between them.
+  // A header of the bundle appended last finds its byte count in a flop rather than behind the
+  // bundle multiplexer, so it is decided on entry and can commit in the next cycle. This path is
+  // taken only while no entry can pass 512 bytes, so a size close is always decided in the
+  // two-cycle path.
   assign forward_room = (stage_end <= 10'(PAYLOAD_LIMIT - 49));
   assign forward_need = (stage_end[5:0] == 6'd0)
                      || (({1'b0, stage_end[5:0]} + 7'(head_len) + 7'd1) > 7'd64);
@@ -331,12 +331,14 @@ module bundle_mux #(
                      || (({1'b0, recent_end[5:0]} + 7'(head_len) + 7'd1) > 7'd64);
   assign recent_next  = recent_end + 10'(head_len) + 10'd1;
 
+  // select by the late append commit
   assign fast_stale = bundle_stale[head_slot] && !(head_forward && append_new_packet);
   assign fast_need  = head_forward ? forward_need : recent_need;
   assign fast_end   = head_forward ? forward_end : recent_next;
   assign fast_valid = head_first && !head_closing
                    && (head_forward ? forward_room
-                                    : (recent_valid && (head_bundle == recent_bundle) && recent_room));
+                                    : (recent_valid && (head_bundle == recent_bundle)
+                                       && recent_room));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,7 +423,8 @@ module bundle_mux #(
       end else if (stage_valid && stage_first && !stage_decided) begin
         stage_decided     <= 1'b1;
         stage_drop        <= !stage_enabled;
-        stage_close_first <= (stage_bytes != 10'd0) && (stage_stale || stage_total > 11'(PAYLOAD_LIMIT));
+        stage_close_first <= (stage_bytes != 10'd0)
+                          && (stage_stale || stage_total > 11'(PAYLOAD_LIMIT));
         stage_close_size  <= stage_total > 11'(PAYLOAD_LIMIT);
         stage_need        <= (stage_bytes[5:0] == 6'd0) || (stage_page_end > 7'd64);
         stage_end         <= append_new_bytes;
@@ -429,8 +432,8 @@ module bundle_mux #(
     end
   end
 
-  assign header_ready  = stage_valid && stage_first && stage_decided && !stage_drop && !stage_close_first
-                      && !stage_closing;
+  assign header_ready  = stage_valid && stage_first && stage_decided && !stage_drop
+                      && !stage_close_first && !stage_closing;
   assign page_wait     = header_ready && stage_need && !alloc_ready;
   assign append_commit = header_ready && !page_wait && (!flush_pending || flush_merge);
   assign data_write    = stage_valid && !stage_first && !drop_active && !flush_pending;
@@ -443,7 +446,7 @@ module bundle_mux #(
     end
   end
 
-  // Words of a dropped minicell follow its header out of the stage without a write.
+  // dropped minicell words, not written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_active <= 1'b0;
@@ -494,11 +497,10 @@ module bundle_mux #(
   );
 
   // POOL WRITE
-  // Pool word k of an entry takes the last bytes of minicell word k - 1 and the first bytes
-  // of word k, a rotation by the entry's start lane plus one for the connection byte. The
-  // connection byte stands in for word -1, and a flush cycle writes the bytes left over after
-  // the last minicell word. When the next entry of the same bundle starts in that word, its
-  // first write carries the leftover bytes as well and no flush cycle is spent.
+  // Pool word k of an entry takes the last bytes of minicell word k - 1 and the first bytes of
+  // word k, rotated by the entry's start lane plus one for the connection byte, which stands in
+  // for word -1. A flush cycle writes the bytes left over after the last minicell word, unless
+  // the next entry of the same bundle starts in that word and carries them in its first write.
   assign flush_merge = flush_pending && (stage_bundle == write_bundle) && (append_lane != 2'd0);
   assign merge_now   = append_commit && flush_pending;
   assign write_now   = append_commit || data_write || flush_pending;
@@ -610,19 +612,21 @@ module bundle_mux #(
   end
 
   // CLOSE PORT
-  // One request register takes the most urgent close: the waiting header's own size close,
-  // then pool pressure, then the scanner. It loads only when empty, so a close commits at most
-  // every other cycle. A bundle whose entry is being written cannot close, so that no close
-  // falls inside an entry. A header that waits in the decision stage does not block a close.
+  // One request register takes the most urgent close, in this order: the waiting header's own
+  // size close, pool pressure, the scanner. It loads only when empty, so a close commits at most
+  // every other cycle. A header waiting in the decision stage does not block a close.
   assign close_slot   = close_request_bundle[BW-1:0];
+
+  // no close inside an entry being written
   assign close_locked = (append_commit && stage_bundle == close_request_bundle)
                      || (write_active && write_bundle == close_request_bundle)
                      || (pool_p0_en && pool_bundle == close_request_bundle);
-  assign close_accept = close_request_valid && bundle_open[close_slot] && close_ready && !close_locked;
+  assign close_accept = close_request_valid && bundle_open[close_slot] && close_ready
+                     && !close_locked;
 
-  // The close takes effect one cycle after it is accepted, from registered values. In that
-  // cycle the bundle's header cannot commit, and the scanner drops what it read of the bundle.
-  // close_ready falls only after a close is taken, so it still holds in that cycle.
+  // A close takes effect from registered values one cycle after it is accepted. In that cycle the
+  // bundle's header cannot commit and the scanner drops what it read of the bundle, and
+  // close_ready still holds because it falls only after a close is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closing_valid  <= 1'b0;
@@ -644,7 +648,8 @@ module bundle_mux #(
   assign closing_pages = closing_bytes[9:6] + 4'(closing_bytes[5:0] != 6'd0);
 
   assign pool_pressure = (free_count < RESERVE) && (queued_pages < 8'd8);
-  assign append_wants  = stage_valid && stage_first && stage_decided && !stage_drop && stage_close_first;
+  assign append_wants  = stage_valid && stage_first && stage_decided && !stage_drop
+                      && stage_close_first;
   assign pool_wants    = pool_pressure && (pool_max_pages != 4'd0) && (pool_holdoff == 3'd0);
   assign scan_wants    = scan2_valid && scan2_open && (scan2_full || scan2_expired || scan2_disable)
                       && !(closing_valid && closing_bundle == scan2_bundle);
@@ -700,7 +705,7 @@ module bundle_mux #(
     .pop_bytes      (pop_bytes)
   );
 
-  // Pages of closed packets that the builder has not yet freed.
+  // closed pages not yet freed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued_pages <= 8'd0;
@@ -746,8 +751,9 @@ module bundle_mux #(
 
   // DEADLINE SCAN
   // The scanner stops while its close waits for the request register, so that neighbouring
-  // bundles that both expire are each served. A payload never passes 512 bytes, so bit 9 of the byte count marks a full packet. Deadlines and the tick count carry one bit more than BUNDLE_TIMEOUT, so the sign of their
-  // difference tells a passed deadline from a running one.
+  // bundles that both expire are each served. Deadlines and the tick count carry one bit more
+  // than BUNDLE_TIMEOUT, so the sign of their difference tells a passed deadline from a running
+  // one.
   assign scan_elapsed = tick_count - scan1_deadline;
   assign scan_slot    = scan_index[BW-1:0];
 
@@ -775,7 +781,7 @@ module bundle_mux #(
       scan1_valid    <= !(closing_valid && closing_bundle == scan_index);
       scan1_bundle   <= scan_index;
       scan1_open     <= bundle_open[scan_slot];
-      scan1_full     <= bundle_bytes[scan_slot][9];
+      scan1_full     <= bundle_bytes[scan_slot][9];   // bit 9 is set only at 512 bytes
       scan1_disable  <= !bundle_enable[scan_slot] || bundle_stale[scan_slot];
       scan1_deadline <= bundle_deadline[scan_slot];
       scan2_valid    <= scan1_valid && !(closing_valid && closing_bundle == scan1_bundle);
@@ -789,7 +795,8 @@ module bundle_mux #(
 
   // BUNDLE REGISTERS
   assign cfg_bundle       = cfg_addr[7:0];
-  assign cfg_bundle_write = cfg_valid && cfg_write && (cfg_addr[11:8] == 4'h2) && (cfg_bundle < 8'(BUNDLES));
+  assign cfg_bundle_write = cfg_valid && cfg_write && (cfg_addr[11:8] == 4'h2)
+                         && (cfg_bundle < 8'(BUNDLES));
 
   for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_bundle
     logic append_here;
@@ -865,7 +872,8 @@ module bundle_mux #(
       if (closing_valid && closing_reason == REASON_POOL && count_close_pool != 16'hFFFF) begin
         count_close_pool <= count_close_pool + 16'd1;
       end
-      if (stage_valid && stage_first && stage_take && stage_drop && count_mc_dropped != 16'hFFFF) begin
+      if (stage_valid && stage_first && stage_take && stage_drop
+          && count_mc_dropped != 16'hFFFF) begin
         count_mc_dropped <= count_mc_dropped + 16'd1;
       end
       if (page_wait && count_page_waits != 16'hFFFF) begin

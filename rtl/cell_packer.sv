@@ -1,4 +1,4 @@
-// Cell packer: per-connection partial cells, STF, CU timers and cell send.
+// Cell packer with per-connection partial cells, STF, CU timers and cell send.
 module cell_packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -108,9 +108,9 @@ module cell_packer (
   end
 
   // PER-CONNECTION STATE
-  // The byte count, SN and armed bit of a connection change together through one write
-  // port, so each connection's group sits behind its own clock gate. The start stamp of
-  // the CU timer is kept in the store (word 13) and read back by the timer scan.
+  // The byte count, SN and armed bit of a connection change together through one write port,
+  // so each connection's group sits behind its own clock gate. The CU timer's start stamp is
+  // kept in the store (word 13) and read back by the timer scan.
   logic [63:0] conn_enable;
   logic [63:0] conn_sn;
   logic [63:0] conn_armed;
@@ -124,7 +124,7 @@ module cell_packer (
   logic [5:0]  group_conn;
   logic [5:0]  group_fill;
   logic        group_sn;
-  logic        arm_valid;         // stamp write pending: first byte entered an empty cell
+  logic        arm_valid;         // stamp write pending, first byte in an empty cell
   logic [5:0]  arm_conn;
 
   assign group_write = pack_write || state_write;
@@ -252,7 +252,7 @@ module cell_packer (
 
   assign path_hold = cfg_pending;
 
-  // A send starts only if the egress crossing was out of reset in the cycle before. The
+  // A send starts only if the egress crossing was out of reset in the cycle before, and the
   // registered copy keeps the input off the 64-way read. A send that starts as the reset
   // arrives is abandoned like one in progress.
   logic egress_reset_seen;
@@ -265,7 +265,7 @@ module cell_packer (
     end
   end
 
-  // One 64-way read serves both the minicell load and the timer take.
+  // shared 64-way read for load and timer take
   assign timer_take  = (path_state == PATH_IDLE) && !path_hold && timer_valid
                     && !send_busy && !egress_reset_seen;
   assign load_conn   = timer_take ? timer_conn : mc_conn;
@@ -450,10 +450,10 @@ module cell_packer (
   end
 
   // SEND ENGINE
-  // Port 1 carries the send reads and, in the cycles left over, the stamp reads of the
-  // timer scan. The output queue holds more than a whole cell, so a full cell leaves the
-  // store while the egress FIFO is still busy with the cells before it. The data path then
-  // goes on filling the next cell of the connection instead of waiting for cell_tx.
+  // Port 1 carries the send reads and, in the cycles left over, the stamp reads of the timer
+  // scan. The output queue holds more than a whole cell, so a full cell leaves the store while
+  // the egress FIFO is still busy with the cells before it, and the data path goes on filling
+  // the next cell of the connection instead of waiting for cell_tx.
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
@@ -507,7 +507,7 @@ module cell_packer (
     end
   end
 
-  // The send ends once its last word is in the queue.
+  // send done with its last word queued
   assign send_done = send_busy && (send_reads == 4'd13) && (inflight == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -566,8 +566,8 @@ module cell_packer (
 
   // OUTPUT QUEUE
   // The queue word at the head waits in an output register, so the FIFO's write side sees
-  // flops. An egress reset cuts the cell being written into the FIFO. Its remaining words
-  // are dropped here, and whole cells behind it are sent once the crossing is out of reset.
+  // flops. An egress reset cuts the cell being written into the FIFO. Its remaining words are
+  // dropped here, and whole cells behind it are sent once the crossing is out of reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head  <= '0;
@@ -623,7 +623,7 @@ module cell_packer (
       .gated_clk   (entry_clk)
     );
 
-    // Storage is always written before it is read, so it has no reset.
+    // written before read, no reset
     always_ff @(posedge entry_clk) begin
       data   <= push_data;
       conn   <= send_conn;

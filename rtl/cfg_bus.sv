@@ -1,4 +1,4 @@
-// Configuration bus from the ring crossing to the units, with the global registers and the tick prescaler.
+// Configuration bus from the ring crossing to the units, with global registers and tick prescaler.
 module cfg_bus (
   input  logic             clk,
   input  logic             rst_n,

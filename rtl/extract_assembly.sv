@@ -214,9 +214,9 @@ module extract_assembly (
   assign alloc_id = ~free0;
 
   // PHASES OF A WORD
-  // Phase 1 settles the cell start and the open minicell, phase 2 opens the new
-  // minicell. A word that waits for a buffer in phase 2 has finished phase 1, so
-  // the minicell it completed can be sent and free the buffer it waits for.
+  // Phase 1 settles the cell start and the open minicell, and phase 2 opens the new minicell. A
+  // word that waits for a buffer in phase 2 has finished phase 1, so the minicell it completed
+  // can be sent and free the buffer it waits for.
   assign old_ok = old_valid & ~(kill_valid & (kill_conn == old_conn));
   assign swap = stage_first & (stage_source != SOURCE_LIVE);
   assign save_last = save_active & (save_index == save_words);
@@ -252,8 +252,10 @@ module extract_assembly (
   assign save_start = phase1 & swap & old_ok;
   assign evict_save = save_start & cur_valid;
   assign evict_free = phase1 & cur_valid
-                    & ((swap & ~old_ok) | (stage_first & (stage_source == SOURCE_LIVE) & ~stage_continue));
-  assign reserve_free = phase1 & stage_first & (stage_source == SOURCE_SAVE) & ~stage_continue & rsv_valid;
+                    & ((swap & ~old_ok)
+                       | (stage_first & (stage_source == SOURCE_LIVE) & ~stage_continue));
+  assign reserve_free = phase1 & stage_first & (stage_source == SOURCE_SAVE) & ~stage_continue
+                      & rsv_valid;
   assign reload_consume = phase1 & stage_first & (stage_source == SOURCE_STORE) & stage_continue;
   assign a_write = phase1 & cur_in_valid & seg_a_valid;
   assign a_to_complete = a_write & seg_a_complete;
@@ -365,8 +367,10 @@ module extract_assembly (
   // RELOAD ENGINE
   // While a reload takes its buffer, the only word in the assembly stage is the first word
   // that waits for it, so a new minicell of another word never competes for the buffer.
-  assign rl_alloc = rl_active & ~rl_has_buffer & any_free & ~(stage_valid & seg_b_valid & ~stage_first);
-  assign reload_read = rl_active & (rl_has_buffer | rl_alloc) & (rl_issued != rl_words) & ~port_busy;
+  assign rl_alloc = rl_active & ~rl_has_buffer & any_free
+                  & ~(stage_valid & seg_b_valid & ~stage_first);
+  assign reload_read = rl_active & (rl_has_buffer | rl_alloc) & (rl_issued != rl_words)
+                     & ~port_busy;
   assign reload_address = {rl_conn, rl_issued + 4'd1};
   assign reload_index = rl_issued;
 
@@ -416,7 +420,7 @@ module extract_assembly (
   end
 
   // VALID BITS
-  // A save in flight needs no clear: a header of its connection takes the save back.
+  // A save in flight needs no clear, because a header of its connection takes the save back.
   assign valid_clear = one_hot(kill_conn, kill_valid);
   assign valid_set = one_hot(save_conn, save_done);
 
@@ -488,7 +492,8 @@ module extract_assembly (
         tag_bundle[b] <= 6'd0;
       end else begin
         status[b] <= next;
-        if ((a_to_complete & (cur_in_id == 1'(b))) | (b_go & seg_b_complete & (alloc_id == 1'(b)))) begin
+        if ((a_to_complete & (cur_in_id == 1'(b)))
+            | (b_go & seg_b_complete & (alloc_id == 1'(b)))) begin
           tag_length[b] <= (a_to_complete & (cur_in_id == 1'(b))) ? seg_a_total : 6'd4;
           tag_conn[b] <= word_conn;
           tag_bundle[b] <= word_bundle;

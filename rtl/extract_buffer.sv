@@ -22,7 +22,7 @@ module extract_buffer (
       .gated_clk   (gated_clk)
     );
 
-    // Storage is always written before it is read, so it has no reset.
+    // written before read, no reset
     always_ff @(posedge gated_clk) begin
       value <= write_data[31 - 8 * (b % 4) -: 8];
     end

@@ -1,4 +1,4 @@
-// Configuration port of the minicell extractor: CONN_CFG table and counters.
+// Configuration port of the minicell extractor with the CONN_CFG table and counters.
 module extract_config (
   input  logic        clk,
   input  logic        rst_n,

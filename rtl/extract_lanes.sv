@@ -1,4 +1,4 @@
-// Per-word values for the byte-position loop, computed for all four byte lanes ahead of the parser.
+// Per-word values of the byte-position loop, computed for all four lanes ahead of the parser.
 module extract_lanes (
   input  logic [31:0] word,
   // LI sums for the next header position

@@ -1,4 +1,4 @@
-// Byte-position loop of the minicell extractor: one payload word a cycle, all four lanes at once.
+// Byte-position loop of the minicell extractor, one payload word a cycle with all four lanes.
 module extract_parser (
   input  logic        clk,
   input  logic        stage_clk,      // clk gated by advance
@@ -380,7 +380,7 @@ module extract_parser (
         end
       end
 
-      // An invalidated connection drops the rest of the cell in the parser.
+      // invalidated connection drops the rest of the cell
       if (move & p0_first) begin
         if (kill_p0) begin
           ctx_drop <= 1'b1;
@@ -450,7 +450,7 @@ module extract_parser (
     end
   end
 
-  // The state the first word replaces, for the save of the previous connection.
+  // replaced state, for the save of the previous connection
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       old_valid <= 1'b0;

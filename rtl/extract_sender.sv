@@ -31,7 +31,7 @@ module extract_sender (
   assign last_word = word_index == last_index;
   assign release_head = load & last_word;
 
-  // Lanes past the end of the minicell are sent as zero.
+  // lanes past the minicell end sent as zero
   always_comb begin
     masked = word;
     if (last_word) begin

@@ -1,4 +1,4 @@
-// Minicell extractor: AAL2 CPS parser with per-connection state in the partial-minicell store.
+// Minicell extractor, an AAL2 CPS parser with per-connection state in the partial-minicell store.
 module minicell_extractor (
   input  logic        clk,
   input  logic        rst_n,
@@ -79,7 +79,7 @@ module minicell_extractor (
   assign fifo_ready = advance & ~fifo_xrst;
   assign take = fifo_valid & fifo_ready;
 
-  // The pipeline registers load together whenever the pipeline moves.
+  // pipeline registers load together on advance
   clock_gate u_stage_gate (
     .clk         (clk),
     .enable      (advance),
@@ -163,7 +163,8 @@ module minicell_extractor (
   logic        state_arriving;
 
   assign from_live = last_valid & (d_conn == last_conn);
-  assign reclaim_next = header_new & lookup_enable & ~from_live & save_active & (save_conn == d_conn);
+  assign reclaim_next = header_new & lookup_enable & ~from_live & save_active
+                      & (save_conn == d_conn);
   assign reclaim = reclaim_wanted & save_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,8 +284,8 @@ module minicell_extractor (
   );
 
   // CELL START
-  // Decided in the start stage from the first payload word and the selected state:
-  // the live state of the last cell, the save in flight, or the stored state word.
+  // The cell start is decided in the start stage from the first payload word and the selected
+  // state, which is the live state of the last cell, the save in flight or the stored state word.
   logic [31:0] live_state;
   logic        live_usable;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -441,7 +442,7 @@ module minicell_extractor (
   assign pms_p1_en = state_read | reload_read;
   assign pms_p1_addr = state_read ? {fifo_conn, 4'd0} : reload_address;
 
-  // A crossing reset drops the reads in flight.
+  // reads in flight dropped on a crossing reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_state <= 1'b0;
@@ -536,7 +537,8 @@ module minicell_extractor (
   assign count_event[1] = header_new & ~lookup_enable;
   assign count_event[2] = start_moves & stf_bad;
   assign count_event[3] = start_moves & ~stf_bad & sn_bad;
-  assign count_event[4] = start_moves & ~stf_bad & ~sn_bad & in_sync & (start_held != 6'd0) & ~offset_match;
+  assign count_event[4] = start_moves & ~stf_bad & ~sn_bad & in_sync & (start_held != 6'd0)
+                        & ~offset_match;
   assign count_event[5] = header_error;
   assign count_event[6] = mc_valid & mc_ready & mc_last;
 

@@ -1,4 +1,4 @@
-// Packet builder: sends closed bundles with their IPv4, UDP and control words.
+// Packet builder that sends closed bundles with their IPv4, UDP and control words.
 module packet_builder #(
   parameter int BUNDLES = 32
 ) (
@@ -255,7 +255,8 @@ module packet_builder #(
   assign out_take = out_valid && out_ready;
   assign inflight = 3'(tag_a.valid) + 3'(tag_b.valid) + 3'(tag_c.valid);
   assign issue    = (state == RUN)
-                 && (packet_drop || out_xrst || (buffer_count + inflight < 3'(DEPTH) + 3'(out_take)));
+                 && (packet_drop || out_xrst
+                     || (buffer_count + inflight < 3'(DEPTH) + 3'(out_take)));
 
   always_comb begin
     tag_issue        = '0;

@@ -96,7 +96,8 @@ module pkt_tx (
     end
   end
 
-  assign beat_packet_end = (beat_word_end & cur_eop) | beat_cut | (beat_word_end & next_valid & next_sop);
+  assign beat_packet_end = (beat_word_end & cur_eop) | beat_cut
+                         | (beat_word_end & next_valid & next_sop);
   assign beat_ready      = cur_valid & (~beat_word_end | cur_eop | beat_cut | next_valid);
   assign send            = port_free & beat_ready & ~(rd_xrst & ~port_open);
   assign cur_done        = send & (beat_word_end | beat_packet_end);

@@ -35,8 +35,8 @@ module ring_node (
   localparam logic [7:0] STATUS_RESET  = 8'h02;
   localparam logic [7:0] STATUS_BUSY   = 8'h03;
 
-  // Cycles from a decision until the frame's status byte has left stage 15:
-  // B8 enters stage 1 five cycles after B3 (one after B7) and passes 14 more stages.
+  // Cycles from a decision until the frame's status byte has left stage 15. B8 enters stage 1
+  // five cycles after B3 (one after B7) and passes 14 more stages.
   localparam logic [4:0] READ_WINDOW   = 5'd19;
   localparam logic [4:0] WRITE_WINDOW  = 5'd15;
 
@@ -112,7 +112,7 @@ module ring_node (
   );
 
   // FRAME DECODE
-  // Stage 1 is the input register; every byte is decoded there.
+  // every byte decoded in stage 1, the input register
   assign in_frame   = pipe_valid[1] & (pipe_sof[1] | (frame_live & (frame_last < 4'd8)));
   assign byte_index = pipe_sof[1] ? 4'd0 : frame_last + 4'd1;
 
