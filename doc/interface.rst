@@ -375,8 +375,8 @@ a UDP destination port equal to MATCH_CFG of an enabled bundle. No other field i
 packet is then parsed up to its IPv4 total length, and bytes after it (Ethernet padding) are
 ignored. The 4-byte control word is skipped, and the entries that follow are split into minicells.
 Each minicell's HEC, CID and LI are checked (CID 0 would read as padding in a cell, so it counts
-as a header error), and a minicell is passed on to its connection only when all
-of its bytes have arrived.
+as a header error), and a minicell is passed on to its connection only when all of its bytes have
+arrived.
 
 cell_packer builds one cell at a time per connection:
 
@@ -389,8 +389,8 @@ cell_packer builds one cell at a time per connection:
 - CU_TIMEOUT ticks after the first byte enters an empty cell, the cell is sent with the rest padded
   with zero bytes. The send comes within one tick period plus 128 core cycles of that deadline,
   because the deadline scan visits each connection once in 64 cycles at the least and reads the
-  start stamps on the store's port 1 only in cycles that sending leaves free. A padded cell holds only whole minicells, with at its
-  start the tail of a minicell continued from the previous cell.
+  start stamps on the store's port 1 only in cycles that sending leaves free. A padded cell holds
+  only whole minicells, with at its start the tail of a minicell continued from the previous cell.
 - The header bytes come from ATM_HEADER of the connection.
 
 

@@ -8,8 +8,8 @@ state in the partial-minicell store. The second is the message protocol between
 bundle_mux, its timers and the packet builder, which shares the page pool.
 Both models are written in Murphi and checked with Rumur (Debian package
 ``rumur``, version 2025.02.02). The rules that the models had to settle are
-listed below and belong in the specification. Each counterexample became a
-bench run.
+listed below and belong in the specification. Each counterexample of the
+extractor and of the old pool rule became a bench run.
 
 ``make model`` runs every model configuration outside CI. Each run copies a
 model to ``build/model/``, sets its switches, generates the checker with
@@ -92,23 +92,27 @@ connection has a save in flight is served from the save buffer (cells A, B, A).
 Any other header is served from the store. Saves run on port 0 while the
 reloads run on port 1.
 
-The model checks:
+The model checks these properties.
 
-- ownership: each connection's state has one owner (the live register, the save
-  buffer while its save is in flight, or the store when its valid bit is set),
-  and the owner always holds the connection's current state. A connection is
-  never live while its own save is in flight, and each assembly buffer has one
-  user.
-- data: the state and the partial minicell words that a cell uses are those
-  that the connection's last cell left, or empty after an invalidation. A word
-  used before its reload has arrived is an error.
-- order: minicells leave in the order in which they were finished.
-- deadlock: from every state the pipeline can drain (Rumur ``liveness``), and
-  no state is stuck.
-- unexpected events: a state word or reload word that no header waits for, a
-  header that reaches the parser before its state, an eviction into a busy save
-  buffer, two reads on port 1 in one cycle, or a read and a write of one store
-  address in one cycle.
+ownership
+   Each connection's state has one owner (the live register, the save buffer
+   while its save is in flight, or the store when its valid bit is set), and the
+   owner always holds the connection's current state. A connection is never live
+   while its own save is in flight, and each assembly buffer has one user.
+data
+   The state and the partial minicell words that a cell uses are those that the
+   connection's last cell left, or empty after an invalidation. A word used
+   before its reload has arrived is an error.
+order
+   Minicells leave in the order in which they were finished.
+deadlock
+   From every state the pipeline can drain (Rumur ``liveness``), and no state is
+   stuck.
+unexpected events
+   A state word or reload word that no header waits for, a header that reaches
+   the parser before its state, an eviction into a busy save buffer, two reads on
+   port 1 in one cycle, or a read and a write of one store address in one cycle
+   is an error.
 
 Size
 ~~~~
@@ -179,8 +183,8 @@ Rules for the specification
    state moves to the save buffer if it has a pending save. The save starts in
    the next cycle and writes one word a cycle on port 0, state word first. The
    save buffer is never busy at an eviction, so no queue of pending saves is
-   needed. The fit is exact, though: an eviction can fall in the cycle of the
-   previous save's last write, and the save buffer must accept it there.
+   needed. The fit is exact, though, because an eviction can fall in the cycle
+   of the previous save's last write, and the save buffer must accept it there.
 6. The valid bit is set by a save's last write.
 7. A held minicell is handed to the output only when all its reloaded words
    have arrived. This is the stall "reload pending". In the design it lasts up
@@ -217,34 +221,34 @@ Findings
 Counterexamples and bench runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-extractor_aba (save buffer service off): connection A ends a cell with a partial
-minicell, connection B follows, and A's next header leaves the FIFO in the
-cycle of A's last save write. It reads the store while A's valid bit is still
-clear and starts empty. The second form (hand run) counts that cycle as already
-finished. Bench run **aba_bypass**: cells A, B, A back to back, where A's first
-cell ends with a partial minicell of 37 to 47 bytes, so that A's second header
-lands in each of the last cycles of the save (10 words of partial minicell make
-the header coincide with the last write). Run it once after A is enabled (first
-save, valid bit clear) and once with an earlier save of A. The continued
-minicell must reach the bundle whole and correct.
+In extractor_aba (save buffer service off), connection A ends a cell with a
+partial minicell, connection B follows, and A's next header leaves the FIFO in
+the cycle of A's last save write. It reads the store while A's valid bit is
+still clear and starts empty. The second form (hand run) counts that cycle as
+already finished. Bench run **aba_bypass** sends cells A, B, A back to back,
+where A's first cell ends with a partial minicell of 37 to 47 bytes, so that A's
+second header lands in each of the last cycles of the save (10 words of partial
+minicell make the header coincide with the last write). It runs once after A is
+enabled (first save, valid bit clear) and once with an earlier save of A. The
+continued minicell must reach the bundle whole and correct.
 
-extractor_reconfigure (save not stopped by invalidation, crossing resets left
-out): a CONN_CFG write to A falls in the cycle in which A is evicted into the
+In extractor_reconfigure (save not stopped by invalidation, crossing resets left
+out), a CONN_CFG write to A falls in the cycle in which A is evicted into the
 save buffer. The save goes on, sets the valid bit and brings the old state back.
-Bench run **reconfigure**: write CONN_CFG of A (the same value is enough) in
+Bench run **reconfigure** writes CONN_CFG of A (the same value is enough) in
 each cycle from B's header reaching the parser to A's last save write, while A
-holds a partial minicell. Repeat with the write during A's state read and during
-A's cell in the parser. A's next cell must start out of sync, and no byte of the
-old partial minicell may appear.
+holds a partial minicell, and again with the write during A's state read and
+during A's cell in the parser. A's next cell must start out of sync, and no byte
+of the old partial minicell may appear.
 
-extractor_reset_save (the same fault, with crossing resets): a crossing reset
-during a save. extractor_reset_reads (reads not dropped at a crossing reset):
-the reset falls one cycle after a header left the FIFO, and the header's state
-word arrives after the pipeline was flushed. Bench run **resets**: rst_cell_n
-timed so that the crossing reset reaches the extractor in each cycle from a
-header leaving the FIFO to the last write of the save that the header starts. After the reset,
-every connection starts empty, and no data of an earlier read shows in a later
-cell.
+In extractor_reset_save (the same fault, with crossing resets), the
+counterexample is a crossing reset during a save. In extractor_reset_reads
+(reads not dropped at a crossing reset), the reset falls one cycle after a
+header left the FIFO, and the header's state word arrives after the pipeline was
+flushed. Bench run **resets** times rst_cell_n so that the crossing reset
+reaches the extractor in each cycle from a header leaving the FIFO to the last
+write of the save that the header starts. After the reset, every connection
+starts empty, and no data of an earlier read shows in a later cell.
 
 Bundle messages
 ---------------
@@ -264,25 +268,30 @@ message, taken whole:
 The page pool, the next-page links and the closed queue of each bundle are held
 as in the RTL, with page identities (a scalarset).
 
-The model checks:
+The model checks these properties.
 
-- ownership: every page is free, in one open packet or in one closed packet
-  (queued or being read), never in two. The free count and the queued page
-  count agree with the pages.
-- order: the packets of each bundle are sent in the order in which they were
-  closed (a parity bit per packet and bundle).
-- no lost minicell: every accepted minicell goes into an open packet that holds
-  a page for it, and a close never drops an open packet. Together with order
-  and ownership, every packet is sent exactly once.
-- deadlock: a waiting minicell can always be accepted in the end (Rumur
-  ``liveness``), and no state is stuck. The MAC may accept or refuse at any
-  point, so the check is that the extractor never waits for good while the MAC
-  accepts.
-- round robin: no bundle is granted twice in a row while another bundle has a
-  closed packet.
-- unexpected messages: a timer close with no open packet, a page taken that is
-  not free, a page freed that is already free or was never queued, a lost link,
-  or a full packet given another page.
+ownership
+   Every page is free, in one open packet or in one closed packet (queued or
+   being read), never in two. The free count and the queued page count agree
+   with the pages.
+order
+   The packets of each bundle are sent in the order in which they were closed (a
+   parity bit per packet and bundle).
+no lost minicell
+   Every accepted minicell goes into an open packet that holds a page for it,
+   and a close never drops an open packet. Together with order and ownership,
+   every packet is sent exactly once.
+deadlock
+   A waiting minicell can always be accepted in the end (Rumur ``liveness``),
+   and no state is stuck. The MAC may accept or refuse at any point, so the
+   check is that the extractor never waits for good while the MAC accepts.
+round robin
+   No bundle is granted twice in a row while another bundle has a closed
+   packet.
+unexpected messages
+   A timer close with no open packet, a page taken that is not free, a page
+   freed that is already free or was never queued, a lost link, or a full packet
+   given another page is an error.
 
 Size
 ~~~~
@@ -305,7 +314,7 @@ What it leaves out
 - Bytes, the connection byte and the counters. The three kinds of append stand
   for all entry sizes.
 - Cycle timing. Each message is taken whole, so two closes never meet in one
-  step, and rates are not modeled. The model shows that the pool rule cannot
+  step, and rates are not modelled. The model shows that the pool rule cannot
   deadlock. It cannot show that the extractor does not wait, which the
   sustained bench run must show.
 - Bundle enable and disable, and the minicells dropped for a disabled bundle.
@@ -322,8 +331,8 @@ Rules for the specification
    can fall between them.
 2. A minicell waiting for a page keeps its need of one page, even when its
    bundle is closed while it waits. It then opens a new packet.
-3. Pool close: when fewer than BUNDLES + 8 pages are free and the closed queues
-   hold fewer than 8 pages, close the open bundle that holds the most pages,
+3. When fewer than BUNDLES + 8 pages are free and the closed queues hold fewer
+   than 8 pages, a pool close takes the open bundle that holds the most pages,
    lowest index on a tie. Queued pages include those of the packet being read
    until each one is freed.
 4. The timer is armed at a packet's first entry and disarmed by any close of
@@ -341,8 +350,8 @@ Findings
 
 - The new pool rule is free of deadlock whatever the reserve and queue figures
   are, as long as each is at least one page (the run with a 1-page reserve also
-  passes). The reserve of BUNDLES + 8 is a rate argument: the pages must come
-  back before the FIFO's slack runs out. Only the sustained bench run can
+  passes). The reserve of BUNDLES + 8 rests on a rate argument, because the
+  pages must come back before the FIFO's slack runs out. Only the sustained bench run can
   confirm it, with ingress_cell_cycles at most 26 and cell_in_ready never low.
 - The new rule needs no timer (run bundles_no_timers).
 - Under the old rule the extractor gets its page only through a timer (runs
@@ -352,18 +361,17 @@ Findings
 Counterexamples and bench runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-bundles_old_rule (needy bundle closed, reserve of 1 page, no timers): two
+In bundles_old_rule (needy bundle closed, reserve of 1 page, no timers), two
 bundles fill the pool with two pages each and stay below the packet limit. A
 minicell for the third bundle, which holds no page, then finds the pool empty.
 The old rule closes that bundle, which frees nothing, and no other close can
-come. Bench
-run **pool_reserve**: with timers at their maximum, all bundles but one fill the
-pool with open packets below 512 bytes, and then minicells for the empty bundle
-follow. Pass if the fullest bundle's packet leaves before its timer (CLOSE_POOL
-counts it), every minicell is sent and cell_in_ready never goes low. Repeat at
-BUNDLES 16 and 48.
+come. In bench run **pool_reserve**, with timers at their maximum, all bundles
+but one fill the pool with open packets below 512 bytes, and then minicells for
+the empty bundle follow. The run passes if the fullest bundle's packet leaves
+before its timer (CLOSE_POOL counts it), every minicell is sent and
+cell_in_ready never goes low. It is repeated at BUNDLES 16 and 48.
 
-bundles_grant_pointer (pointer updated only when several bundles ask): one
+In bundles_grant_pointer (pointer updated only when several bundles ask), one
 bundle is granted alone, then another bundle joins, and the first one is granted
 again. No bench run covers this case yet. The builder's directed tests should
 grant one bundle alone several times, let a second bundle join, and check that
