@@ -178,3 +178,23 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - not run (routing check clean)
      - 282 buffers at SRAM inputs, 390 diodes fewer
      - antenna.rst
+   * - sweep2
+     - 8f60054 (bench), tree at 339f1e7
+     - seed sweep on the RTL, 12 runs, seeds 1 to 20, 240 of 240 pass
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - seed_sweep.rst
+   * - fn-merge2
+     - 8f60054
+     - sign-off design, bench, coverage, mutants and gate-level runs: lines 98.9%, branches 97.9%, mutants 27 of 30 and 19 of 20, gate-level 24 of 24
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - mutants.rst

@@ -45,3 +45,28 @@ Notes
   "seed-sweep: 12 of 12 runs finished, 12 failed".
 - The sweep runs on the RTL only. The netlists are run by sign-off's gate-level check with
   seed 1 and the two seed lists.
+
+sweep2: the committed bench
+---------------------------
+
+sweep2 is the same target on the bench of commit 8f60054, which holds the stimulus streams, the
+scoreboard fixes and the grant, reset-value and ring-output checks of runs/mutants.rst (the tree
+was at 339f1e7 with documents and check targets changed only). All 240 runs passed in about
+five minutes with three runs at a time.
+
+::
+
+   run             seeds passed   mean s    max s  failed seeds
+   aba_bypass         20     20     2.31     3.20  none
+   cps_errors         20     20     1.68     2.09  none
+   pool_reserve       20     20     5.70     6.29  none
+   random_start       20     20     2.71     3.49  none
+   reconfigure        20     20     2.81     3.56  none
+   reset_phases       20     20     4.46     5.34  none
+   resets             20     20     1.23     1.38  none
+   ring               20     20     1.45     1.51  none
+   shared_bundle      20     20     1.33     1.49  none
+   timers             20     20     1.96     2.23  none
+   truncated          20     20     1.61     2.11  none
+   workload           20     20     3.38     3.96  none
+   seed-sweep: 240 of 240 runs finished, 0 failed, commit 339f1e7 with local changes
