@@ -262,8 +262,9 @@ foreach inst [$block getInsts] {
 }
 
 # The margins cover the difference between this extraction and sign-off's, which was 70 ps of
-# setup on an SRAM read and a score of slew misses on long nets.
-repair_routed $rules_max 4 0.1 0.05 10 met1 met4
+# setup on an SRAM read and a score of slew misses on long nets. Eight rounds are given because a
+# round that also works on setup can be taken back whole, and the later rounds fix only a few nets.
+repair_routed $rules_max 8 0.1 0.05 10 met1 met4
 
 # LAST SLEW MISSES
 # What the timing rounds leave over the limits is mended at the driver, in up to three rounds,
