@@ -124,3 +124,61 @@ What is left
   gate-level bench must be run again.
 - The script reads the DEF in the orientations N, S, FN and FS only, and stops (exit 2) on others.
   It counts no metal of the macro itself, which the LEF does not give.
+
+Repair rounds after the SRAM input buffers
+------------------------------------------
+
+Run antenna2 takes antenna's routed layout (`route.odb`, same commit) through `make eco` again
+with the routed repair given eight rounds instead of four. Nothing else was changed. Only the
+repair stage ran, so the figures below come from the layout tool's own reports at the slow corner
+with the maximum RC. The final layout and sign-off were not run.
+
+On entry to the routed repair, antenna's layout was already 0.086 ns short of the setup target
+that the repair keeps in hand, with 206 pins at or over the limits less their margin. In signoff4
+the same step began at +0.262 ns with 170 pins. Because setup was short, the first round also
+worked on setup. It added 72 repeaters, lost setup on the new wires and was taken back whole. The
+second round mended setup and left the limits as they were, so only two of the four rounds worked
+on slew. They took the count from 202 to 50, and the stage ended with this message:
+
+::
+
+   [INFO RCX-0970] The rounds end short of the target (limits), since all were made. -rounds gives more.
+
+With eight rounds the first four go exactly as before. The later rounds take turns on the worst
+nets, far apart, and add only 3 to 24 repeaters each, so they do not crowd the channel east of
+the template store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (repair stage, ss, maximum RC)
+     - antenna, 4 rounds
+     - antenna2, 8 rounds
+   * - pins at or over the limits less margin, after the last round
+     - 50
+     - 20
+   * - pins past the library limit, after the last round
+     - 14
+     - 2 (worst rebuffer47355/A)
+   * - setup slack held by the repair
+     - +0.147 ns
+     - +0.128 ns
+   * - slew violators before the last slew step
+     - 44 pins, 21 nets
+     - 19 pins, 10 nets
+   * - slew violators before the third sizing round
+     - 26 pins, 12 nets
+     - 3 pins, 2 nets, all data nets, worst load_slew72325/A 0.17 ns over
+   * - drivers sized up by the last slew step
+     - 41
+     - 18
+   * - routing and antenna violations at the end of the stage
+     - none
+     - none
+
+The three pins left lie on repeaters that the routed repair itself added, and the third sizing
+round was made on them without a report after it. The stage took 801 s, against 294 s with four
+rounds. We did not measure how many pins sign-off would flag at ss, or what setup and hold become
+after final extraction. The final layout and `signoff run --only electrical,antenna,slack,routing`
+on it are still to be run. The stage was checked for antenna and routing violations by the layout
+tool only.

@@ -198,3 +198,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - none
      - mutants.rst
+   * - antenna2
+     - working tree on 877c410
+     - repair stage only, on antenna's routed layout, routed repair at eight rounds; final layout and sign-off not run
+     - +0.128 (repair stage, margin held)
+     - 0.000
+     - +0.058 (repair stage)
+     - none
+     - clean (layout tool)
+     - 3 data pins over the slew limit before the last sizing round, against 26 in antenna
+     - antenna.rst
