@@ -504,16 +504,265 @@ cycle paths to each half-cycle read. It costs no hold. On the paths into the mac
 samples 0.5 ns before the registers launch, which adds hold margin. On the read side dout changes
 only after the falling edge, half a cycle after the capture edge.
 
-The farthest macro is about 3 mm from the clk_core root. A clkbuf_16 trunk costs 0.3 to 0.56 ns
-per mm at ss, so it reaches the far macros in well under 3.0 ns and each sink can be padded to its
-target. An offset of 1.0 ns could not be built within 150 ps at the far macros, which is why we
-plan 0.5 ns. The offset is confirmed or resized at the first placement from the read paths' slack,
-and must be within 150 ps of its planned value at ss. The skew schedule lists the offset, its paths
-and its planned and achieved latency.
+The offset is confirmed or resized at the first placement from the read paths' slack, and must be
+within 150 ps of its planned value at ss. The skew schedule lists the offset, its paths and its
+planned and achieved latency.
 
 Hold uncertainty is 50 ps and hold buffers must stay under 8% of standard-cell area. Crossings get
 set_max_delay with set_false_path -hold, and scan chains are stitched by location inside one
 domain, so neither adds hold buffers without reason.
+
+Clock structure
+---------------
+
+This is the planned structure. It was built once in the trial run clock_structure, which met
+the clk_pkt target but not the others and missed setup on one SRAM read, so the released layout
+still takes the tree builder's trees with padding at the root. The review of this plan is in the
+design review ("Clock plan review").
+
+Every clock is built the same way. Each line of the trunk starts at the clock port with its own
+clkbuf_16 and runs along a lane or band where the registers lie, with a clkbuf_16 repeater every
+900 um. Taps (clkbuf_16) sit on the lines, and each tap drives leaf buffers (clkbuf_16) and small
+clock gates, which drive the registers. A clock gate with more than eight registers, or with
+registers beyond one leaf's square, hangs on the trunk like a tap and drives branch buffers beside
+it, which drive its leaves. Free registers are thus two stages below the trunk and registers of a
+larger gate three. Where more than eight larger gates share a 400 um square, they share gate taps,
+and a gate tap sits on the trunk one repeater earlier than the nearest span, so that its extra
+stage is paid by trunk length it does not need. Taps and gates that arrive early get delay cells
+at their input, so that their registers arrive with the far ones, and delay cells ahead of a root
+clkbuf_16 at the port set the domain's mean.
+
+The sinks at placement in run signoff4 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 28 34
+
+   * - clock
+     - registers
+     - behind gates
+     - gates (registers each)
+     - where
+   * - clk_core
+     - 12,438
+     - 5,673
+     - 343: 224 of 7 or 8, 118 of 16 to 41, one of 317
+     - south lane 5,132 (x 0.25 to 5.8 mm), center band 5,489 (x 0.5 to 5.8 mm), north lane
+       1,806 (1,450 of them west of x 2.0 mm)
+   * - clk_pkt
+     - 1,450
+     - 1,152
+     - 32 of 36 (packet FIFO words)
+     - north lane x 2.0 to 3.75 mm (1,279), north lane and center band east of x 5.0 mm (171)
+   * - clk_cell
+     - 1,067
+     - 844
+     - 26 of 32 to 38 (cell FIFO words)
+     - south lane, 822 west of x 0.75 mm, the rest to x 2.8 mm
+   * - clk_ring
+     - 360
+     - none
+     -
+     - west end, x 0.25 to 0.7 mm, all heights
+
+Registers sit almost only in the three lanes and bands: south lane (y 0 to 0.1 mm), center band
+(y 0.52 to 0.65 mm) and north lane (y 1.07 to 1.17 mm). Per 0.5 mm of length, a lane or band holds
+up to 740 clk_core registers and about 500 on average. The trunk lines follow them.
+
+Stage delays
+------------
+
+The figures below are at ss_100C_1v60 without derates, from the kit's Liberty tables and from a
+test trunk timed on the placed design with the wire estimate of sky130A's maximum extraction rules
+(the flow's setting for setup work). The cells' input capacitances are 7.5 fF (clkbuf_16), 4.0 fF
+(sdlclkp_4) and 1.7 to 2.3 fF (register clock pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 38 14 18
+
+   * - stage
+     - cell
+     - load
+     - delay (ns)
+     - output slew (ns)
+   * - trunk repeater
+     - clkbuf_16
+     - 900 um of met3 or met4 at double width and spacing, a few tap inputs
+     - 0.62
+     - 0.39
+   * - tap
+     - clkbuf_16
+     - up to 10 leaf or gate inputs within about 0.2 mm (0.12 pF)
+     - 0.47
+     - 0.25
+   * - gate on the trunk
+     - sdlclkp_4
+     - one to three leaf inputs (0.05 pF)
+     - 0.45
+     - 0.25
+   * - leaf
+     - clkbuf_16
+     - up to 16 register clock pins (0.08 pF)
+     - 0.36
+     - 0.15
+   * - gate as a leaf
+     - sdlclkp_4
+     - 7 or 8 register clock pins (0.03 pF)
+     - 0.43
+     - 0.17
+
+The test trunk gave 0.55 ns and 0.32 ns of slew per stage at a span of 750 um, and 0.68 ns and
+0.43 ns at 1,000 um. Without the wider rule the same spans cost 0.61 and 0.73 ns with 0.37 and
+0.48 ns of slew. A trunk thus costs about 0.7 ns per mm at ss, since a clkbuf_16 there adds about
+1 ns per pF and met3 and met4 carry about 0.25 fF per um. This is more than the first estimate of
+0.3 to 0.56 ns per mm, which left out the slew that each stage passes on. Longer spans save little
+per mm and break the slew limit, so we keep the span at 900 um.
+
+Slew
+----
+
+The 0.5 ns data-path limit of clk_core counts for its tree nets in sign-off's electrical check.
+We hold every trunk and tap net to 0.40 ns at ss, which leaves 0.1 ns for routing detours and
+extraction, and this sets the 900 um span. Register clock pins must be under 150 ps at typical,
+which is about 0.22 ns at ss. A clkbuf_16 leaf stays there up to about 0.1 pF, so leaves take at
+most 16 registers, and a gate drives its registers directly only up to eight. The same rules hold
+in the other domains, although their tree nets are only under the design's 1.5 ns.
+
+Routing rule
+------------
+
+Trunk nets route on met3 and met4 at twice the width and twice the spacing of the layers
+(create_ndr and assign_ndr in the clock stage). The double spacing takes about a tenth off each
+stage. The double width halves the resistance of the longest wires and keeps them within the
+current limits. Tap, branch and leaf nets use the default rule on met3 and met4, since they are
+short and many, and the wider rule on them added congestion in the lanes at global route. Note
+that the router drops the rule on a few trunk nets where the lanes are full.
+
+Budget
+------
+
+Each domain's longest branch, with the stages above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - stage (ns at ss)
+     - clk_core
+     - clk_pkt
+     - clk_cell
+     - clk_ring
+   * - longest trunk path
+     - 3.5 mm
+     - 2.9 mm
+     - 1.5 mm
+     - 1.1 mm
+   * - port wire to the root
+     - 0.05
+     - 0.05
+     - 0.05
+     - 0.05
+   * - root and trunk repeaters
+     - 4 x 0.62 = 2.48
+     - 4 x 0.62 = 2.48
+     - 2 x 0.62 = 1.24
+     - 2 x 0.62 = 1.24
+   * - tap, or gate on the trunk
+     - 0.47
+     - 0.45
+     - 0.47
+     - 0.47
+   * - leaf
+     - 0.36
+     - 0.36
+     - 0.36
+     - 0.36
+   * - longest branch
+     - 3.36
+     - 3.34
+     - 2.12
+     - 2.12
+   * - delay cells at the root
+     - 0.14
+     - none
+     - 0.88
+     - 0.88
+   * - mean target
+     - 3.5
+     - 3.0
+     - 3.0
+     - 3.0
+
+The nearest branches of clk_core are 2 ns shorter than the longest, and they are filled by delay
+cells at their taps. clk_pkt has no such room. Its far end is 0.34 ns over the 3.0 ns target, so
+its near taps are padded only up to the target and not to the far end, which leaves the mean
+near 3.0 ns and the spread near 0.5 ns, within the 0.6 ns bound (see below).
+
+clk_core
+--------
+
+The root is at the port, 3.006 mm along the south edge. The trunk has four lines:
+
+- South lane, west to x 0.5 mm and east to x 5.7 mm, at y 0.05 mm.
+- Center band, up from the root along x 3.0 mm through the logic east of C1, then west to x 0.7 mm
+  and east to x 5.75 mm at y 0.585 mm.
+- North lane west, up from the center line at x 2.0 mm through the open west end of the north row,
+  then west to x 0.6 mm and east to x 2.8 mm at y 1.12 mm.
+- North lane east, up from the center line through the channel between P1 and P2 (x 3.614 mm),
+  then along the north lane from x 2.8 to 5.8 mm. It serves about 200 registers.
+
+Leaves are formed by place from the registers that share a 120 um square, up to 16 each, and taps
+from the leaves and small gates that share a 400 um square, up to 10 each, placed on the line
+nearest their leaves. A larger gate's registers lie sparse, since the FIFO words are placed by bit
+over 0.6 to 1.3 mm, so its leaves take 250 um squares and its branch buffers up to six leaves
+each. The clock stage of the first build gave clk_core 26 repeaters, 1,218 leaves and 116 taps,
+gate taps and gates on the trunk. The latest branches are the gate clusters of the FIFOs (the core
+side of the packet egress FIFO, 30 gates at x 5.65 mm in the center band, and the cell egress
+FIFO in the south lane).
+
+SRAM clock feeds
+----------------
+
+Each SRAM clock pin gets its own clkbuf_16 beside the pin, fed from the trunk or tap net that
+passes nearest and is early enough, and delay cells between the two set the pin to the register
+mean less 0.5 ns. The north macros take their feed from the center line, which runs along their
+port 0 side, and the south macros from the south line. A feed is thus one stage below the trunk,
+one stage shorter than the registers, which leaves about 0.1 to 0.6 ns to fill with delay cells
+for the 0.5 ns offset. The trim of these delay cells is redone on the extraction of the final
+routing, since the feed wires are long enough for a reroute to move them by a few tenths.
+
+Clock gates
+-----------
+
+All gates are sized to sdlclkp_4 in the clock stage. A FIFO word's gate drives 32 to 41
+registers that the placement spreads over 0.6 to 1.3 mm, so it drives branch buffers beside it,
+one for every six leaves of a 400 um square, and its registers are three stages below the trunk.
+The small gates of clk_core (7 or 8 registers within one leaf square) take the place of a leaf
+under a tap. The extra stage of the larger gates is met by the gate taps' place one repeater
+earlier on the trunk, and what remains by delay cells at the free taps, so the builder's coarse
+balance of gated branches is not needed. Note that the gated branches still set the latest
+latency of clk_core (run clock_structure).
+
+clk_pkt
+-------
+
+clk_pkt took 4.03 ns in signoff4. Its 32 FIFO gates lie 1.1 to 2.8 mm west of the port, and the
+tree builder put each gate behind seven buffers and then built four more levels behind each gate
+for its 36 registers (0.32 ns for the gate and 1.62 ns behind it on the latest branch). Gated
+branches of the builder do not share their depth with the free ones, so the free registers were
+delayed to the gated branches' 4 ns as well. In the new structure the trunk runs from the port
+west along the north lane to x 1.9 mm, with the gates on it and a tap every few hundred microns
+for the free registers. A second line runs east from the port along the north lane and down the channel between P3 and T
+to the 171 registers east of x 5.0 mm.
+
+clk_cell and clk_ring
+---------------------
+
+clk_cell has one line along the south lane from its port at x 1.518 mm, west to x 0.05 mm and east
+to x 2.8 mm, with the 26 FIFO gates on it. clk_ring has one line from its port on the west edge
+(y 0.641 mm) east to x 0.45 mm, and from there north and south through the ring node. Both reach
+their registers in about 2.1 ns and take about 0.9 ns of delay cells at the root.
 
 
 Timing budgets
