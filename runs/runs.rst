@@ -208,3 +208,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean (layout tool)
      - 3 data pins over the slew limit before the last sizing round, against 26 in antenna
      - antenna.rst
+   * - clock_structure
+     - working tree after d8ab0ee
+     - final layout and sign-off groups slack, electrical, clocks; BUNDLES 16
+     - -0.152 (sign-off, one SRAM read)
+     - -0.333
+     - +0.057
+     - first global-route pass 9,248, 0 after detailed routing
+     - not run
+     - 42,004 cells, 1.07% hold buffers
+     - clock_structure.rst
