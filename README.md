@@ -12,25 +12,38 @@ The picture is the routed layout of run `signoff4` (commit c609214, `make final`
 `make picture-final`). The north row holds the page pool and the template store, the south row
 the partial-minicell and partial-cell stores; the clock root is east of the south row.
 
-**The block is not signed off.** It has been taken through every stage to GDS, LEF and timing
-views, and the whole sign-off has run on the routed layout in both modes at every corner. In
-signoff4, 26 checks pass; one antenna fault and 16 slew misses remain, and the insertion delay of
-two clocks and two SRAM clock offsets miss their targets. Each miss is listed below and in
-signoff/pending with its figure.
+**The block is not signed off, and release 1.0 has not been made.** The last whole sign-off on a
+routed layout is signoff4 (commit c609214): 26 checks pass, and it ended SIGNOFF FAIL on the items
+of signoff/pending. Since then the flow buffers every SRAM input at its pin (sign-off's antenna
+check found no fault on that layout, run antenna) and the routed repair runs eight rounds
+(antenna2), but no whole sign-off has yet judged a layout of the current flow. The misses are:
+
+- Insertion delay at ss: clk_core 4.530 ns against 3.5, clk_pkt 4.033 ns against 3.0 (signoff4).
+  The tree builder's trees are 11 to 16 overloaded stages. A designed structure of trunks, taps
+  and leaves (runs/clock_structure.rst) brought them to 3.824 and 3.106 ns but missed setup by
+  0.152 ns on an SRAM read and left clk_core and clk_cell over target, so it is not in the flow.
+- Slew at ss: 16 clk_core tree pins over 0.5 ns in signoff4 (cause as above). On the layout of
+  run antenna, 42 pins were over, 27 of them data nets that the routed repair left when its four
+  rounds ran out; with eight rounds 3 data pins were left before the last sizing round (antenna2),
+  not yet judged by sign-off.
+- Two SRAM clock offsets at ss (u_pool.g_ram[2] and [3] clk1, +0.161 and +0.439 ns off plan in
+  signoff4), because the trim ran before later reroutes.
+- The committed hand-off views (views/) come from a build of commit d442f81's flow and are compared
+  with the rebuilt ones by sign-off's rebuilt check.
 
 ## Targets and results
 
 Figures come from run signoff4 at commit c609214 (`make signoff`: the sign-off command and the
-project's checks on the final layout). "Run" names the record in `runs/`. Timing is at every
+project's checks on the final layout), except where the run column names a later run. "Run" names the record in `runs/`. Timing is at every
 corner of both modes with extracted parasitics, 5% OCV and the locked uncertainty; latencies are
 at ss_100C_1v60.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| bench, 12 runs on the RTL | all pass | 12 of 12, and 24 of 24 on the synthesized and final netlists | signoff4 | met |
+| bench, 12 runs on the RTL | all pass | 12 of 12, and 24 of 24 on the synthesized and final netlists; 240 of 240 in a 20-seed sweep | fn-merge2 (8f60054), sweep2 | met |
 | ingress and egress cells | at most 26 clk_cell cycles per cell | 26.000 and 26.000 | signoff4 | met |
-| line and branch coverage | 90% | 98.4% and 97.4% | signoff4 | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 | signoff4 | met |
+| line and branch coverage | 90% | 98.9% and 97.9% | fn-merge2 (8f60054) | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | fn-merge2 (8f60054) | met |
 | cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 42,004 at BUNDLES 16 | signoff4 | planned size corrected |
 | setup, every mode and corner | slack not negative | +0.367 ns | signoff4 | met |
 | hold, every mode and corner | slack not negative | +0.052 ns | signoff4 | met |
@@ -42,7 +55,7 @@ at ss_100C_1v60.
 | hold buffers | under 8% of standard-cell area | 0.80% | signoff4 | met |
 | static IR drop | 3% per rail | 1.14% (20.5 mV) | signoff4 | met |
 | DRC (kit deck) and LVS | clean | clean | signoff4 | met |
-| antenna | clean | 1 net into an SRAM data pin | signoff4 | open |
+| antenna | clean | 1 net into an SRAM data pin in signoff4; none on the layout of run antenna | signoff4, antenna | open until a whole sign-off |
 | routing | no open, short or rule violation | clean, 5.94 m of wire | signoff4 | met |
 | crossings, equivalence, structure, gate-level runs | pass | pass (4,327 crossings under 7 schemes) | signoff4 | met |
 | scan shift through every chain, four-state reset run | pass | pass (10 chains) | signoff4 | met |
@@ -65,7 +78,7 @@ Closed:
   5,856.72 x 1,172.32 um, core 5,845.68 x 1,161.44 um), and the self-checking testbench with its
   reference model. All twelve runs pass on the RTL and on both netlists.
 - The flow from synthesis to GDS: scan insertion and stitching, placement, clock trees with the
-  SRAM offsets, global and detailed routing, antenna diodes, repair on extracted wires, fill, and
+  SRAM offsets, buffers at the SRAM inputs, global and detailed routing, repair on extracted wires, fill, and
   the final DEF, netlists, LEF abstract, per-corner SPEF and Liberty views, and the GDS streamed
   by KLayout. The skew schedule is in doc/skew_schedule.rst.
 - The whole sign-off and the project's checks (`make signoff`), run four times on routed layouts
@@ -75,23 +88,28 @@ Closed:
 - The landing test: `bash .ci/run` on a clean clone with an empty HOME passed all six steps at
   commit c609214 in about 13 minutes.
 
+Also closed since signoff4:
+- The failing seeds: all five came from the bench's reference model, not the RTL, and are now
+  fixed-seed cases (runs/rtl_bench.rst). Every random draw comes from a generator of its own
+  stream, so the RTL and netlist runs see the same traffic, and `make seed-sweep` passed 240 of 240
+  runs (runs/seed_sweep.rst).
+- Mutants answered with better tests (grant-by-grant round-robin check, reset values at the ports
+  after each reset): 27 of 30 and 19 of 20. Survivors 11, 17 and 25 are equivalent by reasoning,
+  102 is open (runs/mutants.rst).
+- Equivalence: the dropped instances were tap cells. They are now left out, the verdict is judged
+  strictly, and every register lies in a compared cone (runs/equivalence.rst, `make equiv-bad`).
+- The planned size is corrected to about 42,000 cells in the specification's sizing section.
+- Hand-off views (`make handoff`), the skew schedule with gaining and paying paths, the integration
+  notes (doc/integration.rst) and the reset test plan (doc/verification.rst).
+
 Open:
-- Insertion delay on clk_core (4.53 ns against 3.5) and clk_pkt (4.03 against 3.0). The tree
-  builder's trees are 11 to 16 stages of 0.3 to 0.5 ns at ss and vary by a nanosecond between
-  placements; trials with other settings and a hand-built trunk were slower (runs/signoff1.rst).
-- 16 slew misses on clk_core tree nets, one antenna fault into an SRAM data pin, and two SRAM
-  clock offsets that the repair stage reads on plan but the final extraction does not.
-  runs/signoff4.rst gives the cause of each and the next fixes.
-- Mutants: 26 of 30 caught, one above the bar. Four registers without reset and one inverted
-  arbiter node survive (runs/rtl_bench.rst).
-- On seeds other than the sign-off's seed 1, five bench runs on the RTL fail (resets seed 19:
-  "cell_out: conn 2 SN 1, expected 0"; random_start seeds 22, 29, 30 and 33: a PACKETS_OUT or
-  CELLS_OUT count of 0 where 1 is expected). They were seen in a seed sweep and not traced.
-- The bench's random traffic depends on the order of processes in one time step, so the runs on
-  the netlists do not see the same stimulus as those on the RTL.
-- Equivalence of the placed netlist with the RTL passes, but the checker reports candidate
-  instances as dropped, which has not been traced yet (runs/run1.rst).
+- Insertion delay, slew and two SRAM clock offsets, as listed at the top.
+- No whole sign-off of the current flow, and no release run.
+- Mutant 102 survives; the equivalence checker takes an RTL X as either value and does not pair
+  registers one to one (runs/equivalence.rst).
+- The twelve bench runs take about 36 s of the sign-off's 40 s budget.
 - The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
+- The stricter reading of SRAM input wires (`make check-sram-antenna`) is outside `make checks`.
 
 ## Using the repository
 
