@@ -86,7 +86,7 @@ Closed:
 - Setup and hold in every mode and corner, clock pin slew, skew, hold buffers, IR drop, DRC, LVS,
   routing, crossings, equivalence, mutants and coverage.
 - The landing test: `bash .ci/run` on a clean clone with an empty HOME passed all six steps at
-  commit c609214 in about 13 minutes.
+  commit 35f1340 in about 15 minutes, with the strict equivalence verdict.
 
 Also closed since signoff4:
 - The failing seeds: all five came from the bench's reference model, not the RTL, and are now
