@@ -218,3 +218,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - not run
      - 42,004 cells, 1.07% hold buffers
      - clock_structure.rst
+   * - signoff5
+     - d442f81
+     - whole sign-off from a clean checkout, drc and project checks not recorded
+     - slack 45 of 45 items pass
+     - none
+     - pass
+     - none
+     - not recorded
+     - 42,004 cells
+     - signoff5.rst
