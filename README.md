@@ -12,24 +12,23 @@ The picture is the routed layout of run `signoff4` (commit c609214, `make final`
 `make picture-final`). The north row holds the page pool and the template store, the south row
 the partial-minicell and partial-cell stores; the clock root is east of the south row.
 
-**The block is not signed off, and release 1.0 has not been made.** The last whole sign-off on a
-routed layout is signoff4 (commit c609214): 26 checks pass, and it ended SIGNOFF FAIL on the items
-of signoff/pending. Since then the flow buffers every SRAM input at its pin (sign-off's antenna
-check found no fault on that layout, run antenna) and the routed repair runs eight rounds
-(antenna2), but no whole sign-off has yet judged a layout of the current flow. The misses are:
+**The block is not signed off, and release 1.0 has not been made.** The last whole sign-off is
+signoff5 (commit d442f81, from a clean checkout, runs/signoff5.rst): antenna is now clean and
+setup and hold pass in every mode and corner, but slew and the rebuilt views failed, and DRC and
+the project's checks had not ended when it was recorded. The figures of the table below are from
+signoff4 (commit c609214) unless the run column names a later run. The misses are:
 
 - Insertion delay at ss: clk_core 4.530 ns against 3.5, clk_pkt 4.033 ns against 3.0 (signoff4).
   The tree builder's trees are 11 to 16 overloaded stages. A designed structure of trunks, taps
   and leaves (runs/clock_structure.rst) brought them to 3.824 and 3.106 ns but missed setup by
   0.152 ns on an SRAM read and left clk_core and clk_cell over target, so it is not in the flow.
-- Slew at ss: 16 clk_core tree pins over 0.5 ns in signoff4 (cause as above). On the layout of
-  run antenna, 42 pins were over, 27 of them data nets that the routed repair left when its four
-  rounds ran out; with eight rounds 3 data pins were left before the last sizing round (antenna2),
-  not yet judged by sign-off.
+- Slew at ss: 22 pins over in signoff5, 15 on clk_core tree nets (0.53 to 0.70 ns against 0.5,
+  cause as above) and 7 on data nets that the routed repair left (up to 0.56 ns).
 - Two SRAM clock offsets at ss (u_pool.g_ram[2] and [3] clk1, +0.161 and +0.439 ns off plan in
   signoff4), because the trim ran before later reroutes.
-- The committed hand-off views (views/) come from a build of commit d442f81's flow and are compared
-  with the rebuilt ones by sign-off's rebuilt check.
+- The committed hand-off views (views/) come from a build of commit d442f81's flow and equal those
+  that signoff5 rebuilt (cmp). signoff5's own rebuilt check failed, because its clone still held
+  signoff4's views.
 
 ## Targets and results
 
@@ -55,7 +54,7 @@ at ss_100C_1v60.
 | hold buffers | under 8% of standard-cell area | 0.80% | signoff4 | met |
 | static IR drop | 3% per rail | 1.14% (20.5 mV) | signoff4 | met |
 | DRC (kit deck) and LVS | clean | clean | signoff4 | met |
-| antenna | clean | 1 net into an SRAM data pin in signoff4; none on the layout of run antenna | signoff4, antenna | open until a whole sign-off |
+| antenna | clean | clean | signoff5 (d442f81) | met |
 | routing | no open, short or rule violation | clean, 5.94 m of wire | signoff4 | met |
 | crossings, equivalence, structure, gate-level runs | pass | pass (4,327 crossings under 7 schemes) | signoff4 | met |
 | scan shift through every chain, four-state reset run | pass | pass (10 chains) | signoff4 | met |
@@ -104,7 +103,7 @@ Also closed since signoff4:
 
 Open:
 - Insertion delay, slew and two SRAM clock offsets, as listed at the top.
-- No whole sign-off of the current flow, and no release run.
+- No release run; signoff5's DRC and project checks were not recorded.
 - Mutant 102 survives; the equivalence checker takes an RTL X as either value and does not pair
   registers one to one (runs/equivalence.rst).
 - The twelve bench runs take about 36 s of the sign-off's 40 s budget.
