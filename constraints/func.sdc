@@ -11,7 +11,7 @@ set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Functional mode: scan shift and the reset bypass are off.
+# Functional mode holds scan shift and the reset bypass off.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # DERATES

@@ -9,7 +9,7 @@ set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Scan shift: flops take their scan input, clock gates pass the clock and the reset
+# In scan shift the flops take their scan input, the clock gates pass the clock and the reset
 # synchronizers hold their outputs inactive.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
@@ -29,7 +29,7 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_core
 set_load 0.01 [all_outputs]
 
 # DESIGN RULES
-# Held as in functional mode; the SRAM view's own limit on address and mask pins is out of reach.
+# Held as in functional mode. The SRAM view's limit on address and mask pins is out of reach.
 set_max_transition 1.5 [current_design]
 set_max_transition -data_path 0.5 [get_clocks clk_core]
 
@@ -64,7 +64,8 @@ set_output_delay {*}$ring_clock -max 8.0 [get_ports scan_out[9]]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports scan_out[9]]
 
 # FUNCTIONAL PORTS
-# Not used while shifting; they keep a fifth of the period so that no path is left untimed.
+# These are not used while shifting. They keep a fifth of the period so that no path is left
+# untimed.
 set cell_inputs [get_ports {cell_in_valid cell_in_data[*] cell_in_soc cell_in_conn[*] cell_out_ready}]
 set cell_outputs [get_ports {cell_in_ready cell_out_valid cell_out_data[*] cell_out_soc cell_out_conn[*]}]
 set pkt_inputs [get_ports {pkt_in_valid pkt_in_data[*] pkt_in_sop pkt_in_eop pkt_in_odd pkt_out_ready}]

@@ -14,10 +14,9 @@ write_verilog -include_pwr_gnd -remove_cells [list $tap_master {*}$fill_masters]
 write_abstract_lef -bloat_occupied_layers $final_dir/amux.lef
 write_sdc $final_dir/amux.sdc
 
-# SCAN CHAINS
-# Each chain is traced from its scan input through the flops' SCD and Q to its scan output.
-# Repair may have put buffers, delay cells and inverter pairs on the way, so the search goes
-# through every cell with one input.
+# SCAN CHAIN LIST
+# Repair may have put buffers, delay cells and inverter pairs into a chain, so the trace from
+# each Q to the next SCD passes through every cell with one input.
 proc next_scan_flop {net depth} {
   foreach term [$net getITerms] {
     if {![$term isOutputSignal] && [[$term getMTerm] getName] eq "SCD"} {
@@ -62,8 +61,7 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
 }
 close $chain_file
 
-# PARASITICS
-# One extraction for each corner, with the sky130A rules that the corner's timing uses.
+# PARASITICS OF EACH CORNER
 foreach {corner rc} $corner_rc {
   extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
   write_spef $final_dir/amux_$corner.spef

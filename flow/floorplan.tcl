@@ -10,8 +10,7 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# MACROS BY STORE
-# Macros are found by master and sorted by their store and bank index.
+# MACROS BY STORE AND BANK
 set stores {u_pms {} u_pcs {} u_pool {} u_tpl {}}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -37,8 +36,8 @@ set macro_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
 
 # OUTLINE
-# The strip holds the macros and the cells at the target utilization. Until RTL freeze it
-# follows the netlist; then the outline is fixed in DIE_OUTLINE (width height in um).
+# DIE_OUTLINE (width and height in um) has fixed the outline since RTL freeze. Without it the
+# strip is sized from the netlist to hold the macros and cells at the target utilization.
 set site_width 0.46
 set row_height 2.72
 set core_margin_x [expr {12 * $site_width}]
@@ -69,8 +68,9 @@ initialize_floorplan -site unithd \
 source $platform_dir/make_tracks.tcl
 
 # MACRO PLACEMENT
-# South row, mirrored, from the west: S0 S1 C0 C1. North row, upright, ending in the east:
-# P0 P1 P2 P3 T. Top edges sit 0.8 um above a multiple of 6.9 um, which routed clean.
+# The south row is mirrored and runs S0 S1 C0 C1 from the west. The north row is upright and
+# runs P0 P1 P2 P3 T to the east end. Top edges sit 0.8 um above a multiple of 6.9 um, because
+# that grid routed clean.
 set pitch [expr {$macro_width + $macro_channel}]
 set south_top [expr {$top_edge_pitch * ceil(($lane_height + $macro_height - $top_edge_offset) / $top_edge_pitch) + $top_edge_offset}]
 set north_top [expr {$top_edge_pitch * floor(($die_height - $lane_height - $top_edge_offset) / $top_edge_pitch) + $top_edge_offset}]
@@ -92,9 +92,9 @@ foreach inst [concat $south_row $north_row] {
 
 # READ CAPTURE BANDS
 # A read gets half a cycle from the falling edge, so each wrapper's read registers are held in
-# a band along the macro edge that carries their dout pins: port 0 faces the center band and
-# port 1 the lane outside the row. Upright macros have dout0 on the south edge, mirrored ones
-# on the north edge.
+# a band along the macro edge that carries their dout pins. Port 0 faces the center band and
+# port 1 the lane outside the row. Upright macros have dout0 on the south edge and mirrored
+# ones on the north edge.
 set band_height [expr {int(20 * $dbu)}]
 set halo_dbu [expr {int($macro_halo * $dbu)}]
 set wrappers {}
@@ -151,10 +151,10 @@ foreach span $spans {
 }
 
 # UNIT REGIONS
-# The ring node's clk_ring registers stay in the west, beside the ring input, so that the ring
-# tree stays short and ring_out is driven across the strip by buffers alone. The packet ports'
-# registers stay in the north lane of the east third, under their pins. Left free, the placer
-# drew both towards the middle of the strip.
+# Hold the ring node's clk_ring registers in the west beside the ring input, so that the ring
+# tree stays short and ring_out crosses the strip on buffers alone. Hold the packet port
+# registers in the north lane of the east third under their pins. Left free, the placer drew
+# both towards the middle of the strip.
 set core [$block getCoreArea]
 set ring_box [list [$core xMin] [expr {int($south_top * $dbu) + $halo_dbu}] \
   [expr {int(700 * $dbu)}] [$core yMax]]
@@ -180,8 +180,8 @@ tapcell -distance 14 -tapcell_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Each interface faces its neighbour: the ATM bus south under the stores that serve it, the MAC
-# bus north in the east third, the ring and scan inputs west, the ring and scan outputs east.
+# The ATM bus is south under the stores that serve it and the MAC bus north in the east third.
+# Ring and scan inputs are on the west edge, ring and scan outputs on the east edge.
 proc span_of {insts} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x1 [[[lindex $insts 0] getBBox] xMin]

@@ -12,9 +12,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on met1 and straps on met4 over the cell area. The met5 straps run across the whole
-# width and are the block's supply pins, so the chip's grid feeds each of them at the west
-# and east edges. Their width keeps the drop along 5.8 mm under a third of the budget.
+# The met5 straps run across the whole width and are the block's supply pins, fed by the
+# chip's grid at the west and east edges. Their width keeps the drop along 5.8 mm under a
+# third of the budget.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57

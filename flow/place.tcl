@@ -7,9 +7,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # FIRST PLACEMENT
-# Places the unstitched design, so that the chains can follow the cells. The cells fill a
-# sixth of the free area. A density of 0.65 packed the center band and both lanes, and global
-# routing overflowed by 10,492; at 0.45 it was 7,129, and placed slack rose from 0.91 to 1.79 ns.
+# The design is placed before the chains are stitched, so that they follow the cells. The cells
+# fill a sixth of the free area. A density of 0.65 packed the center band and both lanes, and
+# global routing overflowed by 10,492. At 0.45 the overflow was 7,129, and placed slack rose
+# from 0.91 to 1.79 ns.
 set place_density 0.45
 place_cells $place_density
 
@@ -20,9 +21,9 @@ source flow/scan.tcl
 # PLACEMENT
 place_cells $place_density -incremental
 
-# The floorplan's regions guide global placement only. The legalizer treats a region as a
-# fence for every other cell, which pushed the gates of the regions' registers hundreds of
-# microns away, so the regions go before repair and legalization.
+# Remove the floorplan's regions before repair and legalization. They are meant for global
+# placement only, and the legalizer treats a region as a fence for every other cell, which
+# pushed the gates of the regions' registers hundreds of microns away.
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
@@ -80,7 +81,6 @@ clock_tree_synthesis -clk_nets $reset_nets -root_buf sky130_fd_sc_hd__clkbuf_16 
 unset_propagated_clock [all_clocks]
 
 # REPAIR
-# Slew, load and fanout at every corner, the scan enable's tree included, then setup.
 buffer_ports
 estimate_parasitics -placement
 repair_limits
@@ -88,7 +88,7 @@ repair_timing -setup -setup_margin 0.0
 repair_limits
 detailed_placement
 
-# A second setup repair on the legal placement closes much of what legalization moved.
+# Repair setup again on the legal placement, which closes much of what legalization moved.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 repair_limits
@@ -96,8 +96,6 @@ detailed_placement
 check_placement -verbose
 
 # REPORTS
-# Setup at the slow corner by clock, the SRAMs' half-cycle reads (from dout after the falling
-# edge) and their full-cycle inputs, and the limits at every corner.
 estimate_parasitics -placement
 set report $report_dir/place
 report_design_area > $report.area.txt

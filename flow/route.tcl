@@ -8,10 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # SRAM INPUT BUFFERS
-# The antenna check credits an SRAM input with its own gate area alone, with no diode and no other
-# gate of its net, so all the met4 of a shared or long net counts against 0.06 um2. Each input gets
-# a buffer of its own in the first row outside the pin, unless its net is already a single short
-# wire from its driver. The buffers and their nets are kept out of repair, so the wire stays short.
+# Put a buffer in the first row outside each SRAM input, unless its net is already one short
+# wire from its driver. The antenna check credits an SRAM input with its own gate area alone,
+# with no diode and no other gate of its net, so all the met4 of a shared or long net counts
+# against 0.06 um2. The buffers and their nets are kept out of repair to keep the wire short.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_reach 15.0
@@ -64,8 +64,8 @@ detailed_placement
 puts "route: [llength $pin_buffers] buffers at SRAM inputs"
 
 # GLOBAL ROUTE
-# Signals stay on met1 to met4; met5 holds the supply straps alone. The lower layers lose most
-# capacity to the rails and pin access.
+# Signals stay on met1 to met4, and met5 holds only the supply straps. The lower layers lose
+# most of their capacity to the rails and pin access.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1

@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SWAP
-# Every flop becomes its scan twin but the synchronizers' first stages (stage_meta), whose
-# output must reach the second stage alone. The scan enable reaches every scan flop.
+# The synchronizers' first stages (stage_meta) keep their plain flops, because their output
+# must reach the second stage alone.
 if {$scan_step eq "swap"} {
   set scan_enable [[$block findBTerm scan_en] getNet]
   set swapped 0
@@ -16,7 +16,7 @@ if {$scan_step eq "swap"} {
       error "no scan twin for [$inst getName] ($master_name)"
     }
 
-    # The twin has two pins more, so it takes the flop's place, name and region.
+    # The twin has two pins more, so a new instance takes the flop's nets, name and region.
     set name [$inst getName]
     set region [$inst getRegion]
     set twin [odb::dbInst_create $block $scan_master "${name}_scan"]
@@ -36,9 +36,9 @@ if {$scan_step eq "swap"} {
 }
 
 # STITCH
-# Chains are stitched by location inside one clock domain each, so no chain crosses a domain.
-# A domain's flops are cut into bands of equal count from south to north, and each band is
-# walked from west (scan_in) to east (scan_out) in narrow columns, up one and down the next.
+# Each chain stays inside one clock domain. A domain's flops are cut into bands of equal count
+# from south to north, and each band is walked from west (scan_in) to east (scan_out) in narrow
+# columns, up one and down the next.
 if {$scan_step eq "stitch"} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set column_width [expr {25 * $dbu}]
@@ -65,8 +65,8 @@ if {$scan_step eq "stitch"} {
       }
       set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
-      # Chain from scan_in through each flop's SCD and Q to scan_out. The scan output
-      # loses the tie cell that held it low before stitching.
+      # Chain from scan_in to scan_out
+      # The tie cell that held scan_out low before stitching is removed.
       set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
       foreach inst $order {
         [$inst findITerm SCD] connect $net

@@ -1,5 +1,6 @@
-# SETTINGS
-# Floorplan and scan targets, read by the stages and by scripts/check_floorplan.tcl.
+# FLOORPLAN AND SCAN TARGETS
+# scripts/check_floorplan.tcl reads these lines as text, so keep each value alone on its line
+# with no trailing comment.
 set target_utilization 0.45
 set strip_aspect 5.0
 set edge_clearance 41.4
@@ -14,8 +15,8 @@ set clock_layers met3-met4
 set supply_layer met5
 
 # HOOKS
-# Steps that take the layout tool's own options are wrapped in procedures of the tool's
-# folder, named by LAYOUT_HOOKS.
+# Steps that need options of one layout tool only are procedures in the file that LAYOUT_HOOKS
+# names, so that this folder stays portable.
 source $::env(LAYOUT_HOOKS)
 
 # PATHS
@@ -27,8 +28,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # VIEWS
-# The SRAM's LEF and Liberty are run-time copies: the LEF with antenna gate areas on the
-# inputs, the Liberty without its 0.04 ns slew limit on address and mask pins.
+# The SRAM LEF and Liberty are run-time copies from the Makefile. The LEF has antenna gate
+# areas added on the inputs, and the Liberty drops its 0.04 ns slew limit on address and mask
+# pins.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
@@ -36,8 +38,6 @@ set sram_lef $build_dir/views/$sram_master.lef
 set sram_lib $build_dir/views/${sram_master}_TT_1p8V_25C.lib
 
 # CORNERS
-# Setup is judged at the slow corner with the largest RC, hold also at the fast corner with
-# the smallest, and the typical corner serves power.
 set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
 set corner_rc {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
 set slow_corner ss_100C_1v60
@@ -57,14 +57,14 @@ set_dont_use {
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
 
-# conb_1 breaks npc.2 beside some cells, so it keeps a site free on each side.
+# Keep a free site on each side of conb_1, which breaks npc.2 beside some cells.
 set padded_masters [list $tie_master]
 set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # PARASITICS
-# Estimates follow sky130A's extraction rules: max for setup work at the slow corner, min
-# for hold work at the fast corner. The platform's file gives the via resistances, which the
-# rules lack; with PLATFORM_DIR set, its wire values leave the rules in force.
+# Wire estimates use sky130A's extraction rules, max for setup work and min for hold work.
+# The platform's setRC.tcl is still sourced for the via resistances, which the rules lack.
+# With PLATFORM_DIR set, its wire values leave the rules in force.
 set ::env(PLATFORM_DIR) $platform_dir
 proc use_rc {rc} {
   global rc_rules_dir platform_dir

@@ -1,5 +1,5 @@
-# TIMING VIEWS
-# One corner a session: with several corners loaded, the fast view would take the slow
+# TIMING VIEW OF ONE CORNER
+# Load one corner per session. With several corners loaded, the fast view would take the slow
 # clock-to-output and hide hold misses at the next level up.
 set corner $::env(VIEW_CORNER)
 set build_dir $::env(BUILD_DIR)
@@ -8,7 +8,7 @@ read_liberty $kit_dir/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $build_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_db $build_dir/final/amux.odb
 
-# The constraints come without their driving cells, which the model would count into every
+# Read the constraints without their driving cells, which the model would count into every
 # input arc.
 set ::clock_tree_built 1
 read_sdc $build_dir/final/views.sdc
