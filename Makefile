@@ -1,8 +1,8 @@
 BUNDLES ?= 16
 RTL_DIR ?= rtl
 BUILD_DIR ?= build/amux
-# The outline was fixed at RTL freeze: 45% of the die for the synthesized cells and macros
-# (525,978 and 2,560,846 um2), a 5:1 strip, snapped to the site and row grid.
+# Outline fixed at RTL freeze. The synthesized cells and macros (525,978 and 2,560,846 um2)
+# take 45% of the die in a 5:1 strip, snapped to the site and row grid.
 DIE_OUTLINE ?= 5856.72 1172.32
 
 export PDK_ROOT ?= /opt/pdk
@@ -47,9 +47,9 @@ define timed
 endef
 
 # RUN-TIME VIEWS
-# The SRAM Liberty loses the 0.04 ns slew limit on address and mask pins, which no cell meets;
-# the constraints hold those pins instead. The SRAM LEF gets antenna gate areas on its inputs,
-# which it lacks, so that the router protects the nets into it.
+# Drop the 0.04 ns slew limit on the SRAM address and mask pins, which no cell meets. The
+# constraints hold those pins instead. Add antenna gate areas to the SRAM inputs, which the LEF
+# lacks, so that the router protects the nets into the macro.
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
@@ -95,8 +95,9 @@ $(BUILD_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	$(call timed,$(LAYOUT_STEP) flow/place.tcl,place)
 
 # EQUIVALENCE
-# The placed netlist, scan chains stitched, against the RTL. The netlist step fails if a
-# register lies outside every compared cone, and the verdict check if the proof lets anything off.
+# The placed netlist, with its scan chains stitched, against the RTL. The netlist step fails if
+# a register lies outside every compared cone, and the verdict check fails if the proof lets
+# anything off.
 EQUIV_DB = $(BUILD_DIR)/place.odb
 equiv: $(BUILD_DIR)/place.odb
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_INPUTS)
@@ -110,7 +111,7 @@ equiv: $(BUILD_DIR)/place.odb
 	$(call timed,$(EQUIV_STEP),equiv)
 	@$(EQUIV_VERDICT) $(EQUIV_DIR)/report.json "$(EQUIV_ASSUMES)"
 
-# One gate of the netlist changed, which the proof must find.
+# The proof must find one changed gate of the netlist.
 equiv-bad: equiv
 	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)
 	cp -r $(EQUIV_INPUTS) $(EQUIV_BAD_DIR)/in
@@ -131,7 +132,6 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
 	$(call timed,$(LAYOUT_STEP) flow/cts.tcl,cts)
 
 # ROUTING
-# Global routing with repair and antenna diodes, then detailed routing and fill.
 route: $(BUILD_DIR)/route.odb
 
 $(STAMP_DIR)/route_global.sum: $(BUILD_DIR)/cts.odb FORCE
@@ -156,7 +156,6 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	$(call timed,$(LAYOUT_STEP) flow/eco.tcl,eco)
 
 # FINAL LAYOUT
-# The DEF, netlists, abstract, constraints and parasitics of each corner, then the GDS.
 FINAL_OUT := $(BUILD_DIR)/final
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 final: $(FINAL_OUT)/amux.gds views
@@ -178,7 +177,6 @@ $(FINAL_OUT)/amux.gds: $(FINAL_OUT)/amux.def scripts/gds_merge.py
 	$(call timed,$(GDS_MERGE) --def $< --out $@,gds)
 
 # TIMING VIEWS
-# A Liberty model of the block for each corner, from the final SPEF of that corner.
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_OUT)/amux_$(corner).lib)
 
 $(FINAL_OUT)/views.sdc: $(FINAL_OUT)/amux.def constraints/func.sdc
@@ -189,9 +187,8 @@ $(FINAL_OUT)/amux_%.lib: $(FINAL_OUT)/amux.def $(FINAL_OUT)/views.sdc flow/views
 
 include scripts/handoff.mk
 
-# CHECKS
-# The placed design against the floorplan and scan targets, and the same check on a floorplan
-# that breaks them, which must fail.
+# FLOORPLAN CHECK
+# The bad case breaks the floorplan and scan targets, and the check must fail on it.
 FLOORPLAN_CHECK = openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD_DIR)/place.odb
@@ -214,7 +211,7 @@ endif
 clean:
 	rm -rf $(BUILD_DIR)
 
-# OWN CHECKS AND LANDING TESTS
+# PROJECT CHECKS AND LANDING TESTS
 include scripts/checks.mk
 include tools/xcheck.mk
 include scripts/ci.mk

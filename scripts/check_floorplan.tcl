@@ -10,6 +10,7 @@ proc check {condition text} {
 }
 
 # FLOW SETTINGS
+# Only plain "set name value" lines of flow/setup.tcl are read.
 set settings {}
 set handle [open flow/setup.tcl]
 foreach line [split [read $handle] \n] {
@@ -53,7 +54,7 @@ set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 puts [format "die %.1f x %.1f um" $die_width $die_height]
 
 # UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it; fill and decap are left out.
+# Cells, taps and macros over the core, as sign-off counts it. Fill and decap are left out.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -1,6 +1,5 @@
 # PROJECT CHECKS
-# The targets that the sign-off command does not measure, judged on the final layout. Each
-# check prints one table and exits 1 on a miss, or 2 when it cannot run.
+# Each check prints one table and exits 1 on a miss, or 2 when it cannot run.
 CHECKS_DIR ?= build/checks
 FINAL_DIR ?= $(or $(BUILD_DIR),build/amux)/final
 FINAL_DEF ?= $(FINAL_DIR)/amux.def
@@ -22,7 +21,7 @@ CHECK_CASE = LAYOUT_DEF=tests/cases/clock_tree_bad.def SPEF_SS= SPEF_TT= SPEF_FF
   SDC_FUNC=tests/cases/clock_tree_bad.sdc MODES="func tests/cases/clock_tree_bad.sdc" \
   SKEW_TABLE=$(CASE_DIR)/skew_schedule.rst CHECKS_DIR=$(CASE_DIR)
 
-# Runs a check, keeps its log and prints its table without the tool's messages.
+# Run a check, tool messages filtered
 define run_check
 	@mkdir -p $(CHECKS_DIR)
 	@$(1) > $(CHECKS_DIR)/$(2).log 2>&1; status=$$?; \
@@ -30,7 +29,7 @@ define run_check
 	  echo "$(2): exit $$status, log in $(CHECKS_DIR)/$(2).log"; exit $$status
 endef
 
-# Runs a check on its bad input. It passes only when the check misses (exit 1).
+# Run a check that must miss (exit 1)
 define expect_miss
 	@mkdir -p $(CASE_DIR)
 	@$(1) > $(CASE_DIR)/$(2).log 2>&1; status=$$?; \
@@ -87,9 +86,9 @@ check-scan-shift-bad:
 	$(call expect_miss,SCAN_WORK=$(CASE_DIR)/scan scripts/scan_shift.sh tests/cases/scan_broken_chain.v tests/cases/scan_broken_chain_chains.txt,scan_shift)
 
 # SRAM INPUT ANTENNAS
-# The routed wire on each SRAM input against the gate area of the LEF copy, with no diode counted.
-# It counts more wire than sign-off's antenna check, so it is a reading outside make checks.
-# The bad layout takes a data input through a met3 jog into a long met4 run.
+# The routed wire on each SRAM input is judged against the gate area of the LEF copy, with no
+# diode counted. It counts more wire than sign-off's antenna check, so it is kept outside make
+# checks. The bad layout takes a data input through a met3 jog into a long met4 run.
 SRAM_ANTENNA = $(PYTHON_EXE) scripts/sram_antenna.py --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEF)
 
 check-sram-antenna: $(SRAM_LEF)
@@ -99,14 +98,13 @@ check-sram-antenna-bad: $(SRAM_LEF)
 	$(call expect_miss,$(SRAM_ANTENNA) --def tests/cases/sram_antenna_bad.def,sram_antenna)
 
 # IR FEED POINTS
-# The [power] sources of the sign-off configuration must match the met5 straps of the layout.
 .PHONY: check-power-sources
 check-power-sources:
 	python3 scripts/power_sources.py $(FINAL_DEF) --compare signoff/amux.toml
 
 # SIGN-OFF
-# The whole sign-off on the final layout, recorded in runs/signoff.csv, then the project's own
-# checks and their bad inputs. Every step runs; the target fails if any of them failed.
+# The sign-off figures are recorded in runs/signoff.csv. Every step runs even after a failure,
+# and the target fails if any step failed.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff: final

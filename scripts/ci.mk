@@ -1,5 +1,4 @@
 # LANDING TESTS
-# Each step prints one line "ci: NAME pass" or "ci: NAME FAIL"; the last line counts them.
 CI_DIR := build/ci
 CI_STEPS := signoff-function place check-floorplan check-floorplan-bad equiv signoff-early
 
@@ -31,14 +30,13 @@ ci-equiv: equiv
 ci-signoff-early: $(BUILD_DIR)/place.def
 	signoff run signoff/amux.toml --early $(BUILD_DIR)/place.def --out $(CI_DIR)/signoff-early
 
-# PICTURE
-# The README's picture is made from the placed layout and committed with this target as its generator.
+# PICTURES
+# The placed and routed pictures in doc/img are made by these two targets.
 picture: $(BUILD_DIR)/place.def $(SRAM_LEF)
 	LAYOUT_DEF=$(BUILD_DIR)/place.def SRAM_LEF=$(SRAM_LEF) PICTURE=$(BUILD_DIR)/place_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert $(BUILD_DIR)/place_full.png -resize 1400x -colors 64 doc/img/placement.png
 
-# The routed picture comes from the final DEF in the same way.
 picture-final: $(FINAL_OUT)/amux.def $(SRAM_LEF)
 	LAYOUT_DEF=$(FINAL_OUT)/amux.def SRAM_LEF=$(SRAM_LEF) PICTURE=$(BUILD_DIR)/final_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl

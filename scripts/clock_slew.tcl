@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] layout_session.tcl]
 set modes [setting MODES "func constraints/func.sdc shift constraints/shift.sdc"]
 
 # ONE MODE AND CORNER
-# The clock-path limits are taken from the SDC as it is read: set_max_transition is passed
-# through a recorder that keeps each -clock_path limit by clock.
+# set_max_transition is wrapped while the SDC is read, so that each -clock_path limit is kept
+# by clock.
 if {[info exists ::env(SESSION_CORNER)]} {
   set mode $::env(SESSION_MODE)
   set limits [dict create]
@@ -24,8 +24,7 @@ if {[info exists ::env(SESSION_CORNER)]} {
   }
   read_corner $::env(SESSION_CORNER) [dict get $modes $mode]
 
-  # Every cell pin that carries a clock: tree buffers and inverters, gates, muxes, register and
-  # macro clock pins.
+  # Worst slew on the clock nets
   set worst [dict create]
   foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin]} {

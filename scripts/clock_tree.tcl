@@ -9,7 +9,7 @@ set insertion_corner ss_100C_1v60
 set skew_limit 0.6
 
 # ONE CORNER
-# The OCV derates are removed, so the figures are the tree's own latency.
+# Remove the OCV derates, so that the figures are the tree's own latency.
 if {[info exists ::env(SESSION_CORNER)]} {
   read_corner $::env(SESSION_CORNER) [setting SDC_FUNC constraints/func.sdc]
   unset_timing_derate

@@ -1,6 +1,6 @@
 # HAND-OFF
-# What the chip needs from the final layout, in one folder. The abstract and the timing
-# models are also committed under views/ (make update-views), and sign-off compares them.
+# The abstract and timing models are also committed under views/ (make update-views), and
+# sign-off compares them with the ones built here.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES := func shift
@@ -38,8 +38,8 @@ $(HANDOFF_DIR)/amux_%.lib: $(FINAL_OUT)/amux_%.lib scripts/handoff_view.py
 	$(HANDOFF_VIEW) lib $< $@
 
 # CONSTRAINTS
-# Each mode as sign-off reads it, written out with the port delays resolved, and without the
-# driving cells that the chip's own nets replace (as for the timing models).
+# Each mode is written out with the port delays resolved, and without the driving cells that
+# the chip's nets replace, as for the timing models.
 HANDOFF_READ_DIR := $(BUILD_DIR)/handoff_sdc
 
 $(HANDOFF_DIR)/amux_%.sdc: $(FINAL_OUT)/amux.def constraints/%.sdc flow/handoff_sdc.tcl
@@ -52,9 +52,9 @@ update-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@mkdir -p views
 	cp $^ views/
 
-# GENERATED TABLES OF THE DOCUMENTS
+# DOCUMENT TABLES
 # Run on the release build after its sign-off, naming the run (make integration-doc DOC_RUN=NAME).
-# The skew schedule check exits 1 when an offset is off plan, which still gives a true table.
+# The skew schedule check exits 1 when an offset is off plan, and its table is still valid.
 SIGNOFF_REPORT ?= build/signoff/amux/report.json
 DOC_WORK = $(CHECKS_DIR)/doc
 

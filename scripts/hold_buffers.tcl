@@ -5,9 +5,9 @@ set limit_percent 8.0
 read_layout
 
 # CELLS
-# repair_timing -hold names each buffer that it inserts hold<N>, so hold buffers are recognised
-# by that name. Delay cells under other names are counted apart, to show a buffer that came in
-# some other way. Macros and cells without signal pins (fill, decap, taps) are no standard-cell area.
+# Hold buffers are recognised by the name hold<N> that repair_timing -hold gives them. Delay
+# cells under other names are counted apart, to show a buffer that came in some other way.
+# Macros and cells without signal pins (fill, decap, taps) are not standard-cell area.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0

@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] layout_session.tcl]
 
 # INTERFACES
-# The ports of each interface, as the constraints group them. scan_en and scan_mode are held
-# by case analysis in both modes and carry no timing.
+# scan_en and scan_mode are held by case analysis in both modes and carry no timing.
 set clocks {clk_core clk_cell clk_pkt clk_ring}
 set interfaces {
   cell_in  input  {cell_in_valid cell_in_data[*] cell_in_soc cell_in_conn[*] cell_out_ready}
@@ -23,8 +22,8 @@ set sessions {
 }
 
 # ONE SESSION
-# The port delays count from a register near the mean clock arrival, which the constraints
-# find as they are read, so the wires and the built trees must be there first.
+# Read the wires and set clock_tree_built before the constraints. The port delays count from a
+# register near the mean clock arrival, which the constraints find as they are read.
 if {[info exists ::env(SESSION_MODE)]} {
   set mode $::env(SESSION_MODE)
   set corner $::env(SESSION_CORNER)
@@ -50,7 +49,6 @@ if {[info exists ::env(SESSION_MODE)]} {
   set_propagated_clock [all_clocks]
 
   # Port slack with the OCV derates, clock latency without them, as in the insertion figures.
-
   foreach {name direction patterns} $interfaces {
     set ports [get_ports $patterns]
     set side [expr {$direction eq "input" ? "-from" : "-to"}]

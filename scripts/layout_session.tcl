@@ -1,5 +1,4 @@
-# SETTINGS
-# Every input is an environment variable, so that make can point the checks at any layout.
+# SETTINGS FROM THE ENVIRONMENT
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -20,8 +19,7 @@ set macro_libs [setting MACRO_LIBS $sram_dir/lib/sky130_sram_2kbyte_1rw1r_32x512
 set checks_dir [setting CHECKS_DIR build/checks]
 
 # CORNERS
-# Name, cell library and the variable that names the corner's SPEF. The SRAM has a typical
-# view only, which every corner reads.
+# The SRAM has a typical view only, which every corner reads.
 set corners [dict create \
   ss_100C_1v60 [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib SPEF_SS] \
   tt_025C_1v80 [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib SPEF_TT] \
@@ -44,8 +42,8 @@ proc read_layout {} {
 }
 
 # TIMING SESSION
-# One corner and one mode a session, with the clocks propagated as sign-off times them.
-# Returns the SPEF that was read, or an empty string.
+# One corner and one mode per session, with propagated clocks. Returns the SPEF that was read,
+# or an empty string.
 proc read_corner {corner sdc} {
   lassign [dict get $::corners $corner] cell_lib spef_variable
   read_liberty $cell_lib
@@ -96,9 +94,9 @@ proc mean {values} {
 }
 
 # SESSIONS
-# Runs the calling script again in one session per entry of jobs ({variable value ...} each)
-# and returns the lines that those sessions print behind "ROW". Their notes are kept in
-# session_notes. A session that fails, or prints no row, ends the check.
+# Run the calling script again in one session per job ({variable value ...}) and return the
+# lines that the sessions print behind "ROW". Their notes are kept in session_notes. A session
+# that fails, or prints no row, ends the check.
 set session_notes {}
 
 proc run_sessions {script jobs} {

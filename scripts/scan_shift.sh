@@ -13,7 +13,6 @@ fi
 mkdir -p "$work"
 
 # BUILD
-# The kit's functional models, without delays, and the SRAM's simulation model.
 if ! verilator --binary --timing -j 2 --top-module scan_shift_tb --timescale 1ns/1ps \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style --Mdir "$work" -o scan_shift -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
@@ -25,7 +24,7 @@ if ! verilator --binary --timing -j 2 --top-module scan_shift_tb --timescale 1ns
 fi
 
 # RUN
-# Registers start from random values, so the flush is seen to clear them.
+# Start the registers from random values, so that the flush is seen to clear them.
 run_args=(+verilator+rand+reset+2 +verilator+seed+1)
 if [[ -r $chain_file ]]; then
   run_args+=("+chains=$chain_file")

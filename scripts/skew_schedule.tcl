@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] layout_session.tcl]
 
 # PLAN
-# Every SRAM clock pin of clk_core is scheduled 0.5 ns ahead of the registers' mean.
 set clock clk_core
 set planned_offset -0.5
 set register_target 3.5
@@ -10,9 +9,7 @@ set planned_macros 9
 set setup_corner ss_100C_1v60
 set hold_corner ff_n40C_1v95
 
-# PATHS
-# Worst slack and its endpoint, with the derates, into the port that a clock pin serves or out
-# of its dout.
+# WORST PATH WITH DERATES
 proc worst_path {delay direction pins} {
   if {![llength $pins]} {
     return {- -}
@@ -26,7 +23,7 @@ proc worst_path {delay direction pins} {
 }
 
 # ONE CORNER
-# Pins are taken from their instance and never looked up by name, since flattened names hold
+# Take the pins from their instance rather than by name, because flattened names hold
 # brackets. The OCV derates are removed for the latencies, as in the insertion and skew figures.
 if {[info exists ::env(SESSION_CORNER)]} {
   set corner $::env(SESSION_CORNER)
@@ -74,7 +71,6 @@ if {[info exists ::env(SESSION_CORNER)]} {
 }
 
 # BOTH CORNERS
-# Latency and setup at the slow corner, hold at the fast one.
 set jobs [list [list SESSION_CORNER $setup_corner] [list SESSION_CORNER $hold_corner]]
 set rows [run_sessions [info script] $jobs]
 set pins {}
@@ -140,9 +136,8 @@ if {$macro_count != $planned_macros} {
   incr misses
 }
 
-# RESTRUCTUREDTEXT
-# Three simple tables for the skew schedule document, in ns: the latency of each pin, then the
-# worst path on each side of it. Names are literals, since their underscores would read as links.
+# RESTRUCTUREDTEXT TABLES
+# Names are written as literals, because their underscores would read as links.
 proc literal {name} {
   expr {$name eq "-" ? "-" : "``$name``"}
 }

@@ -5,8 +5,7 @@ set planned_percent 45.0
 read_layout
 
 # AREAS
-# Utilization counts cells, taps and macros. Fill and decap cells are added to fill the rows,
-# so they are shown but left out.
+# Fill and decap cells only fill the rows, so they are listed but left out of the utilization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set areas [dict create cells 0.0 taps 0.0 macros 0.0 "fill and decap" 0.0]
