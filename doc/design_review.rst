@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, by working concrete cases through it and
+The design plan was reviewed before any design work, by working concrete cases through it and
 recomputing its budgets. Only faults shown with a failing case were kept. Ten came out of the first
 review and five more out of a second review of the fixed plan. Each is fixed in the specification,
 and each is covered by the test or run named in the last column.
@@ -21,8 +21,8 @@ and each is covered by the test or run named in the last column.
      - high
      - Below the reserve, close the open bundle that holds the most pages. The page need is decided
        at the minicell header. The early close is stated in the specification.
-     - bench run workload (all bundles, long timers, at BUNDLES 16; the unit benches of bundle_mux and the builder also at 32 and 48), bench run
-       pool_reserve, message model
+     - bench run workload (all bundles, long timers, at BUNDLES 16), the unit benches of
+       bundle_mux and the builder (also at 32 and 48), bench run pool_reserve, message model
    * - The extractor's bypass misses a save in flight. In cells A, B, A, the second header of A
        reads the store while A's save of a 12-word partial minicell is still being written.
      - high

@@ -4,8 +4,7 @@ Integration notes
 
 ``amux`` is delivered as one flat hard block in sky130hd, a 5:1 strip placed between the
 ATM-layer block on its south edge and the Ethernet MAC on its north edge, with the register ring
-entering in the west and leaving in the east. These notes give what the chip needs to place,
-connect, time, power and test it.
+entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on

@@ -2,7 +2,7 @@ Skew schedule
 =============
 
 Every register of a domain is clocked at the domain's insertion delay, within the 0.6 ns skew
-bound. The one intentional offset is on clk_core: the 18 clock pins of the nine SRAM macros
+bound. The one intentional offset is on clk_core. The 18 clock pins of the nine SRAM macros
 (clk0 and clk1 of each) are scheduled 0.5 ns ahead of the clk_core registers' mean latency, and
 each must be within 0.15 ns of that offset at ss_100C_1v60.
 
@@ -22,12 +22,11 @@ each must be within 0.15 ns of that offset at ss_100C_1v60.
      - full-cycle inputs into addr, din, wmask, csb and web, which the macro captures 0.5 ns
        earlier
 
-A read has only the half cycle after the falling edge, while the inputs have a whole cycle, so
-the offset moves 0.5 ns of margin from the inputs to the reads. It costs no hold on the paying
-side: the macro samples its inputs before the registers launch new ones, which adds to their hold
-margin. The reads do lose 0.5 ns of hold, but dout changes only after the falling edge, half a
-cycle after the capture edge. The tables below give the hold slack of both sides at the fast
-corner.
+A read has only the half cycle after the falling edge, while the inputs have a whole cycle, so the
+offset moves 0.5 ns of margin from the inputs to the reads. It costs no hold on the paying side,
+because the macro samples its inputs before the registers launch new ones, which adds to their hold
+margin. The reads do lose 0.5 ns of hold, but dout changes only after the falling edge, half a cycle
+after the capture edge. The tables below give the hold slack of both sides at the fast corner.
 
 We kept the planned -0.5 ns although placement with ideal clocks argued for zero (run2), because
 with real trees the half-cycle reads were the tightest paths of the block (u_tpl port 1 into
@@ -60,14 +59,14 @@ The clock stage takes the SRAM clock pins off clk_core before the tree builder r
 trees stand, each pin is fed by its own driver beside a tree buffer, sought within 250 um of the
 pin first, and delay cells at the pin bring it to plan on estimated wires. The repair stage
 measures again on extracted wires at the slow corner and adds or removes delay cells until every
-pin is within 0.1 ns of plan. `make check-skew-schedule` measures the final layout without OCV
+pin is within 0.1 ns of plan. ``make check-skew-schedule`` measures the final layout without OCV
 derates and fails where a pin is more than 0.15 ns off its offset.
 
 Achieved
 --------
 
 The tables below are written by scripts/skew_schedule.tcl from the final layout
-(`make skew-schedule-doc DOC_RUN=NAME` after the run's sign-off). The figures included now come
+(``make skew-schedule-doc DOC_RUN=NAME`` after the run's sign-off). The figures included now come
 from run signoff4 at commit c609214, and the clock trees are still being reworked, so they will
 change.
 

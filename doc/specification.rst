@@ -7,10 +7,9 @@ minicells out of ATM cells, gathers them into UDP bundles for the Ethernet MAC, 
 bundles that come back from the MAC into cells again. The block is one flat level, ``amux``, in
 sky130hd. It contains nine 512x32 SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8) and about
 42,000 standard cells (planned size, corrected from the first estimate of 38,000 in "Sizing
-parameter"). There is no hardened partition, so the flat timing of this level
-is the sign-off timing.
+parameter"). With no hardened partition, the flat timing of this level is the sign-off timing.
 
-Ports, formats and registers are specified in doc/interface.rst.
+Ports, formats and registers are specified in "Diopside-AMUX interface".
 
 
 Data flow
@@ -42,10 +41,10 @@ Reverse path:
 - cell_packer packs the minicells into a partial cell per connection. A cell is sent when it is
   full or when its CU timer expires, through the cell egress FIFO to cell_tx.
 
-Configuration enters on the register ring in the west. ring_node passes each frame on with a
-fixed latency and hands accesses for this block to cfg_bus in clk_core. cfg_bus reaches the units
-along the center band through pipeline registers. Each unit holds its own registers, so the
-matcher's UDP port table sits beside its compare. The prescaler in cfg_bus gives the tick on which
+Configuration enters on the register ring in the west. ring_node passes each frame on with a fixed
+latency and hands accesses for this block to cfg_bus in clk_core. cfg_bus reaches the units along
+the center band through pipeline registers. Each unit holds its own registers, and the matcher's UDP
+port table, for example, sits beside its compare. The prescaler in cfg_bus gives the tick on which
 all timers count.
 
 Each direction sustains one cell per 26 clk_cell cycles (668.7 ns, or 55.7 core cycles). The
@@ -114,10 +113,10 @@ the state word of the partial-minicell store, and a valid bit per connection in 
 cell's header word leaves the FIFO, the state word is read on port 1. The first payload word
 enters the parser at most 3 core cycles after the header word, together with that state.
 
-One word can end a minicell and start the next header, so the byte-position update is a one-cycle
-loop. The next position is computed for all four byte lanes in parallel from the current position
-and the LI bytes of the word, and then selected. The loop is one add and one mux deep. Two assembly
-buffers hold the minicell being finished and the one being started.
+Because one word can end a minicell and start the next header, the byte-position update is a
+one-cycle loop. The next position is computed for all four byte lanes in parallel from the current
+position and the LI bytes of the word, and then selected. The loop is one add and one mux deep. Two
+assembly buffers hold the minicell being finished and the one being started.
 
 Back-to-back cells on one connection stream without a bubble. The extractor keeps the live state
 and partial minicell of the connection it is working on, and uses them in place of the store's copy
@@ -125,8 +124,8 @@ when the next header carries the same connection. A header for a connection whos
 being written (cells A, B, A) is served from the save buffer. A save writes the state word first,
 and a save of one connection on port 0 runs at the same time as the reload of the next on port 1.
 
-The extractor may hold the FIFO when both assembly buffers are full or a reload is pending. A cell
-is 13 words against 55.7 core cycles per cell, so these stalls never limit throughput.
+The extractor may hold the FIFO when both assembly buffers are full or a reload is pending. These
+stalls do not limit throughput, because a cell is 13 words against 55.7 core cycles per cell.
 
 Bundle multiplexer and packet builder
 -------------------------------------
@@ -159,8 +158,8 @@ ring_node is the only clk_ring logic and sits in the west. Each byte leaves it 1
 after it entered. An access for this block crosses to clk_core with held address and data and a
 four-phase request and acknowledge, each way through sync_bit. cfg_bus takes one access at a time,
 drives the unit selects through a register stage and returns the response through another. A
-unit acknowledges within 8 core cycles. The ring cannot stall, so the node writes into the frame
-whether it performed the access or refused it.
+unit acknowledges within 8 core cycles. Because the ring cannot stall, the node writes into the
+frame whether it performed the access or refused it.
 
 
 Memories
@@ -267,10 +266,10 @@ of which 47 of 48 bytes were held and carries eleven 4-byte minicells. Each cell
 60 pages within the 20.1 us of 30 cells, while the builder frees about 41 at the MAC's 125 MB/s.
 A reserve of 8 gives 49 pages and falls 11 short.
 
-The need grows with the number of open bundles, so the reserve does too. In one cell time
-(668.7 ns) the builder frees about 1.3 pages. A burst over N bundles needs 2N pages and finds
-BUNDLES + 8 + 1.3N, which covers it for any N up to BUNDLES. In the burst above the supply is
-40 + 41 = 81 pages against 60.
+The reserve grows with the number of open bundles, as the need does. In one cell time (668.7 ns) the
+builder frees about 1.3 pages. A burst over N bundles needs 2N pages and finds BUNDLES + 8 + 1.3N,
+which covers it for any N up to BUNDLES. In the burst above the supply is 40 + 41 = 81 pages against
+60.
 
 The reserve costs packet length. At even load over 32 bundles the open bundles share about 80
 pages (128 less the reserve and up to 8 queued), so packets close at about 4 pages (256 bytes)
@@ -289,13 +288,13 @@ index is 6 bits everywhere, and the template store always has room for 64 bundle
 once after the first synthesis, to the value that comes nearest 38,000 cells, and is frozen with
 the outline.
 
-The first syntheses (runs/sizing.rst) gave 45,316 cells at BUNDLES 32 and 40,933 at 16, and the
-frozen RTL gives 42,004 cells at 16, the smallest accepted value. Most of the difference from the
-estimate sits in the bundle state, the closed-packet queues and the page links, which are flops
-read through wide multiplexers, and in the two 32-word packet FIFOs, which are flops as well. We
-therefore correct the planned size to about 42,000 standard cells at BUNDLES 16. The design is
-neither padded nor cut to meet the earlier estimate. The cell limit of the sign-off (76,000) is a
-ceiling that leaves room for synthesis settings, not a target.
+The first syntheses (run record "BUNDLES from the first synthesis") gave 45,316 cells at BUNDLES 32
+and 40,933 at 16, and the frozen RTL gives 42,004 cells at 16, the smallest accepted value. Most of
+the difference from the estimate sits in the bundle state, the closed-packet queues and the page
+links, which are flops read through wide multiplexers, and in the two 32-word packet FIFOs, which
+are flops as well. We therefore correct the planned size to about 42,000 standard cells at
+BUNDLES 16. The design is neither padded nor cut to meet the earlier estimate. The cell limit of
+the sign-off (76,000) is a ceiling that leaves room for synthesis settings, not a target.
 
 
 Floorplan
@@ -340,7 +339,7 @@ utilization, a 5:1 strip and the site and row grid, the outline is:
      - 1,161.44
      - 6.789
 
-The Makefile sets this outline (``DIE_OUTLINE``), so a later change of cell area no longer moves
+The Makefile sets this outline (``DIE_OUTLINE``), and a later change of cell area no longer moves
 it. From now on an RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it states that reason.
 
@@ -451,12 +450,12 @@ Pins
 Routing and power
 -----------------
 
-Signals route on met1 to met4. The macros block met1 to met4, so nothing routes over a macro and
-the signals that cross a row go through its channels. The grid has met1 rails, met4 straps over the
-cell area and wide met5 straps across the whole width, which are the block's supply pins. The
-chip's grid joins the met5 straps at the west and east edges, so static IR drop is analyzed with
-sources at both ends of each strap. Each macro is joined to met5 through its own grid and counted
-at 6 mW. The limit is 3% static IR drop per rail.
+Signals route on met1 to met4. The macros block met1 to met4, so nothing routes over a macro and the
+signals that cross a row go through its channels. The grid has met1 rails, met4 straps over the cell
+area and wide met5 straps across the whole width, which are the block's supply pins. Static IR drop
+is analyzed with sources at both ends of each strap, because the chip's grid joins the met5 straps
+at the west and east edges. Each macro is joined to met5 through its own grid and counted at 6 mW.
+The limit is 3% static IR drop per rail.
 
 
 Clocking
@@ -515,10 +514,10 @@ domain, so neither adds hold buffers without reason.
 Clock structure
 ---------------
 
-This is the planned structure. It was built once in the trial run clock_structure, which met
-the clk_pkt target but not the others and missed setup on one SRAM read, so the released layout
-still takes the tree builder's trees with padding at the root. The review of this plan is in the
-design review ("Clock plan review").
+This is the planned structure. It was built once in the trial run clock_structure, which met the
+clk_pkt target but not the others and missed setup on one SRAM read. The flow therefore still takes
+the tree builder's trees with padding at the root. The plan is reviewed in "Design review" ("Clock
+plan review").
 
 Every clock is built the same way. Each line of the trunk starts at the clock port with its own
 clkbuf_16 and runs along a lane or band where the registers lie, with a clkbuf_16 repeater every
@@ -753,8 +752,8 @@ for its 36 registers (0.32 ns for the gate and 1.62 ns behind it on the latest b
 branches of the builder do not share their depth with the free ones, so the free registers were
 delayed to the gated branches' 4 ns as well. In the new structure the trunk runs from the port
 west along the north lane to x 1.9 mm, with the gates on it and a tap every few hundred microns
-for the free registers. A second line runs east from the port along the north lane and down the channel between P3 and T
-to the 171 registers east of x 5.0 mm.
+for the free registers. A second line runs east from the port along the north lane and down the
+channel between P3 and T to the 171 registers east of x 5.0 mm.
 
 clk_cell and clk_ring
 ---------------------
@@ -772,8 +771,8 @@ Setup uncertainty is 3% of each period (0.36 ns on clk_core). At clk_core a regi
 path has 12.0 ns less 0.36 ns of uncertainty, about 0.55 ns of 5% derate and about 0.3 ns of setup,
 which leaves about 10.8 ns. Six levels of logic at about 1.2 ns each and 0.8 ns of clock-to-q and
 setup use 8.0 ns and leave about 2.8 ns. A buffered wire costs up to about 1 ns per mm at ss. We
-keep wire below 2 ns, so any path that crosses more than a third of the strip (1.9 mm) is
-registered on the way.
+keep wire below 2 ns, and any path that crosses more than a third of the strip (1.9 mm) is
+therefore registered on the way.
 
 A macro read starts at the falling edge, 6.0 ns into the cycle. dout follows about 0.6 ns later
 with the derate, and the capture register at 12.0 ns less 0.36 ns and setup leaves about 4.5 ns for
@@ -918,7 +917,8 @@ specified and tested.
 Decisions
 =========
 
-These rules settle what the plan left open. Their exact form is given in doc/interface.rst.
+These rules settle points that the design plan left open. Their exact form is given in
+"Diopside-AMUX interface".
 
 - A connection byte precedes every minicell in a bundle. It is counted in the 512 bytes and in the
   page need, and the matcher passes the connection on to cell_packer. Connections of one bundle can
@@ -955,4 +955,4 @@ Model checking
 ==============
 
 The Murphi models of the extractor pipeline and of the messages between bundle_mux, the timers and
-the builder, and what they found, are described in doc/models.rst.
+the builder, and what they found, are described in "Protocol models".
