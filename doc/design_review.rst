@@ -122,8 +122,9 @@ trunk across corners (dlygate4sd3_1 is 1.16 ns at ss and 0.41 ns at ff, a ratio 
 as a trunk branch), so the skew at ff of a padded tree is about a third of its skew at ss, and
 their output slew is under 0.20 ns. The north lane east far end (x 5.4 mm) arrives at 3.42 ns,
 close to the budget's 3.36 ns. clk_ring reaches its registers in 1.05 to 1.79 ns with 0.39 ns of
-slew, and clk_cell in at most 2.31 ns, so both can be padded to 3.0 ns at the root. The fixes below
-are not yet in the specification. The failing cases are:
+slew, and clk_cell in at most 2.31 ns, so both can be padded to 3.0 ns at the root. The
+specification's clock structure has since taken in the branch buffers behind the word gates and
+the gate taps one repeater earlier. The other fixes below are not in it. The failing cases are:
 
 .. list-table::
    :header-rows: 1

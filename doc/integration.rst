@@ -103,8 +103,8 @@ The insertion table gives the latency from each clock pin to the registers' cloc
 pin driven by a clkbuf_8 as the constraints assume. The mean, minimum and maximum are taken
 without OCV derates, which is how the targets are defined. The sign-off columns give sign-off's
 mean arrival, midway between early and late with the 5% derates. To balance the block against
-its neighbours, the chip's tree should deliver each clock to the pin that much earlier than to
-the neighbours' registers. The timing models carry the same latency as min and max clock tree
+its neighbors, the chip's tree should deliver each clock to the pin that much earlier than to
+the neighbors' registers. The timing models carry the same latency as min and max clock tree
 paths. The SRAM clock pins of clk_core are 0.5 ns ahead of the register mean by design, which the
 skew schedule describes.
 
@@ -212,7 +212,7 @@ Power
 The block has one supply, VDD and VSS at 1.8 V (1.60 V at ss and 1.95 V at ff). Its supply pins
 are the met5 straps of the strap table, which run across the whole width of the die. The chip's
 grid must join every strap at both the west and the east edge, because the static drop was
-analysed with a source at each end of each strap. The current is that of the sign-off workload at
+analyzed with a source at each end of each strap. The current is that of the sign-off workload at
 the typical corner, and the current per strap end is its mean over all ends.
 
 The drop in the table is the block's own, with ideal supplies at the strap ends, against the

@@ -183,7 +183,7 @@ Ports
      - scan chain outputs (0 in the RTL, driven once the chains are stitched)
 
 Every output is driven from a register, and every input goes into a register or FIFO before any
-logic. The parameter BUNDLES (16 to 48, default 32) sets the number of bundles. Bundle and
+logic. The parameter BUNDLES (16 to 48, default 16) sets the number of bundles. Bundle and
 connection indices are 6 bits wide.
 
 

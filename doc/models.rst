@@ -141,7 +141,7 @@ What it leaves out
   crossing reset no cell comes for 4 cycles. In the design the FIFO must first
   take a whole cell, about 55 core cycles.
 - A parser stall lets the model choose the stalled word's event again. This
-  adds behaviours and loses none.
+  adds behaviors and loses none.
 
 The RTL differs from this model in three ways that were not modelled again:
 

@@ -807,7 +807,9 @@ inside the block, so the time left inside is one port register's path to or from
      - 20 ns
      - 18.8 ns
 
-ring_out crosses the whole strip on buffers within its 18.8 ns. Scan ports have no budget.
+ring_out crosses the whole strip on buffers within its 18.8 ns. Scan ports are timed against the
+clock of their chain, with 2.4 ns outside the block at each end in func mode and 8.0 ns in shift
+mode.
 
 
 Scan and modes

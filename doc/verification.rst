@@ -11,7 +11,7 @@ for line and branch coverage, and runs it again on each drawn mutant.
 Port checkers
 -------------
 
-The neighbours of the bench check their ports in every run and every cycle:
+The neighbors of the bench check their ports in every run and every cycle:
 
 - cell_in_ready is 0 while rst_cell_n is asserted, and from the ninth clk_cell cycle of a
   rst_core_n on. pkt_in_ready follows the same rule with rst_pkt_n and clk_pkt.
@@ -65,7 +65,7 @@ the runs that cover each case.
    * - access in the first cycle after the reset
      - ``resets``, ``reset_phases``: a cell and a packet meet the ports at the release and a ring
        read is posted at once, refused until the crossing handshake is over
-     - ``resets``, ``reset_phases``: the neighbour keeps its beat or starts a new cell at the
+     - ``resets``, ``reset_phases``: the neighbor keeps its beat or starts a new cell at the
        release, chosen at random for each reset
      - ``resets``, ``reset_phases``: as for cell
      - ``resets``, ``reset_phases``: a read of RING_STATUS is posted in the first cycle
@@ -110,7 +110,7 @@ Gaps in the reset plan
 - The sweeps of ``reset_phases`` move the reset across the beats at a port. They do not place a
   reset on every cycle of the FIFO pointer crossings and handshakes inside the block, and the core
   sweep has only 8 points.
-- Whether the neighbour keeps its beat or starts a new cell or packet after a cell or packet reset
+- Whether the neighbor keeps its beat or starts a new cell or packet after a cell or packet reset
   is drawn at random, so a single seed does not show both cases at every reset.
 - The top-level bench runs at BUNDLES 16 only.
 

@@ -1,10 +1,10 @@
 # Diopside-AMUX
 
 Diopside-AMUX is the Iub AAL2-to-IP multiplexer block of a cell-site backhaul pseudowire chip. It
-takes AAL2 minicells out of ATM cells from the ATM-layer neighbour, gathers them into UDP bundles
+takes AAL2 minicells out of ATM cells from the ATM-layer neighbor, gathers them into UDP bundles
 for the Ethernet MAC, and turns the bundles that come back into cells again. It is one flat level,
 `amux`, in sky130hd: four asynchronous clocks (clk_core at 83.33 MHz), nine 512x32 SRAM macros and
-about 42,000 standard cells after synthesis, placed in a 5:1 strip between its two neighbours.
+about 42,000 standard cells after synthesis, placed in a 5:1 strip between its two neighbors.
 
 ![Routed layout of amux](doc/img/routed.png)
 
