@@ -12,11 +12,6 @@ proc repair_limits {} {
   repair_design -case_ports
 }
 
-# The tree builder spends skew on timing unless the skew is bounded.
-proc build_clock_trees {root buffers max_skew} {
-  clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew
-}
-
 # Counts the routing rule violations left in the design and writes them to a file.
 proc report_route_violations {file} {
   detailed_route -check_only -output_drc $file

@@ -11,6 +11,8 @@ SYNTH_STEP = DESIGN_TOP=amux SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) BUNDLES=$
 # laypnr runs the flow's OpenROAD Tcl, one stage a run.
 LAYOUT_STEP = laypnr -threads $(THREADS) -no_splash -exit
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+# The project's checks of an earlier stage read laypnr's database, which OpenROAD cannot.
+LAYOUT_CHECK = laypnr -threads $(THREADS) -no_splash -exit -no_init
 
 # EQUIVALENCE
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build folder with
