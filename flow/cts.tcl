@@ -4,10 +4,11 @@ read_constraints
 use_rc max
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
+set_propagated_clock [all_clocks]
+unset_timing_derate
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # SCHEDULE
 # Mean register latency at the slow corner for each domain, and the SRAM clock pins' offset
@@ -16,8 +17,240 @@ set insertion_targets {clk_core 3.5 clk_cell 3.0 clk_pkt 3.0 clk_ring 3.0}
 set macro_offset -0.5
 set latency_tolerance 0.1
 
-# LATENCY
-# Latencies are read at the slow corner without the OCV derates, as the project's checks read them.
+# TRUNK LINES
+# Each line is a polyline in um along a lane or band (specification, "Clocking"). Lines start at
+# their clock port, each with its own repeater, so that no branch pays for a repeater where it
+# leaves another line; a line that starts elsewhere is driven by the trunk net that passes there.
+set trunk_lines {
+  clk_core {
+    {3005.9 10 3005.9 50 400 50}
+    {3005.9 10 3005.9 50 5750 50}
+    {3005.9 10 3005.9 585 700 585}
+    {3005.9 10 3005.9 585 5750 585}
+    {3005.9 10 3005.9 585 2000 585 2000 1120 600 1120}
+    {2000 1120 2750 1120}
+    {3005.9 10 3005.9 585 3614.2 585 3614.2 1120 5750 1120}
+    {3614.2 1120 2750 1120}
+  }
+  clk_pkt {
+    {4840.4 1165 4840.4 1120 1900 1120}
+    {4840.4 1165 4840.4 1120 5600 1120}
+    {4840.4 1165 4840.4 1120 5101.9 1120 5101.9 585 5750 585}
+  }
+  clk_cell {
+    {1518.2 10 1518.2 50 50 50}
+    {1518.2 10 1518.2 50 2850 50}
+  }
+  clk_ring {
+    {10 640.9 450 640.9 450 1120}
+    {10 640.9 450 640.9 450 520}
+  }
+}
+set trunk_span 900.0
+
+# GROUPING
+# Leaves take up to 16 register clock pins from a 120 um square, taps up to 10 leaves or small
+# gates from a 400 um square. A gate with more than eight registers, or with registers beyond one
+# leaf's square, hangs on the trunk and drives its own leaves from 250 um squares, since a gate's
+# registers lie sparse; where more than eight such gates share a square, they get gate taps.
+# The registers of a FIFO word's gate are spread over up to 1.3 mm by bit, so the gate drives
+# branch buffers placed beside it, one for each 400 um square of its leaves, and never the long
+# wires itself.
+set leaf_square 120.0
+set gated_leaf_square 250.0
+set leaf_size 16
+set tap_square 400.0
+set tap_size 10
+set branch_size 6
+set leaf_gate_size 8
+set gate_cluster 8
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc term_xy {term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc sta_pin {term} {
+  get_pins [string map {[ \\[ ] \\]} [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+
+proc pin_arrival {term} {
+  get_property [sta_pin $term] arrival_max_rise
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL"} { return $term }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+proc clock_output {inst} {
+  foreach name {X GCLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL"} { return $term }
+  }
+  error "[$inst getName] has no clock output"
+}
+
+# A new clock cell at a place in dbu, driving the given load pins on a net of its own.
+proc add_driver {master name net_name x y loads} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $net_name]
+  $net setSigType CLOCK
+  [clock_output $inst] connect $net
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  return $inst
+}
+
+# Items are {x y payload}, in dbu. Returns groups of at most limit items that share a square,
+# each group taken in order of x.
+proc group_by_place {items square limit} {
+  set side [expr {$square * $::dbu}]
+  set squares [dict create]
+  foreach item $items {
+    lassign $item x y
+    dict lappend squares "[expr {int($x / $side)}],[expr {int($y / $side)}]" $item
+  }
+  set groups {}
+  foreach key [lsort -dictionary [dict keys $squares]] {
+    set members [lsort -real -index 0 [dict get $squares $key]]
+    set count [expr {([llength $members] + $limit - 1) / $limit}]
+    set share [expr {([llength $members] + $count - 1) / $count}]
+    for {set first 0} {$first < [llength $members]} {incr first $share} {
+      lappend groups [lrange $members $first [expr {$first + $share - 1}]]
+    }
+  }
+  return $groups
+}
+
+proc centroid {group} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $group {
+    set sum_x [expr {$sum_x + [lindex $item 0]}]
+    set sum_y [expr {$sum_y + [lindex $item 1]}]
+  }
+  list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+}
+
+# Leaves for a list of register clock pins. Returns {x y {input pins}} for each leaf.
+proc build_leaves {prefix terms square} {
+  set items [lmap term $terms { list {*}[term_xy $term] $term }]
+  set leaves {}
+  foreach group [group_by_place $items $square $::leaf_size] {
+    set index [llength $::leaf_cells($prefix)]
+    lassign [centroid $group] x y
+    set leaf [add_driver $::clock_buffer ${prefix}_leaf_$index ${prefix}_leaf_net_$index $x $y \
+      [lmap item $group { lindex $item 2 }]]
+    lappend ::leaf_cells($prefix) $leaf
+    lappend leaves [list $x $y [list [$leaf findITerm A]] [lmap item $group { lindex $item 2 }]]
+  }
+  return $leaves
+}
+
+# Distance in dbu from a point to an axis-parallel segment.
+proc segment_distance {x y segment} {
+  lassign $segment x1 y1 x2 y2
+  set dx [expr {$x < min($x1, $x2) ? min($x1, $x2) - $x : ($x > max($x1, $x2) ? $x - max($x1, $x2) : 0)}]
+  set dy [expr {$y < min($y1, $y2) ? min($y1, $y2) - $y : ($y > max($y1, $y2) ? $y - max($y1, $y2) : 0)}]
+  expr {$dx + $dy}
+}
+
+proc nearest_piece {spans x y} {
+  set best ""
+  set best_distance 1e12
+  foreach span $spans {
+    set distance [segment_distance $x $y [lindex $span 1]]
+    if {$distance < $best_distance} {
+      set best $span
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc nearest_span {spans x y} {
+  lindex [nearest_piece $spans $x $y] 0
+}
+
+# The point of the nearest span closest to x y, and that span's net.
+proc on_line {spans x y} {
+  lassign [nearest_piece $spans $x $y] net segment
+  lassign $segment x1 y1 x2 y2
+  list [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}] \
+    [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}] $net
+}
+
+# The same on the span that feeds the nearest span's repeater, where that is a trunk span too.
+proc on_line_before {spans x y} {
+  set net [nearest_span $spans $x $y]
+  set parent $::span_parent($net)
+  set earlier [lsearch -all -inline -index 0 $spans $parent]
+  if {![llength $earlier]} { return [on_line $spans $x $y] }
+  on_line $earlier $x $y
+}
+
+# Repeaters along one polyline, one at its start and then every trunk_span um. Each drives the
+# wire to the next. Returns the spans as {net {x1 y1 x2 y2}}, one for each straight piece.
+proc build_line {clock points input_net spans} {
+  set span_dbu [expr {$::trunk_span * $::dbu}]
+  set corners [lmap value $points { expr {$value * $::dbu} }]
+  set pieces {}
+  foreach {x1 y1} [lrange $corners 0 end-2] {x2 y2} [lrange $corners 2 end] {
+    if {$x2 eq ""} break
+    lappend pieces [list $x1 $y1 $x2 $y2]
+  }
+  set left 0.0
+  set net $input_net
+  set new_spans {}
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set step_x [expr {$length > 0 ? ($x2 - $x1) / $length : 0}]
+    set step_y [expr {$length > 0 ? ($y2 - $y1) / $length : 0}]
+    set at 0.0
+    while {$at < $length} {
+      if {$left <= 0} {
+        set x [expr {$x1 + $step_x * $at}]
+        set y [expr {$y1 + $step_y * $at}]
+        set index [llength $::trunk_cells($clock)]
+        set repeater [add_driver $::clock_buffer ${clock}_trunk_$index ${clock}_trunk_net_$index $x $y {}]
+        [$repeater findITerm A] connect $net
+        set ::span_parent([[$repeater findITerm X] getNet]) $net
+        set net [[$repeater findITerm X] getNet]
+        lappend ::trunk_cells($clock) $repeater
+        set left $span_dbu
+      }
+      set step [expr {min($left, $length - $at)}]
+      lappend new_spans [list $net [list [expr {$x1 + $step_x * $at}] [expr {$y1 + $step_y * $at}] \
+        [expr {$x1 + $step_x * ($at + $step)}] [expr {$y1 + $step_y * ($at + $step)}]]]
+      set at [expr {$at + $step}]
+      set left [expr {$left - $step}]
+    }
+  }
+  concat $spans $new_spans
+}
+
+# Delay cells by the time still to fill, about 1.1, 0.45 and 0.2 ns each at the slow corner.
+proc delay_cell {need} {
+  if {$need > 1.35} { return sky130_fd_sc_hd__dlygate4sd3_1 }
+  if {$need > 0.55} { return sky130_fd_sc_hd__dlygate4sd1_1 }
+  return sky130_fd_sc_hd__clkbuf_2
+}
+
 proc register_mean {clock} {
   set total 0.0
   set count 0
@@ -29,22 +262,92 @@ proc register_mean {clock} {
   expr {$total / $count}
 }
 
-proc sta_pin {term} {
-  get_pins [string map {[ \\[ ] \\]} [[$term getInst] getName]/[[$term getMTerm] getName]]
+proc terms_mean {terms} {
+  set total 0.0
+  foreach term $terms {
+    set total [expr {$total + [pin_arrival $term]}]
+  }
+  expr {$total / [llength $terms]}
 }
 
-proc pin_arrival {term} {
-  get_property [sta_pin $term] arrival_max_rise
+# A delay cell taken out by hand. The resizer keeps cells on a port's net and constrained
+# cells, so remove_buffers refused some root delay cells in run clock_structure.
+proc unbuffer {inst} {
+  set output [clock_output $inst]
+  set in_net [[clock_input $inst] getNet]
+  set out_net [$output getNet]
+  set loads {}
+  foreach term [$out_net getITerms] {
+    if {[$term getInst] ne $inst} { lappend loads $term }
+  }
+  set held {}
+  foreach object [concat [list $inst $in_net $out_net] [lmap term $loads { $term getInst }]] {
+    if {[$object isDoNotTouch]} {
+      lappend held $object
+      $object setDoNotTouch 0
+    }
+  }
+  foreach term $loads { $term disconnect }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  foreach term $loads { $term connect $in_net }
+  foreach object $held {
+    if {$object ne $inst && $object ne $out_net} { $object setDoNotTouch 1 }
+  }
 }
 
-proc term_xy {term} {
-  set box [$term getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# Balance delay cells on late branches come out again, a cell at a time, where the branch's
+# earliest register then stays above the domain's first percentile. Legalizing and extraction
+# make some padded branches later than the branches they were padded to.
+proc trim_late_branches {clock} {
+  set rows {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend rows [list [get_property $pin arrival_max_rise] $inst [get_name [$pin port]]]
+  }
+  set arrivals [lsort -real [lmap row $rows { lindex $row 0 }]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set floor [lindex $arrivals [expr {[llength $arrivals] / 100}]]
+  set groups [dict create]
+  foreach row $rows {
+    lassign $row arrival inst pin_name
+    set driver ""
+    foreach term [[[$inst findITerm $pin_name] getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    while {$driver ne ""} {
+      set name [$driver getName]
+      if {[string match ${clock}_delay* $name]} {
+        dict lappend groups $name $arrival
+        break
+      }
+      if {[string match ${clock}_trunk* $name] || [catch {clock_input $driver} input]} break
+      if {[$input getNet] eq "NULL"} break
+      set next ""
+      foreach term [[$input getNet] getITerms] {
+        if {[$term isOutputSignal]} { set next [$term getInst] }
+      }
+      set driver $next
+    }
+  }
+  set removed 0
+  dict for {name group} $groups {
+    set group_mean [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+    if {$group_mean < $mean + 0.15} continue
+    set cell [$::block findInst $name]
+    set delay [expr {[pin_arrival [clock_output $cell]] - [pin_arrival [clock_input $cell]]}]
+    if {[tcl::mathfunc::min {*}$group] - $delay < $floor} continue
+    unbuffer $cell
+    incr removed
+  }
+  return $removed
 }
 
-# SRAM CLOCK PINS
-# The tree builder puts the macros on the registers' tree with no regard to their offset, so
-# their clock pins leave the net now and get their own drivers once the trees stand.
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+
+# SINKS
+# The SRAM clock pins leave clk_core here and get their own feeds once the trunk stands.
 set macro_terms {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -58,28 +361,282 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK TREES
-# The skew bound is half the 0.6 ns target within a domain, which leaves the rest to routing
-# and the other corners.
-build_clock_trees sky130_fd_sc_hd__clkbuf_16 $clock_buffers 0.3
-set_propagated_clock [all_clocks]
-unset_timing_derate
-estimate_parasitics -placement
+# CLOCK STRUCTURE
+# The trunk lines first, then registers and small gates under taps on the lines, and larger gates
+# on the trunk or under gate taps. Every register ends two stages below the trunk, three behind a
+# larger gate (specification, "Clock structure").
+set nodes {}
+set trunk_nets {}
+dict for {clock lines} $trunk_lines {
+  set trunk_cells($clock) {}
+  set leaf_cells($clock) {}
+  set port_net [$block findNet $clock]
+  set port [$block findBTerm $clock]
+  lassign [term_xy [lindex [$port getBPins] 0]] port_x port_y
+  set sinks [lmap term [$port_net getITerms] { set term }]
+  set spans {}
+  foreach line $lines {
+    lassign $line start_x start_y
+    set start_x [expr {$start_x * $dbu}]
+    set start_y [expr {$start_y * $dbu}]
+    if {abs($start_x - $port_x) + abs($start_y - $port_y) < 100 * $dbu} {
+      set input_net $port_net
+    } else {
+      set input_net [nearest_span $spans $start_x $start_y]
+    }
+    set spans [build_line $clock $line $input_net $spans]
+  }
+  set clock_spans($clock) $spans
+  foreach span $spans {
+    lassign $span net
+    if {[lsearch -exact $trunk_nets $net] < 0} { lappend trunk_nets $net }
+  }
+
+  set registers {}
+  set small_gates {}
+  set large_gates {}
+  foreach term $sinks {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+      set gated [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {[string match *sdlclkp* [[[$load getInst] getMaster] getName]]} {
+          error "[$inst getName] drives another clock gate"
+        }
+        set load
+      }]
+      replace_cell [$inst getName] $gate_master
+      # The placer puts a gate by its enable logic, up to a few hundred microns from its
+      # registers, so it is moved to their centroid and legalized there.
+      lassign [centroid [lmap load $gated { term_xy $load }]] gate_x gate_y
+      $inst setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+      $inst setPlacementStatus PLACED
+      set spread [llength [group_by_place [lmap load $gated { list {*}[term_xy $load] $load }] \
+        $leaf_square [llength $gated]]]
+      if {[llength $gated] <= $leaf_gate_size && $spread == 1} {
+        lappend small_gates [list {*}[term_xy $term] [list $term] $gated]
+      } else {
+        lappend large_gates [list $inst $gated]
+      }
+    } elseif {[regexp {__(s?df|s?dl)} $master]} {
+      lappend registers $term
+    } else {
+      error "$clock drives [$inst getName] ($master), which is neither a register nor a clock gate"
+    }
+  }
+
+  # Free registers and small gates under taps, each tap on its line.
+  set units [concat [build_leaves $clock $registers $leaf_square] $small_gates]
+  set index 0
+  foreach group [group_by_place $units $tap_square $tap_size] {
+    lassign [on_line $spans {*}[centroid $group]] x y net
+    set loads {}
+    set pins {}
+    foreach unit $group {
+      lappend loads {*}[lindex $unit 2]
+      lappend pins {*}[lindex $unit 3]
+    }
+    set tap [add_driver $clock_buffer ${clock}_tap_$index ${clock}_tap_net_$index $x $y $loads]
+    [$tap findITerm A] connect $net
+    lappend nodes [list $clock [$tap findITerm A] $x $y $pins]
+    incr index
+  }
+
+  # Larger gates drive branch buffers beside them, which drive the leaves of their registers.
+  set gate_units {}
+  foreach entry $large_gates {
+    lassign $entry gate gated
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set prefix ${clock}_gate_[llength $gate_units]
+    set leaf_cells($prefix) {}
+    set leaves [build_leaves $prefix $gated $gated_leaf_square]
+    set pins {}
+    set branch 0
+    lassign [term_xy [$gate findITerm GCLK]] gate_x gate_y
+    set groups [group_by_place $leaves $tap_square $branch_size]
+    foreach group $groups {
+      set loads {}
+      foreach leaf $group {
+        lappend loads {*}[lindex $leaf 2]
+        lappend pins {*}[lindex $leaf 3]
+      }
+      if {[llength $groups] == 1} {
+        foreach load $loads { $load connect $gate_net }
+        break
+      }
+      set buffer [add_driver $clock_buffer ${prefix}_branch_$branch ${prefix}_branch_net_$branch $gate_x $gate_y $loads]
+      [$buffer findITerm A] connect $gate_net
+      incr branch
+    }
+    lappend gate_units [list {*}[term_xy [$gate findITerm CLK]] [list [$gate findITerm CLK]] $pins]
+  }
+
+  # Gates on the trunk where they lie alone or in small groups; a cluster too heavy for a trunk
+  # net gets gate taps, each with a share of its gates. A gate tap's registers are one stage
+  # deeper than a tap's, so it sits on the trunk one repeater earlier and drives the wire to
+  # its gates itself.
+  set index 0
+  foreach group [group_by_place $gate_units $tap_square [llength $gate_units]] {
+    if {[llength $group] <= $gate_cluster} {
+      foreach unit $group {
+        lassign $unit x y loads pins
+        set input [lindex $loads 0]
+        $input disconnect
+        $input connect [lindex [on_line $spans $x $y] 2]
+        lappend nodes [list $clock $input $x $y $pins]
+      }
+      continue
+    }
+    foreach share [group_by_place $group $tap_square $tap_size] {
+      lassign [on_line_before $spans {*}[centroid $share]] x y net
+      set loads {}
+      set pins {}
+      foreach unit $share {
+        lappend loads {*}[lindex $unit 2]
+        lappend pins {*}[lindex $unit 3]
+      }
+      set tap [add_driver $clock_buffer ${clock}_gate_tap_$index ${clock}_gate_tap_net_$index $x $y $loads]
+      [$tap findITerm A] connect $net
+      lappend nodes [list $clock [$tap findITerm A] $x $y $pins]
+      incr index
+    }
+  }
+
+  set leaf_count 0
+  foreach name [array names leaf_cells $clock*] { incr leaf_count [llength $leaf_cells($name)] }
+  puts [format "cts: %s trunk of %d repeaters, %d leaves, %d taps and gates on the trunk" $clock \
+    [llength $trunk_cells($clock)] $leaf_count [llength [lsearch -all -index 0 $nodes $clock]]]
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+
+# BALANCE
+# Taps and gates that arrive early get delay cells at their input, up to a common latency for
+# the domain. That latency is the latest node's, or lower where the latest nodes alone would
+# carry the mean over its target, but never more than skew_budget below the latest node, which
+# leaves the rest of the 0.6 ns bound to the spread inside a node and to routing. Each round is
+# legalized before it is timed, since delay cells among crowded cells can be moved far enough
+# to count.
+set skew_budget 0.45
+proc balance_level {clock target rows} {
+  set latest [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 1 }]]
+  if {$latest <= $target} { return $latest }
+  set floor [expr {$latest - $::skew_budget}]
+  set low [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 1 }]]
+  set high $latest
+  for {set step 0} {$step < 30} {incr step} {
+    set level [expr {($low + $high) / 2}]
+    set total 0.0
+    set count 0
+    foreach row $rows {
+      lassign $row node mean weight
+      set total [expr {$total + $weight * max($mean, $level)}]
+      incr count $weight
+    }
+    if {$total / $count > $target} { set high $level } else { set low $level }
+  }
+  expr {max($low, $floor)}
+}
+
+set pad_cells {}
+for {set round 0} {$round < 12} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set padded 0
+  dict for {clock target} $insertion_targets {
+    set rows {}
+    foreach node $nodes {
+      lassign $node node_clock input x y pins
+      if {$node_clock ne $clock} continue
+      lappend rows [list $node [terms_mean $pins] [llength $pins]]
+    }
+    set level [balance_level $clock $target $rows]
+    foreach row $rows {
+      lassign $row node mean
+      set need [expr {$level - $mean}]
+      if {$need <= $latency_tolerance} continue
+      lassign $node node_clock input x y
+      lappend pad_cells [get_full_name [insert_buffer -buffer_cell [delay_cell $need] -load_pins [sta_pin $input] \
+        -location [list [um $x] [um $y]] -buffer_name ${clock}_delay -net_name ${clock}_delay_net]]
+      incr padded
+    }
+  }
+  if {!$padded} break
+}
+
+# LEAF TRIM
+# A leaf or gate whose registers still arrive more than leaf_spread before the domain's late
+# registers (the latest percent left aside) is delayed at its input.
+set leaf_spread 0.5
+for {set round 0} {$round < 4} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set padded 0
+  dict for {clock target} $insertion_targets {
+    set drivers [dict create]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      set term [$inst findITerm [get_name [$pin port]]]
+      foreach load [[$term getNet] getITerms] {
+        if {[$load isOutputSignal]} { dict lappend drivers [[$load getInst] getName] $arrival }
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set late [lindex $arrivals [expr {[llength $arrivals] * 99 / 100}]]
+    dict for {name leaf_arrivals} $drivers {
+      set need [expr {$late - $leaf_spread - [tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+      if {$need <= 0.05} continue
+      set driver [$block findInst $name]
+      lassign [$driver getLocation] x y
+      lappend pad_cells [get_full_name [insert_buffer -buffer_cell [delay_cell $need] \
+        -load_pins [sta_pin [clock_input $driver]] -location [list [um $x] [um $y]] \
+        -buffer_name ${clock}_delay -net_name ${clock}_delay_net]]
+      incr padded
+    }
+  }
+  if {!$padded} break
+}
+
+# LATE BRANCHES
+for {set round 0} {$round < 4} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set removed 0
+  dict for {clock target} $insertion_targets {
+    incr removed [trim_late_branches $clock]
+  }
+  puts "cts: $removed delay cells taken off late branches"
+  if {!$removed} break
+}
+set pad_cells [lmap name $pad_cells { if {[$block findInst $name] eq "NULL"} continue; set name }]
 
 # ROOT PADDING
-# A tree that arrives early is delayed at its root, next to the clock port, which moves every
-# register of the domain alike. A tree that arrives late cannot be helped here.
-set pad_cells {}
+# Delay cells next to the port move every register of a domain alike, up to its target. They
+# drive a root clkbuf_16, which drives the lines, since the lines' first repeaters can be
+# legalized some way apart.
+estimate_parasitics -placement
 dict for {clock target} $insertion_targets {
   set port [$block findBTerm $clock]
   lassign [term_xy [lindex [$port getBPins] 0]] port_x port_y
-  set location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
+  set location [list [um $port_x] [um $port_y]]
   set mean [register_mean $clock]
-  puts [format "cts: %s tree mean latency %.3f ns, target %.2f ns" $clock $mean $target]
-  while {$target - $mean > $latency_tolerance} {
-    set cell [expr {$target - $mean > 0.9 ? "sky130_fd_sc_hd__dlygate4sd3_1" : "sky130_fd_sc_hd__clkbuf_2"}]
-    lappend pad_cells [insert_buffer -buffer_cell $cell -net $clock -location $location \
-      -buffer_name ${clock}_pad -net_name ${clock}_pad]
+  puts [format "cts: %s structure mean latency %.3f ns, target %.2f ns" $clock $mean $target]
+  if {$target - $mean > 0.3} {
+    lappend pad_cells [get_full_name [insert_buffer -buffer_cell $clock_buffer -net $clock -location $location \
+      -buffer_name ${clock}_root -net_name ${clock}_root_net]]
+    estimate_parasitics -placement
+    set mean [register_mean $clock]
+  }
+  while {$target - $mean > 0.08} {
+    lappend pad_cells [get_full_name [insert_buffer -buffer_cell [delay_cell [expr {$target - $mean}]] -net $clock -location $location \
+      -buffer_name ${clock}_pad -net_name ${clock}_pad_net]]
     estimate_parasitics -placement
     set mean [register_mean $clock]
   }
@@ -87,74 +644,66 @@ dict for {clock target} $insertion_targets {
   puts [format "cts: %s mean latency %.3f ns after padding" $clock $mean]
 }
 
-# SRAM CLOCK DRIVERS
-# Each SRAM clock pin gets a clkbuf_8 beside a buffer of the clk_core tree that arrives early
-# enough, then delay cells at the pin until it is within tolerance of plan. The tree buffer is
-# sought close to the pin first, so that the new wire stays short and its edge sharp.
+# SRAM CLOCK FEEDS
+# Each SRAM clock pin gets a clkbuf_16 beside it, fed from the nearest clk_core trunk net that
+# is early enough, and delay cells ahead of that buffer until the pin is on plan.
 set macro_target [expr {[dict get $achieved clk_core] + $macro_offset}]
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_.*_clk_core$} [$inst getName]]} continue
-  set out [$inst findITerm X]
-  lappend tree_buffers [list $out {*}[term_xy $out] [pin_arrival $out]]
+set feed_delay 0.7
+set feed_spans {}
+foreach span $clock_spans(clk_core) {
+  lassign $span net
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      if {[pin_arrival $term] + $feed_delay <= $macro_target} { lappend feed_spans $span }
+      break
+    }
+  }
 }
-set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-set wire_delay 0.0006
 set macro_cells {}
 set index 0
 foreach term $macro_terms {
   lassign [term_xy $term] pin_x pin_y
-  set slack_needed 0.45
-  while 1 {
-    set best ""
-    foreach radius {250 500 1000 1e9} {
-      set best_arrival -1
-      foreach entry $tree_buffers {
-        lassign $entry out x y arrival
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > $radius} continue
-        if {$arrival + $slack_needed + $wire_delay * $distance > $macro_target} continue
-        if {$arrival > $best_arrival} {
-          set best $entry
-          set best_arrival $arrival
-        }
-      }
-      if {$best ne ""} break
-    }
-    if {$best eq ""} {
-      error "cts: no tree buffer arrives early enough for [[$term getInst] getName]/[[$term getMTerm] getName]"
-    }
-    lassign $best out x y
-    set driver [odb::dbInst_create $block $driver_master macro_clock_driver_$index]
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect [$out getNet]
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    [$driver findITerm X] connect $net
-    $term connect $net
-    estimate_parasitics -placement
-    set arrival [pin_arrival $term]
-    if {$arrival <= $macro_target + $latency_tolerance} break
-    $term disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set slack_needed [expr {$slack_needed + ($arrival - $macro_target)}]
-  }
+  set driver [add_driver $clock_buffer macro_clock_driver_$index macro_clock_$index $pin_x $pin_y [list $term]]
+  [$driver findITerm A] connect [nearest_span $feed_spans $pin_x $pin_y]
   lappend macro_cells [$driver getName]
-  set pin [sta_pin $term]
-  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  while {$macro_target - $arrival > $latency_tolerance} {
-    lappend macro_cells [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin \
-      -location $location -buffer_name macro_clock_pad_$index -net_name macro_clock_pad_$index]
+  estimate_parasitics -placement
+  set arrival [pin_arrival $term]
+  while {$macro_target - $arrival > $latency_tolerance / 2} {
+    lappend macro_cells [get_full_name [insert_buffer -buffer_cell [delay_cell [expr {$macro_target - $arrival}]] -load_pins [sta_pin [$driver findITerm A]] \
+      -location [list [um $pin_x] [um $pin_y]] -buffer_name macro_clock_pad_$index -net_name macro_clock_pad_net_$index]]
     estimate_parasitics -placement
     set arrival [pin_arrival $term]
   }
-  puts [format "cts: %s latency %.3f ns, plan %.3f ns" [get_full_name $pin] $arrival $macro_target]
+  puts [format "cts: %s/%s latency %.3f ns, plan %.3f ns" [[$term getInst] getName] \
+    [[$term getMTerm] getName] $arrival $macro_target]
   incr index
 }
 detailed_placement
-set_dont_touch [get_cells [concat $pad_cells $macro_cells]]
+
+# Repair steps leave the structure as it is.
+set clock_cells [concat $pad_cells $macro_cells]
+dict for {clock lines} $trunk_lines {
+  foreach inst $trunk_cells($clock) { lappend clock_cells [$inst getName] }
+}
+foreach name [array names leaf_cells] {
+  foreach inst $leaf_cells($name) { lappend clock_cells [$inst getName] }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {_(tap|gate_tap|branch)_[0-9]+$} [$inst getName]]} { lappend clock_cells [$inst getName] }
+}
+set clock_nets {}
+foreach name [lsort -unique $clock_cells] {
+  set net [[clock_output [$block findInst $name]] getNet]
+  if {$net ne "NULL"} { lappend clock_nets [$net getName] }
+}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend clock_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells [lmap name [lsort -unique $clock_cells] { string map {[ \\[ ] \\]} $name }]]
+set_dont_touch [get_nets [lmap name $clock_nets { string map {[ \\[ ] \\]} $name }]]
 
 # CONSTRAINTS
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
@@ -175,6 +724,37 @@ estimate_parasitics -placement
 repair_limits
 detailed_placement
 check_placement -verbose
+
+# ROOT TRIM
+# Legalizing around the hold buffers moves the structure a little, so each domain's mean is
+# brought back to its target by the delay cells at its root. Latencies are read without derates.
+unset_timing_derate
+estimate_parasitics -placement
+dict for {clock target} $insertion_targets {
+  set port [$block findBTerm $clock]
+  lassign [term_xy [lindex [$port getBPins] 0]] port_x port_y
+  set mean [register_mean $clock]
+  while {$mean - $target > $latency_tolerance / 2} {
+    set pad ""
+    foreach inst [$block getInsts] {
+      if {[string match ${clock}_pad* [$inst getName]]} { set pad $inst }
+    }
+    if {$pad eq ""} break
+    unbuffer $pad
+    estimate_parasitics -placement
+    set mean [register_mean $clock]
+  }
+  while {$target - $mean > 0.08} {
+    set_dont_touch [insert_buffer -buffer_cell [delay_cell [expr {$target - $mean}]] -net $clock \
+      -location [list [um $port_x] [um $port_y]] -buffer_name ${clock}_pad -net_name ${clock}_pad_net]
+    estimate_parasitics -placement
+    set mean [register_mean $clock]
+  }
+  puts [format "cts: %s mean latency %.3f ns after repair" $clock $mean]
+}
+detailed_placement
+read_constraints
+set_propagated_clock [all_clocks]
 
 # REPORTS
 estimate_parasitics -placement

@@ -11,16 +11,15 @@ set block [ord::get_db_block]
 set rules_max $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 
 # CLOCK TRIM
-# Routing detours in the congested lanes make a few gated branches of clk_core late, behind
-# clock buffers too small for their wires, and stretch the long feeds of some SRAM clock pins.
-# On extracted wires at the slow corner, the buffers on the latest register's clock path are
-# sized up until the register latencies lie within the skew bound, and the delay cells at each
-# SRAM clock pin are added or taken out until the pin is back on its scheduled offset.
-set skew_bound 0.5
+# On extracted wires at the slow corner and without derates, as the project's checks read them,
+# leaves whose registers arrive more than leaf_spread before the domain's late registers (the
+# latest percent aside) get a delay cell at their input, and the delay cells at each root are
+# added or taken out until the domain's mean is back on target. The SRAM feeds are trimmed at
+# the end, after the last detailed route.
+set insertion_targets {clk_core 3.5 clk_cell 3.0 clk_pkt 3.0 clk_ring 3.0}
+set leaf_spread 0.55
+set latency_tolerance 0.1
 set macro_offset -0.5
-set offset_tolerance 0.1
-set clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -33,16 +32,6 @@ proc sta_pin {term} {
   get_pins [string map {[ \\[ ] \\]} [[$term getInst] getName]/[[$term getMTerm] getName]]
 }
 
-proc core_latencies {} {
-  set rows {}
-  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    lappend rows [list [get_property $pin arrival_max_rise] $inst]
-  }
-  lsort -real -index 0 $rows
-}
-
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { return [$term getInst] }
@@ -50,196 +39,218 @@ proc net_driver {net} {
   return ""
 }
 
-set macro_clock_cells [get_cells -quiet {macro_clock_* clk_*_pad*}]
-if {[llength $macro_clock_cells]} { unset_dont_touch $macro_clock_cells }
-remove_fillers
-global_route -start_incremental
-extract_parasitics -ext_model_file $rules_max -for_timing
-unset_timing_derate
-# Clock pin slew is held to 150 ps at the typical corner, about 220 ps here at the slow one,
-# and every other pin of the trees to 0.5 ns. The driver of a slower net is sized up, and a long
-# SRAM feed gets a repeater.
-set register_slew 0.22
-set tree_slew 0.45
-set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-set resized {}
-set split 0
-for {set round 0} {$round < 4} {incr round} {
-  set slow_nets {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || ![regexp {__(clkbuf|clkinv|sdlclkp|sdf|df)} $master]} continue
-    if {[regexp {__(clkbuf|clkinv)} $master] && ![regexp {^(clkbuf_|macro_clock)} [$inst getName]]} continue
-    set input [$inst findITerm CLK]
-    set limit $register_slew
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-      set limit $tree_slew
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    if {[get_property [sta_pin $input] slew_max] <= $limit} continue
-    if {[lsearch $slow_nets [$input getNet]] < 0} { lappend slow_nets [$input getNet] }
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL"} { return $term }
   }
-  if {![llength $slow_nets]} break
-  foreach net $slow_nets {
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set master [[$driver getMaster] getName]
-    set grown 0
-    foreach sizes [list $clock_sizes $gate_sizes] {
-      set size [lsearch $sizes $master]
-      if {$size >= 0 && $size < [llength $sizes] - 1 && ![$driver isDoNotTouch]} {
-        replace_cell [$driver getName] [lindex $sizes [expr {$size + 1}]]
-        lappend resized [$driver getName]
-        set grown 1
-      }
-    }
-    if {$grown} continue
-    if {![string match macro_clock* [$driver getName]]} {
-      # A leaf buffer at its largest size gets a twin on the same input for the far half of its
-      # registers. Only leaves are split this way, so the new input wire stays short.
-      set input [$driver findITerm A]
-      if {$input eq "NULL" || ![regexp {__clkbuf_} $master]} continue
-      set loads {}
-      set leaf 1
-      lassign [$driver getLocation] driver_x driver_y
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        if {[[$term getMTerm] getName] ne "CLK"} { set leaf 0 }
-        lassign [term_xy $term] x y
-        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $term]
-      }
-      if {!$leaf || [llength $loads] < 2} continue
-      set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach load $far {
-        set sum_x [expr {$sum_x + [lindex $load 1]}]
-        set sum_y [expr {$sum_y + [lindex $load 2]}]
-      }
-      set twin [odb::dbInst_create $block [$driver getMaster] clock_twin_$split]
-      $twin setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
-      $twin setPlacementStatus PLACED
-      [$twin findITerm A] connect [$input getNet]
-      set twin_net [odb::dbNet_create $block clock_twin_net_$split]
-      $twin_net setSigType CLOCK
-      [$twin findITerm X] connect $twin_net
-      foreach load $far {
-        [lindex $load 3] disconnect
-        [lindex $load 3] connect $twin_net
-      }
-      incr split
-      continue
-    }
+  return ""
+}
 
-    # An SRAM feed may take another stage, since its delay cells are trimmed below. The
-    # repeater goes halfway to its loads.
-    lassign [$driver getLocation] driver_x driver_y
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      lassign [term_xy $term] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      lappend pins [sta_pin $term]
+proc delay_cell {need} {
+  if {$need > 1.35} { return sky130_fd_sc_hd__dlygate4sd3_1 }
+  if {$need > 0.55} { return sky130_fd_sc_hd__dlygate4sd1_1 }
+  return sky130_fd_sc_hd__clkbuf_2
+}
+
+proc register_arrivals {clock} {
+  set rows {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend rows [list [get_property $pin arrival_max_rise] $inst [get_name [$pin port]]]
+  }
+  return $rows
+}
+
+proc register_mean {clock} {
+  set arrivals [lmap row [register_arrivals $clock] { lindex $row 0 }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc net_object {net} {
+  get_nets [string map {[ \\[ ] \\]} [$net getName]]
+}
+
+# The clock stage marks the structure's nets dont_touch, so a delay cell lifts that mark for
+# the nets it splits or joins and sets it again.
+proc insert_delay {cell term x y name} {
+  set net [net_object [$term getNet]]
+  set load [get_cells [string map {[ \\[ ] \\]} [[$term getInst] getName]]]
+  unset_dont_touch $net
+  unset_dont_touch $load
+  set inst [insert_buffer -buffer_cell $cell -load_pins [sta_pin $term] \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+    -buffer_name $name -net_name ${name}_net]
+  set_dont_touch [list $inst $load]
+  set_dont_touch [list $net [net_object [$term getNet]]]
+}
+
+proc clock_output {inst} {
+  foreach name {X GCLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL"} { return $term }
+  }
+  return ""
+}
+
+proc pin_arrival {term} {
+  get_property [sta_pin $term] arrival_max_rise
+}
+
+# A delay cell taken out by hand. The resizer keeps cells on a port's net and constrained
+# cells, so remove_buffers refused some root delay cells in run clock_structure.
+proc unbuffer {inst} {
+  set output [clock_output $inst]
+  set in_net [[clock_input $inst] getNet]
+  set out_net [$output getNet]
+  set loads {}
+  foreach term [$out_net getITerms] {
+    if {[$term getInst] ne $inst} { lappend loads $term }
+  }
+  set held {}
+  foreach object [concat [list $inst $in_net $out_net] [lmap term $loads { $term getInst }]] {
+    if {[$object isDoNotTouch]} {
+      lappend held $object
+      $object setDoNotTouch 0
     }
-    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins -location [list $x $y] \
-      -buffer_name macro_clock_repeater -net_name macro_clock_repeater
-    incr split
+  }
+  foreach term $loads { $term disconnect }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  foreach term $loads { $term connect $in_net }
+  foreach object $held {
+    if {$object ne $inst && $object ne $out_net} { $object setDoNotTouch 1 }
   }
 }
-puts "eco: [llength $resized] clock cells sized up and $split clock nets split or repeated for slew"
 
-for {set round 0} {$round < 100} {incr round} {
-  set rows [core_latencies]
-  set spread [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]
-  if {$spread <= $skew_bound} break
-
-  # The smallest buffer on the latest path, the one nearest the register first.
-  set best ""
-  set best_size 99
-  set inst [net_driver [[[lindex $rows end 1] findITerm CLK] getNet]]
-  while {$inst ne ""} {
-    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
-    if {$size >= 0 && $size < [llength $clock_sizes] - 1 && $size < $best_size && ![$inst isDoNotTouch]} {
-      set best $inst
-      set best_size $size
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set inst [net_driver [$input getNet]]
+# Balance delay cells on late branches come out again, a cell at a time, where the branch's
+# earliest register then stays above the domain's first percentile. Legalizing and extraction
+# make some padded branches later than the branches they were padded to.
+proc trim_late_branches {clock} {
+  set rows {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend rows [list [get_property $pin arrival_max_rise] $inst [get_name [$pin port]]]
   }
-  if {$best eq ""} break
-  replace_cell [$best getName] [lindex $clock_sizes [expr {$best_size + 1}]]
-  lappend resized [$best getName]
-}
-# Where no buffer on the latest path can grow, the earliest leaves are held back instead, each by
-# a clkbuf_2 ahead of its driver.
-set held 0
-for {set round 0} {$round < 4} {incr round} {
-  set rows [core_latencies]
-  set floor [expr {[lindex $rows end 0] - $skew_bound}]
-  set leaves {}
+  set arrivals [lsort -real [lmap row $rows { lindex $row 0 }]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set floor [lindex $arrivals [expr {[llength $arrivals] / 100}]]
+  set groups [dict create]
   foreach row $rows {
-    if {[lindex $row 0] >= $floor} break
-    set leaf [net_driver [[[lindex $row 1] findITerm CLK] getNet]]
-    if {$leaf ne "" && [lsearch $leaves $leaf] < 0 && ![$leaf isDoNotTouch]} { lappend leaves $leaf }
+    lassign $row arrival inst pin_name
+    set driver ""
+    foreach term [[[$inst findITerm $pin_name] getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    while {$driver ne ""} {
+      set name [$driver getName]
+      if {[string match ${clock}_delay* $name]} {
+        dict lappend groups $name $arrival
+        break
+      }
+      if {[string match ${clock}_trunk* $name] || [set input [clock_input $driver]] eq ""} break
+      if {[$input getNet] eq "NULL"} break
+      set next ""
+      foreach term [[$input getNet] getITerms] {
+        if {[$term isOutputSignal]} { set next [$term getInst] }
+      }
+      set driver $next
+    }
   }
-  if {![llength $leaves]} break
-  foreach leaf $leaves {
-    set input [$leaf findITerm A]
-    if {$input eq "NULL"} { set input [$leaf findITerm CLK] }
-    if {$input eq "NULL"} continue
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [sta_pin $input] \
-      -buffer_name clock_hold_back -net_name clock_hold_back
-    incr held
+  set removed 0
+  dict for {name group} $groups {
+    set group_mean [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+    if {$group_mean < $mean + 0.15} continue
+    set cell [$::block findInst $name]
+    set delay [expr {[pin_arrival [clock_output $cell]] - [pin_arrival [clock_input $cell]]}]
+    if {[tcl::mathfunc::min {*}$group] - $delay < $floor} continue
+    unbuffer $cell
+    incr removed
   }
+  return $removed
 }
-puts "eco: $held clock leaves held back"
 
-set rows [core_latencies]
-set total 0.0
-foreach row $rows { set total [expr {$total + [lindex $row 0]}] }
-set core_mean [expr {$total / [llength $rows]}]
-puts [format "eco: clk_core registers %.3f to %.3f ns, mean %.3f ns, %d buffers sized up" \
-  [lindex $rows 0 0] [lindex $rows end 0] $core_mean [llength $resized]]
+proc extract_again {} {
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $::rules_max -for_timing
+}
 
-set macro_target [expr {$core_mean + $macro_offset}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} { lappend macros $inst }
 }
-set index 0
-foreach inst $macros {
-  foreach name {clk0 clk1} {
-    set term [$inst findITerm $name]
-    set pin [sta_pin $term]
-    set latency [get_property $pin arrival_max_rise]
-    while {$latency - $macro_target > $offset_tolerance} {
-      set pad [net_driver [$term getNet]]
-      if {![string match macro_clock_pad* [$pad getName]]} break
-      unset_dont_touch [get_cells [$pad getName]]
-      remove_buffers [get_cells [$pad getName]]
-      set latency [get_property $pin arrival_max_rise]
-    }
-    while {$macro_target - $latency > $offset_tolerance} {
-      set pad [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin \
-        -buffer_name macro_clock_trim_$index -net_name macro_clock_trim_$index]
-      set_dont_touch $pad
-      estimate_parasitics -placement
-      extract_parasitics -ext_model_file $rules_max -for_timing
-      set latency [get_property $pin arrival_max_rise]
-    }
-    puts [format "eco: %s/%s latency %.3f ns, plan %.3f ns" [$inst getName] $name $latency $macro_target]
-    incr index
+
+remove_fillers
+global_route -start_incremental
+extract_parasitics -ext_model_file $rules_max -for_timing
+unset_timing_derate
+
+# Late branches
+for {set round 0} {$round < 4} {incr round} {
+  set removed 0
+  dict for {clock target} $insertion_targets {
+    incr removed [trim_late_branches $clock]
+  }
+  puts "eco: $removed delay cells taken off late branches"
+  if {!$removed} break
+  extract_again
+}
+
+# Early leaves
+set held 0
+dict for {clock target} $insertion_targets {
+  set drivers [dict create]
+  set arrivals {}
+  foreach row [register_arrivals $clock] {
+    lassign $row arrival inst pin_name
+    lappend arrivals $arrival
+    set driver [net_driver [[$inst findITerm $pin_name] getNet]]
+    if {$driver ne ""} { dict lappend drivers [$driver getName] $arrival }
+  }
+  set arrivals [lsort -real $arrivals]
+  set late [lindex $arrivals [expr {[llength $arrivals] * 99 / 100}]]
+  dict for {name leaf_arrivals} $drivers {
+    set need [expr {$late - $leaf_spread - [tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+    if {$need <= 0.05} continue
+    set driver [$block findInst $name]
+    set input [clock_input $driver]
+    if {$input eq ""} continue
+    lassign [$driver getLocation] x y
+    insert_delay [delay_cell $need] $input $x $y ${clock}_hold_back
+    incr held
   }
 }
-set_dont_touch [get_cells {macro_clock_* clk_*_pad*}]
+extract_again
+puts "eco: $held clock leaves held back"
+
+# Root delay cells
+dict for {clock target} $insertion_targets {
+  set port [$block findBTerm $clock]
+  lassign [term_xy [lindex [$port getBPins] 0]] port_x port_y
+  set mean [register_mean $clock]
+  while {$mean - $target > $latency_tolerance / 2} {
+    set pad ""
+    foreach inst [$block getInsts] {
+      if {[string match ${clock}_pad* [$inst getName]]} { set pad $inst }
+    }
+    if {$pad eq ""} break
+    unbuffer $pad
+    extract_again
+    set mean [register_mean $clock]
+  }
+  while {$target - $mean > 0.08} {
+    set_dont_touch [insert_buffer -buffer_cell [delay_cell [expr {$target - $mean}]] -net $clock \
+      -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
+      -buffer_name ${clock}_pad -net_name ${clock}_pad_net]
+    extract_again
+    set mean [register_mean $clock]
+  }
+  set arrivals [lmap row [register_arrivals $clock] { lindex $row 0 }]
+  puts [format "eco: %s registers %.3f to %.3f ns, mean %.3f ns" $clock \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+}
 
 # and2_0 beside some buffers breaks npc.2. It keeps a free site on each side from here on, which
 # moves only the few cells around it.
@@ -349,6 +360,56 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$changed} break
 }
 puts "eco: $grown drivers sized up and $ties tie cells added for slew"
+
+# SRAM CLOCK TRIM
+# The feeds are trimmed after the last detailed route, with the extraction rules of the final
+# SPEF at the slow corner, since every reroute before it moved the long feed wires. A round adds or takes out a
+# delay cell ahead of each feed driver that is off plan, routes the touched nets and extracts
+# again.
+set offset_tolerance 0.1
+for {set round 0} {$round < 4} {incr round} {
+  extract_parasitics -ext_model_file $rules_max -for_timing
+  unset_timing_derate
+  set macro_target [expr {[register_mean clk_core] + $macro_offset}]
+  set changed 0
+  global_route -start_incremental
+  foreach inst $macros {
+    foreach name {clk0 clk1} {
+      set term [$inst findITerm $name]
+      set latency [get_property [sta_pin $term] arrival_max_rise]
+      set driver [net_driver [$term getNet]]
+      set input [$driver findITerm A]
+      if {$latency - $macro_target > $offset_tolerance} {
+        set pad [net_driver [$input getNet]]
+        if {![string match macro_clock_pad* [$pad getName]]} continue
+        unbuffer $pad
+        incr changed
+      } elseif {$macro_target - $latency > $offset_tolerance} {
+        lassign [$driver getLocation] x y
+        insert_delay [delay_cell [expr {$macro_target - $latency}]] $input $x $y macro_clock_pad
+        incr changed
+      }
+    }
+  }
+  if {!$changed} {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+}
+extract_parasitics -ext_model_file $rules_max -for_timing
+unset_timing_derate
+set macro_target [expr {[register_mean clk_core] + $macro_offset}]
+foreach inst $macros {
+  foreach name {clk0 clk1} {
+    puts [format "eco: %s/%s latency %.3f ns, plan %.3f ns" [$inst getName] $name \
+      [get_property [sta_pin [$inst findITerm $name]] arrival_max_rise] $macro_target]
+  }
+}
+read_constraints
+set_propagated_clock [all_clocks]
 
 # FILL
 filler_placement $fill_masters

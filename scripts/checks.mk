@@ -49,8 +49,20 @@ checks-bad: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad 
   check-sram-antenna-bad
 
 # FINAL LAYOUT
+# CHECK_STAGE=cts or route_global judges the clock stage's or the global route's database with
+# estimated parasitics instead of the final layout. The layout tool reads its own database.
+CHECK_STAGE ?= final
+CHECK_ESTIMATE = $(if $(filter cts,$(CHECK_STAGE)),placement,global_routing)
+CHECK_EARLY = LAYOUT_DB=$(or $(BUILD_DIR),build/amux)/$(CHECK_STAGE).odb ESTIMATE=$(CHECK_ESTIMATE) \
+  SPEF_SS= SPEF_TT= SPEF_FF= SDC_FUNC=constraints/func.sdc CHECKS_DIR=$(CHECKS_DIR)/$(CHECK_STAGE)
+
+ifeq ($(CHECK_STAGE),final)
 check-clock-tree:
 	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/clock_tree.tcl,clock_tree)
+else
+check-clock-tree:
+	$(call run_check,$(CHECK_EARLY) $(LAYOUT_CHECK) scripts/clock_tree.tcl,clock_tree_$(CHECK_STAGE))
+endif
 
 check-skew-schedule:
 	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/skew_schedule.tcl,skew_schedule)

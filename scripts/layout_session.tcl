@@ -11,6 +11,8 @@ set platform_lef_dir $::env(FLOW_HOME)/platforms/sky130hd/lef
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 set layout_def [setting LAYOUT_DEF build/amux/final/amux.def]
+set layout_db [setting LAYOUT_DB ""]
+set estimate [setting ESTIMATE ""]
 set layout_lefs [setting LAYOUT_LEFS [list \
   $platform_lef_dir/sky130_fd_sc_hd.tlef \
   $platform_lef_dir/sky130_fd_sc_hd_merged.lef \
@@ -25,6 +27,8 @@ set corners [dict create \
   tt_025C_1v80 [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib SPEF_TT] \
   ff_n40C_1v95 [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib SPEF_FF]]
 
+set corner_rc [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+
 proc require_file {path} {
   if {![file readable $path]} {
     puts "ERROR: cannot read $path"
@@ -32,7 +36,14 @@ proc require_file {path} {
   }
 }
 
+# An earlier stage is read from the layout tool's database, since its DEF lacks the global
+# route, and its parasitics are estimated.
 proc read_layout {} {
+  if {$::layout_db ne ""} {
+    require_file $::layout_db
+    read_db $::layout_db
+    return
+  }
   foreach lef $::layout_lefs {
     require_file $lef
     read_lef $lef
@@ -56,7 +67,15 @@ proc read_corner {corner sdc} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   set spef [setting $spef_variable ""]
-  if {$spef ne ""} {
+  if {$::estimate ne ""} {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
+    require_file $rules
+    set_extraction_rules_file -flow $rules
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    estimate_parasitics -$::estimate
+    puts "note: parasitics of $corner estimated from the $::estimate, not extracted"
+  } elseif {$spef ne ""} {
     require_file $spef
     read_spef $spef
     set annotation [with_output_to_variable report_parasitic_annotation]
@@ -107,7 +126,7 @@ proc run_sessions {script jobs} {
       set ::env($name) $value
     }
     set log $::checks_dir/logs/[file rootname [file tail $script]]_[join [dict values $job] _].log
-    set failed [catch {exec [info nameofexecutable] -exit -no_init $script >& $log} message]
+    set failed [catch {exec [info nameofexecutable] -threads 4 -exit -no_init $script >& $log} message]
     dict for {name value} $job {
       unset ::env($name)
     }
