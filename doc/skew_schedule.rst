@@ -39,27 +39,31 @@ Some stages of the trees add latency to part of a domain by construction. None o
 scheduled, and the sinks behind them are held to the domain's mean within the skew bound like any
 other register.
 
-- Root padding. When a domain's tree arrives earlier than its insertion target, delay cells are
-  placed at its root beside the clock port. They move every sink of the domain alike.
+- Root delay cells. When a domain's structure arrives earlier than its insertion target, delay
+  cells are placed beside the clock port, ahead of the trunk lines. They move every sink of the
+  domain alike.
+- Balance delay cells. Taps and gates nearer the port than the far ones get delay cells at their
+  input, and leaves that arrive early get one more in the repair stage, so that their registers
+  arrive with the far ones. They hold registers to the domain's mean within the skew bound.
 - Clock gates. The kit's sdlclkp behind clock_gate is a stage on each gated branch (the rows of
-  the cell FIFOs and the per-connection and per-bundle state of the extractor, the matcher and the
-  packer). The tree builder counts the gate as part of the tree and balances the registers behind
-  it with the rest of the domain. In shift mode the gates pass the clock through their test
-  enable, so the same stage stays in the path.
-- SRAM clock feeds. The SRAM clock pins leave the clk_core tree before it is built, and each gets
-  a clkbuf_8 beside a tree buffer that arrives early enough, with delay cells at the pin. These
-  cells only build the offset above.
-- Repair. The repair stage sizes tree drivers and gives some leaf buffers a twin that shares their
-  loads. This changes single latencies by small amounts, which the skew bound covers.
+  the cell FIFOs, the words of the packet FIFOs, and the per-connection and per-bundle state of
+  the extractor, the matcher and the packer). A larger gate drives branch buffers, so its
+  registers are one stage deeper than the free ones, which the gate's place on the trunk and the
+  balance cells of the free taps make up. In shift mode the gates pass the clock through their
+  test enable, so the same stage stays in the path.
+- SRAM clock feeds. The SRAM clock pins leave clk_core before the structure is built, and each
+  gets a clkbuf_16 beside it, fed from a trunk net, with delay cells ahead of it. These cells only
+  build the offset above.
 
 How it is built and measured
 ----------------------------
 
-The clock stage takes the SRAM clock pins off clk_core before the tree builder runs. Once the
-trees stand, each pin is fed by its own driver beside a tree buffer, sought within 250 um of the
-pin first, and delay cells at the pin bring it to plan on estimated wires. The repair stage
-measures again on extracted wires at the slow corner and adds or removes delay cells until every
-pin is within 0.1 ns of plan. ``make check-skew-schedule`` measures the final layout without OCV
+The clock stage takes the SRAM clock pins off clk_core before the structure is built. Once the
+trunk stands, each pin is fed by its own clkbuf_16 beside it, from the nearest trunk net that
+arrives at least 0.7 ns ahead of the pin's plan, and delay cells ahead of that buffer bring it to
+plan on estimated wires. After the last detailed route the repair stage measures again on
+extracted wires at the slow corner and adds or removes delay cells, each round routed, until
+every pin is within 0.1 ns of plan. ``make check-skew-schedule`` measures the final layout without OCV
 derates and fails where a pin is more than 0.15 ns off its offset.
 
 Achieved

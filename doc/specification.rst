@@ -514,10 +514,9 @@ domain, so neither adds hold buffers without reason.
 Clock structure
 ---------------
 
-This is the planned structure. It was built once in the trial run clock_structure, which met the
-clk_pkt target but not the others and missed setup on one SRAM read. The flow therefore still takes
-the tree builder's trees with padding at the root. The plan is reviewed in "Design review" ("Clock
-plan review").
+The clock stage builds this structure by script, and the repair stage trims it on the extracted
+wires. Its first build is run clock_structure, and the flow takes the second attempt (a2) of runs
+clock_structure_2. The plan is reviewed in "Design review" ("Clock plan review").
 
 Every clock is built the same way. Each line of the trunk starts at the clock port with its own
 clkbuf_16 and runs along a lane or band where the registers lie, with a clkbuf_16 repeater every
@@ -528,8 +527,19 @@ it, which drive its leaves. Free registers are thus two stages below the trunk a
 larger gate three. Where more than eight larger gates share a 400 um square, they share gate taps,
 and a gate tap sits on the trunk one repeater earlier than the nearest span, so that its extra
 stage is paid by trunk length it does not need. Taps and gates that arrive early get delay cells
-at their input, so that their registers arrive with the far ones, and delay cells ahead of a root
-clkbuf_16 at the port set the domain's mean.
+at their input, so that their registers arrive with the far ones, and delay cells at the port,
+ahead of a root clkbuf_16 where the lines need one, set the domain's mean.
+
+The placer puts a clock gate by its enable logic, up to 600 um from its registers. The clock stage
+moves every gate to the centroid of its registers before the taps are formed.
+
+Extraction makes the routed structure 0.3 to 0.4 ns later than the clock stage's estimate, and not
+evenly. The repair stage therefore works on the extracted wires of the detailed route at ss
+without derates. It takes balance delay cells out of branches whose registers come out at least
+0.15 ns later than the domain's mean, where the branch's earliest register stays above the
+domain's first percentile. Leaves whose registers arrive more than 0.55 ns before the 99th
+percentile get a delay cell at their input, and the root delay cells are added or taken out until
+the mean is at most 0.05 ns above its target and 0.08 ns below it.
 
 The sinks at placement in run signoff4 are:
 
@@ -636,7 +646,9 @@ Trunk nets route on met3 and met4 at twice the width and twice the spacing of th
 stage. The double width halves the resistance of the longest wires and keeps them within the
 current limits. Tap, branch and leaf nets use the default rule on met3 and met4, since they are
 short and many, and the wider rule on them added congestion in the lanes at global route. Note
-that the router drops the rule on a few trunk nets where the lanes are full.
+that the router drops the rule on a few trunk nets where the lanes are full. Each extracted trunk
+stage comes out about 0.07 ns slower than its estimate, which does not model the double width.
+Double spacing alone was tried in run clock_structure_2 (a3 onwards).
 
 Budget
 ------
@@ -723,13 +735,14 @@ FIFO in the south lane).
 SRAM clock feeds
 ----------------
 
-Each SRAM clock pin gets its own clkbuf_16 beside the pin, fed from the trunk or tap net that
-passes nearest and is early enough, and delay cells between the two set the pin to the register
-mean less 0.5 ns. The north macros take their feed from the center line, which runs along their
-port 0 side, and the south macros from the south line. A feed is thus one stage below the trunk,
-one stage shorter than the registers, which leaves about 0.1 to 0.6 ns to fill with delay cells
-for the 0.5 ns offset. The trim of these delay cells is redone on the extraction of the final
-routing, since the feed wires are long enough for a reroute to move them by a few tenths.
+Each SRAM clock pin gets its own clkbuf_16 beside the pin, fed from the trunk net that passes
+nearest and arrives at least 0.7 ns ahead of the pin's plan, and delay cells between the two set
+the pin to the register mean less 0.5 ns. The north macros take their feed from the center line,
+which runs along their port 0 side, and the south macros from the south line. A feed is thus one
+stage below the trunk, one stage shorter than the registers. The trim of the delay cells is
+redone after the last detailed route on the extraction of the final routing, since the feed wires
+are long enough for a reroute to move them by a few tenths, and the 0.7 ns lead leaves it delay
+cells to take out.
 
 Clock gates
 -----------
@@ -741,7 +754,7 @@ The small gates of clk_core (7 or 8 registers within one leaf square) take the p
 under a tap. The extra stage of the larger gates is met by the gate taps' place one repeater
 earlier on the trunk, and what remains by delay cells at the free taps, so the builder's coarse
 balance of gated branches is not needed. Note that the gated branches still set the latest
-latency of clk_core (run clock_structure).
+latency of clk_core (runs clock_structure and clock_structure_2).
 
 clk_pkt
 -------
