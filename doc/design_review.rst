@@ -207,3 +207,20 @@ the gate taps one repeater earlier. The other fixes below are not in it. The fai
        allows, and record it in the skew schedule. Feed them from the north lane so that no trunk
        net carries the run across the row.
      - skew schedule check at the clock stage and on the final extraction, final sign-off run
+
+The clock structure as built (run clock_structure_2, attempt a2) answers these rows as follows.
+
+- Trunk spans still end at 900 um only. The loaded spans' extra delay is absorbed by the balance
+  cells, and trunk nets stay under the 0.5 ns slew limit on the final extraction.
+- The north lane west keeps its line from the center line at x 2.0 mm. clk_core's mean is
+  0.25 ns over its target rather than the 0.37 ns computed here, and its skew is 0.71 ns.
+- Small gates are moved to the centroid of their registers, which removed them from the slew
+  misses.
+- The word gates keep the buffers behind them. Packet egress FIFO gates that drive four leaves
+  directly still break the slew limit (0.55 ns).
+- The 317-register stage gate is not split by lane. Its north-lane branch sets the latest latency
+  of clk_core and breaks the slew limit (0.59 ns).
+- The packet egress FIFO cluster arrives at up to 3.94 ns, 0.2 ns before the latest register.
+- clk_pkt is built as planned but ends 0.26 ns over its target.
+- Every SRAM clock pin, the far port 1 pins included, is within 0.08 ns of its offset, fed from the
+  trunk with a 0.7 ns lead, so no offset was resized.

@@ -228,3 +228,73 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - not recorded
      - 42,004 cells
      - signoff5.rst
+   * - clock_structure_2 a2
+     - working tree on ea3d1d4
+     - final, then slack, electrical and clocks of the sign-off
+     - met
+     - none
+     - met
+     - none
+     - not run
+     - electrical: 57 slew pins at ss
+     - clock_structure_2.rst
+   * - clock_structure_2 a3
+     - working tree on ea3d1d4
+     - final, then slack, electrical and clocks of the sign-off
+     - met
+     - none
+     - met
+     - none
+     - not run
+     - electrical: 139 slew pins, 2 capacitance
+     - clock_structure_2.rst
+   * - clock_structure_2 a4
+     - working tree on ea3d1d4
+     - final, then slack, electrical and clocks of the sign-off
+     - -1.190
+     - none
+     - met
+     - none
+     - not run
+     - electrical: 66 slew pins
+     - clock_structure_2.rst
+   * - clock_structure_2 a5
+     - working tree on ea3d1d4
+     - final, then slack, electrical and clocks of the sign-off
+     - -0.002
+     - none
+     - met
+     - none
+     - not run
+     - electrical: 27 slew pins
+     - clock_structure_2.rst
+   * - clock_structure_2 a6
+     - working tree on ea3d1d4
+     - final, then slack, electrical and clocks of the sign-off
+     - not run
+     - none
+     - not run
+     - none
+     - not run
+     - electrical: not run
+     - clock_structure_2.rst
+   * - clock_structure_2 a7
+     - working tree on ea3d1d4
+     - final, then slack, electrical and clocks of the sign-off
+     - -1.281
+     - none
+     - met
+     - none
+     - not run
+     - electrical: 65 slew pins
+     - clock_structure_2.rst
+   * - clock_structure_2 a8
+     - working tree on ea3d1d4
+     - final, then slack, electrical and clocks of the sign-off
+     - met
+     - none
+     - met
+     - none
+     - not run
+     - electrical: 53 slew pins at ss, 1 at tt
+     - clock_structure_2.rst
