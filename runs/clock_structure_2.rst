@@ -7,6 +7,11 @@ then `make check-clock-tree check-skew-schedule` and
 `signoff run signoff/amux.toml --only slack,electrical,clocks` on the final layout. Stage delays
 and latencies are at ss without derates, from the final SPEF.
 
+The flow on main takes a2 (commit 0e192e4). The scripts of a3 to a8 are kept as patches against
+that commit in runs/clock_structure_2/ (`git apply runs/clock_structure_2/a5.patch`, then
+`make final`). a6's patch was written back after the run from a7's scripts, with the two settings
+of its hold-back (the latest register as reference, 0.5 ns) restored.
+
 Causes found in clock_structure
 -------------------------------
 
