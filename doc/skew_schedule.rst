@@ -71,8 +71,7 @@ Achieved
 
 The tables below are written by scripts/skew_schedule.tcl from the final layout
 (``make skew-schedule-doc DOC_RUN=NAME`` after the run's sign-off). The figures included now come
-from run signoff4 at commit c609214, and the clock trees are still being reworked, so they will
-change.
+from the release run release-1.0 at commit 3baa7ec.
 
 In the first table "planned" is the planned latency (the 3.5 ns register target less 0.5 ns),
 "achieved" is the pin's latency, "offset" its distance from the register mean and "error" the

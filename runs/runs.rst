@@ -298,3 +298,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - not run
      - electrical: 53 slew pins at ss, 1 at tt
      - clock_structure_2.rst
+   * - release-1.0
+     - 3baa7ec
+     - whole sign-off and project checks from a clean checkout
+     - +0.110 (every mode and corner)
+     - 0
+     - +0.053
+     - none
+     - clean
+     - 42,004 cells, 893,824 um2, 0.75% hold buffers
+     - release-1.0.rst
