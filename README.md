@@ -114,7 +114,7 @@ Open:
 - The clock structure attempts a2 to a8 ran only slack, electrical and clocks of the sign-off;
   the whole sign-off ran on a2 alone, as the release run.
 
-The landing test (`bash .ci/run`, clean clone, empty HOME) is recorded here once it has passed on the final commit.
+The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all six steps at commit a8570e0 in about 16 minutes. The only later commit changes this line.
 
 ## Using the repository
 
