@@ -25,3 +25,8 @@ proc repair_routed {rules rounds setup_margin hold_margin limit_margin bottom to
     -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
+
+# Routing layers that the routers and repairs keep to on the given nets.
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
