@@ -89,7 +89,7 @@ $(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sum
 place: $(BUILD_DIR)/place.odb
 
 $(STAMP_DIR)/place.sum: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	$(call timed,$(LAYOUT_STEP) flow/place.tcl,place)

@@ -928,6 +928,87 @@ clock among its crossings.
 The request is latched, so shorter pulses also reset the crossings, but only these lengths are
 specified and tested.
 
+Reset distribution
+------------------
+
+The placement stage builds each domain's reset distribution by script, and the later stages leave
+it as it is. Its first build is run reset_tree.
+
+Each reset_sync and its scan bypass or2 are placed at the middle of the x extent of their domain's
+RESET_B and SET_B pins, in the lane or band that holds most of those pins, and fixed there after
+the first global placement, so the scan chains are stitched with the synchronizer in its final
+place. The first stage gets a tie cell of its own beside it. The or2 is an or2_4.
+
+The tree is built like the clock structure, but nothing is balanced. Lines start at the or2, each
+with its own clkbuf_16, and run along every lane or band that holds pins of the domain, out to
+its farthest pin on each side, with a clkbuf_16 repeater every 600 um (700 um in run reset_tree,
+which left one core trunk net at 0.51 ns of slew once extracted). A line to another lane
+crosses the macro row at the gap (channel or open end) nearest the or2. Leaves (clkbuf_8) take up
+to 16 pins from a 120 um square, and taps (clkbuf_16) up to 10 leaves from a 400 um square, placed
+on the nearest line. Every pin is therefore a tap and a leaf below the trunk. The reset port's wire
+to its synchronizer, which carries the asynchronous assertion, gets repeaters on the same span.
+Trunk and port nets route on met3 and met4 at twice the spacing (rule reset_trunk). The or2 and
+every cell and net of the tree are marked dont_touch once built.
+
+The line extents come from the placed pins, so the trees follow the registers if they move. The
+crossing points come from the macro placement.
+
+At the placement of run reset_tree the trees are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 8 12 8 10 12 10
+
+   * - domain
+     - synchronizer (mm)
+     - pins
+     - lines
+     - repeaters
+     - taps
+     - leaves
+     - stages to the farthest pin
+     - port repeaters
+   * - clk_core
+     - 3.126, 0.585
+     - 6,202
+     - 6
+     - 26
+     - 68
+     - 476
+     - 7
+     - 5
+   * - clk_cell
+     - 1.594, 0.049
+     - 217
+     - 2
+     - 4
+     - 8
+     - 25
+     - 4
+     - 4
+   * - clk_pkt
+     - 4.395, 1.118
+     - 284
+     - 3
+     - 7
+     - 7
+     - 25
+     - 5
+     - 8
+   * - clk_ring
+     - 0.559, 0.585
+     - 309
+     - 4
+     - 4
+     - 4
+     - 27
+     - 3
+     - 1
+
+The stages are counted from the or2 output to the RESET_B pin and are all clkbuf_16 or clkbuf_8
+(repeaters, then a tap and a leaf). Tree nets are held to 0.4 ns of slew at ss on the placement
+estimate, below the 0.5 ns data-path limit of clk_core.
+
 
 Decisions
 =========

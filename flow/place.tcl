@@ -14,6 +14,10 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 set place_density 0.45
 place_cells $place_density
 
+# RESET SYNCHRONIZERS
+set reset_step synchronizers
+source flow/reset_tree.tcl
+
 # SCAN CHAINS
 set scan_step stitch
 source flow/scan.tcl
@@ -29,56 +33,8 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # RESET TREES
-# Each domain's synchronized reset reaches thousands of flops along the strip. Repair strings
-# buffers along its Steiner route, which took the core's reset release past 13 ns, so the
-# tree builder makes each reset tree instead, as it does a clock tree.
-proc tree_buffers {net} {
-  set found {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    set inst [$term getInst]
-    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
-    lappend found $inst
-    set out [[$inst findITerm X] getNet]
-    if {$out ne "NULL"} { lappend found {*}[tree_buffers $out] }
-  }
-  return $found
-}
-proc async_loads {net} {
-  set count 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    set inst [$term getInst]
-    if {[[$term getMTerm] getName] in {RESET_B SET_B}} {
-      incr count
-    } elseif {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
-      set out [[$inst findITerm X] getNet]
-      if {$out ne "NULL"} { incr count [async_loads $out] }
-    }
-  }
-  return $count
-}
-set block [ord::get_db_block]
-set reset_nets {}
-set reset_buffers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { set driver [$term getInst] }
-  }
-  if {$driver eq "" || [regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} continue
-  if {[async_loads $net] < 200} continue
-  lappend reset_nets [$net getName]
-  lappend reset_buffers {*}[tree_buffers $net]
-}
-if {[llength $reset_buffers]} {
-  remove_buffers [lmap inst $reset_buffers {get_cells [$inst getName]}]
-}
-puts "place: reset trees on [llength $reset_nets] nets"
-clock_tree_synthesis -clk_nets $reset_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-unset_propagated_clock [all_clocks]
+set reset_step trees
+source flow/reset_tree.tcl
 
 # REPAIR
 buffer_ports

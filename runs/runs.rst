@@ -308,3 +308,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - 42,004 cells, 893,824 um2, 0.75% hold buffers
      - release-1.0.rst
+   * - reset_tree
+     - working tree on a28a560
+     - final layout, no sign-off
+     - +0.125
+     - 0
+     - +0.064
+     - none
+     - clean (layout tool)
+     - 3,523,074 um2 design area, 5 slew pins on one reset trunk net
+     - reset_tree.rst
