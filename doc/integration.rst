@@ -64,7 +64,7 @@ and the block is placed in R0, as laid out.
 Signal pins are minimum-size pins on the die edge, on met2 along the north and south edges and on
 met3 along the west and east edges. Their order and positions are in the pin table. The groups
 follow the specification's floorplan: the cell buses under the south macro row, the packet buses
-in the east third of the north edge, the ring input, resets and scan inputs on the west edge, and
+over P0 and P1 on the north edge, the ring input, resets and scan inputs on the west edge, and
 the ring output and scan outputs on the east edge. Each pin carries its antenna areas in the LEF,
 so the chip router can check the wire that it brings to the pin.
 
@@ -91,7 +91,7 @@ The four clocks are asynchronous to each other, and the block has no generated o
      - 3.0 ns
    * - clk_pkt
      - 16.0 ns
-     - north edge, east third
+     - north edge, between P0 and P1
      - 3.0 ns
    * - clk_ring
      - 40.0 ns

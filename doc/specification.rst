@@ -202,7 +202,7 @@ Memories
 
 Each macro sits behind sram_512x32, and sram_bank joins two or four of them into one address space.
 The macro gives read data after the falling edge of its clock, so a read has half a cycle. The
-wrapper captures dout in a register placed beside the macro, and users see a read latency of two
+wrapper captures dout in a register placed beside the dout pin, and users see a read latency of two
 cycles. A read and a write of one address on the two ports in one cycle give undefined data. The
 units avoid this, and where only software can avoid it (template words and ATM headers) the
 interface specification says so.
@@ -345,7 +345,7 @@ commit that makes it states that reason.
 
 ::
 
-   north edge   pkt_in_*, pkt_out_*, clk_pkt (east third)
+   north edge   pkt_in_* (over P0), clk_pkt (P0 to P1 channel), pkt_out_* (over P1)
    north lane   builder read side, packet FIFOs, pkt_rx, pkt_tx, matcher         ~100 um
    north row    [extractor and packer logic]   P0  P1  P2  P3  T     (R0)        417 um
    center band  extractor, cell_packer, bundle_mux, cfg_bus                       ~120 um
@@ -403,9 +403,17 @@ controls on the west side and most of port 1's address on the east side. The pla
 - Each macro's top edge lies about 0.8 um above a multiple of 6.9 um. For example, top edges at
   518.3 um (75 x 6.9 + 0.8) and 1,056.5 um (153 x 6.9 + 0.8) give a south lane of 101.8 um, a
   center band of 121.7 um and a north lane of 103.5 um.
+- Each read capture register and the enable mux in front of its D input are placed FIRM beside
+  the dout pin that feeds them, before global placement. The mux takes the first row outside the
+  5 um halo and the register one of the next two rows. The nets from the pin to the mux and from
+  the mux to D are dont_touch, so repair adds no cell to a read.
 
-The forward path runs west to east, from the ATM pins under S0 and S1 to the MAC pins in the
-north-east. C0 and C1 sit beside S0 and S1, so the ATM bus and clk_cell stay in the west. All
+The forward path runs west to east, from the ATM pins under S0 and S1 through the extractor and
+bundle_mux to the builder, which reads the five north macros, and back west to the MAC pins over
+P0 and P1. The MAC pins sit where the matcher's reads of the ingress FIFO and the builder's reads
+meet, and clk_pkt enters at the channel between P0 and P1 above the ingress FIFO's entries, which
+are most of its registers. C0 and C1 sit beside S0 and S1, so the ATM bus and clk_cell stay in the
+west. All
 clk_ring registers sit in the west with the ring node, and ring_out is driven to the east edge from
 the node's output register through buffers only.
 
@@ -431,9 +439,15 @@ Pins
    * - clk_core
      - south
      - just east of C1, near the middle of the edge
-   * - pkt_in_*, pkt_out_*, clk_pkt
+   * - pkt_in_*
      - north
-     - east third
+     - over P0
+   * - clk_pkt
+     - north
+     - channel between P0 and P1 (x 2.87 mm)
+   * - pkt_out_*
+     - north
+     - over P1
    * - ring_in_*, clk_ring, rst_*
      - west
      -
@@ -482,7 +496,7 @@ Clocking
      - cell_rx, cell_tx, cell sides of the cell FIFOs
    * - clk_pkt
      - 16.0 ns
-     - north edge, east third
+     - north edge, channel between P0 and P1
      - 3.0 ns
      - pkt_rx, pkt_tx, packet sides of the packet FIFOs
    * - clk_ring
@@ -789,8 +803,10 @@ therefore registered on the way.
 
 A macro read starts at the falling edge, 6.0 ns into the cycle. dout follows about 0.6 ns later
 with the derate, and the capture register at 12.0 ns less 0.36 ns and setup leaves about 4.5 ns for
-wire (estimate). The early macro clock adds 0.5 ns to this. The capture register sits beside the
-macro, so the margin mainly covers the typical-only macro model.
+wire (estimate). The early macro clock adds 0.5 ns to this. Every read must run from the dout pin
+to its register through at most 2 cells and within 100 um. The margin then mainly covers the
+typical-only macro model, and a read's slack moves only with the clock latencies at the macro and
+the register.
 
 Port budgets are counted from the mean clock arrival at the registers. All ports are registered
 inside the block, so the time left inside is one port register's path to or from the pin.

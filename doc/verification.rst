@@ -100,6 +100,9 @@ Two further checks cover what the bench cannot see:
   with clock phases from three seeds. Each reset is released after its minimum length, and the
   run fails when a control output is still unknown. ``make xcheck-bad`` runs it on a copy with one
   valid register left without reset, which must fail.
+  ``make xcheck-final`` runs the same bench on the final netlist with the kit's cell models, and
+  ``make xcheck-final-bad`` on a copy of it whose cell_out_valid output has lost its driver,
+  which must fail.
 - ``make check-scan-shift`` shifts patterns through every scan chain of the final netlist with
   scan_mode and scan_en at 1, from random register values. ``make check-scan-shift-bad`` runs it
   on a netlist whose chain is cut after its second flop, which must fail.

@@ -17,10 +17,16 @@ set insertion_targets {clk_core 3.5 clk_cell 3.0 clk_pkt 3.0 clk_ring 3.0}
 set macro_offset -0.5
 set latency_tolerance 0.1
 
+# Each trunk stage comes out about 0.07 ns later once extracted than its placement estimate
+# (release-1.0), so the clock stage balances and pads on the estimate plus that much for each
+# repeater above a node. The repair stage trims the rest on the extracted wires.
+set stage_allowance 0.07
+
 # TRUNK LINES
 # Each line is a polyline in um along a lane or band (specification, "Clocking"). Lines start at
 # their clock port, each with its own repeater, so that no branch pays for a repeater where it
 # leaves another line; a line that starts elsewhere is driven by the trunk net that passes there.
+# "port" stands for the port's x, which follows the pin placement.
 set trunk_lines {
   clk_core {
     {3005.9 10 3005.9 50 400 50}
@@ -29,13 +35,17 @@ set trunk_lines {
     {3005.9 10 3005.9 585 5750 585}
     {3005.9 10 3005.9 585 2000 585 2000 1120 600 1120}
     {2000 1120 2750 1120}
-    {3005.9 10 3005.9 585 3614.2 585 3614.2 1120 5750 1120}
+    {3005.9 10 3005.9 585 3614.2 585 3614.2 1120 4730 1120}
     {3614.2 1120 2750 1120}
+    {3005.9 10 3005.9 585 5101.9 585 5101.9 1120 5750 1120}
+    {5101.9 1120 4730 1120}
   }
   clk_pkt {
-    {4840.4 1165 4840.4 1120 1900 1120}
-    {4840.4 1165 4840.4 1120 5600 1120}
-    {4840.4 1165 4840.4 1120 5101.9 1120 5101.9 585 5750 585}
+    {port 1165 port 1120 1900 1120}
+    {port 1165 port 1120 5750 1120}
+    {port 1165 port 585 1900 585}
+    {port 1165 port 585 4600 585}
+    {port 1165 port 585 3000 585 3000 50 4200 50}
   }
   clk_cell {
     {1518.2 10 1518.2 50 50 50}
@@ -46,24 +56,26 @@ set trunk_lines {
     {10 640.9 450 640.9 450 520}
   }
 }
+
+# Spans end at 900 um, or sooner where their estimated load would pass trunk_load_limit. The
+# estimate takes trunk_wire_cap per um of met3 or met4 at double width and spacing, as extracted
+# on the release-1.0 trunk, and 7.5 fF for each tap or repeater input. A clkbuf_16 span of
+# 250 fF comes out at about 0.40 ns of slew at ss, where spans of 290 fF gave 0.46 ns.
 set trunk_span 900.0
+set trunk_load_limit 250.0
+set trunk_wire_cap 0.26
+set clock_buffer_cap 7.5
 
 # GROUPING
-# Leaves take up to 16 register clock pins from a 120 um square, taps up to 10 leaves or small
-# gates from a 400 um square. A gate with more than eight registers, or with registers beyond one
-# leaf's square, hangs on the trunk and drives its own leaves from 250 um squares, since a gate's
-# registers lie sparse; where more than eight such gates share a square, they get gate taps.
-# The registers of a FIFO word's gate are spread over up to 1.3 mm by bit, so the gate drives
-# branch buffers placed beside it, one for each 400 um square of its leaves, and never the long
-# wires itself.
+# Leaves take up to 16 register clock pins from a 120 um square, taps up to 10 leaves or gates
+# from a 400 um square. A gate's registers are split by place into groups of up to eight that
+# share a leaf square, and each group gets a gate of its own, so that every gate takes a leaf's
+# place under a tap.
 set leaf_square 120.0
-set gated_leaf_square 250.0
 set leaf_size 16
 set tap_square 400.0
 set tap_size 10
-set branch_size 6
 set leaf_gate_size 8
-set gate_cluster 8
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 
@@ -186,62 +198,102 @@ proc nearest_span {spans x y} {
   lindex [nearest_piece $spans $x $y] 0
 }
 
-# The point of the nearest span closest to x y, and that span's net.
-proc on_line {spans x y} {
-  lassign [nearest_piece $spans $x $y] net segment
-  lassign $segment x1 y1 x2 y2
-  list [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}] \
-    [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}] $net
-}
-
-# The same on the span that feeds the nearest span's repeater, where that is a trunk span too.
-proc on_line_before {spans x y} {
-  set net [nearest_span $spans $x $y]
-  set parent $::span_parent($net)
-  set earlier [lsearch -all -inline -index 0 $spans $parent]
-  if {![llength $earlier]} { return [on_line $spans $x $y] }
-  on_line $earlier $x $y
-}
-
-# Repeaters along one polyline, one at its start and then every trunk_span um. Each drives the
-# wire to the next. Returns the spans as {net {x1 y1 x2 y2}}, one for each straight piece.
-proc build_line {clock points input_net spans} {
-  set span_dbu [expr {$::trunk_span * $::dbu}]
+# Straight pieces of a polyline given in um, each {x1 y1 x2 y2 start} in dbu, where start is the
+# distance along the line to the piece's first point.
+proc line_pieces {points} {
   set corners [lmap value $points { expr {$value * $::dbu} }]
   set pieces {}
+  set along 0.0
   foreach {x1 y1} [lrange $corners 0 end-2] {x2 y2} [lrange $corners 2 end] {
     if {$x2 eq ""} break
-    lappend pieces [list $x1 $y1 $x2 $y2]
+    lappend pieces [list $x1 $y1 $x2 $y2 $along]
+    set along [expr {$along + abs($x2 - $x1) + abs($y2 - $y1)}]
   }
-  set left 0.0
-  set net $input_net
-  set new_spans {}
-  foreach piece $pieces {
-    lassign $piece x1 y1 x2 y2
-    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    set step_x [expr {$length > 0 ? ($x2 - $x1) / $length : 0}]
-    set step_y [expr {$length > 0 ? ($y2 - $y1) / $length : 0}]
-    set at 0.0
-    while {$at < $length} {
-      if {$left <= 0} {
-        set x [expr {$x1 + $step_x * $at}]
-        set y [expr {$y1 + $step_y * $at}]
-        set index [llength $::trunk_cells($clock)]
-        set repeater [add_driver $::clock_buffer ${clock}_trunk_$index ${clock}_trunk_net_$index $x $y {}]
-        [$repeater findITerm A] connect $net
-        set ::span_parent([[$repeater findITerm X] getNet]) $net
-        set net [[$repeater findITerm X] getNet]
-        lappend ::trunk_cells($clock) $repeater
-        set left $span_dbu
+  return $pieces
+}
+
+# The point of a list of lines nearest to x y, as {line along x y}.
+proc project {lines x y} {
+  set best {}
+  set best_gap 1e18
+  set index 0
+  foreach pieces $lines {
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2 start
+      set gap [segment_distance $x $y [list $x1 $y1 $x2 $y2]]
+      if {$gap < $best_gap} {
+        set px [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}]
+        set py [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}]
+        set best [list $index [expr {$start + abs($px - $x1) + abs($py - $y1)}] $px $py]
+        set best_gap $gap
       }
-      set step [expr {min($left, $length - $at)}]
-      lappend new_spans [list $net [list [expr {$x1 + $step_x * $at}] [expr {$y1 + $step_y * $at}] \
-        [expr {$x1 + $step_x * ($at + $step)}] [expr {$y1 + $step_y * ($at + $step)}]]]
-      set at [expr {$at + $step}]
-      set left [expr {$left - $step}]
+    }
+    incr index
+  }
+  return $best
+}
+
+proc point_at {pieces along} {
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2 start
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$along <= $start + $length || $piece eq [lindex $pieces end]} {
+      set part [expr {$length > 0 ? min(1.0, max(0.0, ($along - $start) / $length)) : 0.0}]
+      return [list [expr {$x1 + ($x2 - $x1) * $part}] [expr {$y1 + ($y2 - $y1) * $part}]]
     }
   }
-  concat $spans $new_spans
+}
+
+# The segments of a line between two distances along it.
+proc cut_line {pieces from to} {
+  set segments {}
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2 start
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set first [expr {max($from, $start)}]
+    set last [expr {min($to, $start + $length)}]
+    if {$last < $first} continue
+    lappend segments [list {*}[point_at [list $piece] $first] {*}[point_at [list $piece] $last]]
+  }
+  return $segments
+}
+
+# Repeater places along a line for its loads, each {along cap}: one at the start, and then one
+# wherever the span's wire and pins would pass trunk_load_limit, or its length trunk_span. A
+# repeater that a load calls for stands 2 um ahead of it, so that the load joins the new span.
+proc repeater_places {loads} {
+  set places {0.0}
+  set start 0.0
+  set load $::clock_buffer_cap
+  foreach entry [lsort -real -index 0 $loads] {
+    lassign $entry along cap
+    while {1} {
+      set room [expr {($::trunk_load_limit - $load) / $::trunk_wire_cap}]
+      set reach [expr {$start + max(50.0, min($::trunk_span, $room)) * $::dbu}]
+      if {$along > $reach} {
+        set start $reach
+      } elseif {$load + $cap + $::trunk_wire_cap * ($along - $start) / $::dbu > $::trunk_load_limit \
+          && $along - $start > 50 * $::dbu} {
+        set start [expr {$along - 2 * $::dbu}]
+      } else {
+        break
+      }
+      lappend places $start
+      set load $::clock_buffer_cap
+    }
+    set load [expr {$load + $cap}]
+  }
+  return $places
+}
+
+# The net of the span that covers a place on a line, from its repeaters' {start net} list.
+proc net_at {starts along} {
+  set found [lindex $starts 0 1]
+  foreach entry $starts {
+    lassign $entry start net
+    if {$start <= $along} { set found $net }
+  }
+  return $found
 }
 
 # Delay cells by the time still to fill, about 1.1, 0.45 and 0.2 ns each at the slow corner.
@@ -260,6 +312,11 @@ proc register_mean {clock} {
     incr count
   }
   expr {$total / $count}
+}
+
+# The domain's mean as extraction will give it, from the placement estimate.
+proc predicted_mean {clock} {
+  expr {[register_mean $clock] + $::stage_allowance * [dict get $::depth_sum $clock] / double([dict get $::pin_count $clock])}
 }
 
 proc terms_mean {terms} {
@@ -362,11 +419,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK STRUCTURE
-# The trunk lines first, then registers and small gates under taps on the lines, and larger gates
-# on the trunk or under gate taps. Every register ends two stages below the trunk, three behind a
-# larger gate (specification, "Clock structure").
+# Gates are cloned by place first, then leaves and taps are formed, and the trunk lines are
+# built with the taps known, so that each span ends at its load. Every register ends two stages
+# below the trunk (specification, "Clock structure").
 set nodes {}
 set trunk_nets {}
+set depth_sum {}
+set pin_count {}
 dict for {clock lines} $trunk_lines {
   set trunk_cells($clock) {}
   set leaf_cells($clock) {}
@@ -374,17 +433,126 @@ dict for {clock lines} $trunk_lines {
   set port [$block findBTerm $clock]
   lassign [term_xy [lindex [$port getBPins] 0]] port_x port_y
   set sinks [lmap term [$port_net getITerms] { set term }]
-  set spans {}
-  foreach line $lines {
-    lassign $line start_x start_y
-    set start_x [expr {$start_x * $dbu}]
-    set start_y [expr {$start_y * $dbu}]
-    if {abs($start_x - $port_x) + abs($start_y - $port_y) < 100 * $dbu} {
-      set input_net $port_net
-    } else {
-      set input_net [nearest_span $spans $start_x $start_y]
+
+  # Gate clones
+  # A gate with more than eight registers, or with registers in more than one leaf square, is
+  # split into clones of up to eight registers that share a square. The clones share the
+  # gate's enable and test enable, and each is placed at its registers' centroid.
+  set registers {}
+  set gates {}
+  set gate_count 0
+  set clone_sizes {}
+  foreach term $sinks {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(s?df|s?dl)} $master] && ![string match *sdlclkp* $master]} {
+      lappend registers $term
+      continue
     }
-    set spans [build_line $clock $line $input_net $spans]
+    if {![string match *sdlclkp* $master]} {
+      error "$clock drives [$inst getName] ($master), which is neither a register nor a clock gate"
+    }
+    set gated [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[string match *sdlclkp* [[[$load getInst] getMaster] getName]]} {
+        error "[$inst getName] drives another clock gate"
+      }
+      set load
+    }]
+    replace_cell [$inst getName] $gate_master
+    incr gate_count
+    set enable [[$inst findITerm GATE] getNet]
+    set test_enable [[$inst findITerm SCE] getNet]
+    set groups [group_by_place [lmap load $gated { list {*}[term_xy $load] $load }] \
+      $leaf_square $leaf_gate_size]
+    set index 0
+    foreach group $groups {
+      set pins [lmap item $group { lindex $item 2 }]
+      lassign [centroid $group] x y
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] \
+          "[$inst getName]_clone_$index"]
+        [$gate findITerm GATE] connect $enable
+        [$gate findITerm SCE] connect $test_enable
+        [$gate findITerm CLK] connect $port_net
+        set net [odb::dbNet_create $block "[$inst getName]_clone_net_$index"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $net
+        }
+      }
+      $gate setLocation [expr {int($x)}] [expr {int($y)}]
+      $gate setPlacementStatus PLACED
+      lappend gates [list $x $y [list [$gate findITerm CLK]] $pins]
+      lappend clone_sizes [llength $pins]
+      incr index
+    }
+  }
+  if {[llength $clone_sizes]} {
+    puts [format "cts: %s gates %d before cloning, %d after, %d to %d registers each (mean %.1f)" \
+      $clock $gate_count [llength $clone_sizes] [tcl::mathfunc::min {*}$clone_sizes] \
+      [tcl::mathfunc::max {*}$clone_sizes] [expr {[tcl::mathop::+ {*}$clone_sizes] / double([llength $clone_sizes])}]]
+  }
+
+  # Leaves and taps
+  set units [concat [build_leaves $clock $registers $leaf_square] $gates]
+  set pieces [lmap line $lines { line_pieces [string map [list port [expr {$port_x / $dbu}]] $line] }]
+  set line_loads [lrepeat [llength $lines] {}]
+  set taps {}
+  foreach group [group_by_place $units $tap_square $tap_size] {
+    lassign [project $pieces {*}[centroid $group]] line along x y
+    lappend taps [list $line $along $x $y $group]
+    lset line_loads $line [concat [lindex $line_loads $line] [list [list $along $clock_buffer_cap]]]
+  }
+
+  # Lines that start away from the port hang on the nearest earlier line.
+  set parents {}
+  for {set line 0} {$line < [llength $lines]} {incr line} {
+    lassign [lindex $pieces $line 0] start_x start_y
+    if {$line == 0 || abs($start_x - $port_x) + abs($start_y - $port_y) < 100 * $dbu} {
+      lappend parents port
+      continue
+    }
+    set parent [project [lrange $pieces 0 [expr {$line - 1}]] $start_x $start_y]
+    lappend parents [lrange $parent 0 1]
+    lassign $parent parent_line along
+    lset line_loads $parent_line [concat [lindex $line_loads $parent_line] [list [list $along $clock_buffer_cap]]]
+  }
+
+  # Trunk
+  set spans {}
+  for {set line 0} {$line < [llength $lines]} {incr line} {
+    set line_pieces [lindex $pieces $line]
+    set loads [lindex $line_loads $line]
+    if {![llength $loads]} continue
+    if {[lindex $parents $line] eq "port"} {
+      set net $port_net
+      set depth 0
+    } else {
+      lassign [lindex $parents $line] parent_line along
+      set net [net_at $starts($parent_line) $along]
+      set depth $net_depth($net)
+    }
+    set places [repeater_places $loads]
+    set end [tcl::mathfunc::max {*}[lmap entry $loads { lindex $entry 0 }]]
+    set starts($line) {}
+    foreach place $places next [concat [lrange $places 1 end] [list $end]] {
+      lassign [point_at $line_pieces $place] x y
+      set index [llength $trunk_cells($clock)]
+      set repeater [add_driver $clock_buffer ${clock}_trunk_$index ${clock}_trunk_net_$index $x $y {}]
+      [$repeater findITerm A] connect $net
+      set net [[$repeater findITerm X] getNet]
+      set net_depth($net) [incr depth]
+      lappend trunk_cells($clock) $repeater
+      lappend starts($line) [list $place $net]
+      foreach segment [cut_line $line_pieces $place $next] {
+        lappend spans [list $net $segment]
+      }
+    }
   }
   set clock_spans($clock) $spans
   foreach span $spans {
@@ -392,121 +560,29 @@ dict for {clock lines} $trunk_lines {
     if {[lsearch -exact $trunk_nets $net] < 0} { lappend trunk_nets $net }
   }
 
-  set registers {}
-  set small_gates {}
-  set large_gates {}
-  foreach term $sinks {
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *sdlclkp* $master]} {
-      set gated [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$load isOutputSignal]} continue
-        if {[string match *sdlclkp* [[[$load getInst] getMaster] getName]]} {
-          error "[$inst getName] drives another clock gate"
-        }
-        set load
-      }]
-      replace_cell [$inst getName] $gate_master
-      # The placer puts a gate by its enable logic, up to a few hundred microns from its
-      # registers, so it is moved to their centroid and legalized there.
-      lassign [centroid [lmap load $gated { term_xy $load }]] gate_x gate_y
-      $inst setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
-      $inst setPlacementStatus PLACED
-      set spread [llength [group_by_place [lmap load $gated { list {*}[term_xy $load] $load }] \
-        $leaf_square [llength $gated]]]
-      if {[llength $gated] <= $leaf_gate_size && $spread == 1} {
-        lappend small_gates [list {*}[term_xy $term] [list $term] $gated]
-      } else {
-        lappend large_gates [list $inst $gated]
-      }
-    } elseif {[regexp {__(s?df|s?dl)} $master]} {
-      lappend registers $term
-    } else {
-      error "$clock drives [$inst getName] ($master), which is neither a register nor a clock gate"
-    }
-  }
-
-  # Free registers and small gates under taps, each tap on its line.
-  set units [concat [build_leaves $clock $registers $leaf_square] $small_gates]
   set index 0
-  foreach group [group_by_place $units $tap_square $tap_size] {
-    lassign [on_line $spans {*}[centroid $group]] x y net
+  foreach tap $taps {
+    lassign $tap line along x y group
     set loads {}
     set pins {}
     foreach unit $group {
       lappend loads {*}[lindex $unit 2]
       lappend pins {*}[lindex $unit 3]
     }
-    set tap [add_driver $clock_buffer ${clock}_tap_$index ${clock}_tap_net_$index $x $y $loads]
-    [$tap findITerm A] connect $net
-    lappend nodes [list $clock [$tap findITerm A] $x $y $pins]
+    set driver [add_driver $clock_buffer ${clock}_tap_$index ${clock}_tap_net_$index $x $y $loads]
+    set net [net_at $starts($line) $along]
+    [$driver findITerm A] connect $net
+    lappend nodes [list $clock [$driver findITerm A] $x $y $pins $net_depth($net)]
+    dict incr depth_sum $clock [expr {$net_depth($net) * [llength $pins]}]
+    dict incr pin_count $clock [llength $pins]
     incr index
   }
-
-  # Larger gates drive branch buffers beside them, which drive the leaves of their registers.
-  set gate_units {}
-  foreach entry $large_gates {
-    lassign $entry gate gated
-    set gate_net [[$gate findITerm GCLK] getNet]
-    set prefix ${clock}_gate_[llength $gate_units]
-    set leaf_cells($prefix) {}
-    set leaves [build_leaves $prefix $gated $gated_leaf_square]
-    set pins {}
-    set branch 0
-    lassign [term_xy [$gate findITerm GCLK]] gate_x gate_y
-    set groups [group_by_place $leaves $tap_square $branch_size]
-    foreach group $groups {
-      set loads {}
-      foreach leaf $group {
-        lappend loads {*}[lindex $leaf 2]
-        lappend pins {*}[lindex $leaf 3]
-      }
-      if {[llength $groups] == 1} {
-        foreach load $loads { $load connect $gate_net }
-        break
-      }
-      set buffer [add_driver $clock_buffer ${prefix}_branch_$branch ${prefix}_branch_net_$branch $gate_x $gate_y $loads]
-      [$buffer findITerm A] connect $gate_net
-      incr branch
-    }
-    lappend gate_units [list {*}[term_xy [$gate findITerm CLK]] [list [$gate findITerm CLK]] $pins]
-  }
-
-  # Gates on the trunk where they lie alone or in small groups; a cluster too heavy for a trunk
-  # net gets gate taps, each with a share of its gates. A gate tap's registers are one stage
-  # deeper than a tap's, so it sits on the trunk one repeater earlier and drives the wire to
-  # its gates itself.
-  set index 0
-  foreach group [group_by_place $gate_units $tap_square [llength $gate_units]] {
-    if {[llength $group] <= $gate_cluster} {
-      foreach unit $group {
-        lassign $unit x y loads pins
-        set input [lindex $loads 0]
-        $input disconnect
-        $input connect [lindex [on_line $spans $x $y] 2]
-        lappend nodes [list $clock $input $x $y $pins]
-      }
-      continue
-    }
-    foreach share [group_by_place $group $tap_square $tap_size] {
-      lassign [on_line_before $spans {*}[centroid $share]] x y net
-      set loads {}
-      set pins {}
-      foreach unit $share {
-        lappend loads {*}[lindex $unit 2]
-        lappend pins {*}[lindex $unit 3]
-      }
-      set tap [add_driver $clock_buffer ${clock}_gate_tap_$index ${clock}_gate_tap_net_$index $x $y $loads]
-      [$tap findITerm A] connect $net
-      lappend nodes [list $clock [$tap findITerm A] $x $y $pins]
-      incr index
-    }
-  }
+  array unset starts
 
   set leaf_count 0
   foreach name [array names leaf_cells $clock*] { incr leaf_count [llength $leaf_cells($name)] }
-  puts [format "cts: %s trunk of %d repeaters, %d leaves, %d taps and gates on the trunk" $clock \
-    [llength $trunk_cells($clock)] $leaf_count [llength [lsearch -all -index 0 $nodes $clock]]]
+  puts [format "cts: %s trunk of %d repeaters, %d leaves, %d gates, %d taps" $clock \
+    [llength $trunk_cells($clock)] $leaf_count [llength $gates] [llength $taps]]
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -549,9 +625,9 @@ for {set round 0} {$round < 12} {incr round} {
   dict for {clock target} $insertion_targets {
     set rows {}
     foreach node $nodes {
-      lassign $node node_clock input x y pins
+      lassign $node node_clock input x y pins depth
       if {$node_clock ne $clock} continue
-      lappend rows [list $node [terms_mean $pins] [llength $pins]]
+      lappend rows [list $node [expr {[terms_mean $pins] + $stage_allowance * $depth}] [llength $pins]]
     }
     set level [balance_level $clock $target $rows]
     foreach row $rows {
@@ -626,35 +702,37 @@ dict for {clock target} $insertion_targets {
   set port [$block findBTerm $clock]
   lassign [term_xy [lindex [$port getBPins] 0]] port_x port_y
   set location [list [um $port_x] [um $port_y]]
-  set mean [register_mean $clock]
-  puts [format "cts: %s structure mean latency %.3f ns, target %.2f ns" $clock $mean $target]
+  set mean [predicted_mean $clock]
+  puts [format "cts: %s structure mean latency %.3f ns predicted, target %.2f ns" $clock $mean $target]
   if {$target - $mean > 0.3} {
     lappend pad_cells [get_full_name [insert_buffer -buffer_cell $clock_buffer -net $clock -location $location \
       -buffer_name ${clock}_root -net_name ${clock}_root_net]]
     estimate_parasitics -placement
-    set mean [register_mean $clock]
+    set mean [predicted_mean $clock]
   }
   while {$target - $mean > 0.08} {
     lappend pad_cells [get_full_name [insert_buffer -buffer_cell [delay_cell [expr {$target - $mean}]] -net $clock -location $location \
       -buffer_name ${clock}_pad -net_name ${clock}_pad_net]]
     estimate_parasitics -placement
-    set mean [register_mean $clock]
+    set mean [predicted_mean $clock]
   }
   dict set achieved $clock $mean
-  puts [format "cts: %s mean latency %.3f ns after padding" $clock $mean]
+  puts [format "cts: %s mean latency %.3f ns predicted after padding" $clock $mean]
 }
 
 # SRAM CLOCK FEEDS
 # Each SRAM clock pin gets a clkbuf_16 beside it, fed from the nearest clk_core trunk net that
-# is early enough, and delay cells ahead of that buffer until the pin is on plan.
+# is early enough, and delay cells ahead of that buffer until the pin is on plan. A feed tap on
+# the trunk line drives the long wire to the pin, which loaded the trunk nets up to 420 fF when
+# it hung on them directly.
 set macro_target [expr {[dict get $achieved clk_core] + $macro_offset}]
-set feed_delay 0.7
+set feed_delay 1.0
 set feed_spans {}
 foreach span $clock_spans(clk_core) {
   lassign $span net
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
-      if {[pin_arrival $term] + $feed_delay <= $macro_target} { lappend feed_spans $span }
+      if {[pin_arrival $term] + $stage_allowance * $net_depth($net) + $feed_delay <= $macro_target} { lappend feed_spans $span }
       break
     }
   }
@@ -664,15 +742,21 @@ set index 0
 foreach term $macro_terms {
   lassign [term_xy $term] pin_x pin_y
   set driver [add_driver $clock_buffer macro_clock_driver_$index macro_clock_$index $pin_x $pin_y [list $term]]
-  [$driver findITerm A] connect [nearest_span $feed_spans $pin_x $pin_y]
-  lappend macro_cells [$driver getName]
+  lassign [nearest_piece $feed_spans $pin_x $pin_y] feed segment
+  lassign $segment x1 y1 x2 y2
+  set tap_x [expr {min(max($pin_x, min($x1, $x2)), max($x1, $x2))}]
+  set tap_y [expr {min(max($pin_y, min($y1, $y2)), max($y1, $y2))}]
+  set tap [add_driver $clock_buffer macro_clock_tap_$index macro_clock_tap_net_$index $tap_x $tap_y \
+    [list [$driver findITerm A]]]
+  [$tap findITerm A] connect $feed
+  lappend macro_cells [$driver getName] [$tap getName]
   estimate_parasitics -placement
-  set arrival [pin_arrival $term]
+  set arrival [expr {[pin_arrival $term] + $stage_allowance * $net_depth($feed)}]
   while {$macro_target - $arrival > $latency_tolerance / 2} {
     lappend macro_cells [get_full_name [insert_buffer -buffer_cell [delay_cell [expr {$macro_target - $arrival}]] -load_pins [sta_pin [$driver findITerm A]] \
       -location [list [um $pin_x] [um $pin_y]] -buffer_name macro_clock_pad_$index -net_name macro_clock_pad_net_$index]]
     estimate_parasitics -placement
-    set arrival [pin_arrival $term]
+    set arrival [expr {[pin_arrival $term] + $stage_allowance * $net_depth($feed)}]
   }
   puts [format "cts: %s/%s latency %.3f ns, plan %.3f ns" [[$term getInst] getName] \
     [[$term getMTerm] getName] $arrival $macro_target]
@@ -689,7 +773,7 @@ foreach name [array names leaf_cells] {
   foreach inst $leaf_cells($name) { lappend clock_cells [$inst getName] }
 }
 foreach inst [$block getInsts] {
-  if {[regexp {_(tap|gate_tap|branch)_[0-9]+$} [$inst getName]]} { lappend clock_cells [$inst getName] }
+  if {[regexp {_tap_[0-9]+$} [$inst getName]]} { lappend clock_cells [$inst getName] }
 }
 set clock_nets {}
 foreach name [lsort -unique $clock_cells] {
@@ -733,7 +817,7 @@ estimate_parasitics -placement
 dict for {clock target} $insertion_targets {
   set port [$block findBTerm $clock]
   lassign [term_xy [lindex [$port getBPins] 0]] port_x port_y
-  set mean [register_mean $clock]
+  set mean [predicted_mean $clock]
   while {$mean - $target > $latency_tolerance / 2} {
     set pad ""
     foreach inst [$block getInsts] {
@@ -742,15 +826,15 @@ dict for {clock target} $insertion_targets {
     if {$pad eq ""} break
     unbuffer $pad
     estimate_parasitics -placement
-    set mean [register_mean $clock]
+    set mean [predicted_mean $clock]
   }
   while {$target - $mean > 0.08} {
     set_dont_touch [insert_buffer -buffer_cell [delay_cell [expr {$target - $mean}]] -net $clock \
       -location [list [um $port_x] [um $port_y]] -buffer_name ${clock}_pad -net_name ${clock}_pad_net]
     estimate_parasitics -placement
-    set mean [register_mean $clock]
+    set mean [predicted_mean $clock]
   }
-  puts [format "cts: %s mean latency %.3f ns after repair" $clock $mean]
+  puts [format "cts: %s mean latency %.3f ns predicted after repair" $clock $mean]
 }
 detailed_placement
 read_constraints

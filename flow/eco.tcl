@@ -12,12 +12,12 @@ set rules_max $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 
 # CLOCK TRIM
 # On extracted wires at the slow corner and without derates, as the project's checks read them,
-# leaves whose registers arrive more than leaf_spread before the domain's late registers (the
-# latest percent aside) get a delay cell at their input, and the delay cells at each root are
+# leaves whose earliest register arrives more than leaf_spread before the domain's latest
+# register get a delay cell at their input, and the delay cells at each root are
 # added or taken out until the domain's mean is back on target. The SRAM feeds are trimmed at
 # the end, after the last detailed route.
 set insertion_targets {clk_core 3.5 clk_cell 3.0 clk_pkt 3.0 clk_ring 3.0}
-set leaf_spread 0.55
+set leaf_spread 0.52
 set latency_tolerance 0.1
 set macro_offset -0.5
 
@@ -209,11 +209,10 @@ dict for {clock target} $insertion_targets {
     set driver [net_driver [[$inst findITerm $pin_name] getNet]]
     if {$driver ne ""} { dict lappend drivers [$driver getName] $arrival }
   }
-  set arrivals [lsort -real $arrivals]
-  set late [lindex $arrivals [expr {[llength $arrivals] * 99 / 100}]]
+  set late [tcl::mathfunc::max {*}$arrivals]
   dict for {name leaf_arrivals} $drivers {
-    set need [expr {$late - $leaf_spread - [tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
-    if {$need <= 0.05} continue
+    set need [expr {$late - $leaf_spread - [tcl::mathfunc::min {*}$leaf_arrivals]}]
+    if {$need <= 0.02} continue
     set driver [$block findInst $name]
     set input [clock_input $driver]
     if {$input eq ""} continue

@@ -90,42 +90,6 @@ foreach inst [concat $south_row $north_row] {
   $inst setPlacementStatus FIRM
 }
 
-# READ CAPTURE BANDS
-# A read gets half a cycle from the falling edge, so each wrapper's read registers are held in
-# a band along the macro edge that carries their dout pins. Port 0 faces the center band and
-# port 1 the lane outside the row. Upright macros have dout0 on the south edge and mirrored
-# ones on the north edge.
-set band_height [expr {int(20 * $dbu)}]
-set halo_dbu [expr {int($macro_halo * $dbu)}]
-set wrappers {}
-foreach inst [concat $south_row $north_row] {
-  dict set wrappers [string range [$inst getName] 0 end-8] $inst
-}
-set bands {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(.*)\.(p[01])_(rdata|read_pending)} [$inst getName] -> wrapper port]} continue
-  if {![dict exists $wrappers $wrapper]} continue
-  set macro [dict get $wrappers $wrapper]
-  set key "$wrapper $port"
-  if {![dict exists $bands $key]} {
-    set box [$macro getBBox]
-    set below [expr {($port eq "p0") == ([$macro getOrient] eq "R0")}]
-    if {$below} {
-      set y2 [expr {[$box yMin] - $halo_dbu}]
-      set y1 [expr {$y2 - $band_height}]
-    } else {
-      set y1 [expr {[$box yMax] + $halo_dbu}]
-      set y2 [expr {$y1 + $band_height}]
-    }
-    set region [odb::dbRegion_create $block "read_[dict size $bands]"]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
-    dict set bands $key $region
-  }
-  [dict get $bands $key] addInst $inst
-}
-puts "floorplan: [dict size $bands] read capture bands"
-
 # CHANNEL BLOCKAGES
 # Soft blockages keep logic out of the channels between macros and beside the end macros,
 # whose mouths would otherwise overflow in global routing. Buffers may still go there.
@@ -150,17 +114,33 @@ foreach span $spans {
   }
 }
 
+# MAC INTERFACE
+# The MAC bus sits over P0 and P1 with clk_pkt at the channel between them, above the ingress
+# FIFO's entries, which clk_pkt writes and which make up most of its registers. Its trunk thus
+# stays within one span each way.
+set pkt_left [expr {[[[lindex $north_row 0] getBBox] xMin] / double($dbu)}]
+set pkt_right [expr {[[[lindex $north_row 1] getBBox] xMax] / double($dbu)}]
+set pkt_middle [expr {([[[lindex $north_row 0] getBBox] xMax] + [[[lindex $north_row 1] getBBox] xMin]) / 2.0 / $dbu}]
+
 # UNIT REGIONS
 # Hold the ring node's clk_ring registers in the west beside the ring input, so that the ring
 # tree stays short and ring_out crosses the strip on buffers alone. Hold the packet port
-# registers in the north lane of the east third under their pins. Left free, the placer drew
-# both towards the middle of the strip.
+# registers in the north lane under their pins. Left free, the placer drew both towards the
+# middle of the strip.
 set core [$block getCoreArea]
+set halo_dbu [expr {int($macro_halo * $dbu)}]
 set ring_box [list [$core xMin] [expr {int($south_top * $dbu) + $halo_dbu}] \
   [expr {int(700 * $dbu)}] [$core yMax]]
-set packet_box [list [expr {int(($die_width * 2.0 / 3.0 - 200) * $dbu)}] \
-  [expr {int($north_top * $dbu) + $halo_dbu}] [$core xMax] [$core yMax]]
-foreach {name box pattern} [list ring $ring_box {^u_ring_node\.} packet $packet_box {^u_pkt_(rx|tx)\.}] {
+set packet_box [list [expr {int(($pkt_left - 100) * $dbu)}] \
+  [expr {int($north_top * $dbu) + $halo_dbu}] [expr {int(($pkt_right + 100) * $dbu)}] [$core yMax]]
+
+# Hold the matcher in the center band between the packet pins and the builder. Left free, it was
+# pushed into the south row's open end by the ingress FIFO's entries, and its configuration reads
+# from cfg_bus missed setup by up to 0.76 ns.
+set matcher_box [list [[[lindex $north_row 0] getBBox] xMin] [expr {int($south_top * $dbu) + $halo_dbu}] \
+  [[[lindex $north_row 2] getBBox] xMax] [expr {int($north_y * $dbu) - $halo_dbu}]]
+foreach {name box pattern} [list ring $ring_box {^u_ring_node\.} packet $packet_box {^u_pkt_(rx|tx)\.} \
+    matcher $matcher_box {^u_matcher\.}] {
   set region [odb::dbRegion_create $block unit_$name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
@@ -180,7 +160,7 @@ tapcell -distance 14 -tapcell_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# The ATM bus is south under the stores that serve it and the MAC bus north in the east third.
+# The ATM bus is south under the stores that serve it and the MAC bus north over P0 and P1.
 # Ring and scan inputs are on the west edge, ring and scan outputs on the east edge.
 proc span_of {insts} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -200,9 +180,6 @@ proc ports_like {patterns} {
 set s1_right [expr {[[[lindex $south_row 1] getBBox] xMax] / double($dbu)}]
 set c0_left [expr {[[[lindex $south_row 2] getBBox] xMin] / double($dbu)}]
 set c1_right [expr {[[[lindex $south_row 3] getBBox] xMax] / double($dbu)}]
-set pkt_left [expr {$die_width * 2.0 / 3.0}]
-set pkt_right [expr {$die_width - $edge_clearance}]
-set pkt_middle [expr {($pkt_left + $pkt_right) / 2.0}]
 
 set_io_pin_constraint -region bottom:[span_of [lrange $south_row 0 1]] -group -order \
   -pin_names [ports_like {cell_in_valid cell_in_ready cell_in_soc cell_in_conn[*] cell_in_data[*] cell_out_ready}]
@@ -229,6 +206,141 @@ place_pins -hor_layers met3 -ver_layers met2
 # SCAN FLOPS
 set scan_step swap
 source flow/scan.tcl
+
+# READ CAPTURE
+# A read has only the half cycle after the macro's falling edge, so each read register and the
+# cell that drives its D (the enable mux) are placed FIRM beside the dout pin that feeds them,
+# the mux in the first row outside the halo and the register in the second or third. Each cell
+# keeps the sites of its largest size, so that repair can size it up in place. Registers
+# alternate between two rows because a tap every 14 um leaves room for only one of them per
+# interval, while the pins are 12 um apart. This follows the scan swap, which widens the flops.
+proc largest_width {master} {
+  set width [$master getWidth]
+  if {[regexp {^(.*)_[0-9]+$} [$master getName] -> base]} {
+    foreach size {1 2 4 6 8 12 16} {
+      set other [[ord::get_db] findMaster ${base}_$size]
+      if {$other ne "NULL"} { set width [expr {max($width, [$other getWidth])}] }
+    }
+  }
+  return $width
+}
+
+proc capture_register {net} {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} { return $inst }
+  }
+  return ""
+}
+
+set site_dbu [expr {int(round($site_width * $dbu))}]
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# The free sites nearest a point in one row, searched outwards. Returns the distance moved.
+proc place_beside {inst center y} {
+  global row_spans taken site_dbu
+  set width [[$inst getMaster] getWidth]
+  set reserved [largest_width [$inst getMaster]]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach sign {1 -1} {
+      foreach span [dict get $row_spans $y] {
+        lassign $span x1 x2 orient
+        set x [expr {$x1 + (round(($center - $width / 2.0 - $x1) / $site_dbu) + $sign * $step) * $site_dbu}]
+        if {$x < $x1 || $x + $reserved > $x2} continue
+        set free 1
+        foreach used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+          if {$x < [lindex $used 1] && $x + $reserved > [lindex $used 0]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $reserved}]]
+        return [expr {abs($x + $width / 2.0 - $center)}]
+      }
+    }
+  }
+  error "no free sites for [$inst getName] in the row at [expr {$y / double($::dbu)}] um"
+}
+
+set placed 0
+set farthest 0.0
+set edge_count {}
+foreach macro [concat $south_row $north_row] {
+  set box [$macro getBBox]
+  set outputs {}
+  foreach term [$macro getITerms] {
+    if {[$term isOutputSignal]} { lappend outputs [list [[$term getBBox] xMin] $term] }
+  }
+  foreach entry [lsort -integer -index 0 $outputs] {
+    set term [lindex $entry 1]
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+
+    # Register and mux
+    set register [capture_register $net]
+    set mux ""
+    if {$register eq ""} {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        foreach out [[$load getInst] getITerms] {
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+          set register [capture_register [$out getNet]]
+          if {$register ne ""} {
+            set mux [$load getInst]
+            break
+          }
+        }
+        if {$register ne ""} break
+      }
+    }
+    if {$register eq ""} {
+      error "no capture register behind [$macro getName]/[[$term getMTerm] getName]"
+    }
+
+    # Rows outside the halo on the pin's edge, nearest first
+    set pin_box [$term getBBox]
+    set center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set north [expr {[$pin_box yMax] >= [$box yMax]}]
+    set ys {}
+    foreach y [dict keys $row_spans] {
+      if {$north && $y >= [$box yMax] + $halo_dbu} { lappend ys $y }
+      if {!$north && $y + int($row_height * $dbu) <= [$box yMin] - $halo_dbu} { lappend ys $y }
+    }
+    set ys [lsort -integer {*}[expr {$north ? "-increasing" : "-decreasing"}] $ys]
+
+    dict incr edge_count "$macro $north"
+    set register_row [expr {1 + [dict get $edge_count "$macro $north"] % 2}]
+    if {$mux eq ""} {
+      set register_row [expr {$register_row - 1}]
+    } else {
+      set farthest [expr {max($farthest, [place_beside $mux $center [lindex $ys 0]])}]
+      incr placed
+    }
+    set farthest [expr {max($farthest, [place_beside $register $center [lindex $ys $register_row]])}]
+    incr placed
+
+    # Keep repair from buffering the read. The cells cannot be dont_touch, because the scan
+    # stitching and the clock tree still connect their SCD and CLK pins.
+    $net setDoNotTouch 1
+    [[$register findITerm D] getNet] setDoNotTouch 1
+  }
+}
+puts [format "floorplan: %d read capture cells beside their dout pins, at most %.1f um aside" \
+  $placed [expr {$farthest / $dbu}]]
 
 # OUTPUT
 write_db $build_dir/floorplan.odb

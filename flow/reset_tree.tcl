@@ -187,18 +187,16 @@ if {$reset_step eq "synchronizers"} {
     }
     lappend fixed [list [expr {$x - $width}] [$row_box yMin] $x [$row_box yMax]]
 
+    # The first stage loads a constant 1. Its own conb_1 ties it high, whatever cell repair
+    # has left on the shared tie net, since an inverter copied from there once floated.
     set meta_input [[dict get $parts stage_meta] findITerm D]
-    set tie_net [$meta_input getNet]
-    foreach term [$tie_net getITerms] {
-      if {![$term isOutputSignal]} continue
-      set tie [odb::dbInst_create $block [[$term getInst] getMaster] ${sync}_tie]
-      set net [odb::dbNet_create $block ${sync}_tie_net]
-      [$tie findITerm [[$term getMTerm] getName]] connect $net
-      $meta_input disconnect
-      $meta_input connect $net
-      $tie setLocation [expr {$x - $width}] [$row_box yMin]
-      $tie setPlacementStatus PLACED
-    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] ${sync}_tie]
+    set net [odb::dbNet_create $block ${sync}_tie_net]
+    [$tie findITerm HI] connect $net
+    $meta_input disconnect
+    $meta_input connect $net
+    $tie setLocation [expr {$x - $width}] [$row_box yMin]
+    $tie setPlacementStatus PLACED
     puts [format "place: %s synchronizer at %.1f %.1f, %d reset pins" $clock \
       [expr {($x - $width) / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}] [llength $pins]]
   }
@@ -208,9 +206,9 @@ if {$reset_step eq "trees"} {
 
   # TREE SHAPE
   # Repeaters along lines, taps on the lines and leaves formed by place, as in the clock
-  # structure, with no balance. A span of 700 um left one core trunk net at 0.51 ns of slew at
-  # ss once extracted, so the span is 600 um.
-  set reset_span 600.0
+  # structure, with no balance. Spans of 700 and 600 um left core trunk nets at 0.51 and
+  # 0.53 ns of slew at ss once extracted, so the span is 500 um.
+  set reset_span 500.0
   set reset_leaf_square 120.0
   set reset_leaf_size 16
   set reset_tap_square 400.0

@@ -318,3 +318,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean (layout tool)
      - 3,523,074 um2 design area, 5 slew pins on one reset trunk net
      - reset_tree.rst
+   * - sram_reads
+     - working tree on a28a560
+     - floorplan to final with the read capture cells placed at their dout pins; project checks of the reads, clock tree and skew schedule
+     - +0.124 (final stage report), worst read +4.183
+     - 0.000
+     - +0.065
+     - 5,656 left by the incremental global route (a28a560 9,535)
+     - 0 after repair (router)
+     - 3,519,842 um2, 52%
+     - sram_reads.rst

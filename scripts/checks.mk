@@ -41,18 +41,20 @@ endef
 .PHONY: checks checks-bad
 .PHONY: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-utilization check-scan-shift
 .PHONY: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad check-clock-slew-bad check-scan-shift-bad
-.PHONY: check-sram-antenna check-sram-antenna-bad
+.PHONY: check-sram-antenna check-sram-antenna-bad check-sram-reads check-sram-reads-bad
 
-checks: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-utilization check-scan-shift
+checks: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-utilization check-scan-shift \
+  check-sram-reads
 
 checks-bad: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad check-clock-slew-bad check-scan-shift-bad \
-  check-sram-antenna-bad
+  check-sram-antenna-bad check-sram-reads-bad
 
 # FINAL LAYOUT
 # CHECK_STAGE=cts or route_global judges the clock stage's or the global route's database with
-# estimated parasitics instead of the final layout. The layout tool reads its own database.
+# estimated parasitics instead of the final layout, and CHECK_STAGE=route or eco a detailed
+# route's database with its wires extracted. The layout tool reads its own database.
 CHECK_STAGE ?= final
-CHECK_ESTIMATE = $(if $(filter cts,$(CHECK_STAGE)),placement,global_routing)
+CHECK_ESTIMATE = $(if $(filter cts,$(CHECK_STAGE)),placement,$(if $(filter route eco,$(CHECK_STAGE)),extraction,global_routing))
 CHECK_EARLY = LAYOUT_DB=$(or $(BUILD_DIR),build/amux)/$(CHECK_STAGE).odb ESTIMATE=$(CHECK_ESTIMATE) \
   SPEF_SS= SPEF_TT= SPEF_FF= SDC_FUNC=constraints/func.sdc CHECKS_DIR=$(CHECKS_DIR)/$(CHECK_STAGE)
 
@@ -79,6 +81,14 @@ check-utilization:
 check-scan-shift:
 	$(call run_check,SCAN_WORK=$(CHECKS_DIR)/scan scripts/scan_shift.sh $(FINAL_NETLIST) $(FINAL_CHAINS),scan_shift)
 
+ifeq ($(CHECK_STAGE),final)
+check-sram-reads:
+	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/sram_reads.tcl,sram_reads)
+else
+check-sram-reads:
+	$(call run_check,$(CHECK_EARLY) $(LAYOUT_CHECK) scripts/sram_reads.tcl,sram_reads_$(CHECK_STAGE))
+endif
+
 # BAD INPUTS
 # One small layout misses insertion, skew, the SRAM offsets, the hold-buffer share and the
 # clock slew limit. The netlist has a chain cut after its second flop.
@@ -96,6 +106,17 @@ check-clock-slew-bad:
 
 check-scan-shift-bad:
 	$(call expect_miss,SCAN_WORK=$(CASE_DIR)/scan scripts/scan_shift.sh tests/cases/scan_broken_chain.v tests/cases/scan_broken_chain_chains.txt,scan_shift)
+
+# The bad SRAM read layout is the final one with one capture register of the template store
+# moved 1 mm west of its pin, and it is timed on the final SPEF.
+BAD_READ_REGISTER = u_tpl.g_ram\[0\].u_ram.p1_rdata\[11\]$$_DFFE_PP_
+
+check-sram-reads-bad:
+	@mkdir -p $(CASE_DIR)
+	@REGISTER='$(BAD_READ_REGISTER)' awk '$$1 == "-" && $$2 == ENVIRON["REGISTER"] { \
+	  for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) -= 1000000; moved = 1; break } } \
+	  { print } END { exit !moved }' $(FINAL_DEF) > $(CASE_DIR)/sram_reads_bad.def
+	$(call expect_miss,$(CHECK_FINAL) LAYOUT_DEF=$(CASE_DIR)/sram_reads_bad.def $(CHECK_TCL) scripts/sram_reads.tcl,sram_reads)
 
 # SRAM INPUT ANTENNAS
 # The routed wire on each SRAM input is judged against the gate area of the LEF copy, with no
@@ -122,7 +143,7 @@ SIGNOFF_JOBS ?= 8
 signoff: final
 	@status=0; \
 	signoff run signoff/amux.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	for target in checks check-power-sources checks-bad xcheck xcheck-bad; do \
+	for target in checks check-power-sources checks-bad xcheck xcheck-bad xcheck-final xcheck-final-bad; do \
 	  $(MAKE) -k --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

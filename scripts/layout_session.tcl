@@ -67,7 +67,18 @@ proc read_corner {corner sdc} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   set spef [setting $spef_variable ""]
-  if {$::estimate ne ""} {
+  if {$::estimate eq "extraction"} {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
+    require_file $rules
+    extract_parasitics -ext_model_file $rules
+
+    # The timer takes the extraction through a SPEF, as in the final stage.
+    file mkdir $::checks_dir
+    set spef $::checks_dir/[file rootname [file tail $::layout_db]]_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    puts "note: parasitics of $corner extracted from the routed wires of the database"
+  } elseif {$::estimate ne ""} {
     set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
     require_file $rules
     set_extraction_rules_file -flow $rules
