@@ -134,13 +134,15 @@ set ring_box [list [$core xMin] [expr {int($south_top * $dbu) + $halo_dbu}] \
 set packet_box [list [expr {int(($pkt_left - 100) * $dbu)}] \
   [expr {int($north_top * $dbu) + $halo_dbu}] [expr {int(($pkt_right + 100) * $dbu)}] [$core yMax]]
 
-# Hold the matcher in the center band between the packet pins and the builder. Left free, it was
-# pushed into the south row's open end by the ingress FIFO's entries, and its configuration reads
-# from cfg_bus missed setup by up to 0.76 ns.
-set matcher_box [list [[[lindex $north_row 0] getBBox] xMin] [expr {int($south_top * $dbu) + $halo_dbu}] \
-  [[[lindex $north_row 2] getBBox] xMax] [expr {int($north_y * $dbu) - $halo_dbu}]]
+# Hold the configuration bus in the center band at the west end of the north row, between the
+# extractor and the matcher. Left at x 1.2 to 1.4 mm, its reads of the matcher's port table
+# missed setup by up to 3.6 ns at placement.
+set band_y1 [expr {int($south_top * $dbu) + $halo_dbu}]
+set band_y2 [expr {int($north_y * $dbu) - $halo_dbu}]
+set bus_box [list [expr {[[[lindex $north_row 0] getBBox] xMin] - int(400 * $dbu)}] $band_y1 \
+  [expr {[[[lindex $north_row 0] getBBox] xMin] + int(400 * $dbu)}] $band_y2]
 foreach {name box pattern} [list ring $ring_box {^u_ring_node\.} packet $packet_box {^u_pkt_(rx|tx)\.} \
-    matcher $matcher_box {^u_matcher\.}] {
+    bus $bus_box {^u_cfg_bus\.}] {
   set region [odb::dbRegion_create $block unit_$name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
