@@ -276,6 +276,21 @@ foreach inst [$block getInsts] {
 # round that also works on setup can be taken back whole, and the later rounds fix only a few nets.
 repair_routed $rules_max 8 0.1 0.05 10 met1 met4
 
+# SCAN NETS
+# scan_en and scan_mode are constants under case analysis in both modes, so no repair after the
+# clock stage sees the slew of their trees, which the clock gate clones lengthen. Sign-off reads
+# it, and a routed detour of the scan_en tree reached 1.73 ns against 1.5. The case analysis is
+# lifted while their limits are repaired, and the repairs are routed.
+global_route -start_incremental
+extract_parasitics -ext_model_file $rules_max -for_timing
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_limits
+read_constraints
+set_propagated_clock [all_clocks]
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+
 # LAST SLEW MISSES
 # What the timing rounds leave over the limits is mended at the driver, in up to three rounds,
 # each routed and extracted again. A driver is sized up, which adds no cell and leaves the wires
