@@ -224,3 +224,243 @@ The clock structure as built (run clock_structure_2, attempt a2) answers these r
 - clk_pkt is built as planned but ends 0.26 ns over its target.
 - Every SRAM clock pin, the far port 1 pins included, is within 0.08 ns of its offset, fed from the
   trunk with a 0.7 ns lead, so no offset was resized.
+
+Clock budget review
+-------------------
+
+We worked the stage budget of the new clock structure (specification, "Clocking") through on the
+final layout of run clock_structure_3 (attempt b5). Every net of the four trees was timed in OpenSTA
+at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, on the run's extracted SPEF, with propagated
+clocks and without derates. The clock stage's database of the same run was also timed on a
+placement estimate for comparison. For the branches below we looked every stage up by hand in the
+kit's Liberty tables as well, with the stage's extracted load lumped at the driver and the far-end
+slew of the stage before it at its input. The hand figures are within 0.015 ns of the timer per
+stage and within 0.05 ns per branch, the difference being the wire delay. The clock tree check on
+the final layout gives the same means and skews as our own timing.
+
+The branches of clk_core and the longest of clk_pkt are listed below, with the delay of each stage
+at ss and its load in fF (pins and extracted wire). The port's driving cell adds a further 0.14 ns
+to every clk_core branch and 0.09 ns to every clk_pkt branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 10 12 12 16
+
+   * - branch
+     - trunk repeaters, ns (fF)
+     - delay cells (ns)
+     - tap, ns (fF)
+     - leaf or gate, ns (fF)
+     - register arrival (ns)
+   * - (a) north lane west end, clk_core_leaf_12 at x 0.75 mm
+     - 0.48 (190), 0.53 (194), 0.51 (161), 0.51 (189), 0.41 (89)
+     - 0.25
+     - 0.32 (89)
+     - leaf 0.30 (43)
+     - 3.437
+   * - (a) north lane east end, clk_core_leaf_480 at x 5.63 mm
+     - 0.45 (164), 0.60 (271), 0.64 (251), 0.58 (197), 0.42 (91)
+     - none
+     - 0.35 (87)
+     - leaf 0.32 (64)
+     - 3.488
+   * - latest register, u_pkt_out_fifo.g_entry[4] clone 8, north lane at x 4.76 mm
+     - 0.45 (164), 0.60 (271), 0.64 (251), 0.56 (197), 0.51 (174)
+     - none
+     - 0.39 (81)
+     - gate 0.50 (53)
+     - 3.790
+   * - (b) beside the root, u_packer.g_queue[10] clone 6, south lane at x 3.03 mm
+     - 0.47 (190)
+     - 1.94
+     - 0.29 (67)
+     - gate 0.42 (33)
+     - 3.260
+   * - (b) earliest register, clk_core_leaf_215 (one register) at x 3.48 mm
+     - 0.48 (198)
+     - 1.92
+     - 0.36 (124)
+     - leaf 0.26 (5)
+     - 3.171
+   * - (c) latest clone of u_extractor.u_stage_gate (clone 38), center band at x 1.24 mm
+     - 0.50 (207), 0.58 (233), 0.61 (243), 0.55 (192)
+     - 0.46
+     - 0.35 (121)
+     - gate 0.50 (48)
+     - 3.685
+   * - (d) SRAM feed of u_pms.g_ram[0] clk0, pin buffer at x 0.03 mm
+     - 0.50 (207), 0.58 (233), 0.61 (243)
+     - 0.36, after the feed tap
+     - feed tap 0.65 (267)
+     - pin buffer 0.22 (8)
+     - 3.057 (plan 2.982)
+   * - clk_pkt longest, u_pkt_in_fifo.g_entry[17] clone 4, south lane at x 3.76 mm
+     - 0.43 (174), 0.53 (199), 0.41 (86)
+     - 0.73
+     - 0.33 (105)
+     - gate 0.51 (54)
+     - 3.029
+
+Much of the structure held. Every register of the four domains is a tap and a leaf or gate below
+the trunk, and only three clk_core registers sit behind a held-back leaf. The 48 clones of the
+stage gate arrive at 3.400 to 3.685 ns, and that gate no longer sets the latest latency (3.71 to
+4.22 ns in run clock_structure_2). The latest clk_core register is 0.31 ns after the mean and the
+latest free register (u_cfg_bus.tick_count[13], 3.635 ns) 0.15 ns after it, within the budget's
+0.4 ns. Each of the 18 SRAM clock pins is within 0.075 ns of the register mean less 0.5 ns. Tap
+nets stay at or under 0.36 ns of slew, and register pins under leaves under 150 ps at typical.
+clk_pkt reaches its registers in 2.29 ns before delay cells, and every clk_pkt tap is padded. This
+leaves the domain about 0.7 ns of room where release-1.0 ended at 3.263 ns. The clock stage
+predicted a clk_core mean of 3.482 ns after its repair, and the extraction gives 3.482 ns.
+
+The longest branch of each domain (the latest arrival before delay cells) and the domain's
+figures, extracted at ss in run clock_structure_3, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - stage (ns at ss)
+     - clk_core
+     - clk_pkt
+     - clk_cell
+     - clk_ring
+   * - trunk path
+     - 3.55 mm
+     - 2.03 mm
+     - 1.48 mm
+     - 0.90 mm
+   * - port, and root clkbuf_16 of clk_ring
+     - 0.14
+     - 0.09
+     - 0.02
+     - 0.28
+   * - trunk repeaters
+     - 5, 2.76
+     - 3, 1.36
+     - 3, 1.37
+     - 2, 0.66
+   * - tap
+     - 0.39
+     - 0.33
+     - 0.30
+     - 0.37
+   * - leaf or gate
+     - 0.50
+     - 0.51
+     - 0.42
+     - 0.36
+   * - longest branch
+     - 3.79
+     - 2.29
+     - 2.10
+     - 1.67
+   * - delay cells on that branch
+     - none
+     - 0.73
+     - 0.80
+     - 1.26
+   * - mean (target)
+     - 3.482 (3.5)
+     - 3.017 (3.0)
+     - 2.986 (3.0)
+     - 2.958 (3.0)
+   * - skew at ss, tt and ff
+     - 0.620, 0.392, 0.258
+     - 0.286, 0.165, 0.107
+     - 0.255, 0.144, 0.100
+     - 0.202, 0.103, 0.064
+
+The extracted stages of clk_core take 0.34 to 0.64 ns at the 36 trunk repeaters (0.51 ns on
+average), 0.22 to 0.41 ns at the 204 taps, 0.20 to 0.38 ns at the 532 leaves and 0.28 to 0.54 ns
+at the 1,299 gates. Their worst output slews are 0.42, 0.29, 0.17 and 0.33 ns.
+
+In this structure the mean of clk_core follows its latest branch. The latest taps are the nine on
+clk_core_trunk_net_35 (north lane, x 4.76 to 5.05 mm, five repeaters), which carry no delay
+cells. The clock stage pads every other tap up to no less than 0.45 ns below them, so the mean
+lands about 0.31 ns below the latest register, and the 0.2 ns root reserve is used up. The 3.5 ns
+target is met (0.018 ns under it), but the mean can rise only about 0.07 ns before it leaves the
+repair stage's band, and there is no root cell to take out. The skew has no margin. The tap means
+span 0.470 ns (3.248 to 3.718 ns) and the registers of one tap spread by up to 0.27 ns, which
+gives 0.620 ns with two one-register branches and 0.577 ns without them. The failing cases are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - clk_core misses the skew bound at ss by 0.020 ns (0.620 ns). The latest register is under
+       the unpadded clk_core_tap_170 (3.790 ns). The earliest is under clk_core_leaf_215, a leaf
+       with one register (4.9 fF, 0.26 ns), at 3.171 ns, and a one-register clone of
+       u_cell_out_fifo.g_slot[0].g_word[10].u_row_gate arrives at 3.174 ns. Both lie within
+       0.55 ns of the 99th percentile (3.700 ns), so the repair rule leaves them alone. The spread
+       does not come from the trunk alone, since the registers of clk_core_tap_185 arrive at
+       3.515 to 3.773 ns.
+     - high
+     - The repair stage now holds back every leaf or gate whose earliest register arrives more
+       than 0.52 ns before the latest register of the domain (attempt b6 onwards). Attempt b9
+       gives 0.539 ns. The budget counts the spread inside a tap. Lone registers are not merged
+       into the next square's group.
+     - ``make check-clock-tree``
+   * - Four trunk nets pass 0.40 ns of slew at ss, although the span rule allowed each of them.
+       clk_core_trunk_net_31 spans 894 um with no tap, which the rule counts as 247 fF, but it
+       routes over 1,116 um and carries 271 fF (0.421 ns). clk_core_trunk_net_26 (1,054 um
+       routed, 253 fF, 0.405 ns) and clk_pkt_trunk_net_2 (873 um placed, 1,088 um routed, 259 fF,
+       0.432 ns) detour in the same way. clk_core_trunk_net_15 carries 215 fF but has 577 um on
+       met1 (0.418 ns). clk_core_trunk_net_32 takes three SRAM feed taps after its span is set
+       and ends at 251 fF.
+     - medium
+     - Not changed for release 1.1. Counting about 0.30 fF per placed um and the feed taps among a
+       span's loads would end these spans sooner, at the cost of a repeater on the latest
+       branches, where clk_core has no margin left. All four nets stay under the 0.5 ns limit of
+       sign-off, and in attempt b9 the worst trunk output is at 0.40 ns.
+     - the clock slew check, once it has the limits below, release run release-1.1
+   * - The clock slew check judges no clock net. It compares slews with the SDC's
+       set_max_transition -clock_path, which the functional constraints do not set, so on
+       clock_structure_3 it reports no limit for every clock while clk_core reaches 0.423 ns and
+       clk_pkt 0.432 ns at ss.
+     - medium
+     - Open. The check is to get the plan's limits, 0.40 ns at ss on trunk and tap nets and 150 ps
+       at typical on register clock pins, with a bad case that breaks each. Until then the clock
+       nets are held only by sign-off's electrical check at the 0.5 ns data-path limit.
+     - the clock slew check
+   * - 87 register clock pins under 12 gates pass 150 ps at typical (worst 0.185 ns under
+       u_packer.g_conn[0].u_gate.u_gate, eight registers on 232 um of wire, 61 fF). A 120 um
+       square does not bound a gate's load, and sdlclkp_4 passes 150 ps at typical at about
+       47 fF. Gate loads run to 66 fF, against the 45 fF of the stage table.
+     - medium
+     - Open. A gate's group is to end at about 40 fF of estimated wire and pins as well as at
+       eight registers.
+     - the clock slew check
+   * - The feed of u_pms.g_ram[0] clk0 hangs on clk_core_trunk_net_11 at x 1.39 mm, the nearest
+       span with 1.0 ns of lead, and its feed tap drives 1,485 um of wire to the pin's buffer
+       (267 fF, 0.423 ns at ss). The pin itself is on plan.
+     - low
+     - Open. The span rule is to apply to feed wires, with a clkbuf_16 repeater on a feed that
+       passes 250 fF.
+     - the clock slew check
+   * - clk_core has no root cell. The port drives the seven first repeaters directly, because the
+       balance floor (the latest tap less 0.45 ns) put the predicted mean at 3.451 ns, above the
+       3.30 ns that the reserve aims for. The repair stage therefore has no root cell to take out
+       if the tree comes out late, and the latest taps have no balance cells either.
+     - low
+     - The specification now states that clk_core's mean follows its latest branch (Budget).
+       Reaching 3.5 ns with a root cell in reserve would need a latest branch about 0.2 ns
+       earlier.
+     - ``make check-clock-tree``
+   * - The budget text names the wrong latest branch. The far ends of the north lane arrive at
+       3.437 ns (x 0.75 mm) and 3.488 ns (x 5.63 mm), close to the mean, and the north lane west
+       end is 3.52 mm of trunk from the port, not 3.86 mm. The leaf estimate of 0.25 ns is also
+       low, since the Liberty tables give 0.26 to 0.33 ns for 20 to 80 fF.
+     - low
+     - The specification's budget now names the gated branches of the north lane east as the
+       latest and takes its stage figures from the extraction of attempt b9.
+     - release run release-1.1
+
+We did not reproduce the clock stage's own placement estimate, so its allowance of 0.07 ns per
+repeater was compared on the mean only. Attempt b5 differs from the committed flow in the repair
+stage's hold-back rule, so the hold-back figures above follow the specification and not the run.
+Nor did we check the shift mode, hold, the skew schedule check, sign-off's electrical check, or
+whether the fixes above hold after a new route.

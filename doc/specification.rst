@@ -529,128 +529,174 @@ Clock structure
 ---------------
 
 The clock stage builds this structure by script, and the repair stage trims it on the extracted
-wires. Its first build is run clock_structure, and the flow takes the second attempt (a2) of runs
-clock_structure_2. The plan is reviewed in "Design review" ("Clock plan review").
+wires. The flow takes run clock_structure_3, which clones the clock gates by place, ends the trunk
+spans at a load limit and brings clk_pkt in beside its registers. The earlier builds are runs
+clock_structure and clock_structure_2. The plan is reviewed in "Design review" ("Clock plan review"
+and "Clock budget review").
 
-Every clock is built the same way. Each line of the trunk starts at the clock port with its own
-clkbuf_16 and runs along a lane or band where the registers lie, with a clkbuf_16 repeater every
-900 um. Taps (clkbuf_16) sit on the lines, and each tap drives leaf buffers (clkbuf_16) and small
-clock gates, which drive the registers. A clock gate with more than eight registers, or with
-registers beyond one leaf's square, hangs on the trunk like a tap and drives branch buffers beside
-it, which drive its leaves. Free registers are thus two stages below the trunk and registers of a
-larger gate three. Where more than eight larger gates share a 400 um square, they share gate taps,
-and a gate tap sits on the trunk one repeater earlier than the nearest span, so that its extra
-stage is paid by trunk length it does not need. Taps and gates that arrive early get delay cells
-at their input, so that their registers arrive with the far ones, and delay cells at the port,
-ahead of a root clkbuf_16 where the lines need one, set the domain's mean.
+Every clock is built the same way:
 
-The placer puts a clock gate by its enable logic, up to 600 um from its registers. The clock stage
-moves every gate to the centroid of its registers before the taps are formed.
+- The registers of each clock gate are grouped by place, up to eight that share a 120 um leaf
+  square, and each group gets a gate of its own (sdlclkp_4) at the group's centroid. The clones
+  share the gate's enable (GATE) and test enable (SCE) nets and are named after it
+  (``u_gate_clone_N``). A gate whose registers form one such group is only moved to their
+  centroid.
+- Leaves (clkbuf_16) take up to 16 free registers from a 120 um square. Taps (clkbuf_16) take up
+  to ten leaves or gates from a 400 um square and sit on the nearest trunk line.
+- Each line of the trunk starts at the clock port with its own clkbuf_16 and runs along a lane or
+  band where the registers lie. A line that starts elsewhere hangs on the line that passes there.
+  The repeaters (clkbuf_16) are placed once the taps are known. A span ends after 900 um, or
+  sooner where its wire and the tap and repeater inputs on it would pass 250 fF, counting
+  0.26 fF/um of trunk wire and 7.5 fF for each input.
+- Each SRAM clock pin has a clkbuf_16 beside it, driven by a feed tap (clkbuf_16) on the nearest
+  trunk line, so that the long feed wire does not load the trunk.
 
-Extraction makes the routed structure 0.3 to 0.4 ns later than the clock stage's estimate, and not
-evenly. The repair stage therefore works on the extracted wires of the detailed route at ss
-without derates. It takes balance delay cells out of branches whose registers come out at least
+Every register is thus a tap and a leaf or gate below the trunk. Taps that arrive early get delay
+cells at their input, so that their registers arrive with the far ones. The clock stage balances on
+the placement estimate plus 0.07 ns for each trunk repeater above the tap, which is what extraction
+adds to a stage (see "Stage delays"), and it balances to a mean 0.2 ns below the domain's target.
+Delay cells at the port, ahead of a root clkbuf_16 where the lines need one, make up the rest, so
+that the repair stage always has a root cell to take out.
+
+Extraction still moves the routed structure by a few tenths against the clock stage's estimate,
+and not evenly. The repair stage therefore works on the extracted wires of the detailed route at
+ss without derates. It takes balance delay cells out of branches whose registers come out at least
 0.15 ns later than the domain's mean, where the branch's earliest register stays above the
-domain's first percentile. Leaves whose registers arrive more than 0.55 ns before the 99th
-percentile get a delay cell at their input, and the root delay cells are added or taken out until
-the mean is at most 0.05 ns above its target and 0.08 ns below it.
+domain's first percentile. Leaves whose earliest register arrives more than 0.52 ns before the
+domain's latest register get a delay cell at their input, which bounds the skew, and the root
+delay cells are added or taken out until the mean is at most 0.05 ns above its target and
+0.08 ns below it.
 
-The sinks at placement in run signoff4 are:
+The clock stage of run clock_structure_3 (b9) prints:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 14 28 34
+   :widths: 12 14 22 12 10 14
+
+   * - clock
+     - gates
+     - clones (registers each)
+     - leaves
+     - taps
+     - repeaters
+   * - clk_core
+     - 343
+     - 1,235 (1 to 8, mean 4.6)
+     - 511
+     - 196
+     - 36
+   * - clk_pkt
+     - 32
+     - 235 (1 to 8, mean 4.9)
+     - 27
+     - 31
+     - 9
+   * - clk_cell
+     - 26
+     - 141 (4 to 8, mean 6.0)
+     - 20
+     - 18
+     - 3
+   * - clk_ring
+     - none
+     - none
+     - 31
+     - 5
+     - 3
+
+The registers at placement are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
 
    * - clock
      - registers
      - behind gates
-     - gates (registers each)
      - where
    * - clk_core
      - 12,438
      - 5,673
-     - 343: 224 of 7 or 8, 118 of 16 to 41, one of 317
-     - south lane 5,132 (x 0.25 to 5.8 mm), center band 5,489 (x 0.5 to 5.8 mm), north lane
-       1,806 (1,450 of them west of x 2.0 mm)
+     - south lane (x 0.25 to 5.8 mm), center band (x 0.5 to 5.8 mm), north lane (densest west of
+       x 2.0 mm and east of x 3.5 mm)
    * - clk_pkt
      - 1,450
      - 1,152
-     - 32 of 36 (packet FIFO words)
-     - north lane x 2.0 to 3.75 mm (1,279), north lane and center band east of x 5.0 mm (171)
+     - center band x 3.68 to 4.39 mm (1,137, the ingress FIFO's entries), north lane x 2.88 to
+       5.39 mm (269, pkt_rx, pkt_tx and the egress FIFO's read side), south lane x 3.85 to
+       4.11 mm (35)
    * - clk_cell
      - 1,067
      - 844
-     - 26 of 32 to 38 (cell FIFO words)
      - south lane, 822 west of x 0.75 mm, the rest to x 2.8 mm
    * - clk_ring
      - 360
      - none
-     -
      - west end, x 0.25 to 0.7 mm, all heights
 
 Registers sit almost only in the three lanes and bands: south lane (y 0 to 0.1 mm), center band
-(y 0.52 to 0.65 mm) and north lane (y 1.07 to 1.17 mm). Per 0.5 mm of length, a lane or band holds
-up to 740 clk_core registers and about 500 on average. The trunk lines follow them.
+(y 0.52 to 0.65 mm) and north lane (y 1.07 to 1.17 mm). The trunk lines follow them.
 
 Stage delays
 ------------
 
-The figures below are at ss_100C_1v60 without derates, from the kit's Liberty tables and from a
-test trunk timed on the placed design with the wire estimate of sky130A's maximum extraction rules
-(the flow's setting for setup work). The cells' input capacitances are 7.5 fF (clkbuf_16), 4.0 fF
-(sdlclkp_4) and 1.7 to 2.3 fF (register clock pins).
+The figures below are at ss_100C_1v60 without derates. The estimate comes from the kit's Liberty
+tables and the wire estimate of sky130A's maximum extraction rules (the flow's setting for setup
+work), and the extracted figures from the final layout of run clock_structure_3 (b9), all four
+domains together. The cells' input
+capacitances are 7.5 fF (clkbuf_16), 4.0 fF (sdlclkp_4) and 1.7 to 2.3 fF (register clock pins).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 38 14 18
+   :widths: 16 14 34 12 12 12
 
    * - stage
      - cell
      - load
-     - delay (ns)
-     - output slew (ns)
+     - estimate (ns)
+     - extracted (ns)
+     - output slew, extracted (ns)
    * - trunk repeater
      - clkbuf_16
-     - 900 um of met3 or met4 at double width and spacing, a few tap inputs
-     - 0.62
-     - 0.39
+     - up to 900 um of met3 or met4 at double width and spacing and its inputs, at most 250 fF
+     - 0.45 to 0.62
+     - 0.28 to 0.60
+     - up to 0.40
    * - tap
      - clkbuf_16
-     - up to 10 leaf or gate inputs within about 0.2 mm (0.12 pF)
-     - 0.47
-     - 0.25
-   * - gate on the trunk
-     - sdlclkp_4
-     - one to three leaf inputs (0.05 pF)
-     - 0.45
-     - 0.25
+     - up to 10 leaf or gate inputs within about 0.2 mm (60 to 120 fF)
+     - 0.30
+     - 0.22 to 0.42
+     - up to 0.29
    * - leaf
      - clkbuf_16
-     - up to 16 register clock pins (0.08 pF)
-     - 0.36
-     - 0.15
-   * - gate as a leaf
+     - up to 16 register clock pins (10 to 80 fF)
+     - 0.25
+     - 0.22 to 0.38
+     - up to 0.16
+   * - gate
      - sdlclkp_4
-     - 7 or 8 register clock pins (0.03 pF)
-     - 0.43
-     - 0.17
+     - up to 8 register clock pins (5 to 45 fF)
+     - 0.40
+     - 0.27 to 0.52
+     - up to 0.31
 
-The test trunk gave 0.55 ns and 0.32 ns of slew per stage at a span of 750 um, and 0.68 ns and
-0.43 ns at 1,000 um. Without the wider rule the same spans cost 0.61 and 0.73 ns with 0.37 and
-0.48 ns of slew. A trunk thus costs about 0.7 ns per mm at ss, since a clkbuf_16 there adds about
-1 ns per pF and met3 and met4 carry about 0.25 fF per um. This is more than the first estimate of
-0.3 to 0.56 ns per mm, which left out the slew that each stage passes on. Longer spans save little
-per mm and break the slew limit, so we keep the span at 900 um.
+A trunk costs about 0.7 ns per mm at ss, since a clkbuf_16 there adds about 1 ns per pF and met3
+and met4 carry about 0.25 fF per um. Each extracted trunk stage comes out about 0.07 ns slower than
+its estimate (release-1.0), and the clock stage counts that in. The test trunk of the first plan
+gave 0.55 ns and 0.32 ns of slew per stage at a span of 750 um, and 0.68 ns and 0.43 ns at
+1,000 um, so spans stay at 900 um at most.
 
 Slew
 ----
 
 The 0.5 ns data-path limit of clk_core counts for its tree nets in sign-off's electrical check.
 We hold every trunk and tap net to 0.40 ns at ss, which leaves 0.1 ns for routing detours and
-extraction, and this sets the 900 um span. Register clock pins must be under 150 ps at typical,
-which is about 0.22 ns at ss. A clkbuf_16 leaf stays there up to about 0.1 pF, so leaves take at
-most 16 registers, and a gate drives its registers directly only up to eight. The same rules hold
-in the other domains, although their tree nets are only under the design's 1.5 ns.
+extraction, and this sets the 250 fF limit of a span. The release-1.0 spans of 900 um carried 9
+to 16 taps and 250 to 300 fF and reached 0.46 ns. Register clock pins must be under 150 ps at
+typical, which is about 0.22 ns at ss. A clkbuf_16 leaf stays there up to about 0.1 pF, so leaves
+take at most 16 registers, and a gate drives its registers directly only up to eight. The same
+rules hold in the other domains, although their tree nets are only under the design's 1.5 ns.
 
 Routing rule
 ------------
@@ -658,129 +704,120 @@ Routing rule
 Trunk nets route on met3 and met4 at twice the width and twice the spacing of the layers
 (create_ndr and assign_ndr in the clock stage). The double spacing takes about a tenth off each
 stage. The double width halves the resistance of the longest wires and keeps them within the
-current limits. Tap, branch and leaf nets use the default rule on met3 and met4, since they are
+current limits. Tap, leaf and gate nets use the default rule on met3 and met4, since they are
 short and many, and the wider rule on them added congestion in the lanes at global route. Note
-that the router drops the rule on a few trunk nets where the lanes are full. Each extracted trunk
-stage comes out about 0.07 ns slower than its estimate, which does not model the double width.
-Double spacing alone was tried in run clock_structure_2 (a3 onwards).
+that the router drops the rule on a few trunk nets where the lanes are full. Double spacing alone
+was tried in run clock_structure_2 (a3 onwards).
 
 Budget
 ------
 
-Each domain's longest branch, with the stages above:
+The latest register of clk_core and clk_pkt, with the extracted stages of run
+clock_structure_3 (b9) at ss:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 17 17 18 18
+   :widths: 40 30 30
 
    * - stage (ns at ss)
      - clk_core
      - clk_pkt
-     - clk_cell
-     - clk_ring
-   * - longest trunk path
-     - 3.5 mm
-     - 2.9 mm
-     - 1.5 mm
-     - 1.1 mm
-   * - port wire to the root
-     - 0.05
-     - 0.05
-     - 0.05
-     - 0.05
-   * - root and trunk repeaters
-     - 4 x 0.62 = 2.48
-     - 4 x 0.62 = 2.48
-     - 2 x 0.62 = 1.24
-     - 2 x 0.62 = 1.24
-   * - tap, or gate on the trunk
-     - 0.47
-     - 0.45
-     - 0.47
-     - 0.47
-   * - leaf
-     - 0.36
-     - 0.36
-     - 0.36
-     - 0.36
-   * - longest branch
-     - 3.36
-     - 3.34
-     - 2.12
-     - 2.12
-   * - delay cells at the root
-     - 0.14
+   * - trunk path
+     - north lane east, 5 repeaters
+     - center band east, 2 repeaters
+   * - port and trunk repeaters
+     - 2.88
+     - 1.17
+   * - delay cells
      - none
-     - 0.88
-     - 0.88
-   * - mean target
-     - 3.5
-     - 3.0
-     - 3.0
-     - 3.0
+     - 1.22
+   * - tap
+     - 0.39
+     - 0.31
+   * - gate
+     - 0.47
+     - 0.44
+   * - latest register
+     - 3.74
+     - 3.14
+   * - mean (target)
+     - 3.466 (3.5)
+     - 3.019 (3.0)
+   * - skew at ss
+     - 0.539
+     - 0.260
 
-The nearest branches of clk_core are 2 ns shorter than the longest, and they are filled by delay
-cells at their taps. clk_pkt has no such room. Its far end is 0.34 ns over the 3.0 ns target, so
-its near taps are padded only up to the target and not to the far end, which leaves the mean
-near 3.0 ns and the spread near 0.5 ns, within the 0.6 ns bound (see below).
+clk_cell (mean 3.020 ns, skew 0.251 ns) and clk_ring (2.920 ns, 0.137 ns) have short trunks and
+take most of their latency in root delay cells.
+
+Every register is two stages below the trunk, so the spread within a domain comes from the
+trunk and from the wires inside a tap, which spread its registers by up to 0.27 ns. The latest
+branches of clk_core are the gated registers of the north lane east, five repeaters from the
+port. Two lines share the north lane east, each with its own way up (through the channel between
+P1 and P2 and between P3 and T), so that neither carries the taps of the whole lane and runs
+short spans all the way. The clock stage pads the nearer taps to within 0.45 ns of the latest on
+its estimate, so the mean of clk_core follows its latest branch and lands about 0.3 ns below it.
+Both the 3.5 ns mean and the 0.6 ns skew can be met when the latest register arrives no more than
+about 0.4 ns after the mean. The margin is thin: clk_core has no root cell for the repair stage to
+take out, and the mean can rise only about 0.07 ns before it leaves the repair stage's band.
+clk_pkt reaches its registers in about 2 ns before delay cells, which leaves it about 0.7 ns of
+room.
 
 clk_core
 --------
 
-The root is at the port, 3.006 mm along the south edge. The trunk has four lines:
+The root is at the port, 3.006 mm along the south edge. The trunk has these lines:
 
-- South lane, west to x 0.5 mm and east to x 5.7 mm, at y 0.05 mm.
-- Center band, up from the root along x 3.0 mm through the logic east of C1, then west to x 0.7 mm
-  and east to x 5.75 mm at y 0.585 mm.
+- South lane, west to x 0.4 mm and east to x 5.75 mm, at y 0.05 mm.
+- Center band, up from the root along x 3.006 mm through the logic east of C1, then west to
+  x 0.7 mm and east to x 5.75 mm at y 0.585 mm.
 - North lane west, up from the center line at x 2.0 mm through the open west end of the north row,
-  then west to x 0.6 mm and east to x 2.8 mm at y 1.12 mm.
-- North lane east, up from the center line through the channel between P1 and P2 (x 3.614 mm),
-  then along the north lane from x 2.8 to 5.8 mm. It serves about 200 registers.
-
-Leaves are formed by place from the registers that share a 120 um square, up to 16 each, and taps
-from the leaves and small gates that share a 400 um square, up to 10 each, placed on the line
-nearest their leaves. A larger gate's registers lie sparse, since the FIFO words are placed by bit
-over 0.6 to 1.3 mm, so its leaves take 250 um squares and its branch buffers up to six leaves
-each. The clock stage of the first build gave clk_core 26 repeaters, 1,218 leaves and 116 taps,
-gate taps and gates on the trunk. The latest branches are the gate clusters of the FIFOs (the core
-side of the packet egress FIFO, 30 gates at x 5.65 mm in the center band, and the cell egress
-FIFO in the south lane).
+  then west to x 0.6 mm and east to x 2.75 mm at y 1.12 mm.
+- North lane middle, up from the center line through the channel between P1 and P2 (x 3.614 mm),
+  then west to x 2.75 mm and east to x 4.73 mm.
+- North lane east, along the center line to the channel between P3 and T (x 5.102 mm), up
+  through it, then west to x 4.73 mm and east to x 5.75 mm.
 
 SRAM clock feeds
 ----------------
 
-Each SRAM clock pin gets its own clkbuf_16 beside the pin, fed from the trunk net that passes
-nearest and arrives at least 0.7 ns ahead of the pin's plan, and delay cells between the two set
-the pin to the register mean less 0.5 ns. The north macros take their feed from the center line,
-which runs along their port 0 side, and the south macros from the south line. A feed is thus one
-stage below the trunk, one stage shorter than the registers. The trim of the delay cells is
-redone after the last detailed route on the extraction of the final routing, since the feed wires
-are long enough for a reroute to move them by a few tenths, and the 0.7 ns lead leaves it delay
-cells to take out.
+Each SRAM clock pin gets its own clkbuf_16 beside the pin, driven through a feed tap on the trunk
+line nearest the pin. The feed hangs on a trunk net that arrives at least 1.0 ns ahead of the pin's
+plan, and delay cells between the feed tap and the pin's buffer set the pin to the register mean
+less 0.5 ns. The north macros take their feed from the center line, which runs along their port 0
+side, and the south macros from the south line. The trim of the delay cells is redone after the
+last detailed route on the extraction of the final routing, since the feed wires are long enough
+for a reroute to move them by a few tenths, and the lead leaves it delay cells to take out.
 
 Clock gates
 -----------
 
-All gates are sized to sdlclkp_4 in the clock stage. A FIFO word's gate drives 32 to 41
-registers that the placement spreads over 0.6 to 1.3 mm, so it drives branch buffers beside it,
-one for every six leaves of a 400 um square, and its registers are three stages below the trunk.
-The small gates of clk_core (7 or 8 registers within one leaf square) take the place of a leaf
-under a tap. The extra stage of the larger gates is met by the gate taps' place one repeater
-earlier on the trunk, and what remains by delay cells at the free taps, so the builder's coarse
-balance of gated branches is not needed. Note that the gated branches still set the latest
-latency of clk_core (runs clock_structure and clock_structure_2).
+All gates are sdlclkp_4 after the clock stage. A FIFO word's gate drives 32 to 41 registers that
+the placement spreads by bit over 0.6 to 1.3 mm, and the stage gate of the extractor
+(u_extractor.u_stage_gate) drives 317 registers over the south lane, the center band and the
+north lane. Driven from one gate, such registers needed a branch stage that free registers do not
+have, and their long branch nets set the latest registers of clk_core and clk_pkt and most of the
+slew misses of release-1.0. Each gate is therefore cloned by place, as above, and every clone
+takes a leaf's place under a tap. The clones add about 27,000 um2 of cell area. The enable
+of a word gate now reaches its clones over the word's spread, a full-cycle path that the repair
+stages buffer.
+
+Equivalence of the final netlist with the clones to the synthesized one is part of sign-off, and
+the gate-level runs, the scan shift simulation and the four-state run pass on it (run
+clock_structure_3 and the release run).
 
 clk_pkt
 -------
 
-clk_pkt took 4.03 ns in signoff4. Its 32 FIFO gates lie 1.1 to 2.8 mm west of the port, and the
-tree builder put each gate behind seven buffers and then built four more levels behind each gate
-for its 36 registers (0.32 ns for the gate and 1.62 ns behind it on the latest branch). Gated
-branches of the builder do not share their depth with the free ones, so the free registers were
-delayed to the gated branches' 4 ns as well. In the new structure the trunk runs from the port
-west along the north lane to x 1.9 mm, with the gates on it and a tap every few hundred microns
-for the free registers. A second line runs east from the port along the north lane and down the
-channel between P3 and T to the 171 registers east of x 5.0 mm.
+The MAC pins and clk_pkt sit over P0 and P1, with clk_pkt at the channel between them (x 2.87 mm).
+Most of its registers are the ingress FIFO's entries, which the placement puts between pkt_rx and
+the matcher, and the read side of the egress FIFO, which lies with pkt_tx. The trunk starts at the
+port with five lines: west and east along the north lane, and down through the channel to the
+center band, west and east, and on to the south lane east of C1. No register is more than three
+repeaters from the port. In release-1.0 the port sat in the middle of the east third, 2.9 mm of trunk from the
+farthest registers, which at 0.7 ns per mm could not meet 3.0 ns with a tap and a gate below it
+(3.263 ns in release-1.0).
+
 
 clk_cell and clk_ring
 ---------------------

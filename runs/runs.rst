@@ -328,3 +328,43 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - 0 after repair (router)
      - 3,519,842 um2, 52%
      - sram_reads.rst
+   * - clock_structure_3 b3
+     - working tree on 3df794c
+     - final, then slack, electrical, clocks, equiv and antenna of the sign-off
+     - +0.096
+     - 0
+     - +0.087
+     - none
+     - clean
+     - electrical: 35 slew pins at ss on SRAM feeds and one reset trunk
+     - clock_structure_3.rst
+   * - clock_structure_3 b5
+     - working tree on 80b62c0
+     - final
+     - -0.761
+     - -7.505
+     - +0.066
+     - none
+     - clean
+     - clk_core skew 0.620
+     - clock_structure_3.rst
+   * - clock_structure_3 b9
+     - working tree on 80b62c0, as 31a9521
+     - final, then slack, electrical, clocks, equiv, antenna and routing of the sign-off
+     - +0.154
+     - 0
+     - +0.096
+     - none
+     - clean
+     - electrical: 4 slew pins at ss on the scan_en tree
+     - clock_structure_3.rst
+   * - clock_structure_3 b10
+     - working tree on 31a9521
+     - repair stage and final on b9's routed layout, then slack and electrical of the sign-off
+     - +0.176 (every mode and corner)
+     - 0
+     - +0.102
+     - none
+     - clean
+     - electrical clean
+     - clock_structure_3.rst

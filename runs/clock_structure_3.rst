@@ -1,0 +1,181 @@
+clock_structure_3: cloned gates, spans ended by load and the packet clock at its registers
+=========================================================================================
+
+These runs change the causes that run clock_structure_2 left: large clock gates spanning the
+strip, clk_pkt entering 2.9 mm of trunk away from its registers, trunk spans loaded with 9 to 16
+taps, and an SRAM read captured far from its pins. Each is `make final` in a build of its own
+from synthesis (BUNDLES 16, four threads), then `make check-clock-tree` on the final layout and,
+where named, `signoff run signoff/amux.toml --only slack,electrical,clocks,equiv,antenna` with its
+own output folder. Latencies are at ss without derates, from the final SPEF.
+
+Causes in release-1.0
+---------------------
+
+- u_extractor.u_stage_gate clocks 317 registers over the south lane, the center band and the
+  north lane, and each FIFO word gate 32 to 41 registers spread by bit over 0.6 to 1.3 mm. Their
+  branch stage and long branch nets set the latest registers of clk_core (4.15 ns) and clk_pkt,
+  and 53 of the 57 slew misses.
+- The clk_pkt port sat at x 4.84 mm, while 1,279 of its 1,450 registers lay at x 2.0 to 3.75 mm.
+- clk_core trunk spans carried 9 to 16 taps and 250 to 300 fF (clk_core_trunk_8: 0.76 ns with
+  0.46 ns of slew), and every extracted stage came out about 0.07 ns later than its estimate, which
+  the clock stage did not count.
+- The worst setup path of release-1.0 (+0.110 ns) was the read of u_pool.g_ram[3] port 1 through
+  13 buffers (runs sram_reads and reset_tree cover the reads and the resets).
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - run
+     - change
+   * - b1
+     - Gates cloned by place (up to eight registers in one 120 um square), trunk spans ended at
+       230 fF, MAC pins over P1 and P2 with clk_pkt at their channel, and the ingress FIFO's
+       entries held in the north lane under the pins. Stopped at global route: 14% of the die
+       over capacity, up to 649% in the channel between P1 and P2, where the entries' reads to the
+       matcher crossed the row.
+   * - b2
+     - MAC pins over P0 and P1 with clk_pkt at their channel (x 2.87 mm), entries left to the
+       placer, spans at 250 fF with 0.25 fF/um. Routed clean, but the clock stage balanced on
+       the placement estimate, so every domain came out late.
+   * - b3
+     - The clock stage adds 0.07 ns per trunk repeater above a tap to its estimate, the north
+       lane east gets a second line up the channel between P3 and T, clk_pkt gets lines into
+       the center band and the south lane, and the reset trees of run reset_tree are in.
+   * - b4
+     - SRAM feeds driven by a feed tap on the trunk line, since the feed wires loaded the south
+       trunk net to 422 fF, and the taps balanced 0.2 ns below the target. A clkbuf_2 root cell
+       then drove clk_core's lines directly. Not routed further.
+   * - b5
+     - b4 with the root clkbuf_16 only where more than 0.3 ns is missing, as in b3, the reset
+       span at 500 um, and the SRAM read capture cells placed at their pins (run sram_reads).
+   * - b6
+     - b5 with the early leaves held back against the latest register rather than the 99th
+       percentile, and each reset synchronizer tied high by a conb_1 of its own.
+   * - b7
+     - b6 with the matcher held in the center band between P0 and P2. Stopped at placement:
+       -3.62 ns on the configuration bus's reads of the matcher's port table, which cfg_bus at
+       x 1.24 mm reached over 2 mm each way.
+   * - b8
+     - b7 with cfg_bus held in the center band west of P0 as well. Stopped at placement: -3.18 ns
+       and -260 ns TNS in bundle_mux.
+   * - b9
+     - b6 with cfg_bus held in the center band within 400 um of P0's west edge and the matcher
+       left to the placer. This is the flow of release 1.1 up to the repair stage.
+   * - b10
+     - b9 with the scan_en and scan_mode trees repaired in the repair stage with the ports' case
+       analysis counted, after sign-off found four pins of the scan_en tree at up to 1.73 ns
+       against 1.5 in b9.
+
+Results
+-------
+
+Mean register latency at ss in ns with the skew in brackets, from `make check-clock-tree` on the
+final layout (b2 to b9), then the final setup and hold slack of the flow's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core (3.5)
+     - clk_cell (3.0)
+     - clk_pkt (3.0)
+     - clk_ring (3.0)
+     - setup
+     - hold
+   * - release-1.0
+     - 3.748 (0.714)
+     - 3.040 (0.331)
+     - 3.263 (0.586)
+     - 2.958 (0.121)
+     - +0.110
+     - +0.053
+   * - b2
+     - 3.747 (0.676)
+     - 3.041 (0.296)
+     - 3.229 (0.503)
+     - 2.938 (0.209)
+     - not read
+     - not read
+   * - b3
+     - 3.494 (0.595)
+     - 2.962 (0.278)
+     - 3.119 (0.437)
+     - 2.989 (0.179)
+     - +0.096
+     - +0.087
+   * - b5
+     - 3.482 (0.620)
+     - 2.986 (0.255)
+     - 3.017 (0.286)
+     - 2.958 (0.202)
+     - -0.761
+     - +0.066
+   * - b6
+     - 3.491 (0.607)
+     - 3.040 (0.237)
+     - 2.967 (0.364)
+     - 2.946 (0.167)
+     - -1.232
+     - +0.052
+   * - b9
+     - 3.466 (0.539)
+     - 3.020 (0.251)
+     - 3.019 (0.260)
+     - 2.920 (0.137)
+     - +0.154
+     - +0.096
+
+The b6 figures are the repair stage's own reading of its last extraction, since the check was not
+run on that layout. b4 was not routed past the clock stage's reading, where its root clkbuf_2
+drove clk_core's seven lines. b1, b7 and b8 stopped at placement or global route.
+
+In b9 sign-off (`--only slack,electrical,clocks,equiv,antenna,routing`) passed slack on every mode
+and corner, equivalence with the clones and antennas, and found electrical open on four pins of
+the scan_en tree:
+
+::
+
+   OPEN  electrical   17 of 19 items passed, 275 s
+           fail slew/func/ss_100C_1v60: 4 pins over; worst rebuffer1007/A 1.728 ns (at most 1.5)
+   PASS  slack        45 of 45 items passed, 276 s
+
+The net (577 fF) is a detour of the scan_en tree in the north lane, which the clock gate clones
+made larger. The flow holds scan_en and scan_mode constant by case analysis in both modes, so no
+repair after the clock stage saw its slew. b10 lifts that case analysis in the repair stage while
+the limits of the two trees are repaired (3 slew misses found, 33 buffers in 13 nets, 13 cells
+sized up) and routes the repairs. On b10 the sign-off found no electrical miss and passed slack
+on every mode and corner (setup +0.176 ns, hold +0.102 ns):
+
+::
+
+   FAIL  electrical   19 of 20 items passed, 262 s
+           fail pending/slew/*: nothing fails under the pending row amux:electrical:slew/*: remove the row
+   PASS  slack        45 of 45 items passed, 262 s
+
+The pending rows of release-1.0 were removed with it. b10 is the flow of release 1.1.
+
+The stage delays of b9 (all domains, extracted at ss) are 0.28 to 0.60 ns for the trunk
+repeaters, 0.22 to 0.42 ns for taps, 0.22 to 0.38 ns for leaves and 0.27 to 0.52 ns for gates,
+with output slews up to 0.40, 0.29, 0.16 and 0.31 ns. The clones add about 27,000 um2 of cell
+area.
+
+Layout changes and what they cost
+---------------------------------
+
+Moving the MAC pins changed the placement of the whole east half, and the placement then decided
+the worst setup path of each attempt. The matcher's port table reads from cfg_bus missed by up to
+3.6 ns at placement (b5 to b8), and b6 missed in bundle_mux by 1.23 ns at the end. The detailed
+route of b5 took 771 s against 90 s in b3, with the read capture cells newly fixed beside the
+macros, and b9 routed in 57 s. Each attempt is repeatable. The build of commit 31a9521 gave the same
+final DEF as b9, byte for byte.
+
+What was not checked
+--------------------
+
+- The clock slew check prints only, because the constraints set no clock-path slew limit (see
+  "Design review", "Clock budget review").
+- The whole sign-off ran on the release run alone.
