@@ -153,12 +153,13 @@ proc pin_side {bterm} {
 }
 set s_span [list [lindex [dict get $row_boxes south] 0 0] [lindex [dict get $row_boxes south] 1 1]]
 set c_span [list [lindex [dict get $row_boxes south] 2 0] [lindex [dict get $row_boxes south] 3 1]]
+set p_span [list [lindex [dict get $row_boxes north] 0 0] [lindex [dict get $row_boxes north] 1 1]]
 set rules [list \
   {cell_in_* cell_out_ready} bottom $s_span \
   {cell_out_valid cell_out_soc cell_out_conn* cell_out_data*} bottom $c_span \
   clk_cell bottom [list [lindex $s_span 0] [lindex $c_span 0]] \
   clk_core bottom [list [lindex $c_span 1] [expr {[lindex $c_span 1] + 200}]] \
-  {pkt_* clk_pkt} top [list [expr {$die_width * 2 / 3 - 1}] $die_width] \
+  {pkt_* clk_pkt} top $p_span \
   {ring_in_* clk_ring rst_* scan_in* scan_en scan_mode} left {} \
   {ring_out_* scan_out*} right {}]
 set misplaced {}
