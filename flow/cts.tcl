@@ -76,6 +76,12 @@ set leaf_size 16
 set tap_square 400.0
 set tap_size 10
 set leaf_gate_size 8
+
+# A gate's group is also split in two, across its longer side, while its estimated load passes
+# gate_load_limit, counting 0.25 fF per um of the group's half perimeter and 2 fF per register.
+# sdlclkp_4 keeps its register pins under 150 ps at typical up to about 47 fF, and a group of
+# eight spread over its square reached 165 ps in the first release run of 1.1.
+set gate_load_limit 42.0
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 
@@ -146,6 +152,26 @@ proc group_by_place {items square limit} {
     }
   }
   return $groups
+}
+
+proc split_heavy {groups} {
+  set result {}
+  foreach group $groups {
+    set xs [lmap item $group { lindex $item 0 }]
+    set ys [lmap item $group { lindex $item 1 }]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+    set load [expr {0.25 * ($width + $height) + 2.0 * [llength $group]}]
+    if {$load <= $::gate_load_limit || [llength $group] < 2} {
+      lappend result $group
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index $axis $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend result {*}[split_heavy [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]]
+  }
+  return $result
 }
 
 proc centroid {group} {
@@ -463,8 +489,8 @@ dict for {clock lines} $trunk_lines {
     incr gate_count
     set enable [[$inst findITerm GATE] getNet]
     set test_enable [[$inst findITerm SCE] getNet]
-    set groups [group_by_place [lmap load $gated { list {*}[term_xy $load] $load }] \
-      $leaf_square $leaf_gate_size]
+    set groups [split_heavy [group_by_place [lmap load $gated { list {*}[term_xy $load] $load }] \
+      $leaf_square $leaf_gate_size]]
     set index 0
     foreach group $groups {
       set pins [lmap item $group { lindex $item 2 }]
