@@ -537,7 +537,9 @@ and "Clock budget review").
 Every clock is built the same way:
 
 - The registers of each clock gate are grouped by place, up to eight that share a 120 um leaf
-  square, and each group gets a gate of its own (sdlclkp_4) at the group's centroid. The clones
+  square, and a group is halved across its longer side while its estimated load (0.25 fF per um
+  of its half perimeter and 2 fF per register) passes 42 fF. Each group gets a gate of its own
+  (sdlclkp_4) at the group's centroid. The clones
   share the gate's enable (GATE) and test enable (SCE) nets and are named after it
   (``u_gate_clone_N``). A gate whose registers form one such group is only moved to their
   centroid.
@@ -567,7 +569,7 @@ domain's latest register get a delay cell at their input, which bounds the skew,
 delay cells are added or taken out until the mean is at most 0.05 ns above its target and
 0.08 ns below it.
 
-The clock stage of run clock_structure_3 (b9) prints:
+The clock stage of run clock_structure_3 (b11), the flow of release 1.1, prints:
 
 .. list-table::
    :header-rows: 1
@@ -581,19 +583,19 @@ The clock stage of run clock_structure_3 (b9) prints:
      - repeaters
    * - clk_core
      - 343
-     - 1,235 (1 to 8, mean 4.6)
+     - 1,320 (1 to 8, mean 4.3)
      - 511
-     - 196
+     - 204
      - 36
    * - clk_pkt
      - 32
-     - 235 (1 to 8, mean 4.9)
+     - 239 (1 to 8, mean 4.8)
      - 27
      - 31
      - 9
    * - clk_cell
      - 26
-     - 141 (4 to 8, mean 6.0)
+     - 144 (3 to 8, mean 5.9)
      - 20
      - 18
      - 3
@@ -642,7 +644,7 @@ Stage delays
 
 The figures below are at ss_100C_1v60 without derates. The estimate comes from the kit's Liberty
 tables and the wire estimate of sky130A's maximum extraction rules (the flow's setting for setup
-work), and the extracted figures from the final layout of run clock_structure_3 (b9), all four
+work), and the extracted figures from the final layout of run clock_structure_3 (b11), all four
 domains together. The cells' input
 capacitances are 7.5 fF (clkbuf_16), 4.0 fF (sdlclkp_4) and 1.7 to 2.3 fF (register clock pins).
 
@@ -660,7 +662,7 @@ capacitances are 7.5 fF (clkbuf_16), 4.0 fF (sdlclkp_4) and 1.7 to 2.3 fF (regis
      - clkbuf_16
      - up to 900 um of met3 or met4 at double width and spacing and its inputs, at most 250 fF
      - 0.45 to 0.62
-     - 0.28 to 0.60
+     - 0.28 to 0.59
      - up to 0.40
    * - tap
      - clkbuf_16
@@ -676,10 +678,10 @@ capacitances are 7.5 fF (clkbuf_16), 4.0 fF (sdlclkp_4) and 1.7 to 2.3 fF (regis
      - up to 0.16
    * - gate
      - sdlclkp_4
-     - up to 8 register clock pins (5 to 45 fF)
+     - up to 8 register clock pins (5 to 42 fF)
      - 0.40
-     - 0.27 to 0.52
-     - up to 0.31
+     - 0.28 to 0.48
+     - up to 0.25
 
 A trunk costs about 0.7 ns per mm at ss, since a clkbuf_16 there adds about 1 ns per pF and met3
 and met4 carry about 0.25 fF per um. Each extracted trunk stage comes out about 0.07 ns slower than
@@ -712,48 +714,58 @@ was tried in run clock_structure_2 (a3 onwards).
 Budget
 ------
 
-The latest register of clk_core and clk_pkt, with the extracted stages of run
-clock_structure_3 (b9) at ss:
+The latest registers of clk_core and clk_pkt, with the extracted stages of run
+clock_structure_3 (b11) at ss. The longest trunk path of clk_core, the north lane east, is
+given too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - stage (ns at ss)
-     - clk_core
-     - clk_pkt
-   * - trunk path
-     - north lane east, 5 repeaters
-     - center band east, 2 repeaters
-   * - port and trunk repeaters
-     - 2.88
-     - 1.17
+     - clk_core, latest
+     - clk_core, north lane east
+     - clk_pkt, latest
+   * - trunk repeaters
+     - 4
+     - 5
+     - 3
+   * - port and trunk
+     - 2.31
+     - 2.86
+     - 1.68
    * - delay cells
+     - 0.64
      - none
-     - 1.22
+     - 0.80
    * - tap
-     - 0.39
-     - 0.31
-   * - gate
-     - 0.47
-     - 0.44
-   * - latest register
-     - 3.74
-     - 3.14
-   * - mean (target)
-     - 3.466 (3.5)
-     - 3.019 (3.0)
-   * - skew at ss
-     - 0.539
-     - 0.260
+     - 0.32
+     - 0.43
+     - 0.28
+   * - leaf or gate
+     - gate 0.44
+     - leaf 0.34
+     - gate 0.40
+   * - register
+     - 3.70
+     - 3.63
+     - 3.16
+   * - domain mean (target)
+     - 3.475 (3.5)
+     -
+     - 3.022 (3.0)
+   * - domain skew at ss
+     - 0.481
+     -
+     - 0.298
 
-clk_cell (mean 3.020 ns, skew 0.251 ns) and clk_ring (2.920 ns, 0.137 ns) have short trunks and
+clk_cell (mean 3.065 ns, skew 0.218 ns) and clk_ring (3.049 ns, 0.131 ns) have short trunks and
 take most of their latency in root delay cells.
 
 Every register is two stages below the trunk, so the spread within a domain comes from the
-trunk and from the wires inside a tap, which spread its registers by up to 0.27 ns. The latest
-branches of clk_core are the gated registers of the north lane east, five repeaters from the
-port. Two lines share the north lane east, each with its own way up (through the channel between
+trunk and from the wires inside a tap, which spread its registers by up to 0.27 ns. The longest
+trunk path of clk_core is the north lane east, five repeaters from the port, and the latest
+registers sit on it or on taps padded up to it. Two lines share the north lane east, each with its own way up (through the channel between
 P1 and P2 and between P3 and T), so that neither carries the taps of the whole lane and runs
 short spans all the way. The clock stage pads the nearer taps to within 0.45 ns of the latest on
 its estimate, so the mean of clk_core follows its latest branch and lands about 0.3 ns below it.
@@ -798,7 +810,7 @@ the placement spreads by bit over 0.6 to 1.3 mm, and the stage gate of the extra
 north lane. Driven from one gate, such registers needed a branch stage that free registers do not
 have, and their long branch nets set the latest registers of clk_core and clk_pkt and most of the
 slew misses of release-1.0. Each gate is therefore cloned by place, as above, and every clone
-takes a leaf's place under a tap. The clones add about 27,000 um2 of cell area. The enable
+takes a leaf's place under a tap. The clones add about 29,000 um2 of cell area. The enable
 of a word gate now reaches its clones over the word's spread, a full-cycle path that the repair
 stages buffer.
 

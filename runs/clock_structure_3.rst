@@ -69,12 +69,17 @@ Attempts
      - b9 with the scan_en and scan_mode trees repaired in the repair stage with the ports' case
        analysis counted, after sign-off found four pins of the scan_en tree at up to 1.73 ns
        against 1.5 in b9.
+   * - b11
+     - b10 with a gate's register group halved across its longer side while its estimated load
+       passes 42 fF, after the first release run (release-1.1a, commit b898979) failed the
+       sign-off's clock check on eight register clock pins at 165 ps against 150 ps at typical,
+       all under u_packer.g_conn[45].u_gate.u_gate.
 
 Results
 -------
 
 Mean register latency at ss in ns with the skew in brackets, from `make check-clock-tree` on the
-final layout (b2 to b9), then the final setup and hold slack of the flow's own report.
+final layout, then the final setup and hold slack of the flow's own report.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +133,13 @@ final layout (b2 to b9), then the final setup and hold slack of the flow's own r
      - 2.920 (0.137)
      - +0.154
      - +0.096
+   * - b11
+     - 3.475 (0.481)
+     - 3.065 (0.218)
+     - 3.022 (0.298)
+     - 3.049 (0.131)
+     - +0.906
+     - +0.085
 
 The b6 figures are the repair stage's own reading of its last extraction, since the check was not
 run on that layout. b4 was not routed past the clock stage's reading, where its root clkbuf_2
@@ -156,11 +168,26 @@ on every mode and corner (setup +0.176 ns, hold +0.102 ns):
            fail pending/slew/*: nothing fails under the pending row amux:electrical:slew/*: remove the row
    PASS  slack        45 of 45 items passed, 262 s
 
-The pending rows of release-1.0 were removed with it. b10 is the flow of release 1.1.
+The pending rows of release-1.0 were removed with it.
 
-The stage delays of b9 (all domains, extracted at ss) are 0.28 to 0.60 ns for the trunk
-repeaters, 0.22 to 0.42 ns for taps, 0.22 to 0.38 ns for leaves and 0.27 to 0.52 ns for gates,
-with output slews up to 0.40, 0.29, 0.16 and 0.31 ns. The clones add about 27,000 um2 of cell
+b10 went into the first release run, release-1.1a (commit b898979, `make signoff` from a clean
+checkout). It reproduced b10's final DEF byte for byte, and the sign-off passed every check up to
+the clocks check, which failed:
+
+::
+
+   FAIL  clocks       26 of 28 items passed, 492 s
+           fail slew/func/tt_025C_1v80: 165.02 ps (at most 150), u_packer.g_conn[45].armed$_DFF_PP0_/CLK; 8 of 15315 pins over
+
+The eight registers of that gate were one group of its 120 um square and spread over it, about
+75 fF, where sdlclkp_4 keeps 150 ps at typical up to about 47 fF. b11 splits such groups. On b11
+the sign-off passed clocks 28 of 28, electrical 19 of 19 and slack 45 of 45 (setup +0.936 ns,
+hold +0.082 ns), and the worst register clock pin at typical came to 0.143 ns on the flow's own
+extraction. b11 is the flow of release 1.1.
+
+The stage delays of b11 (all domains, extracted at ss) are 0.28 to 0.59 ns for the trunk
+repeaters, 0.22 to 0.42 ns for taps, 0.22 to 0.38 ns for leaves and 0.28 to 0.48 ns for gates,
+with output slews up to 0.40, 0.29, 0.16 and 0.25 ns. The clones add about 29,000 um2 of cell
 area.
 
 Layout changes and what they cost

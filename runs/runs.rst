@@ -368,3 +368,23 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - electrical clean
      - clock_structure_3.rst
+   * - release-1.1a
+     - b898979
+     - whole sign-off from a clean checkout, stopped after the sign-off's clocks check failed
+     - +0.176 (every mode and corner)
+     - 0
+     - +0.102
+     - none
+     - clean (router)
+     - clocks: 8 register clock pins at 165 ps against 150 at tt
+     - clock_structure_3.rst
+   * - clock_structure_3 b11
+     - working tree on b898979, as cb128fd
+     - final, then slack, electrical and clocks of the sign-off
+     - +0.936 (every mode and corner)
+     - 0
+     - +0.082
+     - none
+     - clean
+     - 1,320 clk_core gates after cloning
+     - clock_structure_3.rst
