@@ -17,6 +17,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 VIEW_DIR := $(BUILD_DIR)/views
 SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEW_DIR)/$(SRAM).lef
+CELL_VIEW_LEF := $(VIEW_DIR)/sky130_fd_sc_hd_merged.lef
 SYNTH_DIR := $(BUILD_DIR)/synth
 STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR := $(BUILD_DIR)/logs
@@ -58,6 +59,12 @@ $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef Makefile
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# The layout reads a copy of the cell LEF in which the first SET_B port of sdfstp is an
+# obstruction, since its contact is missing from the kit's LEF (scripts/cell_lef.py).
+$(CELL_VIEW_LEF): $(CELL_LEF) scripts/cell_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_lef.py $< > $@
+
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
 
@@ -73,8 +80,8 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 # FLOORPLAN AND POWER GRID
 floorplan: $(BUILD_DIR)/pdn.odb
 
-$(STAMP_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS))
+$(STAMP_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v $(CELL_VIEW_LEF) FORCE
+	$(call stamp,$< $(CELL_VIEW_LEF) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	$(call timed,NETLIST=$(BUILD_DIR)/synth.v $(LAYOUT_STEP) flow/floorplan.tcl,floorplan)

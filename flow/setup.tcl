@@ -28,12 +28,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # VIEWS
-# The SRAM LEF and Liberty are run-time copies from the Makefile. The LEF has antenna gate
-# areas added on the inputs, and the Liberty drops its 0.04 ns slew limit on address and mask
-# pins.
+# The SRAM LEF and Liberty and the cell LEF are run-time copies from the Makefile. The SRAM LEF
+# has antenna gate areas added on the inputs, and its Liberty drops the 0.04 ns slew limit on
+# address and mask pins. The cell LEF turns the first SET_B port of sdfstp into an obstruction.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lef $build_dir/views/sky130_fd_sc_hd_merged.lef
 set sram_lef $build_dir/views/$sram_master.lef
 set sram_lib $build_dir/views/${sram_master}_TT_1p8V_25C.lib
 
