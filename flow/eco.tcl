@@ -187,42 +187,44 @@ global_route -start_incremental
 extract_parasitics -ext_model_file $rules_max -for_timing
 unset_timing_derate
 
-# Late branches
-for {set round 0} {$round < 4} {incr round} {
-  set removed 0
+# Late branches and early leaves
+proc trim_clocks {} {
+  global insertion_targets leaf_spread block
+  for {set round 0} {$round < 4} {incr round} {
+    set removed 0
+    dict for {clock target} $insertion_targets {
+      incr removed [trim_late_branches $clock]
+    }
+    puts "eco: $removed delay cells taken off late branches"
+    if {!$removed} break
+    extract_again
+  }
+  set held 0
   dict for {clock target} $insertion_targets {
-    incr removed [trim_late_branches $clock]
+    set drivers [dict create]
+    set arrivals {}
+    foreach row [register_arrivals $clock] {
+      lassign $row arrival inst pin_name
+      lappend arrivals $arrival
+      set driver [net_driver [[$inst findITerm $pin_name] getNet]]
+      if {$driver ne ""} { dict lappend drivers [$driver getName] $arrival }
+    }
+    set late [tcl::mathfunc::max {*}$arrivals]
+    dict for {name leaf_arrivals} $drivers {
+      set need [expr {$late - $leaf_spread - [tcl::mathfunc::min {*}$leaf_arrivals]}]
+      if {$need <= 0.02} continue
+      set driver [$block findInst $name]
+      set input [clock_input $driver]
+      if {$input eq ""} continue
+      lassign [$driver getLocation] x y
+      insert_delay [delay_cell $need] $input $x $y ${clock}_hold_back
+      incr held
+    }
   }
-  puts "eco: $removed delay cells taken off late branches"
-  if {!$removed} break
   extract_again
+  puts "eco: $held clock leaves held back"
 }
-
-# Early leaves
-set held 0
-dict for {clock target} $insertion_targets {
-  set drivers [dict create]
-  set arrivals {}
-  foreach row [register_arrivals $clock] {
-    lassign $row arrival inst pin_name
-    lappend arrivals $arrival
-    set driver [net_driver [[$inst findITerm $pin_name] getNet]]
-    if {$driver ne ""} { dict lappend drivers [$driver getName] $arrival }
-  }
-  set late [tcl::mathfunc::max {*}$arrivals]
-  dict for {name leaf_arrivals} $drivers {
-    set need [expr {$late - $leaf_spread - [tcl::mathfunc::min {*}$leaf_arrivals]}]
-    if {$need <= 0.02} continue
-    set driver [$block findInst $name]
-    set input [clock_input $driver]
-    if {$input eq ""} continue
-    lassign [$driver getLocation] x y
-    insert_delay [delay_cell $need] $input $x $y ${clock}_hold_back
-    incr held
-  }
-}
-extract_again
-puts "eco: $held clock leaves held back"
+trim_clocks
 
 # Root delay cells
 dict for {clock target} $insertion_targets {
@@ -374,6 +376,20 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$changed} break
 }
 puts "eco: $grown drivers sized up and $ties tie cells added for slew"
+
+# SECOND CLOCK TRIM
+# The repair rounds reroute some clock nets around their changes, which moved the latest
+# register of clk_core by 0.15 ns in run clock_structure_3 b12, so the late branches and early leaves
+# are trimmed again on the repaired layout.
+global_route -start_incremental
+extract_parasitics -ext_model_file $rules_max -for_timing
+unset_timing_derate
+trim_clocks
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+read_constraints
+set_propagated_clock [all_clocks]
 
 # SRAM CLOCK TRIM
 # The feeds are trimmed after the last detailed route, with the extraction rules of the final
