@@ -74,6 +74,15 @@ Attempts
        passes 42 fF, after the first release run (release-1.1a, commit b898979) failed the
        sign-off's clock check on eight register clock pins at 165 ps against 150 ps at typical,
        all under u_packer.g_conn[45].u_gate.u_gate.
+   * - b12
+     - b11 with a run-time copy of the cell LEF in which the first SET_B port of sdfstp is an
+       obstruction with the contact that the kit's LEF leaves out, after release-1.1b failed DRC
+       on ct.1_b there. The placement changed with the pin shapes, and the routed repair rounds
+       rerouted a clk_core trunk net after the clock trims, so the latest register moved from
+       3.687 to 3.836 ns (skew 0.677 ns).
+   * - b13
+     - b12 with the late branches and early leaves trimmed again after the routed repair rounds
+       (40 leaves held back). This is the flow of release-1.1c.
 
 Results
 -------
@@ -140,6 +149,20 @@ final layout, then the final setup and hold slack of the flow's own report.
      - 3.049 (0.131)
      - +0.906
      - +0.085
+   * - b12
+     - 3.507 (0.677)
+     - 3.019 (0.208)
+     - 3.009 (0.237)
+     - 3.054 (0.131)
+     - +0.369
+     - +0.083
+   * - b13
+     - 3.492 (0.553)
+     - 3.019 (0.208)
+     - 3.009 (0.237)
+     - 3.054 (0.131)
+     - +0.369
+     - +0.071
 
 The b6 figures are the repair stage's own reading of its last extraction, since the check was not
 run on that layout. b4 was not routed past the clock stage's reading, where its root clkbuf_2
@@ -183,7 +206,8 @@ The eight registers of that gate were one group of its 120 um square and spread 
 75 fF, where sdlclkp_4 keeps 150 ps at typical up to about 47 fF. b11 splits such groups. On b11
 the sign-off passed clocks 28 of 28, electrical 19 of 19 and slack 45 of 45 (setup +0.936 ns,
 hold +0.082 ns), and the worst register clock pin at typical came to 0.143 ns on the flow's own
-extraction. b11 is the flow of release 1.1.
+extraction. b11 went into release-1.1b, which failed only DRC (ct.1_b on router contacts beside a
+contact that the kit's LEF leaves out), and b13 into release-1.1c (runs/release-1.1.rst).
 
 The stage delays of b11 (all domains, extracted at ss) are 0.28 to 0.59 ns for the trunk
 repeaters, 0.22 to 0.42 ns for taps, 0.22 to 0.38 ns for leaves and 0.28 to 0.48 ns for gates,

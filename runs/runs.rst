@@ -388,3 +388,33 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - 1,320 clk_core gates after cloning
      - clock_structure_3.rst
+   * - release-1.1b
+     - 9c4411b
+     - whole sign-off and project checks from a clean checkout
+     - +0.936 (every mode and corner)
+     - 0
+     - +0.082
+     - none
+     - ct.1_b, 36 markers
+     - 887,238 um2 of cells, 5.83 m of wire, 164.0 mW
+     - release-1.1.rst
+   * - clock_structure_3 b13
+     - working tree on cb128fd, as cd48983
+     - final, then make check-clock-tree
+     - +0.369 (flow's report)
+     - 0
+     - +0.071
+     - none
+     - clean (router)
+     - 0 router contacts on the first SET_B port of sdfstp
+     - clock_structure_3.rst
+   * - release-1.1c
+     - fbbfab8 (sign-off configuration eaba0c8)
+     - whole sign-off and project checks on a clean checkout's build
+     - +0.487 (every mode and corner)
+     - 0
+     - +0.065
+     - none
+     - clean
+     - clocks: 8 pins at 153.8 ps at tt; electrical: 7 slew pins at ss
+     - release-1.1.rst
