@@ -95,8 +95,8 @@ Closed:
   gates and spans ended by load, buffers at the SRAM inputs, global and detailed routing, repair
   on extracted wires with a second clock trim, fill, and the final DEF, netlists, LEF abstract,
   per-corner SPEF and Liberty views, and the GDS streamed by KLayout.
-- Insertion delay and skew of every domain at every corner (`make check-clock-tree`), and the
-  sign-off's clock checks, in release-1.1b and release-1.1c.
+- Insertion delay and skew of every domain at every corner (`make check-clock-tree`) in
+  release-1.1b and release-1.1c, and the sign-off's clock checks in release-1.1b.
 - The SRAM reads: every read is pin, enable mux and register, about 20 um, with 4.4 ns or more
   of setup slack (runs/sram_reads.rst, `make check-sram-reads`).
 - The reset distribution as designed buffer trees, with recovery slack no longer set by repair
