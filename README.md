@@ -103,7 +103,7 @@ Closed:
   (runs/reset_tree.rst).
 - Mutants answered with better tests. Survivors 11, 17 and 25 are equivalent by reasoning
   (runs/mutants.rst).
-- Equivalence of the placed netlist with eqcheck (runs/equivalence.rst, `make equiv-bad`), and
+- Equivalence of the placed netlist with the equivalence checker (runs/equivalence.rst, `make equiv-bad`), and
   the sign-off's equivalence of the final netlist with the cloned gates.
 - Hand-off: `make handoff`, the committed views equal to the rebuilt ones.
 - The landing test: `bash .ci/run` on a clean clone with an empty HOME (see below for the commit
