@@ -123,6 +123,7 @@ proc add_driver {master name net_name x y loads} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  lappend ::placements [list $inst $x $y]
   set net [odb::dbNet_create $::block $net_name]
   $net setSigType CLOCK
   [clock_output $inst] connect $net
@@ -450,6 +451,8 @@ foreach inst [$block getInsts] {
 # below the trunk (specification, "Clock structure").
 set nodes {}
 set trunk_nets {}
+set placements {}
+set settle_limit 25.0
 set depth_sum {}
 set pin_count {}
 dict for {clock lines} $trunk_lines {
@@ -513,6 +516,7 @@ dict for {clock lines} $trunk_lines {
       }
       $gate setLocation [expr {int($x)}] [expr {int($y)}]
       $gate setPlacementStatus PLACED
+      lappend placements [list $gate $x $y]
       lappend gates [list $x $y [list [$gate findITerm CLK]] $pins]
       lappend clone_sizes [llength $pins]
       incr index
@@ -614,6 +618,7 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 detailed_placement
+settle_cells $placements $settle_limit
 
 # BALANCE
 # Taps and gates that arrive early get delay cells at their input, up to a common latency for
@@ -789,6 +794,7 @@ foreach term $macro_terms {
   incr index
 }
 detailed_placement
+settle_cells $placements $settle_limit
 
 # Repair steps leave the structure as it is.
 set clock_cells [concat $pad_cells $macro_cells]
@@ -814,6 +820,20 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells [lmap name [lsort -unique $clock_cells] { string map {[ \\[ ] \\]} $name }]]
 set_dont_touch [get_nets [lmap name $clock_nets { string map {[ \\[ ] \\]} $name }]]
+
+# ROUTING LAYERS
+# The clock layer setting leaves the router free to take clock nets down to met1 and met2: in
+# release-1.1c, 18 of 35 mm of clk_core tap nets ran there, and the routed repair rerouted two
+# clk_core trunk nets on met1 and met2 whole (959 um, 0.52 ns of slew at ss). Trunk and tap
+# nets keep to met3 and met4, where the clock stage's wire estimates put them.
+set long_clock_nets [lmap net $trunk_nets { $net getName }]
+foreach inst [$block getInsts] {
+  if {![regexp {_tap_[0-9]+$} [$inst getName]]} continue
+  set net [[clock_output $inst] getNet]
+  if {$net ne "NULL"} { lappend long_clock_nets [$net getName] }
+}
+keep_net_layers [get_nets [lmap name [lsort -unique $long_clock_nets] { string map {[ \\[ ] \\]} $name }]] $clock_layers
+puts "cts: [llength [lsort -unique $long_clock_nets]] trunk and tap nets kept to $clock_layers"
 
 # CONSTRAINTS
 # Port budgets count from the mean arrival at the registers once the tree stands, so the

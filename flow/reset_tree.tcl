@@ -221,6 +221,7 @@ if {$reset_step eq "trees"} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
+    lappend ::reset_placements [list $inst $x $y]
     set net [odb::dbNet_create $::block ${name}_net]
     [$inst findITerm X] connect $net
     foreach term $loads {
@@ -353,6 +354,8 @@ if {$reset_step eq "trees"} {
   set reset_nets {}
   set reset_trunk_names {}
   set reset_trunk_nets {}
+  set reset_tap_nets {}
+  set reset_placements {}
   set old_buffers {}
   set domain_parts [dict create]
   foreach {clock sync} $reset_synchronizers {
@@ -416,6 +419,7 @@ if {$reset_step eq "trees"} {
       set tap [reset_driver $reset_trunk_master ${prefix}_tap_$taps $x $y \
         [lmap item $group { lindex $item 2 }]]
       [$tap findITerm A] connect $net
+      lappend reset_tap_nets [[$tap findITerm X] getNet]
       incr taps
     }
 
@@ -449,6 +453,7 @@ if {$reset_step eq "trees"} {
       [llength $pins] [llength [lsearch -all $reset_trunk_names ${prefix}_feed_trunk_*]]]
   }
   detailed_placement
+  settle_cells $reset_placements 25.0
 
   # TRUNK ROUTING
   # Trunk and feed nets keep to met3 and met4 at twice the spacing, since repair may not buffer
@@ -459,6 +464,10 @@ if {$reset_step eq "trees"} {
     assign_ndr -ndr reset_trunk -net [$net getName]
   }
   keep_net_layers [get_nets [lmap net $reset_trunk_nets { $net getName }]] met3-met4
+
+  # Tap nets keep to the same layers without the spacing. In release-1.1c, 10 of 15 mm of
+  # rst_core tap nets ran on met1 and met2.
+  keep_net_layers [get_nets [lmap net $reset_tap_nets { $net getName }]] met3-met4
 
   # Repair leaves the trees as they are. The synchronizers stay free of the mark, since the
   # clock stage rewires their clock pins, and are held by their fixed places instead.

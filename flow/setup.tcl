@@ -81,3 +81,48 @@ proc read_constraints {} {
   set inputs [get_ports {cell_in_valid cell_in_data[*] cell_in_soc cell_in_conn[*] cell_out_ready}]
   set_input_delay {*}[at_mean_arrival clk_cell] -min 0.0 $inputs
 }
+
+# HAND-PLACED CELLS
+# The clock and reset stages place their cells at their loads (a leaf or gate at its registers'
+# centroid, a tap or repeater on its line) and legalize them all at once. In a crowded spot a few
+# of them end up far away: in release-1.1c a reset leaf stood 446 um from its three registers and
+# a clock gate 90 um from its eight. Each cell more than limit um from its place is set back there
+# and legalized again with every other cell held, which found a free site within a few um.
+# placements holds {instance x y}, in dbu.
+proc settle_cells {placements limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far {}
+  set before 0.0
+  foreach entry $placements {
+    lassign $entry inst x y
+    lassign [$inst getLocation] at_x at_y
+    set distance [expr {(abs($at_x - $x) + abs($at_y - $y)) / double($dbu)}]
+    set before [expr {max($before, $distance)}]
+    if {$distance > $limit} { lappend far $entry }
+  }
+  if {[llength $far]} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    foreach entry $far {
+      lassign $entry inst x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+  }
+  set after 0.0
+  foreach entry $placements {
+    lassign $entry inst x y
+    lassign [$inst getLocation] at_x at_y
+    set after [expr {max($after, (abs($at_x - $x) + abs($at_y - $y)) / double($dbu))}]
+  }
+  puts [format "settle: %d of %d cells over %.0f um from their places (up to %.1f um) set back; now up to %.1f um" \
+    [llength $far] [llength $placements] $limit $before $after]
+  return $after
+}
