@@ -706,9 +706,17 @@ Routing rule
 Trunk nets route on met3 and met4 at twice the width and twice the spacing of the layers
 (create_ndr and assign_ndr in the clock stage). The double spacing takes about a tenth off each
 stage. The double width halves the resistance of the longest wires and keeps them within the
-current limits. Tap, leaf and gate nets use the default rule on met3 and met4, since they are
-short and many, and the wider rule on them added congestion in the lanes at global route. Note
-that the router drops the rule on a few trunk nets where the lanes are full. Double spacing alone
+current limits. Tap, leaf and gate nets use the default rule, since they are short and many,
+and the wider rule on them added congestion in the lanes at global route. Trunk and tap nets are
+held to met3 and met4 by a layer range on each net, since the clock layer setting alone let the
+router take them down to met1 and met2: in release-1.1c 18 of 35 mm of clk_core tap nets ran
+there, and the repair stage rerouted a trunk net there whole (0.52 ns of slew at ss). Leaf and gate
+nets may use met1 to met4. Note that the router drops the width rule on a few trunk nets where
+the lanes are full.
+
+The clock stage legalizes its cells together. Each gate, leaf, tap or repeater that ends more
+than 25 um from the place it was given is set back there and legalized again with every other
+cell held; in release-1.1c, before this rule, a gate stood 93 um from its registers' centroid. Double spacing alone
 was tried in run clock_structure_2 (a3 onwards).
 
 Budget
@@ -1006,13 +1014,16 @@ place. The first stage gets a tie cell of its own beside it. The or2 is an or2_4
 
 The tree is built like the clock structure, but nothing is balanced. Lines start at the or2, each
 with its own clkbuf_16, and run along every lane or band that holds pins of the domain, out to
-its farthest pin on each side, with a clkbuf_16 repeater every 600 um (700 um in run reset_tree,
-which left one core trunk net at 0.51 ns of slew once extracted). A line to another lane
+its farthest pin on each side, with a clkbuf_16 repeater every 500 um (spans of 700 and 600 um
+left core trunk nets at 0.51 and 0.53 ns of slew once extracted). A line to another lane
 crosses the macro row at the gap (channel or open end) nearest the or2. Leaves (clkbuf_8) take up
 to 16 pins from a 120 um square, and taps (clkbuf_16) up to 10 leaves from a 400 um square, placed
 on the nearest line. Every pin is therefore a tap and a leaf below the trunk. The reset port's wire
 to its synchronizer, which carries the asynchronous assertion, gets repeaters on the same span.
-Trunk and port nets route on met3 and met4 at twice the spacing (rule reset_trunk). The or2 and
+Trunk and port nets route on met3 and met4 at twice the spacing (rule reset_trunk), and tap nets
+on met3 and met4 at the default spacing. A tree cell that legalization leaves more than 25 um from
+its place is set back and legalized again with the other cells held, as in the clock stage (a leaf
+of release-1.1c stood 446 um from its registers, 0.89 ns of slew at ss). The or2 and
 every cell and net of the tree are marked dont_touch once built.
 
 The line extents come from the placed pins, so the trees follow the registers if they move. The

@@ -83,6 +83,11 @@ Attempts
    * - b13
      - b12 with the late branches and early leaves trimmed again after the routed repair rounds
        (40 leaves held back). This is the flow of release-1.1c.
+   * - b14
+     - b13 with hand-placed clock and reset cells set back at their places after legalization, and
+       the trunk and tap nets of both kinds of tree kept to met3 and met4, after release-1.1c
+       failed on a reset leaf 446 um from its registers, a clock gate 90 um from its group and a
+       trunk net rerouted on met1 and met2 (below). This is the flow of release-1.1d.
 
 Results
 -------
@@ -163,6 +168,13 @@ final layout, then the final setup and hold slack of the flow's own report.
      - 3.054 (0.131)
      - +0.369
      - +0.071
+   * - b14
+     - 3.481 (0.534)
+     - 3.080 (0.269)
+     - 3.055 (0.331)
+     - 3.041 (0.135)
+     - +1.296
+     - +0.076
 
 The b6 figures are the repair stage's own reading of its last extraction, since the check was not
 run on that layout. b4 was not routed past the clock stage's reading, where its root clkbuf_2
@@ -213,6 +225,34 @@ The stage delays of b11 (all domains, extracted at ss) are 0.28 to 0.59 ns for t
 repeaters, 0.22 to 0.42 ns for taps, 0.22 to 0.38 ns for leaves and 0.28 to 0.48 ns for gates,
 with output slews up to 0.40, 0.29, 0.16 and 0.25 ns. The clones add about 29,000 um2 of cell
 area.
+
+Release-1.1c's misses traced on its layout (b13)
+------------------------------------------------
+
+The two slew misses of release-1.1c were read on b13's databases stage by stage:
+
+- rst_core_leaf_155 drove three registers of u_packer.counter[0] at y 82 to 90 um but stood at
+  (2554, 530), in the center band. The reset tree placed it at its registers' centroid, and the
+  legalization right after the trees moved it 435 um (the stage's maximum displacement). Set back
+  at the centroid on the legal placement, it legalized within 2.3 um.
+- u_pkt_out_fifo.g_entry[12].u_entry_gate.u_gate stood 93 um from its eight registers'
+  centroid, where the clock stage's legalization had pushed it among nine other gates and a tap
+  (maximum displacement 187.6 um in that step). Its GCLK net came to 203 um. Ten gates ended more
+  than 50 um from their registers.
+- clk_core_trunk_net_16 ran 870 um on met3 and met4 after the detailed route and 959 um on met1
+  and met2 after the repair stage, which rerouted it: 0.516 ns of slew against 0.397 on the next
+  trunk net. The clock layer setting does not hold a clock net to met3 and met4. Of 35 mm of
+  clk_core tap nets, 18 mm ran on met1 and met2, and 10 of 15 mm of rst_core tap nets.
+
+b14 sets each hand-placed cell that ends more than 25 um from its place back there and legalizes
+it again with every other cell held (in b14, 1 reset cell, then 31 and 1 clock cells in the clock
+stage's two legalizations), and keeps 405 clock
+trunk and tap nets and the reset tap nets to met3 and met4. On b14, clock gates stand at most 28 um
+from their registers' centroid (median 5.4 um), the worst trunk net is clk_core_trunk_net_31 at
+0.448 ns in shift mode at ss (the flow's SPEF), and the worst register clock pin at typical reads
+0.150 ns under u_packer.g_conn[18].u_gate.u_gate on the flow's own extraction, which read release-1.1c
+about 8% above the sign-off. Every project check passed on b14 (`make checks`); worst SRAM read
++4.445 ns, hold buffers 0.09% of cell area.
 
 Layout changes and what they cost
 ---------------------------------

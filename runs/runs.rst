@@ -418,3 +418,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - clocks: 8 pins at 153.8 ps at tt; electrical: 7 slew pins at ss
      - release-1.1.rst
+   * - clock_structure_3 b14
+     - working tree on dc7bef8, as d72c203
+     - final, then make checks
+     - +1.296 (flow's report)
+     - 0
+     - +0.076
+     - none
+     - clean (router)
+     - worst trunk slew 0.448 ns at ss, worst clock pin 0.150 ns at tt (own reading)
+     - clock_structure_3.rst
