@@ -8,8 +8,8 @@ entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
-the release build). The tables included now come from the release run release-1.0 at commit
-3baa7ec. That layout is not signed off, and the open items below say where it misses.
+the release build). The tables included now come from the release run release-1.1d at commit
+06dad46, release 1.1, which the sign-off passed with and without the release bars.
 
 
 Views
@@ -246,12 +246,8 @@ estimate.
 Open items
 ==========
 
-- The block is not signed off. The last generated table lists the checks of the sign-off run that
-  did not pass.
-- The insertion delay of clk_core and clk_pkt is above its target, and the skew of clk_core is
-  above 0.6 ns at ss. The chip must balance against the achieved figures in the tables below.
-- Some gated clock nets of clk_core and a few data pins break the 0.5 ns slew limit at ss. The
-  README lists each miss with its figure.
+- Insertion delay and skew meet their targets in release 1.1, but the chip must still balance
+  against the achieved figures in the tables below, not the targets.
 - Capture (scan_mode 1 with scan_en 0) has no constraints of its own and has not been timed. The
   functional constraints hold scan_mode at 0 and the shift constraints hold scan_en at 1.
 - There is no timing model of shift mode. A chip that times shift needs the netlist, the SPEF

@@ -712,12 +712,11 @@ held to met3 and met4 by a layer range on each net, since the clock layer settin
 router take them down to met1 and met2: in release-1.1c 18 of 35 mm of clk_core tap nets ran
 there, and the repair stage rerouted a trunk net there whole (0.52 ns of slew at ss). Leaf and gate
 nets may use met1 to met4. Note that the router drops the width rule on a few trunk nets where
-the lanes are full.
+the lanes are full. Double spacing alone was tried in run clock_structure_2 (a3 onwards).
 
 The clock stage legalizes its cells together. Each gate, leaf, tap or repeater that ends more
 than 25 um from the place it was given is set back there and legalized again with every other
-cell held; in release-1.1c, before this rule, a gate stood 93 um from its registers' centroid. Double spacing alone
-was tried in run clock_structure_2 (a3 onwards).
+cell held; in release-1.1c, before this rule, a gate stood 93 um from its registers' centroid.
 
 Budget
 ------

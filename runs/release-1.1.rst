@@ -41,6 +41,85 @@ Runs
        clean. The clocks miss (eight register clock pins at 153.8 ps against 150 ps at typical
        under u_pkt_out_fifo.g_entry[12].u_entry_gate.u_gate) was then listed in
        signoff/pending as well.
+   * - release-1.1d
+     - 06dad46
+     - Flow of b14, with hand-placed clock and reset cells set back at their places after
+       legalization and the trunk and tap nets of both kinds of tree kept to met3 and met4
+       (runs/clock_structure_3.rst). `SIGNOFF PASS`, 30 passed, nothing pending. Every project
+       check passed. `signoff run signoff/amux.toml --release` on the same build then ended
+       `SIGNOFF PASS` with the release bars. This is release 1.1.
+
+Sign-off of release-1.1d
+------------------------
+
+`make signoff SIGNOFF_JOBS=12` in a clean clone of 06dad46, whose build reproduced b14's final DEF
+byte for byte. The verdict and the checks that take longest:
+
+::
+
+   SIGNOFF PASS amux: 30 passed; not applicable: frozen, levels, faults, record
+   PASS  electrical   19 of 19 items passed, 466 s
+   PASS  slack        45 of 45 items passed, 468 s
+   PASS  clocks       28 of 28 items passed, 608 s
+   PASS  lvs          10 of 10 items passed, 1294 s
+   PASS  drc          3 of 3 items passed, 2308 s
+
+Setup slack +1.366 ns (func, ss, u_cfg_bus.bus_addr[4] to u_matcher.cfg_rdata[1]), hold +0.073 ns
+(ff, ring_in_data[3] into the ring node). The worst register clock pin at typical is 141.9 ps
+(u_packer.g_conn[18], 150 allowed), port skew at most 0.166 ns (clk_pkt). Power 164.4 mW on the
+workload at tt, IR drop 1.13% (20.4 mV, VSS), 5.76 m of wire, 0 router violations, 0 DRC markers.
+Bench 18 of 18, gate-level 24 of 24, coverage 98.9% of lines and 97.9% of branches, mutants 27 of
+30 and 19 of 20. runs/signoff.csv holds the figures of this run.
+
+Project checks of release-1.1d
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree (insertion and skew)
+     - pass, 12 of 12 rows: clk_core 3.481 ns (skew 0.534 ns), clk_cell 3.080 (0.269), clk_pkt
+       3.055 (0.331), clk_ring 3.041 (0.135) at ss; skew 0.358 ns or less at tt and ff
+   * - skew schedule
+     - pass, all 18 SRAM clock pins within -0.064 to +0.097 ns of the -0.5 ns offset
+   * - hold buffers
+     - pass, 0.09% of standard-cell area (192 cells)
+   * - clock slew
+     - printed only, since no SDC limits the clock paths
+   * - utilization
+     - 51.78% of the core, macros included (printed only)
+   * - SRAM reads
+     - pass, worst read +4.445 ns, every read through one cell
+   * - scan shift
+     - pass, 10 chains
+   * - four-state reset runs
+     - pass, seeds 1 to 3 on the RTL and on the final netlist
+   * - SRAM power sources
+     - the sign-off configuration's sources match the final DEF
+   * - bad inputs
+     - every bad case failed as it must
+
+`make signoff` exited 0.
+
+Release run of release-1.1d
+---------------------------
+
+`signoff run signoff/amux.toml --release -j 12 --out build/signoff-release` on the build of
+release-1.1d, right after its `make signoff`:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2438 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS amux: 31 passed; not applicable: frozen, levels, faults
+
+report.json gives release true and no check left out. The record check compared the 17 figures of
+runs/signoff.csv, which the first sign-off wrote, with this run's and found every one within its
+tolerance (setup +1.3655 ns, hold +0.07283 ns, 164.38 mW). The not-applicable checks: nothing is
+frozen, the block is one level with no hardened partition, and no fault run is listed.
 
 Sign-off of release-1.1c
 ------------------------
@@ -97,14 +176,16 @@ Project checks of release-1.1c
 What failed or went unchecked
 -----------------------------
 
-- No release run of 1.1 ended `SIGNOFF PASS`, so `signoff run signoff/amux.toml --release` was
-  not run.
+- Before release-1.1d, no release run of 1.1 ended `SIGNOFF PASS`, and
+  `signoff run signoff/amux.toml --release` was not run on them.
 - release-1.1b and release-1.1c differ only in the cell LEF copy and the second clock trim, and
   every fix moved the routing of nets that the repair stages do not touch (reset trees, clock
-  trunks). The slow reset pins hang on rst_core_leaf_155, a clkbuf_8 placed in the center band
-  at (2554, 530) um, while its three registers (u_packer.counter[0][12], [13] and [15]) lie in
-  the south lane about 450 um below, across the partial-cell store. How the leaf and its
-  registers came apart was not traced. The reset trees would need a load rule like the clock
-  trunk's and a check of each leaf against its registers after placement repair.
+  trunks). The slow reset pins of release-1.1c hang on rst_core_leaf_155, a clkbuf_8 placed in
+  the center band at (2554, 530) um, while its three registers (u_packer.counter[0][12], [13]
+  and [15]) lie in the south lane about 450 um below. The legalization after the reset trees
+  moved it there (runs/clock_structure_3.rst, "Release-1.1c's misses traced on its layout"), and
+  release-1.1d sets such cells back.
+- The reset trees still have no load rule like the clock trunk's; their spans end by length
+  alone.
 - The first sign-off of release-1.1c, the superseded release-1.1a and the build caches of the
   attempts filled the disk. The figures of release-1.1c come from the second sign-off alone.

@@ -428,3 +428,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean (router)
      - worst trunk slew 0.448 ns at ss, worst clock pin 0.150 ns at tt (own reading)
      - clock_structure_3.rst
+   * - release-1.1d
+     - 06dad46
+     - whole sign-off and project checks on a clean checkout's build, then the release run
+     - +1.366 (every mode and corner)
+     - 0
+     - +0.073
+     - none
+     - clean
+     - SIGNOFF PASS, and SIGNOFF PASS with --release; release 1.1
+     - release-1.1.rst

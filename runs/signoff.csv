@@ -1,16 +1,16 @@
 name,figure,value
 amux,bench_egress_cell_cycles,26
 amux,bench_ingress_cell_cycles,26
-amux,cell_area_um2,886241
+amux,cell_area_um2,885468
 amux,core_area_um2,6.78941e+06
 amux,die_area_um2,6.86595e+06
 amux,excepted_endpoints,1172
 amux,exceptions,14
-amux,hold_slack_ns,0.064774
+amux,hold_slack_ns,0.07283
 amux,max_delays_ns,22
 amux,period_ns,12
-amux,power_mw,163.962
-amux,setup_slack_ns,0.487304
+amux,power_mw,164.378
+amux,setup_slack_ns,1.36552
 amux,synth_cells,42004
-amux,timed_endpoints,72452
-amux,wire_length_um,5.7698e+06
+amux,timed_endpoints,72446
+amux,wire_length_um,5.76161e+06

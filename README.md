@@ -8,70 +8,63 @@ about 42,000 standard cells after synthesis, placed in a 5:1 strip between its t
 
 ![Routed layout of amux](doc/img/routed.png)
 
-The picture is the routed layout of run release-1.1c (commit fbbfab8, `make signoff` from a clean
-checkout, then `make picture-final`). The north row holds the page pool and the template store,
-the south row the partial-minicell and partial-cell stores. The clk_core root is east of the south
-row, and the MAC pins and clk_pkt sit over P0 and P1 on the north edge.
+The picture is the routed layout of release 1.1 (run release-1.1d, commit 06dad46, `make signoff`
+from a clean checkout, then `make picture-final`). The north row holds the page pool and the
+template store, the south row the partial-minicell and partial-cell stores. The clk_core root is
+east of the south row, and the MAC pins and clk_pkt sit over P0 and P1 on the north edge.
 
-**The block is not signed off.** Release 1.0 (commit 3baa7ec) is still the last release. Three
-release runs of the 1.1 flow were made, and none ended `SIGNOFF PASS`, so
-`signoff run --release` was not run (runs/release-1.1.rst):
-
-- release-1.1a (b898979): failed only the clocks check, on eight register clock pins at 165 ps
-  against 150 ps at typical under one clock gate. Gate groups are now split at 42 fF.
-- release-1.1b (9c4411b): failed only DRC, 36 markers of ct.1_b (mcon length), where router
-  contacts on the first SET_B port of sdfstp merged with a contact that the kit's LEF leaves out.
-  Insertion, skew, setup (+0.936 ns), hold (+0.082 ns) and electrical all passed. The layout now
-  reads a cell LEF copy that turns that port into an obstruction.
-- release-1.1c (fbbfab8, sign-off configuration eaba0c8): `SIGNOFF FAIL`, 28 passed, DRC and LVS clean. It failed the clocks check on eight register clock pins at 153.8 ps against 150 ps at typical, all under one packet egress FIFO gate, and electrical stayed open on seven slew pins, which were listed as pending before this sign-off ran. The clocks miss has been listed since, so the same layout now reads `SIGNOFF OPEN`.
-
-The open misses of the current flow, each in signoff/pending with its figure and cause:
-
-- Slew at ss: RESET_B of u_packer.counter[0][12] and [13] at 0.892 ns (0.593 ns at tt) on the
-  reset leaf rst_core_leaf_155, which sits 450 um from its registers across the partial-cell
-  store, and clk_core_trunk_17/A at 0.516 ns in shift mode on a trunk net that the routed repair
-  rerouted. The reset trees and clock nets are dont_touch, so no repair stage mends them.
-- Clock slew at typical: eight register clock pins under u_pkt_out_fifo.g_entry[12].u_entry_gate.u_gate at 153.8 ps against 150 ps. The gate's group was under its 42 fF estimate but routed longer. A 36 fF split cleared it in a trial build and put clk_pkt 0.199 ns over its target.
+**Release 1.1 (commit 06dad46) is signed off.** Its release run, release-1.1d, is `make signoff`
+in a clean clone: `SIGNOFF PASS amux: 30 passed` with nothing pending, every project check
+passing, and then `signoff run signoff/amux.toml --release` on the same build:
+`SIGNOFF PASS amux: 31 passed` (release bars, the record check comparing runs/signoff.csv). The
+not-applicable checks are frozen (nothing frozen), levels (one flat level) and faults (none
+listed). runs/release-1.1.rst has the excerpts. Release 1.0 (commit 3baa7ec) was the previous
+release and ended `SIGNOFF OPEN` on electrical.
 
 Release 1.1 changes the causes that release 1.0 left open: every clock gate is cloned by place so
 that no gate spans the strip, trunk spans end at a load limit, the clock stage counts what
 extraction adds to each stage, clk_pkt enters beside its registers, each SRAM read is captured
 beside its dout pin, the resets reach their registers through designed buffer trees, and the scan
 enable trees are repaired on the routed layout (runs/clock_structure_3.rst, runs/sram_reads.rst,
-runs/reset_tree.rst).
+runs/reset_tree.rst). The three release runs before it failed (runs/release-1.1.rst): release-1.1a
+on eight clock pins at 165 ps at typical under one gate, release-1.1b on 36 DRC markers where
+router contacts met a contact that the kit's cell LEF leaves out, and release-1.1c on a reset
+leaf that legalization had put 446 um from its registers, a clock gate 93 um from its group and a
+clock trunk net that the repair stage rerouted on met1 and met2. Release 1.1 sets such cells back
+at their places and holds trunk and tap nets to met3 and met4.
 
 ## Targets and results
 
-Figures come from run release-1.1c (build of commit fbbfab8, the sign-off command and the
+Figures come from run release-1.1d (build of commit 06dad46, the sign-off command and the
 project's checks on the final layout), except where the run column names another run. "Run"
 names the record in `runs/`. Timing is at every corner of both modes with extracted parasitics,
 5% OCV and the locked uncertainty; latencies are at ss_100C_1v60.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| bench, 12 runs on the RTL | all pass | 18 of 18 sign-off items, and 24 of 24 on the synthesized and final netlists; 240 of 240 in a 20-seed sweep | release-1.1c, sweep2 | met |
-| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 | release-1.1b | met |
-| line and branch coverage | 90% | 98.9% and 97.9% | release-1.1c | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | release-1.1c | met |
-| cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 42,004 at BUNDLES 16 | release-1.1c | planned size corrected |
-| setup, every mode and corner | slack not negative | +0.487 ns | release-1.1c | met |
-| hold, every mode and corner | slack not negative | +0.065 ns | release-1.1c | met |
-| slew, capacitance and fanout | Liberty's and the constraints' | 7 pins over at ss (at most 0.892 ns), 3 at tt, 2 in shift mode; capacitance and fanout clean | release-1.1c | open |
-| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.492 (clk_core), 3.019 (clk_cell), 3.009 (clk_pkt), 3.054 (clk_ring) | release-1.1c | met |
-| skew within a domain, every corner | 0.6 ns | 0.553 ns clk_core at ss; 0.435 ns or less elsewhere | release-1.1c | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.09 ns | release-1.1c | met |
-| SRAM reads | at most 2 cells and 100 um from dout pin to register | 18 ports, 12 read: every read 1 cell and about 20 um, worst slack +4.316 ns | release-1.1c | met |
-| clock structure checks of the sign-off | pass | 26 of 28 (8 register clock pins at 153.8 ps against 150 ps at tt) | release-1.1c | open |
-| hold buffers | under 8% of standard-cell area | 0.25% | release-1.1c | met |
-| static IR drop | 3% per rail | 1.13% (20.3 mV, VSS) | release-1.1c | met |
-| DRC (kit deck) and LVS | clean | clean (release-1.1b: 36 markers of ct.1_b before the cell LEF copy) | release-1.1c | met |
-| antenna | clean | clean | release-1.1c | met |
-| routing | no open, short or rule violation | clean, 5.77 m of wire | release-1.1c | met |
-| hand-off views | committed views equal the rebuilt ones | 3 of 3 | release-1.1c | met |
-| crossings, equivalence, structure, gate-level runs | pass | pass (equivalence with the cloned gates) | release-1.1c | met |
-| scan shift through every chain, four-state reset runs on the RTL and the final netlist | pass | pass (10 chains; seeds 1 to 3 on the RTL and on the final netlist) | release-1.1c | met |
-| power (workload at tt) | reported | 164.0 mW | release-1.1c | noted |
-| utilization | 45% at the start | 51.8% of the core, macros included | release-1.1c | noted |
+| bench, 12 runs on the RTL | all pass | 18 of 18 sign-off items, and 24 of 24 on the synthesized and final netlists; 240 of 240 in a 20-seed sweep | release-1.1d, sweep2 | met |
+| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 | release-1.1d | met |
+| line and branch coverage | 90% | 98.9% and 97.9% | release-1.1d | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | release-1.1d | met |
+| cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 42,004 at BUNDLES 16 | release-1.1d | planned size corrected |
+| setup, every mode and corner | slack not negative | +1.366 ns | release-1.1d | met |
+| hold, every mode and corner | slack not negative | +0.073 ns | release-1.1d | met |
+| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | release-1.1d | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.481 (clk_core), 3.080 (clk_cell), 3.055 (clk_pkt), 3.041 (clk_ring) | release-1.1d | met |
+| skew within a domain, every corner | 0.6 ns | 0.534 ns clk_core at ss; 0.358 ns or less elsewhere | release-1.1d | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.064 to +0.097) | release-1.1d | met |
+| SRAM reads | at most 2 cells and 100 um from dout pin to register | 18 ports, 12 read: every read 1 cell and about 20 um, worst slack +4.445 ns | release-1.1d | met |
+| clock structure checks of the sign-off | pass | 28 of 28; worst register clock pin 141.9 ps at tt (150 allowed) | release-1.1d | met |
+| hold buffers | under 8% of standard-cell area | 0.09% | release-1.1d | met |
+| static IR drop | 3% per rail | 1.13% (20.4 mV, VSS) | release-1.1d | met |
+| DRC (kit deck) and LVS | clean | clean | release-1.1d | met |
+| antenna | clean | clean | release-1.1d | met |
+| routing | no open, short or rule violation | clean, 5.76 m of wire | release-1.1d | met |
+| hand-off views | committed views equal the rebuilt ones | 3 of 3 | release-1.1d | met |
+| crossings, equivalence, structure, gate-level runs | pass | pass (equivalence with the cloned gates) | release-1.1d | met |
+| scan shift through every chain, four-state reset runs on the RTL and the final netlist | pass | pass (10 chains; seeds 1 to 3 on the RTL and on the final netlist) | release-1.1d | met |
+| power (workload at tt) | reported | 164.4 mW | release-1.1d | noted |
+| utilization | 45% at the start | 51.8% of the core, macros included | release-1.1d | noted |
 
 The specification's first estimate of 38,000 cells was corrected to a planned size of about
 42,000 at the smallest accepted BUNDLES (specification, "Sizing parameter"). The bundle state, the
@@ -95,8 +88,9 @@ Closed:
   gates and spans ended by load, buffers at the SRAM inputs, global and detailed routing, repair
   on extracted wires with a second clock trim, fill, and the final DEF, netlists, LEF abstract,
   per-corner SPEF and Liberty views, and the GDS streamed by KLayout.
-- Insertion delay and skew of every domain at every corner (`make check-clock-tree`) in
-  release-1.1b and release-1.1c, and the sign-off's clock checks in release-1.1b.
+- `SIGNOFF PASS` of release 1.1 (run release-1.1d), with and without `--release`.
+- Insertion delay and skew of every domain at every corner (`make check-clock-tree`), and the
+  sign-off's clock checks, in release-1.1d.
 - The SRAM reads: every read is pin, enable mux and register, about 20 um, with 4.4 ns or more
   of setup slack (runs/sram_reads.rst, `make check-sram-reads`).
 - The reset distribution as designed buffer trees, with recovery slack no longer set by repair
@@ -110,7 +104,6 @@ Closed:
   it last passed on).
 
 Open:
-- `SIGNOFF PASS` and `signoff run --release`, for the slew misses listed at the top.
 - The clock budget review of the cloned structure (doc/design_review.rst, "Clock budget review")
   left four findings open: trunk nets up to 0.43 ns of slew where their routes detour (under the
   0.5 ns limit, over the plan's 0.40 ns), no clock-path slew limit for the project's clock slew
@@ -118,13 +111,18 @@ Open:
   branch with no root cell in reserve.
 - Every floorplan change moved the worst setup path between attempts (runs/clock_structure_3.rst).
   The configuration bus is held in the center band for that reason.
-- The reset trees warn of crosstalk on up to 13 trunk and port nets (RSZ-9971), which no limit
-  asks for and which the trees' dont_touch keeps from being buffered.
+- The repair stages warn of crosstalk on up to 13 reset trunk and port nets, which no limit asks
+  for and which the trees' dont_touch keeps from being buffered.
+- Reset and clock nets are dont_touch, so a routing detour on them is never repaired. Release 1.1
+  holds their trunk and tap nets to met3 and met4; the worst trunk net came to 0.448 ns of slew
+  at ss on the flow's extraction (0.5 allowed), clk_core_trunk_net_31 over 1,167 um for a
+  900 um span. The reset spans end by length alone, with no load rule.
+- The project's own clock-pin slew reading at typical (0.150 ns on release 1.1) is about 8% above
+  the sign-off's (141.9 ps); the margin to 150 ps is 8 ps.
 - Mutant 102 survives; the equivalence checker takes an RTL X as either value and does not pair
   registers one to one (runs/equivalence.rst).
 - The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
 - The stricter reading of SRAM input wires (`make check-sram-antenna`) is outside `make checks`.
-- The doc tables of doc/integration.rst and doc/skew_schedule.rst still come from release-1.0.
 
 The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all six steps at commit c209b62 in 624 s. The later commits change only records and documents.
 
