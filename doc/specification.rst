@@ -569,7 +569,7 @@ domain's latest register get a delay cell at their input, which bounds the skew,
 delay cells are added or taken out until the mean is at most 0.05 ns above its target and
 0.08 ns below it.
 
-The clock stage of run clock_structure_3 (b11), the flow of release 1.1, prints:
+The clock stage of release 1.1 (run release-1.1d, the flow of clock_structure_3 b14) prints:
 
 .. list-table::
    :header-rows: 1
@@ -583,26 +583,26 @@ The clock stage of run clock_structure_3 (b11), the flow of release 1.1, prints:
      - repeaters
    * - clk_core
      - 343
-     - 1,320 (1 to 8, mean 4.3)
-     - 511
-     - 204
+     - 1,292 (1 to 8, mean 4.4)
+     - 506
+     - 200
      - 36
    * - clk_pkt
      - 32
-     - 239 (1 to 8, mean 4.8)
-     - 27
-     - 31
-     - 9
+     - 231 (1 to 8, mean 5.0)
+     - 30
+     - 34
+     - 10
    * - clk_cell
      - 26
-     - 144 (3 to 8, mean 5.9)
-     - 20
+     - 149 (3 to 8, mean 5.7)
+     - 21
      - 18
      - 3
    * - clk_ring
      - none
      - none
-     - 31
+     - 32
      - 5
      - 3
 
