@@ -30,3 +30,10 @@ proc repair_routed {rules rounds setup_margin hold_margin limit_margin bottom to
 proc keep_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Detailed route of the nets without wires, in which the nets given keep their wires as far as
+# the router can.
+proc route_around {held_nets drc_file bottom top} {
+  detailed_route -first_nets $held_nets -output_drc $drc_file -bottom_routing_layer $bottom \
+    -top_routing_layer $top -verbose 0
+}
