@@ -223,3 +223,4 @@ include scripts/checks.mk
 include tools/xcheck.mk
 include scripts/ci.mk
 include tb/bench.mk
+include eco/length_field.mk
