@@ -132,18 +132,29 @@ check-sram-antenna-bad: $(SRAM_LEF)
 
 # IR FEED POINTS
 .PHONY: check-power-sources
+POWER_CONFIG ?= signoff/amux.toml
 check-power-sources:
-	python3 scripts/power_sources.py $(FINAL_DEF) --compare signoff/amux.toml
+	python3 scripts/power_sources.py $(FINAL_DEF) --compare $(POWER_CONFIG)
 
 # SIGN-OFF
-# The sign-off figures are recorded in runs/signoff.csv. Every step runs even after a failure,
-# and the target fails if any step failed.
+# Release 1.1 first, then release 1.2's change on its final layout, each with its own
+# configuration and the project's checks on its own final layout. The sign-off figures of both are
+# recorded in runs/signoff.csv. Every step runs even after a failure, and the target fails if any
+# step failed.
 SIGNOFF_JOBS ?= 8
+LF_CHECKS = FINAL_DIR=$(LF_FINAL) CHECKS_DIR=$(LF_DIR)/checks POWER_CONFIG=signoff/amux_length_field.toml \
+  XCHECK_DIR=$(LF_DIR)/checks/xcheck \
+  XCHECK_SOURCES="$$(ls $(LF_SRC)/rtl/*.sv) tb/sram_model.sv tests/unit/common/sdlclkp_model.sv"
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	signoff run signoff/amux.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for target in checks check-power-sources checks-bad xcheck xcheck-bad xcheck-final xcheck-final-bad; do \
 	  $(MAKE) -k --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory length-field-start length-field length-field-unit length-field-mutants || status=1; \
+	signoff run signoff/amux_length_field.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	for target in checks check-power-sources xcheck xcheck-final; do \
+	  $(MAKE) -k --no-print-directory $$target $(LF_CHECKS) || status=1; \
 	done; \
 	exit $$status

@@ -1,6 +1,6 @@
 # LANDING TESTS
 CI_DIR := build/ci
-CI_STEPS := signoff-function place check-floorplan check-floorplan-bad equiv signoff-early
+CI_STEPS := signoff-function signoff-length-field place check-floorplan check-floorplan-bad equiv signoff-early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -18,6 +18,10 @@ ci:
 
 ci-signoff-function:
 	signoff run signoff/amux.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-function
+
+# Release 1.2's patched copy of the RTL, model and bench
+ci-signoff-length-field: length-field-src
+	signoff run signoff/amux_length_field.toml --only design,bench,coverage -j 8 --out $(CI_DIR)/signoff-length-field
 
 ci-place: place
 
