@@ -464,3 +464,49 @@ repeater was compared on the mean only. Attempt b5 differs from the committed fl
 stage's hold-back rule, so the hold-back figures above follow the specification and not the run.
 Nor did we check the shift mode, hold, the skew schedule check, sign-off's electrical check, or
 whether the fixes above hold after a new route.
+
+Control word length field review
+--------------------------------
+
+Release 1.2 puts the pseudowire length field into control word bits [21:16] (doc/interface.rst,
+"Bundle packets"). Before the layout work, the packet builder with the RTL patch was worked
+through beat by beat in a directed testbench of the builder alone, with the template store and
+page pool behind it. Every template word 7 carried all ones in bits [21:16], so that a field
+taken from the template shows. The cases were payloads of 5, 58, 59, 60 to 65, 511 and 512
+bytes, the one-entry packet of 5 bytes, the control word held at the output for 1 to 40 cycles
+with pkt_out_ready low, a TEMPLATE[5][7] write at every offset from 9 cycles before to 15 cycles
+after the word 7 read, back-to-back packets of two bundles (5 then 512, 512 then 5, 59 then 60),
+an egress crossing reset at ten offsets into a packet, and 1,500 random packets.
+
+The RTL held in every case:
+
+- control_high is loaded 3 cycles after issue index 0 and the control word 4 cycles after that,
+  so even the 10-cycle run of a 5-byte packet loads the length first.
+- udp_length is written only in WAIT_RESP, and the next packet's write came at least 9 cycles
+  after control_high was loaded, so no packet carried another's length.
+- A template write before the word 7 read is sent with the new bits [31:22], and a later one
+  with the old. The header checksum always came from the same read, which is the mix of old and
+  new words that the interface already allows for an enabled bundle.
+
+The one fault found was in the verification, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - On the patched RTL, the bundle path's unit bench ends "FAIL tb_bundle BUNDLES=32 with
+       1180 errors" (for example "bundle 4 control word 0xc0000000"), because it still compares
+       control word bits [31:16] with template word 7. The reference model of the top-level
+       bench makes the same comparison.
+     - medium
+     - The change's patches include the model (bits [31:22] from the template, bits [21:16] by
+       the length rule) and the unit bench, besides the RTL.
+     - ``make length-field-unit`` (BUNDLES 16, 32 and 48) and the bench of the patched copy,
+       with the directed payloads of 5, 59, 60 and 512 bytes in run timers
+
+The builder testbench of this review was not kept, and it was not run at the netlist level. Nor
+were pop_bytes of 0 or above 512 simulated, which the bundle multiplexer cannot give.

@@ -12,6 +12,25 @@ the release build). The tables included now come from the release run release-1.
 06dad46, release 1.1, which the sign-off passed with and without the release bars.
 
 
+Release 1.2
+===========
+
+Release 1.2 changes one field that the chip sees. The control word of every bundle packet now
+carries the pseudowire length field in bits [21:16] ("Diopside-AMUX interface", "Bundle packets"),
+where release 1.1 sent template word 7 bits [21:16]. Software that wrote the length into template
+word 7 gets it from the block now, and the bits it writes there are ignored. No pin, port budget,
+clock, latency, register or power figure changes, so the chip's constraints and floorplan stay as
+they are.
+
+The change was made as an ECO on release 1.1's routed layout: 20 gates and 17 buffers in free
+sites beside the UDP length registers and control_high, with no cell moved. The abstract of
+release 1.2 is the same file, byte for byte, as release 1.1's ``views/amux.lef``, so the outline,
+the pins and their order are unchanged. The timing models differ from release 1.1's by at most
+2.1 ps in any table value and by 52.6 um2 in the area, and release 1.2's are committed under
+``views/length_field/``. ``make length-field`` builds the views of release 1.2 in
+``build/length_field/handoff``, with the same files as the table below.
+
+
 Views
 =====
 

@@ -317,7 +317,7 @@ A bundle packet is an IPv4 and UDP packet without Ethernet framing. It starts on
      - template words 5 and 6, with UDP length patched and checksum 0
    * - 28 to 31
      - control word
-     - {template word 7 bits [31:16], sequence number [15:0]}
+     - {template word 7 bits [31:22], length [21:16], sequence number [15:0]}
    * - 32 on
      - payload
      - entries of [connection byte] [minicell], 1 to 512 bytes in total
@@ -329,6 +329,11 @@ A bundle packet is an IPv4 and UDP packet without Ethernet framing. It starts on
 - Header checksum is the inverse of the 16-bit ones'-complement sum (end-around carry) of the
   checksum base (template word 7 bits [15:0]) and the total length.
 - The UDP checksum is sent as 0.
+- The length field (control word bits [21:16], bits 10 to 15 in the pseudowire control word's own
+  numbering) is 4 + payload bytes, the control word and the payload, when that is below 64, and 0
+  otherwise. Payloads of 5 to 59 bytes give 9 to 63, and payloads of 60 to 512 bytes give 0.
+  Template word 7 bits [21:16] are not sent. Release 1.1 sends template word 7 bits [31:16] whole
+  in control word bits [31:16].
 - The sequence number is a 16-bit counter per bundle. It is 0 after rst_core_n and after a
   BUNDLE_CFG write that sets the enable bit, and advances by 1 per packet built, wrapping at 16
   bits.
@@ -762,7 +767,7 @@ others as written.
      - UDP length (patched)
      - UDP checksum (sent as 0)
    * - 7
-     - control word bits [31:16]
+     - control word bits [31:22] (bits [21:16] are not sent)
      - checksum base
 
 The checksum base is the 16-bit ones'-complement sum of the IPv4 header words with the total

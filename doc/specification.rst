@@ -142,6 +142,12 @@ core idea) describes. The builder reads the control word and checksum base on po
 template store while the header words come on port 1. It follows the page links on port 1 of the
 pool and frees each page after its last word.
 
+From release 1.2 the control word carries the pseudowire length field in bits [21:16] in place of
+template word 7 bits [21:16] ("Diopside-AMUX interface", "Bundle packets"). The builder forms it from
+udp_length, less the 8-byte UDP header, and loads it into control_high with the template's bits
+[31:22]. No register is added, and the change was made on release 1.1's routed layout
+(runs/length_field.rst).
+
 Reverse path
 ------------
 
