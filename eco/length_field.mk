@@ -78,7 +78,8 @@ length-field-mutants: $(LF_SRC)/design.json
 	    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $$files > $$dir/build.log 2>&1 \
 	    || { echo "$$name: the bench does not build"; status=2; continue; }; \
 	  $$dir/obj/bench $(LF_MUTANT_RUN) > $$dir/run.log 2>&1; \
-	  passed=$$(tail -n 3 $$dir/run.log | grep -c '^BENCH PASS'); \
+	  passed=$$(grep -c -E '^BENCH (PASS|FAIL)|BENCH ERROR|%Error' $$dir/run.log); \
+	  if [ $$passed = 1 ] && ! grep -q '^BENCH PASS' $$dir/run.log; then passed=0; fi; \
 	  if [ $$patch = none ]; then \
 	    if [ $$passed = 1 ]; then echo "unchanged copy: passes"; else echo "unchanged copy: fails"; status=2; fi; \
 	  elif [ $$passed = 1 ]; then echo "$$name: survived"; status=1; \
