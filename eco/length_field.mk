@@ -157,6 +157,14 @@ length-field-views: $(LF_HANDOFF)/amux_ss_100C_1v60.lib $(LF_HANDOFF)/amux_ff_n4
 	@mkdir -p views/$(LF_NAME)
 	cp $(LF_HANDOFF)/amux_ss_100C_1v60.lib $(LF_HANDOFF)/amux_ff_n40C_1v95.lib views/$(LF_NAME)/
 
+# PICTURE
+# The routed layout of release 1.2 for the README
+.PHONY: length-field-picture
+length-field-picture: $(LF_FINAL)/amux.def $(SRAM_LEF)
+	LAYOUT_DEF=$(LF_FINAL)/amux.def SRAM_LEF=$(SRAM_LEF) PICTURE=$(LF_DIR)/final_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(LF_DIR)/final_full.png -resize 1400x -colors 64 doc/img/routed.png
+
 $(LF_DIR)/%: LOG_DIR = $(LF_LOG_DIR)
 $(LF_DIR)/%: REPORT_DIR = $(LF_REPORT_DIR)
 endif

@@ -1,0 +1,201 @@
+Release 1.2: the control word length field as an ECO
+=====================================================
+
+Release 1.2 puts the pseudowire length field into control word bits [21:16]. The change came
+after release 1.1 was signed off, so it was made as a functional ECO. Release 1.1's RTL, bench
+and scripts are unchanged and make rebuilds its layout, whose final DEF must keep release-1.1d's
+checksum (sha256 7db55303...c7494, eco/length_field/start.sha256). The change is a set of
+patches in eco/length_field/ that make applies to a copy under build/length_field/src, and two
+stages (length_field and length_field_final) on release 1.1's final database. Its sign-off
+configuration is signoff/amux_length_field.toml.
+
+The RTL patch loads control_high[5:0] with the UDP length less 8 when that is below 64, and with
+0 otherwise, in place of template word 7 bits [21:16]. No register is added. The model, the
+top-level bench (a directed phase at the end of run timers, payloads of 5, 59, 60 and 512 bytes
+under a template word 7 with bits [21:16] all ones) and the bundle unit bench are patched to
+check the field. Release 1.1's RTL fails the patched bench and unit bench, and each of the four
+mutants in eco/length_field/mutants fails run timers (``make length-field-mutants``).
+
+Reference difference
+--------------------
+
+The patched RTL is synthesized with release 1.1's settings (build/length_field/reference.v,
+41,994 cells against 42,013). Synthesis restructures the whole netlist, so about 22,000 cells
+differ in structure between the two netlists, and the difference was taken in the fan-in cones
+of the changed registers, bounded by registers, macros and tie cells. Gates were matched by
+function, with drive strengths and buffers ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cone of control_high[5:0]
+     - cells
+     - gone or new
+     - nets on them
+   * - release 1.1
+     - 10 (6 a22o multiplexers, 4 select buffers)
+     - 8 gone (the multiplexers and 2 buffers)
+     - 23
+   * - release 1.2
+     - 20
+     - 19 new (the inverter of base_pipe[2] was there before)
+     - 42
+
+Six nets (the control_high outputs) lie on both sides, so the difference is 19 gates added and
+59 nets added, removed or changed. The change's own targets are twice that: cells_added at most
+38 and nets_rerouted at most 118, with cells_moved 0.
+
+The stage
+---------
+
+scripts/eco_cone.py writes the 20 gates of the reference cone as a list, with each input named
+by the register or macro pin that drives it. flow/length_field.tcl then works on release 1.1's
+final database:
+
+- It finds the six registers by name and fails unless all six are there, and takes out every
+  gate whose loads are only their D pins or other gates taken out: the six multiplexers and 25
+  buffers and inverters that carried template store dout0[16:21] to them. It fails if that set
+  is empty or larger than 48.
+- It builds the 20 gates, joins them to the registers' nets, and places each in fill: a gate
+  that drives a register beside the register, any other gate at the median of its drivers, four
+  fill sites away from any other cell. No other cell moves, and the stage fails if one does.
+- It repairs the touched nets alone, on estimates after placement and twice on extracted wires
+  after routing. A new gate takes one size up to size 4, and a gate at size 4 or a register gets
+  a buffer beside it for the new loads.
+- Global routing is incremental and accepts overflow, and detailed routing routes the touched
+  nets while every other net gives way last. Fill goes back afterwards.
+
+length_field_final extracts every corner, checks the touched nets' limits, writes the final
+files and prints the table of endpoints below. Both stages take about 20 s each.
+
+::
+
+    length_field: 6 registers, 31 gates of release 1.1 to take out
+    length_field: 25 nets of the old gates alone taken out
+    length_field: 20 gates in, 14 new nets
+    length_field: repair in all sized 29 new gates and added 13 buffers
+    length_field: cells added 33, removed 31, resized 0, moved 0
+    length_field: fill cells added 124, taken out 109
+    length_field_final: 0 touched nets over a slew, load or fanout limit
+    length_field_final: 154 endpoints behind the change, worst setup 1.299 ns, worst hold 0.231 ns
+
+The new gates lie within 26 um of their targets, 8 um at the median. The UDP length registers
+sit at x 5.40 to 5.46 mm and control_high at x 4.96 to 5.03 mm, so the change spans 420 um of
+the north row of the builder. The 13 buffers drive that span: eight from UDP length registers,
+which cannot be sized in place, and five after gates at size 4.
+
+Touched paths
+-------------
+
+Setup and hold slack, the worst over the corners, on the flow's extraction of release 1.1 and of
+release 1.2 (build/length_field/reports/length_field.slack.txt). The other 148 endpoints behind
+the touched nets moved by at most 0.151 ns of setup and 0.069 ns of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup 1.1
+     - setup 1.2
+     - hold 1.1
+     - hold 1.2
+   * - control_high[0] D
+     - 8.256
+     - 6.728
+     - 0.339
+     - 0.326
+   * - control_high[1] D
+     - 7.877
+     - 6.739
+     - 0.313
+     - 0.301
+   * - control_high[2] D
+     - 8.046
+     - 6.843
+     - 0.296
+     - 0.303
+   * - control_high[3] D
+     - 7.895
+     - 6.834
+     - 0.308
+     - 0.309
+   * - control_high[4] D
+     - 7.291
+     - 7.549
+     - 0.307
+     - 0.295
+   * - control_high[5] D
+     - 7.793
+     - 6.840
+     - 0.308
+     - 0.304
+   * - the other 148, worst
+     - 1.299
+     - 1.299
+     - 0.208
+     - 0.231
+
+Frozen figures
+--------------
+
+FROZEN_FIGURES
+
+What failed on the way
+----------------------
+
+Each trial ran the stage from release 1.1's final database. The net counts are the sign-off's,
+or the DEF difference that gives the same count (changed, removed and new nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what changed
+     - cells added
+     - nets rerouted
+   * - 1
+     - the cone placed in fill by the centroid of its pins, every touched wire destroyed
+     - 20
+     - 269: global routing moved the nets round a 38-edge overflow, and detailed routing moved
+       134 nets beside the new gates, mostly by a via or a jog
+   * - 2
+     - global routing accepts the overflow, detailed routing with every other net giving way last
+     - 20
+     - 122
+   * - 3
+     - the final stage found 15 touched nets over the slew limit (4.28 ns on the output of a nor4
+       spanning 200 um), and sizing in place shorted the new gates to their neighbours
+       (RCX-0577)
+     - 20
+     - not counted
+   * - 4
+     - the resizer's own repair with every other net and cell dont_touch: 66 buffers on 56 nets
+     - 86
+     - not routed
+   * - 5
+     - own repair, gates by the centroid, one size up: 17 buffers, then 2 and 4 sites of fill
+       margin (the sign-off's dev run of this layout passed every check but goals and record)
+     - 37
+     - 139, then 127
+   * - 6
+     - new nets over 50 um kept to met3 and met4
+     - 33
+     - 198
+   * - 7
+     - gates with their register group (median), sizes up to 4 (kept)
+     - 33
+     - 126
+
+nets_rerouted stays over its target, in signoff/pending. Of the 126, 25 are the nets of the
+buffer chains that the change takes out, 27 are new, 39 are existing nets that the change
+touched, and 35 are untouched nets that the router moved by a via or a jog: 13 within 8 um of a
+new gate and the rest along the new 420 um wires. The reference netlist has 2 buffers where the
+layout had 25 on the dead path, which is most of the excess.
+
+Not checked
+-----------
+
+- The builder testbench of the review was not kept. The mutants of the new logic run the bench's
+  timers run only, on the RTL.
+- The touched-path table is the flow's timing, not the sign-off's. The sign-off's slack check
+  covers every endpoint.
