@@ -51,7 +51,9 @@ puts "length_field_final: [llength $misses] touched nets over a slew, load or fa
 # Setup and hold of each endpoint behind the change, the worst over the corners, on release
 # 1.1's SPEF and on this layout's
 set slack_file [open $report_dir/length_field.slack.txt w]
-puts $slack_file [format "%-60s %9s %9s %9s %9s" endpoint setup_1.1 setup_1.2 hold_1.1 hold_1.2]
+set header [format "%-60s %9s %9s %9s %9s" endpoint setup_1.1 setup_1.2 hold_1.1 hold_1.2]
+puts $slack_file $header
+puts "length_field_final:   $header"
 set worst_setup 1e9
 set worst_hold 1e9
 dict for {name before} $slacks_before {
@@ -62,7 +64,9 @@ dict for {name before} $slacks_before {
   set hold [get_property $pin slack_min]
   set worst_setup [expr {min($worst_setup, $setup)}]
   set worst_hold [expr {min($worst_hold, $hold)}]
-  puts $slack_file [format "%-60s %9.3f %9.3f %9.3f %9.3f" $name [lindex $before 0] $setup [lindex $before 1] $hold]
+  set row [format "%-60s %9.3f %9.3f %9.3f %9.3f" $name [lindex $before 0] $setup [lindex $before 1] $hold]
+  puts $slack_file $row
+  puts "length_field_final:   $row"
 }
 close $slack_file
 puts [format "length_field_final: %d endpoints behind the change, worst setup %.3f ns, worst hold %.3f ns" \
