@@ -144,7 +144,7 @@ check-power-sources:
 SIGNOFF_JOBS ?= 8
 LF_CHECKS = FINAL_DIR=$(LF_FINAL) CHECKS_DIR=$(LF_DIR)/checks POWER_CONFIG=signoff/amux_length_field.toml \
   XCHECK_DIR=$(LF_DIR)/checks/xcheck \
-  XCHECK_SOURCES="$$(ls $(LF_SRC)/rtl/*.sv) tb/sram_model.sv tests/unit/common/sdlclkp_model.sv"
+  XCHECK_SOURCES="$$(echo $(LF_SRC)/rtl/*.sv) tb/sram_model.sv tests/unit/common/sdlclkp_model.sv"
 .PHONY: signoff
 signoff: final
 	@status=0; \
