@@ -8,8 +8,9 @@ entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
-the release build). The tables included now come from the release run release-1.1d at commit
-06dad46, release 1.1, which the sign-off passed with and without the release bars.
+the release build). The tables included now come from the final layout of release 1.2 in run
+release-1.2a, whose sign-off ended open on one goal of the change (the nets it rerouted), with
+every other check passed.
 
 
 Release 1.2
@@ -22,7 +23,7 @@ word 7 gets it from the block now, and the bits it writes there are ignored. No 
 clock, latency, register or power figure changes, so the chip's constraints and floorplan stay as
 they are.
 
-The change was made as an ECO on release 1.1's routed layout: 20 gates and 17 buffers in free
+The change was made as an ECO on release 1.1's routed layout: 20 gates and 13 buffers in free
 sites beside the UDP length registers and control_high, with no cell moved. The abstract of
 release 1.2 is the same file, byte for byte, as release 1.1's ``views/amux.lef``, so the outline,
 the pins and their order are unchanged. The timing models differ from release 1.1's by at most
@@ -265,7 +266,7 @@ estimate.
 Open items
 ==========
 
-- Insertion delay and skew meet their targets in release 1.1, but the chip must still balance
+- Insertion delay and skew meet their targets in releases 1.1 and 1.2, but the chip must still balance
   against the achieved figures in the tables below, not the targets.
 - Capture (scan_mode 1 with scan_en 0) has no constraints of its own and has not been timed. The
   functional constraints hold scan_mode at 0 and the shift constraints hold scan_en at 1.

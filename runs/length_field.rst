@@ -138,7 +138,54 @@ the touched nets moved by at most 0.151 ns of setup and 0.069 ns of hold.
 Frozen figures
 --------------
 
-FROZEN_FIGURES
+From the sign-off of run release-1.2a (``make signoff`` on a clean clone of commit 473de2f),
+against release 1.1's final DEF as that run rebuilt it (checksum equal to release-1.1d's):
+
+::
+
+    PASS  frozen       7 of 7 items passed, 449 s
+            note: placement: frozen.except allows 31 changes
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 126 (at most 118) [open: ...]
+    SIGNOFF OPEN amux_length_field (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - goal
+   * - cells_added
+     - 33
+     - at most 38
+   * - cells_removed
+     - 31 (the 31 names in except)
+     - none
+   * - cells_resized
+     - 0
+     - none
+   * - cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - 126
+     - at most 118
+
+Ports, pins, pin order, outline, clock tree and placement show 0 changes. The sign-off's frozen
+check counts no fill, and a fill name in except fails it as a name that matches no change (a
+trial run with one such name), so the 109 fill cells taken out are named in a comment of the
+frozen table instead.
+
+The release 1.1 part of the same run ended ``SIGNOFF PASS amux: 30 passed``. Every check of the
+change's configuration but goals passed, among them equiv (6 of 6) against the patched RTL's
+netlist, rtl (6 of 6), bench (18 of 18), gatesim (24 of 24), coverage, mutants (90% and 95%),
+slack (+1.366 ns setup, +0.073 ns hold), electrical (19 of 19), clocks (28 of 28), DRC, LVS, IR
+drop (1.13%) and rebuilt (3 of 3). The project's checks on the change's layout passed: insertion
+and skew (clk_core 3.481 ns, skew 0.535 ns at ss), the skew schedule, hold buffers (0.09%),
+clock slew, utilization (51.78%), scan shift through all 10 chains, the SRAM reads (worst
++4.445 ns), the supply feed points and the four-state runs on the final netlist. The four-state
+run on the patched RTL did not run in make signoff, which was given its file list with a file a
+line. Rerun on the same build with the list on one line, it passed seeds 1 to 3.
 
 What failed on the way
 ----------------------
@@ -185,6 +232,10 @@ or the DEF difference that gives the same count (changed, removed and new nets).
      - gates with their register group (median), sizes up to 4 (kept)
      - 33
      - 126
+   * - 8
+     - sites scored by the met1 shapes and contacts of untouched nets over them
+     - 35
+     - 142
 
 nets_rerouted stays over its target, in signoff/pending. Of the 126, 25 are the nets of the
 buffer chains that the change takes out, 27 are new, 39 are existing nets that the change

@@ -438,3 +438,23 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - SIGNOFF PASS, and SIGNOFF PASS with --release; release 1.1
      - release-1.1.rst
+   * - length_field trials 1 to 8
+     - working tree on 37da9bf to 7616888
+     - the change's stages on release 1.1's final layout, trial 5 to a whole sign-off
+     - +1.296 (flow's report)
+     - 0
+     - +0.076
+     - none
+     - clean (router)
+     - nets_rerouted from 269 to 126, cells_added from 86 to 33
+     - length_field.rst
+   * - release-1.2a
+     - 473de2f
+     - whole sign-off and project checks of release 1.1 and of the change on a clean checkout's build, then the release run of the change
+     - +1.366 (every mode and corner)
+     - 0
+     - +0.073
+     - none
+     - clean
+     - release 1.1 SIGNOFF PASS; the change SIGNOFF OPEN on goals (nets_rerouted 126 against 118); release 1.2
+     - length_field.rst
