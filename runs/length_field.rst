@@ -187,6 +187,11 @@ clock slew, utilization (51.78%), scan shift through all 10 chains, the SRAM rea
 run on the patched RTL did not run in make signoff, which was given its file list with a file a
 line. Rerun on the same build with the list on one line, it passed seeds 1 to 3.
 
+``signoff run signoff/amux_length_field.toml --release`` on the same build ended with
+``SIGNOFF FAIL amux_length_field (not signed off): 31 passed; failed: goals; not applicable:
+levels, faults``. The release bars take no pending row, so nets_rerouted fails there, and the
+record check passed against runs/signoff.csv.
+
 What failed on the way
 ----------------------
 
