@@ -106,7 +106,7 @@ $(LF_DIR)/views/stamp: $(SRAM_LIB) $(SRAM_LEF) $(CELL_VIEW_LEF)
 	touch $@
 
 $(LF_STAMPS)/length_field.sum: $(FINAL_OUT)/amux.def $(LF_DIR)/cone.tcl $(LF_DIR)/views/stamp length-field-start FORCE
-	$(call stamp,$(FINAL_OUT)/amux.def $(FINAL_OUT)/amux.odb $(LF_DIR)/cone.tcl flow/setup.tcl flow/length_field.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$(FINAL_OUT)/amux.def $(FINAL_OUT)/amux.odb $(LF_DIR)/cone.tcl eco/$(LF_NAME)/rewire.tcl flow/setup.tcl flow/length_field.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(LF_DIR)/length_field.odb: $(LF_STAMPS)/length_field.sum
 	$(call timed,$(LF_STEP) flow/length_field.tcl,length_field)
@@ -156,6 +156,15 @@ length-field-views: $(LF_HANDOFF)/amux_ss_100C_1v60.lib $(LF_HANDOFF)/amux_ff_n4
 	cmp $(LF_HANDOFF)/amux.lef views/amux.lef
 	@mkdir -p views/$(LF_NAME)
 	cp $(LF_HANDOFF)/amux_ss_100C_1v60.lib $(LF_HANDOFF)/amux_ff_n40C_1v95.lib views/$(LF_NAME)/
+
+# POWER OF THE DEAD CHAINS
+# The cells that the change leaves without a load, summed from the sign-off's power report of the
+# change's layout (the workload on the final netlist, at tt).
+LF_SIGNOFF_DIR ?= build/signoff/amux_length_field
+.PHONY: length-field-dead-power
+length-field-dead-power:
+	python3 scripts/dead_power.py --change $(LF_REPORT_DIR)/length_field.change.tcl \
+	  --instances $(LF_SIGNOFF_DIR)/power/instances.tsv
 
 # PICTURE
 # The routed layout of release 1.2 for the README

@@ -60,7 +60,9 @@ foreach net [$block getNets] {
 }
 
 # CHANGED REGISTERS
-# The registers that form control word bits [21:16], and the gates that feed only their D pins
+# The registers that form control word bits [21:16], and release 1.1's multiplexer in front of
+# each (eco/length_field/rewire.tcl)
+source eco/length_field/rewire.tcl
 set registers {}
 foreach load $cone_loads {
   lassign $load name pin
@@ -70,7 +72,9 @@ foreach load $cone_loads {
   if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "length_field: $name/$pin has no net" }
   lappend registers $inst
 }
-if {[llength $registers] != 6} { error "length_field: [llength $registers] changed registers, where 6 must be" }
+if {[llength $registers] != 6 || [llength $mux_rewire] != 6} {
+  error "length_field: [llength $registers] changed registers and [llength $mux_rewire] multiplexers, where 6 must be"
+}
 
 proc is_gate {inst} {
   set master [$inst getMaster]
@@ -79,44 +83,26 @@ proc is_gate {inst} {
     && ![string match *__dl* $name] && ![string match *__conb* $name]}
 }
 
-# A gate goes when every load of its output is a D pin of the changed registers or a pin of
-# another gate that goes.
-set old_gates {}
-set frontier {}
-foreach load $cone_loads {
-  lassign $load name pin
-  lappend frontier [[[$block findInst $name] findITerm $pin] getNet]
-}
-set going_pins {}
-foreach load $cone_loads {
-  lassign $load name pin
-  lappend going_pins [[$block findInst $name] findITerm $pin]
-}
-while {[llength $frontier]} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { set driver [$term getInst] }
+# Each multiplexer must be the cell named, drive its register's D pin alone, and have the
+# register's own Q on its hold pin.
+set muxes {}
+foreach entry $mux_rewire {
+  lassign $entry name master hold pins
+  set register [$block findInst $name]
+  if {$register eq "NULL" || [lsearch $registers $register] < 0} { error "length_field: $name is not a changed register" }
+  set d_net [[$register findITerm D] getNet]
+  set driver [output_term_of $d_net]
+  if {$driver eq ""} { error "length_field: nothing drives $name/D" }
+  set mux [$driver getInst]
+  if {[[$mux getMaster] getName] ne $master} {
+    error "length_field: $name/D is driven by [[$mux getMaster] getName] [$mux getName], where $master must be"
   }
-  if {$driver eq "" || ![is_gate $driver] || [lsearch $old_gates $driver] >= 0} continue
-  set sole 1
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal] && [lsearch $going_pins $term] < 0} { set sole 0 }
-  }
-  if {!$sole} continue
-  lappend old_gates $driver
-  foreach term [signal_terms $driver] {
-    if {[$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-    lappend going_pins $term
-    lappend frontier [$term getNet]
-  }
+  if {[llength [$d_net getITerms]] != 2} { error "length_field: [$mux getName] drives more than $name/D" }
+  set q_net [[$register findITerm Q] getNet]
+  if {[[$mux findITerm $hold] getNet] ne $q_net} { error "length_field: [$mux getName]/$hold is not $name/Q" }
+  lappend muxes [list $mux $pins]
+  puts "length_field: $name keeps [$mux getName] $master, hold on $hold"
 }
-if {[llength $old_gates] == 0 || [llength $old_gates] > 8 * [llength $registers]} {
-  error "length_field: [llength $old_gates] gates feed the changed registers alone, where 1 to [expr {8 * [llength $registers]}] must"
-}
-puts "length_field: [llength $registers] registers, [llength $old_gates] gates of release 1.1 to take out"
-foreach inst $old_gates { puts "length_field:   out [$inst getName] [[$inst getMaster] getName]" }
 
 # SOURCES
 # A net that feeds the new gates, by the pin that drives it in both netlists
@@ -140,39 +126,71 @@ proc source_net {kind args} {
   error "length_field: unknown source $kind"
 }
 
+# The gates to build: the reference cone without the gates left out, and the extra gates
+set built_gates {}
+set gate_outputs [dict create]
+foreach gate [concat $cone_gates $extra_gates] {
+  lassign $gate name master connections
+  if {[lsearch $cone_left_out $name] >= 0} continue
+  foreach connection $connections {
+    if {[lindex $connection 1] eq "cone" && [lsearch {X Y} [lindex $connection 0]] >= 0} {
+      dict set gate_outputs $name [lindex $connection 2]
+    }
+  }
+  lappend built_gates $gate
+}
+foreach name $cone_left_out {
+  if {[lsearch -index 0 $cone_gates $name] < 0} { error "length_field: $name is not in the reference cone" }
+}
+proc gate_net {name} {
+  global gate_outputs
+  if {![dict exists $gate_outputs $name]} { error "length_field: $name is not a gate that the stage builds" }
+  dict get $gate_outputs $name
+}
+
 set source_nets {}
-foreach gate $cone_gates {
+foreach gate $built_gates {
   lassign $gate name master connections
   foreach connection $connections {
     lassign $connection pin kind
-    if {$kind ne "cone"} {
+    if {$kind ne "cone" && $kind ne "gate"} {
       set net [source_net $kind {*}[lrange $connection 2 end]]
       if {[lsearch $source_nets $net] < 0} { lappend source_nets $net }
     }
   }
 }
-foreach inst $old_gates {
-  foreach term [signal_terms $inst] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$term isOutputSignal] && [lsearch $source_nets $net] < 0} { lappend source_nets $net }
+# The nets that the multiplexers' load pins leave, and the register pins that they join
+set left_nets {}
+foreach entry $muxes {
+  lassign $entry mux pins
+  foreach connection $pins {
+    lassign $connection pin kind
+    set net [[$mux findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "length_field: [$mux getName]/$pin has no net" }
+    if {[lsearch $left_nets $net] < 0} { lappend left_nets $net }
+    if {$kind eq "pin"} {
+      set net [source_net pin {*}[lrange $connection 2 end]]
+      if {[lsearch $source_nets $net] < 0} { lappend source_nets $net }
+    }
   }
 }
 
 # TIMING BEFORE
-# Release 1.1's endpoints behind every source net, on its own extracted wires
+# Release 1.1's endpoints behind every source net and every net that a multiplexer leaves, on its
+# own extracted wires
 foreach corner $corners {
   read_spef -corner $corner $start_dir/amux_$corner.spef
 }
 set endpoints {}
-foreach net $source_nets {
+foreach net [concat $source_nets $left_nets] {
   foreach pin [get_fanout -from [sta_net $net] -endpoints_only -flat] {
     set name [get_full_name $pin]
-    if {[lsearch $endpoints $name] < 0} { lappend endpoints $name }
+    if {[lsearch -exact $endpoints $name] < 0} { lappend endpoints $name }
   }
 }
 foreach load $cone_loads {
   lassign $load name pin
-  if {[lsearch $endpoints $name/$pin] < 0} { lappend endpoints $name/$pin }
+  if {[lsearch -exact $endpoints $name/$pin] < 0} { lappend endpoints $name/$pin }
 }
 set endpoints [lsort $endpoints]
 proc endpoint_slacks {endpoints} {
@@ -186,7 +204,7 @@ proc endpoint_slacks {endpoints} {
   return $slacks
 }
 set slacks_before [endpoint_slacks $endpoints]
-puts "length_field: [llength $source_nets] source nets, [llength $endpoints] endpoints behind them"
+puts "length_field: [llength $source_nets] source nets, [llength $left_nets] nets left by the multiplexers, [llength $endpoints] endpoints behind them"
 
 # NETLIST CHANGE
 # The router keeps to the layers of the other stages. The capacity that global routing held back
@@ -199,43 +217,23 @@ foreach layer {met1 met2 met3 met4} {
 }
 global_route -start_incremental
 
-set touched_nets $source_nets
-set d_nets [dict create]
-foreach load $cone_loads {
-  lassign $load name pin cone_net
-  dict set d_nets $cone_net [[[$block findInst $name] findITerm $pin] getNet]
-}
-foreach inst $old_gates {
-  set net [[output_term $inst] getNet]
-  if {[lsearch $touched_nets $net] < 0} { lappend touched_nets $net }
-}
-set removed_gates [lmap inst $old_gates { $inst getName }]
-set freed_sites {}
-foreach inst $old_gates {
-  set box [$inst getBBox]
-  lappend freed_sites [list [$box yMin] [$box xMin] [$box xMax]]
-  odb::dbInst_destroy $inst
-}
+set touched_nets [concat $source_nets $left_nets]
+set removed_gates {}
 
-# Nets of the old gates alone go with them.
-set emptied 0
-set kept {}
-foreach net $touched_nets {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    incr emptied
-  } else {
-    lappend kept $net
-  }
-}
-set touched_nets $kept
-puts "length_field: $emptied nets of the old gates alone taken out"
-
-# The cone's inner nets are new, and the nets into the D pins stay.
+# The new gates; their output nets are new.
 set cone_nets [dict create]
 set new_gates {}
 set index 0
-foreach gate $cone_gates {
+proc cone_net {name} {
+  global cone_nets block
+  if {![dict exists $cone_nets $name]} {
+    set net [odb::dbNet_create $block length_field_net_[dict size $cone_nets]]
+    $net setSigType SIGNAL
+    dict set cone_nets $name $net
+  }
+  dict get $cone_nets $name
+}
+foreach gate $built_gates {
   lassign $gate name master connections
   set master_object [[ord::get_db] findMaster $master]
   if {$master_object eq "NULL"} { error "length_field: no cell $master" }
@@ -243,19 +241,10 @@ foreach gate $cone_gates {
   lappend new_gates $inst
   foreach connection $connections {
     lassign $connection pin kind
-    if {$kind eq "cone"} {
-      set cone_net [lindex $connection 2]
-      if {[dict exists $d_nets $cone_net]} {
-        set net [dict get $d_nets $cone_net]
-      } elseif {[dict exists $cone_nets $cone_net]} {
-        set net [dict get $cone_nets $cone_net]
-      } else {
-        set net [odb::dbNet_create $block length_field_net_[dict size $cone_nets]]
-        $net setSigType SIGNAL
-        dict set cone_nets $cone_net $net
-      }
-    } else {
-      set net [source_net $kind {*}[lrange $connection 2 end]]
+    switch $kind {
+      cone { set net [cone_net [lindex $connection 2]] }
+      gate { set net [cone_net [gate_net [lindex $connection 2]]] }
+      default { set net [source_net $kind {*}[lrange $connection 2 end]] }
     }
     set term [$inst findITerm $pin]
     if {$term eq "NULL"} { error "length_field: $master has no pin $pin" }
@@ -264,14 +253,87 @@ foreach gate $cone_gates {
   }
   incr index
 }
+
+# The multiplexers' load pins join the new function.
+set rewired_pins {}
+foreach entry $muxes {
+  lassign $entry mux pins
+  foreach connection $pins {
+    lassign $connection pin kind
+    if {$kind eq "gate"} {
+      set net [cone_net [gate_net [lindex $connection 2]]]
+    } else {
+      set net [source_net $kind {*}[lrange $connection 2 end]]
+    }
+    set term [$mux findITerm $pin]
+    $term disconnect
+    $term connect $net
+    lappend rewired_pins $term
+    if {[lsearch $touched_nets $net] < 0} { lappend touched_nets $net }
+  }
+}
+foreach name [dict keys $cone_nets] {
+  if {[llength [[dict get $cone_nets $name] getITerms]] < 2} { error "length_field: new net $name has no load" }
+}
 puts "length_field: [llength $new_gates] gates in, [dict size $cone_nets] new nets"
+
+# DEAD LOGIC
+# A net that a multiplexer left with no load loses its wire, which ends on the multiplexer's pin.
+# Its driver, and every gate whose loads are all dead, stays in place with its wires: the chains
+# that carried template store dout0[16:21].
+set dead_gates {}
+set dead_nets {}
+set frontier {}
+foreach net $left_nets {
+  set loads 0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} { incr loads }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    lappend dead_nets $net
+    lappend frontier $net
+  }
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set driver [output_term_of $net]
+  if {$driver eq "" || ![is_gate [$driver getInst]] || [lsearch $dead_gates [$driver getInst]] >= 0} continue
+  set dead 1
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal] && [lsearch $dead_gates [$term getInst]] < 0} { set dead 0 }
+  }
+  if {!$dead} continue
+  set inst [$driver getInst]
+  lappend dead_gates $inst
+  foreach term [signal_terms $inst] {
+    if {![$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend frontier [$term getNet] }
+  }
+}
+if {[llength $dead_nets] != 6 || [llength $dead_gates] == 0 || [llength $dead_gates] > 48} {
+  error "length_field: [llength $dead_nets] nets without a load and [llength $dead_gates] dead gates, where 6 and 1 to 48 must be"
+}
+foreach net $dead_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set kept {}
+foreach net $touched_nets {
+  if {[lsearch $dead_nets $net] < 0} { lappend kept $net }
+}
+set touched_nets $kept
+puts "length_field: [llength $dead_nets] nets left without a load lose their wires; [llength $dead_gates] dead gates stay in place"
+foreach inst $dead_gates { puts "length_field:   dead [$inst getName] [[$inst getMaster] getName]" }
+set dead_gate_names [lmap inst $dead_gates { $inst getName }]
+set dead_net_names [lmap net $dead_nets { $net getName }]
 
 # PLACEMENT
 # Each new gate goes into free sites beside the pins that it joins, in order from the sources, so
-# that a gate fed by new gates sits beside them. No other cell moves. Free sites are fill and the
-# sites of the old gates. A gate keeps four sites of fill from any other cell, because the router
-# moved the wires into the pins of abutting cells: in the first trial 102 nets of cells next to a
-# new gate were routed again. A freed site of exactly the gate's width is taken as it is.
+# that a gate fed by new gates sits beside them. No other cell moves. Free sites are fill, and the
+# sites that a new gate leaves when repair places it again. A gate keeps four sites of fill from
+# any other cell, because the router moved the wires into the pins of abutting cells: in the
+# first trial 102 nets of cells next to a new gate were routed again. A freed site of exactly the
+# gate's width is taken as it is.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set margin [expr {4 * $site_width}]
@@ -288,10 +350,6 @@ foreach inst [$block getInsts] {
     dict lappend row_cells $y [list [$box xMin] [$box xMax] $inst]
   }
 }
-foreach site $freed_sites {
-  lassign $site y x0 x1
-  dict lappend row_cells $y [list $x0 $x1 freed]
-}
 foreach y [dict keys $row_cells] {
   dict set row_cells $y [lsort -integer -index 0 [dict get $row_cells $y]]
 }
@@ -300,32 +358,43 @@ proc is_free {inst} {
   expr {$inst eq "freed" || [lsearch $::fill_masters [[$inst getMaster] getName]] >= 0}
 }
 
-# A gate that drives a register goes beside the register, and any other gate beside the pins
-# that drive it. Long wires then run between the two groups, on the nets into the register
-# gates, where repair can size the driver.
+# A gate goes to the median of its placed pins: the pins that drive its inputs and the placed
+# cells that it drives, here the registers and the reused multiplexers. With an even count the
+# drivers' median counts once more, so that a gate between one driver and one load sits by the
+# driver and its own output, which repair can size, takes the long wire. The inverter ahead of
+# the five a22o multiplexers then sits with them, and gates of UDP length bits with the registers.
+proc pin_centre {term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 proc joined_places {inst} {
   set xs {}
   set ys {}
-  set output [output_term $inst]
-  foreach other [[$output getNet] getITerms] {
-    set peer [$other getInst]
-    if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE" || [is_gate $peer]} continue
-    set box [$other getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  set driver_xs {}
+  set driver_ys {}
+  foreach term [signal_terms $inst] {
+    set net [$term getNet]
+    if {[$term isOutputSignal] || $net eq "NULL"} continue
+    set driver [output_term_of $net]
+    if {$driver eq "" || [[$driver getInst] getPlacementStatus] eq "NONE"} continue
+    lassign [pin_centre $driver] x y
+    lappend driver_xs $x
+    lappend driver_ys $y
   }
-  if {![llength $xs]} {
-    foreach term [signal_terms $inst] {
-      set net [$term getNet]
-      if {[$term isOutputSignal] || $net eq "NULL"} continue
-      set driver [output_term_of $net]
-      if {$driver eq "" || [[$driver getInst] getPlacementStatus] eq "NONE"} continue
-      set box [$driver getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+  set xs $driver_xs
+  set ys $driver_ys
+  foreach other [[[output_term $inst] getNet] getITerms] {
+    set peer [$other getInst]
+    if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+    lassign [pin_centre $other] x y
+    lappend xs $x
+    lappend ys $y
   }
   if {![llength $xs]} { error "length_field: [$inst getName] joins no placed pin" }
+  if {[llength $xs] % 2 == 0 && [llength $driver_xs]} {
+    lappend xs [median $driver_xs]
+    lappend ys [median $driver_ys]
+  }
   list [median $xs] [median $ys]
 }
 
@@ -510,7 +579,7 @@ proc add_buffer {loads x y} {
 # buffer every size up to 16. A gate at size 4, or a register, gets a buffer beside it for the
 # loads that the change gave it.
 proc repair_touched {stage} {
-  global block new_gates report_dir sized buffered
+  global block new_gates report_dir sized buffered rewired_pins
   set changed 0
   for {set round 0} {$round < 4} {incr round} {
     set misses [touched_misses $report_dir/length_field.limits_${stage}_$round.txt]
@@ -535,7 +604,9 @@ proc repair_touched {stage} {
       set loads {}
       foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
-        if {$new || [lsearch $new_gates [$term getInst]] >= 0} { lappend loads [sta_pin $term] }
+        if {$new || [lsearch $new_gates [$term getInst]] >= 0 || [lsearch $rewired_pins $term] >= 0} {
+          lappend loads [sta_pin $term]
+        }
       }
       if {![llength $loads]} continue
       if {$new && [string match *__buf_* $master]} {
@@ -640,6 +711,9 @@ if {[llength $moved]} { error "length_field: cells moved: [join $moved { }]" }
 # For the final stage and the record
 set change_file [open $report_dir/length_field.change.tcl w]
 puts $change_file "set removed_gates [list $removed_gates]"
+puts $change_file "set dead_gates [list $dead_gate_names]"
+puts $change_file "set dead_nets [list $dead_net_names]"
+puts $change_file "set rewired_pins [list [lmap term $rewired_pins { list [[$term getInst] getName] [[$term getMTerm] getName] }]]"
 puts $change_file "set removed_fill [list $removed_fill]"
 puts $change_file "set new_gates [list [lmap inst $new_gates { $inst getName }]]"
 puts $change_file "set touched_nets [list [lmap net $touched_nets { $net getName }]]"

@@ -32,7 +32,7 @@ proc touched_misses {file} {
     set term [$inst findITerm $pin]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
     set net [[$term getNet] getName]
-    if {[lsearch $touched_nets $net] >= 0 && [lsearch $misses $net] < 0} { lappend misses $net }
+    if {[lsearch -exact $touched_nets $net] >= 0 && [lsearch -exact $misses $net] < 0} { lappend misses $net }
   }
   close $report
   return $misses

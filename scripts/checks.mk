@@ -154,6 +154,7 @@ signoff: final
 	done; \
 	$(MAKE) --no-print-directory length-field-start length-field length-field-unit length-field-mutants || status=1; \
 	signoff run signoff/amux_length_field.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory length-field-dead-power || status=1; \
 	for target in checks check-power-sources xcheck xcheck-final; do \
 	  $(MAKE) -k --no-print-directory $$target $(LF_CHECKS) || status=1; \
 	done; \

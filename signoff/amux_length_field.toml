@@ -10,72 +10,37 @@ def = "build/length_field/final/amux.def"
 gds = "build/length_field/final/amux.gds"
 
 # FROZEN LAYOUT
-# The start is release 1.1's final layout as make rebuilds it. The change takes out the six
-# multiplexers of control_high[5:0] and the buffers that fed them alone from the template store,
-# and no other cell. Fill is not counted, and the fill cells taken out to make room are listed in
+# The start is release 1.1's final layout as make rebuilds it. The change takes out no cell: it
+# keeps the six multiplexers of control_high[5:0] and joins their load pins to the new gates, and
+# the buffers and inverters that fed them from the template store stay in place without a load.
+# Fill is not counted, and the fill cells taken out to make room are listed in
 # build/length_field/reports/length_field.change.tcl.
 [frozen]
 start = "build/amux/final/amux.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "remap52412",
-  "_39290_",
-  "_39291_",
-  "_39292_",
-  "_39293_",
-  "_39294_",
-  "rebuffer50029",
-  "rebuffer65926",
-  "rebuffer7754",
-  "rebuffer62760",
-  "rebuffer62939",
-  "rebuffer66135",
-  "antbuf73459",
-  "load_slew69620",
-  "rebuffer7757",
-  "antbuf73631",
-  "load_slew69126",
-  "antbuf73565",
-  "rebuffer50028",
-  "rebuffer65925",
-  "load_slew72521",
-  "load_slew71480",
-  "load_slew69190",
-  "rebuffer7737",
-  "rebuffer62759",
-  "load_slew69125",
-  "antbuf73461",
-  "rebuffer27724",
-  "rebuffer50036",
-  "rebuffer7778",
-  "rebuffer7783",
-]
-reason = "the gates that fed control_high[5:0] from template word 7 bits [21:16] alone are dead in release 1.2 and are taken out"
+except = []
+reason = "the change takes out no cell: the six multiplexers are kept and rewired, and the dead buffer chains stay in place"
+
 # Fill taken out to make room for the new gates, as the stage lists it in
 # build/length_field/reports/length_field.change.tcl. The frozen check counts no fill, and a name
 # in except that matches no change fails it (seen in a trial run), so the names stand here.
 #   FILLER_400_11791 FILLER_400_11799 FILLER_398_11806 FILLER_398_11814 FILLER_402_11837
 #   FILLER_402_11845 FILLER_409_10809 FILLER_404_11801 FILLER_404_11809 FILLER_400_11832
-#   FILLER_411_10846 FILLER_411_10854 FILLER_407_11769 FILLER_399_11821 FILLER_399_11829
-#   FILLER_399_11837 FILLER_396_11809 FILLER_396_11817 FILLER_398_11822 FILLER_408_11769
-#   FILLER_409_11770 FILLER_400_10891 FILLER_400_10899 FILLER_398_10907 FILLER_398_10911
-#   FILLER_397_10898 FILLER_397_10906 FILLER_394_10877 FILLER_394_10885 FILLER_401_10773
-#   FILLER_401_10781 FILLER_399_10869 FILLER_399_10877 FILLER_415_10842 FILLER_415_10850
-#   FILLER_398_11830 FILLER_399_11845 FILLER_399_11853 FILLER_404_11738 FILLER_404_11746
-#   FILLER_400_11874 FILLER_401_11881 FILLER_401_11889 FILLER_418_11752 FILLER_397_11769
-#   FILLER_410_10807 FILLER_410_10815 FILLER_416_10857 FILLER_416_10865 FILLER_416_10873
-#   FILLER_402_11821 FILLER_402_11829 FILLER_402_11880 FILLER_402_11888 FILLER_402_11896
-#   FILLER_399_11732 FILLER_399_11740 FILLER_399_11748 FILLER_408_11807 FILLER_408_11815
-#   FILLER_403_11847 FILLER_403_11855 FILLER_395_11761 FILLER_395_11769 FILLER_395_11777
-#   FILLER_413_10868 FILLER_413_10876 FILLER_406_11819 FILLER_406_11827 FILLER_406_11835
-#   FILLER_403_11881 FILLER_403_11889 FILLER_398_11731 FILLER_398_11739 FILLER_400_11840
-#   FILLER_404_11851 FILLER_404_11859 FILLER_411_11800 FILLER_411_11808 FILLER_404_11870
-#   FILLER_404_11878 FILLER_411_10809 FILLER_412_11807 FILLER_407_11863 FILLER_407_11871
-#   FILLER_397_11723 FILLER_397_11731 FILLER_397_11739 FILLER_402_11911 FILLER_402_11919
-#   FILLER_410_11851 FILLER_410_11859 FILLER_412_10865 FILLER_412_10873 FILLER_400_11757
-#   FILLER_400_11765 FILLER_400_11773 FILLER_416_11747 FILLER_416_11755 FILLER_395_11821
-#   FILLER_395_11829 FILLER_399_11898 FILLER_399_11906 FILLER_409_10781 FILLER_409_10789
-#   FILLER_412_11791 FILLER_412_11799 FILLER_406_11911 FILLER_406_11919
+#   FILLER_411_10846 FILLER_411_10854 FILLER_397_11769 FILLER_407_11769 FILLER_399_11821
+#   FILLER_399_11829 FILLER_399_11837 FILLER_396_11809 FILLER_396_11817 FILLER_398_11822
+#   FILLER_408_11769 FILLER_398_10891 FILLER_415_10842 FILLER_415_10850 FILLER_398_11830
+#   FILLER_409_11770 FILLER_409_11778 FILLER_400_11874 FILLER_401_11881 FILLER_401_11889
+#   FILLER_418_11752 FILLER_399_11845 FILLER_399_11853 FILLER_410_10807 FILLER_410_10815
+#   FILLER_416_10857 FILLER_416_10865 FILLER_416_10873 FILLER_402_11821 FILLER_402_11829
+#   FILLER_412_11791 FILLER_412_11799 FILLER_412_11807 FILLER_403_11847 FILLER_403_11855
+#   FILLER_402_11880 FILLER_402_11888 FILLER_395_11761 FILLER_395_11769 FILLER_395_11777
+#   FILLER_394_11761 FILLER_394_11769 FILLER_413_10868 FILLER_413_10876 FILLER_406_11819
+#   FILLER_406_11827 FILLER_406_11835 FILLER_411_11800 FILLER_411_11808 FILLER_400_11840
+#   FILLER_408_11807 FILLER_408_11815 FILLER_404_11851 FILLER_404_11859 FILLER_410_11851
+#   FILLER_410_11859 FILLER_404_11870 FILLER_404_11878 FILLER_404_11886 FILLER_412_10865
+#   FILLER_412_10873 FILLER_411_10809 FILLER_399_11898 FILLER_399_11906 FILLER_416_11747
+#   FILLER_416_11755 FILLER_400_11882 FILLER_395_11821 FILLER_395_11829 FILLER_413_11740
+#   FILLER_413_11748 FILLER_405_11910 FILLER_405_11918 FILLER_409_10781 FILLER_409_10789
 
 # Targets of the change, from the reference netlist's difference (runs/length_field.rst):
 # 19 gates added and 59 nets changed, added or removed, of which twice may stand in the layout.

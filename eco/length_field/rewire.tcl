@@ -1,0 +1,36 @@
+# REUSE OF RELEASE 1.1'S MULTIPLEXERS
+# Written by hand from the two netlists; flow/length_field.tcl reads it. Release 1.1 drives each
+# control_high[5:0] D pin from one multiplexer: a hold product (the register's own Q and the
+# inverted select, an inverter of base_pipe[2]) and a load product (base_pipe[2] and template
+# store dout0[16+k] through a chain of buffers and inverters). The change keeps every multiplexer
+# and its hold product, and joins the two pins of the load product to the new function. The
+# chains then drive nothing and stay where they are.
+#
+# A source is "gate NAME", the output of a gate of the reference cone (scripts/eco_cone.py) or of
+# an extra gate below, or "pin INSTANCE PIN" in release 1.1's layout. The stage fails unless each
+# multiplexer has the cell named here and the register's own Q on the pin named as the hold.
+
+# Gates of the reference cone that the change does not build: its six multiplexers, which the
+# reused ones replace, and the a21oi that fed only the multiplexer of bit 4.
+set cone_left_out {_39137_ _39138_ _39139_ _39140_ _39142_ _39144_ _39141_}
+
+# Gates that the reused multiplexers need beside the reference cone. Bit 4 takes the a21oi's
+# inputs into an a21o (XNOR of UDP length bits 3 and 4, which the a22o needs uninverted), and
+# bit 0's a2bb2o takes UDP length bit 0 inverted.
+set extra_gates {
+  {length_bit4 sky130_fd_sc_hd__a21o_1 {{A1 pin u_builder.udp_length[3]$_DFFE_PP0P_ Q} {A2 pin u_builder.udp_length[4]$_DFFE_PP0P_ Q} {B1 gate _39131_} {X cone length_bit4}}}
+  {length_bit0_n sky130_fd_sc_hd__inv_1 {{A pin u_builder.udp_length[0]$_DFFE_PP0P_ Q} {Y cone length_bit0_n}}}
+}
+
+# register, multiplexer cell, the pin that holds the register's own Q, and the load product's
+# pins with their new sources. In the reference cone _39135_ is NAND(base_pipe[2], length in
+# range) and _39136_ its inverse; _37298_ inverts UDP length bit 3 and _39143_ gives bit 5 of the
+# length less 8.
+set mux_rewire {
+  {u_builder.control_high[0]$_DFFE_PP0P_ sky130_fd_sc_hd__a2bb2o_1 B1 {{A1_N gate _39135_} {A2_N gate length_bit0_n}}}
+  {u_builder.control_high[1]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 pin u_builder.udp_length[1]$_DFFE_PP0P_ Q}}}
+  {u_builder.control_high[2]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 pin u_builder.udp_length[2]$_DFFE_PP0P_ Q}}}
+  {u_builder.control_high[3]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 gate _37298_}}}
+  {u_builder.control_high[4]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 gate length_bit4}}}
+  {u_builder.control_high[5]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 gate _39143_}}}
+}
