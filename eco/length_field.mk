@@ -150,7 +150,7 @@ $(LF_HANDOFF)/amux_%.sdc: $(LF_FINAL)/amux.def constraints/%.sdc flow/handoff_sd
 
 length-field: $(addprefix $(LF_HANDOFF)/,$(HANDOFF_FILES))
 
-# Release 1.2's timing models, committed beside release 1.1's. The abstract is the same file.
+# The change's timing models, committed beside release 1.1's. The abstract is the same file.
 .PHONY: length-field-views
 length-field-views: $(LF_HANDOFF)/amux_ss_100C_1v60.lib $(LF_HANDOFF)/amux_ff_n40C_1v95.lib $(LF_HANDOFF)/amux.lef
 	cmp $(LF_HANDOFF)/amux.lef views/amux.lef
@@ -159,15 +159,15 @@ length-field-views: $(LF_HANDOFF)/amux_ss_100C_1v60.lib $(LF_HANDOFF)/amux_ff_n4
 
 # POWER OF THE DEAD CHAINS
 # The cells that the change leaves without a load, summed from the sign-off's power report of the
-# change's layout (the workload on the final netlist, at tt).
+# change's layout (the workload on the final netlist, at tt), with their cell area.
 LF_SIGNOFF_DIR ?= build/signoff/amux_length_field
 .PHONY: length-field-dead-power
 length-field-dead-power:
 	python3 scripts/dead_power.py --change $(LF_REPORT_DIR)/length_field.change.tcl \
-	  --instances $(LF_SIGNOFF_DIR)/power/instances.tsv
+	  --instances $(LF_SIGNOFF_DIR)/power/instances.tsv --lef $(CELL_LEF)
 
 # PICTURE
-# The routed layout of release 1.2 for the README
+# The routed layout of the change for the README
 .PHONY: length-field-picture
 length-field-picture: $(LF_FINAL)/amux.def $(SRAM_LEF)
 	LAYOUT_DEF=$(LF_FINAL)/amux.def SRAM_LEF=$(SRAM_LEF) PICTURE=$(LF_DIR)/final_full.png \

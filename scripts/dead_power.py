@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Power of the cells that the length-field change leaves dead, from a sign-off power report.
+"""Power and area of the cells that the length-field change leaves dead.
 
 Reads the dead gates that flow/length_field.tcl lists in its change file and sums their rows of
-the sign-off's power/instances.tsv (workload on the final netlist, the configuration's corner).
-Fails if a dead gate has no row, a row does not parse, or the change file lists no dead gate.
+the sign-off's power/instances.tsv (workload on the final netlist, the configuration's corner),
+and their cells' areas from the cell LEF. Fails if a dead gate has no row, a row does not parse,
+a cell has no SIZE in the LEF, or the change file lists no dead gate.
 """
 import argparse
 import csv
@@ -26,7 +27,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--change", required=True, help="length_field.change.tcl")
     parser.add_argument("--instances", required=True, help="the sign-off's power/instances.tsv")
+    parser.add_argument("--lef", required=True, help="the standard cells' LEF, for their areas")
     args = parser.parse_args()
+
+    sizes = {}
+    lef = open(args.lef).read()
+    for match in re.finditer(r"^MACRO (\S+)\s(.*?)^END \1", lef, re.S | re.M):
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+        if size:
+            sizes[match.group(1)] = float(size.group(1)) * float(size.group(2))
 
     names = dead_gates(args.change)
     rows = {}
@@ -43,6 +52,7 @@ def main():
         sys.exit(f"dead_power: no power row for {' '.join(missing)}")
 
     totals = {"internal_w": 0.0, "switching_w": 0.0, "leakage_w": 0.0, "total_w": 0.0}
+    area = 0.0
     print(f"{'instance':<18} {'cell':<28} {'dynamic_uW':>10} {'leakage_nW':>10}")
     for name in names:
         row = rows[name]
@@ -52,11 +62,15 @@ def main():
             sys.exit(f"dead_power: row of {name} does not parse")
         for key in totals:
             totals[key] += values[key]
+        if row["cell"] not in sizes:
+            sys.exit(f"dead_power: no SIZE for {row['cell']} in {args.lef}")
+        area += sizes[row["cell"]]
         print(f"{name:<18} {row['cell']:<28} {(values['internal_w'] + values['switching_w']) * 1e6:10.3f} "
               f"{values['leakage_w'] * 1e9:10.3f}")
     print(f"dead_power: {len(names)} dead gates, dynamic {(totals['internal_w'] + totals['switching_w']) * 1e6:.3f} uW "
           f"(internal {totals['internal_w'] * 1e6:.3f}, switching {totals['switching_w'] * 1e6:.3f}), "
-          f"leakage {totals['leakage_w'] * 1e9:.3f} nW, total {totals['total_w'] * 1e6:.3f} uW")
+          f"leakage {totals['leakage_w'] * 1e9:.3f} nW, total {totals['total_w'] * 1e6:.3f} uW, "
+          f"cell area {area:.2f} um2")
 
 
 if __name__ == "__main__":
