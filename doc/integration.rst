@@ -8,28 +8,33 @@ entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
-the release build). The tables included now come from the final layout of release 1.2 in run
-release-1.2a, whose sign-off ended open on one goal of the change (the nets it rerouted), with
-every other check passed.
+the release build). The tables included now come from the final layout of release 1.2.1 in run
+release-1.2.1a.
 
 
-Release 1.2
-===========
+Release 1.2 and 1.2.1
+=====================
 
 Release 1.2 changes one field that the chip sees. The control word of every bundle packet now
 carries the pseudowire length field in bits [21:16] ("Diopside-AMUX interface", "Bundle packets"),
 where release 1.1 sent template word 7 bits [21:16]. Software that wrote the length into template
 word 7 gets it from the block now, and the bits it writes there are ignored. No pin, port budget,
-clock, latency, register or power figure changes, so the chip's constraints and floorplan stay as
-they are.
+clock, latency or register changes, so the chip's constraints and floorplan stay as they are.
+Release 1.2.1 has the same function and replaces release 1.2, whose sign-off stayed open on the
+number of nets that its ECO rerouted.
 
-The change was made as an ECO on release 1.1's routed layout: 20 gates and 13 buffers in free
-sites beside the UDP length registers and control_high, with no cell moved. The abstract of
-release 1.2 is the same file, byte for byte, as release 1.1's ``views/amux.lef``, so the outline,
-the pins and their order are unchanged. The timing models differ from release 1.1's by at most
-2.1 ps in any table value and by 52.6 um2 in the area, and release 1.2's are committed under
-``views/length_field/``. ``make length-field`` builds the views of release 1.2 in
-``build/length_field/handoff``, with the same files as the table below.
+Release 1.2.1 was made as an ECO on release 1.1's routed layout: release 1.1's six multiplexers in
+front of control_high[5:0] are kept and rejoined to 15 new gates, and 9 buffers drive the span
+from the UDP length registers, all in free sites beside those registers and control_high, with
+no cell moved or taken out. The 25 buffers and inverters that carried template store
+dout0[16:21] to the multiplexers stay in the layout, driven as before, with no load. They are
+logic of release 1.1 that does nothing now: 225 um2 of cells, 0.092 uW of dynamic power and 0.153 nW of leakage at tt on the sign-off's workload (run release-1.2.1a, ``make length-field-dead-power``). A netlist reader sees their outputs as
+unloaded nets; the sign-off's structure, equivalence, LVS and electrical checks pass with them.
+
+The abstract of release 1.2.1 is the same file, byte for byte, as release 1.1's
+``views/amux.lef``, so the outline, the pins and their order are unchanged. The timing models differ from release 1.1's by at most 2.3 ps in any table value and by 279.0 um2 in the area (run release-1.2.1a). Release
+1.2.1's models are committed under ``views/length_field/``. ``make length-field`` builds the
+views of release 1.2.1 in ``build/length_field/handoff``, with the same files as the table below.
 
 
 Views

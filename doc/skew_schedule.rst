@@ -71,7 +71,7 @@ Achieved
 
 The tables below are written by scripts/skew_schedule.tcl from the final layout
 (``make skew-schedule-doc DOC_RUN=NAME`` after the run's sign-off). The figures included now come
-from the final layout of release 1.2 (run release-1.2a), whose clock tree is release 1.1's.
+from the final layout of release 1.2.1 (run release-1.2.1a), whose clock tree is release 1.1's.
 
 In the first table "planned" is the planned latency (the 3.5 ns register target less 0.5 ns),
 "achieved" is the pin's latency, "offset" its distance from the register mean and "error" the
@@ -84,6 +84,6 @@ SRAM has a typical view only, so every slack in these tables is an estimate.
 .. include:: skew_schedule_table.rst
 
 Only the offset is held to plan; the achieved latency follows the clk_core register mean, which
-is 3.481 ns in release 1.1 against the 3.5 ns target. In releases 1.1 and 1.2 every pin is within
-0.1 ns of its offset. Pins that miss their offset in a later run are listed among the open items of the
+is 3.481 ns in release 1.1 and 3.482 ns in release 1.2.1 against the 3.5 ns target. In releases
+1.1, 1.2 and 1.2.1 every pin is within 0.1 ns of its offset. Pins that miss their offset in a later run are listed among the open items of the
 README.

@@ -9,6 +9,11 @@ patches in eco/length_field/ that make applies to a copy under build/length_fiel
 stages (length_field and length_field_final) on release 1.1's final database. Its sign-off
 configuration is signoff/amux_length_field.toml.
 
+Release 1.2 (commit aabc007, run release-1.2a) ended ``SIGNOFF OPEN`` on one goal of the change,
+nets_rerouted. Release 1.2.1 changes the stage so that it keeps release 1.1's multiplexers and
+the dead buffer chains in place (section "Release 1.2.1: the dead chains left in place" below).
+The sections up to "What failed on the way" describe release 1.2 as it was built.
+
 The RTL patch loads control_high[5:0] with the UDP length less 8 when that is below 64, and with
 0 otherwise, in place of template word 7 bits [21:16]. No register is added. The model, the
 top-level bench (a directed phase at the end of run timers, payloads of 5, 59, 60 and 512 bytes
@@ -241,12 +246,234 @@ or the DEF difference that gives the same count (changed, removed and new nets).
      - sites scored by the met1 shapes and contacts of untouched nets over them
      - 35
      - 142
+   * - 9 (release 1.2.1)
+     - release 1.1's multiplexers kept with their load pins rewired, the dead chains left in place
+     - 24
+     - 70
 
-nets_rerouted stays over its target, in signoff/pending. Of the 126, 25 are the nets of the
-buffer chains that the change takes out, 27 are new, 39 are existing nets that the change
-touched, and 35 are untouched nets that the router moved by a via or a jog: 13 within 8 um of a
-new gate and the rest along the new 420 um wires. The reference netlist has 2 buffers where the
-layout had 25 on the dead path, which is most of the excess.
+In release 1.2 nets_rerouted stayed over its target, in signoff/pending. Of the 126, 25 were the
+nets of the buffer chains that the change took out, 27 were new, 39 were existing nets that the
+change touched, and 35 were untouched nets that the router moved by a via or a jog: 13 within
+8 um of a new gate and the rest along the new 420 um wires. The reference netlist has 2 buffers
+where the layout had 25 on the dead path, which was most of the excess.
+
+Release 1.2.1: the dead chains left in place
+--------------------------------------------
+
+Of release 1.2's 126 rerouted nets, 25 were the nets of the buffer and inverter chains that
+carried template store dout0[16:21] to the multiplexers, which the stage took out with them.
+An ECO on a frozen layout usually leaves logic that a change makes dead where it is, so the
+third attempt changes that cause.
+
+Release 1.1 drives each control_high[k] D pin from one multiplexer (five a22o and one a2bb2o):
+a hold product of the register's own Q and the inverted select (inverters of base_pipe[2]), and
+a load product of base_pipe[2] and the chain's last output. The new function has the same hold
+product, and its load product is the select ANDed with "length in range" and the field's bit.
+So no multiplexer has to go: the stage keeps all six and joins the two pins of each load product
+to the new function (eco/length_field/rewire.tcl, written from the two netlists):
+
+- a22o of bits 1 to 5: B1 to the reference cone's inverter of NAND(base_pipe[2], length in
+  range), B2 to UDP length bit 1 or 2, the reference's inverter of bit 3, an a21o giving the
+  XNOR of bits 3 and 4 for bit 4, and the reference's o21ai for bit 5;
+- a2bb2o of bit 0: A1_N to that NAND, A2_N to a new inverter of UDP length bit 0.
+
+The stage builds the reference cone without its six multiplexers and without the a21oi that fed
+only the multiplexer of bit 4 (13 gates), plus the a21o and the inverter: 15 gates. It checks
+that each register's D pin is driven by the cell named, alone, with the register's own Q on the
+hold pin, and fails otherwise. The six nets that the load pins leave then have no load: they
+lose their wires, which ended on the multiplexers' pins. Their drivers and every gate whose
+loads are all dead (25 buffers and inverters) stay where they are with their wires; the stage
+lists them and fails unless there are 6 such nets and 1 to 48 such gates. No cell is taken out,
+so the frozen table's except list is empty.
+
+Placement changed with it: a gate goes to the median of its placed pins, drivers and loads
+together, with the drivers' median counted once more for an even count. The inverter ahead of
+the five a22o then sits with them (x 5.02 mm), and the gates of the UDP length bits with those
+registers (x 5.40 to 5.47 mm).
+
+Count worked out before the run, from release 1.2's record: 6 chain nets that lose their last
+wire (in place of 25 removed), 20 existing nets touched (16 UDP length outputs, base_pipe[2] and
+the 3 select nets that lose a load; the control_high outputs, the D nets and the six dout0 nets
+are no longer touched, in place of 39), 15 new gate nets and about 10 buffer nets (in place of
+27), and about 35 untouched nets moved as in release 1.2: about 86, under the goal of 118.
+
+Trial 9 (the stage as committed in b02f2f0, 4 threads) gave 70 by the DEF difference, and its
+development sign-off (so-lf20, the same layout) counted nets_rerouted 69, cells_added 24,
+cells_removed 0, cells_resized 0 and cells_moved 0. The sign-off's count is one net lower than
+the DEF difference; which net it leaves out was not looked into. Every other check of that
+development sign-off passed, and goals failed only because the pending row for nets_rerouted
+still stood with nothing failing under it; the row was then taken off the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - predicted
+     - trial 9
+   * - new: 15 gate outputs, 9 buffer outputs
+     - about 25
+     - 24
+   * - existing, touched: 16 UDP length outputs, base_pipe[2], 3 select nets
+     - 20
+     - 20
+   * - chain ends left without a load
+     - 6
+     - 6
+   * - untouched nets moved by the router
+     - about 35
+     - 20
+   * - total
+     - about 86
+     - 70
+
+::
+
+    length_field: 17 source nets, 9 nets left by the multiplexers, 208 endpoints behind them
+    length_field: 15 gates in, 15 new nets
+    length_field: 6 nets left without a load lose their wires; 25 dead gates stay in place
+    length_field: repair in all sized 28 new gates and added 9 buffers
+    length_field: cells added 24, removed 0, resized 0, moved 0
+    length_field: fill cells added 45, taken out 85
+    length_field_final: 0 touched nets over a slew, load or fanout limit
+    length_field_final: 130 endpoints behind the change, worst setup 1.299 ns, worst hold 0.268 ns
+
+The first line counts an endpoint once for each way its name was found; the table of slacks
+holds 130 distinct endpoints. The untouched nets came to 20 where about 35 were expected. With
+the total under the goal, they were not studied further, so why the router moved fewer of them
+this time was not established.
+
+While this stage was changed, the final stage's check of touched nets over a limit was found to
+match net names as patterns, so nets with brackets in their names (the UDP length outputs among
+them) were never found in its list. It now matches names exactly. Release 1.2's figure "0
+touched nets over a limit" therefore covered only nets without brackets; the sign-off's
+electrical check covered every net of both releases.
+
+Touched paths of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup and hold slack, the worst over the corners, on the flow's extraction of release 1.1 and of
+release 1.2.1 (build/length_field/reports/length_field.slack.txt of run release-1.2.1a). The
+other 124 endpoints behind the touched nets moved by at most 0.237 ns of setup and 0.103 ns of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup 1.1
+     - setup 1.2.1
+     - hold 1.1
+     - hold 1.2.1
+   * - control_high[0] D
+     - 8.256
+     - 7.083
+     - 0.339
+     - 0.340
+   * - control_high[1] D
+     - 7.877
+     - 7.145
+     - 0.313
+     - 0.314
+   * - control_high[2] D
+     - 8.046
+     - 7.163
+     - 0.296
+     - 0.297
+   * - control_high[3] D
+     - 7.895
+     - 7.171
+     - 0.308
+     - 0.308
+   * - control_high[4] D
+     - 7.291
+     - 7.145
+     - 0.307
+     - 0.307
+   * - control_high[5] D
+     - 7.793
+     - 7.131
+     - 0.308
+     - 0.309
+   * - the other 124, worst
+     - 1.299
+     - 1.299
+     - 0.208
+     - 0.268
+
+Dead chains
+~~~~~~~~~~~
+
+The 25 buffers and inverters (225.22 um2 of cells) keep their inputs from template store
+dout0[16:21] and toggle with its reads. The sign-off's power report of run release-1.2.1a
+(the workload on the final netlist at tt_025C_1v80) gives them, by ``make
+length-field-dead-power``:
+
+::
+
+    dead_power: 25 dead gates, dynamic 0.092 uW (internal 0.028, switching 0.065), leakage 0.153 nW, total 0.092 uW, cell area 225.22 um2
+
+That is under a millionth of the block's 164.4 mW. Their outputs have no load: the six last
+nets keep only their drivers and no wire, and the other 19 nets of the chains keep release 1.1's
+wires. The sign-off's structure (6 of 6), equiv (6 of 6 against the patched RTL's netlist), LVS
+(10 of 10) and electrical (19 of 19) checks passed with them in run release-1.2.1a.
+
+Frozen figures of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off of run release-1.2.1a (``make signoff`` on a clean clone of commit eb139d1),
+against release 1.1's final DEF as that run rebuilt it (checksum equal to release-1.1d's, checked
+by make):
+
+::
+
+    PASS  frozen       6 of 6 items passed, 331 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS amux_length_field: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.2.1
+     - goal
+   * - cells_added
+     - 33
+     - 24
+     - at most 38
+   * - cells_removed
+     - 31 (named in except)
+     - 0 (except is empty)
+     - none
+   * - cells_resized
+     - 0
+     - 0
+     - none
+   * - cells_moved
+     - 0
+     - 0
+     - 0
+   * - nets_rerouted
+     - 126
+     - 69
+     - at most 118
+
+The final DEF of run release-1.2.1a has the same sha256 as the development build of trial 9
+(34e939d0...0404). Release 1.1 in the same run: ``SIGNOFF PASS amux: 30 passed``, with every
+project check and bad case as before. Every project check on the change's layout passed:
+insertion and skew (clk_core 3.482 ns, skew 0.536 ns at ss), the skew schedule (18 of 18 SRAM
+clock pins within 0.1 ns), hold buffers (0.09%), utilization (51.79%), scan shift through all
+10 chains, the SRAM reads (worst +4.445 ns), the supply feed points, and the four-state runs on
+the patched RTL and on the final netlist (seeds 1 to 3 each; in run release-1.2a the first did
+not run). make signoff exited 0.
+
+``signoff run signoff/amux_length_field.toml --release`` on the same build ended with
+``SIGNOFF PASS amux_length_field: 32 passed; not applicable: levels, faults``, the record check
+passing against the runs/signoff.csv that the run's ``--record`` had written. The hand-off views
+of release 1.2.1 come from this build (``make length-field``, ``make length-field-views``): the
+LEF abstract equals release 1.1's views/amux.lef byte for byte, and the timing models in
+views/length_field differ from release 1.1's by at most 2.3 ps in any table value and by
+279.0 um2 in the area. The skew schedule and integration tables and the README's picture come
+from the same build (``DOC_RUN=release-1.2.1a``).
 
 Not checked
 -----------
@@ -255,3 +482,9 @@ Not checked
   timers run only, on the RTL.
 - The touched-path table is the flow's timing, not the sign-off's. The sign-off's slack check
   covers every endpoint.
+- Release 1.2.1: the 20 untouched nets that the router moved were not studied (the count was
+  under the goal), and the one net by which the sign-off's nets_rerouted is lower than the DEF
+  difference was not identified.
+- The rewiring of the six multiplexers was written by hand from the two netlists. Its function
+  rests on the sign-off's equivalence check against the patched RTL's netlist and on the bench
+  and gate-level runs of the patched copy; no separate proof of the table was written.

@@ -458,3 +458,23 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - release 1.1 SIGNOFF PASS; the change SIGNOFF OPEN on goals (nets_rerouted 126 against 118); release 1.2
      - length_field.rst
+   * - length_field trial 9, so-lf20
+     - working tree on 72689e4, committed as b02f2f0
+     - the revised change stages on release 1.1's final layout, and a whole sign-off of the change's configuration
+     - +1.366 (every mode and corner)
+     - 0
+     - +0.073
+     - none
+     - clean
+     - nets_rerouted 69 (DEF difference 70), cells_added 24, no cell taken out; goals failed only on the stale pending row
+     - length_field.rst
+   * - release-1.2.1a
+     - eb139d1
+     - whole sign-off and project checks of release 1.1 and of the change on a clean checkout's build, then the release run of the change
+     - +1.366 (every mode and corner)
+     - 0
+     - +0.073
+     - none
+     - clean
+     - release 1.1 SIGNOFF PASS; the change SIGNOFF PASS (nets_rerouted 69, cells_added 24), and SIGNOFF PASS with --release; release 1.2.1
+     - length_field.rst

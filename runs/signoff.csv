@@ -16,7 +16,7 @@ amux,timed_endpoints,72446
 amux,wire_length_um,5.76161e+06
 amux_length_field,bench_egress_cell_cycles,26
 amux_length_field,bench_ingress_cell_cycles,26
-amux_length_field,cell_area_um2,885563
+amux_length_field,cell_area_um2,885747
 amux_length_field,core_area_um2,6.78941e+06
 amux_length_field,die_area_um2,6.86595e+06
 amux_length_field,excepted_endpoints,1172
@@ -24,8 +24,8 @@ amux_length_field,exceptions,14
 amux_length_field,hold_slack_ns,0.07283
 amux_length_field,max_delays_ns,22
 amux_length_field,period_ns,12
-amux_length_field,power_mw,164.378
+amux_length_field,power_mw,164.381
 amux_length_field,setup_slack_ns,1.36552
 amux_length_field,synth_cells,41985
 amux_length_field,timed_endpoints,72446
-amux_length_field,wire_length_um,5.76356e+06
+amux_length_field,wire_length_um,5.76782e+06

@@ -8,31 +8,37 @@ about 42,000 standard cells after synthesis, placed in a 5:1 strip between its t
 
 ![Routed layout of amux](doc/img/routed.png)
 
-The picture is the routed layout of release 1.2 (run release-1.2a, `make length-field-picture`).
+The picture is the routed layout of release 1.2.1 (run release-1.2.1a, `make length-field-picture`).
 The north row holds the page pool and the template store, the south row the partial-minicell and
 partial-cell stores. The clk_core root is east of the south row, and the MAC pins and clk_pkt sit
 over P0 and P1 on the north edge.
 
-**Release 1.2 (commit aabc007) is not signed off: its configuration ends `SIGNOFF OPEN` on one
-goal of the change itself.** Release 1.2 puts the pseudowire length field into control
-word bits [21:16] ("Diopside-AMUX interface", "Bundle packets"). It was made as a functional ECO
-on release 1.1's final layout: the RTL, model and bench changes are patches in eco/length_field/
-that make applies to a copy, and a stage copies the gates ahead of control_high[5:0] from the
-patched RTL's netlist into release 1.1's database, takes out the 31 gates that fed those
-registers from the template store alone, places 20 gates and 13 buffers in fill with no cell
-moved, and routes only the touched nets (runs/length_field.rst). `make signoff` signs off
-release 1.1 as before and then the change with signoff/amux_length_field.toml.
-Its release run, release-1.2a, is `make signoff` on a clean clone of commit 473de2f (the commits
-up to aabc007 change only the four-state check's file list, the final stage's log, the picture
-target, documents and comments): release 1.1 gave `SIGNOFF PASS amux: 30 passed` with every project check passing and its final DEF equal to
-release-1.1d's by checksum, and the change gave `SIGNOFF OPEN amux_length_field (not signed off):
-30 passed; open: goals`. The open item is nets_rerouted, 126 against the change's own goal of 118
-(below). Every project check on the change's layout passed, but make stopped with exit 1 because
-the four-state check of the patched RTL did not run: make was given its file list with a file a
-line. With the list on one line (commit aabc007), the check passed on the same build.
-`signoff run signoff/amux_length_field.toml --release` on the same build then gave `SIGNOFF FAIL
-amux_length_field (not signed off): 31 passed; failed: goals`, since the release bars take no
-pending row. The record check passed against runs/signoff.csv.
+**Release 1.2.1 (built from commit eb139d1, run release-1.2.1a) is signed off.** Release 1.2.1 puts the pseudowire length field into control word
+bits [21:16] ("Diopside-AMUX interface", "Bundle packets"), as release 1.2 did, with the ECO
+made again. It is a functional ECO on release 1.1's final layout: the RTL, model and bench
+changes are patches in eco/length_field/ that make applies to a copy, and a stage keeps release
+1.1's six multiplexers in front of control_high[5:0], joins the two pins of each one's load
+product to 15 new gates (13 from the patched RTL's netlist, an a21o and an inverter), adds 9
+buffers, places them in fill with no cell moved or taken out, and routes only the touched nets.
+The 25 buffers and inverters that carried template store dout0[16:21] to the multiplexers stay
+in place without a load (runs/length_field.rst, "Release 1.2.1: the dead chains left in place").
+`make signoff` signs off release 1.1 as before and then the change with
+signoff/amux_length_field.toml.
+Its release run, release-1.2.1a, is `make signoff` on a clean clone of commit eb139d1: release
+1.1 gave `SIGNOFF PASS amux: 30 passed` with every project check passing and its final DEF equal
+to release-1.1d's by checksum (checked by make before the change runs), and the change gave
+`SIGNOFF PASS amux_length_field: 31 passed` with every project check on its layout passing,
+the four-state runs of the patched RTL among them; make exited 0. `signoff run
+signoff/amux_length_field.toml --release` on the same build then gave `SIGNOFF PASS
+amux_length_field: 32 passed` (release bars, the record check comparing runs/signoff.csv). The
+not-applicable checks are levels (one flat level) and faults (none listed). The commits after
+eb139d1 change only the tools table, the dead-chain step's output (it now adds the cells' area),
+the documents, and the views, tables and picture generated from that run's build.
+
+**Release 1.2 (commit aabc007) is not signed off.** It made the same change by taking the 31
+gates in front of control_high out, and its release run (release-1.2a) ended `SIGNOFF OPEN
+amux_length_field` on one goal of the change: nets_rerouted 126 against 118, 25 of them the nets
+of the dead chains. `signoff run --release` on that build gave `SIGNOFF FAIL` on goals.
 
 **Release 1.1 (commit 06dad46) is signed off.** Its release run, release-1.1d, is `make signoff`
 in a clean clone: `SIGNOFF PASS amux: 30 passed` with nothing pending, every project check
@@ -87,28 +93,29 @@ names the record in `runs/`. Timing is at every corner of both modes with extrac
 | power (workload at tt) | reported | 164.4 mW | release-1.1d | noted |
 | utilization | 45% at the start | 51.8% of the core, macros included | release-1.1d | noted |
 
-Release 1.2's change has its own sign-off (signoff/amux_length_field.toml) on the ECO's final
-layout, with the same limits. Figures come from run release-1.2a (`make signoff` on a clean
-clone of commit 473de2f). Every target of the table above was judged again on that layout;
+The change of release 1.2.1 has its own sign-off (signoff/amux_length_field.toml) on the ECO's
+final layout, with the same limits. Figures come from run release-1.2.1a (`make signoff` on a
+clean clone of commit eb139d1). Every target of the table above was judged again on that layout;
 this table gives what moved and the change's own targets.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| change made by | an ECO on release 1.1's final layout | 20 gates and 13 buffers added, 31 gates taken out, no cell moved or resized | met |
+| change made by | an ECO on release 1.1's final layout | 15 gates and 9 buffers added, six multiplexers rewired, no cell taken out, moved or resized; 25 dead buffers and inverters left in place | met |
 | cells_moved (the change's goal) | 0 | 0 | met |
-| cells_added (the change's goal) | at most 38, twice the 19 gates of the reference netlist's difference | 33 | met |
-| nets_rerouted (the change's goal) | at most 118, twice the reference difference's 59 nets | 126 | open |
-| frozen ports, pins, pin order, outline, clock tree, placement | unchanged but for the 31 gates listed | 7 of 7 items | met |
+| cells_added (the change's goal) | at most 38, twice the 19 gates of the reference netlist's difference | 24 | met |
+| nets_rerouted (the change's goal) | at most 118, twice the reference difference's 59 nets | 69 (release 1.2: 126) | met |
+| frozen ports, pins, pin order, outline, clock tree, placement | unchanged, no cell excepted | 6 of 6 items | met |
 | LEF abstract | pins and outline unchanged | the same file as release 1.1's views/amux.lef | met |
-| equivalence with the patched RTL's netlist, rtl check with the patched RTL | pass | pass | met |
+| equivalence with the patched RTL's netlist, rtl check with the patched RTL | pass | pass (6 of 6 and 6 of 6) | met |
 | bench, 12 runs on the patched copy | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | met |
 | mutants | as release 1.1 | 90% of 30, 95% of 20 in control, and 4 of 4 in the new logic (`make length-field-mutants`) | met |
 | setup and hold, every mode and corner | not negative | +1.366 ns and +0.073 ns, as release 1.1 | met |
 | slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | met |
-| insertion and skew at ss | as release 1.1 | clk_core 3.481 ns, skew 0.535 ns (0.534 in release 1.1); the other domains unchanged | met |
-| SRAM clock offsets, SRAM reads, hold buffers, scan shift, four-state runs | as release 1.1 | pass: 18 of 18 pins within 0.1 ns, worst read +4.445 ns, 0.09%, 10 chains, seeds 1 to 3 | met |
+| insertion and skew at ss | as release 1.1 | clk_core 3.482 ns, skew 0.536 ns (3.481 and 0.534 in release 1.1); the other domains unchanged | met |
+| SRAM clock offsets, SRAM reads, hold buffers, scan shift, four-state runs on the patched RTL and the final netlist | as release 1.1 | pass: 18 of 18 pins within 0.1 ns, worst read +4.445 ns, 0.09%, 10 chains, seeds 1 to 3 on the patched RTL and on the final netlist | met |
 | DRC, LVS, antenna, routing, IR drop | clean, 3% | clean, 1.13% | met |
 | power (workload at tt) | reported | 164.4 mW | noted |
+| the dead chains (workload at tt) | reported | 25 cells, 0.092 uW dynamic and 0.153 nW leakage (`make length-field-dead-power`) | noted |
 
 The specification's first estimate of 38,000 cells was corrected to a planned size of about
 42,000 at the smallest accepted BUNDLES (specification, "Sizing parameter"). The bundle state, the
@@ -144,21 +151,22 @@ Closed:
 - Equivalence of the placed netlist with the equivalence checker (runs/equivalence.rst, `make equiv-bad`), and
   the sign-off's equivalence of the final netlist with the cloned gates.
 - Hand-off: `make handoff`, the committed views equal to the rebuilt ones.
-- Release 1.2's change (runs/length_field.rst): the patches, the review (doc/design_review.rst,
+- Release 1.2.1's change (runs/length_field.rst): the patches, the review (doc/design_review.rst,
   "Control word length field review"), the ECO stage on release 1.1's final layout with no cell
-  moved, and every check of its sign-off but the one goal below. The hand-off views of release
-  1.2 come from its layout (`make length-field`). Its LEF abstract is release 1.1's byte for
-  byte, and its timing models are committed in views/length_field/.
+  moved or taken out and the dead chains left in place, and its sign-off (`SIGNOFF PASS amux_length_field: 31 passed`, and 32 passed with `--release`, in run release-1.2.1a). The
+  hand-off views of release 1.2.1 come from its layout (`make length-field`). Its LEF abstract is
+  release 1.1's byte for byte, and its timing models are committed in views/length_field/.
 - The landing test: `bash .ci/run` on a clean clone with an empty HOME (see below for the commit
   it last passed on).
 
 Open:
-- Release 1.2's change moves more nets than its own target allows: nets_rerouted is 126 against
-  118, twice the 59 nets of the reference netlist's difference (signoff/pending,
-  runs/length_field.rst). The 25 nets of the dead buffer chains count, and the router moves
-  about 35 untouched nets by a via or a jog. Release 1.2 therefore ends `SIGNOFF OPEN`.
-- Sign-off's draw of 30 mutants put none into the change's new lines. The four mutants of
-  `make length-field-mutants` cover them on the RTL with one run of the bench.
+- Release 1.2 (aabc007) stays `SIGNOFF OPEN` on nets_rerouted (126 against 118); release 1.2.1
+  replaces it.
+- Release 1.2.1 leaves 25 buffers and inverters of the old template-store path in the layout
+  without a load, driven as before from template store dout0[16:21] (0.092 uW dynamic and 0.153 nW leakage at tt).
+- Sign-off's draw of mutants put none into the change's new lines, in neither run release-1.2a
+  nor run release-1.2.1a. The four mutants of `make length-field-mutants` cover them on the RTL
+  with one run of the bench.
 - The clock budget review of the cloned structure (doc/design_review.rst, "Clock budget review")
   left four findings open: trunk nets up to 0.43 ns of slew where their routes detour (under the
   0.5 ns limit, over the plan's 0.40 ns), no clock-path slew limit for the project's clock slew
@@ -189,13 +197,13 @@ sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in too
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the design, bench and coverage of release 1.2's patched copy, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
+| `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the design, bench and coverage of release 1.2.1's patched copy, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages to the final DEF and GDS in `build/amux/final`, each redone only when its inputs' content changes |
-| `make signoff` | every stage, then the whole sign-off (`signoff run signoff/amux.toml --record`) and the project's checks with their bad inputs, then release 1.2's change, its sign-off (`signoff/amux_length_field.toml`) and the project's checks on its layout |
+| `make signoff` | every stage, then the whole sign-off (`signoff run signoff/amux.toml --record`) and the project's checks with their bad inputs, then release 1.2.1's change, its sign-off (`signoff/amux_length_field.toml`), the power of its dead chains and the project's checks on its layout |
 | `make checks`, `make xcheck`, `make xcheck-final` | the project's own checks of the targets that the sign-off command does not measure: insertion and skew, the skew schedule, hold buffers, clock slew, utilization, the SRAM reads, the scan shift through every chain, and the four-state reset simulation on the RTL and on the final netlist |
 | `make model` | the Murphi models (needs Debian's rumur) |
-| `make length-field`, `make length-field-views` | release 1.2: the patched copy, its reference netlist, the ECO stages on release 1.1's final layout and the hand-off files in `build/length_field/handoff`, and the committed timing models in views/length_field/ |
-| `make length-field-unit`, `make length-field-mutants` | the bundle unit bench on the patched copy, and the bench's timers run on each mutant of the new logic |
+| `make length-field`, `make length-field-views` | release 1.2.1: the patched copy, its reference netlist, the ECO stages on release 1.1's final layout and the hand-off files in `build/length_field/handoff`, and the committed timing models in views/length_field/ |
+| `make length-field-unit`, `make length-field-mutants`, `make length-field-dead-power` | the bundle unit bench on the patched copy, the bench's timers run on each mutant of the new logic, and the power of the dead chains from the change's sign-off report |
 | `make handoff`, `make update-views` | the hand-off views in `build/amux/handoff` (GDS, LEF abstract, Liberty at ss and ff, netlists, SPEF, both modes' SDC), and the committed copies of the abstract and models in views/ |
 | `make integration-doc DOC_RUN=NAME`, `make skew-schedule-doc DOC_RUN=NAME` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a run's build and sign-off report |
 | `make check-clock-tree CHECK_STAGE=cts` (or `route_global`), `make check-sram-reads CHECK_STAGE=route` (or `eco`) | insertion and skew, or the SRAM reads, of an earlier stage |
