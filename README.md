@@ -187,7 +187,7 @@ Open:
 - The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
 - The stricter reading of SRAM input wires (`make check-sram-antenna`) is outside `make checks`.
 
-The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all seven steps, the patched copy's bench and coverage among them, at commit a59eb3e in 639 s. The later commits change only the README.
+The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all seven steps, the patched copy's bench and coverage among them, at commit 83344d2 in 614 s. The later commits change only the README.
 
 ## Using the repository
 
