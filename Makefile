@@ -1,13 +1,18 @@
 BUNDLES ?= 16
 RTL_DIR ?= rtl
 BUILD_DIR ?= build/amux
+# The functional constraints. The 100 MHz grade names its own, which take the core period from
+# CORE_PERIOD_NS (grade/core100.mk).
+FUNC_SDC ?= constraints/func.sdc
+# A drop-in grade places its pins as an earlier release's abstract has them.
+PIN_SOURCE_LEF ?=
 # Outline fixed at RTL freeze. The synthesized cells and macros (525,978 and 2,560,846 um2)
 # take 45% of the die in a 5:1 strip, snapped to the site and row grid.
 DIE_OUTLINE ?= 5856.72 1172.32
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export BUILD_DIR DIE_OUTLINE
+export BUILD_DIR DIE_OUTLINE FUNC_SDC PIN_SOURCE_LEF
 
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -69,7 +74,7 @@ $(CELL_VIEW_LEF): $(CELL_LEF) scripts/cell_lef.py
 synth: $(BUILD_DIR)/synth.v
 
 $(STAMP_DIR)/synth.sum: $(SRAM_LIB) $(SRAM_LEF) FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF),BUNDLES=$(BUNDLES) THREADS=$(THREADS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SRAM_LIB) $(SRAM_LEF),BUNDLES=$(BUNDLES) THREADS=$(THREADS))
 
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
@@ -81,7 +86,7 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 floorplan: $(BUILD_DIR)/pdn.odb
 
 $(STAMP_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v $(CELL_VIEW_LEF) FORCE
-	$(call stamp,$< $(CELL_VIEW_LEF) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS))
+	$(call stamp,$< $(CELL_VIEW_LEF) $(PIN_SOURCE_LEF) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	$(call timed,NETLIST=$(BUILD_DIR)/synth.v $(LAYOUT_STEP) flow/floorplan.tcl,floorplan)
@@ -96,7 +101,7 @@ $(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sum
 place: $(BUILD_DIR)/place.odb
 
 $(STAMP_DIR)/place.sum: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/scan.tcl $(FUNC_SDC) constraints/shift.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	$(call timed,$(LAYOUT_STEP) flow/place.tcl,place)
@@ -133,7 +138,7 @@ equiv-bad: equiv
 cts: $(BUILD_DIR)/cts.odb
 
 $(STAMP_DIR)/cts.sum: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/cts.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
 	$(call timed,$(LAYOUT_STEP) flow/cts.tcl,cts)
@@ -142,13 +147,13 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
 route: $(BUILD_DIR)/route.odb
 
 $(STAMP_DIR)/route_global.sum: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/route.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/route.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/route_global.odb: $(STAMP_DIR)/route_global.sum
 	$(call timed,$(LAYOUT_STEP) flow/route.tcl,route_global)
 
 $(STAMP_DIR)/route.sum: $(BUILD_DIR)/route_global.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/detail.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/detail.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/route.odb: $(STAMP_DIR)/route.sum
 	$(call timed,$(LAYOUT_STEP) flow/detail.tcl,route)
@@ -157,7 +162,7 @@ $(BUILD_DIR)/route.odb: $(STAMP_DIR)/route.sum
 eco: $(BUILD_DIR)/eco.odb
 
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	$(call timed,$(LAYOUT_STEP) flow/eco.tcl,eco)
@@ -168,7 +173,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 final: $(FINAL_OUT)/amux.gds views
 
 $(STAMP_DIR)/final.sum: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/final.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(FINAL_OUT)/amux.def: $(STAMP_DIR)/final.sum
 	$(call timed,$(LAYOUT_STEP) flow/final.tcl,final)
@@ -186,8 +191,8 @@ $(FINAL_OUT)/amux.gds: $(FINAL_OUT)/amux.def scripts/gds_merge.py
 # TIMING VIEWS
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_OUT)/amux_$(corner).lib)
 
-$(FINAL_OUT)/views.sdc: $(FINAL_OUT)/amux.def constraints/func.sdc
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
+$(FINAL_OUT)/views.sdc: $(FINAL_OUT)/amux.def $(FUNC_SDC)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
 $(FINAL_OUT)/amux_%.lib: $(FINAL_OUT)/amux.def $(FINAL_OUT)/views.sdc flow/views.tcl
 	$(call timed,VIEW_CORNER=$* $(LAYOUT_STEP) flow/views.tcl,views_$*)

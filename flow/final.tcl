@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # LAYOUT

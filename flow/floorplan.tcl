@@ -6,7 +6,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_verilog $::env(NETLIST)
 link_design amux
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -203,7 +203,39 @@ set_io_pin_constraint -region left:* -group -order \
   -pin_names [ports_like {rst_core_n rst_cell_n rst_pkt_n rst_ring_n scan_en scan_mode scan_in[*]}]
 set_io_pin_constraint -region right:* -group -order \
   -pin_names [ports_like {ring_out_valid ring_out_sof ring_out_data[*] scan_out[*]}]
-place_pins -hor_layers met3 -ver_layers met2
+# A drop-in grade takes every pin where an earlier release's abstract has it (PIN_SOURCE_LEF),
+# since the placer's slots follow the netlist and moved the pins by up to tens of um.
+if {[info exists ::env(PIN_SOURCE_LEF)] && $::env(PIN_SOURCE_LEF) ne ""} {
+  set channel [open $::env(PIN_SOURCE_LEF)]
+  set pin ""
+  set layer ""
+  set placed_pins 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin [expr {[[ord::get_db_block] findBTerm $name] eq "NULL" ? "" : $name}]
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set layer $name
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      # The shape is copied exactly: place_pin centres it, which put half the pins 2 nm off the
+      # grid, since the abstract's shapes are 0.485 um tall.
+      set bterm [[ord::get_db_block] findBTerm $pin]
+      foreach old_pin [$bterm getBPins] { odb::dbBPin_destroy $old_pin }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+      $bpin setPlacementStatus PLACED
+      incr placed_pins
+      set pin ""
+    }
+  }
+  close $channel
+  if {$placed_pins != [llength [[ord::get_db_block] getBTerms]]} {
+    error "placed $placed_pins pins from $::env(PIN_SOURCE_LEF), the block has [llength [[ord::get_db_block] getBTerms]]"
+  }
+  puts "floorplan: $placed_pins pins placed as in $::env(PIN_SOURCE_LEF)"
+} else {
+  place_pins -hor_layers met3 -ver_layers met2
+}
 
 # SCAN FLOPS
 set scan_step swap
@@ -233,6 +265,29 @@ proc capture_register {net} {
     if {[[$term getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} { return $inst }
   }
   return ""
+}
+
+# The register two gates behind a net, and the two gates: {register {first second}}, or an
+# empty register.
+proc capture_two_behind {net} {
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set first [$load getInst]
+    foreach out [$first getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach next [[$out getNet] getITerms] {
+        if {[$next isOutputSignal]} continue
+        set second [$next getInst]
+        if {[$second findITerm CLK] ne "NULL" || [[$second getMaster] isBlock]} continue
+        foreach out2 [$second getITerms] {
+          if {![$out2 isOutputSignal] || [$out2 getNet] eq "NULL"} continue
+          set register [capture_register [$out2 getNet]]
+          if {$register ne ""} { return [list $register [list $first $second]] }
+        }
+      }
+    }
+  }
+  return [list "" {}]
 }
 
 set site_dbu [expr {int(round($site_width * $dbu))}]
@@ -292,9 +347,12 @@ foreach macro [concat $south_row $north_row] {
     set net [$term getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
 
-    # Register and mux
+    # Register and mux. At a shorter core period synthesis may build the enable mux of some
+    # reads as two gates (a nand2 into a nand2 or an o21ai): these are searched for only where no
+    # single cell is found.
     set register [capture_register $net]
     set mux ""
+    set gates {}
     if {$register eq ""} {
       foreach load [$net getITerms] {
         if {[$load isOutputSignal]} continue
@@ -308,6 +366,9 @@ foreach macro [concat $south_row $north_row] {
         }
         if {$register ne ""} break
       }
+    }
+    if {$register eq ""} {
+      lassign [capture_two_behind $net] register gates
     }
     if {$register eq ""} {
       error "no capture register behind [$macro getName]/[[$term getMTerm] getName]"
@@ -326,7 +387,15 @@ foreach macro [concat $south_row $north_row] {
 
     dict incr edge_count "$macro $north"
     set register_row [expr {1 + [dict get $edge_count "$macro $north"] % 2}]
-    if {$mux eq ""} {
+    if {[llength $gates]} {
+      foreach gate $gates {
+        set farthest [expr {max($farthest, [place_beside $gate $center [lindex $ys 0]])}]
+        incr placed
+        foreach out [$gate getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { [$out getNet] setDoNotTouch 1 }
+        }
+      }
+    } elseif {$mux eq ""} {
       set register_row [expr {$register_row - 1}]
     } else {
       set farthest [expr {max($farthest, [place_beside $mux $center [lindex $ys 0]])}]

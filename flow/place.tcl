@@ -36,6 +36,10 @@ foreach region [[ord::get_db_block] getRegions] {
 set reset_step trees
 source flow/reset_tree.tcl
 
+# The legal placement before any repair, for the classes of failing paths before and after it
+# (runs/core100.rst). Writing it changes nothing in the layout.
+write_db $build_dir/place_before_repair.odb
+
 # REPAIR
 buffer_ports
 estimate_parasitics -placement

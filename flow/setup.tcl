@@ -76,8 +76,10 @@ proc use_rc {rc} {
 # Shift mode times every input from 0 ns, below the 0.4 ns minimum of the functional cell
 # interface. The stages read the functional constraints with those inputs from 0 ns as well, so
 # that hold repair covers both modes.
+# FUNC_SDC names the functional constraints; the 100 MHz grade gives its own.
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 proc read_constraints {} {
-  read_sdc constraints/func.sdc
+  read_sdc $::func_sdc
   set inputs [get_ports {cell_in_valid cell_in_data[*] cell_in_soc cell_in_conn[*] cell_out_ready}]
   set_input_delay {*}[at_mean_arrival clk_cell] -min 0.0 $inputs
 }

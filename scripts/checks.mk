@@ -12,7 +12,7 @@ FINAL_CHAINS ?= $(FINAL_DIR)/scan_chains.txt
 CHECK_TCL = openroad -no_splash -exit -no_init
 CHECK_FINAL = LAYOUT_DEF=$(FINAL_DEF) \
   SPEF_SS=$(FINAL_SPEF_SS) SPEF_TT=$(FINAL_SPEF_TT) SPEF_FF=$(FINAL_SPEF_FF) \
-  SDC_FUNC=constraints/func.sdc MODES="func constraints/func.sdc shift constraints/shift.sdc" \
+  SDC_FUNC=$(FUNC_SDC) MODES="func $(FUNC_SDC) shift constraints/shift.sdc" \
   SKEW_TABLE=$(CHECKS_DIR)/skew_schedule.rst CHECKS_DIR=$(CHECKS_DIR)
 
 # The bad layout has no wires, so it is read without SPEF.
@@ -56,7 +56,7 @@ checks-bad: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad 
 CHECK_STAGE ?= final
 CHECK_ESTIMATE = $(if $(filter cts,$(CHECK_STAGE)),placement,$(if $(filter route eco,$(CHECK_STAGE)),extraction,global_routing))
 CHECK_EARLY = LAYOUT_DB=$(or $(BUILD_DIR),build/amux)/$(CHECK_STAGE).odb ESTIMATE=$(CHECK_ESTIMATE) \
-  SPEF_SS= SPEF_TT= SPEF_FF= SDC_FUNC=constraints/func.sdc CHECKS_DIR=$(CHECKS_DIR)/$(CHECK_STAGE)
+  SPEF_SS= SPEF_TT= SPEF_FF= SDC_FUNC=$(FUNC_SDC) CHECKS_DIR=$(CHECKS_DIR)/$(CHECK_STAGE)
 
 ifeq ($(CHECK_STAGE),final)
 check-clock-tree:

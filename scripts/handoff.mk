@@ -42,9 +42,14 @@ $(HANDOFF_DIR)/amux_%.lib: $(FINAL_OUT)/amux_%.lib scripts/handoff_view.py
 # the chip's nets replace, as for the timing models.
 HANDOFF_READ_DIR := $(BUILD_DIR)/handoff_sdc
 
-$(HANDOFF_DIR)/amux_%.sdc: $(FINAL_OUT)/amux.def constraints/%.sdc flow/handoff_sdc.tcl
+HANDOFF_SDC_func = $(FUNC_SDC)
+HANDOFF_SDC_shift = constraints/shift.sdc
+
+$(HANDOFF_DIR)/amux_func.sdc: $(HANDOFF_SDC_func)
+$(HANDOFF_DIR)/amux_shift.sdc: $(HANDOFF_SDC_shift)
+$(HANDOFF_DIR)/amux_%.sdc: $(FINAL_OUT)/amux.def flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_READ_DIR)
-	grep -v '^set_driving_cell' constraints/$*.sdc > $(HANDOFF_READ_DIR)/$*.sdc
+	grep -v '^set_driving_cell' $(HANDOFF_SDC_$*) > $(HANDOFF_READ_DIR)/$*.sdc
 	$(call timed,HANDOFF_SDC_IN=$(HANDOFF_READ_DIR)/$*.sdc HANDOFF_SDC_OUT=$@ $(LAYOUT_STEP) flow/handoff_sdc.tcl,handoff_sdc_$*)
 
 # COMMITTED VIEWS
