@@ -1,9 +1,10 @@
 BUNDLES ?= 16
 RTL_DIR ?= rtl
 BUILD_DIR ?= build/amux
-# The functional constraints. The 100 MHz grade names its own, which take the core period from
-# CORE_PERIOD_NS (grade/core100.mk).
+# The functional and shift constraints. The 100 MHz grade names its own, which take the core
+# period from CORE_PERIOD_NS (grade/core100.mk).
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 # A drop-in grade places its pins as an earlier release's abstract has them.
 PIN_SOURCE_LEF ?=
 # Outline fixed at RTL freeze. The synthesized cells and macros (525,978 and 2,560,846 um2)
@@ -12,7 +13,7 @@ DIE_OUTLINE ?= 5856.72 1172.32
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export BUILD_DIR DIE_OUTLINE FUNC_SDC PIN_SOURCE_LEF
+export BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF
 
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -101,7 +102,7 @@ $(BUILD_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sum
 place: $(BUILD_DIR)/place.odb
 
 $(STAMP_DIR)/place.sum: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/scan.tcl $(FUNC_SDC) constraints/shift.sdc tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/reset_tree.tcl flow/scan.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(BUILD_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	$(call timed,$(LAYOUT_STEP) flow/place.tcl,place)

@@ -441,6 +441,45 @@ foreach inst $macros {
 read_constraints
 set_propagated_clock [all_clocks]
 
+# LAST DETOURS
+# The trims above reroute nets around their changes. In the 100 MHz grade's first layout one
+# two-pin net came back with 3.6 mm of wire for a 0.63 mm span, and sign-off's timer read 2.41 ns
+# of slew at ss on it against 1.5, where this session's read 0.99. A net with more than 1 mm of
+# wire and more than two and a half times its pins' span plus 300 um is given a new global route
+# and routed again: its wires and guides are removed, and its pins taken off and put back inside
+# an incremental session, so that the global router routes it anew.
+proc detours {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net getITermCount] < 2} continue
+    set length [expr {[[$net getWire] getLength] / double($::dbu)}]
+    if {$length < 1000.0} continue
+    set box [$net getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($::dbu)}]
+    if {$length > 2.5 * $span + 300.0} { lappend found [list $net $length $span] }
+  }
+  return $found
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set found [detours]
+  puts "eco: round $round, [llength $found] detoured nets"
+  if {![llength $found]} break
+  global_route -start_incremental
+  foreach entry $found {
+    lassign $entry net length span
+    puts [format "eco: %s has %.0f um of wire for a span of %.0f um, routed again" [$net getName] $length $span]
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+}
+
 # FILL
 filler_placement $fill_masters
 global_connect

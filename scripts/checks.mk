@@ -12,7 +12,7 @@ FINAL_CHAINS ?= $(FINAL_DIR)/scan_chains.txt
 CHECK_TCL = openroad -no_splash -exit -no_init
 CHECK_FINAL = LAYOUT_DEF=$(FINAL_DEF) \
   SPEF_SS=$(FINAL_SPEF_SS) SPEF_TT=$(FINAL_SPEF_TT) SPEF_FF=$(FINAL_SPEF_FF) \
-  SDC_FUNC=$(FUNC_SDC) MODES="func $(FUNC_SDC) shift constraints/shift.sdc" \
+  SDC_FUNC=$(FUNC_SDC) MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" \
   SKEW_TABLE=$(CHECKS_DIR)/skew_schedule.rst CHECKS_DIR=$(CHECKS_DIR)
 
 # The bad layout has no wires, so it is read without SPEF.

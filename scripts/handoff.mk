@@ -43,7 +43,7 @@ $(HANDOFF_DIR)/amux_%.lib: $(FINAL_OUT)/amux_%.lib scripts/handoff_view.py
 HANDOFF_READ_DIR := $(BUILD_DIR)/handoff_sdc
 
 HANDOFF_SDC_func = $(FUNC_SDC)
-HANDOFF_SDC_shift = constraints/shift.sdc
+HANDOFF_SDC_shift = $(SHIFT_SDC)
 
 $(HANDOFF_DIR)/amux_func.sdc: $(HANDOFF_SDC_func)
 $(HANDOFF_DIR)/amux_shift.sdc: $(HANDOFF_SDC_shift)
