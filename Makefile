@@ -230,3 +230,4 @@ include tools/xcheck.mk
 include scripts/ci.mk
 include tb/bench.mk
 include eco/length_field.mk
+include grade/core100.mk

@@ -137,8 +137,9 @@ check-power-sources:
 	python3 scripts/power_sources.py $(FINAL_DEF) --compare $(POWER_CONFIG)
 
 # SIGN-OFF
-# Release 1.1 first, then release 1.2's change on its final layout, each with its own
-# configuration and the project's checks on its own final layout. The sign-off figures of both are
+# Release 1.1 first, then release 1.2's change on its final layout, then the 100 MHz grade
+# (grade/core100.mk), each with its own configuration and the project's checks on its own final
+# layout. The sign-off figures of all three are
 # recorded in runs/signoff.csv. Every step runs even after a failure, and the target fails if any
 # step failed.
 SIGNOFF_JOBS ?= 8
@@ -158,4 +159,5 @@ signoff: final
 	for target in checks check-power-sources xcheck xcheck-final; do \
 	  $(MAKE) -k --no-print-directory $$target $(LF_CHECKS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-core100 || status=1; \
 	exit $$status

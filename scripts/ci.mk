@@ -1,6 +1,6 @@
 # LANDING TESTS
 CI_DIR := build/ci
-CI_STEPS := signoff-function signoff-length-field place check-floorplan check-floorplan-bad equiv signoff-early
+CI_STEPS := signoff-function signoff-length-field signoff-core100 place check-floorplan check-floorplan-bad equiv signoff-early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -22,6 +22,10 @@ ci-signoff-function:
 # Release 1.2's patched copy of the RTL, model and bench
 ci-signoff-length-field: length-field-src
 	signoff run signoff/amux_length_field.toml --only design,bench,coverage -j 8 --out $(CI_DIR)/signoff-length-field
+
+# The 100 MHz grade's copy, with its own RTL patch, run by its bench at 10 ns
+ci-signoff-core100: core100-src
+	signoff run signoff/amux_core100.toml --only design,bench -j 8 --out $(CI_DIR)/signoff-core100
 
 ci-place: place
 
