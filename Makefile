@@ -168,12 +168,44 @@ $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	$(call timed,$(LAYOUT_STEP) flow/eco.tcl,eco)
 
+# SLEW ECO
+# The drivers of nets that OpenSTA reads over three quarters of a slew or load limit on the
+# repaired layout (scripts/slew_violators.tcl) are sized up, in up to three rounds, each listed on
+# a fresh extraction. A grade that needs it sets FINAL_SOURCE=slew_eco, and its final layout is
+# built from this stage.
+FINAL_SOURCE ?= eco
+export FINAL_SOURCE
+SLEW_ECO_DIR = $(BUILD_DIR)/slew_eco
+SLEW_ECO_LIST = LAYOUT_DEF=$(SLEW_ECO_DIR)/layout.def SPEF_SS=$(SLEW_ECO_DIR)/layout_ss.spef \
+  MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" CHECKS_DIR=$(SLEW_ECO_DIR) openroad -no_splash -exit -no_init \
+  scripts/slew_violators.tcl
+
+$(STAMP_DIR)/slew_eco.sum: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/slew_eco.tcl scripts/slew_violators.tcl scripts/layout_session.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+
+$(BUILD_DIR)/slew_eco.odb: $(STAMP_DIR)/slew_eco.sum
+	@rm -rf $(SLEW_ECO_DIR) && mkdir -p $(SLEW_ECO_DIR) $(LOG_DIR)
+	cp $(BUILD_DIR)/eco.odb $(SLEW_ECO_DIR)/round_0.odb
+	@for round in 0 1 2 3; do \
+	  layout=$(SLEW_ECO_DIR)/round_$$round.odb; list=$(SLEW_ECO_DIR)/list_$$round.txt; \
+	  SLEW_ECO_IN=$$layout SLEW_ECO_STEP=extract $(LAYOUT_STEP) flow/slew_eco.tcl > $(LOG_DIR)/slew_eco_extract_$$round.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/slew_eco_extract_$$round.log; exit 1; }; \
+	  VIOLATORS_OUT=$$list $(SLEW_ECO_LIST) > $(LOG_DIR)/slew_eco_list_$$round.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/slew_eco_list_$$round.log; exit 1; }; \
+	  grep '^slew_violators' $(LOG_DIR)/slew_eco_list_$$round.log | tee -a $(REPORT_DIR)/slew_eco.txt; \
+	  if [ ! -s $$list ] || [ $$round = 3 ]; then cp $$layout $@; break; fi; \
+	  SLEW_ECO_IN=$$layout SLEW_ECO_STEP=size SLEW_ECO_LIST=$$list $(LAYOUT_STEP) flow/slew_eco.tcl \
+	    > $(LOG_DIR)/slew_eco_size_$$round.log 2>&1 || { tail -5 $(LOG_DIR)/slew_eco_size_$$round.log; exit 1; }; \
+	  grep '^slew_eco' $(LOG_DIR)/slew_eco_size_$$round.log | tee -a $(REPORT_DIR)/slew_eco.txt; \
+	  mv $(BUILD_DIR)/slew_eco.odb $(SLEW_ECO_DIR)/round_$$((round + 1)).odb; \
+	done
+
 # FINAL LAYOUT
 FINAL_OUT := $(BUILD_DIR)/final
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 final: $(FINAL_OUT)/amux.gds views
 
-$(STAMP_DIR)/final.sum: $(BUILD_DIR)/eco.odb FORCE
+$(STAMP_DIR)/final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
 
 $(FINAL_OUT)/amux.def: $(STAMP_DIR)/final.sum

@@ -1,5 +1,7 @@
 source flow/setup.tcl
-read_db $build_dir/eco.odb
+# FINAL_SOURCE names the stage whose database is final: the routed repair, unless a grade adds the
+# slew ECO after it.
+read_db $build_dir/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}].odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

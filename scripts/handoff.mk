@@ -62,6 +62,8 @@ update-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 # The skew schedule check exits 1 when an offset is off plan, and its table is still valid.
 SIGNOFF_REPORT ?= build/signoff/amux/report.json
 DOC_WORK = $(CHECKS_DIR)/doc
+SKEW_DOC ?= doc/skew_schedule_table.rst
+INTEGRATION_DOC ?= doc/integration_tables.rst
 
 skew-schedule-doc:
 	$(if $(DOC_RUN),,$(error name the run, as in make skew-schedule-doc DOC_RUN=signoff5))
@@ -71,7 +73,7 @@ skew-schedule-doc:
 	  $(CHECK_TCL) scripts/skew_schedule.tcl > $(DOC_WORK)/skew_schedule.log 2>&1; status=$$?; \
 	  if [ $$status -gt 1 ] || [ ! -s $(DOC_WORK)/skew_schedule_table.rst ]; then \
 	    tail -20 $(DOC_WORK)/skew_schedule.log; echo "skew-schedule-doc: the check did not run (exit $$status)"; exit 2; fi
-	cp $(DOC_WORK)/skew_schedule_table.rst doc/skew_schedule_table.rst
+	cp $(DOC_WORK)/skew_schedule_table.rst $(SKEW_DOC)
 
 integration-doc: $(HANDOFF_DIR)/amux.lef
 	$(if $(DOC_RUN),,$(error name the run, as in make integration-doc DOC_RUN=signoff5))
@@ -80,4 +82,4 @@ integration-doc: $(HANDOFF_DIR)/amux.lef
 	  $(CHECK_TCL) scripts/integration.tcl,integration)
 	$(PYTHON_EXE) scripts/integration_tables.py --lef $(HANDOFF_DIR)/amux.lef --report $(SIGNOFF_REPORT) \
 	  --timing $(DOC_WORK)/integration_timing.txt --chains $(FINAL_CHAINS) --run "$(DOC_RUN)" \
-	  --out doc/integration_tables.rst
+	  --out $(INTEGRATION_DOC)

@@ -1,0 +1,70 @@
+source flow/setup.tcl
+set source_db $::env(SLEW_ECO_IN)
+read_db $source_db
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+use_rc max
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set block [ord::get_db_block]
+set rules_max $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set work_dir $build_dir/slew_eco
+file mkdir $work_dir
+
+# EXTRACTION FOR THE LIST
+# The DEF and the maximum-RC SPEF of this round's layout, which scripts/slew_violators.tcl reads.
+if {$::env(SLEW_ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $rules_max
+  write_def $work_dir/layout.def
+  write_spef $work_dir/layout_ss.spef
+  exit 0
+}
+
+# SIZING
+# The driver of each listed net is sized one step up, which adds no cell; its neighbours are
+# legalized around it and the touched nets routed again. Clock and reset tree cells keep their
+# size, since their nets are dont_touch.
+set channel [open $::env(SLEW_ECO_LIST)]
+set names [split [string trim [read $channel]] "\n"]
+close $channel
+set grown 0
+set kept {}
+foreach name $names {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "slew_eco: no instance $name" }
+  set master [[$inst getMaster] getName]
+  set bigger ""
+  if {![$inst isDoNotTouch] && [regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+    foreach candidate {2 4 6 8 12 16} {
+      if {$candidate > $size && [[ord::get_db] findMaster ${base}_$candidate] ne "NULL"} {
+        set bigger ${base}_$candidate
+        break
+      }
+    }
+  }
+  if {$bigger eq ""} {
+    lappend kept "$name ($master)"
+    continue
+  }
+  lappend resized [list $inst $bigger]
+}
+remove_fillers
+global_route -start_incremental
+foreach entry [expr {[info exists resized] ? $resized : {}}] {
+  lassign $entry inst bigger
+  replace_cell [$inst getName] $bigger
+  incr grown
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+puts "slew_eco: $grown drivers sized up, [llength $kept] left as they are (at their largest size or dont_touch), such as [join [lrange $kept 0 4] {, }]"
+
+# FILL
+# The sized cells took fill sites, and the gaps they left are filled again.
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $build_dir/slew_eco.odb
