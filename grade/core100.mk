@@ -21,9 +21,10 @@ C100_CONFIG := signoff/amux_core100.toml
 # of runs/core100.rst that calls for it.
 C100_PATCHES := $(wildcard grade/core100/rtl.patch)
 C100_THREADS := 4
-C100_MAKE = $(MAKE) --no-print-directory CORE100_RUN=1 BUILD_DIR=$(C100_DIR) RTL_DIR=$(C100_SRC)/rtl \
-  FUNC_SDC=$(C100_SDC) SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(C100_THREADS) \
-  PIN_SOURCE_LEF=views/amux.lef
+C100_VARS = CORE100_RUN=1 BUILD_DIR=$(C100_DIR) RTL_DIR=$(C100_SRC)/rtl FUNC_SDC=$(C100_SDC) \
+  SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(C100_THREADS) PIN_SOURCE_LEF=views/amux.lef \
+  FINAL_SOURCE=slew_eco
+C100_MAKE = $(MAKE) --no-print-directory $(C100_VARS)
 
 .PHONY: core100-src core100 core100-place core100-route-global core100-handoff core100-views signoff-core100
 
@@ -126,10 +127,25 @@ core100-views: core100-handoff
 	cp $(addprefix $(C100_HANDOFF)/,$(HANDOFF_VIEWS)) views/core100/
 
 # PROJECT CHECKS ON THE GRADE'S LAYOUT
-C100_CHECKS = FINAL_DIR=$(C100_FINAL) CHECKS_DIR=$(C100_DIR)/checks POWER_CONFIG=$(C100_CONFIG) \
-  FUNC_SDC=$(C100_SDC) SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) BUILD_DIR=$(C100_DIR) \
+C100_CHECKS = $(C100_VARS) FINAL_DIR=$(C100_FINAL) CHECKS_DIR=$(C100_DIR)/checks POWER_CONFIG=$(C100_CONFIG) \
   XCHECK_DIR=$(C100_DIR)/checks/xcheck \
   XCHECK_SOURCES="$$(echo $(C100_SRC)/rtl/*.sv) tb/sram_model.sv tests/unit/common/sdlclkp_model.sv"
+
+# DOCUMENT TABLES
+# The grade's skew schedule and integration tables, from its sign-off (make core100-docs
+# DOC_RUN=NAME after make signoff-core100).
+.PHONY: core100-docs
+core100-docs:
+	$(MAKE) --no-print-directory skew-schedule-doc integration-doc $(C100_CHECKS) HANDOFF_DIR=$(C100_HANDOFF) \
+	  SIGNOFF_REPORT=build/signoff/$(C100_NAME)/report.json SKEW_DOC=doc/core100_skew_schedule_table.rst \
+	  INTEGRATION_DOC=doc/core100_integration_tables.rst
+
+# PICTURE
+.PHONY: core100-picture
+core100-picture:
+	LAYOUT_DEF=$(C100_FINAL)/amux.def SRAM_LEF=$(C100_DIR)/views/$(SRAM).lef PICTURE=$(C100_DIR)/final_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(C100_DIR)/final_full.png -resize 1400x -colors 64 doc/img/core100_routed.png
 
 # SIGN-OFF OF THE GRADE
 # The grade alone, for work on it; make signoff runs it after release 1.1 and release 1.2.1.
