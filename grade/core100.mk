@@ -152,9 +152,10 @@ core100-picture:
 signoff-core100: core100-handoff
 	@status=0; \
 	signoff run $(C100_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
-	for target in checks check-power-sources xcheck xcheck-final check-core100-pins-bad; do \
+	for target in checks check-power-sources xcheck xcheck-final; do \
 	  $(MAKE) -k --no-print-directory $$target $(C100_CHECKS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-core100-pins-bad || status=1; \
 	exit $$status
 
 endif
