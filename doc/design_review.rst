@@ -510,3 +510,56 @@ The one fault found was in the verification, not the RTL.
 
 The builder testbench of this review was not kept, and it was not run at the netlist level. Nor
 were pop_bytes of 0 or above 512 simulated, which the bundle multiplexer cannot give.
+
+100 MHz grade review
+--------------------
+
+The review of the 100 MHz grade (specification, "Timing budgets", "The 100 MHz grade") found the
+failing cases below, findings 11 to 15 in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - The prescaler counts core cycles, so at 10 ns the tick of an unchanged TICK_DIV is 16.7%
+       shorter and every bundle and CU timer expires that much sooner. A bundle timeout of
+       1.00 ms ends after 0.833 ms, and bundles close smaller.
+     - medium
+     - None in the RTL, whose reset value stays 83. The chip sets TICK_DIV + 1 1.2 times as
+       large for the same periods, and the integration notes list the settings ("Timer settings
+       of the 100 MHz grade").
+     - the grade's bench run timers at 10 ns, whose tick time follows the core period, and the
+       timer settings table of the integration notes
+   * - A register stage added in rtl/ would change release 1.1's build, whose final DEF is the
+       start of release 1.2.1's ECO, so that ECO could no longer be rebuilt.
+     - high
+     - rtl/ stays release 1.1's. The grade's RTL is a patch (grade/core100/rtl.patch) applied to a
+       copy of the RTL after the length-field patch.
+     - ``make signoff``, which checks release 1.1's final DEF by its checksum before the ECO
+   * - The grade carries the length field, and its paths (the new gates and buffers into
+       control_high) exist only in release 1.2.1's layout. Timed on release 1.1's layout, the
+       grade would leave them out.
+     - high
+     - The grade is analyzed on release 1.2.1's routed layout.
+     - the grade's analysis (runs/core100.rst), which times release 1.2.1's routed layout at
+       10 ns
+   * - The released layout was repaired to 12 ns only. Many of its failing paths at 10 ns are
+       ones that repair would fix, so register stages chosen from it would be too many.
+     - medium
+     - RTL stages are chosen from a placement of the unchanged RTL at 10 ns with repair. Its
+       failing paths are classified before and after repair, before any RTL change.
+     - runs/core100.rst
+   * - A plain sum at 10 ns (10.0 ns less 0.30 ns, the falling edge at 5.0 ns, 0.6 ns of dout and
+       0.3 ns of setup) gives a read 3.8 ns of wire. Scaled from the 12 ns budget of 4.5 ns, the
+       read loses 0.94 ns and keeps about 3.6 ns. With reads at about +3.5 ns a smaller macro
+       offset looks free, but it also shrinks the hold margin that the offset gives the paths
+       into the macro.
+     - low
+     - The specification gives 3.6 ns. The offset stays at -0.5 ns, and a smaller one needs hold
+       at the macro inputs checked at ff first.
+     - the grade's skew schedule table and the hold report at ff on the macro pins
+       (runs/core100.rst)

@@ -9,7 +9,7 @@ entering in the west and leaving in the east.
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
 the release build). The tables included now come from the final layout of release 1.2.1 in run
-release-1.2.1a.
+release-1.2.1a, and those of the 100 MHz grade from its final layout in run release-2.0a.
 
 
 Release 1.2 and 1.2.1
@@ -35,6 +35,63 @@ The abstract of release 1.2.1 is the same file, byte for byte, as release 1.1's
 ``views/amux.lef``, so the outline, the pins and their order are unchanged. The timing models differ from release 1.1's by at most 2.3 ps in any table value and by 279.0 um2 in the area (run release-1.2.1a). Release
 1.2.1's models are committed under ``views/length_field/``. ``make length-field`` builds the
 views of release 1.2.1 in ``build/length_field/handoff``, with the same files as the table below.
+
+
+Release 2.0, the 100 MHz grade
+==============================
+
+Release 2.0 is a second grade of the block for a chip whose core runs at 100 MHz. It is a
+drop-in for the 83.33 MHz grade and has release 1.2.1's function. Its abstract has release 1.1's
+outline and its 142 signal pins at the same places with the same shapes, so the chip's floorplan
+and pin routing stay as they are. The neighbors' clocks, the port budgets, the resets, the scan
+chains and the 25 MHz shift are those of the 83.33 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 83.33 MHz grade (release 1.2.1)
+     - 100 MHz grade (release 2.0)
+   * - clk_core period and setup uncertainty
+     - 12.0 ns, 0.36 ns
+     - 10.0 ns, 0.30 ns
+   * - scan ports in func, each side
+     - 2.4 ns
+     - 2.0 ns
+   * - crossing bound (set_max_delay between clk_core and the other clocks)
+     - 12.0 ns
+     - 10.0 ns
+   * - slew limit on every clock net
+     - none beyond the 0.5 ns data-path limit of clk_core
+     - 0.45 ns
+   * - a register access over the ring, inside the core
+     - as released
+     - two core cycles longer, well within the ring's 13 clk_ring cycles
+   * - a minicell from the extractor to the bundle multiplexer
+     - as released
+     - one core cycle longer (10 ns), at full rate
+   * - timer tick at the reset value of TICK_DIV (83)
+     - 1.008 us
+     - 0.840 us, see "Timer settings of the 100 MHz grade"
+   * - power on the sign-off workload at tt
+     - 164.4 mW, of it 34.9 mW clock network and 95.6 mW SRAMs
+     - 186.6 mW, of it 41.4 mW clock network and 103.9 mW SRAMs
+   * - views
+     - views/amux.lef, views/length_field/
+     - views/core100/ (abstract and Liberty at ss and ff)
+   * - constraints for the chip
+     - amux_func.sdc, amux_shift.sdc of ``make handoff``
+     - the same files of ``make core100-handoff``, made from constraints/core100/
+
+The latencies that change are inside the core and are covered by handshakes, so no port's timing
+or protocol changes. The power of release 1.1 comes from a sign-off power run on release 1.1's
+layout in this release's work (``signoff run signoff/amux.toml --only power``), and the grade's
+from run release-2.0a. The grade's clock network, registers and SRAMs switch 1.2 times as often,
+while the workload's data and its combinational power stay the same.
+
+``make core100-handoff`` builds the grade's views in ``build/amux_core100/handoff``, with the same
+files as the table below. The insertion, port and chain tables of the grade are in the last
+section.
 
 
 Views
@@ -268,6 +325,91 @@ the timing models do not depend on the macro view. The macro's power is likewise
 estimate.
 
 
+Timer settings of the 100 MHz grade
+===================================
+
+The 100 MHz grade runs clk_core at 10.0 ns, and its prescaler counts core cycles as before. A
+tick lasts (TICK_DIV + 1) x 10 ns in the grade against (TICK_DIV + 1) x 12 ns at 83.33 MHz.
+TICK_DIV keeps its reset value of 83, which gives a tick of 0.840 us in the grade.
+
+With an unchanged TICK_DIV, every bundle and CU timer expires 16.7% sooner at 100 MHz. A timeout
+of 1.00 ms ends after 0.833 ms, and the reset timeouts (BUNDLE_TIMEOUT 1000 ticks, CU_TIMEOUT 200
+ticks) end after 0.840 ms and 168 us in place of 1.008 ms and 201.6 us. Bundles therefore close
+smaller, and more cells leave padded.
+
+For the same tick, TICK_DIV + 1 must be 1.2 times as large. This is exact when TICK_DIV + 1 is a
+multiple of 5. Otherwise the table gives the nearest setting and its error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TICK_DIV at 83.33 MHz
+     - tick
+     - TICK_DIV + 1 for the same tick at 100 MHz
+     - TICK_DIV at 100 MHz
+     - tick
+     - error
+   * - 41
+     - 0.504 us
+     - 50.4
+     - 49
+     - 0.500 us
+     - -0.79%
+   * - 83 (reset)
+     - 1.008 us
+     - 100.8
+     - 100
+     - 1.010 us
+     - +0.20%
+   * - 249
+     - 3.000 us
+     - 300
+     - 299
+     - 3.000 us
+     - exact
+   * - 499
+     - 6.000 us
+     - 600
+     - 599
+     - 6.000 us
+     - exact
+   * - 999
+     - 12.000 us
+     - 1,200
+     - 1,199
+     - 12.000 us
+     - exact
+   * - 2,499
+     - 30.000 us
+     - 3,000
+     - 2,999
+     - 30.000 us
+     - exact
+   * - 8,332
+     - 99.996 us
+     - 9,999.6
+     - 9,999
+     - 100.000 us
+     - +0.004%
+   * - 65,535
+     - 786.432 us
+     - 78,643.2
+     - 65,535 (largest)
+     - 655.360 us
+     - -16.7%
+
+At 83.33 MHz a whole number of microseconds is possible only in multiples of 3 us. The grade
+reaches every whole microsecond, and TICK_DIV 99 gives 1.000 us. A tick longer than 655.36 us
+(TICK_DIV above 54,612 at 83.33 MHz) cannot be set in the grade, so such a timeout must be made
+of more ticks of a shorter period.
+
+The resolution of both timers is one tick. A timer expires within one tick of its setting, and
+the deadline scans add up to BUNDLES core cycles for a bundle and up to 128 for a cell
+("Diopside-AMUX interface", "Bundle close" and "Reverse path"). The tick itself is set in steps of one core cycle, 10 ns in the grade
+against 12 ns. BUNDLE_TIMEOUT and CU_TIMEOUT take up to 65,535 ticks, at most 42.9 s in the grade
+and 51.5 s at 83.33 MHz.
+
+
 Open items
 ==========
 
@@ -286,3 +428,13 @@ Generated figures
 =================
 
 .. include:: integration_tables.rst
+
+
+Generated figures of the 100 MHz grade
+======================================
+
+Written by ``make core100-docs DOC_RUN=release-2.0a`` from the grade's final layout and its
+sign-off report.
+
+.. include:: core100_integration_tables.rst
+

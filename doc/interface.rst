@@ -294,7 +294,10 @@ A cell is processed in this order. The error cases are listed under Malformed in
    connection.
 7. The connection is then in sync, and the SN of the cell is kept.
 
-Each minicell goes to the bundle given by CONN_CFG of its connection.
+Each minicell goes to the bundle given by CONN_CFG of its connection. In the 100 MHz grade it
+reaches the bundle multiplexer one core cycle later than in the 83.33 MHz grade, through a
+register slice that keeps the full rate, so a packet leaves one core cycle (10 ns) later after
+the minicell that closes it.
 
 
 Bundle packets
@@ -444,6 +447,11 @@ when B7 of a write arrives. The read data is back within 13 clk_ring cycles, bef
 node. A frame for another node, with another opcode, or cut short before its decision point (fewer
 valid bytes before the next sof or a gap) passes unchanged and is not performed. A frame cut short
 after its decision point has been performed, and only the bytes that arrived leave the node.
+
+In the 100 MHz grade a register access of a unit spends two more core cycles in the core, because
+the configuration bus registers each request and each answer once more on the way (20 ns, while
+the shorter core cycle saves about 2 ns in every other core cycle of the access). The read data is
+still back well within the 13 clk_ring cycles, and the bench's ring runs pass at 10 ns.
 
 Addresses 0xF000 to 0xFFFF are served by the node itself on clk_ring. They work while the core is
 in reset and are never refused. Bit 0 of RING_STATUS (0xF000) records that the core was reset.

@@ -87,3 +87,21 @@ Only the offset is held to plan; the achieved latency follows the clk_core regis
 is 3.481 ns in release 1.1 and 3.482 ns in release 1.2.1 against the 3.5 ns target. In releases
 1.1, 1.2 and 1.2.1 every pin is within 0.1 ns of its offset. Pins that miss their offset in a later run are listed among the open items of the
 README.
+
+
+The 100 MHz grade
+-----------------
+
+The grade keeps the same schedule: the 18 SRAM clock pins 0.5 ns ahead of the clk_core register
+mean, each within 0.15 ns, with the same trees and the same trim after the last detailed route.
+The offset was confirmed from the slacks at 10 ns, as the specification's section on the grade
+asks. The reads keep about 3.5 ns of setup slack with it, and the paths into the macros keep
+about 1 ns, so neither side calls for a change. Since the offset was not made smaller, the reason
+that it costs no hold at the macro inputs still holds, and the hold column of the second table
+below shows it at ff.
+
+The tables below are written by ``make core100-docs`` from the grade's final layout (run
+release-2.0a).
+
+.. include:: core100_skew_schedule_table.rst
+

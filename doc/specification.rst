@@ -902,6 +902,43 @@ ring_out crosses the whole strip on buffers within its 18.8 ns. Scan ports are t
 clock of their chain, with 2.4 ns outside the block at each end in func mode and 8.0 ns in shift
 mode.
 
+The 100 MHz grade
+-----------------
+
+The 100 MHz grade is the same block with the function of release 1.2.1 and clk_core at 10.0 ns.
+Its setup uncertainty is 0.30 ns and its hold uncertainty 0.05 ns. The other clocks, the port
+budgets, the outline, the pins and the 25 MHz scan shift are those of the 83.33 MHz block.
+
+A register-to-register path of clk_core has 10.0 ns less 0.30 ns of uncertainty, about 0.45 ns of
+5% derate and about 0.3 ns of setup, which leaves about 9.0 ns. At up to about 1 ns per mm of
+buffered wire, a path may cross at most about a quarter of the strip (1.46 mm) between registers.
+Such a path keeps about 7.5 ns for its logic, clock-to-q and setup, enough for five levels, while
+six levels (8.0 ns) leave only about 1 mm of wire.
+
+A macro read starts at the falling edge, 5.0 ns into the cycle, and dout follows about 0.6 ns
+later with the derate. The capture register at 10.0 ns less 0.30 ns and setup leaves about 3.6 ns
+for wire, 0.94 ns less than at 12 ns, because the half cycle is 1.0 ns shorter and the uncertainty
+0.06 ns smaller. Release 1.1's worst read, +4.445 ns at 12 ns, becomes about +3.5 ns. The planned
+macro clock offset is -0.5 ns, as in the 83.33 MHz block, and lends 0.5 ns to each read. If the
+offset is made smaller, hold at the macro inputs must be checked at ff first. The offset costs no
+hold only because the macro samples 0.5 ns before the registers launch (see "Clocking"), and a
+smaller offset gives less of that margin.
+
+The grade adds register stages where the analysis of release 1.2.1's function at 10 ns found
+wire that repair could not close (run record "The 100 MHz grade"). The configuration bus, in the
+west third, registers each request and each answer once more in a copy for each unit, so a unit
+access takes two more core cycles. The extractor's minicell output passes a register slice on its
+3 mm way to the bundle multiplexer, as the reverse path does, so the multiplexer's one-cycle
+decision sees a local handshake. The grade's RTL is release 1.2.1's with one patch
+(grade/core100/rtl.patch).
+
+The grade's constraints set set_max_transition -clock_path 0.45 ns on every clock. This is the
+tree plan of "Slew", with trunk and tap nets held to 0.40 ns at ss on the clock stage's estimate,
+plus 0.05 ns for extraction. It lies below the 0.5 ns data-path limit that already holds clk_core's
+tree nets. Register clock pins stay under 150 ps at typical (about 0.22 ns at ss). In release 1.1
+the worst trunk net was clk_core_trunk_net_31 at 0.448 ns at ss on the flow's extraction, and the
+worst register clock pin was 141.9 ps at typical against 150 ps.
+
 
 Scan and modes
 ==============

@@ -260,3 +260,210 @@ Fixes by class
 No multicycle or false path was added inside clk_core. A multicycle path on the read-back was
 not possible without RTL changes either, since a unit's read data is a one-cycle pulse at its
 acknowledge.
+
+The grade's layouts
+-------------------
+
+Every layout below is ``make core100`` with grade/core100/rtl.patch, at four threads. The patched
+netlist has 15,761 registers, 446 more than without the patch (the stages and the slice). Setup
+and hold are the final stage's own figures on its extraction, except where the sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS
+     - global route WNS, edges over
+     - final setup, hold
+     - routing
+   * - core100-b0
+     - the patch, pins placed by the placer
+     - not kept
+     - +0.419; 8,685
+     - not routed
+     -
+   * - core100-b1
+     - pins from release 1.1's abstract by place_pin
+     - not kept
+     - not kept
+     - +0.217, +0.110
+     - 194 off-grid markers at the pins, 31 antenna nets left
+   * - core100-b2
+     - pins with release 1.1's exact shapes
+     - -0.508 (ideal clocks)
+     - +0.868; 7,366
+     - +0.902, +0.084
+     - clean, no antenna violation
+   * - core100-b3
+     - a detoured net routed again after the clock trims
+     - -0.508
+     - +0.868; 7,366
+     - +0.902, +0.084
+     - clean
+
+"Not kept" marks a report that the next run of the same stage overwrote before it was read.
+"Edges over" counts the gcell edges that the global router left over their adjusted capacity,
+every one of them with free tracks (GRT-9010). Release 1.1's global route left 8,318, and its
+detailed route was clean.
+
+The drop-in abstract
+~~~~~~~~~~~~~~~~~~~~
+
+In core100-b0 the placer put the pins at other slots than in release 1.1 (cell_in_conn[0] at
+x 887.11 um against 919.31 um), because its slots follow the netlist. The grade must keep release
+1.1's pins, so the floorplan now takes every pin from views/amux.lef when PIN_SOURCE_LEF names it.
+place_pin centres a pin on the given point, and the abstract's 0.485 um tall shapes came out 2 nm
+below the die edge: the router reported 194 off-grid markers at 97 pins in core100-b1, its
+violation count stopped falling, and the antenna repair behind it was left with 31 nets. The
+floorplan now copies each shape exactly into the database, and the pins of the grade's floorplan
+DEF are equal to release 1.1's. ``make check-core100-pins`` compares the grade's abstract with
+views/amux.lef: outline and 142 signal pins, 0 differences.
+
+The detoured net
+~~~~~~~~~~~~~~~~
+
+A sign-off run of slack, electrical, clocks and the constraint checks on core100-b2 (``--only``,
+out of build/signoff-c100-timing) passed everything but electrical:
+
+::
+
+  fail slew/func/ss_100C_1v60: 4 pins over; worst rebuffer17/A 2.411 ns (at most 1.5), load_slew83986/X 1.961 ns (at most 1.5)
+  fail slew/func/tt_025C_1v80: 1 pins over; worst rebuffer17/A 1.539 ns (at most 1.5)
+
+net78202 joins two pins 0.63 mm apart with 3.6 mm of wire (0.62 pF), up to the north lane and
+back. The final stage's extraction gives the same capacitance, but the routed repair's own timer
+read 0.99 ns of slew on it, so the repair saw nothing to mend. The detour was made by the reroutes
+of the last clock trims, which come after the slew rounds. The routed repair stage now ends by
+giving every net with more than 1 mm of wire and more than 2.5 times its span plus 300 um a new
+global and detailed route. In core100-b3 it found net78202 alone and routed it over 0.6 mm; the
+slew on rebuffer17/A fell to 0.105 ns at ss on a fresh extraction of the DEF. Release 1.1 has no
+such net, and its final DEF is unchanged.
+
+Run core100-b3's sign-off and the slew ECO (core100-b4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-core100`` on core100-b3 ended ``SIGNOFF FAIL amux_core100 (not signed off): 29
+passed; failed: electrical``, with every project check passing:
+
+::
+
+  fail slew/func/ss_100C_1v60: 2 pins over; worst rebuffer41427/A 0.51 ns (at most 0.5), rebuffer34098/Y 0.5098 ns (at most 0.5)
+
+The net joins an inv_2 and an inv_4 370 um apart along the east edge. Sign-off's extraction gave
+it 0.065 pF and 0.510 ns; the flow's final SPEF gave 0.05 pF, and OpenSTA read 0.397 ns on it. A
+wider margin in the routed repair did nothing, because that repair starts only where its own
+reading is over a limit. The new slew ECO stage (after the routed repair) lists with OpenSTA, on
+the flow's DEF and SPEF, the driver of every net with a pin over three quarters of a slew or
+load limit, sizes each one step up and routes the touched nets, in up to three rounds. On the
+grade it listed 358 drivers and sized 253, then 126 and 17, then 112 and 3; 109 drivers are left
+at their largest size or dont_touch. The final stage then gave setup +0.957 ns and hold
++0.084 ns, and a sign-off run of electrical and slack on the build passed both (19 of 19, setup
++1.051 ns, hold +0.079 ns).
+
+Release run release-2.0a
+------------------------
+
+``make signoff-core100 SIGNOFF_JOBS=12`` in a clean clone of commit 7d4c760 built the grade from
+synthesis. Its final DEF (b07db3d3...1904) equals the working build's.
+
+::
+
+  PASS  electrical   19 of 19 items passed, 320 s
+  PASS  slack        45 of 45 items passed, 346 s
+  PASS  clocks       28 of 28 items passed, 471 s
+  PASS  lvs          10 of 10 items passed, 1024 s
+  PASS  drc          3 of 3 items passed, 1944 s
+  figures: ... power_mw=186.6 period_ns=10 setup_slack_ns=1.0511 hold_slack_ns=0.078815 ...
+  SIGNOFF PASS amux_core100: 30 passed; not applicable: frozen, levels, faults, record
+
+Every project check on the layout passed: insertion and skew, the skew schedule, hold buffers,
+clock slew with the 0.45 ns limit in both modes, utilization, the scan shift through all ten
+chains, the SRAM reads, the IR feed points, and the four-state runs of the grade's RTL and final
+netlist (seeds 1 to 3). make then stopped with exit 2 because the pin check's bad case was
+called under the grade's variables, where its rule is not read; commit 0c75a17 fixed the call,
+and the bad case then failed as it must on the same build. ``signoff run
+signoff/amux_core100.toml --release`` on the same build then gave:
+
+::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS amux_core100: 31 passed; not applicable: frozen, levels, faults
+
+runs/signoff.csv holds the grade's figures from that run's ``--record``. The views in
+views/core100 equal the rebuilt ones (rebuilt, 3 of 3), and the skew schedule and integration
+tables of the grade (doc/core100_skew_schedule_table.rst, doc/core100_integration_tables.rst)
+were written from this build by ``make core100-docs DOC_RUN=release-2.0a``.
+
+Clock trees at 10 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The trees are built to release 1.1's plan, which the shorter period does not change: the
+targets are latencies, and the clock stage does not read the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - mean at ss (target)
+     - skew at ss, tt, ff
+     - worst clock-net slew at ss (limit 0.45)
+   * - clk_core
+     - 3.514 (3.5)
+     - 0.539, 0.354, 0.216
+     - 0.405 (macro_clock_tap_16/A)
+   * - clk_cell
+     - 2.999 (3.0)
+     - 0.277, 0.142, 0.089
+     - 0.356
+   * - clk_pkt
+     - 3.092 (3.0)
+     - 0.372, 0.188, 0.123
+     - 0.358
+   * - clk_ring
+     - 3.039 (3.0)
+     - 0.095, 0.055, 0.038
+     - 0.230
+
+Release 1.1's worst clock net was a clk_core trunk net at 0.448 ns at ss; the grade's worst is
+0.405 ns. The sign-off's clock check read the grade's worst register clock pin at tt at
+139.6 ps against 150 (release 1.1: 141.9). Hold buffers are 0.13% of the cell area.
+
+The SRAM clock offset
+~~~~~~~~~~~~~~~~~~~~~
+
+The planned -0.5 ns stays. With it the reads keep +3.471 ns at their worst (u_pcs.g_ram[1] port
+1), close to the +3.5 ns that the budget predicted, and the paths into the macros +0.987 ns at
+their worst (u_pms.g_ram[0] clk0, the write side of the partial-minicell store). Both sides are
+positive, so the offset was not resized. Hold at the macro inputs at ff is +0.367 ns at its
+worst (u_tpl clk0), as the skew schedule table of the grade shows. All 18 pins are within
+0.1 ns of the offset (-0.048 to +0.099 ns).
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW, workload at tt)
+     - release 1.1 at 12 ns (power-1.1)
+     - the grade at 10 ns (release-2.0a)
+   * - total
+     - 164.4
+     - 186.6
+   * - clock network
+     - 34.9
+     - 41.4
+   * - the nine SRAMs
+     - 95.6
+     - 103.9
+   * - registers
+     - 28.8
+     - 36.2
+   * - combinational
+     - 5.1
+     - 5.1
+
+Run power-1.1 is ``signoff run signoff/amux.toml --only power`` on release 1.1's build in this
+work (final DEF 7db55303...c7494), which gave the same 164.378 mW as release-1.1d and the split
+by group. The SRAM figures follow the macro's typical Liberty and are estimates.

@@ -478,3 +478,63 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - release 1.1 SIGNOFF PASS; the change SIGNOFF PASS (nets_rerouted 69, cells_added 24), and SIGNOFF PASS with --release; release 1.2.1
      - length_field.rst
+   * - core100-a1
+     - working tree on 258b6a2, committed with d2e5075
+     - release 1.2.1's routed layout timed at 10 ns, both modes, every corner
+     - -0.644 (func, ss; 185 endpoints)
+     - -35.372
+     - passes
+     - none
+     - none
+     - release 1.2.1's layout, unchanged
+     - core100.rst
+   * - core100-a2
+     - working tree on 258b6a2
+     - the grade's unchanged RTL synthesized, placed and globally routed at 10 ns
+     - -4.325 placed before repair, -1.436 after it (ideal clocks), -1.556 at global route
+     - -209.6, -30.9, -45.1
+     - none
+     - 9,999 gcell edges over the adjusted capacity, all with free tracks
+     - none
+     - 42,479 cells, 15,315 registers
+     - core100.rst
+   * - core100-b0 to b3
+     - working tree on 1bf5ee2 to a5d1367
+     - the grade with its RTL patch, from synthesis to the final layout
+     - +0.419 at global route (b0); final +0.217 (b1), +0.902 (b2, b3)
+     - 0
+     - +0.084 (b2, b3)
+     - 7,366 to 8,685 gcell edges over the adjusted capacity, all with free tracks
+     - b1: 194 off-grid markers at the pins; b2, b3 clean
+     - 15,761 registers; b3 SIGNOFF FAIL on electrical only (2 pins at 0.510 ns against 0.5)
+     - core100.rst
+   * - core100-b4
+     - working tree on 9911c93, committed as f350773 and aa278ff
+     - the grade with the slew ECO, then a sign-off of electrical and slack
+     - +1.051 (every mode and corner)
+     - 0
+     - +0.079
+     - none
+     - clean (router)
+     - 253, 17 and 3 drivers sized; electrical 19 of 19
+     - core100.rst
+   * - power-1.1
+     - 258b6a2 to 7d4c760 (release 1.1's layout, final DEF unchanged)
+     - sign-off's power check alone on release 1.1's build
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 164.378 mW, clock network 34.9 mW, SRAMs 95.6 mW
+     - core100.rst
+   * - release-2.0a
+     - 7d4c760
+     - make signoff-core100 on a clean clone's build, then the release run of the grade
+     - +1.051 (every mode and corner)
+     - 0
+     - +0.079
+     - none
+     - clean
+     - SIGNOFF PASS, 30 passed, every project check passing, then SIGNOFF PASS with --release (31 passed); release 2.0
+     - core100.rst

@@ -14,6 +14,21 @@ amux,setup_slack_ns,1.36552
 amux,synth_cells,42004
 amux,timed_endpoints,72446
 amux,wire_length_um,5.76161e+06
+amux_core100,bench_egress_cell_cycles,26
+amux_core100,bench_ingress_cell_cycles,26
+amux_core100,cell_area_um2,906645
+amux_core100,core_area_um2,6.78941e+06
+amux_core100,die_area_um2,6.86595e+06
+amux_core100,excepted_endpoints,1172
+amux_core100,exceptions,14
+amux_core100,hold_slack_ns,0.078815
+amux_core100,max_delays_ns,22
+amux_core100,period_ns,10
+amux_core100,power_mw,186.6
+amux_core100,setup_slack_ns,1.05115
+amux_core100,synth_cells,43276
+amux_core100,timed_endpoints,74572
+amux_core100,wire_length_um,5.67404e+06
 amux_length_field,bench_egress_cell_cycles,26
 amux_length_field,bench_ingress_cell_cycles,26
 amux_length_field,cell_area_um2,885747

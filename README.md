@@ -3,8 +3,9 @@
 Diopside-AMUX is the Iub AAL2-to-IP multiplexer block of a cell-site backhaul pseudowire chip. It
 takes AAL2 minicells out of ATM cells from the ATM-layer neighbor, gathers them into UDP bundles
 for the Ethernet MAC, and turns the bundles that come back into cells again. It is one flat level,
-`amux`, in sky130hd: four asynchronous clocks (clk_core at 83.33 MHz), nine 512x32 SRAM macros and
-about 42,000 standard cells after synthesis, placed in a 5:1 strip between its two neighbors.
+`amux`, in sky130hd: four asynchronous clocks (clk_core at 83.33 MHz, or 100 MHz in the grade of
+release 2.0), nine 512x32 SRAM macros and about 42,000 standard cells after synthesis, placed in a
+5:1 strip between its two neighbors.
 
 ![Routed layout of amux](doc/img/routed.png)
 
@@ -12,6 +13,26 @@ The picture is the routed layout of release 1.2.1 (run release-1.2.1a, `make len
 The north row holds the page pool and the template store, the south row the partial-minicell and
 partial-cell stores. The clk_core root is east of the south row, and the MAC pins and clk_pkt sit
 over P0 and P1 on the north edge.
+
+![Routed layout of the 100 MHz grade](doc/img/core100_routed.png)
+
+The second picture is the routed layout of release 2.0, the 100 MHz grade (run release-2.0a,
+`make core100-picture`), with the same macros and pins.
+
+**Release 2.0, the 100 MHz grade (built from commit 7d4c760, run release-2.0a), is signed off.**
+It is a drop-in for the 83.33 MHz block with clk_core at 10.0 ns: the same outline, pins, port
+budgets and neighbors' clocks, and release 1.2.1's function. Its RTL is release 1.2.1's patched
+copy with one more patch (grade/core100/rtl.patch): a register stage each way on the
+configuration bus and a register slice between the extractor and the bundle multiplexer, where
+the analysis at 10 ns found wire that repair could not close (runs/core100.rst). A ring access
+therefore takes two core cycles longer, and a minicell one more on its way to its packet. The same
+flow builds it in build/amux_core100 with the grade's constraints (constraints/core100/), its pins
+taken exactly from views/amux.lef, and a last slew ECO sized from OpenSTA's reading.
+`make signoff-core100` on a clean clone of commit 7d4c760 gave `SIGNOFF PASS amux_core100: 30
+passed` (not applicable: frozen, levels, faults, record), and every project check on its layout
+passed; make then exited 2 because the bad case of the pin check was called under the grade's
+variables, which commit 0c75a17 fixed, and the bad case then failed as it must on the same build.
+`signoff run signoff/amux_core100.toml --release` on the same build gave `SIGNOFF PASS amux_core100: 31 passed` (release bars, the record check comparing runs/signoff.csv; not applicable: frozen, levels, faults).
 
 **Release 1.2.1 (built from commit eb139d1, run release-1.2.1a) is signed off.** Release 1.2.1 puts the pseudowire length field into control word
 bits [21:16] ("Diopside-AMUX interface", "Bundle packets"), as release 1.2 did, with the ECO
@@ -117,6 +138,36 @@ this table gives what moved and the change's own targets.
 | power (workload at tt) | reported | 164.4 mW | noted |
 | the dead chains (workload at tt) | reported | 25 cells, 0.092 uW dynamic and 0.153 nW leakage (`make length-field-dead-power`) | noted |
 
+The 100 MHz grade has its own sign-off (signoff/amux_core100.toml, with the locked
+signoff/amux_core100.limits.toml) and its own layout. Figures come from run release-2.0a (the
+build of a clean clone of commit 7d4c760), timed at every corner of both modes with extracted
+parasitics, 5% OCV and the grade's uncertainty; latencies are at ss_100C_1v60.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| clk_core period | 10.0 ns, setup uncertainty 0.30 ns | 10.0 ns in func; the other clocks, scan shift and port budgets as release 1.1 | release-2.0a | met |
+| setup, every mode and corner | slack not negative | +1.051 ns (release 1.1: +1.366 at 12 ns) | release-2.0a | met |
+| hold, every mode and corner | slack not negative | +0.079 ns | release-2.0a | met |
+| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | release-2.0a | met |
+| bench at 10 ns (12 runs, locked bench with the length field's bench patch) | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | release-2.0a | met |
+| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 | release-2.0a | met |
+| coverage and mutants of the grade's RTL | 90%; 85% of 30 and 70% of 20 in control | pass (3 of 3 and 2 of 2 items) | release-2.0a | met |
+| equivalence, rtl, structure, crossings | pass | pass | release-2.0a | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.514 (clk_core), 2.999 (clk_cell), 3.092 (clk_pkt), 3.039 (clk_ring) | release-2.0a | met |
+| skew within a domain, every corner | 0.6 ns | 0.539 ns clk_core at ss; 0.372 ns or less elsewhere | release-2.0a | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.048 to +0.099 from plan) | release-2.0a | met |
+| SRAM reads | at most 2 cells and 100 um; slack | every read 1 cell and about 20 um, worst slack +3.471 ns (about 3.5 planned) | release-2.0a | met |
+| clock-net slew (set_max_transition -clock_path in both modes) | 0.45 ns | worst 0.405 ns at ss (macro_clock_tap_16/A); release 1.1's worst trunk net was 0.448 ns | release-2.0a | met |
+| register clock pins at tt (sign-off's clock check) | 150 ps | 139.6 ps (release 1.1: 141.9 ps) | release-2.0a | met |
+| hold buffers | under 8% of standard-cell area | 0.13% | release-2.0a | met |
+| static IR drop | 3% per rail | pass (2 of 2 items) | release-2.0a | met |
+| DRC (kit deck), LVS, antenna, routing | clean | clean | release-2.0a | met |
+| drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux.lef (`make check-core100-pins`) | release-2.0a | met |
+| hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100) | release-2.0a | met |
+| scan shift, four-state runs on the grade's RTL and final netlist | pass | pass (10 chains; seeds 1 to 3) | release-2.0a | met |
+| power (workload at tt) | reported | 186.6 mW, of it 41.4 mW clock network and 103.9 mW in the nine SRAMs (release 1.1: 164.4, 34.9 and 95.6 mW) | release-2.0a, power-1.1 | noted |
+| utilization | 45% at the start | 52.1% of the core, macros included | release-2.0a | noted |
+
 The specification's first estimate of 38,000 cells was corrected to a planned size of about
 42,000 at the smallest accepted BUNDLES (specification, "Sizing parameter"). The bundle state, the
 closed-packet queues and the page links are flops, and the two packet FIFOs hold 32 words each in
@@ -156,10 +207,36 @@ Closed:
   moved or taken out and the dead chains left in place, and its sign-off (`SIGNOFF PASS amux_length_field: 31 passed`, and 32 passed with `--release`, in run release-1.2.1a). The
   hand-off views of release 1.2.1 come from its layout (`make length-field`). Its LEF abstract is
   release 1.1's byte for byte, and its timing models are committed in views/length_field/.
+- Release 2.0, the 100 MHz grade (runs/core100.rst): the analysis of release 1.2.1's layout and
+  of the unchanged RTL at 10 ns before any RTL change, the grade's RTL patch where wire could not
+  be closed by repair, its constraints with every figure that follows the core period derived
+  from it and a 0.45 ns limit on every clock net, its layout with release 1.1's pins, and its
+  sign-off (`SIGNOFF PASS amux_core100: 30 passed` in run release-2.0a). The review findings 11
+  to 15 each have a row in doc/design_review.rst. The views are in views/core100/, and the
+  integration notes give what differs between the grades and the timer settings.
 - The landing test: `bash .ci/run` on a clean clone with an empty HOME (see below for the commit
   it last passed on).
 
 Open:
+- `make signoff` as a whole (release 1.1, release 1.2.1 and the grade in one run on a clean
+  checkout) was not run for release 2.0. The grade's part ran as `make signoff-core100` on a clean
+  clone (run release-2.0a). The shared flow scripts changed for the grade, and release 1.1's and
+  1.2.1's final DEFs were rebuilt with them and came out equal by checksum (7db55303...c7494 and
+  34e939d0...0404), so their sign-offs of runs release-1.1d and release-1.2.1a stand on the
+  same layouts; their project checks were not run again.
+- The grade's register clock pins reach 139.6 ps at tt against the sign-off's 150 ps, so
+  the trees have about 10 ps of margin there, close to release 1.1's 8 ps. The gate clones and
+  leaves were built to release 1.1's plan and were not made smaller for the grade.
+- The flow's extraction gave some nets of the grade about 25% less capacitance than the
+  sign-off's (0.05 against 0.065 pF on a 370 um net at the east edge), and the cause was not
+  found. The slew ECO therefore sizes every driver that OpenSTA reads over three quarters of a
+  limit; 109 drivers stay over that share because they are at their largest size or dont_touch,
+  all under the limits at sign-off.
+- The grade draws 186.6 mW on the workload at tt, 13.5% more than release 1.1: 6.5 mW more in the
+  clock network, 7.4 mW in the registers and 8.3 mW in the SRAMs, which switch 1.2 times as
+  often, while the combinational power stays at 5.1 mW.
+- The grade's RTL keeps release 1.1's reset value of TICK_DIV (83), which gives a 0.84 us tick at
+  100 MHz. The chip's software must write the grade's settings from the integration notes.
 - Release 1.2 (aabc007) stays `SIGNOFF OPEN` on nets_rerouted (126 against 118); release 1.2.1
   replaces it.
 - Release 1.2.1 leaves 25 buffers and inverters of the old template-store path in the layout
@@ -170,8 +247,8 @@ Open:
 - The clock budget review of the cloned structure (doc/design_review.rst, "Clock budget review")
   left four findings open: trunk nets up to 0.43 ns of slew where their routes detour (under the
   0.5 ns limit, over the plan's 0.40 ns), no clock-path slew limit for the project's clock slew
-  check to judge, feed wires outside the span rule, and clk_core's mean following its latest
-  branch with no root cell in reserve.
+  check to judge (release 2.0 sets 0.45 ns for the grade), feed wires outside the span rule,
+  and clk_core's mean following its latest branch with no root cell in reserve.
 - Every floorplan change moved the worst setup path between attempts (runs/clock_structure_3.rst).
   The configuration bus is held in the center band for that reason.
 - The repair stages warn of crosstalk on up to 13 reset trunk and port nets, which no limit asks
@@ -197,10 +274,13 @@ sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in too
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the design, bench and coverage of release 1.2.1's patched copy, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
+| `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the design, bench and coverage of release 1.2.1's patched copy, the design and bench of the 100 MHz grade's copy at 10 ns, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages to the final DEF and GDS in `build/amux/final`, each redone only when its inputs' content changes |
-| `make signoff` | every stage, then the whole sign-off (`signoff run signoff/amux.toml --record`) and the project's checks with their bad inputs, then release 1.2.1's change, its sign-off (`signoff/amux_length_field.toml`), the power of its dead chains and the project's checks on its layout |
+| `make signoff` | every stage, then the whole sign-off (`signoff run signoff/amux.toml --record`) and the project's checks with their bad inputs, then release 1.2.1's change, its sign-off (`signoff/amux_length_field.toml`), the power of its dead chains and the project's checks on its layout, then the 100 MHz grade (`make signoff-core100`) |
 | `make checks`, `make xcheck`, `make xcheck-final` | the project's own checks of the targets that the sign-off command does not measure: insertion and skew, the skew schedule, hold buffers, clock slew, utilization, the SRAM reads, the scan shift through every chain, and the four-state reset simulation on the RTL and on the final netlist |
+| `make core100`, `make signoff-core100` | release 2.0, the 100 MHz grade: its patched copy with the design file at 10 ns, its layout in `build/amux_core100` and hand-off in `build/amux_core100/handoff`, then its sign-off (`signoff/amux_core100.toml --record`) and the project's checks on its layout; `make signoff` runs it after release 1.2.1 |
+| `make core100-analysis-routed`, `make core100-analysis-stage C100_STAGE=place` | the grade's analysis: the failing endpoints at 10 ns of release 1.2.1's layout, or of a stage of the grade's build, grouped by cause |
+| `make core100-views`, `make core100-docs DOC_RUN=NAME`, `make core100-picture`, `make check-core100-pins` | the grade's committed views in views/core100/, its skew schedule and integration tables, its routed picture, and the comparison of its abstract with views/amux.lef |
 | `make model` | the Murphi models (needs Debian's rumur) |
 | `make length-field`, `make length-field-views` | release 1.2.1: the patched copy, its reference netlist, the ECO stages on release 1.1's final layout and the hand-off files in `build/length_field/handoff`, and the committed timing models in views/length_field/ |
 | `make length-field-unit`, `make length-field-mutants`, `make length-field-dead-power` | the bundle unit bench on the patched copy, the bench's timers run on each mutant of the new logic, and the power of the dead chains from the change's sign-off report |
