@@ -264,7 +264,7 @@ Open:
 - The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
 - The stricter reading of SRAM input wires (`make check-sram-antenna`) is outside `make checks`.
 
-The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all seven steps, the patched copy's bench and coverage among them, at commit 83344d2 in 614 s. The later commits change only the README.
+The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all eight steps, the design and bench of the 100 MHz grade's copy at 10 ns among them, at commit 0159fdb in 584 s. The later commits change only the README.
 
 ## Using the repository
 
