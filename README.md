@@ -223,7 +223,9 @@ Open:
   clone (run release-2.0a). The shared flow scripts changed for the grade, and release 1.1's and
   1.2.1's final DEFs were rebuilt with them and came out equal by checksum (7db55303...c7494 and
   34e939d0...0404), so their sign-offs of runs release-1.1d and release-1.2.1a stand on the
-  same layouts; their project checks were not run again.
+  same layouts. With the changed scripts, `make checks`, `check-power-sources` and `checks-bad`
+  on release 1.1's working build and `make checks` and `check-power-sources` on release 1.2.1's
+  passed; the sign-off command and the four-state runs were not run again for them.
 - The grade's register clock pins reach 139.6 ps at tt against the sign-off's 150 ps, so
   the trees have about 10 ps of margin there, close to release 1.1's 8 ps. The gate clones and
   leaves were built to release 1.1's plan and were not made smaller for the grade.
