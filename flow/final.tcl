@@ -65,8 +65,7 @@ close $chain_file
 
 # PARASITICS OF EACH CORNER
 foreach {corner rc} $corner_rc {
-  extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
-  write_spef $final_dir/amux_$corner.spef
+  write_extracted_spef $rc $final_dir/amux.def $final_dir/amux_$corner.spef
 }
 foreach corner $corners {
   read_spef -corner $corner $final_dir/amux_$corner.spef

@@ -72,6 +72,53 @@ proc use_rc {rc} {
   source $platform_dir/setRC.tcl
 }
 
+# EXTRACTION SETUP
+# EXTRACTION_SETUP is "release" (the default, as releases 1.1 to 2.0 were built) or "correlated".
+# Under "correlated" the SPEF files come from OpenROAD's own extractor on the stage's DEF, which
+# is how sign-off extracts. The layout tool's extractor reads a wire that runs along a wire of
+# another layer, above it or beside it, lighter than sign-off (up to 27% on release 2.0), and
+# none of its extract_parasitics options changes that (runs/extraction.rst).
+set extraction_setup [expr {[info exists ::env(EXTRACTION_SETUP)] ? $::env(EXTRACTION_SETUP) : "release"}]
+if {$extraction_setup ni {release correlated}} {
+  error "EXTRACTION_SETUP is $extraction_setup, and must be release or correlated"
+}
+set extraction_dir $build_dir/extraction
+
+# The LEF gives the cuts no resistance, which OpenROAD's extractor would then take as zero. These
+# are the typical values per cut in ohms from the kit's Magic technology file (extract section).
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# Writes the SPEF of the current layout with the rules of rc (min, nom or max). Under "correlated"
+# def must be a DEF of that layout.
+proc write_extracted_spef {rc def spef} {
+  global extraction_setup extraction_dir rc_rules_dir tech_lef cell_lef sram_lef cut_resistances
+  set rules $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
+  if {$extraction_setup eq "release"} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    return
+  }
+  file mkdir $extraction_dir
+  set name [file rootname [file tail $spef]]
+  set script $extraction_dir/$name.tcl
+  set channel [open $script w]
+  foreach lef [list $tech_lef $cell_lef $sram_lef] {
+    puts $channel [list read_lef $lef]
+  }
+  puts $channel [list read_def $def]
+  foreach {layer ohms} $cut_resistances {
+    puts $channel "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $channel [list extract_parasitics -ext_model_file $rules]
+  puts $channel [list write_spef $spef]
+  close $channel
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $openroad -threads 4 -no_splash -no_init -exit $script >& $extraction_dir/$name.log}]} {
+    error "extraction of $def for $spef failed, see $extraction_dir/$name.log"
+  }
+  puts "extraction: $spef from $def by OpenROAD with the $rc rules"
+}
+
 # CONSTRAINTS
 # Shift mode times every input from 0 ns, below the 0.4 ns minimum of the functional cell
 # interface. The stages read the functional constraints with those inputs from 0 ns as well, so

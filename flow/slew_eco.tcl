@@ -8,16 +8,14 @@ use_rc max
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
 set block [ord::get_db_block]
-set rules_max $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 set work_dir $build_dir/slew_eco
 file mkdir $work_dir
 
 # EXTRACTION FOR THE LIST
 # The DEF and the maximum-RC SPEF of this round's layout, which scripts/slew_violators.tcl reads.
 if {$::env(SLEW_ECO_STEP) eq "extract"} {
-  extract_parasitics -ext_model_file $rules_max
   write_def $work_dir/layout.def
-  write_spef $work_dir/layout_ss.spef
+  write_extracted_spef max $work_dir/layout.def $work_dir/layout_ss.spef
   exit 0
 }
 
