@@ -431,17 +431,41 @@ proc trim_late_branches {clock} {
 create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
 
 # SINKS
-# The SRAM clock pins leave clk_core here and get their own feeds once the trunk stands.
+# The SRAM clock pins leave clk_core here and get their own feeds once the trunk stands. With
+# MACRO_CLOCK_GATES set, a pin may hang on a port clock gate instead, and the gate then leaves
+# clk_core and stands at the end of the feed beside its pin, so it is never cloned by place.
+set macro_clock_gates [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)}]
+set macro_gate_master sky130_fd_sc_hd__sdlclkp_2
 set macro_terms {}
+set feed_loads {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   foreach name {clk0 clk1} {
     set term [$inst findITerm $name]
-    if {[[$term getNet] getName] ne "clk_core"} {
-      error "[$inst getName]/$name is not on clk_core"
+    set net [$term getNet]
+    if {[$net getName] eq "clk_core"} {
+      $term disconnect
+      lappend macro_terms $term
+      lappend feed_loads $term
+      lappend macro_gates ""
+      continue
     }
-    $term disconnect
+    set gate ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} { set gate [$load getInst] }
+    }
+    if {!$macro_clock_gates || $gate eq "" || ![string match *sdlclkp* [[$gate getMaster] getName]]
+        || [[[$gate findITerm CLK] getNet] getName] ne "clk_core" || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/$name is neither on clk_core nor alone behind a clock gate on clk_core"
+    }
+    replace_cell [$gate getName] $macro_gate_master
+    $net setSigType CLOCK
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
     lappend macro_terms $term
+    lappend feed_loads $clock_pin
+    lappend macro_gates $gate
   }
 }
 
@@ -772,7 +796,14 @@ set macro_cells {}
 set index 0
 foreach term $macro_terms {
   lassign [term_xy $term] pin_x pin_y
-  set driver [add_driver $clock_buffer macro_clock_driver_$index macro_clock_$index $pin_x $pin_y [list $term]]
+  set gate [lindex $macro_gates $index]
+  if {$gate ne ""} {
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    lappend placements [list $gate $pin_x $pin_y]
+  }
+  set driver [add_driver $clock_buffer macro_clock_driver_$index macro_clock_$index $pin_x $pin_y \
+    [list [lindex $feed_loads $index]]]
   lassign [nearest_piece $feed_spans $pin_x $pin_y] feed segment
   lassign $segment x1 y1 x2 y2
   set tap_x [expr {min(max($pin_x, min($x1, $x2)), max($x1, $x2))}]

@@ -408,6 +408,9 @@ for {set round 0} {$round < 4} {incr round} {
       set term [$inst findITerm $name]
       set latency [get_property [sta_pin $term] arrival_max_rise]
       set driver [net_driver [$term getNet]]
+      if {[string match *sdlclkp* [[$driver getMaster] getName]]} {
+        set driver [net_driver [[$driver findITerm CLK] getNet]]
+      }
       set input [$driver findITerm A]
       if {$latency - $macro_target > $offset_tolerance} {
         set pad [net_driver [$input getNet]]

@@ -44,6 +44,7 @@ foreach name $names {
   }
   if {$bigger eq ""} {
     lappend kept "$name ($master)"
+    lappend kept_cells $inst
     continue
   }
   lappend resized [list $inst $bigger]
@@ -55,10 +56,50 @@ foreach entry [expr {[info exists resized] ? $resized : {}}] {
   replace_cell [$inst getName] $bigger
   incr grown
 }
+
+# SPLITTING
+# With SLEW_ECO_SPLIT set, a listed driver that is already at its largest size keeps its nearer
+# loads, and a buffer at the centroid of the farther half drives the rest. Releases 1.1 to 2.0
+# leave such drivers as they are.
+set split 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+if {[info exists ::env(SLEW_ECO_SPLIT)] && $::env(SLEW_ECO_SPLIT)} {
+  foreach inst [expr {[info exists kept_cells] ? $kept_cells : {}}] {
+    if {[$inst isDoNotTouch]} continue
+    set output ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set output $term }
+    }
+    if {$output eq ""} continue
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    foreach term [[$output getNet] getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $term]
+    }
+    if {![llength $loads]} continue
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {([llength $loads] - 1) / 2}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far])}]
+    if {[llength $far] == 1} {
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    set pins [lmap load $far {
+      set term [lindex $load 3]
+      get_pins [string map {[ \\[ ] \\]} [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name slew_split -net_name slew_split
+    incr split
+  }
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
-puts "slew_eco: $grown drivers sized up, [llength $kept] left as they are (at their largest size or dont_touch), such as [join [lrange $kept 0 4] {, }]"
+puts "slew_eco: $grown drivers sized up and $split nets split, [llength $kept] left as they are (at their largest size or dont_touch), such as [join [lrange $kept 0 4] {, }]"
 
 # FILL
 # The sized cells took fill sites, and the gaps they left are filled again.

@@ -51,9 +51,26 @@ if {[info exists ::env(SESSION_CORNER)]} {
         continue
       }
       lappend macro_pins $clock_pin
+
+      # Port clock gate
+      set gate_row {- - - - - -}
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+        set gate [$driver instance]
+        if {![string match *sdlclkp* [get_property $gate ref_name]]} continue
+        foreach pin [get_pins -of_objects $gate] {
+          switch [get_name $pin] {
+            CLK { set gate_clock $pin }
+            GATE { set gate_enable $pin }
+          }
+        }
+        # Timing is brought up to date by the path search, and an arrival read before it crashes.
+        set enable_paths [concat [worst_path max -to $gate_enable] [worst_path min -to $gate_enable]]
+        set gate_row [concat [list [get_full_name $gate] [format %.6f [get_property $gate_clock arrival_max_rise]]] \
+          $enable_paths]
+      }
       lappend paths [concat \
         [worst_path max -to $port_inputs] [worst_path min -to $port_inputs] \
-        [worst_path max -from $clock_pin] [worst_path min -from $clock_pin]]
+        [worst_path max -from $clock_pin] [worst_path min -from $clock_pin] $gate_row]
     }
   }
 
@@ -99,8 +116,10 @@ foreach name $pins {
     puts "skew_schedule: $name is missing at one corner"
     exit 2
   }
-  lassign [dict get $figures $setup_corner $name] latency setup_in setup_in_end - - setup_out setup_out_end
-  lassign [dict get $figures $hold_corner $name] - - - hold_in hold_in_end - - hold_out hold_out_end
+  lassign [dict get $figures $setup_corner $name] latency setup_in setup_in_end - - setup_out setup_out_end - - \
+    gate gate_latency gate_setup gate_setup_end
+  lassign [dict get $figures $hold_corner $name] - - - hold_in hold_in_end - - hold_out hold_out_end \
+    - - - - gate_hold gate_hold_end
   set offset [expr {$latency - $mean_latency}]
   set error [expr {$offset - $planned_offset}]
   set result pass
@@ -110,8 +129,10 @@ foreach name $pins {
   }
   lappend lines [dict create name $name latency $latency offset $offset error $error result $result \
     setup_in $setup_in setup_in_end $setup_in_end hold_in $hold_in hold_in_end $hold_in_end \
-    setup_out $setup_out setup_out_end $setup_out_end hold_out $hold_out hold_out_end $hold_out_end]
+    setup_out $setup_out setup_out_end $setup_out_end hold_out $hold_out hold_out_end $hold_out_end \
+    gate $gate gate_latency $gate_latency gate_setup $gate_setup gate_hold $gate_hold]
 }
+set gated [lsearch -all -inline -not [lmap line $lines { dict get $line gate }] -]
 
 # TABLE
 set format "%-40s %8s %8s %7s %7s %8s %8s %9s %8s  %s"
@@ -122,12 +143,27 @@ foreach line $lines {
       $offset $error $setup_in $hold_in $setup_out $hold_out $result]
   }
 }
+if {[llength $gated]} {
+  set format "%-40s %-44s %8s %8s %8s %8s"
+  puts [format $format "macro clock pin" "port clock gate" "gate" "pin" "setup" "hold"]
+  foreach line $lines {
+    dict with line {
+      puts [format $format $name $gate [expr {$gate eq "-" ? "-" : [format %.3f $gate_latency]}] \
+        [format %.3f $latency] $gate_setup $gate_hold]
+    }
+  }
+}
 puts [format "Registers of %s: %d, mean latency %.3f ns at %s. Planned offset %+.2f ns within +/- %.2f ns." \
   $clock [dict get $register_count $setup_corner] $mean_latency $setup_corner $planned_offset $offset_tolerance]
 puts "Latencies at $setup_corner without OCV derates. Slacks with them, setup at $setup_corner and hold at\
 $hold_corner, in ns."
 foreach note $session_notes {
   puts $note
+}
+
+if {[setting MACRO_CLOCK_GATES 0] && [llength $gated] != [llength $lines]} {
+  puts "skew_schedule: [llength $gated] of [llength $lines] macro clock pins behind a port clock gate"
+  incr misses
 }
 
 set macro_count [expr {[llength $lines] / 2}]
@@ -176,6 +212,12 @@ rst_table $rst "Paths that gain: reads from dout into the capture registers" \
 rst_table $rst "Paths that pay: inputs into the macro" \
   {"Macro clock pin" "Setup endpoint" "Setup slack" "Hold endpoint" "Hold slack"} \
   [lmap line $lines { dict with line { list [literal $name] [literal $setup_in_end] $setup_in [literal $hold_in_end] $hold_in } }]
+if {[llength $gated]} {
+  rst_table $rst "Port clock gates: latency at $setup_corner and the slack of each enable" \
+    {"Macro clock pin" "Port clock gate" "Gate latency" "Pin latency" "Enable setup" "Enable hold"} \
+    [lmap line $lines { dict with line { list [literal $name] [literal $gate] \
+      [expr {$gate eq "-" ? "-" : [format %.3f $gate_latency]}] [format %.3f $latency] $gate_setup $gate_hold } }]
+}
 puts $rst [format "The %d registers of %s have a mean latency of %.3f ns at %s. Setup slack is taken at %s and\nhold slack at %s, with the derates." \
   [dict get $register_count $setup_corner] $clock $mean_latency $setup_corner $setup_corner $hold_corner]
 close $rst
