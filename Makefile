@@ -175,13 +175,21 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 # built from this stage.
 FINAL_SOURCE ?= eco
 export FINAL_SOURCE
+
+# Release 2.1 extracts the slew ECO's lists and the final SPEF files as sign-off does, and then
+# sizes only what that reading puts over a limit (runs/extraction.rst). Releases 1.1 to 2.0 keep
+# the router's own extraction and the 0.75 share that covered its spread.
+EXTRACTION_SETUP ?= release
+SHARE ?= 0.75
+SLEW_ECO_SPLIT ?= 0
+export EXTRACTION_SETUP SHARE SLEW_ECO_SPLIT
 SLEW_ECO_DIR = $(BUILD_DIR)/slew_eco
 SLEW_ECO_LIST = LAYOUT_DEF=$(SLEW_ECO_DIR)/layout.def SPEF_SS=$(SLEW_ECO_DIR)/layout_ss.spef \
   MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" CHECKS_DIR=$(SLEW_ECO_DIR) openroad -no_splash -exit -no_init \
   scripts/slew_violators.tcl
 
 $(STAMP_DIR)/slew_eco.sum: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/slew_eco.tcl scripts/slew_violators.tcl scripts/layout_session.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/slew_eco.tcl scripts/slew_violators.tcl scripts/layout_session.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS) EXTRACTION_SETUP=$(EXTRACTION_SETUP) SHARE=$(SHARE) SLEW_ECO_SPLIT=$(SLEW_ECO_SPLIT))
 
 $(BUILD_DIR)/slew_eco.odb: $(STAMP_DIR)/slew_eco.sum
 	@rm -rf $(SLEW_ECO_DIR) && mkdir -p $(SLEW_ECO_DIR) $(LOG_DIR)
@@ -197,6 +205,9 @@ $(BUILD_DIR)/slew_eco.odb: $(STAMP_DIR)/slew_eco.sum
 	  SLEW_ECO_IN=$$layout SLEW_ECO_STEP=size SLEW_ECO_LIST=$$list $(LAYOUT_STEP) flow/slew_eco.tcl \
 	    > $(LOG_DIR)/slew_eco_size_$$round.log 2>&1 || { tail -5 $(LOG_DIR)/slew_eco_size_$$round.log; exit 1; }; \
 	  grep '^slew_eco' $(LOG_DIR)/slew_eco_size_$$round.log | tee -a $(REPORT_DIR)/slew_eco.txt; \
+	  if grep -q '^slew_eco: 0 drivers sized up and 0 nets split' $(LOG_DIR)/slew_eco_size_$$round.log; then \
+	    rm $(BUILD_DIR)/slew_eco.odb; cp $$layout $@; break; \
+	  fi; \
 	  mv $(BUILD_DIR)/slew_eco.odb $(SLEW_ECO_DIR)/round_$$((round + 1)).odb; \
 	done
 
@@ -206,7 +217,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 final: $(FINAL_OUT)/amux.gds views
 
 $(STAMP_DIR)/final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS) EXTRACTION_SETUP=$(EXTRACTION_SETUP))
 
 $(FINAL_OUT)/amux.def: $(STAMP_DIR)/final.sum
 	$(call timed,$(LAYOUT_STEP) flow/final.tcl,final)
@@ -263,3 +274,5 @@ include scripts/ci.mk
 include tb/bench.mk
 include eco/length_field.mk
 include grade/core100.mk
+include grade/core100_lp.mk
+include tests/unit/sram_gate/sram_gate.mk

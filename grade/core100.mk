@@ -121,6 +121,12 @@ check-core100-pins-bad:
 	  echo "check-core100-pins-bad: the check passed a moved pin"; exit 1; \
 	else echo "check-core100-pins-bad: the check failed as it must"; fi
 
+# RELEASE LAYOUT
+# Changes to the shared flow must leave release 2.0's layout as run release-2.0a built it.
+.PHONY: check-core100-def
+check-core100-def: core100
+	cd $(C100_FINAL) && sha256sum -c $(CURDIR)/grade/core100/final.sha256
+
 # COMMITTED VIEWS
 core100-views: core100-handoff
 	@mkdir -p views/core100

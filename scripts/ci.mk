@@ -1,6 +1,6 @@
 # LANDING TESTS
 CI_DIR := build/ci
-CI_STEPS := signoff-function signoff-length-field signoff-core100 place check-floorplan check-floorplan-bad equiv signoff-early
+CI_STEPS := signoff-function signoff-length-field signoff-core100 signoff-core100-lp sram-gate-unit sram-gate-unit-bad place check-floorplan check-floorplan-bad equiv signoff-early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -26,6 +26,14 @@ ci-signoff-length-field: length-field-src
 # The 100 MHz grade's copy, with its own RTL patch, run by its bench at 10 ns
 ci-signoff-core100: core100-src
 	signoff run signoff/amux_core100.toml --only design,bench -j 8 --out $(CI_DIR)/signoff-core100
+
+# Release 2.1's copy, with the SRAM port clock gates, and the gated wrapper's unit bench
+ci-signoff-core100-lp: core100-lp-src
+	signoff run signoff/amux_core100_lp.toml --only design,bench -j 8 --out $(CI_DIR)/signoff-core100-lp
+
+ci-sram-gate-unit: sram-gate-unit
+
+ci-sram-gate-unit-bad: sram-gate-unit-bad
 
 ci-place: place
 
