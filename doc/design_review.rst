@@ -563,3 +563,36 @@ failing cases below, findings 11 to 15 in this order.
        at the macro inputs checked at ff first.
      - the grade's skew schedule table and the hold report at ff on the macro pins
        (runs/core100.rst)
+
+Power recovery review
+---------------------
+
+The review of the power plan for release 2.1 (specification, "SRAM port clock gates") found the
+failing cases below, findings 16 and 17 in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - The first budget expected the gates to bring the SRAM figure to about 20 mW and the total
+       to about 105 mW. The sign-off adds 6 mW a macro to power_mw, so 54.0 mW of the 103.9 mW
+       does not depend on the clocks, and only 49.7 mW is edge power (13.8 pJ an edge, 18 ports
+       at 10 ns). Even at zero duty the total would be 136.9 mW.
+     - high
+     - The budget was derived again with the fixed 54 mW, as 186.6 - 49.7 (1 - d) mW, and the
+       goal is 145 mW. Clock network and register power are analyzed by unit and stage.
+     - the per-port duty and the predicted figure in runs/power.rst (139.3 mW at d = 0.048),
+       and power_mw with its split against release 2.0's in release 2.1's sign-off
+   * - The plan assumed every port well under 20% duty. The CU timer scan reads a stamp from the
+       partial-cell store's port 1 in every cycle the send engine leaves free, so that port is
+       busy far more often.
+     - low
+     - The scan's duty was measured (0.336 of the cycles over both macros, 0.93 mW once gated).
+       A scan that reads only when a stamp can have expired needs about 192 flops and 250 cells
+       and a wrap guard, for at most 0.93 mW. The scan is kept as it is.
+     - the per-port duty table and finding 17 in runs/power.rst, and the locked bench at 10 ns,
+       which passes on release 2.1's RTL with the scan unchanged

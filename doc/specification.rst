@@ -940,6 +940,49 @@ the worst trunk net was clk_core_trunk_net_31 at 0.448 ns at ss on the flow's ex
 worst register clock pin was 141.9 ps at typical against 150 ps.
 
 
+SRAM port clock gates
+---------------------
+
+Release 2.1 is the 100 MHz grade with a clock gate on each of the 18 SRAM clock pins. The
+macro's timing view charges 13.8 pJ on every edge of clk0 and clk1, whether the port is
+selected or not, which is 2.76 mW a port at 10 ns. On the workload the ports are selected in
+about 5% of the cycles (runs/power.rst), so a port that is clocked only when selected saves
+most of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 20 36
+
+   * - gate
+     - macro pin
+     - enable
+     - test enable
+   * - u_gate0 in each sram_512x32
+     - u_macro/clk0
+     - p0_en (also drives csb0)
+     - scan_en
+   * - u_gate1 in each sram_512x32
+     - u_macro/clk1
+     - p1_en (also drives csb1)
+     - scan_en
+
+- Each gate is the clock_gate wrapper (sdlclkp). Its latch is open while clk_core is low, so
+  the select must settle before the rising edge, as it must at csb. A selected port therefore
+  sees the same edge as in release 2.0, and an unselected one sees none.
+- The read capture registers stay on the ungated clk_core. A stopped port holds dout, and its
+  capture register loads only in the cycle after a read, so the function does not change.
+- In shift, scan_en opens both gates of every macro, and the macros are clocked on every edge as
+  in release 2.0. During reset the gates follow the selects, exactly as csb does.
+- The clock stage takes each gate off clk_core and hangs it at the end of its pin's feed, as an
+  sdlclkp_2 beside the pin. The feed's tap, buffer and delay cells stay free-running, and the
+  gate is never cloned by place. The pin keeps its plan of the register mean less 0.5 ns within
+  0.1 ns, with the gate's delay counted in the feed. The skew schedule lists each gate with its
+  latency and the slack of its enable.
+- The gate's clock is about 0.2 ns earlier than the pin's, and the latch's setup at ss is about
+  0.4 ns longer than the macro's csb setup. Every select path therefore has about 0.6 ns less
+  than it had into csb alone, which release 2.0's worst path into a macro (+0.987 ns) covers.
+
+
 Scan and modes
 ==============
 

@@ -127,3 +127,35 @@ CLOSE_TIMER must have risen by 32 before the output resumes, and the packets mus
 round-robin order with their entries, checked by ``tb/rr_checker.sv``. Note that the interface
 description does not state how many closed packets can wait. With 32 descriptors in use a further
 close waits for the builder.
+
+SRAM port clock gates
+---------------------
+
+Release 2.1 gates each SRAM port's clock with its select. The unit testbench
+``tests/unit/sram_gate/tb_sram_gate.sv`` drives one gated sram_512x32 with random traffic and
+compares it in every cycle with a 512-word reference memory.
+
+- Stimulus: random selects on both ports, port 0 writes with random byte masks, back-to-back
+  reads, reads after idle gaps of 2 to 12 cycles, a write and then a read of one address on
+  port 0, port 1 reads of a word written on port 0 one or more cycles earlier, and phases with
+  scan_en high. Every word is written once before the traffic starts. A port 1 read of the
+  address that port 0 writes at the same edge is moved to the next address, because the macro
+  model leaves that case to the simulator's order.
+- Data: each port's rdata must equal the word read two edges earlier and must hold until the
+  next read completes.
+- Clock: each macro clock pin must rise exactly once in a cycle in which its port is selected or
+  scan_en is high, and never otherwise.
+- Unknowns are drawn at random at run time, so a capture of the macro's undriven dout shows as a
+  data mismatch.
+
+``make sram-gate-unit`` runs seeds 1 to 3 of 20,000 cycles each. ``make sram-gate-unit-bad``
+runs the bench on a copy of the wrapper whose gate enables come one cycle late, and passes only
+if both the data check and the clock check report mismatches (seed 1: 28,590 data and 14,140
+clock mismatches). Both targets run in CI.
+
+The register bank gates of release 2.1 keep each register's own load condition inside the gated
+process, so a gate that opens early cannot change the data. The locked bench, coverage and the
+mutant draw of sign-off run on release 2.1's RTL at 10 ns. Note that a gated register with an
+asynchronous reset gets no reset in a two-state simulation that starts with its reset already
+low and its gate closed. The free-page map, which resets to ones, therefore keeps its gates open
+during reset.

@@ -137,27 +137,54 @@ check-power-sources:
 	python3 scripts/power_sources.py $(FINAL_DEF) --compare $(POWER_CONFIG)
 
 # SIGN-OFF
-# Release 1.1 first, then release 1.2's change on its final layout, then the 100 MHz grade
-# (grade/core100.mk), each with its own configuration and the project's checks on its own final
-# layout. The sign-off figures of all three are
-# recorded in runs/signoff.csv. Every step runs even after a failure, and the target fails if any
-# step failed.
+# The layouts of release 1.1, the 100 MHz grade (release 2.0, grade/core100.mk) and release 2.1
+# (grade/core100_lp.mk) are built side by side, each at its own pinned thread count, and releases
+# 1.1 and 2.0 must then have the final DEFs of their release runs. The sign-off runs follow one
+# at a time: release 1.1, release 1.2's change on its final layout, release 2.0 and release 2.1,
+# each with its own configuration, and release 2.1's release run last. The project's checks on a
+# layout, and the next change's build, run beside each sign-off run, with their output in
+# build/signoff-steps and shown once the run ends. The sign-off figures are recorded in
+# runs/signoff.csv. Every step runs even after a failure, and the target fails if any step failed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := build/signoff-steps
 LF_CHECKS = FINAL_DIR=$(LF_FINAL) CHECKS_DIR=$(LF_DIR)/checks POWER_CONFIG=signoff/amux_length_field.toml \
   XCHECK_DIR=$(LF_DIR)/checks/xcheck \
   XCHECK_SOURCES="$$(echo $(LF_SRC)/rtl/*.sv) tb/sram_model.sv tests/unit/common/sdlclkp_model.sv"
-.PHONY: signoff
-signoff: final
-	@status=0; \
+SIGNOFF_MAKE = $(MAKE) -k --no-print-directory
+.PHONY: signoff signoff-layouts
+signoff-layouts:
+	$(MAKE) --no-print-directory -j 3 final core100-handoff core100-lp-handoff
+
+# Runs a list of make calls in the background, each logged and counted (used by signoff).
+define beside
+	{ failed=0; for call in $(2); do $(SIGNOFF_MAKE) $$call >> $(SIGNOFF_STEPS)/$(1).log 2>&1 || failed=1; done; exit $$failed; } & \
+	beside=$$!
+endef
+
+define joined
+	wait $$beside || { echo "signoff: a step beside the run failed, see $(SIGNOFF_STEPS)/$(1).log"; status=1; }; \
+	cat $(SIGNOFF_STEPS)/$(1).log
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS); status=0; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory length-field-start check-core100-def || status=1; \
+	$(call beside,release-1.1,checks check-power-sources checks-bad xcheck xcheck-bad xcheck-final xcheck-final-bad \
+	  length-field length-field-unit length-field-mutants) \
 	signoff run signoff/amux.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	for target in checks check-power-sources checks-bad xcheck xcheck-bad xcheck-final xcheck-final-bad; do \
-	  $(MAKE) -k --no-print-directory $$target || status=1; \
-	done; \
-	$(MAKE) --no-print-directory length-field-start length-field length-field-unit length-field-mutants || status=1; \
+	$(call joined,release-1.1); \
+	$(call beside,release-1.2.1,length-field-dead-power "checks $(LF_CHECKS)" "check-power-sources $(LF_CHECKS)" \
+	  "xcheck $(LF_CHECKS)" "xcheck-final $(LF_CHECKS)") \
 	signoff run signoff/amux_length_field.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) --no-print-directory length-field-dead-power || status=1; \
-	for target in checks check-power-sources xcheck xcheck-final; do \
-	  $(MAKE) -k --no-print-directory $$target $(LF_CHECKS) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory signoff-core100 || status=1; \
+	$(call joined,release-1.2.1); \
+	$(call beside,release-2.0,"checks $(C100_CHECKS)" "check-power-sources $(C100_CHECKS)" "xcheck $(C100_CHECKS)" \
+	  "xcheck-final $(C100_CHECKS)" check-core100-pins-bad) \
+	signoff run $(C100_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(call joined,release-2.0); \
+	$(call beside,release-2.1,"checks $(LP_CHECKS)" "check-power-sources $(LP_CHECKS)" "xcheck $(LP_CHECKS)" \
+	  "xcheck-final $(LP_CHECKS)" sram-gate-unit sram-gate-unit-bad) \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(call joined,release-2.1); \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-2.1 || status=1; \
 	exit $$status
