@@ -150,19 +150,50 @@ SIGNOFF_STEPS := build/signoff-steps
 LF_CHECKS = FINAL_DIR=$(LF_FINAL) CHECKS_DIR=$(LF_DIR)/checks POWER_CONFIG=signoff/amux_length_field.toml \
   XCHECK_DIR=$(LF_DIR)/checks/xcheck \
   XCHECK_SOURCES="$$(echo $(LF_SRC)/rtl/*.sv) tb/sram_model.sv tests/unit/common/sdlclkp_model.sv"
-SIGNOFF_MAKE = $(MAKE) -k --no-print-directory
-.PHONY: signoff signoff-layouts
+.PHONY: signoff signoff-layouts signoff-beside-1.1 signoff-beside-1.2.1 signoff-beside-2.0 signoff-beside-2.1
 signoff-layouts:
-	$(MAKE) --no-print-directory -j 3 final core100-handoff core100-lp-handoff
+	$(MAKE) --no-print-directory -j 3 handoff core100-handoff core100-lp-handoff
 
-# Runs a list of make calls in the background, each logged and counted (used by signoff).
+# STEPS BESIDE EACH SIGN-OFF RUN
+signoff-beside-1.1:
+	@status=0; \
+	for target in checks check-power-sources checks-bad xcheck xcheck-bad xcheck-final xcheck-final-bad; do \
+	  $(MAKE) -k --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory length-field length-field-unit length-field-mutants || status=1; \
+	exit $$status
+
+signoff-beside-1.2.1:
+	@status=0; \
+	$(MAKE) --no-print-directory length-field-dead-power || status=1; \
+	for target in checks check-power-sources xcheck xcheck-final; do \
+	  $(MAKE) -k --no-print-directory $$target $(LF_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
+signoff-beside-2.0:
+	@status=0; \
+	for target in checks check-power-sources xcheck xcheck-final; do \
+	  $(MAKE) -k --no-print-directory $$target $(C100_CHECKS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-core100-pins-bad || status=1; \
+	exit $$status
+
+signoff-beside-2.1:
+	@status=0; \
+	for target in checks check-power-sources xcheck xcheck-final; do \
+	  $(MAKE) -k --no-print-directory $$target $(LP_CHECKS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory sram-gate-unit sram-gate-unit-bad || status=1; \
+	exit $$status
+
+# A step beside a run is started in the background and joined, with its log shown, once the run ends.
 define beside
-	{ failed=0; for call in $(2); do $(SIGNOFF_MAKE) $$call >> $(SIGNOFF_STEPS)/$(1).log 2>&1 || failed=1; done; exit $$failed; } & \
-	beside=$$!
+	$(MAKE) --no-print-directory signoff-beside-$(1) > $(SIGNOFF_STEPS)/$(1).log 2>&1 & beside=$$!
 endef
 
 define joined
-	wait $$beside || { echo "signoff: a step beside the run failed, see $(SIGNOFF_STEPS)/$(1).log"; status=1; }; \
+	wait $$beside || { echo "signoff: a step beside release $(1)'s run failed, see $(SIGNOFF_STEPS)/$(1).log"; status=1; }; \
 	cat $(SIGNOFF_STEPS)/$(1).log
 endef
 
@@ -170,21 +201,17 @@ signoff:
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS); status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
 	$(MAKE) --no-print-directory length-field-start check-core100-def || status=1; \
-	$(call beside,release-1.1,checks check-power-sources checks-bad xcheck xcheck-bad xcheck-final xcheck-final-bad \
-	  length-field length-field-unit length-field-mutants) \
+	$(call beside,1.1); \
 	signoff run signoff/amux.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(call joined,release-1.1); \
-	$(call beside,release-1.2.1,length-field-dead-power "checks $(LF_CHECKS)" "check-power-sources $(LF_CHECKS)" \
-	  "xcheck $(LF_CHECKS)" "xcheck-final $(LF_CHECKS)") \
+	$(call joined,1.1); \
+	$(call beside,1.2.1); \
 	signoff run signoff/amux_length_field.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(call joined,release-1.2.1); \
-	$(call beside,release-2.0,"checks $(C100_CHECKS)" "check-power-sources $(C100_CHECKS)" "xcheck $(C100_CHECKS)" \
-	  "xcheck-final $(C100_CHECKS)" check-core100-pins-bad) \
+	$(call joined,1.2.1); \
+	$(call beside,2.0); \
 	signoff run $(C100_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(call joined,release-2.0); \
-	$(call beside,release-2.1,"checks $(LP_CHECKS)" "check-power-sources $(LP_CHECKS)" "xcheck $(LP_CHECKS)" \
-	  "xcheck-final $(LP_CHECKS)" sram-gate-unit sram-gate-unit-bad) \
+	$(call joined,2.0); \
+	$(call beside,2.1); \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(call joined,release-2.1); \
+	$(call joined,2.1); \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-2.1 || status=1; \
 	exit $$status

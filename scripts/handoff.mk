@@ -11,7 +11,6 @@ HANDOFF_FILES := amux.gds amux.v amux_pg.v $(HANDOFF_VIEWS) \
 .PHONY: handoff update-views skew-schedule-doc integration-doc
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
-signoff: handoff
 
 # LAYOUT AND NETLISTS
 $(HANDOFF_DIR)/amux.gds: $(FINAL_OUT)/amux.gds
