@@ -978,9 +978,23 @@ most of that.
   gate is never cloned by place. The pin keeps its plan of the register mean less 0.5 ns within
   0.1 ns, with the gate's delay counted in the feed. The skew schedule lists each gate with its
   latency and the slack of its enable.
-- The gate's clock is about 0.2 ns earlier than the pin's, and the latch's setup at ss is about
-  0.4 ns longer than the macro's csb setup. Every select path therefore has about 0.6 ns less
-  than it had into csb alone, which release 2.0's worst path into a macro (+0.987 ns) covers.
+- The gate's clock is about 0.18 ns earlier than the pin's (the skew schedule table), and the
+  latch's setup at ss is longer than the macro's csb setup. The worst enable in the first layout
+  had 1.15 ns of setup slack at ss, and every enable had at least 0.48 ns of hold slack at ff.
+
+Release 2.1 also gates two register banks of the bundle multiplexer that the power analysis
+found clocked far more often than written:
+
+- Each of the 128 page links of the free list (7 bits) has its own gate, enabled while a decided
+  header that needs a page waits in the stage and names that page as the one to link from. The
+  commit itself is decided too late for the latch, so the register keeps its exact write
+  condition behind the gate.
+- Each of the 32 closed-queue descriptors has a gate on its byte count and page, enabled by the
+  descriptor's write.
+
+The page links and descriptors have no reset, because each is written before it is read. Other
+banks of the analysis (the free-page map, the per-bundle fields and the builder's sequence
+numbers) are not gated in release 2.1, because their layout missed setup (runs/release-2.1.rst).
 
 
 Scan and modes

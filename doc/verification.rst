@@ -153,9 +153,9 @@ runs the bench on a copy of the wrapper whose gate enables come one cycle late, 
 if both the data check and the clock check report mismatches (seed 1: 28,590 data and 14,140
 clock mismatches). Both targets run in CI.
 
-The register bank gates of release 2.1 keep each register's own load condition inside the gated
-process, so a gate that opens early cannot change the data. The locked bench, coverage and the
-mutant draw of sign-off run on release 2.1's RTL at 10 ns. Note that a gated register with an
-asynchronous reset gets no reset in a two-state simulation that starts with its reset already
-low and its gate closed. The free-page map, which resets to ones, therefore keeps its gates open
-during reset.
+The register bank gates of release 2.1 (the free-list links and the closed-queue descriptors)
+keep each register's own load condition inside the gated process, so a gate that opens early
+cannot change the data. The locked bench, coverage and the mutant draw of sign-off run on release
+2.1's RTL at 10 ns. Note that a gated register with an asynchronous reset gets no reset in a
+two-state simulation that starts with its reset already low and its gate closed. The gated
+registers of release 2.1 have no reset, because each is written before it is read.

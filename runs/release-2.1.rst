@@ -44,14 +44,14 @@ a whole run where the table says so.
      - SRAM port gates; correlated extraction, share 1.0, net splitting
      - 140.66
      - +0.135 ns
-     - slack, electrical (19 of 19), clocks (28 of 28) and power passed; chosen for release 2.1
+     - slack, electrical (19 of 19), clocks (28 of 28) and power passed
    * - lp-b3
      - SRAM port gates, free-list link gates and closed-queue descriptor gates; correlated
        extraction, share 1.0, net splitting
-     - see below
-     - +0.208 ns (flow)
-     - the flow's final report on sign-off's extraction shows macro_clock_driver_4/A at 0.46 ns
-       against the 0.45 ns clock-path limit
+     - 134.18
+     - +0.210 ns
+     - slack, electrical, clocks and power passed, and design, bench, coverage and mutants on
+       its RTL; release 2.1 (grade/core100_lp/rtl.patch)
 
 Register bank gates
 -------------------
@@ -69,14 +69,21 @@ lp-b2 left out the free-page map gates and the sequence number gates. Its routed
 the bundle deadline, which the per-bundle field gates now hold in generate blocks behind a wider
 read multiplexer. It was stopped there.
 
-lp-b3 kept only the free-list link gates and the closed-queue descriptor gates, whose enables
-are register outputs a few gates deep. Its setup closed (+0.208 ns on sign-off's extraction in
-the flow's final report), but one SRAM clock feed net reads 0.46 ns of slew at ss against the
-grade's 0.45 ns clock-path limit. The feed cells are dont_touch, so the slew ECO does not size
-them. With the release run due, release 2.1 ships lp-s, the SRAM port gates alone, and the bank
-gates stay open (grade/core100_lp/bank_gates.patch holds lp-b1's RTL).
+lp-b3 kept only the free-list link gates (128) and the closed-queue descriptor gates (32), whose
+enables come from registers a few gates deep, with the SRAM port gates. Its setup closed at
++0.210 ns, and slack, electrical, clocks and power passed at 134.18 mW. The flow's own final
+report had read one SRAM feed net at 0.46 ns against the 0.45 ns clock-path limit, which the
+sign-off's electrical check did not confirm. Release 2.1 is lp-b3. The bank gates of lp-b1 that
+it leaves out (free-page map, bundle fields, sequence numbers) stay open, and
+grade/core100_lp/bank_gates.patch keeps them.
 
-The slew ECO of lp-s, on sign-off's extraction and at a share of 1.0, sized one driver in its
-first round and found none in its second. lp-a1, with the router's extraction and a share of
-0.75, sized 310, 14 and more in four rounds, so the drivers that the old share sized without
-need keep their size in release 2.1.
+The slew ECO of lp-s and lp-b3, on sign-off's extraction and at a share of 1.0, sized one driver
+in its first round and found none in its second. lp-a1, with the router's extraction and a share
+of 0.75, sized 310 drivers, then 14, then more, in four rounds. The drivers that the old share
+sized without need therefore keep their size in release 2.1.
+
+Sign-off's mutant draw on lp-b3's RTL set aside mutants 9 and 13 by rule. Mutant 13 holds
+u_pcs.g_ram[1].u_ram.p0_en at 1 in the csb0 term of the SRAM wrapper, which is the port select
+that also enables the port's clock gate. It changes only the macro's pins while the port is idle.
+Mutant 9 holds the test enable of an extractor clock gate at 0. The survivors are those of
+release 2.0 (11, 17, 25 and 102), none in changed code.

@@ -19,6 +19,16 @@ over P0 and P1 on the north edge.
 The second picture is the routed layout of release 2.0, the 100 MHz grade (run release-2.0a,
 `make core100-picture`), with the same macros and pins.
 
+**Release 2.1, the 100 MHz grade with its power recovered, is not signed off yet.** Its build
+commit is 43773e4, and its release run, release-2.1a, is `make signoff` on a clean clone of that
+commit: releases 1.1, 1.2.1, 2.0 and 2.1 in one run, then `--release` for 2.1. It is the grade
+with a clock gate on each of the 18 SRAM clock pins, enabled by the port select, and gates on the
+bundle multiplexer's 128 free-list links and 32 closed-queue descriptors
+(grade/core100_lp/rtl.patch, doc/specification.rst, "SRAM port clock gates"). The power analysis
+of release 2.0 is in runs/power.rst, the extraction study in runs/extraction.rst and the builds in
+runs/release-2.1.rst. On its build lp-b3, sign-off's slack, electrical, clocks and power checks
+passed with 134.18 mW against the goal of 145 mW (release 2.0: 186.6 mW) and +0.210 ns of setup.
+
 **Release 2.0, the 100 MHz grade (built from commit 7d4c760, run release-2.0a), is signed off.**
 It is a drop-in for the 83.33 MHz block with clk_core at 10.0 ns: the same outline, pins, port
 budgets and neighbors' clocks, and release 1.2.1's function. Its RTL is release 1.2.1's patched
@@ -218,6 +228,9 @@ Closed:
   it last passed on).
 
 Open:
+- Release 2.1's release run (release-2.1a) has not ended, so release 2.1 is not signed off, and
+  the bank gates of runs/power.rst other than the free-list links and closed-queue descriptors
+  are not in it (grade/core100_lp/bank_gates.patch, runs/release-2.1.rst).
 - `make signoff` as a whole (release 1.1, release 1.2.1 and the grade in one run on a clean
   checkout) was not run for release 2.0. The grade's part ran as `make signoff-core100` on a clean
   clone (run release-2.0a). The shared flow scripts changed for the grade, and release 1.1's and
@@ -230,10 +243,11 @@ Open:
   the trees have about 10 ps of margin there, close to release 1.1's 8 ps. The gate clones and
   leaves were built to release 1.1's plan and were not made smaller for the grade.
 - The flow's extraction gave some nets of the grade about 25% less capacitance than the
-  sign-off's (0.05 against 0.065 pF on a 370 um net at the east edge), and the cause was not
-  found. The slew ECO therefore sizes every driver that OpenSTA reads over three quarters of a
-  limit; 109 drivers stay over that share because they are at their largest size or dont_touch,
-  all under the limits at sign-off.
+  sign-off's (0.05 against 0.065 pF on a 370 um net at the east edge). The cause is the router's
+  extractor, which reads a wire beside or over a wire of another layer too light
+  (runs/extraction.rst). Release 2.0 keeps its slew ECO at three quarters of a limit; release 2.1
+  extracts as sign-off does and sizes only drivers over a limit. The repair stages of both still
+  work on the router's extraction.
 - The grade draws 186.6 mW on the workload at tt, 13.5% more than release 1.1: 6.5 mW more in the
   clock network, 7.4 mW in the registers and 8.3 mW in the SRAMs, which switch 1.2 times as
   often, while the combinational power stays at 5.1 mW.
