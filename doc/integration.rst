@@ -94,6 +94,41 @@ files as the table below. The insertion, port and chain tables of the grade are 
 section.
 
 
+Release 2.1, the 100 MHz grade with its power recovered
+=======================================================
+
+Release 2.1 is release 2.0 with clock gates on the SRAM ports and on two register banks. For an
+integrator nothing changes at the pins: the abstract has release 1.1's outline and 142 signal
+pins, and the port budgets, clocks, resets, scan chains, timer settings and latencies are those of
+release 2.0. Each SRAM port is clocked only in the cycles in which it is selected, so the power on
+the workload falls, and the block's clock network now holds 18 more gates beside the macros and
+160 more gates on register banks. The chip's insertion, port and chain figures of release 2.1 are
+in the last section. The views are in views/core100_lp/, and ``make core100-lp-handoff`` builds
+the hand-off files in ``build/amux_core100_lp/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - pins, outline, port budgets, clocks, timers
+     - as listed above
+     - the same
+   * - SRAM clock pins
+     - clocked on every core cycle
+     - clocked in the cycles in which the port is selected, every cycle in shift
+   * - power on the sign-off workload at tt
+     - 186.6 mW
+     - see the last section
+   * - views
+     - views/core100/
+     - views/core100_lp/
+
+Note that a chip that reads the macros' clock pins in its own gate-level simulation sees them
+stopped while a port is idle, and that the SRAM clock offset of -0.5 ns is kept through the gates.
+
+
 Views
 =====
 
@@ -438,3 +473,10 @@ sign-off report.
 
 .. include:: core100_integration_tables.rst
 
+
+Generated figures of release 2.1
+================================
+
+Written by ``make core100-lp-docs`` from release 2.1's final layout and its sign-off report.
+
+.. include:: core100_lp_integration_tables.rst

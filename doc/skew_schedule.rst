@@ -105,3 +105,17 @@ release-2.0a).
 
 .. include:: core100_skew_schedule_table.rst
 
+
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the schedule with a clock gate in front of each SRAM clock pin. The gate is the
+last cell of the pin's feed, beside the pin, so the feed's delay cells set the pin's latency
+through the gate as before, and the offset is judged at the pin. The gate's own latency and the
+setup and hold slack of its enable are listed in the last table below. An enable's setup is
+judged against the gate's clock, which comes about 0.18 ns before the pin's.
+
+The tables below are written by ``make core100-lp-docs`` from release 2.1's final layout.
+
+.. include:: core100_lp_skew_schedule_table.rst

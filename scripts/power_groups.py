@@ -320,6 +320,8 @@ def main():
     parser.add_argument("--netlist", type=Path, help="default: layout/final.v of the sign-off folder")
     parser.add_argument("--sram-lib", type=Path, required=True, help="the SRAM macro's tt Liberty view")
     parser.add_argument("--cell-lib", type=Path, required=True, help="the standard cells' tt Liberty")
+    parser.add_argument("--gated", action="store_true",
+                        help="the SRAM clock pins are gated: report their measured edges, not a prediction")
     args = parser.parse_args()
 
     folder = args.signoff
@@ -403,12 +405,16 @@ def main():
     edge_total = sum(power for _, _, _, power in port_rows)
     mean_duty = sum(duty for _, _, duty, _ in port_rows) / ports
     saved = sum(power * (1 - duty) for _, _, duty, power in port_rows)
-    print(f"Mean port duty {mean_duty:.4f}; edge power {mw(edge_total)} mW on {ports} pins. "
-          f"Predicted total with a free gate on every SRAM clock pin: {figures['power_mw']:.3f} - {mw(edge_total, 2)} x (1 - {mean_duty:.4f}) "
-          f"= {figures['power_mw'] - edge_total * 1e3 * (1 - mean_duty):.3f} mW.")
-    if abs(saved - edge_total * (1 - mean_duty)) > 1e-8:
-        fail("the per-port savings do not add up to the mean-duty figure")
-    print()
+    if args.gated:
+        print(f"Mean port duty {mean_duty:.4f}; measured edge power {mw(edge_total)} mW on {ports} gated pins.")
+        print()
+    else:
+        print(f"Mean port duty {mean_duty:.4f}; edge power {mw(edge_total)} mW on {ports} pins. "
+              f"Predicted total with a free gate on every SRAM clock pin: {figures['power_mw']:.3f} - {mw(edge_total, 2)} x (1 - {mean_duty:.4f}) "
+              f"= {figures['power_mw'] - edge_total * 1e3 * (1 - mean_duty):.3f} mW.")
+        if abs(saved - edge_total * (1 - mean_duty)) > 1e-8:
+            fail("the per-port savings do not add up to the mean-duty figure")
+        print()
 
     # CLOCK GATE COST
     gate_rows = []
@@ -433,9 +439,10 @@ def main():
     table("Clock gate cost on clk_core", ["source", "uW"], gate_rows,
           ["Internal power and leakage of one gate whose CLK toggles every cycle. The fit is over the existing gates' enable probability."])
     gate_cost = sum(idle_gate + slope * duty for _, _, duty, _ in port_rows)
-    print(f"The {ports} SRAM gates cost {gate_cost * 1e3:.3f} mW at their port duties, so the predicted total "
-          f"with gates is {figures['power_mw'] - saved * 1e3 + gate_cost * 1e3:.3f} mW.")
-    print()
+    if not args.gated:
+        print(f"The {ports} SRAM gates cost {gate_cost * 1e3:.3f} mW at their port duties, so the predicted total "
+              f"with gates is {figures['power_mw'] - saved * 1e3 + gate_cost * 1e3:.3f} mW.")
+        print()
 
     # CLOCK NETWORK
     stage_of = {}
