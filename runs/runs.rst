@@ -538,3 +538,54 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - SIGNOFF PASS, 30 passed, every project check passing, then SIGNOFF PASS with --release (31 passed); release 2.0
      - core100.rst
+   * - xcorr-before, xcorr-pairs, xcorr-correlated, xcorr-release
+     - working tree on 589539a, committed as b2870ec
+     - the flow's extraction of release-2.0a's final layout against sign-off's, a DEF of wire pairs,
+       and the new extraction setting both ways
+     - none
+     - none
+     - none
+     - none
+     - none
+     - median sign-off/flow capacitance 0.837 at ss before, 1.000 after at every corner
+     - extraction.rst
+   * - lp-a1
+     - working tree on 293cb59, committed as 8b6a168 and f7652ea
+     - SRAM port gates with release 2.0's extraction and slew share, then a whole sign-off
+     - +0.126
+     - 0
+     - +0.068
+     - none
+     - clean
+     - 140.67 mW; 29 passed, rebuilt and record failed (no views or row yet)
+     - release-2.1.rst
+   * - lp-b1
+     - working tree on 02cca20 (grade/core100_lp/bank_gates.patch)
+     - SRAM port gates and 240 bank gates, sign-off's extraction, share 1.0
+     - -0.238
+     - 20
+     - +0.090
+     - none
+     - not run
+     - 127.40 mW; slack and electrical failed
+     - release-2.1.rst
+   * - lp-b2
+     - working tree on 02cca20
+     - lp-b1 without the free-page map and sequence number gates
+     - -0.854 (flow, after the routed repair)
+     - not run
+     - not run
+     - none
+     - not run
+     - stopped after the routed repair
+     - release-2.1.rst
+   * - lp-s, lp-b3
+     - working tree on 02cca20, committed as f7652ea (lp-s) and 43773e4 (lp-b3)
+     - SRAM port gates alone (lp-s), and with the free-list link and descriptor gates (lp-b3), sign-off's extraction, share 1.0, net splitting
+     - +0.135 and +0.210
+     - 0
+     - +0.068 and +0.072
+     - none
+     - not run
+     - 140.66 and 134.18 mW; slack, electrical, clocks and power passed
+     - release-2.1.rst
