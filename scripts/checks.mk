@@ -165,14 +165,15 @@ signoff-beside-1.1:
 
 signoff-beside-1.2.1:
 	@status=0; \
-	$(MAKE) --no-print-directory length-field-dead-power || status=1; \
 	for target in checks check-power-sources xcheck xcheck-final; do \
 	  $(MAKE) -k --no-print-directory $$target $(LF_CHECKS) || status=1; \
 	done; \
 	exit $$status
 
+# The dead chains' power is read from release 1.2.1's sign-off report, so it waits for that run.
 signoff-beside-2.0:
 	@status=0; \
+	$(MAKE) --no-print-directory length-field-dead-power || status=1; \
 	for target in checks check-power-sources xcheck xcheck-final; do \
 	  $(MAKE) -k --no-print-directory $$target $(C100_CHECKS) || status=1; \
 	done; \
