@@ -979,8 +979,9 @@ most of that.
   0.1 ns, with the gate's delay counted in the feed. The skew schedule lists each gate with its
   latency and the slack of its enable.
 - The gate's clock is about 0.18 ns earlier than the pin's (the skew schedule table), and the
-  latch's setup at ss is longer than the macro's csb setup. The worst enable in the first layout
-  had 1.15 ns of setup slack at ss, and every enable had at least 0.48 ns of hold slack at ff.
+  latch's setup at ss is longer than the macro's csb setup. In release 2.1's layout the worst
+  enable has 0.773 ns of setup slack at ss, and every enable has at least 0.353 ns of hold slack
+  at ff (run release-2.1a).
 
 Release 2.1 also gates two register banks of the bundle multiplexer that the power analysis
 found clocked far more often than written:

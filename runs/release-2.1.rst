@@ -87,3 +87,54 @@ u_pcs.g_ram[1].u_ram.p0_en at 1 in the csb0 term of the SRAM wrapper, which is t
 that also enables the port's clock gate. It changes only the macro's pins while the port is idle.
 Mutant 9 holds the test enable of an extractor clock gate at 0. The survivors are those of
 release 2.0 (11, 17, 25 and 102), none in changed code.
+
+Release run release-2.1a
+------------------------
+
+``make signoff SIGNOFF_JOBS=10`` on a clean clone of commit 43773e4 built the three layouts side by
+side and checked release 1.1's final DEF (7db55303...c7494) and release 2.0's (b07db3d3...1904)
+against their release runs, both equal. Release 2.1's final DEF (d3b9659b...c1ad) equals lp-b3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - release
+     - sign-off
+     - project checks beside the run
+   * - 1.1
+     - ``SIGNOFF PASS amux: 30 passed``
+     - all passed, every bad case failed as it must
+   * - 1.2.1
+     - ``SIGNOFF PASS amux_length_field: 31 passed``
+     - all passed. The dead chains' power step ran beside the run whose power table it reads and
+       failed on the missing file; run after it on the same build it gave 25 gates, 0.092 uW and
+       225.22 um2, as in release-1.2.1a (step order fixed in 46e2272)
+   * - 2.0
+     - ``SIGNOFF PASS amux_core100: 30 passed``
+     - all passed, the pin check's bad case failed as it must
+   * - 2.1
+     - ``SIGNOFF PASS amux_core100_lp: 30 passed`` (goals 4 of 4, power_mw 134.18)
+     - two misses: the skew schedule and the clock slew check (below). Insertion and skew, hold
+       buffers, utilization, scan shift, SRAM reads, the four-state runs, the gated wrapper's
+       unit bench (seeds 1 to 3) and its bad case passed
+
+The two misses of release 2.1 are both on the SRAM clock feeds, and both come from reading the
+final layout with sign-off's extraction, which release 2.1's final SPEF files now carry:
+
+::
+
+   u_pms.g_ram[0].u_ram.u_macro/clk0   3.000   3.151  -0.289  +0.211  ...  FAIL
+   skew_schedule: 1 misses
+   func   ss_100C_1v60  clk_core   18982   0.458   0.45     1  FAIL     macro_clock_driver_4/A
+   clock_slew: 2 of 24 rows missed
+
+The SRAM clock trim at the end of the routed repair (flow/eco.tcl) sets every pin within 0.1 ns
+of its plan on the router's extraction, which reads the long feed wires lighter than sign-off's.
+On sign-off's extraction one pin comes 0.211 ns late against the 0.15 ns tolerance, and one feed
+wire into its pin buffer has 0.458 ns of slew at ss against the 0.45 ns clock-path limit. The feed
+cells are dont_touch, so the slew ECO leaves them as they are. The project checks of release 2.0
+read the flow's own lighter SPEF files and so did not see such differences. The fix is to run the
+SRAM clock trim, and to size the feed drivers, on sign-off's extraction under
+``EXTRACTION_SETUP=correlated``. It was not made in this release run. We did not run the project
+checks on build lp-b3 before the release run, where they would have shown both misses.

@@ -29,6 +29,21 @@ amux_core100,setup_slack_ns,1.05115
 amux_core100,synth_cells,43276
 amux_core100,timed_endpoints,74572
 amux_core100,wire_length_um,5.67404e+06
+amux_core100_lp,bench_egress_cell_cycles,26
+amux_core100_lp,bench_ingress_cell_cycles,26
+amux_core100_lp,cell_area_um2,928388
+amux_core100_lp,core_area_um2,6.78941e+06
+amux_core100_lp,die_area_um2,6.86595e+06
+amux_core100_lp,excepted_endpoints,1172
+amux_core100_lp,exceptions,14
+amux_core100_lp,hold_slack_ns,0.072306
+amux_core100_lp,max_delays_ns,22
+amux_core100_lp,period_ns,10
+amux_core100_lp,power_mw,134.176
+amux_core100_lp,setup_slack_ns,0.20996
+amux_core100_lp,synth_cells,42895
+amux_core100_lp,timed_endpoints,75376
+amux_core100_lp,wire_length_um,6.2251e+06
 amux_length_field,bench_egress_cell_cycles,26
 amux_length_field,bench_ingress_cell_cycles,26
 amux_length_field,cell_area_um2,885747

@@ -393,10 +393,15 @@ def main():
         macro_parts["leakage"] += leakage
         macro_parts["fixed allowance"] += fixed
     check_sum("SRAM parts", macro_parts.values(), sums["macro"])
-    table("SRAM clock pins", ["macro", "pin", "edges (M/s)", "edge mW", "port duty", "gated away mW"], sram_rows,
-          [f"The Liberty view charges {energy['clk0'] * 1e12:.4f} pJ on every clk0 and clk1 edge, whatever csb is. "
-           "The port duty is 1 - P(csb = 1) on the workload. The last column is what a clock gate "
-           "with the port enable would remove."])
+    if args.gated:
+        table("SRAM clock pins", ["macro", "pin", "edges (M/s)", "edge mW", "port duty"], [row[:5] for row in sram_rows],
+              [f"The Liberty view charges {energy['clk0'] * 1e12:.4f} pJ on every clk0 and clk1 edge, whatever csb is. "
+               "The port duty is 1 - P(csb = 1) on the workload. Each pin is gated by its port select."])
+    else:
+        table("SRAM clock pins", ["macro", "pin", "edges (M/s)", "edge mW", "port duty", "gated away mW"], sram_rows,
+              [f"The Liberty view charges {energy['clk0'] * 1e12:.4f} pJ on every clk0 and clk1 edge, whatever csb is. "
+               "The port duty is 1 - P(csb = 1) on the workload. The last column is what a clock gate "
+               "with the port enable would remove."])
     table("SRAM group", ["part", "mW"], [[part, mw(value)] for part, value in macro_parts.items()] + [["total", mw(sums["macro"])]],
           [f"The fixed allowance is {fixed * 1e3:.3f} mW per macro, the difference between power_mw and the power table."])
 

@@ -19,15 +19,32 @@ over P0 and P1 on the north edge.
 The second picture is the routed layout of release 2.0, the 100 MHz grade (run release-2.0a,
 `make core100-picture`), with the same macros and pins.
 
-**Release 2.1, the 100 MHz grade with its power recovered, is not signed off yet.** Its build
-commit is 43773e4, and its release run, release-2.1a, is `make signoff` on a clean clone of that
-commit: releases 1.1, 1.2.1, 2.0 and 2.1 in one run, then `--release` for 2.1. It is the grade
-with a clock gate on each of the 18 SRAM clock pins, enabled by the port select, and gates on the
-bundle multiplexer's 128 free-list links and 32 closed-queue descriptors
-(grade/core100_lp/rtl.patch, doc/specification.rst, "SRAM port clock gates"). The power analysis
-of release 2.0 is in runs/power.rst, the extraction study in runs/extraction.rst and the builds in
-runs/release-2.1.rst. On its build lp-b3, sign-off's slack, electrical, clocks and power checks
-passed with 134.18 mW against the goal of 145 mW (release 2.0: 186.6 mW) and +0.210 ns of setup.
+**Release 2.1, the 100 MHz grade with its power recovered (built from commit 43773e4, run
+release-2.1a), passes the sign-off command but is not closed: two project checks miss on its
+layout.** It is the grade with a clock gate on each of the 18 SRAM clock pins, enabled by the port
+select, and gates on the bundle multiplexer's 128 free-list links and 32 closed-queue descriptors
+(grade/core100_lp/rtl.patch, doc/specification.rst, "SRAM port clock gates"). Its release run is
+`make signoff SIGNOFF_JOBS=10` on a clean clone of 43773e4, which signed off releases 1.1, 1.2.1,
+2.0 and 2.1 one after another: `SIGNOFF PASS amux: 30 passed`, `SIGNOFF PASS amux_length_field: 31
+passed`, `SIGNOFF PASS amux_core100: 30 passed` and `SIGNOFF PASS amux_core100_lp: 30 passed`
+(goals 4 of 4, power_mw 134.18 against 145). Releases 1.1's and 2.0's final DEFs equal those of
+their release runs by checksum. Every project check of releases 1.1, 1.2.1 and 2.0 passed. On
+release 2.1's layout the skew schedule missed one SRAM clock pin (u_pms.g_ram[0] clk0, +0.211 ns
+from its plan against 0.15 ns) and the clock slew check one feed pin (macro_clock_driver_4/A,
+0.458 ns at ss against 0.45 ns), both on sign-off's extraction of the long SRAM feeds, which the
+flow's SRAM clock trim still judges on the router's lighter extraction (runs/release-2.1.rst).
+make exited with an error for these and for the dead chains' power step, which ran before the
+report it reads existed and passed when run after it (fixed in 46e2272).
+The release run of release 2.1 (`signoff run signoff/amux_core100_lp.toml --release`, the last step of `make signoff`) had not ended when this was written.
+Power on the workload at tt fell from 186.6 mW (release 2.0) to 134.2 mW: the SRAM clock edges
+from 49.7 to 2.4 mW and the registers from 36.2 to 30.5 mW (runs/power.rst). The power analysis of
+release 2.0 is in runs/power.rst, the extraction study in runs/extraction.rst, and the builds in
+runs/release-2.1.rst.
+
+![Routed layout of release 2.1](doc/img/core100_lp_routed.png)
+
+The third picture is the routed layout of release 2.1 (`make core100-lp-picture` on build lp-b3,
+whose final DEF equals run release-2.1a's).
 
 **Release 2.0, the 100 MHz grade (built from commit 7d4c760, run release-2.0a), is signed off.**
 It is a drop-in for the 83.33 MHz block with clk_core at 10.0 ns: the same outline, pins, port
@@ -178,6 +195,33 @@ parasitics, 5% OCV and the grade's uncertainty; latencies are at ss_100C_1v60.
 | power (workload at tt) | reported | 186.6 mW, of it 41.4 mW clock network and 103.9 mW in the nine SRAMs (release 1.1: 164.4, 34.9 and 95.6 mW) | release-2.0a, power-1.1 | noted |
 | utilization | 45% at the start | 52.1% of the core, macros included | release-2.0a | noted |
 
+Release 2.1 has its own sign-off (signoff/amux_core100_lp.toml, with the locked
+signoff/amux_core100_lp.limits.toml) and its own layout in build/amux_core100_lp. Figures come
+from run release-2.1a (`make signoff` on a clean clone of commit 43773e4), at every corner of both
+modes with extracted parasitics, 5% OCV and the grade's uncertainty; latencies are at
+ss_100C_1v60. The project checks read the final SPEF files, which release 2.1 extracts as
+sign-off does.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| power on the workload at tt (the goal of release 2.1) | at most 145 mW | 134.18 mW: SRAMs 56.58 (54.0 fixed, 2.41 edges), clock network 41.44, registers 30.49, combinational 5.67 (release 2.0: 186.6, 103.9, 41.4, 36.2, 5.1) | release-2.1a | met |
+| setup and hold, every mode and corner | not negative | +0.210 ns and +0.072 ns | release-2.1a | met |
+| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | release-2.1a | met |
+| bench at 10 ns, coverage, mutants, gate-level runs | as release 2.0 | 18 of 18, 3 of 3, 2 of 2, 24 of 24 | release-2.1a | met |
+| equivalence, rtl, structure, crossings, DRC, LVS, antenna, routing, IR drop | pass, clean, 3% | pass | release-2.1a | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.440 (clk_core), 2.971 (clk_cell), 3.092 (clk_pkt), 2.986 (clk_ring) | release-2.1a | met |
+| skew within a domain, every corner | 0.6 ns | 0.520 ns clk_core at ss; 0.344 ns or less elsewhere | release-2.1a | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 17 of 18 within 0.15 ns; u_pms.g_ram[0] clk0 at +0.211 ns | release-2.1a | missed |
+| port clock gates | every SRAM clock pin behind its gate, enables met | 18 of 18; worst enable setup +0.773 ns at ss, hold +0.353 ns at ff | release-2.1a | met |
+| clock-net slew (set_max_transition -clock_path) | 0.45 ns | 0.458 ns at ss on macro_clock_driver_4/A, every other pin under | release-2.1a | missed |
+| register clock pins at tt (sign-off's clock check) | 150 ps | 140.1 ps | release-2.1a | met |
+| SRAM reads | at most 2 cells and 100 um | every read 1 cell and about 20 um, worst slack +3.576 ns | release-2.1a | met |
+| hold buffers | under 8% of standard-cell area | 0.21% | release-2.1a | met |
+| drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux.lef | release-2.1a | met |
+| hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100_lp) | release-2.1a | met |
+| scan shift, four-state runs, gated SRAM unit bench | pass | pass (10 chains; seeds 1 to 3; the bench's bad case fails as it must) | release-2.1a | met |
+| utilization | 45% at the start | 52.4% of the core, macros included | release-2.1a | noted |
+
 The specification's first estimate of 38,000 cells was corrected to a planned size of about
 42,000 at the smallest accepted BUNDLES (specification, "Sizing parameter"). The bundle state, the
 closed-packet queues and the page links are flops, and the two packet FIFOs hold 32 words each in
@@ -224,23 +268,34 @@ Closed:
   sign-off (`SIGNOFF PASS amux_core100: 30 passed` in run release-2.0a). The review findings 11
   to 15 each have a row in doc/design_review.rst. The views are in views/core100/, and the
   integration notes give what differs between the grades and the timer settings.
+- The power recovery of release 2.1: the power analysis of release 2.0 by group, port duty and
+  bank before any RTL change (runs/power.rst), the extraction study and its setting
+  (runs/extraction.rst), the SRAM port gates and two bank gates, the gated wrapper's unit bench
+  in CI, and power_mw 134.18 against the goal of 145 at sign-off (run release-2.1a). Findings 16
+  and 17 each have a row in doc/design_review.rst.
+- `make signoff` as a whole on a clean checkout: releases 1.1, 1.2.1 and 2.0 signed off again with
+  every project check passing (run release-2.1a), and their final DEFs equal to their release
+  runs' where make checks them (1.1 and 2.0).
 - The landing test: `bash .ci/run` on a clean clone with an empty HOME (see below for the commit
   it last passed on).
 
 Open:
-- Release 2.1's release run (release-2.1a) has not ended, so release 2.1 is not signed off, and
-  the bank gates of runs/power.rst other than the free-list links and closed-queue descriptors
-  are not in it (grade/core100_lp/bank_gates.patch, runs/release-2.1.rst).
-- `make signoff` as a whole (release 1.1, release 1.2.1 and the grade in one run on a clean
-  checkout) was not run for release 2.0. The grade's part ran as `make signoff-core100` on a clean
-  clone (run release-2.0a). The shared flow scripts changed for the grade, and release 1.1's and
-  1.2.1's final DEFs were rebuilt with them and came out equal by checksum (7db55303...c7494 and
-  34e939d0...0404), so their sign-offs of runs release-1.1d and release-1.2.1a stand on the
-  same layouts. With the changed scripts, `make checks`, `check-power-sources` and `checks-bad`
-  on release 1.1's working build and `make checks` and `check-power-sources` on release 1.2.1's
-  passed; the sign-off command and the four-state runs were not run again for them.
-- The grade's register clock pins reach 139.6 ps at tt against the sign-off's 150 ps, so
-  the trees have about 10 ps of margin there, close to release 1.1's 8 ps. The gate clones and
+- Release 2.1 misses two project checks on its layout, both on the SRAM clock feeds read with
+  sign-off's extraction: u_pms.g_ram[0] clk0 at +0.211 ns from its plan (0.15 ns allowed) and the
+  feed pin macro_clock_driver_4/A at 0.458 ns of slew at ss (0.45 ns allowed). The SRAM clock trim
+  of the routed repair and the feed drivers must be judged on sign-off's extraction under
+  `EXTRACTION_SETUP=correlated`; that change, a new build and a new release run are not done.
+- The register bank gates of runs/power.rst other than the free-list links and the closed-queue
+  descriptors (the free-page map, the bundle fields and the builder's sequence numbers, about
+  8 mW more) are not in release 2.1: with them the layout missed setup (builds lp-b1 and lp-b2,
+  runs/release-2.1.rst, grade/core100_lp/bank_gates.patch).
+- The CU timer scan still reads the partial-cell store on every free cycle (0.93 mW of edge power
+  at most); the choice is stated in runs/power.rst.
+- `make signoff` exited with an error in run release-2.1a: release 2.1's two misses, and the dead
+  chains' power step of release 1.2.1, which ran beside the run whose report it reads (it passed
+  when run after it; the order is fixed in 46e2272 and was not run again in a whole `make signoff`).
+- The grade's register clock pins reach 139.6 ps at tt (release 2.1: 140.1 ps) against the
+  sign-off's 150 ps, so the trees have about 10 ps of margin there, close to release 1.1's 8 ps. The gate clones and
   leaves were built to release 1.1's plan and were not made smaller for the grade.
 - The flow's extraction gave some nets of the grade about 25% less capacitance than the
   sign-off's (0.05 against 0.065 pF on a 370 um net at the east edge). The cause is the router's
@@ -248,9 +303,9 @@ Open:
   (runs/extraction.rst). Release 2.0 keeps its slew ECO at three quarters of a limit; release 2.1
   extracts as sign-off does and sizes only drivers over a limit. The repair stages of both still
   work on the router's extraction.
-- The grade draws 186.6 mW on the workload at tt, 13.5% more than release 1.1: 6.5 mW more in the
-  clock network, 7.4 mW in the registers and 8.3 mW in the SRAMs, which switch 1.2 times as
-  often, while the combinational power stays at 5.1 mW.
+- Release 2.0 draws 186.6 mW on the workload at tt, 13.5% more than release 1.1: 6.5 mW more in
+  the clock network, 7.4 mW in the registers and 8.3 mW in the SRAMs, which switch 1.2 times as
+  often, while the combinational power stays at 5.1 mW. Release 2.1 draws 134.2 mW.
 - The grade's RTL keeps release 1.1's reset value of TICK_DIV (83), which gives a 0.84 us tick at
   100 MHz. The chip's software must write the grade's settings from the integration notes.
 - Release 1.2 (aabc007) stays `SIGNOFF OPEN` on nets_rerouted (126 against 118); release 1.2.1
@@ -280,7 +335,7 @@ Open:
 - The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
 - The stricter reading of SRAM input wires (`make check-sram-antenna`) is outside `make checks`.
 
-The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all eight steps, the design and bench of the 100 MHz grade's copy at 10 ns among them, at commit 0159fdb in 584 s. The later commits change only the README.
+The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all 11 steps, among them the design and bench of release 2.1's copy at 10 ns and the gated SRAM unit bench with its bad case, at commit 816735d in 669 s. The later commits move one step of `make signoff`, add a table option to scripts/power_groups.py, and change documents and generated tables; none of them is in the landing test.
 
 ## Using the repository
 
@@ -292,11 +347,13 @@ sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in too
 |---|---|
 | `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the design, bench and coverage of release 1.2.1's patched copy, the design and bench of the 100 MHz grade's copy at 10 ns, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages to the final DEF and GDS in `build/amux/final`, each redone only when its inputs' content changes |
-| `make signoff` | every stage, then the whole sign-off (`signoff run signoff/amux.toml --record`) and the project's checks with their bad inputs, then release 1.2.1's change, its sign-off (`signoff/amux_length_field.toml`), the power of its dead chains and the project's checks on its layout, then the 100 MHz grade (`make signoff-core100`) |
+| `make signoff` | the layouts of releases 1.1, 2.0 and 2.1 side by side, the checks of 1.1's and 2.0's final DEFs against their release runs, then the sign-offs of releases 1.1, 1.2.1, 2.0 and 2.1 one at a time (each `--record`), each with the project's checks on its layout beside it, and release 2.1's `--release` run |
 | `make checks`, `make xcheck`, `make xcheck-final` | the project's own checks of the targets that the sign-off command does not measure: insertion and skew, the skew schedule, hold buffers, clock slew, utilization, the SRAM reads, the scan shift through every chain, and the four-state reset simulation on the RTL and on the final netlist |
 | `make core100`, `make signoff-core100` | release 2.0, the 100 MHz grade: its patched copy with the design file at 10 ns, its layout in `build/amux_core100` and hand-off in `build/amux_core100/handoff`, then its sign-off (`signoff/amux_core100.toml --record`) and the project's checks on its layout; `make signoff` runs it after release 1.2.1 |
 | `make core100-analysis-routed`, `make core100-analysis-stage C100_STAGE=place` | the grade's analysis: the failing endpoints at 10 ns of release 1.2.1's layout, or of a stage of the grade's build, grouped by cause |
 | `make core100-views`, `make core100-docs DOC_RUN=NAME`, `make core100-picture`, `make check-core100-pins` | the grade's committed views in views/core100/, its skew schedule and integration tables, its routed picture, and the comparison of its abstract with views/amux.lef |
+| `make core100-lp`, `make signoff-core100-lp`, `make core100-lp-views`, `make core100-lp-docs`, `make core100-lp-picture` | release 2.1: its patched copy, its layout in `build/amux_core100_lp` and hand-off, its sign-off (`signoff/amux_core100_lp.toml --record`) with the project's checks, its committed views in views/core100_lp/, its tables and its picture |
+| `make sram-gate-unit`, `make sram-gate-unit-bad` | the gated SRAM wrapper's unit bench, seeds 1 to 3, and its run on a wrapper with a late enable, which must fail |
 | `make model` | the Murphi models (needs Debian's rumur) |
 | `make length-field`, `make length-field-views` | release 1.2.1: the patched copy, its reference netlist, the ECO stages on release 1.1's final layout and the hand-off files in `build/length_field/handoff`, and the committed timing models in views/length_field/ |
 | `make length-field-unit`, `make length-field-mutants`, `make length-field-dead-power` | the bundle unit bench on the patched copy, the bench's timers run on each mutant of the new logic, and the power of the dead chains from the change's sign-off report |
