@@ -120,7 +120,7 @@ the hand-off files in ``build/amux_core100_lp/handoff``.
      - clocked in the cycles in which the port is selected, every cycle in shift
    * - power on the sign-off workload at tt
      - 186.6 mW
-     - see the last section
+     - 134.2 mW (run release-2.1a)
    * - views
      - views/core100/
      - views/core100_lp/
@@ -457,6 +457,9 @@ Open items
 - The insertion and port figures come from the final stage's own extraction, which differs a
   little from sign-off's, as the two kinds of insertion column show.
 - The GDS has no metal fill, and how the chip fills around the block is not settled.
+- In release 2.1 the clock pin clk0 of u_pms.g_ram[0] arrives 0.211 ns later than its planned
+  offset at ss (0.15 ns allowed), and one SRAM feed pin has 0.458 ns of slew at ss against the
+  0.45 ns clock-path limit. Sign-off's timing and electrical checks pass with them.
 
 
 Generated figures
@@ -477,6 +480,7 @@ sign-off report.
 Generated figures of release 2.1
 ================================
 
-Written by ``make core100-lp-docs`` from release 2.1's final layout and its sign-off report.
+Written by ``make core100-lp-docs DOC_RUN=release-2.1a`` from release 2.1's final layout and its
+sign-off report.
 
 .. include:: core100_lp_integration_tables.rst

@@ -116,6 +116,8 @@ through the gate as before, and the offset is judged at the pin. The gate's own 
 setup and hold slack of its enable are listed in the last table below. An enable's setup is
 judged against the gate's clock, which comes about 0.18 ns before the pin's.
 
-The tables below are written by ``make core100-lp-docs`` from release 2.1's final layout.
+The tables below are written by ``make core100-lp-docs DOC_RUN=release-2.1a`` from release 2.1's
+final layout. In that run clk0 of u_pms.g_ram[0] misses its offset by 0.211 ns against 0.15 ns,
+because the SRAM clock trim still works on the router's extraction (runs/release-2.1.rst).
 
 .. include:: core100_lp_skew_schedule_table.rst
