@@ -119,6 +119,11 @@ against their release runs, both equal. Release 2.1's final DEF (d3b9659b...c1ad
        buffers, utilization, scan shift, SRAM reads, the four-state runs, the gated wrapper's
        unit bench (seeds 1 to 3) and its bad case passed
 
+The release run of release 2.1, ``signoff run signoff/amux_core100_lp.toml --release`` as the last
+step, ended ``SIGNOFF PASS amux_core100_lp: 31 passed`` (the record check against runs/signoff.csv
+among them; not applicable: frozen, levels, faults). make exited 2 for the two misses below and
+the dead chains' power step.
+
 The two misses of release 2.1 are both on the SRAM clock feeds, and both come from reading the
 final layout with sign-off's extraction, which release 2.1's final SPEF files now carry:
 

@@ -589,3 +589,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - not run
      - 140.66 and 134.18 mW; slack, electrical, clocks and power passed
      - release-2.1.rst
+   * - release-2.1a
+     - 43773e4
+     - make signoff on a clean clone: releases 1.1, 1.2.1, 2.0 and 2.1, then the release run of 2.1
+     - +0.210 (2.1, every mode and corner)
+     - 0
+     - +0.072
+     - none
+     - clean
+     - SIGNOFF PASS for all four (30, 31, 30, 30 passed) and 31 passed with --release; 134.18 mW; two project checks missed on 2.1's layout
+     - release-2.1.rst

@@ -35,7 +35,7 @@ from its plan against 0.15 ns) and the clock slew check one feed pin (macro_cloc
 flow's SRAM clock trim still judges on the router's lighter extraction (runs/release-2.1.rst).
 make exited with an error for these and for the dead chains' power step, which ran before the
 report it reads existed and passed when run after it (fixed in 46e2272).
-The release run of release 2.1 (`signoff run signoff/amux_core100_lp.toml --release`, the last step of `make signoff`) had not ended when this was written.
+The last step, `signoff run signoff/amux_core100_lp.toml --release` on the same build, gave `SIGNOFF PASS amux_core100_lp: 31 passed` (release bars, the record check comparing runs/signoff.csv; not applicable: frozen, levels, faults). make exited 2.
 Power on the workload at tt fell from 186.6 mW (release 2.0) to 134.2 mW: the SRAM clock edges
 from 49.7 to 2.4 mW and the registers from 36.2 to 30.5 mW (runs/power.rst). The power analysis of
 release 2.0 is in runs/power.rst, the extraction study in runs/extraction.rst, and the builds in
