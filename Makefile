@@ -272,6 +272,7 @@ include scripts/checks.mk
 include tools/xcheck.mk
 include scripts/ci.mk
 include tb/bench.mk
+include tb/rules.mk
 include eco/length_field.mk
 include grade/core100.mk
 include grade/core100_lp.mk

@@ -1,0 +1,718 @@
+module rules_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import amux_ref_pkg::*;
+
+  localparam real CELL_PERIOD   = 25.72;
+  localparam real PKT_PERIOD    = 16.0;
+  localparam real RING_PERIOD   = 40.0;
+  localparam real CORE_RESET_NS = 320.0;
+  localparam real CELL_RESET_NS = 206.0;
+  localparam real PKT_RESET_NS  = 128.0;
+  localparam real RING_RESET_NS = 320.0;
+  localparam int  STREAM_CLOCKS = 300;
+  localparam real PATH_NS       = 600.0;    // way into the block and out to the port
+
+  // CLOCKS AND RESETS
+  real core_period = 12.0;
+  real period[4];
+  real phase[4];
+  int  offset_ppm[4];
+  realtime clocks_start = 0;
+  bit clocks_on = 0;
+
+  logic clk_core = 1'b0;
+  logic clk_cell = 1'b0;
+  logic clk_pkt = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cell_n = 1'b0;
+  logic rst_pkt_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+
+  // Each edge is placed from the start time, not from the previous edge, so that an offset of a
+  // fraction of a picosecond per half period still adds up over the run.
+  initial begin
+    longint n = 0;
+    wait (clocks_on);
+    forever begin
+      n++;
+      #(clocks_start + phase[0] + n * period[0] / 2.0 - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    longint n = 0;
+    wait (clocks_on);
+    forever begin
+      n++;
+      #(clocks_start + phase[1] + n * period[1] / 2.0 - $realtime);
+      clk_cell = ~clk_cell;
+    end
+  end
+
+  initial begin
+    longint n = 0;
+    wait (clocks_on);
+    forever begin
+      n++;
+      #(clocks_start + phase[2] + n * period[2] / 2.0 - $realtime);
+      clk_pkt = ~clk_pkt;
+    end
+  end
+
+  initial begin
+    longint n = 0;
+    wait (clocks_on);
+    forever begin
+      n++;
+      #(clocks_start + phase[3] + n * period[3] / 2.0 - $realtime);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  // DESIGN
+  logic        cell_in_valid;
+  logic        cell_in_ready;
+  logic [15:0] cell_in_data;
+  logic        cell_in_soc;
+  logic [5:0]  cell_in_conn;
+  logic        cell_out_valid;
+  logic        cell_out_ready;
+  logic [15:0] cell_out_data;
+  logic        cell_out_soc;
+  logic [5:0]  cell_out_conn;
+  logic        pkt_out_valid;
+  logic        pkt_out_ready;
+  logic [15:0] pkt_out_data;
+  logic        pkt_out_sop;
+  logic        pkt_out_eop;
+  logic        pkt_out_odd;
+  logic        pkt_in_valid;
+  logic        pkt_in_ready;
+  logic [15:0] pkt_in_data;
+  logic        pkt_in_sop;
+  logic        pkt_in_eop;
+  logic        pkt_in_odd;
+  logic        ring_in_valid;
+  logic        ring_in_sof;
+  logic [7:0]  ring_in_data;
+  logic        ring_out_valid;
+  logic        ring_out_sof;
+  logic [7:0]  ring_out_data;
+  logic [9:0]  scan_out;
+
+  amux dut (
+    .clk_core       (clk_core),
+    .clk_cell       (clk_cell),
+    .clk_pkt        (clk_pkt),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_cell_n     (rst_cell_n),
+    .rst_pkt_n      (rst_pkt_n),
+    .rst_ring_n     (rst_ring_n),
+    .cell_in_valid  (cell_in_valid),
+    .cell_in_ready  (cell_in_ready),
+    .cell_in_data   (cell_in_data),
+    .cell_in_soc    (cell_in_soc),
+    .cell_in_conn   (cell_in_conn),
+    .cell_out_valid (cell_out_valid),
+    .cell_out_ready (cell_out_ready),
+    .cell_out_data  (cell_out_data),
+    .cell_out_soc   (cell_out_soc),
+    .cell_out_conn  (cell_out_conn),
+    .pkt_out_valid  (pkt_out_valid),
+    .pkt_out_ready  (pkt_out_ready),
+    .pkt_out_data   (pkt_out_data),
+    .pkt_out_sop    (pkt_out_sop),
+    .pkt_out_eop    (pkt_out_eop),
+    .pkt_out_odd    (pkt_out_odd),
+    .pkt_in_valid   (pkt_in_valid),
+    .pkt_in_ready   (pkt_in_ready),
+    .pkt_in_data    (pkt_in_data),
+    .pkt_in_sop     (pkt_in_sop),
+    .pkt_in_eop     (pkt_in_eop),
+    .pkt_in_odd     (pkt_in_odd),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (10'd0),
+    .scan_out       (scan_out)
+  );
+
+  // NEIGHBORS
+  cell_source u_cell_in (
+    .clk        (clk_cell),
+    .rst_cell_n (rst_cell_n),
+    .rst_core_n (rst_core_n),
+    .ready      (cell_in_ready),
+    .valid      (cell_in_valid),
+    .data       (cell_in_data),
+    .soc        (cell_in_soc),
+    .conn       (cell_in_conn)
+  );
+
+  cell_sink u_cell_out (
+    .clk        (clk_cell),
+    .rst_cell_n (rst_cell_n),
+    .rst_core_n (rst_core_n),
+    .valid      (cell_out_valid),
+    .data       (cell_out_data),
+    .soc        (cell_out_soc),
+    .conn       (cell_out_conn),
+    .ready      (cell_out_ready)
+  );
+
+  pkt_source u_pkt_in (
+    .clk        (clk_pkt),
+    .rst_pkt_n  (rst_pkt_n),
+    .rst_core_n (rst_core_n),
+    .ready      (pkt_in_ready),
+    .valid      (pkt_in_valid),
+    .data       (pkt_in_data),
+    .sop        (pkt_in_sop),
+    .eop        (pkt_in_eop),
+    .odd        (pkt_in_odd)
+  );
+
+  pkt_sink u_pkt_out (
+    .clk       (clk_pkt),
+    .rst_pkt_n (rst_pkt_n),
+    .valid     (pkt_out_valid),
+    .data      (pkt_out_data),
+    .sop       (pkt_out_sop),
+    .eop       (pkt_out_eop),
+    .odd       (pkt_out_odd),
+    .ready     (pkt_out_ready)
+  );
+
+  ring_master u_ring (
+    .clk        (clk_ring),
+    .rst_ring_n (rst_ring_n),
+    .out_valid  (ring_in_valid),
+    .out_sof    (ring_in_sof),
+    .out_data   (ring_in_data),
+    .in_valid   (ring_out_valid),
+    .in_sof     (ring_out_sof),
+    .in_data    (ring_out_data)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  int seed = 1;
+  stream_random clock_random;
+  realtime tick_ns;
+
+  // RING ACCESS
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+    ring_frame f;
+    f = new(8'h01, 8'h01, address, data);
+    u_ring.access(f);
+    if (f.status != 8'h01)
+      sb.fail($sformatf("write of %08x to %04x returned status %02x", data, address, f.status));
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    ring_frame f;
+    f = new(8'h02, 8'h01, address, 32'hA5A5_5A5A);
+    u_ring.access(f);
+    if (f.status != 8'h01) sb.fail($sformatf("read of %04x returned status %02x", address, f.status));
+    data = f.rdata;
+  endtask
+
+  function automatic void post_write(bit [15:0] address, bit [31:0] data);
+    ring_frame f;
+    f = new(8'h01, 8'h01, address, data);
+    u_ring.post(f);
+  endfunction
+
+  // the crossing refuses core accesses with 0x02 until its handshake is over
+  task automatic wait_core_ready();
+    ring_frame f;
+    u_ring.refused_reset_ok = 1;
+    do begin
+      f = new(8'h02, 8'h01, REG_ID, 32'h0);
+      u_ring.access(f);
+    end while (f.status != 8'h01);
+    u_ring.refused_reset_ok = 0;
+    if (f.rdata != ID_VALUE) sb.fail($sformatf("ID reads %08x", f.rdata));
+  endtask
+
+  task automatic power_up();
+    realtime release_at[4];
+    release_at[0] = CORE_RESET_NS + sb.test_random.range(300, 0);
+    release_at[1] = CELL_RESET_NS + sb.test_random.range(300, 0);
+    release_at[2] = PKT_RESET_NS + sb.test_random.range(300, 0);
+    release_at[3] = RING_RESET_NS + sb.test_random.range(300, 0);
+    u_ring.refused_reset_ok = 1;
+    fork
+      begin
+        #(release_at[0]);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(release_at[1]);
+        rst_cell_n = 1'b1;
+      end
+      begin
+        #(release_at[2]);
+        rst_pkt_n = 1'b1;
+      end
+      begin
+        #(release_at[3]);
+        rst_ring_n = 1'b1;
+      end
+    join
+  endtask
+
+  // TRAFFIC
+  task automatic wait_reverse_idle();
+    while (sb.packet_queue.size() > 0 || u_pkt_in.busy() ||
+           (sb.rev_budget != 0 && sb.rev_bundles.size() > 0))
+      @(negedge clk_pkt);
+  endtask
+
+  task automatic wait_delivered(input realtime limit_ns, input string what);
+    realtime t_end;
+    t_end = $realtime + limit_ns;
+    while (sb.outstanding() > 0 && $realtime < t_end) #(250.0);
+    if (sb.outstanding() > 0)
+      sb.fail($sformatf("%s: %0d minicells not delivered within %0.1f ns", what, sb.outstanding(),
+                        limit_ns));
+  endtask
+
+  // one entry for the packer's connection, in a bundle packet to MATCH_CFG[0]'s port
+  function automatic packet_item single_entry_packet(int c, int li);
+    packet_item item;
+    octets_t body;
+    octets_t m;
+    m = sb.packer_sender[c].build(li);
+    body.push_back(8'(c));
+    foreach (m[j]) body.push_back(m[j]);
+    item = new;
+    item.data = sb.bundle_packet(0, body);
+    return item;
+  endfunction
+
+  // TEST: RING_LOCAL
+  int ring_trials = 0;
+  int ring_bad_trials = 0;
+
+  task automatic ring_reset();
+    u_ring.flush();
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    #(RING_RESET_NS + sb.test_random.range(40, 0));
+    rst_ring_n = 1'b1;
+    repeat (4) @(negedge clk_ring);
+    wait_core_ready();
+  endtask
+
+  // The core frame and the RING_STATUS frame are posted together, so the master sends the
+  // second one exactly gap idle cycles after the first one's B8. With status_first the core read
+  // follows the RING_STATUS read, which must not make the core frame wait.
+  task automatic ring_trial(input int gap, input bit core_write, input bit status_write,
+                            input bit status_first, input bit [31:0] status_before,
+                            inout string summary);
+    ring_frame core;
+    ring_frame status;
+    bit [31:0] word;
+    bit [31:0] value;
+    string own;
+    string other;
+    string name;
+    int errors_before;
+    errors_before = sb.errors;
+    word = sb.test_random.word();
+    if (status_write) own = "RING_STATUS W1C write";
+    else own = "RING_STATUS read";
+    if (core_write) other = "template write";
+    else other = "read of 0x2105";
+    if (status_first) name = $sformatf("%s %0d idle cycles behind a %s", other, gap, own);
+    else name = $sformatf("%s %0d idle cycles behind a %s", own, gap, other);
+    if (core_write) core = new(8'h01, 8'h01, 16'h31F8, word);
+    else core = new(8'h02, 8'h01, REG_MIN_FREE_PAGES, 32'hA5A5_5A5A);
+    if (status_write) status = new(8'h01, 8'h01, REG_RING_STATUS, 32'h0000_0001);
+    else status = new(8'h02, 8'h01, REG_RING_STATUS, 32'h5A5A_A5A5);
+    u_ring.flush();
+    u_ring.auto_retry = 0;
+    u_ring.gap = gap;
+    if (status_first) begin
+      u_ring.post(status);
+      u_ring.post(core);
+    end else begin
+      u_ring.post(core);
+      u_ring.post(status);
+    end
+    while (!status.done || !core.done) @(negedge clk_ring);
+    u_ring.gap = 7;
+    u_ring.auto_retry = 1;
+
+    // the core frame
+    if (core.status != 8'h01)
+      sb.fail($sformatf("%s: the core frame returned status %02x", name, core.status));
+    else if (!core_write && core.rdata != 32'd128)
+      sb.fail($sformatf("%s: the core read returned %08x, expected 00000080", name, core.rdata));
+
+    // the node's own frame
+    if (status.status != 8'h01)
+      sb.fail($sformatf("%s: RING_STATUS frame status %02x, expected 01", name, status.status));
+    else if (!status_write && status.rdata != status_before)
+      sb.fail($sformatf("%s: RING_STATUS read data %08x, expected %08x", name, status.rdata,
+                        status_before));
+
+    // effects, read back with the usual spacing
+    if (core_write) begin
+      reg_read(16'h31F8, value);
+      if (value != word)
+        sb.fail($sformatf("%s: template word reads %08x, written %08x", name, value, word));
+    end
+    if (status_write) begin
+      reg_read(REG_RING_STATUS, value);
+      if (value != 32'h0)
+        sb.fail($sformatf("%s: RING_STATUS reads %08x after the W1C write, expected 00000000", name, value));
+    end
+
+    // summary entry: first frame, second frame, status of the frame judged
+    ring_trials++;
+    if (summary.len() > 0) summary = {summary, ", "};
+    if (status_write) own = "W1C";
+    else if (status_before[0]) own = "read1";
+    else own = "read0";
+    if (core_write) other = "write";
+    else other = "read";
+    if (status_first) summary = {summary, $sformatf("%s/%s %02x", own, other, core.status)};
+    else summary = {summary, $sformatf("%s/%s %02x", other, own, status.status)};
+    if (sb.errors != errors_before) begin
+      ring_bad_trials++;
+      summary = {summary, "*"};
+    end
+    if (sb.verbose)
+      sb.note($sformatf("%s: core status %02x data %08x, own status %02x data %08x", name,
+                        core.status, core.rdata, status.status, status.rdata));
+  endtask
+
+  task automatic run_ring_local();
+    bit [31:0] value;
+    for (int gap = 0; gap <= 10; gap++) begin
+      string summary;
+      int bad_before;
+      summary = "";
+      bad_before = ring_bad_trials;
+
+      // bit 0 set by a ring reset
+      ring_reset();
+      reg_read(REG_RING_STATUS, value);
+      if (value != 32'h1) sb.fail($sformatf("RING_STATUS reads %08x after rst_ring_n, expected 00000001", value));
+      ring_trial(gap, 1, 0, 0, 32'h1, summary);
+      ring_trial(gap, 0, 0, 0, 32'h1, summary);
+      ring_trial(gap, 0, 0, 1, 32'h1, summary);
+      ring_trial(gap, 1, 1, 0, 32'h1, summary);
+      ring_reset();
+      reg_read(REG_RING_STATUS, value);
+      if (value != 32'h1) sb.fail($sformatf("RING_STATUS reads %08x after rst_ring_n, expected 00000001", value));
+      ring_trial(gap, 0, 1, 0, 32'h1, summary);
+
+      // bit 0 clear
+      reg_write(REG_RING_STATUS, 32'h1);
+      ring_trial(gap, 1, 0, 0, 32'h0, summary);
+      ring_trial(gap, 0, 0, 0, 32'h0, summary);
+      ring_trial(gap, 0, 0, 1, 32'h0, summary);
+      $display("FIGURE ring_local gap %0d: %s, %0d of 8 failed", gap, summary, ring_bad_trials - bad_before);
+    end
+    $display("FIGURE ring_local trials %0d, failed %0d, frames refused busy %0d", ring_trials,
+             ring_bad_trials, u_ring.refused_busy);
+    if (ring_trials != 88) sb.fail($sformatf("ring_local ran %0d of 88 trials", ring_trials));
+  endtask
+
+  // TEST: CU_TIMEOUT_WRITE
+  // Each trial starts a timer under the timeout left by the trial before, and writes the next
+  // timeout two ticks later. The window is taken from the end of the packet or cell, the latest
+  // moment at which the timer can start.
+  task automatic cu_trial(input int timeout, input int next_timeout);
+    packet_item item;
+    ring_frame f;
+    int cells_before;
+    realtime t0;
+    realtime t1;
+    realtime t_write;
+    realtime low;
+    realtime high;
+    realtime limit;
+    string name;
+    name = $sformatf("CU_TIMEOUT %0d, %0d written 2 ticks later", timeout, next_timeout);
+    cells_before = sb.cells_seen;
+    item = single_entry_packet(0, sb.test_random.range(30, 0));
+    sb.packet_queue.push_back(item);
+    while (item.t_done == 0) @(negedge clk_pkt);
+    t0 = item.t_done;
+
+    #(t0 + tick_ns * 2 - $realtime);
+    f = new(8'h01, 8'h01, REG_CU_TIMEOUT, 32'(next_timeout));
+    u_ring.access(f);
+    t_write = $realtime;
+    if (f.status != 8'h01) sb.fail($sformatf("%s: the write returned %02x", name, f.status));
+
+    low = tick_ns * (timeout - 1);
+    high = tick_ns * timeout + 128 * period[0] + PATH_NS;
+    limit = tick_ns * ((timeout > next_timeout ? timeout : next_timeout) + 4) + PATH_NS;
+    while (sb.cells_seen == cells_before && $realtime < t0 + limit) #(50.0);
+    if (sb.cells_seen == cells_before) begin
+      $display("FIGURE %s: no cell within %0.1f ticks, window %0.2f to %0.2f ticks", name,
+               limit / tick_ns, low / tick_ns, high / tick_ns);
+      sb.fail($sformatf("%s: no cell within %0.0f ns", name, limit));
+      return;
+    end
+    t1 = sb.cell_out_time[$];
+    $display("FIGURE %s: padded cell %0.2f ticks after the packet, window %0.2f to %0.2f, write returned at %0.2f",
+             name, (t1 - t0) / tick_ns, low / tick_ns, high / tick_ns, (t_write - t0) / tick_ns);
+    if (!sb.cell_out_padded_log[$]) sb.fail($sformatf("%s: the cell is not padded", name));
+    if (t1 - t0 < low || t1 - t0 > high)
+      sb.fail($sformatf("%s: cell %0.0f ns after the packet, outside %0.0f to %0.0f ns", name,
+                        t1 - t0, low, high));
+    #(tick_ns * 2);
+    if (sb.cells_seen != cells_before + 1)
+      sb.fail($sformatf("%s: %0d cells, expected 1", name, sb.cells_seen - cells_before));
+  endtask
+
+  task automatic bundle_trial(input int timeout, input int next_timeout);
+    cell_item item;
+    ring_frame f;
+    int packets_before;
+    realtime t0;
+    realtime t1;
+    realtime t_write;
+    realtime low;
+    realtime high;
+    realtime limit;
+    string name;
+    name = $sformatf("BUNDLE_TIMEOUT %0d, %0d written 2 ticks later", timeout, next_timeout);
+    packets_before = sb.packets_seen;
+    sb.sender[1].add(sb.test_random.range(30, 0));
+    item = sb.make_cell(1);
+    sb.cell_queue.push_back(item);
+    while (item.t_done == 0) @(negedge clk_cell);
+    t0 = item.t_done;
+
+    #(t0 + tick_ns * 2 - $realtime);
+    f = new(8'h01, 8'h01, REG_BUNDLE_TIMEOUT, 32'(next_timeout));
+    u_ring.access(f);
+    t_write = $realtime;
+    if (f.status != 8'h01) sb.fail($sformatf("%s: the write returned %02x", name, f.status));
+
+    // the deadline scan visits at most MAX_BUNDLES bundles
+    low = tick_ns * (timeout - 1);
+    high = tick_ns * timeout + MAX_BUNDLES * period[0] + PATH_NS;
+    limit = tick_ns * ((timeout > next_timeout ? timeout : next_timeout) + 4) + PATH_NS;
+    while (sb.packets_seen == packets_before && $realtime < t0 + limit) #(50.0);
+    if (sb.packets_seen == packets_before) begin
+      $display("FIGURE %s: no packet within %0.1f ticks, window %0.2f to %0.2f ticks", name,
+               limit / tick_ns, low / tick_ns, high / tick_ns);
+      sb.fail($sformatf("%s: no packet within %0.0f ns", name, limit));
+      return;
+    end
+    t1 = sb.packet_sop_time[$];
+    $display("FIGURE %s: packet %0.2f ticks after the cell, window %0.2f to %0.2f, write returned at %0.2f",
+             name, (t1 - t0) / tick_ns, low / tick_ns, high / tick_ns, (t_write - t0) / tick_ns);
+    if (t1 - t0 < low || t1 - t0 > high)
+      sb.fail($sformatf("%s: packet %0.0f ns after the cell, outside %0.0f to %0.0f ns", name,
+                        t1 - t0, low, high));
+    #(tick_ns * 2);
+    if (sb.packets_seen != packets_before + 1)
+      sb.fail($sformatf("%s: %0d packets, expected 1", name, sb.packets_seen - packets_before));
+  endtask
+
+  task automatic run_cu_timeout_write();
+    // CONFIGURATION
+    tick_ns = 100 * period[0];
+    post_write(REG_TICK_DIV, 32'd99);
+    post_write(REG_CU_TIMEOUT, 32'd4);
+    post_write(REG_BUNDLE_TIMEOUT, 32'd4);
+    post_write(REG_ATM_HEADER + 16'd0, sb.test_random.word());
+    sb.make_template(1);
+    for (int w = 0; w < 8; w++) post_write(REG_TEMPLATE + 16'(8 + w), sb.template_word[1][w]);
+    u_ring.flush();
+    post_write(REG_PACK_CFG + 16'd0, 32'h8000_0000);
+    post_write(REG_MATCH_CFG + 16'd0, 32'h8000_5000);
+    post_write(REG_BUNDLE_CFG + 16'd1, 32'h8000_0000);
+    post_write(REG_CONN_CFG + 16'd1, {1'b1, 25'd0, 6'd1});
+    u_ring.flush();
+
+    // TRIALS
+    #(tick_ns * 2);
+    cu_trial(4, 40);
+    cu_trial(40, 4);
+    cu_trial(4, 40);
+    bundle_trial(4, 40);
+    bundle_trial(40, 4);
+    bundle_trial(4, 40);
+    wait_delivered(20000.0, "cu_timeout_write");
+  endtask
+
+  // TEST: EGRESS_RATE
+  // The MAC offers 4-byte minicells faster than cell_out can carry them, so the block must hold
+  // pkt_in back and keep cell_out busy in every cycle while it does.
+  bit rate_window = 0;
+  longint window_cycles = 0;
+  longint held_cycles = 0;
+  longint idle_cycles = 0;
+  longint idle_held_cycles = 0;
+  longint pkt_idle_cycles = 0;
+
+  always @(posedge clk_cell) begin
+    if (rate_window) begin
+      window_cycles++;
+      if (pkt_in_valid && !pkt_in_ready) held_cycles++;
+      if (!cell_out_valid) idle_cycles++;
+      if (!cell_out_valid && pkt_in_valid && !pkt_in_ready) idle_held_cycles++;
+    end
+  end
+
+  always @(posedge clk_pkt) begin
+    if (rate_window && !pkt_in_valid) pkt_idle_cycles++;
+  end
+
+  task automatic run_egress_rate();
+    real cycles_per_cell;
+    real warm_up_ns;
+    real window_ns;
+    int padded_before;
+    int padded;
+    if (!$value$plusargs("warm_up_ns=%f", warm_up_ns)) warm_up_ns = 40000.0;
+    if (!$value$plusargs("window_ns=%f", window_ns)) window_ns = 600000.0;
+
+    // CONFIGURATION
+    post_write(REG_TICK_DIV, 32'd999);
+    post_write(REG_CU_TIMEOUT, 32'd20);
+    for (int c = 0; c < CONNS; c++) post_write(REG_ATM_HEADER + 16'(c), sb.test_random.word());
+    u_ring.flush();
+    for (int c = 0; c < CONNS; c++) post_write(REG_PACK_CFG + 16'(c), 32'h8000_0000);
+    post_write(REG_MATCH_CFG + 16'd0, 32'h8000_5000);
+    u_ring.flush();
+
+    // TRAFFIC
+    // make_packet draws each entry's connection from all 64, since none is in CONN_CFG
+    sb.li_min = 0;
+    sb.li_max = 0;
+    sb.rev_payload_min = 1000;
+    sb.rev_payload_max = 1400;
+    sb.rev_gap = 0;
+    sb.rev_bundles.push_back(0);
+    sb.rev_budget = -1;
+    u_cell_out.mode = 0;
+    while (!pkt_in_valid) @(negedge clk_pkt);
+    #(warm_up_ns);
+
+    // WINDOW
+    @(negedge clk_cell);
+    u_cell_out.measure = 1;
+    u_pkt_in.measure = 1;
+    rate_window = 1;
+    padded_before = sb.cells_padded;
+    #(window_ns);
+    @(negedge clk_cell);
+    rate_window = 0;
+    u_cell_out.measure = 0;
+    u_pkt_in.measure = 0;
+    padded = sb.cells_padded - padded_before;
+
+    cycles_per_cell = (u_cell_out.measured_cells > 1) ?
+      real'(u_cell_out.last_soc_cycle - u_cell_out.first_soc_cycle) / (u_cell_out.measured_cells - 1) : 999.0;
+    $display("FIGURE egress_rate cycles_per_cell %0.3f", cycles_per_cell);
+    $display("FIGURE egress_rate cells %0d, clk_cell cycles %0d, idle %0d, held back %0d, idle while held back %0d",
+             u_cell_out.measured_cells, window_cycles, idle_cycles, held_cycles, idle_held_cycles);
+    $display("FIGURE egress_rate pkt_in clk_pkt cycles held back %0d, without valid %0d, padded cells %0d",
+             u_pkt_in.stall_cycles, pkt_idle_cycles, padded);
+    if (u_cell_out.measured_cells < 2) sb.fail("egress_rate: no cells in the window");
+    else if (cycles_per_cell > 26.0)
+      sb.fail($sformatf("egress_rate: %0.3f clk_cell cycles per cell, at most 26 allowed", cycles_per_cell));
+    if (held_cycles == 0) sb.fail("egress_rate: pkt_in was never held back, so the egress was not saturated");
+    if (idle_held_cycles != 0)
+      sb.fail($sformatf("egress_rate: cell_out_valid low in %0d clk_cell cycles while pkt_in was held back",
+                        idle_held_cycles));
+    if (padded != 0) sb.fail($sformatf("egress_rate: %0d padded cells in the window", padded));
+    if (pkt_idle_cycles != 0)
+      sb.fail($sformatf("egress_rate: pkt_in_valid low in %0d clk_pkt cycles of the window", pkt_idle_cycles));
+
+    // DRAIN
+    // A tick every core cycle pads the partial cells, so every minicell can be checked.
+    sb.rev_budget = 0;
+    wait_reverse_idle();
+    reg_write(REG_TICK_DIV, 32'd0);
+    wait_delivered(200000.0, "egress_rate");
+  endtask
+
+  // MAIN
+  initial begin
+    real value;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "ring_local";
+    if ($value$plusargs("period_ns=%f", value)) core_period = value;
+    void'($value$plusargs("seed=%d", seed));
+    u_ring.gap = 7;
+
+    sb = new(seed);
+    sb.verbose = $test$plusargs("verbose");
+    void'($value$plusargs("error_limit=%d", sb.error_limit));
+    u_cell_in.restart(seed);
+    u_cell_out.restart(seed);
+    u_pkt_in.restart(seed);
+    u_pkt_out.restart(seed);
+    u_ring.restart(seed);
+
+    // every clock up to 100 ppm off its nominal period, with a random phase
+    clock_random = new(seed, STREAM_CLOCKS);
+    period = '{core_period, CELL_PERIOD, PKT_PERIOD, RING_PERIOD};
+    for (int i = 0; i < 4; i++) begin
+      offset_ppm[i] = clock_random.range(100, -100);
+      period[i] = period[i] * (1.0 + offset_ppm[i] * 1.0e-6);
+      phase[i] = clock_random.range(9000, 0) / 1000.0;
+    end
+    $display("rules_tb: test %s, seed %0d, clk_core %0.2f ns, offsets %0d %0d %0d %0d ppm", test_name,
+             seed, core_period, offset_ppm[0], offset_ppm[1], offset_ppm[2], offset_ppm[3]);
+    clocks_start = $realtime;
+    clocks_on = 1;
+
+    power_up();
+    wait_core_ready();
+    reg_write(REG_RING_STATUS, 32'h1);
+    case (test_name)
+      "ring_local": run_ring_local();
+      "cu_timeout_write": run_cu_timeout_write();
+      "egress_rate": run_egress_rate();
+      default: sb.fail($sformatf("unknown test %s", test_name));
+    endcase
+    sb.final_check();
+    finish_run();
+  end
+
+  // Statements after $finish still run in Verilator, so each verdict has its own branch.
+  task automatic finish_run();
+    if (sb.errors == 0) begin
+      $display("RESULT %s seed %0d PASS", test_name, seed);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("RESULT %s seed %0d FAIL (%0d errors)", test_name, seed, sb.errors);
+      $display("BENCH FAIL");
+      $fatal(1, "rules_tb: %s failed", test_name);
+    end
+  endtask
+
+  // WATCHDOG
+  initial begin
+    realtime limit;
+    #(1.0);
+    limit = (test_name == "egress_rate") ? 1.2e6 : 0.6e6;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    #(limit);
+    sb.fail($sformatf("watchdog after %0.1f ns in test %s", limit, test_name));
+    finish_run();
+  end
+
+endmodule
