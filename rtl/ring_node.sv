@@ -35,8 +35,8 @@ module ring_node (
   localparam logic [7:0] STATUS_RESET  = 8'h02;
   localparam logic [7:0] STATUS_BUSY   = 8'h03;
 
-  // Cycles from a decision until the frame's status byte has left stage 15. B8 enters stage 1
-  // five cycles after B3 (one after B7) and passes 14 more stages.
+  // Cycles from a core access's decision until the frame's status byte has left stage 15. B8
+  // enters stage 1 five cycles after B3 (one after B7) and passes 14 more stages.
   localparam logic [4:0] READ_WINDOW   = 5'd19;
   localparam logic [4:0] WRITE_WINDOW  = 5'd15;
 
@@ -60,8 +60,10 @@ module ring_node (
   logic [7:0]        frame_addr_high;
   logic [15:0]       frame_addr;
   logic [23:0]       frame_wdata;          // B4 to B6
-  logic              frame_read_done;      // this frame's read was performed
-  logic              frame_write_taken;    // this frame's write passed its decision
+  logic              frame_read_done;      // this frame's core read was performed
+  logic              frame_write_taken;    // this frame's core write passed its decision
+  logic              frame_local;          // this frame's ring-local access was performed
+  logic [1:0]        frame_local_rdata;    // its read data, bits [1:0]; the other bits read 0
   logic              frame_refused;
   logic [7:0]        frame_status;
   logic [15:0]       decide_addr;
@@ -70,6 +72,7 @@ module ring_node (
   logic              write_decide;
   logic              read_start;
   logic              write_start;
+  logic              local_write;
   logic [31:0]       decide_wdata;
   logic              busy;
   logic              refuse_busy;
@@ -86,7 +89,7 @@ module ring_node (
   logic              lane_use;
   logic [7:0]        lane_data;
   logic              status_sticky;
-  logic [31:0]       ring_status;
+  logic [1:0]        ring_status;          // the live bits of RING_STATUS
 
   // CROSSING
   /* verilator lint_off PINCONNECTEMPTY */
@@ -150,37 +153,46 @@ module ring_node (
   // DECISIONS
   // A read is decided on B3 and a write on B7. A frame cut short after its
   // decision is still performed, and only the bytes that arrived leave the node.
+  // Only core accesses are refused, and only they keep the node busy. A ring-local
+  // access is performed at its decision and answered at stage 2.
   assign busy         = cfg_req | ack_sync | (window != 5'd0);
   assign read_decide  = in_frame & (byte_index == 4'd3) & frame_read & frame_ours;
   assign write_decide = in_frame & (byte_index == 4'd7) & frame_write & frame_ours;
   assign decide_addr  = read_decide ? {frame_addr_high, pipe_data[1]} : frame_addr;
   assign decide_wdata = {frame_wdata, pipe_data[1]};
   assign decide_local = (decide_addr[15:12] == 4'hF);
-  assign refuse_busy  = busy;
-  assign refuse_reset = ~busy & ~decide_local & xrst;
-  assign read_start   = read_decide & ~refuse_busy & ~refuse_reset;
-  assign write_start  = write_decide & ~refuse_busy & ~refuse_reset;
-  assign ring_status  = {30'd0, xrst, status_sticky};
+  assign refuse_busy  = ~decide_local & busy;
+  assign refuse_reset = ~decide_local & ~busy & xrst;
+  assign read_start   = read_decide & ~decide_local & ~refuse_busy & ~refuse_reset;
+  assign write_start  = write_decide & ~decide_local & ~refuse_busy & ~refuse_reset;
+  assign local_write  = write_decide & decide_local;
+  assign ring_status  = {xrst, status_sticky};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_read_done   <= 1'b0;
       frame_write_taken <= 1'b0;
+      frame_local       <= 1'b0;
+      frame_local_rdata <= 2'd0;
       frame_refused     <= 1'b0;
       frame_status      <= STATUS_BUSY;
     end else if (in_frame & (byte_index == 4'd0)) begin
       frame_read_done   <= 1'b0;
       frame_write_taken <= 1'b0;
+      frame_local       <= 1'b0;
       frame_refused     <= 1'b0;
     end else if (read_decide | write_decide) begin
       frame_read_done   <= read_start;
       frame_write_taken <= write_start;
+      frame_local       <= decide_local;
+      frame_local_rdata <= (decide_addr[11:0] == 12'd0) ? ring_status : 2'd0;
       frame_refused     <= refuse_busy | refuse_reset;
       frame_status      <= refuse_busy ? STATUS_BUSY : STATUS_RESET;
     end
   end
 
   // ACCESS RECORD AND REQUEST
+  // The record and the window belong to the last core access.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_req        <= 1'b0;
@@ -195,27 +207,22 @@ module ring_node (
         window <= window - 5'd1;
       end
 
-      // a read starts at its decision
+      // a core read starts at its decision
       if (read_start) begin
         window    <= READ_WINDOW;
         rec_read  <= 1'b1;
         rec_abort <= 1'b0;
-        rec_done  <= decide_local;
-        rec_rdata <= (decide_addr[11:0] == 12'd0) ? ring_status : 32'd0;
-        if (!decide_local) begin
-          cfg_req <= 1'b1;
-        end
+        rec_done  <= 1'b0;
+        cfg_req   <= 1'b1;
       end
 
-      // a write starts at its decision
+      // a core write starts at its decision
       if (write_start) begin
         window    <= WRITE_WINDOW;
         rec_read  <= 1'b0;
         rec_abort <= 1'b0;
-        rec_done  <= decide_local;
-        if (!decide_local) begin
-          cfg_req <= 1'b1;
-        end
+        rec_done  <= 1'b0;
+        cfg_req   <= 1'b1;
       end
 
       // answer or abort
@@ -231,7 +238,7 @@ module ring_node (
       // ring status register
       if (xrst) begin
         status_sticky <= 1'b1;
-      end else if (write_start & (decide_addr == 16'hF000) & decide_wdata[0]) begin
+      end else if (local_write & (decide_addr == 16'hF000) & decide_wdata[0]) begin
         status_sticky <= 1'b0;
       end
     end
@@ -241,10 +248,10 @@ module ring_node (
   // Address and data keep their value through a ring reset, so a core capture
   // that races with the reset still sees one consistent request.
   always_ff @(posedge clk) begin
-    if (read_start & ~decide_local) begin
+    if (read_start) begin
       cfg_write <= 1'b0;
       cfg_addr  <= decide_addr;
-    end else if (write_start & ~decide_local) begin
+    end else if (write_start) begin
       cfg_write <= 1'b1;
       cfg_addr  <= decide_addr;
       cfg_wdata <= decide_wdata;
@@ -252,18 +259,25 @@ module ring_node (
   end
 
   // STAGE 2 TAGGING
-  // A refused frame gets its status at once, because its code is known before B8
-  // arrives. A performed access is marked and filled in at the output.
+  // A refused frame and a ring-local access get their bytes at once, because they
+  // are known before the bytes arrive. A performed core access is marked and filled
+  // in at the output.
   always_comb begin
     stage_tag  = TAG_NONE;
     stage_data = pipe_data[1];
     if (in_frame) begin
-      if ((byte_index >= 4'd4) & (byte_index <= 4'd7) & frame_read_done) begin
-        stage_tag = TAG_DATA;
+      if ((byte_index >= 4'd4) & (byte_index <= 4'd7)) begin
+        if (frame_read_done) begin
+          stage_tag = TAG_DATA;
+        end else if (frame_local & frame_read) begin
+          stage_data = (byte_index == 4'd7) ? {6'd0, frame_local_rdata} : 8'd0;
+        end
       end
       if (byte_index == 4'd8) begin
         if (frame_read_done | frame_write_taken) begin
           stage_tag = TAG_STATUS;
+        end else if (frame_local) begin
+          stage_data = STATUS_DONE;
         end else if (frame_refused) begin
           stage_data = frame_status;
         end
