@@ -108,18 +108,21 @@ module cell_packer (
   end
 
   // PER-CONNECTION STATE
-  // The byte count, SN and armed bit of a connection change together through one write port,
-  // so each connection's group sits behind its own clock gate. The CU timer's start stamp is
-  // kept in the store (word 13) and read back by the timer scan.
+  // The byte count, SN, armed bit and bank of a connection change together through one port,
+  // so each connection's group sits behind its own clock gate. The CU timer's start tick is
+  // kept in the store (word 13) with the CU_TIMEOUT in force at that tick, so a later write of
+  // CU_TIMEOUT leaves a running timer alone.
   logic [63:0] conn_enable;
   logic [63:0] conn_sn;
   logic [63:0] conn_armed;
+  logic [63:0] conn_bank;
   logic [5:0]  conn_fill [64];
 
   logic        state_write;       // data path stores a new byte count
   logic [5:0]  state_conn;
   logic [5:0]  state_fill;
   logic        state_sn;
+  logic        state_bank;
   logic        group_write;
   logic [5:0]  group_conn;
   logic [5:0]  group_fill;
@@ -137,6 +140,7 @@ module cell_packer (
     logic [5:0] fill;
     logic       sn;
     logic       armed;
+    logic       bank;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -150,16 +154,19 @@ module cell_packer (
         fill  <= 6'd0;
         sn    <= 1'b0;
         armed <= 1'b0;
+        bank  <= 1'b0;
       end else begin
         fill  <= group_fill;
         sn    <= group_sn;
         armed <= (group_fill != 6'd0);
+        bank  <= pack_write ? bank : state_bank;
       end
     end
 
     assign conn_fill[conn]  = fill;
     assign conn_sn[conn]    = sn;
     assign conn_armed[conn] = armed;
+    assign conn_bank[conn]  = bank;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,6 +188,7 @@ module cell_packer (
   logic        scan_age_valid;
   logic [5:0]  scan_age_conn;
   logic [15:0] scan_age;
+  logic [15:0] scan_timeout;
   logic        timer_valid;
   logic [5:0]  timer_conn;
   logic        timer_take;
@@ -195,6 +203,7 @@ module cell_packer (
       scan_age_valid <= 1'b0;
       scan_age_conn  <= 6'd0;
       scan_age       <= 16'd0;
+      scan_timeout   <= 16'd0;
       timer_valid    <= 1'b0;
       timer_conn     <= 6'd0;
     end else begin
@@ -205,11 +214,12 @@ module cell_packer (
       scan_age_valid <= scan_result && !(arm_valid && (arm_conn == scan_result_conn));
       scan_age_conn  <= scan_result_conn;
       scan_age       <= tick_count - pcs_p1_rdata[15:0];
+      scan_timeout   <= pcs_p1_rdata[31:16];
 
       if (timer_take || (arm_valid && (arm_conn == timer_conn))) begin
         timer_valid <= 1'b0;
       end else if (!timer_valid && scan_age_valid && !(arm_valid && (arm_conn == scan_age_conn))
-                   && (scan_age >= cu_timeout)) begin
+                   && (scan_age >= scan_timeout)) begin
         timer_valid <= 1'b1;
         timer_conn  <= scan_age_conn;
       end
@@ -217,16 +227,41 @@ module cell_packer (
   end
 
   // SEND ENGINE STATE
+  localparam int PENDING_DEPTH = 4;
+
   logic        send_busy;
   logic [5:0]  send_conn;
   logic [5:0]  send_fill;
+  logic        send_bank;
   logic        send_padded;
   logic [3:0]  send_reads;        // reads sent, header first
-  logic        send_start;
+  logic        send_start;        // cell handed over, full or padded
   logic [5:0]  start_conn;
-  logic [5:0]  start_fill;
-  logic        start_padded;
+  logic        engine_start;
+  logic [5:0]  engine_conn;
+  logic [5:0]  engine_fill;
+  logic        engine_bank;
+  logic        engine_padded;
+  logic [3:0]  send_word;
   logic        send_done;
+
+  logic [PENDING_DEPTH-1:0] pending_valid;       // full cells waiting, oldest at 0
+  logic [5:0]               pending_conn [PENDING_DEPTH];
+  logic [PENDING_DEPTH-1:0] pending_bank;
+  logic [PENDING_DEPTH-1:0] kept_bank;
+  logic                     take_bank;
+  logic                     timer_waits;         // timer_conn has a full cell pending
+  logic [PENDING_DEPTH-1:0] pending_match;
+  logic [PENDING_DEPTH-1:0] take_select;
+  logic                     pending_push;
+  logic                     pending_take;
+  logic [PENDING_DEPTH-1:0] pending_shift;       // entry takes the one above it
+  logic [PENDING_DEPTH-1:0] kept_valid;
+  logic [5:0]               kept_conn [PENDING_DEPTH];
+  logic [PENDING_DEPTH-1:0] push_place;
+  logic [5:0]               take_conn;
+  logic                     arrival_waits;
+  logic                     current_waits;       // full cell of current_conn still pending
 
   // DATA PATH
   typedef enum logic [1:0] {
@@ -239,6 +274,7 @@ module cell_packer (
   logic [5:0]  current_conn;
   logic [5:0]  current_fill;      // payload bytes after the STF
   logic        current_sn;
+  logic        current_bank;      // store words of cell words 0 and 1
   logic [5:0]  current_osf;       // continuation bytes at the start of the cell
   logic [5:0]  current_rest;      // minicell bytes still to place
   logic [1:0]  current_offset;    // bytes of the input word already placed
@@ -247,6 +283,7 @@ module cell_packer (
   logic        load_enable;
   logic [5:0]  load_fill;
   logic        load_sn;
+  logic        load_bank;
   logic        load_armed;
   logic        path_hold;
 
@@ -266,17 +303,20 @@ module cell_packer (
   end
 
   // shared 64-way read for load and timer take
-  assign timer_take  = (path_state == PATH_IDLE) && !path_hold && timer_valid
+  assign timer_take  = (path_state == PATH_IDLE) && !path_hold && timer_valid && !timer_waits
                     && !send_busy && !egress_reset_seen;
   assign load_conn   = timer_take ? timer_conn : mc_conn;
   assign load_enable = conn_enable[load_conn];
   assign load_fill   = conn_fill[load_conn];
   assign load_sn     = conn_sn[load_conn];
+  assign load_bank   = conn_bank[load_conn];
   assign load_armed  = conn_armed[load_conn];
 
   logic [5:0]  position;
   logic [1:0]  lane;
   logic [3:0]  store_word;
+  logic        head_word;         // cell word 0 or 1
+  logic [3:0]  store_address;
   logic [2:0]  word_left;
   logic [2:0]  available;
   logic [2:0]  room;
@@ -295,6 +335,7 @@ module cell_packer (
   assign position   = current_fill + 6'd1;
   assign lane       = position[1:0];
   assign store_word = position[5:2];
+  assign head_word  = (store_word[3:1] == 3'd0);
   assign word_left  = 3'd4 - 3'(current_offset);
   assign available  = (current_rest < 6'(word_left)) ? current_rest[2:0] : word_left;
   assign room       = 3'd4 - 3'(lane);
@@ -302,12 +343,21 @@ module cell_packer (
   assign fill_after = current_fill + 6'(chunk);
   assign cell_full  = (fill_after == 6'd47);
 
-  // A write into the cell being sent waits until that word has been read.
-  assign interlock = send_busy && (send_conn == current_conn)
-                  && (5'(send_reads) < (5'(store_word) + 5'd2));
+  // Consecutive cells of a connection keep cell words 0 and 1 in alternate store words (0 and 1,
+  // or 14 and 15), so the start of a cell never waits for the cell before it. A write into
+  // words 2 to 11 waits until the earlier cell of the connection has been read there, whether
+  // that cell is being sent or still pending.
+  assign store_address = {(head_word && current_bank) ? 3'b111 : store_word[3:1], store_word[0]};
+  assign interlock     = !head_word
+                      && (current_waits
+                          || (send_busy && (send_conn == current_conn)
+                              && (5'(send_reads) < (5'(store_word) + 5'd2))));
 
+  // A chunk that fills a cell also waits for room in the pending list and for the egress
+  // crossing to be out of reset.
   assign chunk_go      = (path_state == PATH_RUN) && !path_hold && !arm_valid && mc_valid
-                      && !interlock && !(cell_full && (send_busy || egress_reset_seen));
+                      && !interlock
+                      && !(cell_full && (pending_valid[PENDING_DEPTH-1] || egress_reset_seen));
   assign word_done     = (3'(current_offset) + chunk == 3'd4) || (6'(chunk) == current_rest);
   assign minicell_done = (6'(chunk) == current_rest);
 
@@ -332,16 +382,15 @@ module cell_packer (
   // STF with odd parity over the whole byte
   assign stf = {current_osf, current_sn, ~^{current_osf, current_sn}};
 
-  // send start, from a full cell or from the timer
-  assign send_start   = (chunk_go && cell_full) || (timer_take && load_armed);
-  assign start_conn   = timer_take ? timer_conn : current_conn;
-  assign start_fill   = timer_take ? load_fill : 6'd47;
-  assign start_padded = timer_take;
+  // cell handed over, a full one to the pending list or a padded one to the send engine
+  assign send_start = (chunk_go && cell_full) || (timer_take && load_armed);
+  assign start_conn = timer_take ? timer_conn : current_conn;
 
   assign state_write = chunk_go || (timer_take && load_armed);
   assign state_conn  = timer_take ? timer_conn : current_conn;
   assign state_fill  = (timer_take || cell_full) ? 6'd0 : fill_after;
   assign state_sn    = timer_take ? !load_sn : (current_sn ^ cell_full);
+  assign state_bank  = timer_take ? !load_bank : (current_bank ^ cell_full);
 
   always_comb begin
     mc_ready = 1'b0;
@@ -363,11 +412,13 @@ module cell_packer (
       current_conn   <= 6'd0;
       current_fill   <= 6'd0;
       current_sn     <= 1'b0;
+      current_bank   <= 1'b0;
       current_osf    <= 6'd0;
       current_rest   <= 6'd0;
       current_offset <= 2'd0;
       arm_valid      <= 1'b0;
       arm_conn       <= 6'd0;
+      current_waits  <= 1'b0;
     end else begin
       if (chunk_go && (current_fill == 6'd0)) begin
         arm_valid <= 1'b1;
@@ -375,12 +426,24 @@ module cell_packer (
       end else if (!header_access) begin
         arm_valid <= 1'b0;
       end
+
+      // Registered to keep the list compare off chunk_go. In PATH_RUN a take while the path
+      // waits is always its own entry, so clearing on any take is exact there.
+      if (path_state == PATH_IDLE) begin
+        current_waits <= arrival_waits;
+      end else if (pending_push) begin
+        current_waits <= 1'b1;
+      end else if (pending_take) begin
+        current_waits <= 1'b0;
+      end
+
       case (path_state)
         PATH_IDLE: begin
           if (!path_hold && !timer_take && mc_valid && mc_first) begin
             current_conn   <= mc_conn;
             current_fill   <= load_fill;
             current_sn     <= load_sn;
+            current_bank   <= load_bank;
             current_osf    <= 6'd0;
             current_rest   <= mc_len;
             current_offset <= 2'd0;
@@ -396,6 +459,7 @@ module cell_packer (
             if (cell_full) begin
               current_fill <= 6'd0;
               current_sn   <= !current_sn;
+              current_bank <= !current_bank;
               current_osf  <= current_rest - 6'(chunk);
             end else begin
               current_fill <= fill_after;
@@ -436,12 +500,12 @@ module cell_packer (
       pcs_p0_we    <= 1'b1;
       pcs_p0_wmask <= 4'b1111;
       pcs_p0_addr  <= {arm_conn, STAMP_WORD};
-      pcs_p0_wdata <= {16'd0, tick_count};
+      pcs_p0_wdata <= {cu_timeout, tick_count};
     end else if (chunk_go) begin
       pcs_p0_en    <= 1'b1;
       pcs_p0_we    <= 1'b1;
       pcs_p0_wmask <= chunk_mask | ((current_fill == 6'd0) ? 4'b1000 : 4'b0000);
-      pcs_p0_addr  <= {current_conn, store_word};
+      pcs_p0_addr  <= {current_conn, store_address};
       pcs_p0_wdata <= (current_fill == 6'd0) ? {stf, rotated[23:0]} : rotated;
     end else begin
       pcs_p0_en <= 1'b0;
@@ -451,9 +515,11 @@ module cell_packer (
 
   // SEND ENGINE
   // Port 1 carries the send reads and, in the cycles left over, the stamp reads of the timer
-  // scan. The output queue holds more than a whole cell, so a full cell leaves the store while
-  // the egress FIFO is still busy with the cells before it, and the data path goes on filling
-  // the next cell of the connection instead of waiting for cell_tx.
+  // scan. A full cell stays in the store with an entry in the pending list until the engine
+  // takes it, so the data path goes on packing, the next cell of the same connection included,
+  // while the egress FIFO drains. A free engine takes a timer expiry first, then the pending cell
+  // that the data path waits on, then the oldest entry. A connection has at most one pending
+  // cell and its padded cell waits for it, so its own cells leave in order.
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
@@ -507,6 +573,80 @@ module cell_packer (
     end
   end
 
+  // PENDING LIST
+  assign pending_push = send_start && !timer_take;
+  assign pending_take = pending_valid[0] && !send_busy && !timer_take && !egress_reset_seen;
+
+  for (genvar entry = 0; entry < PENDING_DEPTH; entry++) begin : g_pending_match
+    assign pending_match[entry] = pending_valid[entry] && (pending_conn[entry] == current_conn);
+  end
+
+  assign take_select = ((path_state == PATH_RUN) && current_waits) ? pending_match
+                                                                    : PENDING_DEPTH'(1);
+
+  always_comb begin
+    take_conn     = 6'd0;
+    take_bank     = 1'b0;
+    arrival_waits = 1'b0;
+    for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
+      take_conn     = take_conn | (take_select[entry] ? pending_conn[entry] : 6'd0);
+      take_bank     = take_bank | (take_select[entry] & pending_bank[entry]);
+      arrival_waits = arrival_waits
+                   || (pending_valid[entry] && !(pending_take && take_select[entry])
+                       && (pending_conn[entry] == mc_conn));
+    end
+  end
+
+  // The taken entry leaves and those above it move down, so index 0 stays the oldest.
+  assign pending_shift = pending_take ? ~(take_select - PENDING_DEPTH'(1)) : '0;
+
+  always_comb begin
+    kept_valid = (pending_valid & ~pending_shift)
+               | ({1'b0, pending_valid[PENDING_DEPTH-1:1]} & pending_shift);
+    for (int entry = 0; entry < PENDING_DEPTH - 1; entry++) begin
+      kept_conn[entry] = pending_shift[entry] ? pending_conn[entry + 1] : pending_conn[entry];
+    end
+    kept_conn[PENDING_DEPTH-1] = pending_conn[PENDING_DEPTH-1];
+    kept_bank = (pending_bank & ~pending_shift)
+              | ({1'b0, pending_bank[PENDING_DEPTH-1:1]} & pending_shift);
+    push_place = {PENDING_DEPTH{pending_push}} & ~kept_valid
+               & {kept_valid[PENDING_DEPTH-2:0], 1'b1};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= '0;
+      pending_bank  <= '0;
+      timer_waits   <= 1'b0;
+      for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
+        pending_conn[entry] <= 6'd0;
+      end
+    end else begin
+      pending_valid <= kept_valid | push_place;
+      pending_bank  <= (kept_bank & ~push_place) | ({PENDING_DEPTH{current_bank}} & push_place);
+      for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
+        pending_conn[entry] <= push_place[entry] ? start_conn : kept_conn[entry];
+      end
+
+      // A padded cell of a connection leaves only after its pending full cell. The flag is a
+      // cycle late after a take, which only delays the timer.
+      timer_waits <= 1'b0;
+      for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
+        if (pending_valid[entry] && (pending_conn[entry] == timer_conn)) begin
+          timer_waits <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // engine start, from the timer or from the list
+  assign engine_start  = pending_take || (timer_take && load_armed);
+  assign engine_conn   = pending_take ? take_conn : timer_conn;
+  assign engine_fill   = pending_take ? 6'd47 : load_fill;
+  assign engine_bank   = pending_take ? take_bank : load_bank;
+  assign engine_padded = !pending_take;
+  assign send_word     = send_reads - 4'd1;
+
   // send done with its last word queued
   assign send_done = send_busy && (send_reads == 4'd13) && (inflight == 2'd0);
 
@@ -515,6 +655,7 @@ module cell_packer (
       send_busy    <= 1'b0;
       send_conn    <= 6'd0;
       send_fill    <= 6'd0;
+      send_bank    <= 1'b0;
       send_padded  <= 1'b0;
       send_reads   <= 4'd0;
       pcs_p1_en    <= 1'b0;
@@ -527,11 +668,12 @@ module cell_packer (
       end
       inflight <= 2'd0;
     end else begin
-      if (send_start) begin
+      if (engine_start) begin
         send_busy   <= 1'b1;
-        send_conn   <= start_conn;
-        send_fill   <= start_fill;
-        send_padded <= start_padded;
+        send_conn   <= engine_conn;
+        send_fill   <= engine_fill;
+        send_bank   <= engine_bank;
+        send_padded <= engine_padded;
         send_reads  <= 4'd0;
       end else begin
         if (send_read) begin
@@ -544,7 +686,13 @@ module cell_packer (
 
       pcs_p1_en <= send_read || scan_read;
       if (send_read) begin
-        pcs_p1_addr <= {send_conn, (send_reads == 4'd0) ? HEADER_WORD : (send_reads - 4'd1)};
+        if (send_reads == 4'd0) begin
+          pcs_p1_addr <= {send_conn, HEADER_WORD};
+        end else begin
+          pcs_p1_addr <= {send_conn, ((send_word[3:1] == 3'd0) && send_bank) ? 3'b111
+                                                                           : send_word[3:1],
+                          send_word[0]};
+        end
       end else begin
         pcs_p1_addr <= {scan_index, STAMP_WORD};
       end

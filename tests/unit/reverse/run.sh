@@ -2,8 +2,8 @@
 # Builds and runs the reverse-path unit testbench at 32, 16 and 48 bundles.
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/reverse
-RTL=$ROOT/rtl
+BUILD=${BUILD_DIR:-$ROOT/build/reverse}
+RTL=${RTL_DIR:-$ROOT/rtl}
 SOURCES="$ROOT/tb/sram_model.sv $ROOT/tests/unit/common/sdlclkp_model.sv
   $RTL/sram_512x32.sv $RTL/sram_bank.sv $RTL/clock_gate.sv $RTL/pipe_slice.sv
   $RTL/bundle_matcher.sv $RTL/matcher_hec.sv $RTL/matcher_port_table.sv $RTL/cell_packer.sv

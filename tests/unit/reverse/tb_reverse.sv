@@ -15,6 +15,7 @@ module tb_reverse;
   logic rst_n;
   logic tick;
   int   cycle = 0;
+  bit   fast_ticks = 1'b0;
 
   always #6 clk = ~clk;
 
@@ -23,7 +24,7 @@ module tb_reverse;
   end
 
   always @(negedge clk) begin
-    tick <= ((cycle % TICK_PERIOD) == 0);
+    tick <= fast_ticks || ((cycle % TICK_PERIOD) == 0);
   end
 
   // DEVICE UNDER TEST
@@ -912,6 +913,14 @@ module tb_reverse;
     end
   endtask
 
+  // A CU_TIMEOUT write leaves running timers alone, so cells started under a long timeout are
+  // flushed by a tick in every cycle until that timeout has passed.
+  task automatic expire_timers(input int ticks);
+    fast_ticks = 1'b1;
+    repeat (ticks + 1000) @(posedge clk);
+    fast_ticks = 1'b0;
+  endtask
+
   // Abandons the cell being sent by a reset of the egress crossing
   task automatic egress_reset();
     xrst_request = 1'b1;
@@ -1045,6 +1054,7 @@ module tb_reverse;
     cfg_put(1'b1, 12'h100, 32'd60000);
     repeat (20) @(negedge clk);
     cfg_put(1'b1, 12'h100, 32'd0);
+    expire_timers(40);
     wait_quiet(300);
     cfg_put(1'b1, 12'h100, 32'd60000);
     make_packet(FAULT_NONE, 30, -1, 60, 12);
@@ -1084,6 +1094,7 @@ module tb_reverse;
       fail("a cell left long before CU_TIMEOUT");
     end
     cfg_put(1'b1, 12'h100, 32'd0);
+    expire_timers(60000);
     wait_quiet(100);
 
     // a disabled connection drops its minicells and is empty when enabled again
@@ -1144,6 +1155,7 @@ module tb_reverse;
     cfg_put(1'b1, 12'h100, 32'd40);
 
     // drain: every partial cell leaves on its timer
+    expire_timers(60000);
     wait_quiet(40 * TICK_PERIOD + 400);
 
     for (int conn = 0; conn < 64; conn++) begin
