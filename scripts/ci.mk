@@ -1,6 +1,6 @@
 # LANDING TESTS
 CI_DIR := build/ci
-CI_STEPS := signoff-function signoff-length-field signoff-core100 signoff-core100-lp sram-gate-unit sram-gate-unit-bad place check-floorplan check-floorplan-bad equiv signoff-early
+CI_STEPS := signoff-function signoff-length-field signoff-core100 signoff-core100-lp rules-bench rules-bench-core100 rules-bench-core100-lp reverse-unit sram-gate-unit sram-gate-unit-bad place check-floorplan check-floorplan-bad equiv signoff-early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -30,6 +30,15 @@ ci-signoff-core100: core100-src
 # Release 2.1's copy, with the SRAM port clock gates, and the gated wrapper's unit bench
 ci-signoff-core100-lp: core100-lp-src
 	signoff run signoff/amux_core100_lp.toml --only design,bench -j 8 --out $(CI_DIR)/signoff-core100-lp
+
+ci-rules-bench: rules-bench
+
+ci-rules-bench-core100: rules-bench-core100
+
+ci-rules-bench-core100-lp: rules-bench-core100-lp
+
+ci-reverse-unit:
+	sh tests/unit/reverse/run.sh +seed=1
 
 ci-sram-gate-unit: sram-gate-unit
 
