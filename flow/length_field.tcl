@@ -279,8 +279,9 @@ puts "length_field: [llength $new_gates] gates in, [dict size $cone_nets] new ne
 
 # DEAD LOGIC
 # A net that a multiplexer left with no load loses its wire, which ends on the multiplexer's pin.
-# Its driver, and every gate whose loads are all dead, stays in place with its wires: the chains
-# that carried template store dout0[16:21].
+# Its driver, and every gate whose loads are all dead, stays in place with its wires: the ends of
+# the chains that carried template store dout0[16:21]. A chain that also feeds the register read
+# path keeps its load there and is not dead.
 set dead_gates {}
 set dead_nets {}
 set frontier {}
@@ -310,8 +311,9 @@ while {[llength $frontier]} {
     if {![$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend frontier [$term getNet] }
   }
 }
-if {[llength $dead_nets] != 6 || [llength $dead_gates] == 0 || [llength $dead_gates] > 48} {
-  error "length_field: [llength $dead_nets] nets without a load and [llength $dead_gates] dead gates, where 6 and 1 to 48 must be"
+if {[llength $dead_nets] == 0 || [llength $dead_nets] > 6 || [llength $dead_gates] < [llength $dead_nets]
+    || [llength $dead_gates] > 48} {
+  error "length_field: [llength $dead_nets] nets without a load and [llength $dead_gates] dead gates, where 1 to 6 and 1 to 48 must be"
 }
 foreach net $dead_nets {
   set wire [$net getWire]

@@ -24,23 +24,22 @@ reason = "the change takes out no cell: the six multiplexers are kept and rewire
 # Fill taken out to make room for the new gates, as the stage lists it in
 # build/length_field/reports/length_field.change.tcl. The frozen check counts no fill, and a name
 # in except that matches no change fails it (seen in a trial run), so the names stand here.
-#   FILLER_400_11791 FILLER_400_11799 FILLER_398_11806 FILLER_398_11814 FILLER_402_11837
-#   FILLER_402_11845 FILLER_409_10809 FILLER_404_11801 FILLER_404_11809 FILLER_400_11832
-#   FILLER_411_10846 FILLER_411_10854 FILLER_397_11769 FILLER_407_11769 FILLER_399_11821
-#   FILLER_399_11829 FILLER_399_11837 FILLER_396_11809 FILLER_396_11817 FILLER_398_11822
-#   FILLER_408_11769 FILLER_398_10891 FILLER_415_10842 FILLER_415_10850 FILLER_398_11830
-#   FILLER_409_11770 FILLER_409_11778 FILLER_400_11874 FILLER_401_11881 FILLER_401_11889
-#   FILLER_418_11752 FILLER_399_11845 FILLER_399_11853 FILLER_410_10807 FILLER_410_10815
-#   FILLER_416_10857 FILLER_416_10865 FILLER_416_10873 FILLER_402_11821 FILLER_402_11829
-#   FILLER_412_11791 FILLER_412_11799 FILLER_412_11807 FILLER_403_11847 FILLER_403_11855
-#   FILLER_402_11880 FILLER_402_11888 FILLER_395_11761 FILLER_395_11769 FILLER_395_11777
-#   FILLER_394_11761 FILLER_394_11769 FILLER_413_10868 FILLER_413_10876 FILLER_406_11819
-#   FILLER_406_11827 FILLER_406_11835 FILLER_411_11800 FILLER_411_11808 FILLER_400_11840
-#   FILLER_408_11807 FILLER_408_11815 FILLER_404_11851 FILLER_404_11859 FILLER_410_11851
-#   FILLER_410_11859 FILLER_404_11870 FILLER_404_11878 FILLER_404_11886 FILLER_412_10865
-#   FILLER_412_10873 FILLER_411_10809 FILLER_399_11898 FILLER_399_11906 FILLER_416_11747
-#   FILLER_416_11755 FILLER_400_11882 FILLER_395_11821 FILLER_395_11829 FILLER_413_11740
-#   FILLER_413_11748 FILLER_405_11910 FILLER_405_11918 FILLER_409_10781 FILLER_409_10789
+#   FILLER_402_11575 FILLER_398_11611 FILLER_397_11641 FILLER_423_11623 FILLER_423_11631
+#   FILLER_400_11638 FILLER_400_11646 FILLER_402_11551 FILLER_404_10876 FILLER_404_10884
+#   FILLER_400_11622 FILLER_400_11630 FILLER_398_11579 FILLER_398_11587 FILLER_401_11545
+#   FILLER_401_11553 FILLER_401_11609 FILLER_401_11617 FILLER_397_11556 FILLER_397_11564
+#   FILLER_402_11611 FILLER_402_11619 FILLER_404_10959 FILLER_402_10870 FILLER_402_10878
+#   FILLER_401_11593 FILLER_401_11601 FILLER_400_11679 FILLER_400_11654 FILLER_400_11662
+#   FILLER_406_11551 FILLER_406_11559 FILLER_401_11529 FILLER_401_11537 FILLER_402_11371
+#   FILLER_402_11379 FILLER_400_10858 FILLER_400_10866 FILLER_400_10874 FILLER_396_11535
+#   FILLER_396_11543 FILLER_400_11507 FILLER_400_11515 FILLER_400_11523 FILLER_399_10861
+#   FILLER_399_10869 FILLER_398_11499 FILLER_398_11507 FILLER_398_11515 FILLER_407_11614
+#   FILLER_407_11622 FILLER_407_11630 FILLER_402_11559 FILLER_402_11567 FILLER_399_11501
+#   FILLER_399_11509 FILLER_401_11571 FILLER_407_11521 FILLER_407_11529 FILLER_407_11537
+#   FILLER_403_11591 FILLER_403_11599 FILLER_408_11671 FILLER_408_11679 FILLER_408_11687
+#   FILLER_408_11695 FILLER_400_11491 FILLER_400_11499 FILLER_404_11507 FILLER_404_11515
+#   FILLER_397_11670 FILLER_397_11678 FILLER_406_11567 FILLER_406_11575 FILLER_410_11611
+#   FILLER_410_11619
 
 # Targets of the change, from the reference netlist's difference (runs/length_field.rst):
 # 19 gates added and 59 nets changed, added or removed, of which twice may stand in the layout.

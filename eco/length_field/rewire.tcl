@@ -11,26 +11,24 @@
 # multiplexer has the cell named here and the register's own Q on the pin named as the hold.
 
 # Gates of the reference cone that the change does not build: its six multiplexers, which the
-# reused ones replace, and the a21oi that fed only the multiplexer of bit 4.
-set cone_left_out {_39137_ _39138_ _39139_ _39140_ _39142_ _39144_ _39141_}
+# reused ones replace, the buffer of the inverted select and the two inverters that fed only
+# them, and the a21oi that fed only the multiplexer of bit 4.
+set cone_left_out {_39933_ _39934_ _39936_ _39937_ _39939_ _39941_ _39683_ _38971_ _38973_ _39938_}
 
 # Gates that the reused multiplexers need beside the reference cone. Bit 4 takes the a21oi's
-# inputs into an a21o (XNOR of UDP length bits 3 and 4, which the a22o needs uninverted), and
-# bit 0's a2bb2o takes UDP length bit 0 inverted.
+# inputs into an a21o, the XNOR of UDP length bits 3 and 4, which the a22o needs uninverted.
 set extra_gates {
-  {length_bit4 sky130_fd_sc_hd__a21o_1 {{A1 pin u_builder.udp_length[3]$_DFFE_PP0P_ Q} {A2 pin u_builder.udp_length[4]$_DFFE_PP0P_ Q} {B1 gate _39131_} {X cone length_bit4}}}
-  {length_bit0_n sky130_fd_sc_hd__inv_1 {{A pin u_builder.udp_length[0]$_DFFE_PP0P_ Q} {Y cone length_bit0_n}}}
+  {length_bit4 sky130_fd_sc_hd__a21o_1 {{A1 pin u_builder.udp_length[3]$_DFFE_PP0P_ Q} {A2 pin u_builder.udp_length[4]$_DFFE_PP0P_ Q} {B1 gate _39928_} {X cone length_bit4}}}
 }
 
 # register, multiplexer cell, the pin that holds the register's own Q, and the load product's
-# pins with their new sources. In the reference cone _39135_ is NAND(base_pipe[2], length in
-# range) and _39136_ its inverse; _37298_ inverts UDP length bit 3 and _39143_ gives bit 5 of the
-# length less 8.
+# pins with their new sources. In the reference cone _39935_ is AND(base_pipe[2], length in
+# range), _38426_ inverts UDP length bit 3 and _39940_ gives bit 5 of the length less 8.
 set mux_rewire {
-  {u_builder.control_high[0]$_DFFE_PP0P_ sky130_fd_sc_hd__a2bb2o_1 B1 {{A1_N gate _39135_} {A2_N gate length_bit0_n}}}
-  {u_builder.control_high[1]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 pin u_builder.udp_length[1]$_DFFE_PP0P_ Q}}}
-  {u_builder.control_high[2]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 pin u_builder.udp_length[2]$_DFFE_PP0P_ Q}}}
-  {u_builder.control_high[3]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 gate _37298_}}}
-  {u_builder.control_high[4]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 gate length_bit4}}}
-  {u_builder.control_high[5]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39136_} {B2 gate _39143_}}}
+  {u_builder.control_high[0]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39935_} {B2 pin u_builder.udp_length[0]$_DFFE_PP0P_ Q}}}
+  {u_builder.control_high[1]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39935_} {B2 pin u_builder.udp_length[1]$_DFFE_PP0P_ Q}}}
+  {u_builder.control_high[2]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39935_} {B2 pin u_builder.udp_length[2]$_DFFE_PP0P_ Q}}}
+  {u_builder.control_high[3]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39935_} {B2 gate _38426_}}}
+  {u_builder.control_high[4]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39935_} {B2 gate length_bit4}}}
+  {u_builder.control_high[5]$_DFFE_PP0P_ sky130_fd_sc_hd__a22o_1 A2 {{B1 gate _39935_} {B2 gate _39940_}}}
 }

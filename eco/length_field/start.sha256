@@ -1,1 +1,1 @@
-7db5530369308c34d0cdb61f974f98d5ed78c76fdea23e1fe01127c6ccdc7494  amux.def
+375f3166c8dd2098d5dbef1bbe175ff6966dbee5209305261ff2b7e912832d6e  amux.def
