@@ -337,9 +337,11 @@ A bundle packet is an IPv4 and UDP packet without Ethernet framing. It starts on
   otherwise. Payloads of 5 to 59 bytes give 9 to 63, and payloads of 60 to 512 bytes give 0.
   Template word 7 bits [21:16] are not sent. Release 1.1 sends template word 7 bits [31:16] whole
   in control word bits [31:16].
-- The sequence number is a 16-bit counter per bundle. It is 0 after rst_core_n and after a
-  BUNDLE_CFG write that sets the enable bit, and advances by 1 per packet built, wrapping at 16
-  bits.
+- The sequence number is a 16-bit counter per bundle, wrapping at 16 bits. A packet takes its
+  number when the builder grants it, and the counter then advances by 1. The counter is 0 after
+  rst_core_n and after every BUNDLE_CFG write with bit 31 set, the write to a bundle that is
+  already enabled included. The next packet granted after such a write carries 0, also one that
+  was closed before the write.
 
 A bundle's packets leave in the order in which they were closed. Among bundles with a closed
 packet, the builder grants round-robin in increasing bundle order, with the pointer advanced on
@@ -358,7 +360,12 @@ An open packet closes for any of these reasons:
   cycles.
 - Pool pressure. When fewer than BUNDLES + 8 pages are free and the closed packets hold fewer than
   8 pages that the builder has not yet freed, the open bundle that holds the most pages closes
-  (the lowest index on a tie). At most one such close happens per cycle.
+  (the lowest index on a tie). At most one such close happens per cycle. The rule reads registered
+  counts. The largest bundle is picked from page counts three or four core cycles old, so a page
+  taken in the same cycle or just before is not counted, and at a tie the block can close a
+  higher-numbered bundle whose count does not yet include the page just taken. A close's pages
+  join the count of closed pages two core cycles after the close, so one more pool close than
+  the rule gives can follow it.
 - Disable. A write of 0 to the bundle's enable closes its open packet, and the packet is still
   sent. This close counts in none of the close counters.
 
@@ -378,8 +385,8 @@ Reverse path
 ============
 
 The matcher checks each ingress packet in this order: IPv4 version 4, IHL 5, protocol 17, header
-checksum (the ones'-complement sum of the ten header words must be 0xFFFF), at least 32 bytes, and
-a UDP destination port equal to MATCH_CFG of an enabled bundle. No other field is checked. The
+checksum (the ones'-complement sum of the ten header words must be 0xFFFF), at least 32 bytes
+received and an IPv4 total length of at least 32, and a UDP destination port equal to MATCH_CFG of an enabled bundle. No other field is checked. The
 packet is then parsed up to its IPv4 total length, and bytes after it (Ethernet padding) are
 ignored. The 4-byte control word is skipped, and the entries that follow are split into minicells.
 Each minicell's HEC, CID and LI are checked (CID 0 would read as padding in a cell, so it counts
@@ -392,13 +399,16 @@ cell_packer builds one cell at a time per connection:
   full, the cell is sent and the rest of the minicell continues in the next cell of the connection.
 - OSF is the number of bytes of the minicell continued from the previous cell (0 if none, 47 if it
   fills the whole cell).
-- SN is 0 in the first cell after rst_core_n or after a PACK_CFG write that sets the enable bit,
-  and toggles with every cell sent on the connection. P gives odd parity.
+- SN is 0 in the first cell after rst_core_n or after any PACK_CFG write of the connection, and
+  toggles with every cell sent on the connection. P gives odd parity.
 - CU_TIMEOUT ticks after the first byte enters an empty cell, the cell is sent with the rest padded
-  with zero bytes. The send comes within one tick period plus 128 core cycles of that deadline,
-  because the deadline scan visits each connection once in 64 cycles at the least and reads the
-  start stamps on the store's port 1 only in cycles that sending leaves free. A padded cell holds
-  only whole minicells, with at its start the tail of a minicell continued from the previous cell.
+  with zero bytes. The first byte falls anywhere within a tick, and the deadline scan visits each
+  connection once in 64 cycles at the least and reads the start stamps on the store's port 1 only
+  in cycles that sending leaves free. The padded send therefore starts between CU_TIMEOUT - 1 and
+  CU_TIMEOUT tick periods after the first byte, plus up to 128 core cycles, and the cell then
+  waits behind the cells ahead of it on the way to cell_out. The timeout in force when the first
+  byte arrives holds for that cell. A padded cell holds only whole minicells, with at its start
+  the tail of a minicell continued from the previous cell.
 - The header bytes come from ATM_HEADER of the connection.
 
 
@@ -513,7 +523,8 @@ Minicell extractor
      - CELLS_IN
      - R
      - 0
-     - cells received
+     - whole cells received, those then dropped for a disabled connection or a bad STF included.
+       A cut cell is not counted
    * - 0x1101
      - CELLS_DROPPED
      - R
@@ -815,13 +826,16 @@ Requests that meet
        keep their old bundle.
    * - BUNDLE_CFG write while traffic runs
      - Disabling closes the open packet, and queued packets are still sent. Later minicells are
-       dropped. A write that sets the enable bit restarts the sequence number at 0.
+       dropped. Every write with bit 31 set restarts the sequence number at 0, also on a bundle
+       that is already enabled, and the next packet granted carries 0.
    * - MATCH_CFG write while traffic runs
      - A packet sees the table as it is when its UDP destination port is compared. A packet in
        progress may see the old or the new entry.
    * - PACK_CFG write while traffic runs
-     - The partial cell is emptied, and a write that sets the enable bit restarts SN at 0. Cells
-       already in the egress FIFO are sent.
+     - The partial cell is emptied and every write restarts SN at 0. The rest of a minicell being
+       packed for that connection when the write is performed is dropped with the partial cell and
+       counted in no counter. A cell that the minicell has already filled is sent, and so are the
+       cells in the egress FIFO.
    * - ATM_HEADER write
      - Allowed only while the connection is disabled. Otherwise the header of a cell sent at that
        time is undefined.
@@ -834,9 +848,13 @@ Requests that meet
    * - Counter read while the counter changes
      - Returns the old or the new value.
    * - Back-to-back ring frames for this node
-     - Each is decided on its own. A frame whose decision point comes before the previous access
-       has finished gets 0x03 and is not performed. Whether it finishes in time depends on the
-       clocks' phases, so the master repeats refused frames.
+     - Each is decided on its own. An access to a core register is busy from its decision for 19
+       clk_ring cycles after a read's decision and 15 after a write's, and longer while the core's
+       answer is still crossing back. A frame for a core register whose decision comes while the
+       previous performed access is busy gets 0x03 and is not performed. Refused frames and
+       ring-local accesses (0xF000 to 0xFFFF) do not count as previous accesses, and ring-local
+       frames are never refused. How long the core's answer takes depends on the clocks' phases,
+       so the master repeats refused frames.
 
 
 Resets
@@ -867,7 +885,9 @@ therefore waits for ready. A reset shorter than its minimum length is not specif
      - 206 ns
      - cell_in_ready 0 and cell_out_valid 0 at once, so a cell on either port is cut
      - every connection of the extractor empty and out of sync. Cells in both cell FIFOs and the
-       one being written into the egress FIFO lost. Partial cells of the packer kept
+       one being written into the egress FIFO lost. Partial cells of the packer kept, and the
+       cells that it has filled or read out of its store but not begun to write into the egress
+       FIFO are sent after the reset
    * - rst_pkt_n
      - 128 ns
      - pkt_in_ready 0 and pkt_out_valid 0 at once, so a packet on either port is cut without eop
@@ -876,7 +896,9 @@ therefore waits for ready. A reset shorter than its minimum length is not specif
    * - rst_ring_n
      - 320 ns
      - ring_out_valid, ring_out_sof and ring_out_data 0 until the first byte after the reset has
-       crossed the node, ring_in ignored, and frames inside the node are lost
+       crossed the node, ring_in ignored, and frames inside the node are lost. ring_in is also
+       ignored at the first two clk_ring edges after the reset ends, so a frame that starts there
+       loses its first bytes and the rest leave without sof
      - core registers and traffic unchanged. RING_STATUS bit 0 set. Whether an access whose frame
        was lost had been performed is not specified
 
@@ -923,8 +945,8 @@ Malformed input
    * - sop inside a packet
      - the old packet ends there and is checked as a short packet
      - as below
-   * - IPv4 version not 4, IHL not 5, protocol not 17, bad header checksum, or fewer than 32
-       bytes
+   * - IPv4 version not 4, IHL not 5, protocol not 17, bad header checksum, fewer than 32 bytes
+       received, or an IPv4 total length below 32
      - packet dropped
      - PKT_DROPPED
    * - UDP destination port of no enabled bundle
@@ -936,9 +958,10 @@ Malformed input
    * - minicell header with a bad HEC, CID 0, or LI 45 to 63, in a packet
      - rest of the packet dropped
      - HDR_ERRORS (0x4103)
-   * - minicell cut short by eop or by the total length
+   * - minicell cut short by eop or by the total length, also where its header is cut after a CID
+       of 0 or an LI of 45 to 63 has arrived, and an entry cut right after its connection byte
      - minicell dropped
-     - CUT_MINICELLS
+     - CUT_MINICELLS only
    * - bytes after the IPv4 total length
      - ignored
      - none

@@ -154,8 +154,14 @@ Reverse path
 The matcher assembles each minicell in its own buffer and passes it on only when all of its bytes
 are in, so a minicell that eop cuts short never reaches a cell that may already be sent. The path
 from the matcher in the north-east to cell_packer in the west carries two or three pipeline
-registers. cell_packer keeps byte count, SN, carry-over and CU deadline of each connection in
-flops, and the cell bytes and ATM header in the partial-cell store.
+registers. cell_packer keeps byte count, SN, carry-over and bank of each connection in flops, and
+the cell bytes, ATM header and CU timer start in the partial-cell store. A full cell waits in the
+store, listed for sending (up to four cells), while packing goes on. Consecutive cells of a
+connection keep their first two words in alternate store words, so the next cell starts at once,
+and only its later words wait until the cell before it has been read there. The egress therefore
+runs several cells ahead of cell_tx, and the store absorbs the uneven arrival of full cells when
+small minicells are spread over many connections. The CU timer start stamp carries the CU_TIMEOUT
+in force when the cell's first byte arrived, so a later write does not move a running timer.
 
 Ring and configuration bus
 --------------------------
@@ -165,7 +171,9 @@ after it entered. An access for this block crosses to clk_core with held address
 four-phase request and acknowledge, each way through sync_bit. cfg_bus takes one access at a time,
 drives the unit selects through a register stage and returns the response through another. A
 unit acknowledges within 8 core cycles. Because the ring cannot stall, the node writes into the
-frame whether it performed the access or refused it.
+frame whether it performed the access or refused it. Ring-local addresses (0xF000 up) never cross:
+the node performs them at their decision and writes their data and status into the frame at its
+second stage, so they are never refused and leave the record of a core access in flight alone.
 
 
 Memories
@@ -202,9 +210,10 @@ Memories
    * - partial-cell store
      - u_pcs
      - 2
-     - address {conn[5:0], word[3:0]}. Words 0 to 11 cell payload, word 12 ATM header
+     - address {conn[5:0], word[3:0]}. Words 0 to 11 cell payload, word 12 ATM header, word 13
+       CU timer start and timeout, words 14 and 15 cell words 0 and 1 of every other cell
      - cell_packer and ring header writes
-     - cell reads for sending
+     - cell reads for sending, CU timer reads
 
 Each macro sits behind sram_512x32, and sram_bank joins two or four of them into one address space.
 The macro gives read data after the falling edge of its clock, so a read has half a cycle. The
@@ -1213,12 +1222,12 @@ These rules settle points that the design plan left open. Their exact form is gi
   with generator x^5 + x^2 + 1.
 - The matcher parses up to the IPv4 total length, skips the control word and drops a minicell that
   eop or the total length cuts short. UDP checksums are sent as 0 and not checked.
-- cell_packer sends a cell the moment it fills. The CU timer pads a cell with zero bytes, so a
-  padded cell holds only whole minicells, with at its start the tail of a minicell continued from
-  the previous cell. Any PACK_CFG write empties the connection's partial cell.
+- cell_packer lists a cell for sending the moment it fills. The CU timer pads a cell with zero
+  bytes, so a padded cell holds only whole minicells, with at its start the tail of a minicell
+  continued from the previous cell. Any PACK_CFG write empties the connection's partial cell.
 - The ring frame is 9 bytes with a status byte (done, refused in reset, refused busy) and a fixed
   latency of 16 clk_ring cycles. A read is decided at its fourth byte and a write at its eighth. A
-  ring-domain RING_STATUS register works while the core is in reset.
+  ring-domain RING_STATUS register works while the core is in reset and is never refused.
 - All timers count ticks from one prescaler (TICK_DIV), and a timeout applies to packets and
   cells that start after it is written.
 

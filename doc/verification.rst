@@ -159,3 +159,44 @@ cannot change the data. The locked bench, coverage and the mutant draw of sign-o
 2.1's RTL at 10 ns. Note that a gated register with an asynchronous reset gets no reset in a
 two-state simulation that starts with its reset already low and its gate closed. The gated
 registers of release 2.1 have no reset, because each is written before it is read.
+
+Rules bench
+-----------
+
+``tb/rules_tb.sv`` is a second top-level bench built from the locked bench's port components and
+reference model. Its three runs check rules of "Diopside-AMUX interface" that the locked bench
+does not reach. Every clock runs up to 100 ppm off its nominal period with a random phase from
+the seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - run
+     - stimulus
+     - pass condition
+   * - ring_local
+     - A RING_STATUS read or W1C write frame 0 to 10 idle clk_ring cycles behind a core write of
+       0x31F8 or a core read of 0x2105, with bit 0 set and clear (88 trials), and a core read
+       behind a RING_STATUS read
+     - every RING_STATUS frame gets 0x01 with its data, the W1C write is performed, the core
+       frame ahead keeps its status and data, and the core read behind is performed
+   * - cu_timeout_write
+     - TICK_DIV 99, one minicell of 4 to 34 bytes on connection 0, and a CU_TIMEOUT write two
+       ticks later (4 then 40, 40 then 4, 4 then 40). The same chain for BUNDLE_TIMEOUT
+     - the padded cell leaves between CU_TIMEOUT - 1 and CU_TIMEOUT tick periods of the timeout
+       in force at its first byte, plus 128 core cycles and 600 ns for the path
+   * - egress_rate
+     - TICK_DIV 999, CU_TIMEOUT 20, 64 connections, back-to-back bundle packets of 1,000 to
+       1,400 bytes of 4-byte minicells on random connections, cell_out_ready 1, 600 us measured
+       after 40 us
+     - 26.000 clk_cell cycles per cell, cell_out never idle while pkt_in is held back, no padded
+       cell, every minicell checked by the model
+
+``make rules-bench`` runs seeds 1 to 8 on rtl/, and ``make rules-bench-core100`` and
+``make rules-bench-core100-lp`` run them on the patched copies of releases 2.0 and 2.1 at 10 ns.
+All three run in CI. On the RTL before the ring node and cell packer changes, every run failed
+on every seed: 80 of 88 RING_STATUS frames came back 0x03, a CU_TIMEOUT of 40 written two ticks
+into a timeout of 4 sent the cell about 40 ticks after the packet, and the egress ran at 26.025
+to 26.213 cycles per cell. The runs do not assert resets, use one connection for the timers with
+no traffic ahead, and measure the egress with 4-byte minicells only and no forward traffic.
