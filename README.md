@@ -115,6 +115,10 @@ project's checks on the final layout), except where the run column names another
 names the record in `runs/`. Timing is at every corner of both modes with extracted parasitics,
 5% OCV and the locked uncertainty; latencies are at ss_100C_1v60.
 
+Rows whose state reads "estimate" rest on the SRAM macro's timing view, which is typical only
+(TT, 1.8 V, 25 C). The flow and sign-off read it at every corner with the constraints' derate of
+10% on the macro cells (late 1.10, early 0.90), so those figures are estimates.
+
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | bench, 12 runs on the RTL | all pass | 18 of 18 sign-off items, and 24 of 24 on the synthesized and final netlists; 240 of 240 in a 20-seed sweep | release-1.1d, sweep2 | met |
@@ -122,13 +126,13 @@ names the record in `runs/`. Timing is at every corner of both modes with extrac
 | line and branch coverage | 90% | 98.9% and 97.9% | release-1.1d | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | release-1.1d | met |
 | cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 42,004 at BUNDLES 16 | release-1.1d | planned size corrected |
-| setup, every mode and corner | slack not negative | +1.366 ns | release-1.1d | met |
-| hold, every mode and corner | slack not negative | +0.073 ns | release-1.1d | met |
+| setup, every mode and corner | slack not negative | +1.366 ns | release-1.1d | met, estimate |
+| hold, every mode and corner | slack not negative | +0.073 ns | release-1.1d | met, estimate |
 | slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | release-1.1d | met |
 | insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.481 (clk_core), 3.080 (clk_cell), 3.055 (clk_pkt), 3.041 (clk_ring) | release-1.1d | met |
 | skew within a domain, every corner | 0.6 ns | 0.534 ns clk_core at ss; 0.358 ns or less elsewhere | release-1.1d | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.064 to +0.097) | release-1.1d | met |
-| SRAM reads | at most 2 cells and 100 um from dout pin to register | 18 ports, 12 read: every read 1 cell and about 20 um, worst slack +4.445 ns | release-1.1d | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.064 to +0.097) | release-1.1d | met, estimate |
+| SRAM reads | at most 2 cells and 100 um from dout pin to register | 18 ports, 12 read: every read 1 cell and about 20 um, worst slack +4.445 ns | release-1.1d | met, estimate |
 | clock structure checks of the sign-off | pass | 28 of 28; worst register clock pin 141.9 ps at tt (150 allowed) | release-1.1d | met |
 | hold buffers | under 8% of standard-cell area | 0.09% | release-1.1d | met |
 | static IR drop | 3% per rail | 1.13% (20.4 mV, VSS) | release-1.1d | met |
@@ -157,10 +161,10 @@ this table gives what moved and the change's own targets.
 | equivalence with the patched RTL's netlist, rtl check with the patched RTL | pass | pass (6 of 6 and 6 of 6) | met |
 | bench, 12 runs on the patched copy | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | met |
 | mutants | as release 1.1 | 90% of 30, 95% of 20 in control, and 4 of 4 in the new logic (`make length-field-mutants`) | met |
-| setup and hold, every mode and corner | not negative | +1.366 ns and +0.073 ns, as release 1.1 | met |
+| setup and hold, every mode and corner | not negative | +1.366 ns and +0.073 ns, as release 1.1 | met, estimate |
 | slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | met |
 | insertion and skew at ss | as release 1.1 | clk_core 3.482 ns, skew 0.536 ns (3.481 and 0.534 in release 1.1); the other domains unchanged | met |
-| SRAM clock offsets, SRAM reads, hold buffers, scan shift, four-state runs on the patched RTL and the final netlist | as release 1.1 | pass: 18 of 18 pins within 0.1 ns, worst read +4.445 ns, 0.09%, 10 chains, seeds 1 to 3 on the patched RTL and on the final netlist | met |
+| SRAM clock offsets, SRAM reads, hold buffers, scan shift, four-state runs on the patched RTL and the final netlist | as release 1.1 | pass: 18 of 18 pins within 0.1 ns, worst read +4.445 ns, 0.09%, 10 chains, seeds 1 to 3 on the patched RTL and on the final netlist | met, estimate |
 | DRC, LVS, antenna, routing, IR drop | clean, 3% | clean, 1.13% | met |
 | power (workload at tt) | reported | 164.4 mW | noted |
 | the dead chains (workload at tt) | reported | 25 cells, 0.092 uW dynamic and 0.153 nW leakage (`make length-field-dead-power`) | noted |
@@ -173,8 +177,8 @@ parasitics, 5% OCV and the grade's uncertainty; latencies are at ss_100C_1v60.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | clk_core period | 10.0 ns, setup uncertainty 0.30 ns | 10.0 ns in func; the other clocks, scan shift and port budgets as release 1.1 | release-2.0a | met |
-| setup, every mode and corner | slack not negative | +1.051 ns (release 1.1: +1.366 at 12 ns) | release-2.0a | met |
-| hold, every mode and corner | slack not negative | +0.079 ns | release-2.0a | met |
+| setup, every mode and corner | slack not negative | +1.051 ns (release 1.1: +1.366 at 12 ns) | release-2.0a | met, estimate |
+| hold, every mode and corner | slack not negative | +0.079 ns | release-2.0a | met, estimate |
 | slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | release-2.0a | met |
 | bench at 10 ns (12 runs, locked bench with the length field's bench patch) | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | release-2.0a | met |
 | ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 | release-2.0a | met |
@@ -182,8 +186,8 @@ parasitics, 5% OCV and the grade's uncertainty; latencies are at ss_100C_1v60.
 | equivalence, rtl, structure, crossings | pass | pass | release-2.0a | met |
 | insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.514 (clk_core), 2.999 (clk_cell), 3.092 (clk_pkt), 3.039 (clk_ring) | release-2.0a | met |
 | skew within a domain, every corner | 0.6 ns | 0.539 ns clk_core at ss; 0.372 ns or less elsewhere | release-2.0a | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.048 to +0.099 from plan) | release-2.0a | met |
-| SRAM reads | at most 2 cells and 100 um; slack | every read 1 cell and about 20 um, worst slack +3.471 ns (about 3.5 planned) | release-2.0a | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.048 to +0.099 from plan) | release-2.0a | met, estimate |
+| SRAM reads | at most 2 cells and 100 um; slack | every read 1 cell and about 20 um, worst slack +3.471 ns (about 3.5 planned) | release-2.0a | met, estimate |
 | clock-net slew (set_max_transition -clock_path in both modes) | 0.45 ns | worst 0.405 ns at ss (macro_clock_tap_16/A); release 1.1's worst trunk net was 0.448 ns | release-2.0a | met |
 | register clock pins at tt (sign-off's clock check) | 150 ps | 139.6 ps (release 1.1: 141.9 ps) | release-2.0a | met |
 | hold buffers | under 8% of standard-cell area | 0.13% | release-2.0a | met |
@@ -205,17 +209,17 @@ sign-off does.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | power on the workload at tt (the goal of release 2.1) | at most 145 mW | 134.18 mW: SRAMs 56.58 (54.0 fixed, 2.41 edges), clock network 41.44, registers 30.49, combinational 5.67 (release 2.0: 186.6, 103.9, 41.4, 36.2, 5.1) | release-2.1a | met |
-| setup and hold, every mode and corner | not negative | +0.210 ns and +0.072 ns | release-2.1a | met |
+| setup and hold, every mode and corner | not negative | +0.210 ns and +0.072 ns | release-2.1a | met, estimate |
 | slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | release-2.1a | met |
 | bench at 10 ns, coverage, mutants, gate-level runs | as release 2.0 | 18 of 18, 3 of 3, 2 of 2, 24 of 24 | release-2.1a | met |
 | equivalence, rtl, structure, crossings, DRC, LVS, antenna, routing, IR drop | pass, clean, 3% | pass | release-2.1a | met |
 | insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.440 (clk_core), 2.971 (clk_cell), 3.092 (clk_pkt), 2.986 (clk_ring) | release-2.1a | met |
 | skew within a domain, every corner | 0.6 ns | 0.520 ns clk_core at ss; 0.344 ns or less elsewhere | release-2.1a | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 17 of 18 within 0.15 ns; u_pms.g_ram[0] clk0 at +0.211 ns | release-2.1a | missed |
-| port clock gates | every SRAM clock pin behind its gate, enables met | 18 of 18; worst enable setup +0.773 ns at ss, hold +0.353 ns at ff | release-2.1a | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 17 of 18 within 0.15 ns; u_pms.g_ram[0] clk0 at +0.211 ns | release-2.1a | missed, estimate |
+| port clock gates | every SRAM clock pin behind its gate, enables met | 18 of 18; worst enable setup +0.773 ns at ss, hold +0.353 ns at ff | release-2.1a | met, estimate |
 | clock-net slew (set_max_transition -clock_path) | 0.45 ns | 0.458 ns at ss on macro_clock_driver_4/A, every other pin under | release-2.1a | missed |
 | register clock pins at tt (sign-off's clock check) | 150 ps | 140.1 ps | release-2.1a | met |
-| SRAM reads | at most 2 cells and 100 um | every read 1 cell and about 20 um, worst slack +3.576 ns | release-2.1a | met |
+| SRAM reads | at most 2 cells and 100 um | every read 1 cell and about 20 um, worst slack +3.576 ns | release-2.1a | met, estimate |
 | hold buffers | under 8% of standard-cell area | 0.21% | release-2.1a | met |
 | drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux.lef | release-2.1a | met |
 | hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100_lp) | release-2.1a | met |
