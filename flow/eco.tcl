@@ -450,7 +450,9 @@ set_propagated_clock [all_clocks]
 # of slew at ss on it against 1.5, where this session's read 0.99. A net with more than 1 mm of
 # wire and more than two and a half times its pins' span plus 300 um is given a new global route
 # and routed again: its wires and guides are removed, and its pins taken off and put back inside
-# an incremental session, so that the global router routes it anew.
+# an incremental session, so that the global router routes it anew. A reset or clock tree net
+# has dont_touch cells at its pins, which keep their pins only while the flag is cleared for the
+# swap and set again after it.
 proc detours {} {
   set found {}
   foreach net [$::block getNets] {
@@ -474,10 +476,17 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "eco: %s has %.0f um of wire for a span of %.0f um, routed again" [$net getName] $length $span]
     odb::dbWire_destroy [$net getWire]
     $net clearGuides
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $term disconnect
       $term connect $net
+      $inst setDoNotTouch $held
     }
+    $net setDoNotTouch $held_net
   }
   global_route -end_incremental
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
