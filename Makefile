@@ -87,7 +87,7 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 floorplan: $(BUILD_DIR)/pdn.odb
 
 $(STAMP_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v $(CELL_VIEW_LEF) FORCE
-	$(call stamp,$< $(CELL_VIEW_LEF) $(PIN_SOURCE_LEF) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS))
+	$(call stamp,$< $(CELL_VIEW_LEF) $(PIN_SOURCE_LEF) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS)$(if $(BUNDLE_BUFFER_REGION), BUNDLE_BUFFER_REGION=$(BUNDLE_BUFFER_REGION)))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	$(call timed,NETLIST=$(BUILD_DIR)/synth.v $(LAYOUT_STEP) flow/floorplan.tcl,floorplan)

@@ -141,8 +141,19 @@ set band_y1 [expr {int($south_top * $dbu) + $halo_dbu}]
 set band_y2 [expr {int($north_y * $dbu) - $halo_dbu}]
 set bus_box [list [expr {[[[lindex $north_row 0] getBBox] xMin] - int(400 * $dbu)}] $band_y1 \
   [expr {[[[lindex $north_row 0] getBBox] xMin] + int(400 * $dbu)}] $band_y2]
-foreach {name box pattern} [list ring $ring_box {^u_ring_node\.} packet $packet_box {^u_pkt_(rx|tx)\.} \
-    bus $bus_box {^u_cfg_bus\.}] {
+set unit_regions [list ring $ring_box {^u_ring_node\.} packet $packet_box {^u_pkt_(rx|tx)\.} \
+  bus $bus_box {^u_cfg_bus\.}]
+
+# Hold the bundle multiplexer's input buffer registers in the center band at x 1.4 to 1.7 mm with
+# the buffer's data, where release 2.0's layout placed them. In release 2.1's layout of the
+# mended RTL the placer drew buffer_len and buffer_bundle 2.9 mm east to the close logic, so that
+# their load decision crossed the strip twice (-1.8 ns at placement, -0.56 ns with them held).
+if {[info exists ::env(BUNDLE_BUFFER_REGION)] && $::env(BUNDLE_BUFFER_REGION) ne ""} {
+  set buffer_box [list [expr {int(1400 * $dbu)}] $band_y1 [expr {int(1700 * $dbu)}] $band_y2]
+  lappend unit_regions buffer $buffer_box {^u_bundle_mux\.buffer_}
+}
+
+foreach {name box pattern} $unit_regions {
   set region [odb::dbRegion_create $block unit_$name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box

@@ -17,10 +17,12 @@ LP_THREADS := 4
 # The clock stage hangs each SRAM port's gate on the port's feed, where release 2.0 fed the pin.
 # The slew ECO's lists and the final SPEF files are extracted as sign-off extracts them, so the
 # ECO sizes only drivers over a limit (runs/extraction.rst), and splits the nets of those already
-# at their largest size.
+# at their largest size. The bundle multiplexer's input buffer registers are held beside the
+# buffer's data at placement (flow/floorplan.tcl).
 LP_VARS = CORE100_RUN=1 BUILD_DIR=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl FUNC_SDC=$(C100_SDC) \
   SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(LP_THREADS) PIN_SOURCE_LEF=views/amux.lef \
-  FINAL_SOURCE=slew_eco MACRO_CLOCK_GATES=1 EXTRACTION_SETUP=correlated SHARE=1.0 SLEW_ECO_SPLIT=1
+  FINAL_SOURCE=slew_eco MACRO_CLOCK_GATES=1 EXTRACTION_SETUP=correlated SHARE=1.0 SLEW_ECO_SPLIT=1 \
+  BUNDLE_BUFFER_REGION=1
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: core100-lp-src core100-lp core100-lp-place core100-lp-cts core100-lp-route-global core100-lp-handoff \
