@@ -164,7 +164,7 @@ Rules bench
 -----------
 
 ``tb/rules_tb.sv`` is a second top-level bench built from the locked bench's port components and
-reference model. Its three runs check rules of "Diopside-AMUX interface" that the locked bench
+reference model. Its four runs check rules of "Diopside-AMUX interface" that the locked bench
 does not reach. Every clock runs up to 100 ppm off its nominal period with a random phase from
 the seed.
 
@@ -192,11 +192,25 @@ the seed.
        after 40 us
      - 26.000 clk_cell cycles per cell, cell_out never idle while pkt_in is held back, no padded
        cell, every minicell checked by the model
+   * - pad_order
+     - TICK_DIV 0, CU_TIMEOUT 1 to 4 drawn per trial, 60 trials. In each, cell_out_ready is held
+       low or random while 47-byte minicells fill 2 to 8 cells of connections 0 to 7 and 4-byte
+       minicells go to connections 8 to 11. Then a minicell fills the cell of a trial connection
+       (32 to 39) and puts 1 to 7 bytes into its next cell, and nothing more follows for it
+     - the cells of every connection keep their SN sequence, every minicell arrives once and in
+       order, and at least one padded cell leaves right after the full cell of its connection
 
 ``make rules-bench`` runs seeds 1 to 8 on rtl/, and ``make rules-bench-core100`` and
 ``make rules-bench-core100-lp`` run them on the patched copies of releases 2.0 and 2.1 at 10 ns.
-All three run in CI. On the RTL before the ring node and cell packer changes, every run failed
-on every seed: 80 of 88 RING_STATUS frames came back 0x03, a CU_TIMEOUT of 40 written two ticks
-into a timeout of 4 sent the cell about 40 ticks after the packet, and the egress ran at 26.025
-to 26.213 cycles per cell. The runs do not assert resets, use one connection for the timers with
-no traffic ahead, and measure the egress with 4-byte minicells only and no forward traffic.
+All three targets run in CI. On the RTL before the ring node and cell packer changes, the first
+three runs failed on every seed: 80 of 88 RING_STATUS frames came back 0x03, a CU_TIMEOUT of 40
+written two ticks into a timeout of 4 sent the cell about 40 ticks after the packet, and the
+egress ran at 26.025 to 26.213 cycles per cell. pad_order passes on that RTL, because it has no
+pending list for a padded cell to overtake. With the timer_waits term removed from the packer's
+timer take, pad_order fails on seeds 1 to 8 with an SN error at the first trial connection whose
+padded cell overtakes its full cell. On rtl/, 41 to 47 of the 60 trials send the padded cell
+right after the full one.
+
+The runs do not assert resets, check the CU timer window only on one connection with no traffic
+ahead, and measure the egress with 4-byte minicells only and no forward traffic. The depth of the
+pending list shows at no port, so the reverse unit bench checks it inside the packer.

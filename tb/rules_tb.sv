@@ -648,6 +648,163 @@ module rules_tb;
     wait_delivered(200000.0, "egress_rate");
   endtask
 
+  // TEST: PAD_ORDER
+  // Each trial stalls cell_out while a packet brings full cells of the load connections and then
+  // a minicell that fills the cell of a trial connection and puts 1 to 7 bytes into its next
+  // cell. With a tick in every core cycle that cell's CU timer runs out while the full cell is
+  // still pending. The packet ends there, so the data path is idle when the send engine frees up,
+  // and the padded cell must still follow the full one.
+  localparam int FULL_CONNS  = 8;     // connections 0 to 7, full cells only
+  localparam int LOAD_CONNS  = 12;    // 8 to 11 carry 4-byte minicells
+  localparam int TRIAL_FIRST = 32;
+  localparam int TRIAL_CONNS = 8;
+
+  // A 47-byte minicell exactly fills the empty cell of its connection, so connections 0 to 7
+  // never hold a partial cell. The 4-byte minicells leave on their timers.
+  function automatic void add_load_entries(ref octets_t body, input int cells);
+    int first;
+    first = sb.test_random.range(FULL_CONNS - 1, 0);
+    for (int n = 0; n < cells; n++) begin
+      int c;
+      octets_t m;
+      if (sb.test_random.range(2, 0) == 0) begin
+        c = sb.test_random.range(LOAD_CONNS - 1, FULL_CONNS);
+        m = sb.packer_sender[c].build(0);
+        body.push_back(8'(c));
+        foreach (m[j]) body.push_back(m[j]);
+      end
+      c = (first + n) % FULL_CONNS;
+      m = sb.packer_sender[c].build(43);
+      body.push_back(8'(c));
+      foreach (m[j]) body.push_back(m[j]);
+    end
+  endfunction
+
+  // Without a lead minicell the crossing one has 48 bytes and spills one.
+  function automatic packet_item pad_trial_packet(int x);
+    packet_item item;
+    octets_t body;
+    int spill;
+    int lead;
+    int lengths[$];
+    spill = sb.test_random.range(7, 1);
+    lead = (spill == 1) ? 0 : sb.test_random.range(43, 6);
+    if (lead > 0) lengths.push_back(lead);
+    lengths.push_back(47 - lead + spill);
+    add_load_entries(body, sb.test_random.range(FULL_CONNS, 2));
+    foreach (lengths[i]) begin
+      octets_t m;
+      m = sb.packer_sender[x].build(lengths[i] - 4);
+      body.push_back(8'(x));
+      foreach (m[j]) body.push_back(m[j]);
+    end
+    item = new;
+    item.data = sb.bundle_packet(0, body);
+    return item;
+  endfunction
+
+  // a trial connection is empty once every minicell of its last packet has left
+  function automatic bit trial_idle(int x, packet_item last);
+    return last == null || (last.t_first != 0 && sb.rev_expected[TRIAL_FIRST + x].size() == 0);
+  endfunction
+
+  task automatic run_pad_order();
+    int trials;
+    int cu;
+    packet_item last_item[TRIAL_CONNS];
+    int trial_conn[$];
+    int trial_cu[$];
+    packet_item trial_item[$];
+    int set_up;
+    int set_up_by_cu[5];
+    if (!$value$plusargs("pad_trials=%d", trials)) trials = 60;
+
+    // CONFIGURATION
+    cu = 4;
+    post_write(REG_TICK_DIV, 32'd0);
+    post_write(REG_CU_TIMEOUT, 32'(cu));
+    for (int c = 0; c < LOAD_CONNS; c++) post_write(REG_ATM_HEADER + 16'(c), sb.test_random.word());
+    for (int x = 0; x < TRIAL_CONNS; x++)
+      post_write(REG_ATM_HEADER + 16'(TRIAL_FIRST + x), sb.test_random.word());
+    u_ring.flush();
+    for (int c = 0; c < LOAD_CONNS; c++) post_write(REG_PACK_CFG + 16'(c), 32'h8000_0000);
+    for (int x = 0; x < TRIAL_CONNS; x++)
+      post_write(REG_PACK_CFG + 16'(TRIAL_FIRST + x), 32'h8000_0000);
+    post_write(REG_MATCH_CFG + 16'd0, 32'h8000_5000);
+    u_ring.flush();
+
+    // TRIALS
+    for (int trial = 0; trial < trials; trial++) begin
+      int x;
+      int next_cu;
+      realtime limit;
+      packet_item item;
+      x = sb.test_random.range(TRIAL_CONNS - 1, 0);
+      limit = $realtime + 50000.0;
+      while (!trial_idle(x, last_item[x]) && $realtime < limit) begin
+        #(200.0);
+        x = (x + 1) % TRIAL_CONNS;
+      end
+      if (!trial_idle(x, last_item[x])) begin
+        sb.fail("pad_order: no trial connection emptied within 50 us");
+        break;
+      end
+      next_cu = sb.test_random.range(4, 1);
+      if (next_cu != cu) begin
+        cu = next_cu;
+        reg_write(REG_CU_TIMEOUT, 32'(cu));
+      end
+
+      // cell_out_ready low or random until the packet is in, and up to 3 us longer
+      item = pad_trial_packet(TRIAL_FIRST + x);
+      last_item[x] = item;
+      trial_conn.push_back(TRIAL_FIRST + x);
+      trial_cu.push_back(cu);
+      trial_item.push_back(item);
+      u_cell_out.mode = (sb.test_random.range(3, 0) == 0) ? 1 : 2;
+      sb.packet_queue.push_back(item);
+      limit = $realtime + 10000.0;
+      while (item.t_done == 0 && $realtime < limit) @(negedge clk_pkt);
+      #(sb.test_random.range(3000, 0));
+      u_cell_out.mode = 0;
+      while (item.t_done == 0) @(negedge clk_pkt);
+
+      // most trials let the cells drain, the others overlap the next packet
+      if (sb.test_random.range(3, 0) != 0)
+        while (!trial_idle(x, item) && $realtime < item.t_done + 20000.0) #(100.0);
+      #(sb.test_random.range(2000, 0));
+    end
+
+    // DRAIN
+    wait_reverse_idle();
+    wait_delivered(100000.0, "pad_order");
+
+    // SET-UPS
+    // The first cell of the trial connection after its packet started is the full one, and the
+    // trial counts when the padded cell is the next cell on cell_out.
+    set_up = 0;
+    foreach (trial_conn[t]) begin
+      int full;
+      full = -1;
+      foreach (sb.cell_out_conn_log[i])
+        if (sb.cell_out_conn_log[i] == trial_conn[t] &&
+            sb.cell_out_time[i] > trial_item[t].t_first) begin
+          full = i;
+          break;
+        end
+      if (full < 0 || full + 1 >= sb.cell_out_conn_log.size()) continue;
+      if (!sb.cell_out_padded_log[full] && sb.cell_out_conn_log[full + 1] == trial_conn[t] &&
+          sb.cell_out_padded_log[full + 1]) begin
+        set_up++;
+        set_up_by_cu[trial_cu[t]]++;
+      end
+    end
+    $display("FIGURE pad_order trials %0d, padded cell right after its full cell %0d (CU_TIMEOUT 1 to 4: %0d %0d %0d %0d)",
+             trial_conn.size(), set_up, set_up_by_cu[1], set_up_by_cu[2], set_up_by_cu[3],
+             set_up_by_cu[4]);
+    if (set_up == 0) sb.fail("pad_order: no padded cell left right after its full cell");
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -685,6 +842,7 @@ module rules_tb;
       "ring_local": run_ring_local();
       "cu_timeout_write": run_cu_timeout_write();
       "egress_rate": run_egress_rate();
+      "pad_order": run_pad_order();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     sb.final_check();
@@ -708,7 +866,7 @@ module rules_tb;
   initial begin
     realtime limit;
     #(1.0);
-    limit = (test_name == "egress_rate") ? 1.2e6 : 0.6e6;
+    limit = (test_name == "egress_rate" || test_name == "pad_order") ? 1.2e6 : 0.6e6;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     sb.fail($sformatf("watchdog after %0.1f ns in test %s", limit, test_name));

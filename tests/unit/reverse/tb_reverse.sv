@@ -641,6 +641,28 @@ module tb_reverse;
     end
   end
 
+  // PENDING LIST
+  int   list_full_cycles = 0;
+  int   chunk_held_cycles = 0;
+  logic full_chunk_held;     // chunk that fills a cell, held by the list test alone
+
+  assign full_chunk_held = (u_packer.path_state == u_packer.PATH_RUN) && !u_packer.path_hold
+                        && !u_packer.arm_valid && u_packer.mc_valid && !u_packer.interlock
+                        && !u_packer.egress_reset_seen && u_packer.cell_full && !u_packer.chunk_go;
+
+  always @(posedge clk) begin
+    if (rst_n && (&u_packer.pending_valid)) begin
+      list_full_cycles++;
+    end
+    if (rst_n && full_chunk_held) begin
+      chunk_held_cycles++;
+    end
+  end
+
+  // a chunk that fills a cell waits for list room only while all four entries are valid
+  assert property (@(posedge clk) disable iff (!rst_n) full_chunk_held |-> &u_packer.pending_valid)
+    else fail($sformatf("chunk that fills a cell held with pending_valid %b", u_packer.pending_valid));
+
   // MINICELL STREAM FORM
   int         stream_first_cycle [64];
   int         stream_left;
@@ -1154,6 +1176,17 @@ module tb_reverse;
     measure("mixed", 0, 16, 16);
     cfg_put(1'b1, 12'h100, 32'd40);
 
+    // pending list full: one 47-byte minicell fills the empty cell of each of eight
+    // connections while the cell output is stalled
+    $display("pending list");
+    sink_ready_percent = 0;
+    for (int index = 0; index < 8; index++) begin
+      make_packet(FAULT_NONE, 47, -1, 40, 24 + index);
+    end
+    repeat (600) @(posedge clk);
+    sink_ready_percent = 80;
+    wait_quiet(100);
+
     // drain: every partial cell leaves on its timer
     expire_timers(60000);
     wait_quiet(40 * TICK_PERIOD + 400);
@@ -1195,6 +1228,11 @@ module tb_reverse;
              optional_dropped);
     $display("cells %0d: padded %0d, continued %0d, spanned %0d, abandoned %0d; cycles %0d",
              cells_seen, cells_padded_seen, cells_continued, cells_spanned, cells_abandoned, cycle);
+    $display("FIGURE reverse_pending_full_cycles %0d (chunk held for room %0d)", list_full_cycles,
+             chunk_held_cycles);
+    if (list_full_cycles == 0) begin
+      fail("the pending list never held four cells");
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin
