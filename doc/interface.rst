@@ -404,10 +404,12 @@ cell_packer builds one cell at a time per connection:
 - CU_TIMEOUT ticks after the first byte enters an empty cell, the cell is sent with the rest padded
   with zero bytes. The first byte falls anywhere within a tick, and the deadline scan visits each
   connection once in 64 cycles at the least and reads the start stamps on the store's port 1 only
-  in cycles that sending leaves free. The padded send therefore starts between CU_TIMEOUT - 1 and
-  CU_TIMEOUT tick periods after the first byte, plus up to 128 core cycles, and the cell then
-  waits behind the cells ahead of it on the way to cell_out. The timeout in force when the first
-  byte arrives holds for that cell. A padded cell holds only whole minicells, with at its start
+  in cycles that sending leaves free. The timer therefore expires between CU_TIMEOUT - 1 and
+  CU_TIMEOUT tick periods after the first byte, plus up to 128 core cycles. The padded send starts
+  at the next cycle in which the send engine is free and no minicell is being packed, so under
+  load it waits behind the full cells listed before it (up to 809 core cycles more in the rules
+  bench's pad_order run), and the cell then waits behind the cells ahead of it on the way to
+  cell_out. The timeout in force when the first byte arrives holds for that cell. A padded cell holds only whole minicells, with at its start
   the tail of a minicell continued from the previous cell.
 - The header bytes come from ATM_HEADER of the connection.
 
