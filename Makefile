@@ -6,7 +6,7 @@ BUILD_DIR ?= build/amux
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 # A drop-in grade places its pins as an earlier release's abstract has them.
-PIN_SOURCE_LEF ?=
+PIN_SOURCE_LEF ?= views/amux_pins.lef
 # Outline fixed at RTL freeze. The synthesized cells and macros (525,978 and 2,560,846 um2)
 # take 45% of the die in a 5:1 strip, snapped to the site and row grid.
 DIE_OUTLINE ?= 5856.72 1172.32

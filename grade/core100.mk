@@ -22,7 +22,7 @@ C100_CONFIG := signoff/amux_core100.toml
 C100_PATCHES := $(wildcard grade/core100/rtl.patch)
 C100_THREADS := 4
 C100_VARS = CORE100_RUN=1 BUILD_DIR=$(C100_DIR) RTL_DIR=$(C100_SRC)/rtl FUNC_SDC=$(C100_SDC) \
-  SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(C100_THREADS) PIN_SOURCE_LEF=views/amux.lef \
+  SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(C100_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
   FINAL_SOURCE=slew_eco
 C100_MAKE = $(MAKE) --no-print-directory $(C100_VARS)
 
@@ -112,12 +112,12 @@ core100-analysis-stage:
 # abstract with one pin moved by a track.
 .PHONY: check-core100-pins check-core100-pins-bad
 check-core100-pins:
-	python3 scripts/lef_pins.py views/amux.lef $(C100_HANDOFF)/amux.lef
+	python3 scripts/lef_pins.py views/amux_pins.lef $(C100_HANDOFF)/amux.lef
 
 check-core100-pins-bad:
 	@mkdir -p $(C100_DIR)/cases
-	sed '0,/RECT  919.24 0 919.38 0.485 ;/s//RECT  919.7 0 919.84 0.485 ;/' views/amux.lef > $(C100_DIR)/cases/pin_moved.lef
-	@if python3 scripts/lef_pins.py views/amux.lef $(C100_DIR)/cases/pin_moved.lef; then \
+	sed '0,/RECT  919.24 0 919.38 0.485 ;/s//RECT  919.7 0 919.84 0.485 ;/' views/amux_pins.lef > $(C100_DIR)/cases/pin_moved.lef
+	@if python3 scripts/lef_pins.py views/amux_pins.lef $(C100_DIR)/cases/pin_moved.lef; then \
 	  echo "check-core100-pins-bad: the check passed a moved pin"; exit 1; \
 	else echo "check-core100-pins-bad: the check failed as it must"; fi
 

@@ -20,7 +20,7 @@ LP_THREADS := 4
 # at their largest size. The bundle multiplexer's input buffer registers are held beside the
 # buffer's data at placement (flow/floorplan.tcl).
 LP_VARS = CORE100_RUN=1 BUILD_DIR=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl FUNC_SDC=$(C100_SDC) \
-  SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(LP_THREADS) PIN_SOURCE_LEF=views/amux.lef \
+  SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(LP_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
   FINAL_SOURCE=slew_eco MACRO_CLOCK_GATES=1 EXTRACTION_SETUP=correlated SHARE=1.0 SLEW_ECO_SPLIT=1 \
   BUNDLE_BUFFER_REGION=1
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
@@ -65,7 +65,7 @@ core100-lp-handoff: core100-lp
 
 # DROP-IN ABSTRACT
 check-core100-lp-pins:
-	python3 scripts/lef_pins.py views/amux.lef $(LP_HANDOFF)/amux.lef
+	python3 scripts/lef_pins.py views/amux_pins.lef $(LP_HANDOFF)/amux.lef
 
 # COMMITTED VIEWS
 core100-lp-views: core100-lp-handoff

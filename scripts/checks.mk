@@ -157,7 +157,7 @@ signoff-layouts:
 # STEPS BESIDE EACH SIGN-OFF RUN
 signoff-beside-1.1:
 	@status=0; \
-	for target in checks check-power-sources checks-bad xcheck xcheck-bad xcheck-final xcheck-final-bad; do \
+	for target in check-pins checks check-power-sources checks-bad xcheck xcheck-bad xcheck-final xcheck-final-bad; do \
 	  $(MAKE) -k --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory length-field length-field-unit length-field-mutants || status=1; \

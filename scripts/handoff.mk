@@ -56,6 +56,12 @@ update-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@mkdir -p views
 	cp $^ views/
 
+# PINS
+# The abstract must keep release 1.1's outline and pins (views/amux_pins.lef, the pin source).
+.PHONY: check-pins
+check-pins: $(HANDOFF_DIR)/amux.lef
+	python3 scripts/lef_pins.py views/amux_pins.lef $(HANDOFF_DIR)/amux.lef
+
 # DOCUMENT TABLES
 # Run on the release build after its sign-off, naming the run (make integration-doc DOC_RUN=NAME).
 # The skew schedule check exits 1 when an offset is off plan, and its table is still valid.

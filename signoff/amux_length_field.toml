@@ -24,22 +24,27 @@ reason = "the change takes out no cell: the six multiplexers are kept and rewire
 # Fill taken out to make room for the new gates, as the stage lists it in
 # build/length_field/reports/length_field.change.tcl. The frozen check counts no fill, and a name
 # in except that matches no change fails it (seen in a trial run), so the names stand here.
-#   FILLER_402_11575 FILLER_398_11611 FILLER_397_11641 FILLER_423_11623 FILLER_423_11631
-#   FILLER_400_11638 FILLER_400_11646 FILLER_402_11551 FILLER_404_10876 FILLER_404_10884
-#   FILLER_400_11622 FILLER_400_11630 FILLER_398_11579 FILLER_398_11587 FILLER_401_11545
-#   FILLER_401_11553 FILLER_401_11609 FILLER_401_11617 FILLER_397_11556 FILLER_397_11564
-#   FILLER_402_11611 FILLER_402_11619 FILLER_404_10959 FILLER_402_10870 FILLER_402_10878
-#   FILLER_401_11593 FILLER_401_11601 FILLER_400_11679 FILLER_400_11654 FILLER_400_11662
-#   FILLER_406_11551 FILLER_406_11559 FILLER_401_11529 FILLER_401_11537 FILLER_402_11371
-#   FILLER_402_11379 FILLER_400_10858 FILLER_400_10866 FILLER_400_10874 FILLER_396_11535
-#   FILLER_396_11543 FILLER_400_11507 FILLER_400_11515 FILLER_400_11523 FILLER_399_10861
-#   FILLER_399_10869 FILLER_398_11499 FILLER_398_11507 FILLER_398_11515 FILLER_407_11614
-#   FILLER_407_11622 FILLER_407_11630 FILLER_402_11559 FILLER_402_11567 FILLER_399_11501
-#   FILLER_399_11509 FILLER_401_11571 FILLER_407_11521 FILLER_407_11529 FILLER_407_11537
-#   FILLER_403_11591 FILLER_403_11599 FILLER_408_11671 FILLER_408_11679 FILLER_408_11687
-#   FILLER_408_11695 FILLER_400_11491 FILLER_400_11499 FILLER_404_11507 FILLER_404_11515
-#   FILLER_397_11670 FILLER_397_11678 FILLER_406_11567 FILLER_406_11575 FILLER_410_11611
-#   FILLER_410_11619
+#   FILLER_404_11539 FILLER_404_11635 FILLER_404_11643 FILLER_400_11619 FILLER_400_11627
+#   FILLER_405_11349 FILLER_401_11615 FILLER_401_11623 FILLER_407_11521 FILLER_398_9952
+#   FILLER_398_9960 FILLER_406_11595 FILLER_406_11603 FILLER_405_11581 FILLER_402_11521
+#   FILLER_402_11529 FILLER_403_11597 FILLER_403_11605 FILLER_403_11581 FILLER_404_11589
+#   FILLER_404_11597 FILLER_403_10291 FILLER_398_9968 FILLER_398_9976 FILLER_403_11589
+#   FILLER_401_11589 FILLER_401_11597 FILLER_413_11557 FILLER_413_11565 FILLER_401_11505
+#   FILLER_401_11513 FILLER_400_11535 FILLER_400_11543 FILLER_412_11139 FILLER_412_11147
+#   FILLER_403_10283 FILLER_401_9961 FILLER_401_9969 FILLER_401_9977 FILLER_399_11581
+#   FILLER_399_11589 FILLER_398_11575 FILLER_398_11583 FILLER_398_11499 FILLER_398_11507
+#   FILLER_404_11562 FILLER_404_11570 FILLER_402_10277 FILLER_402_10285 FILLER_412_11563
+#   FILLER_412_11571 FILLER_408_11139 FILLER_408_11147 FILLER_405_11494 FILLER_405_11502
+#   FILLER_397_11531 FILLER_397_11539 FILLER_397_9961 FILLER_397_9969 FILLER_398_11551
+#   FILLER_398_11559 FILLER_398_11567 FILLER_399_11566 FILLER_399_11574 FILLER_407_11618
+#   FILLER_407_11626 FILLER_397_11618 FILLER_397_11626 FILLER_397_11634 FILLER_397_11495
+#   FILLER_397_11503 FILLER_396_11574 FILLER_396_11582 FILLER_396_9903 FILLER_396_9911
+#   FILLER_396_9919 FILLER_404_11470 FILLER_404_11478 FILLER_410_11620 FILLER_410_11628
+#   FILLER_410_11636 FILLER_399_11477 FILLER_399_11485 FILLER_396_11632 FILLER_396_11640
+#   FILLER_400_11467 FILLER_400_11475 FILLER_400_11483 FILLER_397_11641 FILLER_397_11649
+#   FILLER_398_9879 FILLER_398_9887 FILLER_398_9895 FILLER_403_11477 FILLER_403_11485
+#   FILLER_412_11579 FILLER_398_11471 FILLER_398_11479 FILLER_396_11648 FILLER_398_11447
+#   FILLER_398_11455 FILLER_398_11463
 
 # Targets of the change, from the reference netlist's difference (runs/length_field.rst):
 # 19 gates added and 59 nets changed, added or removed, of which twice may stand in the layout.

@@ -1,1 +1,1 @@
-375f3166c8dd2098d5dbef1bbe175ff6966dbee5209305261ff2b7e912832d6e  amux.def
+3da27253c2719750742270d443324be0852bb4ce9555e8e93c5eac43857c3848  amux.def
