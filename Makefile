@@ -171,17 +171,17 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 # SLEW ECO
 # The drivers of nets that OpenSTA reads over three quarters of a slew or load limit on the
 # repaired layout (scripts/slew_violators.tcl) are sized up, in up to three rounds, each listed on
-# a fresh extraction. A grade that needs it sets FINAL_SOURCE=slew_eco, and its final layout is
-# built from this stage.
-FINAL_SOURCE ?= eco
+# a fresh extraction. The final layout is built from this stage.
+FINAL_SOURCE ?= slew_eco
 export FINAL_SOURCE
 
-# Release 2.1 extracts the slew ECO's lists and the final SPEF files as sign-off does, and then
-# sizes only what that reading puts over a limit (runs/extraction.rst). Releases 1.1 to 2.0 keep
-# the router's own extraction and the 0.75 share that covered its spread.
-EXTRACTION_SETUP ?= release
-SHARE ?= 0.75
-SLEW_ECO_SPLIT ?= 0
+# Releases 1.1 and 2.1 extract the slew ECO's lists and the final SPEF files as sign-off does,
+# and then size only what that reading puts over a limit (runs/extraction.rst). Release 1.1's
+# layout of the mended RTL left one net at 0.533 ns of slew at ss in sign-off's reading against
+# 0.5. Release 2.0 keeps the router's own extraction and the 0.75 share that covered its spread.
+EXTRACTION_SETUP ?= correlated
+SHARE ?= 1.0
+SLEW_ECO_SPLIT ?= 1
 export EXTRACTION_SETUP SHARE SLEW_ECO_SPLIT
 SLEW_ECO_DIR = $(BUILD_DIR)/slew_eco
 SLEW_ECO_LIST = LAYOUT_DEF=$(SLEW_ECO_DIR)/layout.def SPEF_SS=$(SLEW_ECO_DIR)/layout_ss.spef \

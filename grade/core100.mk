@@ -23,7 +23,7 @@ C100_PATCHES := $(wildcard grade/core100/rtl.patch)
 C100_THREADS := 4
 C100_VARS = CORE100_RUN=1 BUILD_DIR=$(C100_DIR) RTL_DIR=$(C100_SRC)/rtl FUNC_SDC=$(C100_SDC) \
   SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(C100_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
-  FINAL_SOURCE=slew_eco
+  FINAL_SOURCE=slew_eco EXTRACTION_SETUP=release SHARE=0.75 SLEW_ECO_SPLIT=0
 C100_MAKE = $(MAKE) --no-print-directory $(C100_VARS)
 
 .PHONY: core100-src core100 core100-place core100-route-global core100-handoff core100-views signoff-core100

@@ -1,1 +1,1 @@
-3da27253c2719750742270d443324be0852bb4ce9555e8e93c5eac43857c3848  amux.def
+5806d0a89bd2b46a579a64d59d965b45112eee98a2bcf30b0f198612f4edbb34  amux.def
