@@ -12,6 +12,19 @@ the release build). The tables included now come from the final layout of releas
 release-1.2.1a, and those of the 100 MHz grade from its final layout in run release-2.0a.
 
 
+RTL mends
+=========
+
+Release 1.1 of commit 14307b0 (run mends-c) carries three RTL mends that the chip's software and
+traffic can see: a ring frame for 0xF000 to 0xFFFF is never refused busy, a CU_TIMEOUT write
+leaves running CU timers alone, and the cell egress holds one cell per 26 clk_cell cycles with
+small minicells over many connections ("Diopside-AMUX interface", "Ring", "Reverse path" and
+"Requests that meet"). Its pins, outline, port budgets and clocks are release 1.1's, and
+views/amux.lef and views/amux_*.lib are of that layout. Releases 1.2.1, 2.0 and 2.1 are delivered
+as signed off before the mends, with their views in views/length_field/, views/core100/ and
+views/core100_lp/.
+
+
 Release 1.2 and 1.2.1
 =====================
 
@@ -31,8 +44,9 @@ dout0[16:21] to the multiplexers stay in the layout, driven as before, with no l
 logic of release 1.1 that does nothing now: 225 um2 of cells, 0.092 uW of dynamic power and 0.153 nW of leakage at tt on the sign-off's workload (run release-1.2.1a, ``make length-field-dead-power``). A netlist reader sees their outputs as
 unloaded nets; the sign-off's structure, equivalence, LVS and electrical checks pass with them.
 
-The abstract of release 1.2.1 is the same file, byte for byte, as release 1.1's
-``views/amux.lef``, so the outline, the pins and their order are unchanged. The timing models differ from release 1.1's by at most 2.3 ps in any table value and by 279.0 um2 in the area (run release-1.2.1a). Release
+The abstract of release 1.2.1 is the same file, byte for byte, as release 1.1's abstract of run
+release-1.1d (kept as ``views/amux_pins.lef`` with two comment lines at its head), so the
+outline, the pins and their order are unchanged. The timing models differ from release 1.1's by at most 2.3 ps in any table value and by 279.0 um2 in the area (run release-1.2.1a). Release
 1.2.1's models are committed under ``views/length_field/``. ``make length-field`` builds the
 views of release 1.2.1 in ``build/length_field/handoff``, with the same files as the table below.
 

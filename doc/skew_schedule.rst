@@ -84,9 +84,11 @@ SRAM has a typical view only, so every slack in these tables is an estimate.
 .. include:: skew_schedule_table.rst
 
 Only the offset is held to plan; the achieved latency follows the clk_core register mean, which
-is 3.481 ns in release 1.1 and 3.482 ns in release 1.2.1 against the 3.5 ns target. In releases
-1.1, 1.2 and 1.2.1 every pin is within 0.1 ns of its offset. Pins that miss their offset in a later run are listed among the open items of the
-README.
+is 3.481 ns in release 1.1 and 3.482 ns in release 1.2.1 against the 3.5 ns target. In runs
+release-1.1d, release-1.2a and release-1.2.1a every pin is within 0.1 ns of its offset. Release
+1.1's layout of the mended RTL (run mends-c) has every pin within 0.15 ns (-0.052 to +0.126 ns,
+read on sign-off's extraction) and a clk_core mean of 3.426 ns. Pins that miss their offset in a
+later run are listed among the open items of the README.
 
 
 The 100 MHz grade

@@ -599,3 +599,23 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - SIGNOFF PASS for all four (30, 31, 30, 30 passed) and 31 passed with --release; 134.18 mW; two project checks missed on 2.1's layout
      - release-2.1.rst
+   * - mends-a
+     - 72eec02 (layouts built from 8bd2671 on)
+     - the mended RTL with moved pins: sign-off of releases 1.1 and 1.2.1, 2.0 stopped in DRC
+     - +0.552 (1.1 and 1.2.1), +0.099 (2.0, flow), -0.454 (2.1, flow)
+     - 0 (1.1)
+     - +0.076
+     - none
+     - clean (1.1, 1.2.1)
+     - SIGNOFF PASS amux: 30 passed and amux_length_field: 31 passed; set aside because 97 pins had moved
+     - rtl_mends.rst
+   * - mends-b
+     - 4009561
+     - the mended RTL with release 1.1's pins: sign-off of release 1.1; 1.2.1, 2.0 and 2.1 from the flow's figures
+     - RUNS11_SETUP (1.1), -1.057 (2.0, flow), -0.422 (2.1, flow)
+     - RUNS11_TNS (1.1), -48.8 (2.0), -4.1 (2.1)
+     - RUNS11_HOLD (1.1)
+     - none
+     - RUNS11_DRC
+     - RUNS11_RESULT; 1.2.1's ECO rerouted 204 nets against its goal of 118; 2.0 and 2.1 not closed
+     - rtl_mends.rst

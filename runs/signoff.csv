@@ -1,19 +1,19 @@
 name,figure,value
 amux,bench_egress_cell_cycles,26
 amux,bench_ingress_cell_cycles,26
-amux,cell_area_um2,885468
+amux,cell_area_um2,897042
 amux,core_area_um2,6.78941e+06
 amux,die_area_um2,6.86595e+06
 amux,excepted_endpoints,1172
 amux,exceptions,14
-amux,hold_slack_ns,0.07283
+amux,hold_slack_ns,0.083259
 amux,max_delays_ns,22
 amux,period_ns,12
-amux,power_mw,164.378
-amux,setup_slack_ns,1.36552
-amux,synth_cells,42004
-amux,timed_endpoints,72446
-amux,wire_length_um,5.76161e+06
+amux,power_mw,165.535
+amux,setup_slack_ns,1.26656
+amux,synth_cells,41890
+amux,timed_endpoints,73149
+amux,wire_length_um,5.78419e+06
 amux_core100,bench_egress_cell_cycles,26
 amux_core100,bench_ingress_cell_cycles,26
 amux_core100,cell_area_um2,906645

@@ -65,4 +65,4 @@ picture: $(BUILD_DIR)/place.def $(SRAM_LEF)
 picture-final: $(FINAL_OUT)/amux.def $(SRAM_LEF)
 	LAYOUT_DEF=$(FINAL_OUT)/amux.def SRAM_LEF=$(SRAM_LEF) PICTURE=$(BUILD_DIR)/final_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
-	convert $(BUILD_DIR)/final_full.png -resize 1400x -colors 64 doc/img/routed.png
+	convert $(BUILD_DIR)/final_full.png -resize 1400x -colors 64 doc/img/amux_routed.png

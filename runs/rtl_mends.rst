@@ -1,0 +1,226 @@
+Release runs of the mended RTL
+==============================
+
+Three defects in rtl/ were found at the block's ports on the RTL of releases 1.2.1 and 2.1, so
+every release carried them. We mended them in rtl/ring_node.sv and rtl/cell_packer.sv, wrote a
+second top-level bench for them (tb/rules_tb.sv, doc/verification.rst, "Rules bench"), and built
+the four releases again from the mended RTL. Release 1.1 closed and was signed off; release
+1.2.1's ECO and the two grades' layouts did not close.
+
+Defects and mends
+-----------------
+
+- A ring-local frame (0xF000 to 0xFFFF) behind a core access was refused busy, because the node
+  refused every frame of its own while the window of the previous access was open, and a
+  ring-local access loaded the record that the output stage uses for a core frame. A ring-local
+  access is now performed at its decision and answered at the node's second stage. It is never
+  refused, opens no window and leaves the record alone (three flops).
+- A CU_TIMEOUT write changed the deadline of running CU timers, because the store kept only the
+  start tick and the scan compared the age with the register as it is now. The stamp word now
+  holds the timeout in force at the start beside the tick (16 flops for the scan's copy).
+- The egress fell below one cell per 26 clk_cell cycles with 4-byte minicells over 64
+  connections. The data path stopped at a full cell while the send engine was busy, and the
+  engine read a cell only while the 16-word output queue had room, so the packer ran about one
+  cell ahead of the egress FIFO. A full cell now waits in the store on a four-entry list while
+  packing goes on. Three cells in four end inside a 4-byte minicell, whose rest belongs to the
+  next cell of the same connection, so consecutive cells of a connection keep their first two
+  words in alternate store words (0 and 1, or 14 and 15). The list alone changed nothing at
+  depths 2 to 8 in a trial, because the packer then waited on the straddling minicell as before.
+  A 64-word output queue also cleared the idle cycles in a trial, for about 1,500 flops.
+
+Bench results
+-------------
+
+``tb/rules.sh`` on each RTL, seeds 1 to 8 (make rules-bench and rules-bench-core100):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - run
+     - RTL before, 12 ns
+     - RTL before, 10 ns (release 2.0's copy)
+     - mended RTL, 12 ns and 10 ns
+   * - ring_local
+     - 80 of 88 trials fail on every seed (0x03)
+     - the same
+     - 88 of 88 pass on every seed
+   * - cu_timeout_write
+     - 4 then 40: cell at 39.9 to 40.7 ticks (window 3.00 to 5.78)
+     - 39.7 to 40.3 ticks
+     - 4.14 to 4.50 ticks, and 39.97 to 40.52 for 40 then 4
+   * - egress_rate
+     - 26.025 to 26.213 cycles per cell
+     - 26.002 to 26.139
+     - 26.000, no idle cycle, on every seed
+
+The locked bench's twelve runs, workload seeds 2 and 3, timers seed 2 and workload at 10 ns seeds
+1 and 2 pass on the mended RTL, with egress 26.000. The reverse unit bench flushed cells started
+under CU_TIMEOUT 60000 by writing a short timeout, which the rule now forbids; it runs a tick in
+every cycle until the long timeout has passed instead, and passes at 16, 32 and 48 bundles, seeds
+1 to 3. ``signoff run signoff/amux.toml --only lock,design,bench,coverage,mutants`` on the mended
+RTL passed 5 of 5 (run fn-check).
+
+Mutants of the mended lines
+---------------------------
+
+Sign-off's draw of mutants may miss the few new lines, so 14 single-fault mutants of them were run
+against the rules bench (seeds 1 and 2), the reverse and ring unit benches, and for the
+survivors the locked bench (workload, timers, ring, resets). The patches and logs stayed in the
+build folder; the table is the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - mutant
+     - change
+     - caught by
+   * - write-side bank off
+     - cell words 0 and 1 always in store words 0 and 1
+     - cu_timeout_write, egress_rate, reverse
+   * - send-side bank off
+     - the engine ignores the bank
+     - cu_timeout_write, egress_rate, reverse
+   * - timer_waits dropped
+     - a padded cell may overtake its connection's pending full cell
+     - locked resets seed 1 only; pad_order (added) on seeds 1 to 8
+   * - current_waits dropped
+     - words 2 to 11 do not wait for a pending cell
+     - egress_rate, reverse
+   * - head words wait
+     - words 0 and 1 also wait for the cell before
+     - egress_rate (26.012 and 26.008)
+   * - pending bank inverted
+     - a listed cell is read from the wrong bank
+     - egress_rate, reverse
+   * - always the oldest
+     - the engine never takes the cell the data path waits on
+     - egress_rate, reverse
+   * - list full at three
+     - the list-full test on entry 2
+     - none at the ports; the reverse bench's list check (added), 433 errors
+   * - live timeout
+     - the scan compares with the register as it is now
+     - cu_timeout_write
+   * - stamp timeout zero
+     - the stamp's upper half written as 0
+     - cu_timeout_write, egress_rate, reverse
+   * - local refused busy
+     - refuse_busy = busy again
+     - none; equivalent, since a local frame's status comes from frame_local first
+   * - local status 0x02
+     - B8 of a local frame 0x02
+     - rules, tb_ring
+   * - local data swapped
+     - RING_STATUS bits 1 and 0 swapped
+     - ring_local, tb_ring
+   * - W1C on bit 1
+     - the sticky bit cleared by data bit 1
+     - ring_local, tb_ring
+
+With the two added checks, 13 of 14 are caught and the 14th is equivalent. pad_order also showed
+that an expired CU timer can wait up to 809 core cycles for the send engine while the packer is
+busy, which the interface description now states.
+
+Builds
+------
+
+The three layouts were built again from commit 8bd2671 on (``make signoff-layouts``, four threads
+each), release 1.2.1's ECO on release 1.1's new final layout (``make length-field``), and each was
+signed off alone, with the steps of ``make signoff`` beside it. Four flow changes came out of
+the builds:
+
+- The routed repair's reroute of detoured nets stopped on a dont_touch tap buffer of the reset
+  tree in release 2.1's layout (rst_core_tap_24_net, 2,011 um of wire for a 606 um span). It now
+  clears the flag for the pin swap (commit 6ec8304).
+- Release 2.1's placement drew the bundle multiplexer's input buffer registers east. The grade
+  holds them in the west for global placement (BUNDLE_BUFFER_REGION, commit 72eec02).
+- The first builds (run mends-a) placed 97 of the 142 signal pins up to tens of um from release
+  1.1's abstract: release 1.1 took its pins from the placer's slots, which follow the netlist,
+  and views/amux.lef, the grades' pin source, had been updated from that layout. Every layout now
+  takes its pins from release 1.1's abstract of run release-1.1d (views/amux_pins.lef, commit
+  4009561), and ``make check-pins`` compares with it. Run mends-b is the builds with those pins.
+- Release 1.1's layout with its own pins left one net over the slew limit in sign-off's reading,
+  which the routed repair judges on the router's lighter extraction. Release 1.1 now ends in the
+  slew ECO on sign-off's extraction that release 2.1 uses (commit 14307b0, run mends-c).
+
+The ECO of release 1.2.1 was written for release 1.1's old netlist and stopped on the new one:
+synthesis now drives every control_high register from an a22o with its hold product on A2.
+eco/length_field/rewire.tcl was written again from the new netlists, and the dead-logic check
+takes 1 to 6 dead nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 36 40
+
+   * - run
+     - release
+     - layout (setup at the flow's final timing)
+     - result
+   * - mends-a
+     - 1.1
+     - pins moved; final DEF 375f3166...832d6e
+     - ``SIGNOFF PASS amux: 30 passed``, setup +0.552 ns, every project check passing; set aside
+       for the moved pins
+   * - mends-a
+     - 1.2.1
+     - ECO on it: 23 cells added, 0 moved, 94 nets rerouted
+     - ``SIGNOFF PASS amux_length_field: 31 passed``; set aside with release 1.1's layout
+   * - mends-a
+     - 2.0
+     - pins moved; +0.099 ns
+     - sign-off stopped in DRC once the pins were found moved (slack had passed, 45 of 45)
+   * - mends-a
+     - 2.1
+     - pins moved; -1.586 ns, then -0.454 ns with the input buffer held west
+     - not closed
+   * - mends-b
+     - 1.1
+     - release 1.1's pins; final DEF 3da27253...3848; +1.222 ns
+     - ``SIGNOFF FAIL amux: 29 passed; failed: electrical``: 4 pins over the 0.5 ns slew limit at
+       ss, worst 0.533 ns at rebuffer2164/A
+   * - mends-b
+     - 1.2.1
+     - ECO on it: 26 cells added, 0 moved, 204 nets rerouted (the change's goal is 118)
+     - not signed off: the rerouted nets miss the change's goal. 124 of them are repair
+       buffers' nets beside the new gates, moved by a via or a jog
+   * - mends-c
+     - 1.1
+     - mends-b with the last slew ECO on sign-off's extraction (2 drivers sized, 1 net split);
+       final DEF 5806d0a8...bb34; +1.265 ns
+     - RESULT11
+   * - mends-c
+     - 1.2.1
+     - ECO on it: 26 cells added, 0 moved, 222 nets rerouted
+     - not signed off: the rerouted nets miss the change's goal of 118 (149 of them repair buffers' nets)
+   * - mends-b
+     - 2.0
+     - release 1.1's pins; -1.057 ns (TNS -48.8), on the pool write word (pool_p0_wdata)
+     - not closed
+   * - mends-b
+     - 2.1
+     - release 1.1's pins, input buffer held west; -0.422 ns (TNS -4.1)
+     - not closed
+
+The grades' worst paths in both runs are the bundle multiplexer's pool write word and staged
+byte counts, fed from its close logic at x 4.4 to 4.7 mm and from its buffered data at x 1.5 mm,
+2.8 mm apart at 10 ns. Release 2.0 of run release-2.0a met setup with +1.051 ns. Small moves of the
+pins (run mends-a against mends-b) moved release 2.0 from +0.099 to -1.057 ns and holding the input
+buffer made it worse (-1.530 ns at placement), so we do not take the grades' layouts of the
+mended RTL as closed. Holding the pool write word or the pipeline registers in the band made
+release 2.1 worse too (-1.690 and -1.328 ns at placement). A register stage on the pool write
+path, in the grade's RTL patch, is the fix that these runs point to. It is not made.
+
+Release 2.1
+-----------
+
+The first layout of release 2.1's mended RTL missed setup by 1.586 ns (TNS -26.0) on the bundle
+multiplexer. At placement (-1.812 ns) the worst path ran from closing_bundle at x 4.77 mm through
+a gate at x 1.70 mm back to buffer_len at x 4.49 mm: the placer had drawn buffer_len and
+buffer_bundle east to the close logic, while a gate of their load decision stayed with the
+buffer's data in the west. Release 2.0 of run release-2.0a places those registers at x 1.5 mm.
+Held there for global placement, the layout went to -0.558 ns at placement and -0.454 ns at the
+end (TNS -8.5), then on the pool write word (placed on the north edge) and the staged byte
+counts (on the south edge). The routed repair ended at -0.470 ns with "Unable to repair all
+setup violations". With release 1.1's pins (run mends-b) it ends at -0.422 ns.

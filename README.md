@@ -19,101 +19,87 @@ over P0 and P1 on the north edge.
 The second picture is the routed layout of release 2.0, the 100 MHz grade (run release-2.0a,
 `make core100-picture`), with the same macros and pins.
 
-**Release 2.1, the 100 MHz grade with its power recovered (built from commit 43773e4, run
-release-2.1a), passes the sign-off command but is not closed: two project checks miss on its
-layout.** It is the grade with a clock gate on each of the 18 SRAM clock pins, enabled by the port
-select, and gates on the bundle multiplexer's 128 free-list links and 32 closed-queue descriptors
-(grade/core100_lp/rtl.patch, doc/specification.rst, "SRAM port clock gates"). Its release run is
-`make signoff SIGNOFF_JOBS=10` on a clean clone of 43773e4, which signed off releases 1.1, 1.2.1,
-2.0 and 2.1 one after another: `SIGNOFF PASS amux: 30 passed`, `SIGNOFF PASS amux_length_field: 31
-passed`, `SIGNOFF PASS amux_core100: 30 passed` and `SIGNOFF PASS amux_core100_lp: 30 passed`
-(goals 4 of 4, power_mw 134.18 against 145). Releases 1.1's and 2.0's final DEFs equal those of
-their release runs by checksum. Every project check of releases 1.1, 1.2.1 and 2.0 passed. On
-release 2.1's layout the skew schedule missed one SRAM clock pin (u_pms.g_ram[0] clk0, +0.211 ns
-from its plan against 0.15 ns) and the clock slew check one feed pin (macro_clock_driver_4/A,
-0.458 ns at ss against 0.45 ns), both on sign-off's extraction of the long SRAM feeds, which the
-flow's SRAM clock trim still judges on the router's lighter extraction (runs/release-2.1.rst).
-make exited with an error for these and for the dead chains' power step, which ran before the
-report it reads existed and passed when run after it (fixed in 46e2272).
-The last step, `signoff run signoff/amux_core100_lp.toml --release` on the same build, gave `SIGNOFF PASS amux_core100_lp: 31 passed` (release bars, the record check comparing runs/signoff.csv; not applicable: frozen, levels, faults). make exited 2.
-Power on the workload at tt fell from 186.6 mW (release 2.0) to 134.2 mW: the SRAM clock edges
-from 49.7 to 2.4 mW and the registers from 36.2 to 30.5 mW (runs/power.rst). The power analysis of
-release 2.0 is in runs/power.rst, the extraction study in runs/extraction.rst, and the builds in
-runs/release-2.1.rst.
+## Releases
+
+Three RTL mends are in rtl/ from commits a0d9b08 and e604025 (runs/rtl_mends.rst): a ring-local
+frame (0xF000 to 0xFFFF) is never refused busy and leaves the answer of a core frame ahead of it
+alone, a CU_TIMEOUT write no longer moves the deadline of a running CU timer, and the cell egress
+holds one cell per 26 clk_cell cycles with 4-byte minicells over 64 connections. **Release 1.1
+carries them and is signed off on its new layout (run mends-c, commit 14307b0). Releases 1.2.1,
+2.0 and 2.1 do not carry them in a signed-off layout:** their layouts of the mended RTL are not
+closed, and their signed-off layouts and committed views remain those of their release runs
+before the mends.
+
+| release | what it is | mends | signed-off layout | layout of the mended RTL |
+|---|---|---|---|---|
+| 1.1 | the 83.33 MHz block | carried | run mends-c (commit 14307b0), final DEF 5806d0a8...bb34: `SIGNOFF PASS amux: 30 passed` | the same |
+| 1.2.1 | release 1.1 with the control word's length field, as an ECO on release 1.1's final layout | not carried | run release-1.2.1a (commit eb139d1), views/length_field/ | the ECO on release 1.1's new layout reroutes 222 nets against the change's goal of 118 |
+| 2.0 | the 100 MHz grade | not carried | run release-2.0a (commit 7d4c760), views/core100/ | setup -1.057 ns at the flow's final timing, on the bundle multiplexer's pool write word |
+| 2.1 | the 100 MHz grade with its power recovered | not carried | run release-2.1a (commit 43773e4), views/core100_lp/, with two project checks missed | setup -0.422 ns at the flow's final timing (sign-off's extraction) |
+
+All four layouts take every pin from release 1.1's abstract of run release-1.1d
+(views/amux_pins.lef). `make signoff` on the present commits builds the mended layouts: it signs
+off release 1.1, and it fails on release 2.0's final DEF checksum (release-2.0a's) and on the
+sign-offs of releases 1.2.1, 2.0 and 2.1. Run mends-c is release 1.1's sign-off alone, with the
+steps of `make signoff` beside it, on this checkout's build; the others are judged on the flow's
+figures.
+
+**Release 1.1** is the block at 83.33 MHz. Its layout of the mended RTL has the same floorplan,
+pins and clock structure as before, and now ends in a slew ECO on sign-off's extraction, as
+release 2.1 does.
+
+![Routed layout of release 1.1 with the mends](doc/img/amux_routed.png)
+
+The picture is release 1.1's layout of the mended RTL (run mends-c, `make picture-final`).
+
+**Release 1.2.1** puts the pseudowire length field into control word bits [21:16]
+("Diopside-AMUX interface", "Bundle packets"). It is a functional ECO on release 1.1's final
+layout: the RTL, model and bench changes are patches in eco/length_field/ that make applies to a
+copy, and a stage keeps release 1.1's six multiplexers in front of control_high[5:0], joins the
+two pins of each one's load product to the new gates, places them in fill with no cell moved or
+taken out, and routes only the touched nets (runs/length_field.rst). Its signed-off layout (run
+release-1.2.1a) added 15 gates and 9 buffers to release 1.1's layout of commit 06dad46 and left
+25 buffers and inverters of the old template-store path without a load. On release 1.1's new
+layout the stage adds 14 gates and 12 buffers, moves no cell, leaves 36 buffers and inverters of
+the old path without a load, and reroutes 222 nets, 149 of them repair buffers' nets beside the
+new gates moved by a via or a jog, against the change's goal of 118;
+eco/length_field/rewire.tcl was written again for the new netlist.
+
+**Release 2.0** is a drop-in for the 83.33 MHz block with clk_core at 10.0 ns: the same outline,
+pins, port budgets and neighbors' clocks, and release 1.2.1's function. Its RTL is release
+1.2.1's patched copy with one more patch (grade/core100/rtl.patch): a register stage each way on
+the configuration bus and a register slice between the extractor and the bundle multiplexer. A
+ring access therefore takes two core cycles longer, and a minicell one more on its way to its
+packet (runs/core100.rst).
+
+**Release 2.1** is release 2.0 with a clock gate on each of the 18 SRAM clock pins, enabled by
+the port select, and gates on the bundle multiplexer's 128 free-list links and 32 closed-queue
+descriptors (grade/core100_lp/rtl.patch, doc/specification.rst, "SRAM port clock gates"). Its
+power goal is at most 145 mW on the workload at tt; run release-2.1a reached 134.18 mW
+(runs/release-2.1.rst).
+
+The grades' layouts of the mended RTL miss setup on the bundle multiplexer's pool write word and
+staged byte counts, whose drivers sit 2.8 mm apart at 10 ns. Small moves of the pins took release
+2.0 from +0.099 ns (run mends-a, pins moved) to -1.057 ns (run mends-b), and holding the input
+buffer or the pipeline registers for placement helped release 2.1 only part of the way (-1.586 to
+-0.422 ns) and made release 2.0 worse. A register stage on the pool write path in the grade's
+RTL patch is the fix that these runs point to; it is not made (runs/rtl_mends.rst).
+
+**Release 1.2 (commit aabc007) is not signed off.** It made the length field change by taking the
+31 gates in front of control_high out, and its release run ended `SIGNOFF OPEN amux_length_field`
+on nets_rerouted (126 against 118). Release 1.2.1 replaces it. Release 1.0 (commit 3baa7ec) ended
+`SIGNOFF OPEN` on electrical, and release 1.1 replaced it (runs/release-1.1.rst).
 
 ![Routed layout of release 2.1](doc/img/core100_lp_routed.png)
 
-The third picture is the routed layout of release 2.1 (`make core100-lp-picture` on build lp-b3,
-whose final DEF equals run release-2.1a's).
-
-**Release 2.0, the 100 MHz grade (built from commit 7d4c760, run release-2.0a), is signed off.**
-It is a drop-in for the 83.33 MHz block with clk_core at 10.0 ns: the same outline, pins, port
-budgets and neighbors' clocks, and release 1.2.1's function. Its RTL is release 1.2.1's patched
-copy with one more patch (grade/core100/rtl.patch): a register stage each way on the
-configuration bus and a register slice between the extractor and the bundle multiplexer, where
-the analysis at 10 ns found wire that repair could not close (runs/core100.rst). A ring access
-therefore takes two core cycles longer, and a minicell one more on its way to its packet. The same
-flow builds it in build/amux_core100 with the grade's constraints (constraints/core100/), its pins
-taken exactly from views/amux.lef, and a last slew ECO sized from OpenSTA's reading.
-`make signoff-core100` on a clean clone of commit 7d4c760 gave `SIGNOFF PASS amux_core100: 30
-passed` (not applicable: frozen, levels, faults, record), and every project check on its layout
-passed; make then exited 2 because the bad case of the pin check was called under the grade's
-variables, which commit 0c75a17 fixed, and the bad case then failed as it must on the same build.
-`signoff run signoff/amux_core100.toml --release` on the same build gave `SIGNOFF PASS amux_core100: 31 passed` (release bars, the record check comparing runs/signoff.csv; not applicable: frozen, levels, faults).
-
-**Release 1.2.1 (built from commit eb139d1, run release-1.2.1a) is signed off.** Release 1.2.1 puts the pseudowire length field into control word
-bits [21:16] ("Diopside-AMUX interface", "Bundle packets"), as release 1.2 did, with the ECO
-made again. It is a functional ECO on release 1.1's final layout: the RTL, model and bench
-changes are patches in eco/length_field/ that make applies to a copy, and a stage keeps release
-1.1's six multiplexers in front of control_high[5:0], joins the two pins of each one's load
-product to 15 new gates (13 from the patched RTL's netlist, an a21o and an inverter), adds 9
-buffers, places them in fill with no cell moved or taken out, and routes only the touched nets.
-The 25 buffers and inverters that carried template store dout0[16:21] to the multiplexers stay
-in place without a load (runs/length_field.rst, "Release 1.2.1: the dead chains left in place").
-`make signoff` signs off release 1.1 as before and then the change with
-signoff/amux_length_field.toml.
-Its release run, release-1.2.1a, is `make signoff` on a clean clone of commit eb139d1: release
-1.1 gave `SIGNOFF PASS amux: 30 passed` with every project check passing and its final DEF equal
-to release-1.1d's by checksum (checked by make before the change runs), and the change gave
-`SIGNOFF PASS amux_length_field: 31 passed` with every project check on its layout passing,
-the four-state runs of the patched RTL among them; make exited 0. `signoff run
-signoff/amux_length_field.toml --release` on the same build then gave `SIGNOFF PASS
-amux_length_field: 32 passed` (release bars, the record check comparing runs/signoff.csv). The
-not-applicable checks are levels (one flat level) and faults (none listed). The commits after
-eb139d1 change only the tools table, the dead-chain step's output (it now adds the cells' area),
-the documents, and the views, tables and picture generated from that run's build.
-
-**Release 1.2 (commit aabc007) is not signed off.** It made the same change by taking the 31
-gates in front of control_high out, and its release run (release-1.2a) ended `SIGNOFF OPEN
-amux_length_field` on one goal of the change: nets_rerouted 126 against 118, 25 of them the nets
-of the dead chains. `signoff run --release` on that build gave `SIGNOFF FAIL` on goals.
-
-**Release 1.1 (commit 06dad46) is signed off.** Its release run, release-1.1d, is `make signoff`
-in a clean clone: `SIGNOFF PASS amux: 30 passed` with nothing pending, every project check
-passing, and then `signoff run signoff/amux.toml --release` on the same build:
-`SIGNOFF PASS amux: 31 passed` (release bars, the record check comparing runs/signoff.csv). The
-not-applicable checks are frozen (nothing frozen), levels (one flat level) and faults (none
-listed). runs/release-1.1.rst has the excerpts. Release 1.0 (commit 3baa7ec) was the release
-before it and ended `SIGNOFF OPEN` on electrical.
-
-Release 1.1 changes the causes that release 1.0 left open: every clock gate is cloned by place so
-that no gate spans the strip, trunk spans end at a load limit, the clock stage counts what
-extraction adds to each stage, clk_pkt enters beside its registers, each SRAM read is captured
-beside its dout pin, the resets reach their registers through designed buffer trees, and the scan
-enable trees are repaired on the routed layout (runs/clock_structure_3.rst, runs/sram_reads.rst,
-runs/reset_tree.rst). The three release runs before it failed (runs/release-1.1.rst): release-1.1a
-on eight clock pins at 165 ps at typical under one gate, release-1.1b on 36 DRC markers where
-router contacts met a contact that the kit's cell LEF leaves out, and release-1.1c on a reset
-leaf that legalization had put 446 um from its registers, a clock gate 93 um from its group and a
-clock trunk net that the repair stage rerouted on met1 and met2. Release 1.1 sets such cells back
-at their places and holds trunk and tap nets to met3 and met4.
+The third picture is release 2.1's signed-off layout of run release-2.1a.
 
 ## Targets and results
 
-Figures come from run release-1.1d (build of commit 06dad46, the sign-off command and the
-project's checks on the final layout), except where the run column names another run. "Run"
-names the record in `runs/`. Timing is at every corner of both modes with extracted parasitics,
-5% OCV and the locked uncertainty; latencies are at ss_100C_1v60.
+Figures of release 1.1 come from run mends-c (the build of commit 14307b0, the sign-off command
+and the project's checks on the final layout), except where the run column names another run.
+"Run" names the record in `runs/`. Timing is at every corner of both modes with extracted
+parasitics, 5% OCV and the locked uncertainty; latencies are at ss_100C_1v60.
 
 Rows whose state reads "estimate" rest on the SRAM macro's timing view, which is typical only
 (TT, 1.8 V, 25 C). The flow and sign-off read it at every corner with the constraints' derate of
@@ -121,29 +107,34 @@ Rows whose state reads "estimate" rest on the SRAM macro's timing view, which is
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| bench, 12 runs on the RTL | all pass | 18 of 18 sign-off items, and 24 of 24 on the synthesized and final netlists; 240 of 240 in a 20-seed sweep | release-1.1d, sweep2 | met |
-| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 | release-1.1d | met |
-| line and branch coverage | 90% | 98.9% and 97.9% | release-1.1d | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | release-1.1d | met |
-| cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 42,004 at BUNDLES 16 | release-1.1d | planned size corrected |
-| setup, every mode and corner | slack not negative | +1.366 ns | release-1.1d | met, estimate |
-| hold, every mode and corner | slack not negative | +0.073 ns | release-1.1d | met, estimate |
-| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | release-1.1d | met |
-| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.481 (clk_core), 3.080 (clk_cell), 3.055 (clk_pkt), 3.041 (clk_ring) | release-1.1d | met |
-| skew within a domain, every corner | 0.6 ns | 0.534 ns clk_core at ss; 0.358 ns or less elsewhere | release-1.1d | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.064 to +0.097) | release-1.1d | met, estimate |
-| SRAM reads | at most 2 cells and 100 um from dout pin to register | 18 ports, 12 read: every read 1 cell and about 20 um, worst slack +4.445 ns | release-1.1d | met, estimate |
-| clock structure checks of the sign-off | pass | 28 of 28; worst register clock pin 141.9 ps at tt (150 allowed) | release-1.1d | met |
-| hold buffers | under 8% of standard-cell area | 0.09% | release-1.1d | met |
-| static IR drop | 3% per rail | 1.13% (20.4 mV, VSS) | release-1.1d | met |
-| DRC (kit deck) and LVS | clean | clean | release-1.1d | met |
-| antenna | clean | clean | release-1.1d | met |
-| routing | no open, short or rule violation | clean, 5.76 m of wire | release-1.1d | met |
-| hand-off views | committed views equal the rebuilt ones | 3 of 3 | release-1.1d | met |
-| crossings, equivalence, structure, gate-level runs | pass | pass (equivalence with the cloned gates) | release-1.1d | met |
-| scan shift through every chain, four-state reset runs on the RTL and the final netlist | pass | pass (10 chains; seeds 1 to 3 on the RTL and on the final netlist) | release-1.1d | met |
-| power (workload at tt) | reported | 164.4 mW | release-1.1d | noted |
-| utilization | 45% at the start | 51.8% of the core, macros included | release-1.1d | noted |
+| bench, 12 runs on the RTL | all pass | 18 of 18 sign-off items, and 24 of 24 on the synthesized and final netlists | mends-c | met |
+| rules bench (ring-local frames, CU_TIMEOUT writes, egress rate, padded cell order) | all pass | 32 of 32 on rtl/ (four runs, seeds 1 to 8), and on the copies of releases 2.0 and 2.1 at 10 ns in CI | mends-c | met |
+| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 on the bench's workload; egress 26.000 with 4-byte minicells over 64 connections (rules bench, seeds 1 to 8) | mends-c | met |
+| line and branch coverage | 90% | 98.8% and 97.9% | mends-c | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); of 14 hand mutants of the mended lines 13 caught and 1 equivalent (runs/rtl_mends.rst) | mends-c | met |
+| cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 41,890 at BUNDLES 16 | mends-c | planned size corrected |
+| setup, every mode and corner | slack not negative | +1.267 ns (release-1.1d: +1.366 ns) | mends-c | met, estimate |
+| hold, every mode and corner | slack not negative | +0.083 ns | mends-c | met, estimate |
+| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | mends-c | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.426 (clk_core), 3.015 (clk_cell), 3.066 (clk_pkt), 3.010 (clk_ring) | mends-c | met |
+| skew within a domain, every corner | 0.6 ns | 0.495 ns clk_core at ss; 0.484 ns or less elsewhere | mends-c | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.15 ns (-0.052 to +0.126) | mends-c | met, estimate |
+| SRAM reads | at most 2 cells and 100 um from dout pin to register | every read 1 cell and about 20 um, worst slack +4.309 ns | mends-c | met, estimate |
+| clock structure checks of the sign-off | pass | 28 of 28; worst register clock pin 140.2 ps at tt (150 allowed) | mends-c | met |
+| hold buffers | under 8% of standard-cell area | 0.27% | mends-c | met |
+| static IR drop | 3% per rail | 1.13% (20.4 mV, VSS) | mends-c | met |
+| DRC (kit deck) and LVS | clean | clean | mends-c | met |
+| antenna | clean | clean | mends-c | met |
+| routing | no open, short or rule violation | clean, 5.78 m of wire | mends-c | met |
+| drop-in abstract | release 1.1's outline and pins (views/amux_pins.lef) | 142 signal pins and the outline equal (`make check-pins`) | mends-c | met |
+| hand-off views | committed views equal the rebuilt ones | 3 of 3 | mends-c | met |
+| crossings, equivalence, structure, gate-level runs | pass | pass (equivalence with the cloned gates) | mends-c | met |
+| scan shift through every chain, four-state reset runs on the RTL and the final netlist | pass | pass (10 chains; seeds 1 to 3 on the RTL and on the final netlist) | mends-c | met |
+| power (workload at tt) | reported | 165.5 mW, of it 35.9 mW clock network and 95.6 mW SRAMs | mends-c | noted |
+| utilization | 45% at the start | 52.0% of the core, macros included | mends-c | noted |
+
+The tables of releases 1.2.1, 2.0 and 2.1 below are those of their last sign-offs, of the RTL
+before the mends.
 
 The change of release 1.2.1 has its own sign-off (signoff/amux_length_field.toml) on the ECO's
 final layout, with the same limits. Figures come from run release-1.2.1a (`make signoff` on a
@@ -157,7 +148,7 @@ this table gives what moved and the change's own targets.
 | cells_added (the change's goal) | at most 38, twice the 19 gates of the reference netlist's difference | 24 | met |
 | nets_rerouted (the change's goal) | at most 118, twice the reference difference's 59 nets | 69 (release 1.2: 126) | met |
 | frozen ports, pins, pin order, outline, clock tree, placement | unchanged, no cell excepted | 6 of 6 items | met |
-| LEF abstract | pins and outline unchanged | the same file as release 1.1's views/amux.lef | met |
+| LEF abstract | pins and outline unchanged | the same file as release 1.1's abstract of run release-1.1d (views/amux_pins.lef) | met |
 | equivalence with the patched RTL's netlist, rtl check with the patched RTL | pass | pass (6 of 6 and 6 of 6) | met |
 | bench, 12 runs on the patched copy | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | met |
 | mutants | as release 1.1 | 90% of 30, 95% of 20 in control, and 4 of 4 in the new logic (`make length-field-mutants`) | met |
@@ -241,105 +232,96 @@ Closed:
   models (`make model`, run outside CI) and doc/models.rst.
 - The whole RTL at full size, frozen with the outline (doc/specification.rst, "RTL freeze": die
   5,856.72 x 1,172.32 um, core 5,845.68 x 1,161.44 um), and the self-checking testbench with its
-  reference model. All twelve runs pass on the RTL and on both netlists, and `make seed-sweep`
-  passed 240 of 240 runs (runs/rtl_bench.rst, runs/seed_sweep.rst).
+  reference model. All twelve runs pass on the mended RTL and on both netlists (run mends-c).
+- The three RTL mends (runs/rtl_mends.rst): ring-local frames answered by the node and never
+  refused busy, CU timers that keep the timeout in force at their start, and full cells that wait
+  in the store so that the egress keeps one cell per 26 clk_cell cycles. The rules bench
+  (tb/rules_tb.sv) fails on the RTL before them and passes after, on rtl/ and on the grades'
+  copies, in CI; the mutants of the mended lines are caught or equivalent.
 - The flow from synthesis to GDS: scan insertion and stitching, placement with the reset trees
   and the SRAM read capture cells beside their pins, the designed clock structure with cloned
   gates and spans ended by load, buffers at the SRAM inputs, global and detailed routing, repair
   on extracted wires with a second clock trim, fill, and the final DEF, netlists, LEF abstract,
   per-corner SPEF and Liberty views, and the GDS streamed by KLayout.
-- `SIGNOFF PASS` of release 1.1 (run release-1.1d), with and without `--release`.
-- Insertion delay and skew of every domain at every corner (`make check-clock-tree`), and the
-  sign-off's clock checks, in release-1.1d.
-- The SRAM reads: every read is pin, enable mux and register, about 20 um, with 4.4 ns or more
-  of setup slack (runs/sram_reads.rst, `make check-sram-reads`).
-- The reset distribution as designed buffer trees, with recovery slack no longer set by repair
-  (runs/reset_tree.rst).
-- Mutants answered with better tests. Survivors 11, 17 and 25 are equivalent by reasoning
-  (runs/mutants.rst).
-- Equivalence of the placed netlist with the equivalence checker (runs/equivalence.rst, `make equiv-bad`), and
-  the sign-off's equivalence of the final netlist with the cloned gates.
-- Hand-off: `make handoff`, the committed views equal to the rebuilt ones.
+- `SIGNOFF PASS` of release 1.1 on its layout of the mended RTL with release 1.1's pins, with
+  every project check passing (run mends-c), and its hand-off views committed in views/.
+- The sign-offs of releases 1.2.1 (run release-1.2.1a), 2.0 (run release-2.0a) and 2.1 (run
+  release-2.1a) on the RTL before the mends, with their views in views/length_field/,
+  views/core100/ and views/core100_lp/.
 - Release 1.2.1's change (runs/length_field.rst): the patches, the review (doc/design_review.rst,
-  "Control word length field review"), the ECO stage on release 1.1's final layout with no cell
-  moved or taken out and the dead chains left in place, and its sign-off (`SIGNOFF PASS amux_length_field: 31 passed`, and 32 passed with `--release`, in run release-1.2.1a). The
-  hand-off views of release 1.2.1 come from its layout (`make length-field`). Its LEF abstract is
-  release 1.1's byte for byte, and its timing models are committed in views/length_field/.
-- Release 2.0, the 100 MHz grade (runs/core100.rst): the analysis of release 1.2.1's layout and
-  of the unchanged RTL at 10 ns before any RTL change, the grade's RTL patch where wire could not
-  be closed by repair, its constraints with every figure that follows the core period derived
-  from it and a 0.45 ns limit on every clock net, its layout with release 1.1's pins, and its
-  sign-off (`SIGNOFF PASS amux_core100: 30 passed` in run release-2.0a). The review findings 11
-  to 15 each have a row in doc/design_review.rst. The views are in views/core100/, and the
-  integration notes give what differs between the grades and the timer settings.
-- The power recovery of release 2.1: the power analysis of release 2.0 by group, port duty and
-  bank before any RTL change (runs/power.rst), the extraction study and its setting
-  (runs/extraction.rst), the SRAM port gates and two bank gates, the gated wrapper's unit bench
-  in CI, and power_mw 134.18 against the goal of 145 at sign-off (run release-2.1a). Findings 16
-  and 17 each have a row in doc/design_review.rst.
-- `make signoff` as a whole on a clean checkout: releases 1.1, 1.2.1 and 2.0 signed off again with
-  every project check passing (run release-2.1a), and their final DEFs equal to their release
-  runs' where make checks them (1.1 and 2.0).
+  "Control word length field review"), and the ECO stage on release 1.1's final layout with no
+  cell moved or taken out.
+- Release 2.0, the 100 MHz grade (runs/core100.rst): the analysis at 10 ns, the grade's RTL patch,
+  its constraints with every figure that follows the core period derived from it and a 0.45 ns
+  limit on every clock net, and its layout with release 1.1's pins. The review findings 11 to 15
+  each have a row in doc/design_review.rst.
+- The power recovery of release 2.1 on the RTL before the mends: the power analysis by group,
+  port duty and bank (runs/power.rst), the extraction study and its setting (runs/extraction.rst),
+  the SRAM port gates and two bank gates, the gated wrapper's unit bench in CI, and power_mw
+  134.18 against the goal of 145 at sign-off (run release-2.1a). Findings 16 and 17 each have a
+  row in doc/design_review.rst.
+- The SRAM reads: every read is pin, enable mux and register, about 20 um, with 4.4 ns or more
+  of setup slack at 12 ns (runs/sram_reads.rst, `make check-sram-reads`).
+- The reset distribution as designed buffer trees (runs/reset_tree.rst), equivalence of the placed
+  netlist (runs/equivalence.rst, `make equiv-bad`), and mutants answered with better tests
+  (runs/mutants.rst; survivors 11, 17 and 25 are equivalent by reasoning).
 - The landing test: `bash .ci/run` on a clean clone with an empty HOME (see below for the commit
   it last passed on).
 
 Open:
-- Release 2.1 misses two project checks on its layout, both on the SRAM clock feeds read with
-  sign-off's extraction: u_pms.g_ram[0] clk0 at +0.211 ns from its plan (0.15 ns allowed) and the
-  feed pin macro_clock_driver_4/A at 0.458 ns of slew at ss (0.45 ns allowed). The SRAM clock trim
-  of the routed repair and the feed drivers must be judged on sign-off's extraction under
-  `EXTRACTION_SETUP=correlated`; that change, a new build and a new release run are not done.
+- Releases 1.2.1, 2.0 and 2.1 do not carry the mends in a signed-off layout. Their layouts of the
+  mended RTL are not closed: release 1.2.1's ECO reroutes 222 nets against its goal of 118, and
+  the grades miss setup by 1.057 ns (2.0) and 0.422 ns (2.1) on the bundle multiplexer's pool
+  write word and staged byte counts (runs/rtl_mends.rst). A register stage on that path in the
+  grade's RTL patch, new layouts and sign-offs are not done. `make signoff` fails on them.
+- The last signed-off release 2.1 (run release-2.1a) missed two project checks on its SRAM clock
+  feeds: u_pms.g_ram[0] clk0 at +0.211 ns from its plan (0.15 ns allowed) and
+  macro_clock_driver_4/A at 0.458 ns of slew at ss (0.45 ns allowed), because the SRAM clock trim
+  and the feed drivers are judged on the router's lighter extraction.
+- No whole `make signoff` on a clean clone and no `--release` run were made for the mended RTL:
+  run mends-c is release 1.1's sign-off alone on the build of this checkout, with the steps of
+  `make signoff` beside it.
+- An expired CU timer can wait for the send engine while the packer is busy (up to 809 core cycles
+  in the pad_order run). No bench checks the timer window under load.
+- The seed sweep (`make seed-sweep`, 240 of 240 runs in sweep2) was not run again on the mended
+  RTL.
 - The register bank gates of runs/power.rst other than the free-list links and the closed-queue
   descriptors (the free-page map, the bundle fields and the builder's sequence numbers, about
-  8 mW more) are not in release 2.1: with them the layout missed setup (builds lp-b1 and lp-b2,
-  runs/release-2.1.rst, grade/core100_lp/bank_gates.patch).
-- The CU timer scan still reads the partial-cell store on every free cycle (0.93 mW of edge power
-  at most); the choice is stated in runs/power.rst.
-- `make signoff` exited with an error in run release-2.1a: release 2.1's two misses, and the dead
-  chains' power step of release 1.2.1, which ran beside the run whose report it reads (it passed
-  when run after it; the order is fixed in 46e2272 and was not run again in a whole `make signoff`).
-- The grade's register clock pins reach 139.6 ps at tt (release 2.1: 140.1 ps) against the
-  sign-off's 150 ps, so the trees have about 10 ps of margin there, close to release 1.1's 8 ps. The gate clones and
-  leaves were built to release 1.1's plan and were not made smaller for the grade.
-- The flow's extraction gave some nets of the grade about 25% less capacitance than the
-  sign-off's (0.05 against 0.065 pF on a 370 um net at the east edge). The cause is the router's
-  extractor, which reads a wire beside or over a wire of another layer too light
-  (runs/extraction.rst). Release 2.0 keeps its slew ECO at three quarters of a limit; release 2.1
-  extracts as sign-off does and sizes only drivers over a limit. The repair stages of both still
-  work on the router's extraction.
-- Release 2.0 draws 186.6 mW on the workload at tt, 13.5% more than release 1.1: 6.5 mW more in
-  the clock network, 7.4 mW in the registers and 8.3 mW in the SRAMs, which switch 1.2 times as
-  often, while the combinational power stays at 5.1 mW. Release 2.1 draws 134.2 mW.
+  8 mW more) are not in release 2.1: with them the layout missed setup (runs/release-2.1.rst,
+  grade/core100_lp/bank_gates.patch). The CU timer scan still reads the partial-cell store on
+  every free cycle (0.93 mW of edge power at most; runs/power.rst).
+- Register clock pins reach 140.2 ps at tt in release 1.1 (139.6 ps in release 2.0, 140.1 ps
+  in release 2.1) against the sign-off's 150 ps. The gate clones and leaves were built to release 1.1's plan and not made
+  smaller.
+- The repair stages of releases 1.1 and 2.0 work on the router's extraction, which reads some
+  wires about 25% lighter than sign-off (runs/extraction.rst).
 - The grade's RTL keeps release 1.1's reset value of TICK_DIV (83), which gives a 0.84 us tick at
   100 MHz. The chip's software must write the grade's settings from the integration notes.
 - Release 1.2 (aabc007) stays `SIGNOFF OPEN` on nets_rerouted (126 against 118); release 1.2.1
-  replaces it.
-- Release 1.2.1 leaves 25 buffers and inverters of the old template-store path in the layout
-  without a load, driven as before from template store dout0[16:21] (0.092 uW dynamic and 0.153 nW leakage at tt).
-- Sign-off's draw of mutants put none into the change's new lines, in neither run release-1.2a
-  nor run release-1.2.1a. The four mutants of `make length-field-mutants` cover them on the RTL
-  with one run of the bench.
+  replaces it. Release 1.2.1 leaves 25 buffers and inverters of the old template-store path
+  without a load (0.092 uW dynamic and 0.153 nW leakage at tt).
+- Sign-off's draw of mutants may miss the new lines of a change. The four mutants of
+  `make length-field-mutants` cover release 1.2.1's on the RTL, and the hand mutants of
+  runs/rtl_mends.rst the mended lines (run by hand, not in CI).
 - The clock budget review of the cloned structure (doc/design_review.rst, "Clock budget review")
-  left four findings open: trunk nets up to 0.43 ns of slew where their routes detour (under the
-  0.5 ns limit, over the plan's 0.40 ns), no clock-path slew limit for the project's clock slew
-  check to judge (release 2.0 sets 0.45 ns for the grade), feed wires outside the span rule,
-  and clk_core's mean following its latest branch with no root cell in reserve.
+  left four findings open: trunk nets up to 0.43 ns of slew where their routes detour, no
+  clock-path slew limit for the project's clock slew check to judge at 83.33 MHz, feed wires
+  outside the span rule, and clk_core's mean following its latest branch with no root cell in
+  reserve.
 - Every floorplan change moved the worst setup path between attempts (runs/clock_structure_3.rst).
-  The configuration bus is held in the center band for that reason.
+  The configuration bus, and in release 2.1 the bundle multiplexer's input buffer, are held in
+  place for that reason.
 - The repair stages warn of crosstalk on up to 13 reset trunk and port nets, which no limit asks
-  for and which the trees' dont_touch keeps from being buffered.
-- Reset and clock nets are dont_touch, so a routing detour on them is never repaired. Release 1.1
-  holds their trunk and tap nets to met3 and met4; the worst trunk net came to 0.448 ns of slew
-  at ss on the flow's extraction (0.5 allowed), clk_core_trunk_net_31 over 1,167 um for a
-  900 um span. The reset spans end by length alone, with no load rule.
-- The project's own clock-pin slew reading at typical (0.150 ns on release 1.1) is about 8% above
-  the sign-off's (141.9 ps); the margin to 150 ps is 8 ps.
+  for and which the trees' dont_touch keeps from being buffered. A routing detour of a reset or
+  clock tree net is routed again by the routed repair; other than that such nets are not repaired.
 - Mutant 102 survives; the equivalence checker takes an RTL X as either value and does not pair
   registers one to one (runs/equivalence.rst).
 - The top-level bench runs at BUNDLES 16 only; the unit benches run at 16, 32 and 48.
 - The stricter reading of SRAM input wires (`make check-sram-antenna`) is outside `make checks`.
+- The RING_STATUS row of the register table gives reset 0 while bit 0 reads 1 after rst_ring_n
+  (the sentence under the table says so); the table was left as it is.
 
-The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all 11 steps, among them the design and bench of release 2.1's copy at 10 ns and the gated SRAM unit bench with its bad case, at commit 816735d in 669 s. The later commits move one step of `make signoff`, add a table option to scripts/power_groups.py, and change documents and generated tables; none of them is in the landing test.
+The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all 15 steps, among them the rules bench on rtl/ and on the copies of releases 2.0 and 2.1 and the reverse unit bench, at commit 6588ed7 in 934 s. The later commits change documents, the committed picture and the runs records only.
 
 ## Using the repository
 
@@ -349,7 +331,7 @@ sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in too
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the design, bench and coverage of release 1.2.1's patched copy, the design and bench of the 100 MHz grade's copy at 10 ns, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
+| `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the design, bench and coverage of release 1.2.1's patched copy, the design and bench of the grades' copies at 10 ns, the rules bench on rtl/ and on both grades' copies, the reverse and gated SRAM unit benches, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages to the final DEF and GDS in `build/amux/final`, each redone only when its inputs' content changes |
 | `make signoff` | the layouts of releases 1.1, 2.0 and 2.1 side by side, the checks of 1.1's and 2.0's final DEFs against their release runs, then the sign-offs of releases 1.1, 1.2.1, 2.0 and 2.1 one at a time (each `--record`), each with the project's checks on its layout beside it, and release 2.1's `--release` run |
 | `make checks`, `make xcheck`, `make xcheck-final` | the project's own checks of the targets that the sign-off command does not measure: insertion and skew, the skew schedule, hold buffers, clock slew, utilization, the SRAM reads, the scan shift through every chain, and the four-state reset simulation on the RTL and on the final netlist |
@@ -357,6 +339,7 @@ sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in too
 | `make core100-analysis-routed`, `make core100-analysis-stage C100_STAGE=place` | the grade's analysis: the failing endpoints at 10 ns of release 1.2.1's layout, or of a stage of the grade's build, grouped by cause |
 | `make core100-views`, `make core100-docs DOC_RUN=NAME`, `make core100-picture`, `make check-core100-pins` | the grade's committed views in views/core100/, its skew schedule and integration tables, its routed picture, and the comparison of its abstract with views/amux.lef |
 | `make core100-lp`, `make signoff-core100-lp`, `make core100-lp-views`, `make core100-lp-docs`, `make core100-lp-picture` | release 2.1: its patched copy, its layout in `build/amux_core100_lp` and hand-off, its sign-off (`signoff/amux_core100_lp.toml --record`) with the project's checks, its committed views in views/core100_lp/, its tables and its picture |
+| `make rules-bench`, `make rules-bench-core100`, `make rules-bench-core100-lp` | the rules bench's four runs (tb/rules_tb.sv) over seeds 1 to 8 on rtl/ and on the patched copies of releases 2.0 and 2.1 |
 | `make sram-gate-unit`, `make sram-gate-unit-bad` | the gated SRAM wrapper's unit bench, seeds 1 to 3, and its run on a wrapper with a late enable, which must fail |
 | `make model` | the Murphi models (needs Debian's rumur) |
 | `make length-field`, `make length-field-views` | release 1.2.1: the patched copy, its reference netlist, the ECO stages on release 1.1's final layout and the hand-off files in `build/length_field/handoff`, and the committed timing models in views/length_field/ |
@@ -365,6 +348,6 @@ sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in too
 | `make integration-doc DOC_RUN=NAME`, `make skew-schedule-doc DOC_RUN=NAME` | the generated tables of doc/integration.rst and doc/skew_schedule.rst, from a run's build and sign-off report |
 | `make check-clock-tree CHECK_STAGE=cts` (or `route_global`), `make check-sram-reads CHECK_STAGE=route` (or `eco`) | insertion and skew, or the SRAM reads, of an earlier stage |
 | `make seed-sweep SEEDS=20`, `make equiv-bad`, `make check-sram-antenna` | the bench's seed sweep, the equivalence check on a broken netlist, and the stricter reading of SRAM input wires, all outside CI |
-| `make picture`, `make picture-final` | the pictures of the placed and the routed layout |
+| `make picture`, `make picture-final` | the pictures of release 1.1's placed and routed layout |
 
 `build/` should be a link to a folder outside the checkout (for example under /var/cache).
