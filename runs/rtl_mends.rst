@@ -189,7 +189,8 @@ takes 1 to 6 dead nets.
      - 1.1
      - mends-b with the last slew ECO on sign-off's extraction (2 drivers sized, 1 net split);
        final DEF 5806d0a8...bb34; +1.265 ns
-     - RESULT11
+     - ``SIGNOFF PASS amux: 30 passed``, setup +1.267 ns, hold +0.083 ns, 165.5 mW, every
+       project check passing
    * - mends-c
      - 1.2.1
      - ECO on it: 26 cells added, 0 moved, 222 nets rerouted

@@ -612,10 +612,20 @@ and DRC are "none" where the run stopped before the stage that measures them.
    * - mends-b
      - 4009561
      - the mended RTL with release 1.1's pins: sign-off of release 1.1; 1.2.1, 2.0 and 2.1 from the flow's figures
-     - RUNS11_SETUP (1.1), -1.057 (2.0, flow), -0.422 (2.1, flow)
-     - RUNS11_TNS (1.1), -48.8 (2.0), -4.1 (2.1)
-     - RUNS11_HOLD (1.1)
+     - +1.267 (1.1), -1.057 (2.0, flow), -0.422 (2.1, flow)
+     - 0 (1.1), -48.8 (2.0), -4.1 (2.1)
+     - +0.083 (1.1)
      - none
-     - RUNS11_DRC
-     - RUNS11_RESULT; 1.2.1's ECO rerouted 204 nets against its goal of 118; 2.0 and 2.1 not closed
+     - clean (1.1)
+     - SIGNOFF FAIL amux: 29 passed, failed electrical (4 pins at 0.533 ns slew against 0.5); 1.2.1's ECO rerouted 204 nets against its goal of 118; 2.0 and 2.1 not closed
+     - rtl_mends.rst
+   * - mends-c
+     - 14307b0
+     - release 1.1 with the last slew ECO on sign-off's extraction, signed off with --record; release 1.2.1's ECO on it
+     - +1.267
+     - 0
+     - +0.083
+     - none
+     - clean
+     - SIGNOFF PASS amux: 30 passed, every project check passing, 165.5 mW; 1.2.1's ECO rerouted 222 nets against 118
      - rtl_mends.rst
