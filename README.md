@@ -260,7 +260,7 @@ Closed:
   the SRAM port gates and two bank gates, the gated wrapper's unit bench in CI, and power_mw
   134.18 against the goal of 145 at sign-off (run release-2.1a). Findings 16 and 17 each have a
   row in doc/design_review.rst.
-- The SRAM reads: every read is pin, enable mux and register, about 20 um, with 4.4 ns or more
+- The SRAM reads: every read is pin, enable mux and register, about 20 um, with 4.3 ns or more
   of setup slack at 12 ns (runs/sram_reads.rst, `make check-sram-reads`).
 - The reset distribution as designed buffer trees (runs/reset_tree.rst), equivalence of the placed
   netlist (runs/equivalence.rst, `make equiv-bad`), and mutants answered with better tests
@@ -291,10 +291,11 @@ Open:
   grade/core100_lp/bank_gates.patch). The CU timer scan still reads the partial-cell store on
   every free cycle (0.93 mW of edge power at most; runs/power.rst).
 - Register clock pins reach 140.2 ps at tt in release 1.1 (139.6 ps in release 2.0, 140.1 ps
-  in release 2.1) against the sign-off's 150 ps. The gate clones and leaves were built to release 1.1's plan and not made
-  smaller.
-- The repair stages of releases 1.1 and 2.0 work on the router's extraction, which reads some
-  wires about 25% lighter than sign-off (runs/extraction.rst).
+  in release 2.1) against the sign-off's 150 ps. The gate clones and leaves were built to release
+  1.1's plan and not made smaller.
+- The repair stages of every release work on the router's extraction, which reads some wires
+  about 25% lighter than sign-off (runs/extraction.rst). Releases 1.1 and 2.1 end in a slew ECO
+  on sign-off's extraction; release 2.0 keeps its slew ECO at three quarters of a limit.
 - The grade's RTL keeps release 1.1's reset value of TICK_DIV (83), which gives a 0.84 us tick at
   100 MHz. The chip's software must write the grade's settings from the integration notes.
 - Release 1.2 (aabc007) stays `SIGNOFF OPEN` on nets_rerouted (126 against 118); release 1.2.1
