@@ -322,7 +322,7 @@ Open:
 - The RING_STATUS row of the register table gives reset 0 while bit 0 reads 1 after rst_ring_n
   (the sentence under the table says so); the table was left as it is.
 
-The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all 15 steps, among them the rules bench on rtl/ and on the copies of releases 2.0 and 2.1 and the reverse unit bench, at commit b5b711c in 885 s. The commit after it changes only the README.
+The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all 15 steps, among them the rules bench on rtl/ and on the copies of releases 2.0 and 2.1 and the reverse unit bench, at commit b5b711c in 885 s. The commits after it change only the README.
 
 ## Using the repository
 
