@@ -13,7 +13,7 @@ DIE_OUTLINE ?= 5856.72 1172.32
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF
+export BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK
 
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -148,7 +148,7 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
 route: $(BUILD_DIR)/route.odb
 
 $(STAMP_DIR)/route_global.sum: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/route.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/route.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS)$(if $(LONG_NET_SLACK), LONG_NET_SLACK=$(LONG_NET_SLACK))$(if $(LONG_NET_REROUTE), LONG_NET_REROUTE=$(LONG_NET_REROUTE)))
 
 $(BUILD_DIR)/route_global.odb: $(STAMP_DIR)/route_global.sum
 	$(call timed,$(LAYOUT_STEP) flow/route.tcl,route_global)
@@ -163,7 +163,7 @@ $(BUILD_DIR)/route.odb: $(STAMP_DIR)/route.sum
 eco: $(BUILD_DIR)/eco.odb
 
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS))
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS)$(if $(ECO_LONG_NET_SLACK), ECO_LONG_NET_SLACK=$(ECO_LONG_NET_SLACK)))
 
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	$(call timed,$(LAYOUT_STEP) flow/eco.tcl,eco)

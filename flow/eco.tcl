@@ -273,6 +273,53 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LONG NETS OF LATE PATHS
+# In release 2.1's layout of the mended RTL the routed repair stopped at -0.437 ns (run mends-b)
+# on the bundle multiplexer's pool write word and staged byte counts, whose repeated wires cross
+# 2.6 mm of the strip with hops of up to 600 um, partly on met1 and met2. With ECO_LONG_NET_SLACK set, each net of 300 um or more (the half perimeter of
+# its pins) on a path whose slack on the extracted wires is under that many ns keeps to met3 and
+# met4 and is routed again, as the last detours are below, before the repair.
+if {[info exists ::env(ECO_LONG_NET_SLACK)] && $::env(ECO_LONG_NET_SLACK) ne ""} {
+  extract_parasitics -ext_model_file $rules_max -for_timing
+  set long_nets {}
+  set seen_nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_LONG_NET_SLACK)] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [dict exists $seen_nets [get_full_name $net]]} continue
+      dict set seen_nets [get_full_name $net] 1
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net isSpecial] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} continue
+      set box [$db_net getTermBBox]
+      if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] >= 300 * $dbu} {
+        lappend long_nets $db_net
+      }
+    }
+  }
+  puts "eco: [llength $long_nets] nets of 300 um or more on paths under $::env(ECO_LONG_NET_SLACK) ns keep to met3-met4 and are routed again"
+  if {[llength $long_nets]} {
+    keep_net_layers [lmap net $long_nets { net_object $net }] met3-met4
+    global_route -start_incremental
+    foreach net $long_nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      $net clearGuides
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $term disconnect
+        $term connect $net
+        $inst setDoNotTouch $held
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  }
+}
+
 # The margins cover the difference between this extraction and sign-off's, which was 70 ps of
 # setup on an SRAM read and a score of slew misses on long nets. Eight rounds are given because a
 # round that also works on setup can be taken back whole, and the later rounds fix only a few nets.

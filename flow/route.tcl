@@ -63,6 +63,60 @@ foreach buffer $pin_buffers {
 detailed_placement
 puts "route: [llength $pin_buffers] buffers at SRAM inputs"
 
+# LONG NETS ON LATE PATHS
+# In the 100 MHz grade the worst paths cross the strip: in run mends-b release 2.0 missed setup by
+# 1.5 ns at global route on the bundle multiplexer, where 2.8 mm of repeated wire took 4.95 ns,
+# with hops of up to 630 um, one of 304 um on met1. With LONG_NET_SLACK set, each net of 300 um or more (the half perimeter
+# of its pins) on a path whose slack is under that many ns keeps to met3 and met4, and the nets of
+# repeaters that repair puts on it take that over. The nets are chosen on placement estimates
+# before the global route and, with LONG_NET_REROUTE set, again on the global route's estimates
+# after its setup repair, which then routes all nets again and repeats the repair.
+set long_net_slack [expr {[info exists ::env(LONG_NET_SLACK)] ? $::env(LONG_NET_SLACK) : ""}]
+set long_net_reroute [expr {[info exists ::env(LONG_NET_REROUTE)] && $::env(LONG_NET_REROUTE) ne ""}]
+set kept_long_nets [dict create]
+proc keep_long_late_nets {slack} {
+  global dbu kept_long_nets
+  set long_nets {}
+  set seen_nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set name [get_full_name $net]
+      if {[dict exists $seen_nets $name] || [dict exists $kept_long_nets $name]} continue
+      dict set seen_nets $name 1
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net isSpecial] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} continue
+      set xs {}
+      set ys {}
+      foreach term [$db_net getITerms] {
+        set box [$term getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      if {[llength $xs] < 2} continue
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] >= 300 * $dbu} {
+        lappend long_nets $net
+        dict set kept_long_nets $name 1
+      }
+    }
+  }
+  if {[llength $long_nets]} {
+    keep_net_layers $long_nets met3-met4
+  }
+  return [llength $long_nets]
+}
+if {$long_net_slack ne ""} {
+  estimate_parasitics -placement
+  set count [keep_long_late_nets $long_net_slack]
+  puts "route: $count nets of 300 um or more on paths under $long_net_slack ns keep to met3-met4"
+}
+
 # GLOBAL ROUTE
 # Signals stay on met1 to met4, and met5 holds only the supply straps. The lower layers lose
 # most of their capacity to the rails and pin access.
@@ -76,6 +130,15 @@ global_route -congestion_report_file $report_dir/route.congestion.rpt -allow_con
 estimate_parasitics -global_routing
 repair_limits
 repair_timing -setup
+if {$long_net_slack ne "" && $long_net_reroute} {
+  estimate_parasitics -global_routing
+  set count [keep_long_late_nets $long_net_slack]
+  puts "route: $count more nets keep to met3-met4 on the global route's estimates; all nets are routed again"
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  repair_limits
+  repair_timing -setup
+}
 use_rc min
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05
