@@ -10,10 +10,13 @@ PIN_SOURCE_LEF ?= views/amux_pins.lef
 # Outline fixed at RTL freeze. The synthesized cells and macros (525,978 and 2,560,846 um2)
 # take 45% of the die in a 5:1 strip, snapped to the site and row grid.
 DIE_OUTLINE ?= 5856.72 1172.32
+# Release 1.1 holds the packet builder's header registers in the north lane at x 4.95 to 5.30 mm
+# for release 1.2.1's ECO (flow/floorplan.tcl); the grades set it empty.
+BUILDER_HEADER_REGION ?= 4950 5300
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK
+export BUILDER_HEADER_REGION BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK
 
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -87,7 +90,7 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 floorplan: $(BUILD_DIR)/pdn.odb
 
 $(STAMP_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v $(CELL_VIEW_LEF) FORCE
-	$(call stamp,$< $(CELL_VIEW_LEF) $(PIN_SOURCE_LEF) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS)$(if $(BUNDLE_BUFFER_REGION), BUNDLE_BUFFER_REGION=$(BUNDLE_BUFFER_REGION)))
+	$(call stamp,$< $(CELL_VIEW_LEF) $(PIN_SOURCE_LEF) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,DIE_OUTLINE=$(DIE_OUTLINE) THREADS=$(THREADS)$(if $(BUNDLE_BUFFER_REGION), BUNDLE_BUFFER_REGION=$(BUNDLE_BUFFER_REGION))$(if $(BUILDER_HEADER_REGION), BUILDER_HEADER_REGION=$(BUILDER_HEADER_REGION)))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	$(call timed,NETLIST=$(BUILD_DIR)/synth.v $(LAYOUT_STEP) flow/floorplan.tcl,floorplan)

@@ -153,6 +153,18 @@ if {[info exists ::env(BUNDLE_BUFFER_REGION)] && $::env(BUNDLE_BUFFER_REGION) ne
   lappend unit_regions buffer $buffer_box {^u_bundle_mux\.buffer_}
 }
 
+# Hold the packet builder's header registers (the UDP length, the control word's high half and
+# base_pipe) in the north lane between x1 and x2 of BUILDER_HEADER_REGION (um), so that the
+# length field of release 1.2.1, which an ECO builds from the UDP length into control_high[5:0],
+# stays short. Release 1.1's layout of the mended RTL left them 550 um apart, and the ECO moved
+# 222 nets against its goal of 118; held at x 4.95 to 5.30 mm it moved 52 (run mends-d).
+if {[info exists ::env(BUILDER_HEADER_REGION)] && $::env(BUILDER_HEADER_REGION) ne ""} {
+  lassign $::env(BUILDER_HEADER_REGION) header_x1 header_x2
+  set header_box [list [expr {int($header_x1 * $dbu)}] [expr {int($north_top * $dbu) + $halo_dbu}] \
+    [expr {int($header_x2 * $dbu)}] [$core yMax]]
+  lappend unit_regions header $header_box {^u_builder\.(udp_length|control_high|base_pipe)}
+}
+
 foreach {name box pattern} $unit_regions {
   set region [odb::dbRegion_create $block unit_$name]
   $region setRegionType INCLUSIVE

@@ -84,7 +84,8 @@ proc is_gate {inst} {
 }
 
 # Each multiplexer must be the cell named, drive its register's D pin alone, and have the
-# register's own Q on its hold pin.
+# register's own Q on its hold pin, directly or through one buffer (release 1.1's layout of run
+# mends-d buffers the Q of control_high[4]).
 set muxes {}
 foreach entry $mux_rewire {
   lassign $entry name master hold pins
@@ -99,7 +100,14 @@ foreach entry $mux_rewire {
   }
   if {[llength [$d_net getITerms]] != 2} { error "length_field: [$mux getName] drives more than $name/D" }
   set q_net [[$register findITerm Q] getNet]
-  if {[[$mux findITerm $hold] getNet] ne $q_net} { error "length_field: [$mux getName]/$hold is not $name/Q" }
+  set hold_net [[$mux findITerm $hold] getNet]
+  if {$hold_net ne $q_net} {
+    set hold_driver [output_term_of $hold_net]
+    if {$hold_driver eq "" || ![string match *__buf_* [[[$hold_driver getInst] getMaster] getName]]
+        || [[[$hold_driver getInst] findITerm A] getNet] ne $q_net} {
+      error "length_field: [$mux getName]/$hold is not $name/Q"
+    }
+  }
   lappend muxes [list $mux $pins]
   puts "length_field: $name keeps [$mux getName] $master, hold on $hold"
 }

@@ -25,7 +25,7 @@ C100_THREADS := 4
 # route on (flow/route.tcl, "Long nets on late paths").
 C100_VARS = CORE100_RUN=1 BUILD_DIR=$(C100_DIR) RTL_DIR=$(C100_SRC)/rtl FUNC_SDC=$(C100_SDC) \
   SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(C100_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
-  FINAL_SOURCE=slew_eco EXTRACTION_SETUP=release SHARE=0.75 SLEW_ECO_SPLIT=0 LONG_NET_SLACK=0.3
+  FINAL_SOURCE=slew_eco EXTRACTION_SETUP=release SHARE=0.75 SLEW_ECO_SPLIT=0 LONG_NET_SLACK=0.3 BUILDER_HEADER_REGION=
 C100_MAKE = $(MAKE) --no-print-directory $(C100_VARS)
 
 .PHONY: core100-src core100 core100-place core100-route-global core100-handoff core100-views signoff-core100

@@ -8,7 +8,8 @@
 #
 # A source is "gate NAME", the output of a gate of the reference cone (scripts/eco_cone.py) or of
 # an extra gate below, or "pin INSTANCE PIN" in release 1.1's layout. The stage fails unless each
-# multiplexer has the cell named here and the register's own Q on the pin named as the hold.
+# multiplexer has the cell named here and the register's own Q, directly or through one buffer, on
+# the pin named as the hold.
 
 # Gates of the reference cone that the change does not build: its six multiplexers, which the
 # reused ones replace, the buffer of the inverted select and the two inverters that fed only

@@ -1,1 +1,1 @@
-5806d0a89bd2b46a579a64d59d965b45112eee98a2bcf30b0f198612f4edbb34  amux.def
+36bce34ce755e573c81393bbe15d4106cdf6254ad3baa912acb32977b58bd13d  amux.def
