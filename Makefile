@@ -187,12 +187,18 @@ SHARE ?= 1.0
 SLEW_ECO_SPLIT ?= 1
 export EXTRACTION_SETUP SHARE SLEW_ECO_SPLIT
 SLEW_ECO_DIR = $(BUILD_DIR)/slew_eco
+# With CLOCK_PIN_SLEW_PS (ps) set, the clock gates of register clock pins over that slew at tt are
+# listed too, and the ECO copies them (release 2.1).
+CLOCK_PIN_SLEW_PS ?=
+export CLOCK_PIN_SLEW_PS
+CLOCK_PIN_LIST = LAYOUT_DEF=$(SLEW_ECO_DIR)/layout.def SPEF_TT=$(SLEW_ECO_DIR)/layout_tt.spef SPEF_SS= SPEF_FF= \
+  MODE_SDC=$(FUNC_SDC) CHECKS_DIR=$(SLEW_ECO_DIR) openroad -no_splash -exit -no_init scripts/clock_pin_slew.tcl
 SLEW_ECO_LIST = LAYOUT_DEF=$(SLEW_ECO_DIR)/layout.def SPEF_SS=$(SLEW_ECO_DIR)/layout_ss.spef \
   MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" CHECKS_DIR=$(SLEW_ECO_DIR) openroad -no_splash -exit -no_init \
   scripts/slew_violators.tcl
 
 $(STAMP_DIR)/slew_eco.sum: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/slew_eco.tcl scripts/slew_violators.tcl scripts/layout_session.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS) EXTRACTION_SETUP=$(EXTRACTION_SETUP) SHARE=$(SHARE) SLEW_ECO_SPLIT=$(SLEW_ECO_SPLIT))
+	$(call stamp,$< flow/setup.tcl flow/slew_eco.tcl scripts/slew_violators.tcl scripts/clock_pin_slew.tcl scripts/layout_session.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS) EXTRACTION_SETUP=$(EXTRACTION_SETUP) SHARE=$(SHARE) SLEW_ECO_SPLIT=$(SLEW_ECO_SPLIT)$(if $(CLOCK_PIN_SLEW_PS), CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS)))
 
 $(BUILD_DIR)/slew_eco.odb: $(STAMP_DIR)/slew_eco.sum
 	@rm -rf $(SLEW_ECO_DIR) && mkdir -p $(SLEW_ECO_DIR) $(LOG_DIR)
@@ -204,11 +210,18 @@ $(BUILD_DIR)/slew_eco.odb: $(STAMP_DIR)/slew_eco.sum
 	  VIOLATORS_OUT=$$list $(SLEW_ECO_LIST) > $(LOG_DIR)/slew_eco_list_$$round.log 2>&1 \
 	    || { tail -5 $(LOG_DIR)/slew_eco_list_$$round.log; exit 1; }; \
 	  grep '^slew_violators' $(LOG_DIR)/slew_eco_list_$$round.log | tee -a $(REPORT_DIR)/slew_eco.txt; \
+	  if [ -n "$(CLOCK_PIN_SLEW_PS)" ]; then \
+	    GATES_OUT=$(SLEW_ECO_DIR)/gates_$$round.txt $(CLOCK_PIN_LIST) > $(LOG_DIR)/slew_eco_gates_$$round.log 2>&1 \
+	      || { tail -5 $(LOG_DIR)/slew_eco_gates_$$round.log; exit 1; }; \
+	    grep '^clock_pin_slew' $(LOG_DIR)/slew_eco_gates_$$round.log | tee -a $(REPORT_DIR)/slew_eco.txt; \
+	    cat $(SLEW_ECO_DIR)/gates_$$round.txt >> $$list; \
+	  fi; \
 	  if [ ! -s $$list ] || [ $$round = 3 ]; then cp $$layout $@; break; fi; \
 	  SLEW_ECO_IN=$$layout SLEW_ECO_STEP=size SLEW_ECO_LIST=$$list $(LAYOUT_STEP) flow/slew_eco.tcl \
 	    > $(LOG_DIR)/slew_eco_size_$$round.log 2>&1 || { tail -5 $(LOG_DIR)/slew_eco_size_$$round.log; exit 1; }; \
 	  grep '^slew_eco' $(LOG_DIR)/slew_eco_size_$$round.log | tee -a $(REPORT_DIR)/slew_eco.txt; \
-	  if grep -q '^slew_eco: 0 drivers sized up and 0 nets split' $(LOG_DIR)/slew_eco_size_$$round.log; then \
+	  if grep -q '^slew_eco: 0 drivers sized up and 0 nets split' $(LOG_DIR)/slew_eco_size_$$round.log \
+	    && grep -q '^slew_eco: 0 clock gates copied' $(LOG_DIR)/slew_eco_size_$$round.log; then \
 	    rm $(BUILD_DIR)/slew_eco.odb; cp $$layout $@; break; \
 	  fi; \
 	  mv $(BUILD_DIR)/slew_eco.odb $(SLEW_ECO_DIR)/round_$$((round + 1)).odb; \

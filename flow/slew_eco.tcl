@@ -16,6 +16,9 @@ file mkdir $work_dir
 if {$::env(SLEW_ECO_STEP) eq "extract"} {
   write_def $work_dir/layout.def
   write_extracted_spef max $work_dir/layout.def $work_dir/layout_ss.spef
+  if {[info exists ::env(CLOCK_PIN_SLEW_PS)] && $::env(CLOCK_PIN_SLEW_PS) ne ""} {
+    write_extracted_spef nom $work_dir/layout.def $work_dir/layout_tt.spef
+  }
   exit 0
 }
 
@@ -96,10 +99,68 @@ if {[info exists ::env(SLEW_ECO_SPLIT)] && $::env(SLEW_ECO_SPLIT)} {
     incr split
   }
 }
+# CLOCK GATE COPIES
+# With CLOCK_PIN_SLEW_PS set (release 2.1), the list also names each clock gate that drives a
+# register clock pin over that slew at tt (scripts/clock_pin_slew.tcl; the sign-off allows
+# 150 ps). Such a gate is at its largest size and dont_touch, so it gets a copy with the same
+# inputs at the centroid of the farther half of its registers, which then hang on the copy. The
+# copy and its net are dont_touch, as the clock structure's cells are.
+set copied 0
+if {[info exists ::env(CLOCK_PIN_SLEW_PS)] && $::env(CLOCK_PIN_SLEW_PS) ne ""} {
+  foreach inst [expr {[info exists kept_cells] ? $kept_cells : {}}] {
+    set master [$inst getMaster]
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $term]
+    }
+    if {[llength $loads] < 2} continue
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]))}]
+    set index 0
+    while {[$block findInst [$inst getName]_copy_$index] ne "NULL"} { incr index }
+    set copy [odb::dbInst_create $block $master [$inst getName]_copy_$index]
+    # The tree's nets are dont_touch, which the connections lift for the moment.
+    foreach pin {CLK GATE SCE} {
+      set input [[$inst findITerm $pin] getNet]
+      if {$input eq "NULL"} continue
+      set held [$input isDoNotTouch]
+      $input setDoNotTouch 0
+      [$copy findITerm $pin] connect $input
+      $input setDoNotTouch $held
+    }
+    set copy_net [odb::dbNet_create $block [$net getName]_copy_$index]
+    $copy_net setSigType [$net getSigType]
+    [$copy findITerm GCLK] connect $copy_net
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach load $far {
+      set term [lindex $load 3]
+      $term disconnect
+      $term connect $copy_net
+    }
+    $net setDoNotTouch $held
+    $copy setOrient [$inst getOrient]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    $copy_net setDoNotTouch 1
+    puts "slew_eco: [$inst getName] copied for [llength $far] of its [llength $loads] registers"
+    incr copied
+  }
+  global_connect
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 puts "slew_eco: $grown drivers sized up and $split nets split, [llength $kept] left as they are (at their largest size or dont_touch), such as [join [lrange $kept 0 4] {, }]"
+puts "slew_eco: $copied clock gates copied"
 
 # FILL
 # The sized cells took fill sites, and the gaps they left are filled again.
