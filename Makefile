@@ -13,10 +13,13 @@ DIE_OUTLINE ?= 5856.72 1172.32
 # Release 1.1 holds the packet builder's header registers in the north lane at x 4.95 to 5.30 mm
 # for release 1.2.1's ECO (flow/floorplan.tcl); the grades set it empty.
 BUILDER_HEADER_REGION ?= 4950 5300
+# Release 1.1 moves the cell whose pin access the sign-off's routing check flagged in run
+# mends-d by a site (flow/final.tcl); the grades set it empty.
+MOVED_CELLS ?= _33801_ 1
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export BUILDER_HEADER_REGION BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK
+export BUILDER_HEADER_REGION MOVED_CELLS BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK
 
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -233,7 +236,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 final: $(FINAL_OUT)/amux.gds views
 
 $(STAMP_DIR)/final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS) EXTRACTION_SETUP=$(EXTRACTION_SETUP))
+	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS) EXTRACTION_SETUP=$(EXTRACTION_SETUP)$(if $(MOVED_CELLS), MOVED_CELLS=$(MOVED_CELLS)))
 
 $(FINAL_OUT)/amux.def: $(STAMP_DIR)/final.sum
 	$(call timed,$(LAYOUT_STEP) flow/final.tcl,final)

@@ -6,6 +6,44 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
+# CELLS MOVED BY A SITE
+# MOVED_CELLS lists cells and a move in sites, {name sites ...}, for pins whose way in the
+# sign-off's routing check flagged where the router's own check passed: in run mends-d release
+# 1.1's net44376 entered _33801_/B1 at x 3664.6 um, y 44.0 um with three met2 patches that the
+# sign-off read as a spacing violation, and routing it again drew the same patches. The cell
+# moves, the row is legalized and filled again, and the nets of its pins are routed anew.
+if {[info exists ::env(MOVED_CELLS)] && $::env(MOVED_CELLS) ne ""} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  remove_fillers
+  global_route -start_incremental
+  foreach {name sites} $::env(MOVED_CELLS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "final: no cell $name to move" }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $sites * $site_width}] $y
+  }
+  detailed_placement
+  foreach {name sites} $::env(MOVED_CELLS) {
+    set inst [$block findInst $name]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      $net clearGuides
+      $term disconnect
+      $term connect $net
+    }
+    puts "final: $name moved to [$inst getLocation]"
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+}
+
 # LAYOUT
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -1,1 +1,1 @@
-36bce34ce755e573c81393bbe15d4106cdf6254ad3baa912acb32977b58bd13d  amux.def
+360cb1cfc4253399d21e64154b650682f77b3ad1a46895e8bb1939e3490589ac  amux.def
