@@ -4,8 +4,11 @@ Release runs of the mended RTL
 Three defects in rtl/ were found at the block's ports on the RTL of releases 1.2.1 and 2.1, so
 every release carried them. We mended them in rtl/ring_node.sv and rtl/cell_packer.sv, wrote a
 second top-level bench for them (tb/rules_tb.sv, doc/verification.rst, "Rules bench"), and built
-the four releases again from the mended RTL. Release 1.1 closed and was signed off; release
-1.2.1's ECO and the two grades' layouts did not close.
+the four releases again from the mended RTL. Release 1.1 closed and was signed off in run
+mends-c, but release 1.2.1's ECO on that layout rerouted 222 nets against the change's goal of
+118. In run mends-d release 1.1 holds the packet builder's header registers together, which
+brought the ECO to 52 nets, and the two grades closed once the long nets of their late paths
+were kept to met3 and met4.
 
 Defects and mends
 -----------------
@@ -203,15 +206,88 @@ takes 1 to 6 dead nets.
      - 2.1
      - release 1.1's pins, input buffer held west; -0.422 ns (TNS -4.1)
      - not closed
+   * - mends-d
+     - 2.0
+     - long nets of late paths on met3 and met4; final DEF fa2db3f9...4b4f; +0.409 ns
+     - with the committed views of run release-2.0a: ``SIGNOFF FAIL amux_core100: 29 passed;
+       failed: rebuilt``, every other check and every project check passing (setup +0.288 ns,
+       hold +0.073 ns, 189.1 mW); with the views of this layout ``SIGNOFF PASS amux_core100: 30 passed``
+   * - mends-d
+     - 2.1
+     - long nets routed again on met3 and met4 before the routed repair, one clock gate copied in
+       the slew ECO; final DEF 10d8e553...d882; +0.059 ns
+     - first layout (no copy): ``SIGNOFF FAIL amux_core100_lp: 29 passed; failed: clocks`` (7
+       register clock pins at 159.6 ps at tt); with the copy ``SIGNOFF PASS amux_core100_lp: 30
+       passed``, 135.43 mW; project checks missed clk_pkt's insertion (3.158 ns) and three SRAM
+       clock offsets
+   * - mends-d
+     - 1.1
+     - the packet builder's header registers held; final DEF 36bce34c...d13d, then 360cb1cf...89ac
+       with _33801_ moved by a site; +0.178 ns
+     - first layout: ``SIGNOFF FAIL amux: 29 passed; failed: routing`` (three met2 spacing
+       violations on net44376); with the cell moved ``SIGNOFF PASS amux: 30 passed``, setup
+       +0.179 ns, hold +0.114 ns, 164.9 mW, every project check passing
+   * - mends-d
+     - 1.2.1
+     - ECO on it: 16 cells added, 0 moved, 52 nets rerouted
+     - ``SIGNOFF PASS amux_length_field: 31 passed``: cells_added 16, cells_moved 0, nets_rerouted
+       52, setup +0.175 ns, hold +0.114 ns, 164.9 mW, every project check passing; the 20 dead
+       cells 0.074 uW and 0.116 nW at tt
 
-The grades' worst paths in both runs are the bundle multiplexer's pool write word and staged
-byte counts, fed from its close logic at x 4.4 to 4.7 mm and from its buffered data at x 1.5 mm,
-2.8 mm apart at 10 ns. Release 2.0 of run release-2.0a met setup with +1.051 ns. Small moves of the
-pins (run mends-a against mends-b) moved release 2.0 from +0.099 to -1.057 ns and holding the input
-buffer made it worse (-1.530 ns at placement), so we do not take the grades' layouts of the
-mended RTL as closed. Holding the pool write word or the pipeline registers in the band made
-release 2.1 worse too (-1.690 and -1.328 ns at placement). A register stage on the pool write
-path, in the grade's RTL patch, is the fix that these runs point to. It is not made.
+In runs mends-a and mends-b the grades' worst paths were the bundle multiplexer's pool write word
+and staged byte counts, fed from its close logic at x 4.4 to 4.7 mm and from its buffered data at
+x 1.5 mm, 2.8 mm apart at 10 ns. Release 2.0 of run release-2.0a met setup with +1.051 ns. Small
+moves of the pins (run mends-a against mends-b) moved release 2.0 from +0.099 to -1.057 ns, and
+holding the input buffer made it worse (-1.530 ns at placement). Holding the pool write word or
+the pipeline registers in the band made release 2.1 worse too (-1.690 and -1.328 ns at
+placement). Run mends-d found the cause in the wires, not in the placement alone.
+
+Long nets of the grades (run mends-d)
+-------------------------------------
+
+Release 2.0's worst path in run mends-b ran from u_bundle_mux.closing_bundle[2] at x 4.58 mm to
+pool_p0_wdata[9] at x 1.63 mm. Its repeated wire from x 4.41 to 1.63 mm took 4.95 ns of the
+8.84 ns data path through 19 repeaters, some side by side and the others with hops of 140 to
+630 um between them, and some hops lay on met1 (one of 304 um) or met2. A repeater chain on met3 and met4 covers that
+distance in well under half the time. The global route's setup repair built these chains but
+left their layers to the router. At global route, release 2.0 missed setup by 1.542 ns (TNS
+-72.8) on paths from ten groups of start registers: the close logic to the pool write word, the
+input buffer to the staged byte counts, the egress FIFO's status to the builder's read-back and
+the builder's packet counter among them, each with a hop of 500 to 900 um.
+
+- Release 2.0 (flow/route.tcl, LONG_NET_SLACK in grade/core100.mk): before the global route,
+  each net of 300 um or more on a path whose slack on placement estimates is under 0.3 ns keeps
+  to met3 and met4, and the repeaters that the repair puts on it take that over. 79 nets were
+  kept. Setup at global route went from -1.542 to -0.013 ns (TNS -0.023), the routed repair
+  reached +0.383 ns, and the final layout +0.409 ns at the flow's final timing.
+- The same setting on release 2.1 kept 13 nets and made the global route worse (-1.154 against
+  -0.906 ns): its late paths at placement were not those of the global route. Choosing on paths
+  under 1.0 ns kept 93 nets (-0.806 ns at global route, -0.569 ns after routing, and the routed
+  repair took back each round); choosing a second time on the global route's estimates and
+  routing again gave -1.182 and -0.834 ns; without the input buffer held west, -0.959 and -1.393
+  ns.
+- Release 2.1 (flow/eco.tcl, ECO_LONG_NET_SLACK in grade/core100_lp.mk): on the routed layout,
+  each net of 300 um or more on a path whose slack on the extracted wires is under 0.1 ns keeps
+  to met3 and met4 and is routed again before the routed repair. 26 nets were rerouted. The
+  routed repair, which had stopped at -0.437 ns in run mends-b, kept three rounds and reached
+  +0.018 ns, and the final layout +0.105 ns on sign-off's extraction.
+
+Release 1.1's layout does not use either setting; its final DEF was rebuilt after the change and
+stayed 5806d0a8...bb34 until the header registers were held (below).
+
+Release 2.1's first sign-off of this layout (``make signoff-core100-lp``) failed the clock check:
+7 register clock pins at 159.6 ps at tt against 150, all behind
+u_matcher.u_ports.g_entry[3].u_gate.u_gate, an sdlclkp_4 (the largest size) driving 166 um of
+wire. Its slew ECO now lists the drivers of register clock pins over 145 ps at tt
+(scripts/clock_pin_slew.tcl, which read the same 7 pins and 159.6 ps) and copies each listed
+clock gate for the farther half of its registers (flow/slew_eco.tcl, CLOCK_PIN_SLEW_PS in
+grade/core100_lp.mk). The gate was copied for 3 of its 7 registers; the worst register clock pin
+went to 135.3 ps and setup at the final timing to +0.059 ns. The sign-off of that layout ended
+``SIGNOFF PASS amux_core100_lp: 30 passed`` (setup +0.059 ns, hold +0.071 ns, 135.43 mW against
+the goal of 145). Its project checks missed two, as release-2.1a's had: clk_pkt's insertion at ss
+read 3.158 ns (3.0 within 0.15), and three SRAM clock pins sat more than 0.15 ns off their planned
+offset (u_pool.g_ram[3] clk0 -0.171 and clk1 +0.165, u_tpl.g_ram[0] clk1 +0.245). The clock trims
+work on the router's extraction.
 
 Release 2.1
 -----------
@@ -223,5 +299,84 @@ buffer_bundle east to the close logic, while a gate of their load decision staye
 buffer's data in the west. Release 2.0 of run release-2.0a places those registers at x 1.5 mm.
 Held there for global placement, the layout went to -0.558 ns at placement and -0.454 ns at the
 end (TNS -8.5), then on the pool write word (placed on the north edge) and the staged byte
-counts (on the south edge). The routed repair ended at -0.470 ns with "Unable to repair all
-setup violations". With release 1.1's pins (run mends-b) it ends at -0.422 ns.
+counts (on the south edge). The routed repair ended at -0.470 ns with setup still failing. With
+release 1.1's pins (run mends-b) the layout ends at -0.422 ns.
+
+Release 1.2.1's ECO on release 1.1's new layout
+-----------------------------------------------
+
+The change's stage on run mends-c's layout adds 14 gates and 12 buffers and reroutes 222 nets
+against the change's goal of 118: the 26 new nets, 19 nets of the start whose pins the change
+touches, 5 nets left without a load that lose their wires, and 172 other nets. In this
+layout the six multiplexers in front of control_high sit at x 4.69 to 4.79 mm and the UDP length
+registers at x 5.28 to 5.36 mm (three of them at x 4.56 mm, one at 5.12 mm), in the strip of
+about 100 um between the north macros and the die's north edge. Nine of the new nets run 440 to
+770 um along that strip: the six data bits and the shared load term of the multiplexers, and
+udp_length[15] out to the nor4 of bits 12 to 15 and its result back. Eight is the least that the
+function allows from these places. Of the 172 other nets, 77 have a new gate inside their
+bounding box, which points at the ways into the new gates' pins; the rest lie along the long
+nets. In release-1.2.1a the change spanned 420 um and rerouted 69 nets.
+
+Routing trials on the same start (the stage as of commits 27e95fc to 541381d with
+tools/trials/length_field_route.patch, four threads, stopping before the fill), counting release 1.1's nets with another wire than at the
+start; the stage's own count adds the 26 new nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - trial
+     - after the first detailed route
+     - at the end
+   * - the stage as it is
+     - 187
+     - 196
+   * - every other net held under dont_touch while routing
+     - 187
+     - 196
+   * - touched nets of 100 um or more on met3 and met4
+     - 316
+     - stopped with an error in the repair on extracted wires
+   * - touched nets of 100 um or more on met2 to met4
+     - 250
+     - 260
+   * - detailed route without timing
+     - 225
+     - 232
+   * - detailed route held to 3 iterations
+     - 201
+     - 210
+   * - both
+     - 182
+     - 190
+   * - global route capacity of met1 cut by 0.6 for the new nets
+     - 119
+     - 140
+   * - met1 cut by 0.95
+     - 162
+     - 177
+   * - met1 by 0.8 and met2 by 0.3
+     - 135
+     - 156
+   * - the adjustments of the flow's own global route (0.45, 0.35, 0.1, 0.1)
+     - 139
+     - 153
+
+The best trial gives 166 with the new nets, 48 over the goal, and the counts do not follow the
+settings in order, so none was taken into the stage. The cause is the distance, so release 1.1's
+floorplan now holds u_builder.udp_length, control_high and base_pipe in the north lane at x 4.95
+to 5.30 mm for global placement (BUILDER_HEADER_REGION, flow/floorplan.tcl), as the
+configuration bus and the ring node are held. On that layout the stage adds 16 cells, moves none
+and reroutes 52 nets. The change needed one more allowance: the multiplexer of control_high[4]
+takes its register's Q through a buffer that the placement repair put there, which the stage
+now accepts. Release 1.1's setup at the flow's final timing fell from +1.265 to +0.178 ns, its
+worst path now in the closed queue (pop_head to queue_head) rather than in the builder.
+
+Release 1.1's first sign-off of this layout ended ``SIGNOFF FAIL amux: 29 passed; failed:
+routing``: three met2 spacing violations on net44376 at x 3664.6 um, y 44.2 um, among three
+patches where the net enters _33801_/B1, which the router's own check had passed (0 violations).
+Routing the net again, on met3-met4 or on met1-met3 as well, drew the same patches; moving the
+cell by one site either way left two of them. The final stage now moves the cells of MOVED_CELLS
+before it writes the layout and routes their nets anew (flow/final.tcl); release 1.1 names
+_33801_, one site east. The final DEF became 360cb1cf...89ac, with the same setup at the flow's
+final timing, and the length-field ECO on it again adds 16 cells and reroutes 52 nets.

@@ -629,3 +629,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - SIGNOFF PASS amux: 30 passed, every project check passing, 165.5 mW; 1.2.1's ECO rerouted 222 nets against 118
      - rtl_mends.rst
+   * - mends-d
+     - 1ab3e45 (layouts built from 136ae1a on)
+     - the mended RTL: long nets of late paths on met3-met4 in the grades, the builder's header registers held and one cell moved in release 1.1, a clock gate copied in release 2.1; each release signed off alone on this checkout's build
+     - +0.179 (1.1), +0.175 (1.2.1), +0.288 (2.0), +0.059 (2.1)
+     - 0
+     - +0.114 (1.1), +0.073 (2.0), +0.071 (2.1)
+     - none
+     - clean
+     - SIGNOFF PASS amux: 30 passed, amux_length_field: 31 passed (16 cells added, 52 nets rerouted), amux_core100: 30 passed (after the views were updated), amux_core100_lp: 30 passed (135.43 mW); the first sign-offs of 1.1 (routing), 2.0 (rebuilt views) and 2.1 (clocks) failed and were mended; release 2.1's project checks missed clk_pkt's insertion and three SRAM clock offsets
+     - rtl_mends.rst
