@@ -8,21 +8,20 @@ entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
-the release build). The tables included now come from the final layout of release 1.2.1 in run
-release-1.2.1a, and those of the 100 MHz grade from its final layout in run release-2.0a.
+the release build). The tables included now come from the final layout of release 1.2.1, and
+those of the two grades from their final layouts, all of the mended RTL in run mends-d.
 
 
 RTL mends
 =========
 
-Release 1.1 of commit 14307b0 (run mends-c) carries three RTL mends that the chip's software and
-traffic can see: a ring frame for 0xF000 to 0xFFFF is never refused busy, a CU_TIMEOUT write
+All four releases, in their layouts of run mends-d, carry three RTL mends that the chip's software
+and traffic can see: a ring frame for 0xF000 to 0xFFFF is never refused busy, a CU_TIMEOUT write
 leaves running CU timers alone, and the cell egress holds one cell per 26 clk_cell cycles with
 small minicells over many connections ("Diopside-AMUX interface", "Ring", "Reverse path" and
-"Requests that meet"). Its pins, outline, port budgets and clocks are release 1.1's, and
-views/amux.lef and views/amux_*.lib are of that layout. Releases 1.2.1, 2.0 and 2.1 are delivered
-as signed off before the mends, with their views in views/length_field/, views/core100/ and
-views/core100_lp/.
+"Requests that meet"). Their pins, outlines, port budgets and clocks are those of the releases
+before the mends, and the views in views/, views/length_field/, views/core100/ and
+views/core100_lp/ are of those layouts.
 
 
 Release 1.2 and 1.2.1
@@ -36,18 +35,20 @@ clock, latency or register changes, so the chip's constraints and floorplan stay
 Release 1.2.1 has the same function and replaces release 1.2, whose sign-off stayed open on the
 number of nets that its ECO rerouted.
 
-Release 1.2.1 was made as an ECO on release 1.1's routed layout: release 1.1's six multiplexers in
-front of control_high[5:0] are kept and rejoined to 15 new gates, and 9 buffers drive the span
+Release 1.2.1 is made as an ECO on release 1.1's routed layout: release 1.1's six multiplexers in
+front of control_high[5:0] are kept and rejoined to 14 new gates, and 2 buffers drive the span
 from the UDP length registers, all in free sites beside those registers and control_high, with
-no cell moved or taken out. The 25 buffers and inverters that carried template store
-dout0[16:21] to the multiplexers stay in the layout, driven as before, with no load. They are
-logic of release 1.1 that does nothing now: 225 um2 of cells, 0.092 uW of dynamic power and 0.153 nW of leakage at tt on the sign-off's workload (run release-1.2.1a, ``make length-field-dead-power``). A netlist reader sees their outputs as
-unloaded nets; the sign-off's structure, equivalence, LVS and electrical checks pass with them.
+no cell moved or taken out (run mends-d). The 20 buffers and inverters that carried template
+store dout0[16:21] to the multiplexers stay in the layout, driven as before, with no load. They
+are logic of release 1.1 that does nothing now: 166.4 um2 of cells, 0.074 uW of dynamic power and
+0.116 nW of leakage at tt on the sign-off's workload (run mends-d, ``make length-field-dead-power``).
+A netlist reader sees their outputs as unloaded nets; the sign-off's structure, equivalence, LVS
+and electrical checks pass with them.
 
-The abstract of release 1.2.1 is the same file, byte for byte, as release 1.1's abstract of run
-release-1.1d (kept as ``views/amux_pins.lef`` with two comment lines at its head), so the
-outline, the pins and their order are unchanged. The timing models differ from release 1.1's by at most 2.3 ps in any table value and by 279.0 um2 in the area (run release-1.2.1a). Release
-1.2.1's models are committed under ``views/length_field/``. ``make length-field`` builds the
+The abstract of release 1.2.1 is the same file, byte for byte, as release 1.1's (views/amux.lef,
+compared by ``make length-field-views``), whose outline, pins and pin order are those of release
+1.1's abstract of run release-1.1d (kept as ``views/amux_pins.lef``), so they are unchanged.
+Release 1.2.1's models are committed under ``views/length_field/``. ``make length-field`` builds the
 views of release 1.2.1 in ``build/length_field/handoff``, with the same files as the table below.
 
 
@@ -88,8 +89,8 @@ chains and the 25 MHz shift are those of the 83.33 MHz grade.
      - 1.008 us
      - 0.840 us, see "Timer settings of the 100 MHz grade"
    * - power on the sign-off workload at tt
-     - 164.4 mW, of it 34.9 mW clock network and 95.6 mW SRAMs
-     - 186.6 mW, of it 41.4 mW clock network and 103.9 mW SRAMs
+     - 164.9 mW, of it 35.3 mW clock network and 95.6 mW SRAMs (run mends-d)
+     - 189.1 mW, of it 42.9 mW clock network and 103.9 mW SRAMs (run mends-d)
    * - views
      - views/amux.lef, views/length_field/
      - views/core100/ (abstract and Liberty at ss and ff)
@@ -100,7 +101,7 @@ chains and the 25 MHz shift are those of the 83.33 MHz grade.
 The latencies that change are inside the core and are covered by handshakes, so no port's timing
 or protocol changes. The power of release 1.1 comes from a sign-off power run on release 1.1's
 layout in this release's work (``signoff run signoff/amux.toml --only power``), and the grade's
-from run release-2.0a. The grade's clock network, registers and SRAMs switch 1.2 times as often,
+from run mends-d. The grade's clock network, registers and SRAMs switch 1.2 times as often,
 while the workload's data and its combinational power stay the same.
 
 ``make core100-handoff`` builds the grade's views in ``build/amux_core100/handoff``, with the same
@@ -133,8 +134,8 @@ the hand-off files in ``build/amux_core100_lp/handoff``.
      - clocked on every core cycle
      - clocked in the cycles in which the port is selected, every cycle in shift
    * - power on the sign-off workload at tt
-     - 186.6 mW
-     - 134.2 mW (run release-2.1a)
+     - 189.1 mW (run mends-d)
+     - 135.4 mW (run mends-d)
    * - views
      - views/core100/
      - views/core100_lp/
@@ -485,7 +486,7 @@ Generated figures
 Generated figures of the 100 MHz grade
 ======================================
 
-Written by ``make core100-docs DOC_RUN=release-2.0a`` from the grade's final layout and its
+Written by ``make core100-docs DOC_RUN=mends-d`` from the grade's final layout and its
 sign-off report.
 
 .. include:: core100_integration_tables.rst
@@ -494,7 +495,7 @@ sign-off report.
 Generated figures of release 2.1
 ================================
 
-Written by ``make core100-lp-docs DOC_RUN=release-2.1a`` from release 2.1's final layout and its
+Written by ``make core100-lp-docs DOC_RUN=mends-d`` from release 2.1's final layout and its
 sign-off report.
 
 .. include:: core100_lp_integration_tables.rst
