@@ -357,7 +357,7 @@ An open packet closes for any of these reasons:
 - Timer. BUNDLE_TIMEOUT ticks after the first entry of the packet. The first entry falls anywhere
   within a tick and the deadlines are scanned one bundle per core cycle, so the close comes between
   BUNDLE_TIMEOUT - 1 and BUNDLE_TIMEOUT tick periods after the first entry, plus up to BUNDLES core
-  cycles.
+  cycles, unless 32 closed packets are waiting (below).
 - Pool pressure. When fewer than BUNDLES + 8 pages are free and the closed packets hold fewer than
   8 pages that the builder has not yet freed, the open bundle that holds the most pages closes
   (the lowest index on a tie). At most one such close happens per cycle. The rule reads registered
@@ -369,9 +369,14 @@ An open packet closes for any of these reasons:
 - Disable. A write of 0 to the bundle's enable closes its open packet, and the packet is still
   sent. This close counts in none of the close counters.
 
+At most 32 closed packets wait for the builder, not counting the packet that it is sending. While
+32 wait, a close waits for the builder to take one, and so does an entry that needs a close first.
+A timer close also waits, past the window given above. Back pressure reaches
+cell_in_ready while pages may still be free, and PAGE_WAITS does not count it.
+
 The pages that an entry needs from the 128-page pool are taken at its header. An entry that finds
-too few free pages waits, and no close ever falls inside an entry. While the MAC takes packets,
-the reserve keeps these waits away.
+too few free pages waits and counts PAGE_WAITS, and no close ever falls inside an entry. While the
+MAC takes packets, the reserve keeps these waits away.
 
 Packet beats
 ------------

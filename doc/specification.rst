@@ -291,7 +291,10 @@ pages (128 less the reserve and up to 8 queued), so packets close at about 4 pag
 instead of 8 (estimate from the even-load model).
 
 The builder frees pages only while the MAC takes packets. If pkt_out_ready stays low, or the packet
-side is in reset, the pool empties, appends wait, and back pressure reaches cell_in_ready.
+side is in reset, closed packets pile up until the pool is empty or 32 closed packets wait,
+whichever comes first. Appends then wait, and back pressure reaches cell_in_ready. Only a wait for
+a page counts in PAGE_WAITS, so with many small packets closed by timer the ingress can be held
+back while pages are still free and PAGE_WAITS stays 0.
 
 
 Sizing parameter

@@ -124,9 +124,8 @@ The ``timers`` run ends with the packet output stopped while one long packet hol
 and 31 packets of one entry each close by timer behind it, five cells apart on each of five
 bundles. With the builder's packet taken, 31 of the 32 closed-packet descriptors are in use.
 CLOSE_TIMER must have risen by 32 before the output resumes, and the packets must then leave in
-round-robin order with their entries, checked by ``tb/rr_checker.sv``. Note that the interface
-description does not state how many closed packets can wait. With 32 descriptors in use a further
-close waits for the builder.
+round-robin order with their entries, checked by ``tb/rr_checker.sv``. With 32 descriptors in use
+a further close waits for the builder, as the interface states.
 
 SRAM port clock gates
 ---------------------
