@@ -163,7 +163,7 @@ Rules bench
 -----------
 
 ``tb/rules_tb.sv`` is a second top-level bench built from the locked bench's port components and
-reference model. Its four runs check rules of "Diopside-AMUX interface" that the locked bench
+reference model. Its five runs check rules of "Diopside-AMUX interface" that the locked bench
 does not reach. Every clock runs up to 100 ppm off its nominal period with a random phase from
 the seed.
 
@@ -198,6 +198,16 @@ the seed.
        (32 to 39) and puts 1 to 7 bytes into its next cell, and nothing more follows for it
      - the cells of every connection keep their SN sequence, every minicell arrives once and in
        order, and at least one padded cell leaves right after the full cell of its connection
+   * - cu_overload
+     - TICK_DIV 999, CU_TIMEOUT 20, 64 connections, back-to-back bundle packets of 1,000 to
+       1,400 bytes of 48-byte minicells on connections 0 to 62 drawn at random, cell_out_ready 1.
+       After 40 to 60 us one packet brings a 4-byte minicell for connection 63, and the traffic
+       goes on until 150 us past that cell's latest expiry
+     - the padded cell of connection 63 ends on cell_out within 156 clk_cell cycles and 600 ns of
+       the latest expiry (CU_TIMEOUT tick periods and 128 core cycles after the packer's stamp
+       write), starts no earlier than CU_TIMEOUT - 1 tick periods after the stamp write, and
+       follows at most four cells of other connections started after the expiry. pkt_in is held
+       back, and every minicell is checked by the model
 
 ``make rules-bench`` runs seeds 1 to 8 on rtl/, and ``make rules-bench-core100`` and
 ``make rules-bench-core100-lp`` run them on the patched copies of releases 2.0 and 2.1 at 10 ns.
@@ -210,6 +220,18 @@ timer take, pad_order fails on seeds 1 to 8 with an SN error at the first trial 
 padded cell overtakes its full cell. On rtl/, 41 to 47 of the 60 trials send the padded cell
 right after the full one.
 
-The runs do not assert resets, check the CU timer window only on one connection with no traffic
-ahead, and measure the egress with 4-byte minicells only and no forward traffic. The depth of the
-pending list shows at no port, so the reverse unit bench checks it inside the packer.
+On the RTL before the packer gave an expired timer the send engine ahead of the listed full
+cells, cu_overload failed on seeds 1 to 8. The padded cell of connection 63 ended 25.1 us (seed 1,
+behind 36 cells of other connections) to 206.4 us after the latest expiry, and on seeds 2 to 8 it
+left only after the traffic had stopped. On rtl/ it ends between 7.6 us before and 0.4 us after
+the latest expiry with no cell of another connection in between. On the copies at 10 ns it ends
+between 8.1 us before and 2.6 us after it, behind at most two such cells. The limit is 4.61 us.
+
+The runs do not assert resets, and they measure the egress with 4-byte minicells only and no
+forward traffic. The CU timer window is checked on one idle connection in cu_timeout_write, and
+its upper end under overload, with full cells of 63 connections queued, in cu_overload. The
+timer start of cu_overload is read from the packer's stamp write, the only signal inside the
+block that the rules bench reads, because no port shows when the minicell reaches the packer.
+The expiry is taken as the latest one allowed, so a padded cell that waits up to a tick period
+and 128 core cycles too long still passes. The depth of the pending list shows at no port, so
+the reverse unit bench checks it inside the packer.

@@ -1,7 +1,7 @@
 # RULES BENCH
-# rules_tb's runs (ring_local, cu_timeout_write, egress_rate, pad_order) for every seed of RULES_SEEDS, on
-# rtl/ and on the patched copies of releases 2.0 and 2.1 at their own clk_core period. Each builds
-# the bench with the kit's functional models, as the seed sweep does.
+# rules_tb's runs (ring_local, cu_timeout_write, egress_rate, pad_order, cu_overload) for every seed
+# of RULES_SEEDS, on rtl/ and on the patched copies of releases 2.0 and 2.1 at their own clk_core
+# period. Each builds the bench with the kit's functional models, as the seed sweep does.
 RULES_SEEDS ?= 1 2 3 4 5 6 7 8
 RULES_JOBS ?= 4
 RULES_DIR ?= build/rules

@@ -8,7 +8,7 @@ src=${1:-.}
 out=${RULES_OUT:-build/rules}
 jobs=${RULES_JOBS:-4}
 seeds=${RULES_SEEDS:-1 2 3 4 5 6 7 8}
-tests=${RULES_TESTS:-ring_local cu_timeout_write egress_rate pad_order}
+tests=${RULES_TESTS:-ring_local cu_timeout_write egress_rate pad_order cu_overload}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # A patched copy (build/amux_core100/src) brings its own model and clk_core period.

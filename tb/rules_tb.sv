@@ -805,6 +805,167 @@ module rules_tb;
     if (set_up == 0) sb.fail("pad_order: no padded cell left right after its full cell");
   endtask
 
+  // TEST: CU_OVERLOAD
+  // The MAC offers 48-byte minicells on connections 0 to 62 faster than cell_out can carry them,
+  // and one 4-byte minicell on connection 63 in their midst. Once the timer of connection 63 has
+  // expired, its padded cell may follow at most four cells of other connections and must end
+  // within six cell times of the expiry.
+  localparam int LONE_CONN       = 63;
+  localparam int OVERLOAD_CU     = 20;
+  localparam int OTHER_CELLS_MAX = 4;
+  localparam int EXPIRY_CYCLES   = 6 * 26;   // clk_cell cycles from expiry to the last beat
+
+  bit overload_on = 0;
+  bit stamp_watch = 0;
+  int stamp_count = 0;
+  realtime stamp_time = 0;
+
+  // The timer start is taken from the packer's stamp write, the only internal signal this bench
+  // reads, because under overload the minicell waits in the reverse path for a time no port shows.
+  always @(posedge clk_core)
+    if (stamp_watch && dut.u_packer.arm_valid && dut.u_packer.arm_conn == 6'(LONE_CONN)) begin
+      stamp_count++;
+      stamp_time = $realtime;
+    end
+
+  // last beat of every cell on cell_out, in the order of the scoreboard's cell log
+  realtime cell_end_time[$];
+  int out_beats = 0;
+
+  always @(posedge clk_cell)
+    if (rst_cell_n && cell_out_valid && cell_out_ready) begin
+      if (cell_out_soc) out_beats = 0;
+      out_beats++;
+      if (out_beats == 26) cell_end_time.push_back($realtime);
+    end
+
+  // 21 to 28 entries of 49 bytes give 1,029 to 1,372 bytes
+  function automatic packet_item overload_packet();
+    packet_item item;
+    octets_t body;
+    repeat (sb.reverse_random.range(28, 21)) begin
+      int c;
+      octets_t m;
+      c = sb.reverse_random.range(LONE_CONN - 1, 0);
+      m = sb.packer_sender[c].build(44);
+      body.push_back(8'(c));
+      foreach (m[j]) body.push_back(m[j]);
+    end
+    item = new;
+    item.data = sb.bundle_packet(0, body, sb.reverse_random);
+    return item;
+  endfunction
+
+  // two packets kept queued, so pkt_in_valid stays 1 from one packet to the next
+  task automatic feed_overload();
+    while (overload_on) begin
+      while (sb.packet_queue.size() < 2) sb.packet_queue.push_back(overload_packet());
+      @(negedge clk_pkt);
+    end
+  endtask
+
+  task automatic run_cu_overload();
+    packet_item lone;
+    realtime limit;
+    realtime earliest;
+    realtime expiry;
+    realtime stopped;
+    realtime delay;
+    realtime allowed;
+    int index;
+    int others;
+
+    // CONFIGURATION
+    tick_ns = 1000 * period[0];
+    post_write(REG_TICK_DIV, 32'd999);
+    post_write(REG_CU_TIMEOUT, 32'(OVERLOAD_CU));
+    for (int c = 0; c < CONNS; c++) post_write(REG_ATM_HEADER + 16'(c), sb.test_random.word());
+    u_ring.flush();
+    for (int c = 0; c < CONNS; c++) post_write(REG_PACK_CFG + 16'(c), 32'h8000_0000);
+    post_write(REG_MATCH_CFG + 16'd0, 32'h8000_5000);
+    u_ring.flush();
+
+    // TRAFFIC
+    u_cell_out.mode = 0;
+    overload_on = 1;
+    fork
+      feed_overload();
+    join_none
+    while (!pkt_in_valid) @(negedge clk_pkt);
+    @(negedge clk_cell);
+    rate_window = 1;
+    #(sb.test_random.range(60000, 40000));
+
+    // LONE MINICELL
+    lone = single_entry_packet(LONE_CONN, 0);
+    stamp_watch = 1;
+    sb.packet_queue.push_back(lone);
+    limit = $realtime + 200000.0;
+    while (stamp_count == 0 && $realtime < limit) @(negedge clk_core);
+    if (stamp_count == 0) begin
+      sb.fail("cu_overload: connection 63's minicell started no timer within 200 us");
+      overload_on = 0;
+      rate_window = 0;
+      return;
+    end
+    earliest = stamp_time + (OVERLOAD_CU - 1) * tick_ns;
+    expiry = stamp_time + OVERLOAD_CU * tick_ns + 128 * period[0];
+    allowed = EXPIRY_CYCLES * period[1] + PATH_NS;
+
+    // traffic until 150 us past the latest expiry
+    #(expiry + 150000.0 - $realtime);
+    @(negedge clk_cell);
+    rate_window = 0;
+    overload_on = 0;
+    stopped = $realtime;
+    $display("FIGURE cu_overload lone packet in at %0.1f us, timer started %0.1f us later, latest expiry at %0.1f us",
+             lone.t_done / 1000.0, (stamp_time - lone.t_done) / 1000.0, expiry / 1000.0);
+    $display("FIGURE cu_overload clk_cell cycles %0d, pkt_in held back %0d, cell_out idle %0d, pkt_in without valid %0d clk_pkt cycles",
+             window_cycles, held_cycles, idle_cycles, pkt_idle_cycles);
+    if (held_cycles == 0) sb.fail("cu_overload: pkt_in was never held back, so the egress was not saturated");
+    if (pkt_idle_cycles != 0)
+      sb.fail($sformatf("cu_overload: pkt_in_valid low in %0d clk_pkt cycles of the traffic", pkt_idle_cycles));
+
+    // DRAIN
+    // a tick in every core cycle pads the partial cells left
+    wait_reverse_idle();
+    reg_write(REG_TICK_DIV, 32'd0);
+    wait_delivered(200000.0, "cu_overload");
+
+    // PADDED CELL
+    index = -1;
+    foreach (sb.cell_out_conn_log[i])
+      if (sb.cell_out_conn_log[i] == LONE_CONN) begin
+        index = i;
+        break;
+      end
+    if (stamp_count != 1)
+      sb.fail($sformatf("cu_overload: %0d timer starts on connection 63, expected 1", stamp_count));
+    if (index < 0) begin
+      sb.fail("cu_overload: connection 63's padded cell never left cell_out");
+      return;
+    end
+    others = 0;
+    for (int i = 0; i < index; i++)
+      if (sb.cell_out_time[i] > expiry) others++;
+    delay = cell_end_time[index] - expiry;
+    $display("FIGURE cu_overload padded cell of connection 63: last beat %0.1f ns (%0.1f clk_cell cycles) from the latest expiry, limit %0.1f ns, %0d cells of other connections in between, %0.2f ticks after the timer start",
+             delay, delay / period[1], allowed, others, (cell_end_time[index] - stamp_time) / tick_ns);
+    if (!sb.cell_out_padded_log[index]) sb.fail("cu_overload: connection 63's cell is not padded");
+    if (sb.cell_out_time[index] < earliest)
+      sb.fail($sformatf("cu_overload: connection 63's padded cell started at %0.1f ns, before the earliest expiry at %0.1f ns",
+                        sb.cell_out_time[index], earliest));
+    if (delay > allowed) begin
+      string when;
+      when = (cell_end_time[index] > stopped) ? ", after the traffic stopped" : "";
+      sb.fail($sformatf("cu_overload: connection 63's padded cell left %0.1f ns after its latest expiry at %0.1f ns%s, limit %0.1f ns",
+                        delay, expiry, when, allowed));
+    end
+    if (others > OTHER_CELLS_MAX)
+      sb.fail($sformatf("cu_overload: %0d cells of other connections started between the latest expiry and connection 63's padded cell, at most %0d allowed",
+                        others, OTHER_CELLS_MAX));
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -843,6 +1004,7 @@ module rules_tb;
       "cu_timeout_write": run_cu_timeout_write();
       "egress_rate": run_egress_rate();
       "pad_order": run_pad_order();
+      "cu_overload": run_cu_overload();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     sb.final_check();
@@ -866,7 +1028,8 @@ module rules_tb;
   initial begin
     realtime limit;
     #(1.0);
-    limit = (test_name == "egress_rate" || test_name == "pad_order") ? 1.2e6 : 0.6e6;
+    limit = (test_name == "egress_rate" || test_name == "pad_order" || test_name == "cu_overload") ?
+            1.2e6 : 0.6e6;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     sb.fail($sformatf("watchdog after %0.1f ns in test %s", limit, test_name));
