@@ -410,12 +410,18 @@ cell_packer builds one cell at a time per connection:
   with zero bytes. The first byte falls anywhere within a tick, and the deadline scan visits each
   connection once in 64 cycles at the least and reads the start stamps on the store's port 1 only
   in cycles that sending leaves free. The timer therefore expires between CU_TIMEOUT - 1 and
-  CU_TIMEOUT tick periods after the first byte, plus up to 128 core cycles. The padded send starts
-  at the next cycle in which the send engine is free and no minicell is being packed, so under
-  load it waits behind the full cells listed before it (up to 809 core cycles more in the rules
-  bench's pad_order run), and the cell then waits behind the cells ahead of it on the way to
-  cell_out. The timeout in force when the first byte arrives holds for that cell. A padded cell holds only whole minicells, with at its start
-  the tail of a minicell continued from the previous cell.
+  CU_TIMEOUT tick periods after the first byte, plus up to 128 core cycles. An expired timer takes
+  the send engine as soon as it is free, ahead of every full cell waiting to be sent except the
+  connection's own, whatever minicells are being packed. Only a minicell of the same connection
+  that is being packed is finished first. The padded cell is therefore at most the sixth cell to
+  start on cell_out after the expiry, behind at most four cells of other connections (those
+  already in the egress FIFO, the output queue or the send engine) and the connection's own full
+  cell. With cell_out_ready held at 1 its last beat leaves within 156 clk_cell cycles of the
+  expiry, plus the latency of the path to the port (the rules bench allows 600 ns). Timers
+  that run out together are taken one at a time, and the scan finds the next one up to 128 core
+  cycles after the take of the one before, which counts as its expiry. The timeout in force when
+  the first byte arrives holds for that cell. A padded cell holds only whole minicells, with at its
+  start the tail of a minicell continued from the previous cell.
 - The header bytes come from ATM_HEADER of the connection.
 
 

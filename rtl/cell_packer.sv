@@ -252,6 +252,7 @@ module cell_packer (
   logic                     take_bank;
   logic                     timer_waits;         // timer_conn has a full cell pending
   logic [PENDING_DEPTH-1:0] pending_match;
+  logic [PENDING_DEPTH-1:0] timer_match;         // pending cell of the expired connection
   logic [PENDING_DEPTH-1:0] take_select;
   logic                     pending_push;
   logic                     pending_take;
@@ -303,8 +304,13 @@ module cell_packer (
   end
 
   // shared 64-way read for load and timer take
-  assign timer_take  = (path_state == PATH_IDLE) && !path_hold && timer_valid && !timer_waits
-                    && !send_busy && !egress_reset_seen;
+  // A free engine takes an expired timer first, while the data path is idle or packs a minicell
+  // of another connection. The take writes the timer's connection state, so a chunk waits for
+  // that cycle. A minicell of the timer's own connection is finished first.
+  assign timer_take  = ((path_state == PATH_IDLE)
+                        || ((path_state == PATH_RUN) && (current_conn != timer_conn)))
+                    && !path_hold && timer_valid && !timer_waits && !send_busy
+                    && !egress_reset_seen;
   assign load_conn   = timer_take ? timer_conn : mc_conn;
   assign load_enable = conn_enable[load_conn];
   assign load_fill   = conn_fill[load_conn];
@@ -356,7 +362,7 @@ module cell_packer (
   // A chunk that fills a cell also waits for room in the pending list and for the egress
   // crossing to be out of reset.
   assign chunk_go      = (path_state == PATH_RUN) && !path_hold && !arm_valid && mc_valid
-                      && !interlock
+                      && !timer_take && !interlock
                       && !(cell_full && (pending_valid[PENDING_DEPTH-1] || egress_reset_seen));
   assign word_done     = (3'(current_offset) + chunk == 3'd4) || (6'(chunk) == current_rest);
   assign minicell_done = (6'(chunk) == current_rest);
@@ -427,13 +433,13 @@ module cell_packer (
         arm_valid <= 1'b0;
       end
 
-      // Registered to keep the list compare off chunk_go. In PATH_RUN a take while the path
-      // waits is always its own entry, so clearing on any take is exact there.
+      // Registered to keep the list compare off chunk_go. In PATH_RUN the path waits on its own
+      // entry, which only a take of that entry clears.
       if (path_state == PATH_IDLE) begin
         current_waits <= arrival_waits;
       end else if (pending_push) begin
         current_waits <= 1'b1;
-      end else if (pending_take) begin
+      end else if (pending_take && ((take_select & pending_match) != '0)) begin
         current_waits <= 1'b0;
       end
 
@@ -518,8 +524,9 @@ module cell_packer (
   // scan. A full cell stays in the store with an entry in the pending list until the engine
   // takes it, so the data path goes on packing, the next cell of the same connection included,
   // while the egress FIFO drains. A free engine takes a timer expiry first, then the pending cell
-  // that the data path waits on, then the oldest entry. A connection has at most one pending
-  // cell and its padded cell waits for it, so its own cells leave in order.
+  // of the expired connection, then the pending cell that the data path waits on, then the
+  // oldest entry. A connection has at most one pending cell and its padded cell waits for it, so
+  // its own cells leave in order.
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
@@ -581,8 +588,13 @@ module cell_packer (
     assign pending_match[entry] = pending_valid[entry] && (pending_conn[entry] == current_conn);
   end
 
-  assign take_select = ((path_state == PATH_RUN) && current_waits) ? pending_match
-                                                                    : PENDING_DEPTH'(1);
+  for (genvar entry = 0; entry < PENDING_DEPTH; entry++) begin : g_timer_match
+    assign timer_match[entry] = pending_valid[entry] && (pending_conn[entry] == timer_conn);
+  end
+
+  assign take_select = (timer_valid && (timer_match != '0))        ? timer_match
+                     : ((path_state == PATH_RUN) && current_waits) ? pending_match
+                                                                   : PENDING_DEPTH'(1);
 
   always_comb begin
     take_conn     = 6'd0;
