@@ -648,7 +648,8 @@ module tb_reverse;
 
   assign full_chunk_held = (u_packer.path_state == u_packer.PATH_RUN) && !u_packer.path_hold
                         && !u_packer.arm_valid && u_packer.mc_valid && !u_packer.interlock
-                        && !u_packer.egress_reset_seen && u_packer.cell_full && !u_packer.chunk_go;
+                        && !u_packer.timer_take && !u_packer.egress_reset_seen && u_packer.cell_full
+                        && !u_packer.chunk_go;
 
   always @(posedge clk) begin
     if (rst_n && (&u_packer.pending_valid)) begin
