@@ -13,9 +13,9 @@ DIE_OUTLINE ?= 5856.72 1172.32
 # Release 1.1 holds the packet builder's header registers in the north lane at x 4.95 to 5.30 mm
 # for release 1.2.1's ECO (flow/floorplan.tcl); the grades set it empty.
 BUILDER_HEADER_REGION ?= 4950 5300
-# Release 1.1 moves the cell whose pin access the sign-off's routing check flagged in run
-# mends-d by a site (flow/final.tcl); the grades set it empty.
-MOVED_CELLS ?= _33801_ 1
+# Cells to move by a site for pin access that the sign-off's routing check flagged
+# (flow/final.tcl). Release 1.1's layout of run mends-d moved _33801_; no layout needs one now.
+MOVED_CELLS ?=
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow

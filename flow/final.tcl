@@ -7,11 +7,9 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # CELLS MOVED BY A SITE
-# MOVED_CELLS lists cells and a move in sites, {name sites ...}, for pins whose way in the
-# sign-off's routing check flagged where the router's own check passed: in run mends-d release
-# 1.1's net44376 entered _33801_/B1 at x 3664.6 um, y 44.0 um with three met2 patches that the
-# sign-off read as a spacing violation, and routing it again drew the same patches. The cell
-# moves, the row is legalized and filled again, and the nets of its pins are routed anew.
+# MOVED_CELLS lists cells and a move in sites, {name sites ...}, for a pin whose way in the
+# sign-off's routing check flags where the router's own check passes. The cell moves, the row is
+# legalized and filled again, and the nets of its pins are routed anew.
 if {[info exists ::env(MOVED_CELLS)] && $::env(MOVED_CELLS) ne ""} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

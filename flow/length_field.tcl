@@ -84,8 +84,12 @@ proc is_gate {inst} {
 }
 
 # Each multiplexer must be the cell named, drive its register's D pin alone, and have the
-# register's own Q on its hold pin, directly or through one buffer (release 1.1's layout of run
-# mends-d buffers the Q of control_high[4]).
+# register's own Q on its hold pin, directly or through buffers. Its load pins must be the other
+# product's pair. An a2bb2o loads through A1_N and A2_N, so rewire.tcl gives it inverted sources.
+set products {
+  sky130_fd_sc_hd__a22o_1 {{A1 A2} {B1 B2}}
+  sky130_fd_sc_hd__a2bb2o_1 {{A1_N A2_N} {B1 B2}}
+}
 set muxes {}
 foreach entry $mux_rewire {
   lassign $entry name master hold pins
@@ -99,17 +103,28 @@ foreach entry $mux_rewire {
     error "length_field: $name/D is driven by [[$mux getMaster] getName] [$mux getName], where $master must be"
   }
   if {[llength [$d_net getITerms]] != 2} { error "length_field: [$mux getName] drives more than $name/D" }
+  if {![dict exists $products $master]} { error "length_field: $master is not a multiplexer that the stage can rewire" }
+
   set q_net [[$register findITerm Q] getNet]
-  set hold_net [[$mux findITerm $hold] getNet]
-  if {$hold_net ne $q_net} {
-    set hold_driver [output_term_of $hold_net]
-    if {$hold_driver eq "" || ![string match *__buf_* [[[$hold_driver getInst] getMaster] getName]]
-        || [[[$hold_driver getInst] findITerm A] getNet] ne $q_net} {
+  set net [[$mux findITerm $hold] getNet]
+  set buffers {}
+  while {$net ne $q_net} {
+    set hold_driver [output_term_of $net]
+    if {$hold_driver eq "" || ![regexp {__(clk)?buf_[0-9]+$} [[[$hold_driver getInst] getMaster] getName]]} {
       error "length_field: [$mux getName]/$hold is not $name/Q"
     }
+    lappend buffers [[$hold_driver getInst] getName]
+    set net [[[$hold_driver getInst] findITerm A] getNet]
+  }
+
+  set load_pins [lsort [lmap connection $pins { lindex $connection 0 }]]
+  set hold_pair [lsearch -inline [dict get $products $master] *$hold*]
+  set load_pair [lsearch -inline -not [dict get $products $master] *$hold*]
+  if {[lsearch -exact $hold_pair $hold] < 0 || [string match *_N $hold] || $load_pins ne [lsort $load_pair]} {
+    error "length_field: [$mux getName] holds on $hold and loads on $load_pins, where the load pins must be $load_pair"
   }
   lappend muxes [list $mux $pins]
-  puts "length_field: $name keeps [$mux getName] $master, hold on $hold"
+  puts "length_field: $name keeps [$mux getName] $master, hold on $hold[expr {[llength $buffers] ? " through [join $buffers {, }]" : ""}]"
 }
 
 # SOURCES
@@ -288,8 +303,8 @@ puts "length_field: [llength $new_gates] gates in, [dict size $cone_nets] new ne
 # DEAD LOGIC
 # A net that a multiplexer left with no load loses its wire, which ends on the multiplexer's pin.
 # Its driver, and every gate whose loads are all dead, stays in place with its wires: the ends of
-# the chains that carried template store dout0[16:21]. A chain that also feeds the register read
-# path keeps its load there and is not dead.
+# the chains that carried template store read data [21:16]. A chain that also feeds the register
+# read path keeps its load there and is not dead. Each load pin leaves at most one dead net.
 set dead_gates {}
 set dead_nets {}
 set frontier {}
@@ -319,9 +334,10 @@ while {[llength $frontier]} {
     if {![$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend frontier [$term getNet] }
   }
 }
-if {[llength $dead_nets] == 0 || [llength $dead_nets] > 6 || [llength $dead_gates] < [llength $dead_nets]
+set load_count [llength $rewired_pins]
+if {[llength $dead_nets] == 0 || [llength $dead_nets] > $load_count || [llength $dead_gates] < [llength $dead_nets]
     || [llength $dead_gates] > 48} {
-  error "length_field: [llength $dead_nets] nets without a load and [llength $dead_gates] dead gates, where 1 to 6 and 1 to 48 must be"
+  error "length_field: [llength $dead_nets] nets without a load and [llength $dead_gates] dead gates, where 1 to $load_count and 1 to 48 must be"
 }
 foreach net $dead_nets {
   set wire [$net getWire]
@@ -372,7 +388,7 @@ proc is_free {inst} {
 # cells that it drives, here the registers and the reused multiplexers. With an even count the
 # drivers' median counts once more, so that a gate between one driver and one load sits by the
 # driver and its own output, which repair can size, takes the long wire. The inverter ahead of
-# the five a22o multiplexers then sits with them, and gates of UDP length bits with the registers.
+# the four a22o multiplexers then sits with them, and gates of UDP length bits with the registers.
 proc pin_centre {term} {
   set box [$term getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

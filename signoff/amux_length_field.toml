@@ -24,27 +24,15 @@ reason = "the change takes out no cell: the six multiplexers are kept and rewire
 # Fill taken out to make room for the new gates, as the stage lists it in
 # build/length_field/reports/length_field.change.tcl. The frozen check counts no fill, and a name
 # in except that matches no change fails it (seen in a trial run), so the names stand here.
-#   FILLER_404_11539 FILLER_404_11635 FILLER_404_11643 FILLER_400_11619 FILLER_400_11627
-#   FILLER_405_11349 FILLER_401_11615 FILLER_401_11623 FILLER_407_11521 FILLER_398_9952
-#   FILLER_398_9960 FILLER_406_11595 FILLER_406_11603 FILLER_405_11581 FILLER_402_11521
-#   FILLER_402_11529 FILLER_403_11597 FILLER_403_11605 FILLER_403_11581 FILLER_404_11589
-#   FILLER_404_11597 FILLER_403_10291 FILLER_398_9968 FILLER_398_9976 FILLER_403_11589
-#   FILLER_401_11589 FILLER_401_11597 FILLER_413_11557 FILLER_413_11565 FILLER_401_11505
-#   FILLER_401_11513 FILLER_400_11535 FILLER_400_11543 FILLER_412_11139 FILLER_412_11147
-#   FILLER_403_10283 FILLER_401_9961 FILLER_401_9969 FILLER_401_9977 FILLER_399_11581
-#   FILLER_399_11589 FILLER_398_11575 FILLER_398_11583 FILLER_398_11499 FILLER_398_11507
-#   FILLER_404_11562 FILLER_404_11570 FILLER_402_10277 FILLER_402_10285 FILLER_412_11563
-#   FILLER_412_11571 FILLER_408_11139 FILLER_408_11147 FILLER_405_11494 FILLER_405_11502
-#   FILLER_397_11531 FILLER_397_11539 FILLER_397_9961 FILLER_397_9969 FILLER_398_11551
-#   FILLER_398_11559 FILLER_398_11567 FILLER_399_11566 FILLER_399_11574 FILLER_407_11618
-#   FILLER_407_11626 FILLER_397_11618 FILLER_397_11626 FILLER_397_11634 FILLER_397_11495
-#   FILLER_397_11503 FILLER_396_11574 FILLER_396_11582 FILLER_396_9903 FILLER_396_9911
-#   FILLER_396_9919 FILLER_404_11470 FILLER_404_11478 FILLER_410_11620 FILLER_410_11628
-#   FILLER_410_11636 FILLER_399_11477 FILLER_399_11485 FILLER_396_11632 FILLER_396_11640
-#   FILLER_400_11467 FILLER_400_11475 FILLER_400_11483 FILLER_397_11641 FILLER_397_11649
-#   FILLER_398_9879 FILLER_398_9887 FILLER_398_9895 FILLER_403_11477 FILLER_403_11485
-#   FILLER_412_11579 FILLER_398_11471 FILLER_398_11479 FILLER_396_11648 FILLER_398_11447
-#   FILLER_398_11455 FILLER_398_11463
+#   FILLER_416_11491 FILLER_426_11447 FILLER_423_11469 FILLER_423_11477 FILLER_418_11460
+#   FILLER_399_10770 FILLER_399_10778 FILLER_410_11466 FILLER_418_11475 FILLER_426_11431
+#   FILLER_426_11439 FILLER_419_11477 FILLER_419_11461 FILLER_422_11472 FILLER_422_11480
+#   FILLER_414_11475 FILLER_414_11483 FILLER_419_11489 FILLER_413_11477 FILLER_413_11485
+#   FILLER_415_11491 FILLER_398_10779 FILLER_398_10787 FILLER_411_11473 FILLER_411_11481
+#   FILLER_397_10774 FILLER_397_10782 FILLER_398_11491 FILLER_398_11499 FILLER_415_11499
+#   FILLER_396_10776 FILLER_396_10784 FILLER_396_10792 FILLER_407_11469 FILLER_407_11477
+#   FILLER_422_11456 FILLER_422_11464 FILLER_395_10777 FILLER_395_10785 FILLER_420_11439
+#   FILLER_420_11447 FILLER_420_11455 FILLER_414_11431 FILLER_414_11439 FILLER_414_11447
 
 # Targets of the change, from the reference netlist's difference (runs/length_field.rst):
 # 19 gates added and 59 nets changed, added or removed, of which twice may stand in the layout.

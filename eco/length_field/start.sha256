@@ -1,1 +1,1 @@
-360cb1cfc4253399d21e64154b650682f77b3ad1a46895e8bb1939e3490589ac  amux.def
+108ecee1865716ec82f44a834003c193465cd7838908d0b6bb5500b6db9ef9a2  amux.def
