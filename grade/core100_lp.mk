@@ -18,14 +18,14 @@ LP_THREADS := 4
 # The slew ECO's lists and the final SPEF files are extracted as sign-off extracts them, so the
 # ECO sizes only drivers over a limit (runs/extraction.rst), and splits the nets of those already
 # at their largest size. The bundle multiplexer's input buffer registers are held beside the
-# buffer's data at placement (flow/floorplan.tcl). Long nets on paths within 0.1 ns of failing on
+# buffer's data at placement (flow/floorplan.tcl). Long nets on paths within 0.5 ns of failing on
 # the routed wires keep to met3 and met4 and are routed again before the routed repair
 # (flow/eco.tcl, "Long nets of late paths"). The slew ECO copies each clock gate that drives a
 # register clock pin over 145 ps at tt (the sign-off allows 150 ps; flow/slew_eco.tcl).
 LP_VARS = CORE100_RUN=1 BUILD_DIR=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl FUNC_SDC=$(C100_SDC) \
   SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(LP_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
   FINAL_SOURCE=slew_eco MACRO_CLOCK_GATES=1 EXTRACTION_SETUP=correlated SHARE=1.0 SLEW_ECO_SPLIT=1 \
-  BUNDLE_BUFFER_REGION=1 ECO_LONG_NET_SLACK=0.1 BUILDER_HEADER_REGION= CLOCK_PIN_SLEW_PS=145 MOVED_CELLS=
+  BUNDLE_BUFFER_REGION=1 ECO_LONG_NET_SLACK=0.5 BUILDER_HEADER_REGION= CLOCK_PIN_SLEW_PS=145 MOVED_CELLS=
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: core100-lp-src core100-lp core100-lp-place core100-lp-cts core100-lp-route-global core100-lp-handoff \
