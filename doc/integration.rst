@@ -8,17 +8,19 @@ entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
-the release build). The tables included now come from the final layout of release 1.2.1, and
-those of the two grades from their final layouts, all of the mended RTL in run mends-d.
+the release build). The tables included now come from the final layout of release 1.2.1 and
+release 2.0's final layout in run cu-b, and release 2.1's final layout in run cu-c, all of the
+mended RTL.
 
 
 RTL mends
 =========
 
-All four releases, in their layouts of run mends-d, carry three RTL mends that the chip's software
+All four releases, in their layouts of run cu-b, carry four RTL mends that the chip's software
 and traffic can see: a ring frame for 0xF000 to 0xFFFF is never refused busy, a CU_TIMEOUT write
-leaves running CU timers alone, and the cell egress holds one cell per 26 clk_cell cycles with
-small minicells over many connections ("Diopside-AMUX interface", "Ring", "Reverse path" and
+leaves running CU timers alone, the cell egress holds one cell per 26 clk_cell cycles with small
+minicells over many connections, and an expired CU timer gets the send engine within a stated
+bound while the reverse path is overloaded ("Diopside-AMUX interface", "Ring", "Reverse path" and
 "Requests that meet"). Their pins, outlines, port budgets and clocks are those of the releases
 before the mends, and the views in views/, views/length_field/, views/core100/ and
 views/core100_lp/ are of those layouts.
@@ -36,12 +38,12 @@ Release 1.2.1 has the same function and replaces release 1.2, whose sign-off sta
 number of nets that its ECO rerouted.
 
 Release 1.2.1 is made as an ECO on release 1.1's routed layout: release 1.1's six multiplexers in
-front of control_high[5:0] are kept and rejoined to 14 new gates, and 2 buffers drive the span
+front of control_high[5:0] are kept and rejoined to 15 new gates, and 3 buffers drive the span
 from the UDP length registers, all in free sites beside those registers and control_high, with
-no cell moved or taken out (run mends-d). The 20 buffers and inverters that carried template
-store dout0[16:21] to the multiplexers stay in the layout, driven as before, with no load. They
-are logic of release 1.1 that does nothing now: 166.4 um2 of cells, 0.074 uW of dynamic power and
-0.116 nW of leakage at tt on the sign-off's workload (run mends-d, ``make length-field-dead-power``).
+no cell moved or taken out (run cu-b). The 19 buffers and inverters that carried template store
+read data [21:16] to the multiplexers stay in the layout, driven as before, with no load. They
+are logic of release 1.1 that does nothing now: 93.8 um2 of cells, 0.032 uW of dynamic power and
+0.092 nW of leakage at tt on the sign-off's workload (run cu-b, ``make length-field-dead-power``).
 A netlist reader sees their outputs as unloaded nets; the sign-off's structure, equivalence, LVS
 and electrical checks pass with them.
 
@@ -89,8 +91,8 @@ chains and the 25 MHz shift are those of the 83.33 MHz grade.
      - 1.008 us
      - 0.840 us, see "Timer settings of the 100 MHz grade"
    * - power on the sign-off workload at tt
-     - 164.9 mW, of it 35.3 mW clock network and 95.6 mW SRAMs (run mends-d)
-     - 189.1 mW, of it 42.9 mW clock network and 103.9 mW SRAMs (run mends-d)
+     - 164.0 mW, of it 34.5 mW clock network and 95.6 mW SRAMs (run cu-b)
+     - 188.1 mW, of it 42.4 mW clock network and 103.9 mW SRAMs (run cu-b)
    * - views
      - views/amux.lef, views/length_field/
      - views/core100/ (abstract and Liberty at ss and ff)
@@ -99,9 +101,8 @@ chains and the 25 MHz shift are those of the 83.33 MHz grade.
      - the same files of ``make core100-handoff``, made from constraints/core100/
 
 The latencies that change are inside the core and are covered by handshakes, so no port's timing
-or protocol changes. The power of release 1.1 comes from a sign-off power run on release 1.1's
-layout in this release's work (``signoff run signoff/amux.toml --only power``), and the grade's
-from run mends-d. The grade's clock network, registers and SRAMs switch 1.2 times as often,
+or protocol changes. Both power figures come from the sign-offs of run cu-b. The grade's clock
+network, registers and SRAMs switch 1.2 times as often,
 while the workload's data and its combinational power stay the same.
 
 ``make core100-handoff`` builds the grade's views in ``build/amux_core100/handoff``, with the same
@@ -134,8 +135,8 @@ the hand-off files in ``build/amux_core100_lp/handoff``.
      - clocked on every core cycle
      - clocked in the cycles in which the port is selected, every cycle in shift
    * - power on the sign-off workload at tt
-     - 189.1 mW (run mends-d)
-     - 135.4 mW (run mends-d)
+     - 188.1 mW (run cu-b)
+     - 137.43 mW (run cu-c)
    * - views
      - views/core100/
      - views/core100_lp/
@@ -472,9 +473,11 @@ Open items
 - The insertion and port figures come from the final stage's own extraction, which differs a
   little from sign-off's, as the two kinds of insertion column show.
 - The GDS has no metal fill, and how the chip fills around the block is not settled.
-- In release 2.1 the clock pin clk0 of u_pms.g_ram[0] arrives 0.211 ns later than its planned
-  offset at ss (0.15 ns allowed), and one SRAM feed pin has 0.458 ns of slew at ss against the
-  0.45 ns clock-path limit. Sign-off's timing and electrical checks pass with them.
+- In release 2.1 the clock pin clk1 of u_tpl.g_ram[0] arrives 0.171 ns later than its planned
+  offset at ss (0.15 ns allowed). Its feed runs 1.16 mm from the clk_core trunk to the macro's
+  far corner, and the feed driver's input has 0.445 ns of slew at ss, the worst clock net of the
+  block against the 0.45 ns clock-path limit. Sign-off's timing and electrical checks pass with
+  them.
 
 
 Generated figures
@@ -486,7 +489,7 @@ Generated figures
 Generated figures of the 100 MHz grade
 ======================================
 
-Written by ``make core100-docs DOC_RUN=mends-d`` from the grade's final layout and its
+Written by ``make core100-docs DOC_RUN=cu-b`` from the grade's final layout and its
 sign-off report.
 
 .. include:: core100_integration_tables.rst
@@ -495,7 +498,8 @@ sign-off report.
 Generated figures of release 2.1
 ================================
 
-Written by ``make core100-lp-docs DOC_RUN=mends-d`` from release 2.1's final layout and its
-sign-off report.
+Written by ``make core100-lp-docs DOC_RUN=mends-d`` from release 2.1's final layout before the CU
+timer mend and its sign-off report. They were not written again for run cu-c's layout, whose
+figures are in the README.
 
 .. include:: core100_lp_integration_tables.rst

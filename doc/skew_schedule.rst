@@ -71,7 +71,7 @@ Achieved
 
 The tables below are written by scripts/skew_schedule.tcl from the final layout
 (``make skew-schedule-doc DOC_RUN=NAME`` after the run's sign-off). The figures included now come
-from the final layout of release 1.2.1 of the mended RTL (run mends-d), whose clock tree is release
+from the final layout of release 1.2.1 of the mended RTL (run cu-b), whose clock tree is release
 1.1's, on the SPEF that the change's final stage extracts with the router's extraction.
 
 In the first table "planned" is the planned latency (the 3.5 ns register target less 0.5 ns),
@@ -86,9 +86,9 @@ SRAM has a typical view only, so every slack in these tables is an estimate.
 
 Only the offset is held to plan; the achieved latency follows the clk_core register mean. In runs
 release-1.1d, release-1.2a and release-1.2.1a every pin is within 0.1 ns of its offset. In run
-mends-d release 1.1 has every pin within 0.15 ns (-0.032 to +0.135 ns) and a clk_core mean of
-3.423 ns, read on sign-off's extraction, and release 1.2.1 every pin within 0.1 ns (-0.039 to
-+0.100 ns) and a mean of 3.474 ns on the router's extraction. Pins that miss their offset in a
+cu-b release 1.1 has every pin within 0.15 ns (-0.069 to +0.111 ns) and a clk_core mean of
+3.416 ns, read on sign-off's extraction, and release 1.2.1 every pin within 0.1 ns (-0.088 to
++0.090 ns) and a mean of 3.466 ns on the router's extraction. Pins that miss their offset in a
 later run are listed among the open items of the README.
 
 
@@ -103,9 +103,9 @@ about 1 ns, so neither side calls for a change. Since the offset was not made sm
 that it costs no hold at the macro inputs still holds, and the hold column of the second table
 below shows it at ff.
 
-The tables below are written by ``make core100-docs DOC_RUN=mends-d`` from the grade's final
-layout of the mended RTL (run mends-d), where every pin is within 0.1 ns of its offset (-0.044 to
-+0.098 ns).
+The tables below are written by ``make core100-docs DOC_RUN=cu-b`` from the grade's final
+layout of the mended RTL (run cu-b), where every pin is within 0.1 ns of its offset (-0.067 to
++0.097 ns).
 
 .. include:: core100_skew_schedule_table.rst
 
@@ -120,9 +120,9 @@ through the gate as before, and the offset is judged at the pin. The gate's own 
 setup and hold slack of its enable are listed in the last table below. An enable's setup is
 judged against the gate's clock, which comes about 0.18 ns before the pin's.
 
-The tables below are written by ``make core100-lp-docs DOC_RUN=mends-d`` from release 2.1's final
-layout of the mended RTL. In that run three pins miss their offset by more than 0.15 ns:
-clk0 of u_pool.g_ram[3] by -0.171 ns, its clk1 by +0.165 ns and clk1 of u_tpl.g_ram[0] by
-+0.245 ns, because the SRAM clock trim still works on the router's extraction (runs/rtl_mends.rst).
+The tables below are written by ``make core100-lp-docs DOC_RUN=cu-c`` from release 2.1's final
+layout of the mended RTL. In that run one pin misses its offset by more than 0.15 ns: clk1 of
+u_tpl.g_ram[0] by +0.171 ns. Its feed runs 1.16 mm from the nearest trunk net that is early
+enough to the macro's far corner and has no delay cell to take out (runs/cu_timer.rst).
 
 .. include:: core100_lp_skew_schedule_table.rst

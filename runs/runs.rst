@@ -639,3 +639,33 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - SIGNOFF PASS amux: 30 passed, amux_length_field: 31 passed (16 cells added, 52 nets rerouted), amux_core100: 30 passed (after the views were updated), amux_core100_lp: 30 passed (135.43 mW); the first sign-offs of 1.1 (routing), 2.0 (rebuilt views) and 2.1 (clocks) failed and were mended; release 2.1's project checks missed clk_pkt's insertion and three SRAM clock offsets
      - rtl_mends.rst
+   * - cu-a
+     - 856be19 to a1c68ca (this checkout's build)
+     - the CU timer mend in all four releases: layouts built again, release 1.1 without a moved cell, release 1.2.1's ECO mapped onto the new multiplexers, a clock trim on sign-off's extraction tried on release 2.1 and left out
+     - +0.327 (1.1, final stage), +0.340 (2.0, final stage)
+     - 0
+     - +0.077 (1.1), +0.114 (2.0)
+     - none
+     - clean
+     - release 1.1's first sign-off stopped (its final DEF rebuilt under it); project checks of every release passing except release 2.1's skew schedule (u_tpl.g_ram[0] clk1 +0.168); rules bench 40 of 40, cu_overload failing on the RTL before the mend
+     - cu_timer.rst
+   * - cu-b
+     - a1c68ca (clean clone, ``make signoff SIGNOFF_JOBS=10``)
+     - the four layouts of run cu-a built again, equal by checksum, and each release signed off with --record, with its project checks beside it
+     - +0.329 (1.1), +0.329 (1.2.1), +0.265 (2.0), -0.451 (2.1)
+     - 0
+     - +0.084 (1.1), +0.110 (2.0), +0.069 (2.1)
+     - none
+     - clean
+     - SIGNOFF PASS amux: 30 passed, amux_length_field: 31 passed (18 cells added, 61 nets rerouted), amux_core100: 30 passed; SIGNOFF FAIL amux_core100_lp: 29 passed, failed slack (137.42 mW); release 2.1's --release run stopped; project checks passing except release 2.1's skew schedule
+     - cu_timer.rst
+   * - cu-c
+     - d0bc94c (this checkout's build)
+     - release 2.1 with long nets on paths within 0.5 ns of failing routed again before the routed repair, signed off alone with --record and its project checks beside it
+     - +0.192 (final stage)
+     - 0
+     - +0.069
+     - none
+     - clean
+     - SIGNOFF PASS amux_core100_lp: 30 passed (137.43 mW); project checks passing except the skew schedule (u_tpl.g_ram[0] clk1 +0.171)
+     - cu_timer.rst
