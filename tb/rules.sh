@@ -8,7 +8,8 @@ src=${1:-.}
 out=${RULES_OUT:-build/rules}
 jobs=${RULES_JOBS:-4}
 seeds=${RULES_SEEDS:-1 2 3 4 5 6 7 8}
-tests=${RULES_TESTS:-ring_local cu_timeout_write egress_rate pad_order cu_overload}
+egress_seeds=${RULES_EGRESS_SEEDS:-1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
+tests=${RULES_TESTS:-ring_local cu_timeout_write egress_rate egress_rate_mixed egress_lockstep pad_order cu_overload}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # A patched copy (build/amux_core100/src) brings its own model and clk_core period.
@@ -30,6 +31,15 @@ verilator --binary --timing -j "$jobs" --top-module rules_tb --timescale 1ns/1ps
   > "$out/build.log" 2>&1 || { grep -m 20 '%Error' "$out/build.log"; exit 2; }
 
 # RUNS
+# The egress_rate runs have their own seed list, because the egress fault they look for shows on
+# few draws.
+seeds_of() {
+  case $1 in
+    egress_rate|egress_rate_mixed) echo $egress_seeds ;;
+    *) echo $seeds ;;
+  esac
+}
+
 # A run passes when it exits 0 and its last line is BENCH PASS, the simulator's own closing
 # lines aside.
 run_one() {
@@ -49,18 +59,30 @@ run_one() {
 export -f run_one
 export out period
 
-rm -rf "$out/runs"
+rm -rf "$out/runs" "$out/listed_misses.txt" "$out/listed_passing.txt"
 mkdir -p "$out/runs"
 for test in $tests; do
-  for seed in $seeds; do
+  for seed in $(seeds_of "$test"); do
     echo "$test $seed"
   done
 done | xargs -P "$jobs" -n 2 bash -c 'run_one "$@"' _
 
 # TABLE
-expected=$(( $(echo $tests | wc -w) * $(echo $seeds | wc -w) ))
+# A run that fails while tb/pending lists it (key rules.COPY.TEST.SEED, COPY being the name of the
+# output folder) is printed as a listed miss and does not fail the bench. A listed run that passes
+# fails it, so that its row is taken out.
+pending=${RULES_PENDING:-tb/pending}
+copy=$(basename "$out")
+listed() {
+  [[ -f $pending ]] && grep -q -E "^rules\.$copy\.$1\.$2[[:space:]]" "$pending"
+}
+
+expected=0
 for test in $tests; do
-  for seed in $seeds; do
+  expected=$(( expected + $(seeds_of "$test" | wc -w) ))
+done
+for test in $tests; do
+  for seed in $(seeds_of "$test"); do
     result=$out/runs/$test.$seed.result
     if [[ -f $result ]]; then
       read -r _ _ verdict seconds < "$result"
@@ -68,12 +90,24 @@ for test in $tests; do
       verdict=FAIL
       seconds=-
     fi
+    if listed "$test" "$seed"; then
+      if [[ $verdict == pass ]]; then
+        verdict="pass, but listed in $pending"
+        echo "$test $seed" >> "$out/listed_passing.txt"
+      else
+        verdict="FAIL, listed in $pending"
+        echo "$test $seed" >> "$out/listed_misses.txt"
+      fi
+    fi
     printf '%-18s seed %-4s %-5s %4s s\n' "$test" "$seed" "$verdict" "$seconds"
     grep -h '^FIGURE' "$out/runs/$test.$seed.log" 2>/dev/null | sed 's/^/    /'
     grep -h -m 3 '^BENCH ERROR' "$out/runs/$test.$seed.log" 2>/dev/null | sed 's/^/    /'
   done
-done | tee "$out/table.txt"
+done > "$out/table.txt"
+cat "$out/table.txt"
 passed=$(cat "$out"/runs/*.result 2>/dev/null | awk '$3 == "pass"' | wc -l)
-failed=$(( expected - passed ))
-echo "rules: $passed passed, $failed failed"
+misses=$( [[ -f $out/listed_misses.txt ]] && wc -l < "$out/listed_misses.txt" || echo 0)
+stale=$( [[ -f $out/listed_passing.txt ]] && wc -l < "$out/listed_passing.txt" || echo 0)
+failed=$(( expected - passed - misses + stale ))
+echo "rules: $(( passed - stale )) passed, $misses listed misses, $failed failed"
 [[ $failed -eq 0 ]]

@@ -11,7 +11,7 @@ module rules_tb;
   localparam real PKT_RESET_NS  = 128.0;
   localparam real RING_RESET_NS = 320.0;
   localparam int  STREAM_CLOCKS = 300;
-  localparam real PATH_NS       = 600.0;    // way into the block and out to the port
+  localparam real PATH_NS       = 600.0;    // bundle close to pkt_out
 
   // CLOCKS AND RESETS
   real core_period = 12.0;
@@ -431,6 +431,20 @@ module rules_tb;
     if (ring_trials != 88) sb.fail($sformatf("ring_local ran %0d of 88 trials", ring_trials));
   endtask
 
+  // SEND ENGINE TO CELL_OUT
+  // The path is taken from the generated periods, so the clocks' ppm offset is in it.
+  localparam int PATH_CORE_CYCLES = 18;    // take to egress FIFO write
+  localparam int PATH_CELL_CYCLES = 6;     // egress FIFO write to first beat
+
+  function automatic real cell_path_ns();
+    return PATH_CORE_CYCLES * period[0] + PATH_CELL_CYCLES * period[1];
+  endfunction
+
+  function automatic void report_cell_path(string name);
+    $display("FIGURE %s path allowance %0.1f ns (%0d clk_core cycles of %0.4f ns, %0d clk_cell cycles of %0.4f ns)",
+             name, cell_path_ns(), PATH_CORE_CYCLES, period[0], PATH_CELL_CYCLES, period[1]);
+  endfunction
+
   // TEST: CU_TIMEOUT_WRITE
   // Each trial starts a timer under the timeout left by the trial before, and writes the next
   // timeout two ticks later. The window is taken from the end of the packet or cell, the latest
@@ -460,8 +474,8 @@ module rules_tb;
     if (f.status != 8'h01) sb.fail($sformatf("%s: the write returned %02x", name, f.status));
 
     low = tick_ns * (timeout - 1);
-    high = tick_ns * timeout + 128 * period[0] + PATH_NS;
-    limit = tick_ns * ((timeout > next_timeout ? timeout : next_timeout) + 4) + PATH_NS;
+    high = tick_ns * timeout + 128 * period[0] + cell_path_ns();
+    limit = tick_ns * ((timeout > next_timeout ? timeout : next_timeout) + 4) + cell_path_ns();
     while (sb.cells_seen == cells_before && $realtime < t0 + limit) #(50.0);
     if (sb.cells_seen == cells_before) begin
       $display("FIGURE %s: no cell within %0.1f ticks, window %0.2f to %0.2f ticks", name,
@@ -470,8 +484,9 @@ module rules_tb;
       return;
     end
     t1 = sb.cell_out_time[$];
-    $display("FIGURE %s: padded cell %0.2f ticks after the packet, window %0.2f to %0.2f, write returned at %0.2f",
-             name, (t1 - t0) / tick_ns, low / tick_ns, high / tick_ns, (t_write - t0) / tick_ns);
+    $display("FIGURE %s: padded cell %0.2f ticks after the packet, window %0.2f to %0.2f, write returned at %0.2f, %0.1f ns before the window's end",
+             name, (t1 - t0) / tick_ns, low / tick_ns, high / tick_ns, (t_write - t0) / tick_ns,
+             high - (t1 - t0));
     if (!sb.cell_out_padded_log[$]) sb.fail($sformatf("%s: the cell is not padded", name));
     if (t1 - t0 < low || t1 - t0 > high)
       sb.fail($sformatf("%s: cell %0.0f ns after the packet, outside %0.0f to %0.0f ns", name,
@@ -543,6 +558,7 @@ module rules_tb;
     post_write(REG_BUNDLE_CFG + 16'd1, 32'h8000_0000);
     post_write(REG_CONN_CFG + 16'd1, {1'b1, 25'd0, 6'd1});
     u_ring.flush();
+    report_cell_path("cu_timeout_write");
 
     // TRIALS
     #(tick_ns * 2);
@@ -557,46 +573,193 @@ module rules_tb;
 
   // TEST: EGRESS_RATE
   // The MAC offers 4-byte minicells faster than cell_out can carry them, so the block must hold
-  // pkt_in back and keep cell_out busy in every cycle while it does.
+  // pkt_in back and keep cell_out busy in every cycle of the window. egress_rate_mixed does the
+  // same on four matched ports with cell_in loaded as well, and egress_lockstep measures the rate
+  // when every connection fills its cell in the same round.
+  localparam real RATE_CELL_CYCLES     = 26.0;
+  localparam real LOCKSTEP_CELL_CYCLES = 40.0;
+  localparam int  MIXED_PORTS          = 4;
+
+  // The four-entry pending list idled cell_out about once in 5 to 10 ms of this traffic, so the
+  // windows are long.
+  function automatic real rate_window_ns(string name);
+    real window_ns;
+    if ($value$plusargs("window_ns=%f", window_ns)) return window_ns;
+    case (name)
+      "egress_rate": return 3.0e6;
+      "egress_rate_mixed": return 2.4e6;
+      "egress_lockstep": return 400000.0;
+      default: return 0.0;
+    endcase
+  endfunction
+
   bit rate_window = 0;
   longint window_cycles = 0;
   longint held_cycles = 0;
   longint idle_cycles = 0;
   longint idle_held_cycles = 0;
+  longint pkt_window_cycles = 0;
   longint pkt_idle_cycles = 0;
+  realtime idle_first = 0;
+  realtime idle_last = 0;
 
   always @(posedge clk_cell) begin
     if (rate_window) begin
       window_cycles++;
       if (pkt_in_valid && !pkt_in_ready) held_cycles++;
-      if (!cell_out_valid) idle_cycles++;
+      if (!cell_out_valid) begin
+        if (idle_cycles == 0) idle_first = $realtime;
+        idle_last = $realtime;
+        idle_cycles++;
+      end
       if (!cell_out_valid && pkt_in_valid && !pkt_in_ready) idle_held_cycles++;
     end
   end
 
   always @(posedge clk_pkt) begin
-    if (rate_window && !pkt_in_valid) pkt_idle_cycles++;
+    if (rate_window) begin
+      pkt_window_cycles++;
+      if (!pkt_in_valid) pkt_idle_cycles++;
+    end
   end
 
-  task automatic run_egress_rate();
-    real cycles_per_cell;
-    real warm_up_ns;
-    real window_ns;
-    int padded_before;
-    int padded;
-    if (!$value$plusargs("warm_up_ns=%f", warm_up_ns)) warm_up_ns = 40000.0;
-    if (!$value$plusargs("window_ns=%f", window_ns)) window_ns = 600000.0;
+  // reverse traffic of the mixed and lockstep runs
+  int rate_ports = 1;
+  bit rate_in_turn = 0;
+  int rate_turn = 0;
+  bit rate_feed_on = 0;
+  real rate_cycles_per_cell = 0;
+  int rate_padded = 0;
 
-    // CONFIGURATION
+  // 1,000 to 1,400 bytes of 4-byte minicells to one of the matched ports
+  function automatic packet_item rate_packet();
+    packet_item item;
+    octets_t body;
+    int target;
+    target = sb.reverse_random.range(1400, 1000);
+    while (body.size() + 5 <= target) begin
+      int c;
+      octets_t m;
+      if (rate_in_turn) begin
+        c = rate_turn;
+        rate_turn = (rate_turn + 1) % CONNS;
+      end else begin
+        c = sb.reverse_random.range(CONNS - 1, 0);
+      end
+      m = sb.packer_sender[c].build(0);
+      body.push_back(8'(c));
+      foreach (m[j]) body.push_back(m[j]);
+    end
+    item = new;
+    item.data = sb.bundle_packet(sb.reverse_random.range(rate_ports - 1, 0), body, sb.reverse_random);
+    return item;
+  endfunction
+
+  // two packets kept queued, so pkt_in_valid stays 1 from one packet to the next
+  task automatic feed_rate();
+    while (rate_feed_on) begin
+      while (sb.packet_queue.size() < 2) sb.packet_queue.push_back(rate_packet());
+      @(negedge clk_pkt);
+    end
+  endtask
+
+  task automatic wait_forward_idle();
+    while (sb.cell_queue.size() > 0 || u_cell_in.busy() ||
+           (sb.fwd_budget != 0 && sb.fwd_conns.size() > 0))
+      @(negedge clk_cell);
+  endtask
+
+  // Matched ports 0x5000 up, one a bundle. With forward set, connection c goes to bundle
+  // c % ports on cell_in as well.
+  task automatic configure_rate(input int ports, input bit forward);
     post_write(REG_TICK_DIV, 32'd999);
     post_write(REG_CU_TIMEOUT, 32'd20);
     for (int c = 0; c < CONNS; c++) post_write(REG_ATM_HEADER + 16'(c), sb.test_random.word());
+    if (forward) begin
+      post_write(REG_BUNDLE_TIMEOUT, 32'd20);
+      for (int b = 0; b < ports; b++) begin
+        sb.make_template(b);
+        for (int w = 0; w < 8; w++) post_write(REG_TEMPLATE + 16'(8 * b + w), sb.template_word[b][w]);
+      end
+    end
     u_ring.flush();
     for (int c = 0; c < CONNS; c++) post_write(REG_PACK_CFG + 16'(c), 32'h8000_0000);
-    post_write(REG_MATCH_CFG + 16'd0, 32'h8000_5000);
+    for (int b = 0; b < ports; b++) post_write(REG_MATCH_CFG + 16'(b), 32'h8000_5000 + 32'(b));
+    if (forward) begin
+      for (int b = 0; b < ports; b++) post_write(REG_BUNDLE_CFG + 16'(b), 32'h8000_0000);
+      for (int c = 0; c < CONNS; c++) post_write(REG_CONN_CFG + 16'(c), {1'b1, 25'd0, 6'(c % ports)});
+    end
     u_ring.flush();
+  endtask
 
-    // TRAFFIC
+  task automatic measure_rate(input real warm_up_ns, input real window_ns);
+    int padded_before;
+    while (!pkt_in_valid) @(negedge clk_pkt);
+    #(warm_up_ns);
+
+    @(negedge clk_cell);
+    u_cell_out.measure = 1;
+    u_cell_in.measure = 1;
+    u_pkt_in.measure = 1;
+    rate_window = 1;
+    padded_before = sb.cells_padded;
+    #(window_ns);
+    @(negedge clk_cell);
+    rate_window = 0;
+    u_cell_out.measure = 0;
+    u_cell_in.measure = 0;
+    u_pkt_in.measure = 0;
+    rate_padded = sb.cells_padded - padded_before;
+    rate_cycles_per_cell = (u_cell_out.measured_cells > 1) ?
+      real'(u_cell_out.last_soc_cycle - u_cell_out.first_soc_cycle) / (u_cell_out.measured_cells - 1) : 999.0;
+  endtask
+
+  function automatic void report_rate(string name);
+    $display("FIGURE %s cycles_per_cell %0.3f", name, rate_cycles_per_cell);
+    $display("FIGURE %s cells %0d, clk_cell cycles %0d, idle %0d, held back %0d, idle while held back %0d",
+             name, u_cell_out.measured_cells, window_cycles, idle_cycles, held_cycles, idle_held_cycles);
+    if (idle_cycles > 0)
+      $display("FIGURE %s cell_out idle from %0.1f us to %0.1f us", name, idle_first / 1000.0,
+               idle_last / 1000.0);
+    $display("FIGURE %s pkt_in clk_pkt cycles %0d, held back %0d (%0.3f), without valid %0d, padded cells %0d",
+             name, pkt_window_cycles, u_pkt_in.stall_cycles,
+             (pkt_window_cycles > 0) ? real'(u_pkt_in.stall_cycles) / pkt_window_cycles : 0.0,
+             pkt_idle_cycles, rate_padded);
+  endfunction
+
+  function automatic void check_rate(string name);
+    if (u_cell_out.measured_cells < 2) sb.fail($sformatf("%s: no cells in the window", name));
+    else if (rate_cycles_per_cell > RATE_CELL_CYCLES)
+      sb.fail($sformatf("%s: %0.3f clk_cell cycles per cell, at most %0.0f allowed", name,
+                        rate_cycles_per_cell, RATE_CELL_CYCLES));
+    if (held_cycles == 0) sb.fail($sformatf("%s: pkt_in was never held back, so the egress was not saturated", name));
+    if (idle_cycles != 0)
+      sb.fail($sformatf("%s: cell_out_valid low in %0d clk_cell cycles from %0.1f to %0.1f us (%0d while pkt_in was held back)",
+                        name, idle_cycles, idle_first / 1000.0, idle_last / 1000.0, idle_held_cycles));
+    if (rate_padded != 0) sb.fail($sformatf("%s: %0d padded cells in the window", name, rate_padded));
+    if (pkt_idle_cycles != 0)
+      sb.fail($sformatf("%s: pkt_in_valid low in %0d clk_pkt cycles of the window", name, pkt_idle_cycles));
+  endfunction
+
+  // A tick every core cycle pads the partial cells and closes the open bundles, so every
+  // minicell can be checked.
+  task automatic drain_rate(input string name);
+    rate_feed_on = 0;
+    sb.rev_budget = 0;
+    sb.fwd_budget = 0;
+    wait_reverse_idle();
+    wait_forward_idle();
+    reg_write(REG_TICK_DIV, 32'd0);
+    wait_delivered(200000.0, name);
+  endtask
+
+  task automatic run_egress_rate();
+    real warm_up_ns;
+    real window_ns;
+    if (!$value$plusargs("warm_up_ns=%f", warm_up_ns)) warm_up_ns = 40000.0;
+    window_ns = rate_window_ns("egress_rate");
+    configure_rate(1, 0);
+
     // make_packet draws each entry's connection from all 64, since none is in CONN_CFG
     sb.li_min = 0;
     sb.li_max = 0;
@@ -606,46 +769,70 @@ module rules_tb;
     sb.rev_bundles.push_back(0);
     sb.rev_budget = -1;
     u_cell_out.mode = 0;
-    while (!pkt_in_valid) @(negedge clk_pkt);
-    #(warm_up_ns);
+    measure_rate(warm_up_ns, window_ns);
+    report_rate("egress_rate");
+    check_rate("egress_rate");
+    drain_rate("egress_rate");
+  endtask
 
-    // WINDOW
-    @(negedge clk_cell);
-    u_cell_out.measure = 1;
-    u_pkt_in.measure = 1;
-    rate_window = 1;
-    padded_before = sb.cells_padded;
-    #(window_ns);
-    @(negedge clk_cell);
-    rate_window = 0;
-    u_cell_out.measure = 0;
-    u_pkt_in.measure = 0;
-    padded = sb.cells_padded - padded_before;
+  task automatic run_egress_rate_mixed();
+    real warm_up_ns;
+    real window_ns;
+    real ingress;
+    if (!$value$plusargs("warm_up_ns=%f", warm_up_ns)) warm_up_ns = 40000.0;
+    window_ns = rate_window_ns("egress_rate_mixed");
+    configure_rate(MIXED_PORTS, 1);
 
-    cycles_per_cell = (u_cell_out.measured_cells > 1) ?
-      real'(u_cell_out.last_soc_cycle - u_cell_out.first_soc_cycle) / (u_cell_out.measured_cells - 1) : 999.0;
-    $display("FIGURE egress_rate cycles_per_cell %0.3f", cycles_per_cell);
-    $display("FIGURE egress_rate cells %0d, clk_cell cycles %0d, idle %0d, held back %0d, idle while held back %0d",
-             u_cell_out.measured_cells, window_cycles, idle_cycles, held_cycles, idle_held_cycles);
-    $display("FIGURE egress_rate pkt_in clk_pkt cycles held back %0d, without valid %0d, padded cells %0d",
-             u_pkt_in.stall_cycles, pkt_idle_cycles, padded);
-    if (u_cell_out.measured_cells < 2) sb.fail("egress_rate: no cells in the window");
-    else if (cycles_per_cell > 26.0)
-      sb.fail($sformatf("egress_rate: %0.3f clk_cell cycles per cell, at most 26 allowed", cycles_per_cell));
-    if (held_cycles == 0) sb.fail("egress_rate: pkt_in was never held back, so the egress was not saturated");
-    if (idle_held_cycles != 0)
-      sb.fail($sformatf("egress_rate: cell_out_valid low in %0d clk_cell cycles while pkt_in was held back",
-                        idle_held_cycles));
-    if (padded != 0) sb.fail($sformatf("egress_rate: %0d padded cells in the window", padded));
+    // cell_in at full rate on all 64 connections
+    for (int c = 0; c < CONNS; c++) sb.fwd_conns.push_back(c);
+    sb.fwd_gap = 0;
+    sb.fwd_budget = -1;
+    u_cell_out.mode = 0;
+    u_pkt_out.mode = 0;
+    rate_ports = MIXED_PORTS;
+    rate_feed_on = 1;
+    fork
+      feed_rate();
+    join_none
+    measure_rate(warm_up_ns, window_ns);
+    report_rate("egress_rate_mixed");
+    ingress = (u_cell_in.measured_cells > 1) ?
+      real'(u_cell_in.last_soc_cycle - u_cell_in.first_soc_cycle) / (u_cell_in.measured_cells - 1) : 999.0;
+    $display("FIGURE egress_rate_mixed cell_in cells %0d, cycles_per_cell %0.3f, cell_in_ready low %0d",
+             u_cell_in.measured_cells, ingress, u_cell_in.ready_low_cycles);
+    check_rate("egress_rate_mixed");
+    if (ingress > RATE_CELL_CYCLES)
+      sb.fail($sformatf("egress_rate_mixed: cell_in at %0.3f clk_cell cycles per cell, at most %0.0f allowed",
+                        ingress, RATE_CELL_CYCLES));
+    if (u_cell_in.ready_low_cycles != 0)
+      sb.fail($sformatf("egress_rate_mixed: cell_in_ready low in %0d clk_cell cycles of the window",
+                        u_cell_in.ready_low_cycles));
+    drain_rate("egress_rate_mixed");
+  endtask
+
+  task automatic run_egress_lockstep();
+    real warm_up_ns;
+    real window_ns;
+    if (!$value$plusargs("warm_up_ns=%f", warm_up_ns)) warm_up_ns = 100000.0;
+    window_ns = rate_window_ns("egress_lockstep");
+    configure_rate(1, 0);
+
+    // connections 0 to 63 in turn from the first packet on
+    u_cell_out.mode = 0;
+    rate_in_turn = 1;
+    rate_feed_on = 1;
+    fork
+      feed_rate();
+    join_none
+    measure_rate(warm_up_ns, window_ns);
+    report_rate("egress_lockstep");
+    if (u_cell_out.measured_cells < 2) sb.fail("egress_lockstep: no cells in the window");
+    else if (rate_cycles_per_cell > LOCKSTEP_CELL_CYCLES)
+      sb.fail($sformatf("egress_lockstep: %0.3f clk_cell cycles per cell, at most %0.1f allowed",
+                        rate_cycles_per_cell, LOCKSTEP_CELL_CYCLES));
     if (pkt_idle_cycles != 0)
-      sb.fail($sformatf("egress_rate: pkt_in_valid low in %0d clk_pkt cycles of the window", pkt_idle_cycles));
-
-    // DRAIN
-    // A tick every core cycle pads the partial cells, so every minicell can be checked.
-    sb.rev_budget = 0;
-    wait_reverse_idle();
-    reg_write(REG_TICK_DIV, 32'd0);
-    wait_delivered(200000.0, "egress_rate");
+      sb.fail($sformatf("egress_lockstep: pkt_in_valid low in %0d clk_pkt cycles of the window", pkt_idle_cycles));
+    drain_rate("egress_lockstep");
   endtask
 
   // TEST: PAD_ORDER
@@ -910,7 +1097,8 @@ module rules_tb;
     end
     earliest = stamp_time + (OVERLOAD_CU - 1) * tick_ns;
     expiry = stamp_time + OVERLOAD_CU * tick_ns + 128 * period[0];
-    allowed = EXPIRY_CYCLES * period[1] + PATH_NS;
+    allowed = EXPIRY_CYCLES * period[1] + cell_path_ns();
+    report_cell_path("cu_overload");
 
     // traffic until 150 us past the latest expiry
     #(expiry + 150000.0 - $realtime);
@@ -1003,6 +1191,8 @@ module rules_tb;
       "ring_local": run_ring_local();
       "cu_timeout_write": run_cu_timeout_write();
       "egress_rate": run_egress_rate();
+      "egress_rate_mixed": run_egress_rate_mixed();
+      "egress_lockstep": run_egress_lockstep();
       "pad_order": run_pad_order();
       "cu_overload": run_cu_overload();
       default: sb.fail($sformatf("unknown test %s", test_name));
@@ -1028,8 +1218,9 @@ module rules_tb;
   initial begin
     realtime limit;
     #(1.0);
-    limit = (test_name == "egress_rate" || test_name == "pad_order" || test_name == "cu_overload") ?
-            1.2e6 : 0.6e6;
+    limit = (test_name inside {"egress_rate", "egress_rate_mixed", "egress_lockstep", "pad_order",
+                               "cu_overload"}) ? 1.2e6 : 0.6e6;
+    limit += rate_window_ns(test_name);
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     sb.fail($sformatf("watchdog after %0.1f ns in test %s", limit, test_name));

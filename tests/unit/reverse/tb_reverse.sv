@@ -4,11 +4,12 @@ module tb_reverse;
 
   parameter int BUNDLES = 32;
 
-  localparam int TICK_PERIOD   = 8;
-  localparam int CONNS_USED    = 40;
-  localparam int CONN_DISABLED = 7;
-  localparam int BUNDLE_OFF    = 3;
-  localparam int PORT_BASE     = 40000;
+  localparam int TICK_PERIOD    = 8;
+  localparam int CONNS_USED     = 40;
+  localparam int CONN_DISABLED  = 7;
+  localparam int CONN_REWRITTEN = 30;
+  localparam int BUNDLE_OFF     = 3;
+  localparam int PORT_BASE      = 40000;
 
   // CLOCK, RESET, TICK
   logic clk = 1'b0;
@@ -642,6 +643,14 @@ module tb_reverse;
   end
 
   // PENDING LIST
+  localparam int PENDING_FIRST = 24;
+
+  // connections from PENDING_FIRST up, past the one rewritten during traffic
+  function automatic int pending_conn(input int index);
+    return (PENDING_FIRST + index < CONN_REWRITTEN) ? PENDING_FIRST + index : PENDING_FIRST + index + 1;
+  endfunction
+
+  int   pending_conns;
   int   list_full_cycles = 0;
   int   chunk_held_cycles = 0;
   logic full_chunk_held;     // chunk that fills a cell, held by the list test alone
@@ -660,7 +669,7 @@ module tb_reverse;
     end
   end
 
-  // a chunk that fills a cell waits for list room only while all four entries are valid
+  // a chunk that fills a cell waits for list room only while every entry is valid
   assert property (@(posedge clk) disable iff (!rst_n) full_chunk_held |-> &u_packer.pending_valid)
     else fail($sformatf("chunk that fills a cell held with pending_valid %b", u_packer.pending_valid));
 
@@ -1143,19 +1152,19 @@ module tb_reverse;
     // PACK_CFG writes in the middle of traffic
     $display("connection write during traffic");
     for (int index = 0; index < 12; index++) begin
-      make_packet(FAULT_NONE, 0, -1, 400, (index % 2 == 0) ? 30 : -1);
+      make_packet(FAULT_NONE, 0, -1, 400, (index % 2 == 0) ? CONN_REWRITTEN : -1);
     end
     for (int index = 0; index < 6; index++) begin
       repeat (random_range(100, 600)) @(negedge clk);
       @(negedge clk);
       cfg_write   = 1'b1;
-      cfg_addr    = 12'd30;
+      cfg_addr    = 12'(CONN_REWRITTEN);
       cfg_wdata   = 32'h8000_0000;
       p_cfg_valid = 1'b1;
       @(negedge clk);
       p_cfg_valid = 1'b0;
       // the write takes effect in this cycle, in which no send starts
-      restart_at[30].push_back(cells_started[30]);
+      restart_at[CONN_REWRITTEN].push_back(cells_started[CONN_REWRITTEN]);
       repeat (8) @(negedge clk);
     end
     wait_quiet(100);
@@ -1177,12 +1186,18 @@ module tb_reverse;
     measure("mixed", 0, 16, 16);
     cfg_put(1'b1, 12'h100, 32'd40);
 
-    // pending list full: one 47-byte minicell fills the empty cell of each of eight
-    // connections while the cell output is stalled
+    // pending list full: one 47-byte minicell fills a cell on each of PENDING_DEPTH + 4
+    // connections while the cell output is stalled. The send engine takes the first cell, so
+    // the list fills whatever its depth.
     $display("pending list");
+    pending_conns = u_packer.PENDING_DEPTH + 4;
+    if (pending_conn(pending_conns - 1) >= CONNS_USED) begin
+      fail($sformatf("the pending list test needs %0d connections from %0d, only %0d are enabled",
+                     pending_conns, PENDING_FIRST, CONNS_USED));
+    end
     sink_ready_percent = 0;
-    for (int index = 0; index < 8; index++) begin
-      make_packet(FAULT_NONE, 47, -1, 40, 24 + index);
+    for (int index = 0; index < pending_conns; index++) begin
+      make_packet(FAULT_NONE, 47, -1, 40, pending_conn(index));
     end
     repeat (600) @(posedge clk);
     sink_ready_percent = 80;
@@ -1232,7 +1247,7 @@ module tb_reverse;
     $display("FIGURE reverse_pending_full_cycles %0d (chunk held for room %0d)", list_full_cycles,
              chunk_held_cycles);
     if (list_full_cycles == 0) begin
-      fail("the pending list never held four cells");
+      fail("the pending list was never full");
     end
     if (errors == 0) begin
       $display("PASS");
