@@ -18,12 +18,19 @@ RTL mends
 
 All four releases, in their layouts of run cu-b, carry four RTL mends that the chip's software
 and traffic can see: a ring frame for 0xF000 to 0xFFFF is never refused busy, a CU_TIMEOUT write
-leaves running CU timers alone, the cell egress holds one cell per 26 clk_cell cycles with small
-minicells over many connections, and an expired CU timer gets the send engine within a stated
-bound while the reverse path is overloaded ("Diopside-AMUX interface", "Ring", "Reverse path" and
+leaves running CU timers alone, full cells of up to eight connections wait in the store for the
+egress, and an expired CU timer gets the send engine within a stated bound while the reverse path
+is overloaded ("Diopside-AMUX interface", "Ring", "Reverse path" and
 "Requests that meet"). Their pins, outlines, port budgets and clocks are those of the releases
 before the mends, and the views in views/, views/length_field/, views/core100/ and
 views/core100_lp/ are of those layouts.
+
+The egress keeps one cell per 26 clk_cell cycles while the cells of different connections fill
+at different times. When the cells of many connections fill in step, as with equal small
+minicells to every connection in turn, it can fall to about one cell per 37 clk_cell cycles, and
+with 4-byte minicells on random connections cell_out can idle for a few cycles on rare draws
+(specification, "Data flow"). Traffic shaped like that is below the requirement's rate, and the
+chip's cell scheduler should not count on the full rate for it.
 
 
 Release 1.2 and 1.2.1

@@ -417,7 +417,12 @@ cell_packer builds one cell at a time per connection:
   start on cell_out after the expiry, behind at most four cells of other connections (those
   already in the egress FIFO, the output queue or the send engine) and the connection's own full
   cell. With cell_out_ready held at 1 its last beat leaves within 156 clk_cell cycles of the
-  expiry, plus the latency of the path to the port (the rules bench allows 600 ns). Timers
+  expiry, plus the path from the send engine to the port. A cell that the engine takes is
+  written into the egress FIFO 18 core cycles later (a cycle more for each ATM_HEADER access in
+  between), and its first beat is on cell_out at most
+  6 clk_cell cycles after that (the FIFO's synchronizer, with a cycle for its capture, the FIFO's
+  output register and two registers in cell_tx). The path is therefore at most 370 ns at
+  83.33 MHz and 335 ns at 100 MHz. Timers
   that run out together are taken one at a time, and the scan finds the next one up to 128 core
   cycles after the take of the one before, which counts as its expiry. The timeout in force when
   the first byte arrives holds for that cell. A padded cell holds only whole minicells, with at its

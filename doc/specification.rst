@@ -48,7 +48,13 @@ port table, for example, sits beside its compare. The prescaler in cfg_bus gives
 all timers count.
 
 Each direction sustains one cell per 26 clk_cell cycles (668.7 ns, or 55.7 core cycles). The
-testbench measures this over its sustained workload and prints ``FIGURE ingress_cell_cycles`` and
+egress keeps this rate while the cells of different connections fill at different times. A full
+cell waits in the partial-cell store until it is sent, and until then the connection's next cell
+can take only its first 7 bytes. When the cells of many connections fill in step, as with equal
+small minicells sent to every connection in turn, the egress can therefore fall to about one cell
+per 37 clk_cell cycles (4-byte minicells to connections 0 to 63 in turn). With 4-byte minicells
+on connections drawn at random, cell_out can also idle for a few clk_cell cycles on rare draws
+(verification notes, "Egress rate"). The testbench measures this over its sustained workload and prints ``FIGURE ingress_cell_cycles`` and
 ``FIGURE egress_cell_cycles``, the mean clk_cell cycles per cell, and both must be at most 26.
 
 
@@ -156,7 +162,7 @@ are in, so a minicell that eop cuts short never reaches a cell that may already 
 from the matcher in the north-east to cell_packer in the west carries two or three pipeline
 registers. cell_packer keeps byte count, SN, carry-over and bank of each connection in flops, and
 the cell bytes, ATM header and CU timer start in the partial-cell store. A full cell waits in the
-store, listed for sending (up to four cells), while packing goes on. Consecutive cells of a
+store, listed for sending (up to eight cells), while packing goes on. Consecutive cells of a
 connection keep their first two words in alternate store words, so the next cell starts at once,
 and only its later words wait until the cell before it has been read there. The egress therefore
 runs several cells ahead of cell_tx, and the store absorbs the uneven arrival of full cells when

@@ -227,7 +227,7 @@ module cell_packer (
   end
 
   // SEND ENGINE STATE
-  localparam int PENDING_DEPTH = 4;
+  localparam int PENDING_DEPTH = 8;
 
   logic        send_busy;
   logic [5:0]  send_conn;
