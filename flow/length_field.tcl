@@ -88,7 +88,11 @@ proc is_gate {inst} {
 # product's pair. An a2bb2o loads through A1_N and A2_N, so rewire.tcl gives it inverted sources.
 set products {
   sky130_fd_sc_hd__a22o_1 {{A1 A2} {B1 B2}}
+  sky130_fd_sc_hd__a22o_2 {{A1 A2} {B1 B2}}
+  sky130_fd_sc_hd__a22o_4 {{A1 A2} {B1 B2}}
   sky130_fd_sc_hd__a2bb2o_1 {{A1_N A2_N} {B1 B2}}
+  sky130_fd_sc_hd__a2bb2o_2 {{A1_N A2_N} {B1 B2}}
+  sky130_fd_sc_hd__a2bb2o_4 {{A1_N A2_N} {B1 B2}}
 }
 set muxes {}
 foreach entry $mux_rewire {

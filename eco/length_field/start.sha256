@@ -1,1 +1,1 @@
-108ecee1865716ec82f44a834003c193465cd7838908d0b6bb5500b6db9ef9a2  amux.def
+c890fd75bc82d09e3a805befe09a1f164196553e1628cf831280b5c7735a482c  amux.def
