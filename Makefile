@@ -19,7 +19,7 @@ MOVED_CELLS ?=
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export BUILDER_HEADER_REGION MOVED_CELLS BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK
+export BUILDER_HEADER_REGION MOVED_CELLS BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK CLOCK_SPLIT_TAP_UM
 
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -169,7 +169,7 @@ $(BUILD_DIR)/route.odb: $(STAMP_DIR)/route.sum
 eco: $(BUILD_DIR)/eco.odb
 
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS)$(if $(ECO_LONG_NET_SLACK), ECO_LONG_NET_SLACK=$(ECO_LONG_NET_SLACK)))
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS)$(if $(ECO_LONG_NET_SLACK), ECO_LONG_NET_SLACK=$(ECO_LONG_NET_SLACK))$(if $(CLOCK_SPLIT_TAP_UM), CLOCK_SPLIT_TAP_UM=$(CLOCK_SPLIT_TAP_UM)))
 
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	$(call timed,$(LAYOUT_STEP) flow/eco.tcl,eco)
@@ -188,7 +188,7 @@ export FINAL_SOURCE
 EXTRACTION_SETUP ?= correlated
 SHARE ?= 1.0
 SLEW_ECO_SPLIT ?= 1
-export EXTRACTION_SETUP SHARE SLEW_ECO_SPLIT
+export EXTRACTION_SETUP SHARE SLEW_ECO_SPLIT SLEW_ECO_SCAN
 SLEW_ECO_DIR = $(BUILD_DIR)/slew_eco
 # With CLOCK_PIN_SLEW_PS (ps) set, the clock gates of register clock pins over that slew at tt are
 # listed too, and the ECO copies them (release 2.1).
@@ -201,7 +201,7 @@ SLEW_ECO_LIST = LAYOUT_DEF=$(SLEW_ECO_DIR)/layout.def SPEF_SS=$(SLEW_ECO_DIR)/la
   scripts/slew_violators.tcl
 
 $(STAMP_DIR)/slew_eco.sum: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/slew_eco.tcl scripts/slew_violators.tcl scripts/clock_pin_slew.tcl scripts/layout_session.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS) EXTRACTION_SETUP=$(EXTRACTION_SETUP) SHARE=$(SHARE) SLEW_ECO_SPLIT=$(SLEW_ECO_SPLIT)$(if $(CLOCK_PIN_SLEW_PS), CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS)))
+	$(call stamp,$< flow/setup.tcl flow/slew_eco.tcl scripts/slew_violators.tcl scripts/clock_pin_slew.tcl scripts/layout_session.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS) EXTRACTION_SETUP=$(EXTRACTION_SETUP) SHARE=$(SHARE) SLEW_ECO_SPLIT=$(SLEW_ECO_SPLIT)$(if $(CLOCK_PIN_SLEW_PS), CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS))$(if $(SLEW_ECO_SCAN), SLEW_ECO_SCAN=$(SLEW_ECO_SCAN)))
 
 $(BUILD_DIR)/slew_eco.odb: $(STAMP_DIR)/slew_eco.sum
 	@rm -rf $(SLEW_ECO_DIR) && mkdir -p $(SLEW_ECO_DIR) $(LOG_DIR)

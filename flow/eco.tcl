@@ -539,6 +539,89 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 }
 
+# LONG CLOCK TAP NETS
+# In release 2.0's layout with the eight-entry pending list, the clk_cell tap at the east end of
+# its trunk drove four leaves over 1.15 mm of wire, at 0.454 ns of slew against the clock-path
+# limit of 0.45 ns. With CLOCK_SPLIT_TAP_UM set, each register tree's tap net with two loads or
+# more whose pins span that many um (half perimeter) gets a clkbuf_16 at the centroid of its
+# loads, which drives them. The buffer puts those registers about 0.2 ns later, so a balance
+# delay cell that drives the tap alone is taken out. With the buffer alone the domain's skew came
+# to 0.609 ns, a copy of the tap on the delay cell's net left 0.490 ns of slew, and the net at
+# the trunk's double width read 0.568 ns. This comes after the repair, which ended 0.19 ns worse
+# when the nets changed ahead of it.
+if {[info exists ::env(CLOCK_SPLIT_TAP_UM)] && $::env(CLOCK_SPLIT_TAP_UM) ne ""} {
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {![regexp {^clk_[a-z]+_tap_net_[0-9]+$} [$net getName]]} continue
+    set box [$net getTermBBox]
+    if {[llength [$net getITerms]] > 2
+        && [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] >= $::env(CLOCK_SPLIT_TAP_UM) * $dbu} {
+      lappend split_nets $net
+    }
+  }
+  puts "eco: [llength $split_nets] clock tap nets of $::env(CLOCK_SPLIT_TAP_UM) um or more split: [lmap net $split_nets { $net getName }]"
+  if {[llength $split_nets]} {
+    global_route -start_incremental
+    foreach net $split_nets {
+      set name [$net getName]
+      set tap ""
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isOutputSignal]} {
+          set tap $inst
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]/[[$term getMTerm] getName]]]
+      }
+
+      # Balance delay cell ahead of the tap
+      set tap_input [$tap findITerm A]
+      set delay_net [$tap_input getNet]
+      set delay ""
+      foreach term [$delay_net getITerms] {
+        if {[$term isOutputSignal]} { set delay [$term getInst] }
+      }
+      if {$delay ne "" && [regexp {^clk_[a-z]+_delay[0-9]+$} [$delay getName]] && [llength [$delay_net getITerms]] == 2} {
+        set upstream [[$delay findITerm A] getNet]
+        foreach object [list $upstream $delay_net $delay $tap] { $object setDoNotTouch 0 }
+        $tap_input disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        $tap_input connect $upstream
+        $tap setDoNotTouch 1
+        $upstream setDoNotTouch 1
+        puts "eco: the balance delay cell ahead of [$tap getName] taken out"
+      }
+
+      set x [expr {$sum_x / [llength $pins] / double($dbu)}]
+      set y [expr {$sum_y / [llength $pins] / double($dbu)}]
+      set held_insts {}
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend held_insts [list $inst [$inst isDoNotTouch]]
+        $inst setDoNotTouch 0
+      }
+      unset_dont_touch [get_nets $name]
+      set buffer [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+        -location [list $x $y] -buffer_name ${name}_split -net_name ${name}_split]]
+      foreach entry $held_insts { [lindex $entry 0] setDoNotTouch [lindex $entry 1] }
+      set split_inst [$block findInst $buffer]
+      $split_inst setDoNotTouch 1
+      foreach pin {A X} { [[$split_inst findITerm $pin] getNet] setDoNotTouch 1 }
+      puts [format "eco: %s drives its %d loads through %s at (%.1f, %.1f)" $name [llength $pins] $buffer $x $y]
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  }
+}
+
 # FILL
 filler_placement $fill_masters
 global_connect

@@ -22,10 +22,12 @@ LP_THREADS := 4
 # the routed wires keep to met3 and met4 and are routed again before the routed repair
 # (flow/eco.tcl, "Long nets of late paths"). The slew ECO copies each clock gate that drives a
 # register clock pin over 145 ps at tt (the sign-off allows 150 ps; flow/slew_eco.tcl).
+# Its slew list also covers the scan_en and scan_mode trees (scripts/slew_violators.tcl).
 LP_VARS = CORE100_RUN=1 BUILD_DIR=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl FUNC_SDC=$(C100_SDC) \
   SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(LP_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
   FINAL_SOURCE=slew_eco MACRO_CLOCK_GATES=1 EXTRACTION_SETUP=correlated SHARE=1.0 SLEW_ECO_SPLIT=1 \
-  BUNDLE_BUFFER_REGION=1 ECO_LONG_NET_SLACK=0.5 BUILDER_HEADER_REGION= CLOCK_PIN_SLEW_PS=145 MOVED_CELLS=
+  BUNDLE_BUFFER_REGION=1 ECO_LONG_NET_SLACK=0.5 BUILDER_HEADER_REGION= CLOCK_PIN_SLEW_PS=145 MOVED_CELLS= CLOCK_SPLIT_TAP_UM= \
+  SLEW_ECO_SCAN=1
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: core100-lp-src core100-lp core100-lp-place core100-lp-cts core100-lp-route-global core100-lp-handoff \

@@ -26,7 +26,11 @@ if {[info exists ::env(SESSION_MODE)]} {
     }]
   }
   set ::clock_tree_built 1
-  read_corner ss_100C_1v60 [dict get $modes $::env(SESSION_MODE)]
+  set session $::env(SESSION_MODE)
+  read_corner ss_100C_1v60 [dict get $modes [expr {$session eq "scan" ? "func" : $session}]]
+  if {$session eq "scan"} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
   set block [ord::get_db_block]
   with_output_to_variable report [list report_check_types -max_slew -max_capacitance -violators]
   set drivers {}
@@ -54,6 +58,15 @@ if {[info exists ::env(SESSION_MODE)]} {
 set jobs {}
 foreach {mode sdc} $modes {
   lappend jobs [list SESSION_MODE $mode]
+}
+
+# SCAN TREES
+# scan_en and scan_mode are constants in both modes, so their trees show no slew there. With
+# SLEW_ECO_SCAN set, a session of the functional mode with their case analysis lifted lists the
+# drivers of those trees too (release 2.1 of the eight-entry pending list: 10 SCE pins at 1.53 ns
+# against 1.5 on sign-off's extraction).
+if {[setting SLEW_ECO_SCAN ""] ne ""} {
+  lappend jobs [list SESSION_MODE scan]
 }
 set all {}
 foreach row [run_sessions [info script] $jobs] {
