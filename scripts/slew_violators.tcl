@@ -47,6 +47,21 @@ if {[info exists ::env(SESSION_MODE)]} {
       }
     }
   }
+  # Liberty limits apply to the scan flops' SCE pins, which the check above does not list.
+  if {$session eq "scan"} {
+    set limit [expr {[setting SCAN_SLEW_LIMIT 1.5] * $::share}]
+    foreach pin [get_pins -quiet */SCE] {
+      if {[get_property $pin slew_max] <= $limit} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set term [$inst findITerm SCE]
+      foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock] == 0} {
+          set driver [[$other getInst] getName]
+          if {$driver ni $drivers} { lappend drivers $driver }
+        }
+      }
+    }
+  }
   set channel [open $out.$::env(SESSION_MODE) w]
   foreach driver $drivers { puts $channel $driver }
   close $channel
@@ -63,8 +78,8 @@ foreach {mode sdc} $modes {
 # SCAN TREES
 # scan_en and scan_mode are constants in both modes, so their trees show no slew there. With
 # SLEW_ECO_SCAN set, a session of the functional mode with their case analysis lifted lists the
-# drivers of those trees too (release 2.1 of the eight-entry pending list: 10 SCE pins at 1.53 ns
-# against 1.5 on sign-off's extraction).
+# drivers of those trees too, and of every SCE pin over SHARE of Liberty's 1.5 ns (release 2.1 of
+# the eight-entry pending list: 10 SCE pins at 1.53 ns, which both extractions read alike).
 if {[setting SLEW_ECO_SCAN ""] ne ""} {
   lappend jobs [list SESSION_MODE scan]
 }
