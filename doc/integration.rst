@@ -8,15 +8,15 @@ entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
-the release build). The tables included now come from the final layout of release 1.2.1 and
-release 2.0's final layout in run cu-b, and release 2.1's final layout in run cu-c, all of the
-mended RTL.
+the release build). The tables included now come from the final layouts of releases 1.1, 2.0 and
+2.1 of the current RTL and their sign-offs in run pd-b. Release 1.2.1's layout is release 1.1's
+with the change's 20 cells, and its clocks, pins and ports are the same.
 
 
 RTL mends
 =========
 
-All four releases, in their layouts of run cu-b, carry four RTL mends that the chip's software
+All four releases, in their layouts of run pd-a, carry five RTL mends that the chip's software
 and traffic can see: a ring frame for 0xF000 to 0xFFFF is never refused busy, a CU_TIMEOUT write
 leaves running CU timers alone, full cells of up to eight connections wait in the store for the
 egress, and an expired CU timer gets the send engine within a stated bound while the reverse path
@@ -45,12 +45,13 @@ Release 1.2.1 has the same function and replaces release 1.2, whose sign-off sta
 number of nets that its ECO rerouted.
 
 Release 1.2.1 is made as an ECO on release 1.1's routed layout: release 1.1's six multiplexers in
-front of control_high[5:0] are kept and rejoined to 15 new gates, and 3 buffers drive the span
+front of control_high[5:0] are kept and rejoined to 15 new gates, and 5 buffers drive the span
 from the UDP length registers, all in free sites beside those registers and control_high, with
-no cell moved or taken out (run cu-b). The 19 buffers and inverters that carried template store
+no cell moved or taken out (run pd-a). The 19 buffers and inverters that carried template store
 read data [21:16] to the multiplexers stay in the layout, driven as before, with no load. They
-are logic of release 1.1 that does nothing now: 93.8 um2 of cells, 0.032 uW of dynamic power and
-0.092 nW of leakage at tt on the sign-off's workload (run cu-b, ``make length-field-dead-power``).
+are logic of release 1.1 that does nothing now. Their power was not measured on the current
+layout, whose release 1.2.1 sign-off was not run; on the layout of run cu-b they took 93.8 um2,
+0.032 uW of dynamic power and 0.092 nW of leakage at tt (``make length-field-dead-power``).
 A netlist reader sees their outputs as unloaded nets; the sign-off's structure, equivalence, LVS
 and electrical checks pass with them.
 
@@ -98,8 +99,8 @@ chains and the 25 MHz shift are those of the 83.33 MHz grade.
      - 1.008 us
      - 0.840 us, see "Timer settings of the 100 MHz grade"
    * - power on the sign-off workload at tt
-     - 164.0 mW, of it 34.5 mW clock network and 95.6 mW SRAMs (run cu-b)
-     - 188.1 mW, of it 42.4 mW clock network and 103.9 mW SRAMs (run cu-b)
+     - 165.8 mW, of it 35.7 mW clock network and 95.6 mW SRAMs (run pd-b)
+     - 189.2 mW, of it 43.2 mW clock network and 103.9 mW SRAMs (run pd-b)
    * - views
      - views/amux.lef, views/length_field/
      - views/core100/ (abstract and Liberty at ss and ff)
@@ -108,7 +109,7 @@ chains and the 25 MHz shift are those of the 83.33 MHz grade.
      - the same files of ``make core100-handoff``, made from constraints/core100/
 
 The latencies that change are inside the core and are covered by handshakes, so no port's timing
-or protocol changes. Both power figures come from the sign-offs of run cu-b. The grade's clock
+or protocol changes. Both power figures come from the sign-offs of run pd-b. The grade's clock
 network, registers and SRAMs switch 1.2 times as often,
 while the workload's data and its combinational power stay the same.
 
@@ -142,8 +143,8 @@ the hand-off files in ``build/amux_core100_lp/handoff``.
      - clocked on every core cycle
      - clocked in the cycles in which the port is selected, every cycle in shift
    * - power on the sign-off workload at tt
-     - 188.1 mW (run cu-b)
-     - 137.43 mW (run cu-c)
+     - 189.2 mW (run pd-b)
+     - 134.42 mW (run pd-b)
    * - views
      - views/core100/
      - views/core100_lp/
@@ -480,11 +481,8 @@ Open items
 - The insertion and port figures come from the final stage's own extraction, which differs a
   little from sign-off's, as the two kinds of insertion column show.
 - The GDS has no metal fill, and how the chip fills around the block is not settled.
-- In release 2.1 the clock pin clk1 of u_tpl.g_ram[0] arrives 0.171 ns later than its planned
-  offset at ss (0.15 ns allowed). Its feed runs 1.16 mm from the clk_core trunk to the macro's
-  far corner, and the feed driver's input has 0.445 ns of slew at ss, the worst clock net of the
-  block against the 0.45 ns clock-path limit. Sign-off's timing and electrical checks pass with
-  them.
+- In release 2.0, clk_pkt's insertion delay is 3.150 ns at ss, at the edge of the 0.15 ns
+  tolerance around its 3.0 ns target.
 
 
 Generated figures
@@ -496,7 +494,7 @@ Generated figures
 Generated figures of the 100 MHz grade
 ======================================
 
-Written by ``make core100-docs DOC_RUN=cu-b`` from the grade's final layout and its
+Written by ``make core100-docs DOC_RUN=pd-b`` from the grade's final layout and its
 sign-off report.
 
 .. include:: core100_integration_tables.rst
@@ -505,8 +503,7 @@ sign-off report.
 Generated figures of release 2.1
 ================================
 
-Written by ``make core100-lp-docs DOC_RUN=mends-d`` from release 2.1's final layout before the CU
-timer mend and its sign-off report. They were not written again for run cu-c's layout, whose
-figures are in the README.
+Written by ``make core100-lp-docs DOC_RUN=pd-b`` from release 2.1's final layout and its sign-off
+report.
 
 .. include:: core100_lp_integration_tables.rst

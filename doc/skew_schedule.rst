@@ -71,8 +71,8 @@ Achieved
 
 The tables below are written by scripts/skew_schedule.tcl from the final layout
 (``make skew-schedule-doc DOC_RUN=NAME`` after the run's sign-off). The figures included now come
-from the final layout of release 1.2.1 of the mended RTL (run cu-b), whose clock tree is release
-1.1's, on the SPEF that the change's final stage extracts with the router's extraction.
+from release 1.1's final layout of the current RTL (run pd-b), whose clock tree release 1.2.1
+keeps, on the SPEF of its final stage, which release 1.1 extracts as sign-off does.
 
 In the first table "planned" is the planned latency (the 3.5 ns register target less 0.5 ns),
 "achieved" is the pin's latency, "offset" its distance from the register mean and "error" the
@@ -85,10 +85,7 @@ SRAM has a typical view only, so every slack in these tables is an estimate.
 .. include:: skew_schedule_table.rst
 
 Only the offset is held to plan; the achieved latency follows the clk_core register mean. In runs
-release-1.1d, release-1.2a and release-1.2.1a every pin is within 0.1 ns of its offset. In run
-cu-b release 1.1 has every pin within 0.15 ns (-0.069 to +0.111 ns) and a clk_core mean of
-3.416 ns, read on sign-off's extraction, and release 1.2.1 every pin within 0.1 ns (-0.088 to
-+0.090 ns) and a mean of 3.466 ns on the router's extraction. Pins that miss their offset in a
+release-1.1d, release-1.2a and release-1.2.1a every pin is within 0.1 ns of its offset. In run pd-b release 1.1 has every pin within 0.15 ns of its offset (-0.024 to +0.103 ns) and a clk_core mean of 3.426 ns. Pins that miss their offset in a
 later run are listed among the open items of the README.
 
 
@@ -103,9 +100,8 @@ about 1 ns, so neither side calls for a change. Since the offset was not made sm
 that it costs no hold at the macro inputs still holds, and the hold column of the second table
 below shows it at ff.
 
-The tables below are written by ``make core100-docs DOC_RUN=cu-b`` from the grade's final
-layout of the mended RTL (run cu-b), where every pin is within 0.1 ns of its offset (-0.067 to
-+0.097 ns).
+The tables below are written by ``make core100-docs DOC_RUN=pd-b`` from the grade's final
+layout of the current RTL (run pd-b), where every pin within 0.1 ns of its offset (-0.051 to +0.078 ns).
 
 .. include:: core100_skew_schedule_table.rst
 
@@ -120,9 +116,7 @@ through the gate as before, and the offset is judged at the pin. The gate's own 
 setup and hold slack of its enable are listed in the last table below. An enable's setup is
 judged against the gate's clock, which comes about 0.18 ns before the pin's.
 
-The tables below are written by ``make core100-lp-docs DOC_RUN=cu-c`` from release 2.1's final
-layout of the mended RTL. In that run one pin misses its offset by more than 0.15 ns: clk1 of
-u_tpl.g_ram[0] by +0.171 ns. Its feed runs 1.16 mm from the nearest trunk net that is early
-enough to the macro's far corner and has no delay cell to take out (runs/cu_timer.rst).
+The tables below are written by ``make core100-lp-docs DOC_RUN=pd-b`` from release 2.1's final
+layout of the current RTL (run pd-b), where every pin within 0.15 ns of its offset (-0.025 to +0.111 ns).
 
 .. include:: core100_lp_skew_schedule_table.rst

@@ -669,3 +669,23 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - SIGNOFF PASS amux_core100_lp: 30 passed (137.43 mW); project checks passing except the skew schedule (u_tpl.g_ram[0] clk1 +0.171)
      - cu_timer.rst
+   * - pd-a
+     - f05f7b0 to 48b510c (this checkout's build)
+     - the eight-entry pending list in all four releases: layouts built again, release 1.2.1's ECO mapped onto release 1.1's new multiplexers, release 2.0's long clk_cell tap net split after five trials, release 2.1's slew ECO extended to the scan trees
+     - +0.079 (1.1), +0.135 (2.0), +0.238 (2.1), final stage
+     - 0
+     - +0.081 (1.1), +0.083 (2.0), +0.078 (2.1)
+     - none
+     - clean
+     - release 2.1's first sign-off failed electrical (10 SCE pins at 1.53 ns) and was stopped; rules bench 71 of 72 on rtl/ with egress_rate seed 16 listed, every run on the copies at 10 ns
+     - egress_pending.rst
+   * - pd-b
+     - 48b510c (this checkout's build, one release at a time)
+     - each release signed off with --record and its project checks beside it; no whole ``make signoff`` from a clean checkout and no --release run
+     - +0.080 (1.1), +0.104 (2.0), +0.240 (2.1)
+     - 0
+     - +0.070 (1.1), +0.082 (2.0), +0.076 (2.1)
+     - none
+     - clean
+     - SIGNOFF PASS amux: 30 passed; SIGNOFF PASS amux_core100: 30 passed; SIGNOFF PASS amux_core100_lp: 30 passed (2.1: 134.42 mW); every project check passing; release 1.2.1 not signed off
+     - egress_pending.rst

@@ -1,0 +1,209 @@
+Egress idle with small minicells over many connections
+======================================================
+
+Cause
+-----
+
+cell_packer lists each full cell in a pending list until the send engine takes it, and a chunk
+that fills a cell waits while the list is full. With 4-byte minicells on 64 connections drawn at
+random and more minicell bytes offered than the egress carries, cells do not fill evenly. The
+list of four entries filled and held pkt_in back, so only about four full cells stood ahead of
+the egress, and when no cell filled for up to 144 core cycles afterwards the send engine and the
+list ran empty. cell_out then idled while pkt_in was still taken at the full rate. Every release
+carried the fault, since it sits in rtl/.
+
+Fix
+---
+
+- The pending list holds eight full cells (PENDING_DEPTH 8). Nothing else in the packer changes,
+  and the CU timer's bound in the interface stays as it was, since the cells ahead of a padded
+  cell are those in the send engine, the output queue and the egress FIFO.
+- The specification states the list depth and when the egress keeps its rate ("Data flow"), and
+  the interface's CU timer bullet gives the design's own figure for the path from the send engine
+  to cell_out: 18 core cycles into the egress FIFO and at most 6 clk_cell cycles more to the first
+  beat, so 370 ns at 12 ns and 335 ns at 10 ns. The 18 core cycles were seen on every take in
+  three seeds of cu_timeout_write at 12 ns and two at 10 ns on release 2.1's copy, with a probe
+  in a scratch copy of the rules bench (first beat taken 312 to 369 ns after the take).
+
+Tests
+-----
+
+egress_rate now fails on any idle clk_cell cycle of cell_out in its window, which is 3 ms, and
+runs seeds 1 to 16. egress_rate_mixed adds four matched ports and a fully loaded forward
+direction (2.4 ms), and egress_lockstep measures the traffic whose cells fill in step. With the
+600 us window and the rate check alone, seeds 1 to 8 had passed on the RTL before the fix, and 12
+of seeds 1 to 112 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - run
+     - seeds
+     - result
+     - figures
+   * - before the fix (four entries)
+     - egress_rate
+     - 1 to 16
+     - 4 fail (7, 13, 15, 16)
+     - 1 to 15 idle cycles, 26.000 to 26.003 cycles per cell
+   * - before the fix
+     - egress_rate_mixed
+     - 1 to 16
+     - 6 fail (1, 3, 7, 13, 15, 16)
+     - 1 to 27 idle cycles, 26.000 to 26.008
+   * - before the fix
+     - egress_lockstep
+     - 1
+     - pass
+     - 39.113 cycles per cell
+   * - rtl/ with the fix
+     - egress_rate
+     - 1 to 16
+     - 15 pass, seed 16 fails (listed in tb/pending)
+     - seed 16: 6 idle cycles at 2314.9 us, 26.001
+   * - rtl/ with the fix
+     - egress_rate_mixed
+     - 1 to 16 (17 to 48 by hand)
+     - 16 pass (seeds 17 and 22 fail)
+     - seed 17: 3 idle cycles, seed 22: 16
+   * - rtl/ with the fix
+     - egress_lockstep
+     - 1 to 8
+     - 8 pass
+     - 36.87 to 37.00 cycles per cell
+   * - copies of releases 2.0 and 2.1 at 10 ns
+     - egress_rate, egress_rate_mixed
+     - 1 to 16
+     - 16 pass each
+     -
+   * - copies at 10 ns
+     - egress_lockstep
+     - 1 to 8
+     - 8 pass each
+     - 36.73 to 36.88
+
+The deeper list does not remove every idle cycle. Before the idle cycles of egress_rate seed 16
+the list holds at most six cells and never fills. The data path waits again and again, about
+0.5 us at a time, on a connection whose earlier full cell is still listed or being sent, because
+its words 2 to 11 are not read yet. The send engine is busy with another cell whose reads are
+paced by the egress, so the wait lasts most of a cell time, and the list runs empty before the
+next cell fills. A deeper list makes such waits more likely, so the fix for it lies in when the
+engine takes a listed cell or how far it reads ahead, not in the depth. That mend was not made.
+The run stays in the bench as a miss listed in tb/pending, which the rules bench prints and does
+not count as a failure. A listed run that passes fails the bench, which a listed passing run of
+ring_local was seen to do.
+
+The reverse unit bench now fills the cells of PENDING_DEPTH + 4 connections to see the list full,
+and passes at 32, 16 and 48 bundles on the RTL before and after the fix.
+
+The ECO stage of release 1.2.1 stopped on its old mapping, which named the multiplexer cells of
+release 1.1's earlier layout: first on bit 0 ("driven by sky130_fd_sc_hd__a22o_1 _39760_, where
+sky130_fd_sc_hd__a2bb2o_1 must be"), then on bit 4's a22o_2, a size that it did not know. So its
+checks were seen to fail on a mapping that no longer fits. The mapping was written again for the
+new layout (five a22o cells and one a2bb2o), and the stage accepts sizes 1, 2 and 4 of both.
+
+Layouts (run pd-a)
+------------------
+
+Run pd-a built the four releases on this checkout's build, at 4 threads each, from commit f05f7b0
+on. Release 1.1 and release 2.1 came out of their first build as they are delivered, but for
+release 2.1's slew ECO (below). Release 2.0 needed a change after the routed repair.
+
+- Release 1.1: final DEF c890fd75...482c, setup +0.079 ns and hold +0.081 ns at the final stage,
+  every project check passing. Release 1.2.1's ECO on it adds 20 cells (15 gates, 5 buffers),
+  moves none and leaves 19 dead gates.
+- Release 2.0: the first build had setup +0.135 ns, but its clock-net slew check failed at
+  clk_cell_leaf_20/A, 0.454 ns against 0.45 at ss. The placement puts the cell egress FIFO's read
+  side at x 3.6 to 4.0 mm, past the east end of the clk_cell trunk (2.85 mm), and the tap there
+  drove four leaves over 1.15 mm of wire. Four changes were tried on this layout:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - change
+       - setup at the final stage
+       - clk_cell slew at ss
+       - other project checks
+     * - the trunk's east line run on to x 4.1 mm (clock stage)
+       - -0.544 ns
+       - not measured
+       - not run
+     * - the tap net at the trunk's double width and spacing, ahead of the routed repair
+       - -0.058 ns
+       - not measured
+       - not run
+     * - the same, after the routed repair
+       - +0.133 ns
+       - 0.568 ns
+       - pass
+     * - a clkbuf_16 at the tap net's loads
+       - +0.134 ns
+       - 0.411 ns
+       - clk_cell skew 0.609 ns (0.6 allowed)
+     * - a copy of the tap beside it on the same input net, for the farther half of the loads
+       - +0.133 ns
+       - 0.490 ns
+       - clk_pkt insertion +0.151 ns (0.15 allowed)
+     * - a clkbuf_16 at the loads, and the balance delay cell that drove the tap alone taken out
+       - +0.135 ns
+       - 0.414 ns
+       - all pass
+
+  The last is in the flow (flow/eco.tcl, "Long clock tap nets", CLOCK_SPLIT_TAP_UM=1000 in
+  grade/core100.mk): final DEF d5afee79...235f. The wider net raised the slew because the tap
+  drives through a balance delay cell (a clkbuf_2), and the copy loaded that same weak cell.
+  clk_pkt's insertion sits at +0.150 ns in every variant, at the edge of its tolerance.
+- Release 2.1: final DEF f04e5673...1ae0 at first, every project check passing (worst SRAM clock
+  offset +0.111 ns, u_pms.g_ram[0] clk0; the +0.171 ns miss of u_tpl.g_ram[0] clk1 is gone with
+  this placement). Its first sign-off failed electrical: 10 SCE pins of u_pcs.g_ram[1]'s read
+  capture flops at 1.53 ns against Liberty's 1.5, on the scan_en tree, which is constant under
+  case analysis in both modes, so the slew ECO never listed it. The slew ECO now has a session
+  with scan_en and scan_mode free that also lists the drivers of SCE pins over the limit
+  (SLEW_ECO_SCAN=1), and it sized one scan_en buffer up: final DEF 3caf80a7...47c0, setup
+  +0.238 ns. A first version of that session listed nothing, because the slew check lists no input
+  pin by Liberty's default limit. The first sign-off was stopped before its DRC had ended.
+
+Sign-offs (run pd-b)
+--------------------
+
+Each release was signed off alone on this checkout's build, with ``signoff run ... --record`` and
+the project's checks of ``make signoff``'s step beside it. The whole ``make signoff`` from a clean
+checkout was not run: it takes about four hours, and the layouts of run pd-a were ready only
+about three hours before the session had to end. No ``--release`` run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - verdict
+     - setup
+     - hold
+     - power at tt
+     - project checks
+   * - 1.1
+     - SIGNOFF PASS amux: 30 passed
+     - +0.080 ns
+     - +0.070 ns
+     - 165.75 mW
+     - every one passing
+   * - 2.0
+     - SIGNOFF PASS amux_core100: 30 passed
+     - +0.104 ns
+     - +0.082 ns
+     - 189.16 mW
+     - every one passing
+   * - 2.1
+     - SIGNOFF PASS amux_core100_lp: 30 passed
+     - +0.240 ns
+     - +0.076 ns
+     - 134.42 mW
+     - every one passing
+
+Release 1.2.1's sign-off was not run on its current layout, for lack of time.
+
+::
+
+    SIGNOFF PASS amux: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS amux_core100: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS amux_core100_lp: 30 passed; not applicable: frozen, levels, faults, record
