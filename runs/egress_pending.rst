@@ -22,8 +22,8 @@ Fix
   the interface's CU timer bullet gives the design's own figure for the path from the send engine
   to cell_out: 18 core cycles into the egress FIFO and at most 6 clk_cell cycles more to the first
   beat, so 370 ns at 12 ns and 335 ns at 10 ns. The 18 core cycles were seen on every take in
-  three seeds of cu_timeout_write at 12 ns and two at 10 ns on release 2.1's copy, with a probe
-  in a scratch copy of the rules bench (first beat taken 312 to 369 ns after the take).
+  three seeds of cu_timeout_write on rtl/ at 12 ns and two on release 2.1's copy at 10 ns, with a
+  probe in a scratch copy of the rules bench that was not kept (first beat taken 312 to 369 ns after the take).
 
 Tests
 -----
@@ -88,8 +88,9 @@ the list holds at most six cells and never fills. The data path waits again and 
 0.5 us at a time, on a connection whose earlier full cell is still listed or being sent, because
 its words 2 to 11 are not read yet. The send engine is busy with another cell whose reads are
 paced by the egress, so the wait lasts most of a cell time, and the list runs empty before the
-next cell fills. A deeper list makes such waits more likely, so the fix for it lies in when the
-engine takes a listed cell or how far it reads ahead, not in the depth. That mend was not made.
+next cell fills. More listed cells mean more connections that can make the data path wait, so
+a remedy lies rather in when the engine takes a listed cell or how far it reads ahead. That
+mend was not made.
 The run stays in the bench as a miss listed in tb/pending, which the rules bench prints and does
 not count as a failure. A listed run that passes fails the bench, which a listed passing run of
 ring_local was seen to do.
@@ -116,7 +117,8 @@ release 2.1's slew ECO (below). Release 2.0 needed a change after the routed rep
 - Release 2.0: the first build had setup +0.135 ns, but its clock-net slew check failed at
   clk_cell_leaf_20/A, 0.454 ns against 0.45 at ss. The placement puts the cell egress FIFO's read
   side at x 3.6 to 4.0 mm, past the east end of the clk_cell trunk (2.85 mm), and the tap there
-  drove four leaves over 1.15 mm of wire. Four changes were tried on this layout:
+  drove four leaves over 1.15 mm of wire. These changes were tried on this layout, and the last
+  of them is in the flow:
 
   .. list-table::
      :header-rows: 1
