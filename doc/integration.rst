@@ -50,7 +50,7 @@ from the UDP length registers, all in free sites beside those registers and cont
 no cell moved or taken out (run pd-a). The 19 buffers and inverters that carried template store
 read data [21:16] to the multiplexers stay in the layout, driven as before, with no load. They
 are logic of release 1.1 that does nothing now. Their power was not measured on the current
-layout, whose release 1.2.1 sign-off was not run; on the layout of run cu-b they took 93.8 um2,
+layout, whose release 1.2.1 sign-off failed and was stopped; on the layout of run cu-b they took 93.8 um2,
 0.032 uW of dynamic power and 0.092 nW of leakage at tt (``make length-field-dead-power``).
 A netlist reader sees their outputs as unloaded nets; the sign-off's structure, equivalence, LVS
 and electrical checks pass with them.
@@ -483,6 +483,9 @@ Open items
 - The GDS has no metal fill, and how the chip fills around the block is not settled.
 - In release 2.0, clk_pkt's insertion delay is 3.150 ns at ss, at the edge of the 0.15 ns
   tolerance around its 3.0 ns target.
+- Release 1.2.1 is not signed off on the current RTL: its sign-off failed on the slew of
+  u_builder.udp_length[1] (0.516 ns against 0.5 at ss), and its final netlist fails the project's
+  scan shift check on the clk_core chains (README, "Open").
 
 
 Generated figures

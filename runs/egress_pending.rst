@@ -202,7 +202,14 @@ about three hours before the session had to end. No ``--release`` run was made.
      - 134.42 mW
      - every one passing
 
-Release 1.2.1's sign-off was not run on its current layout, for lack of time.
+Release 1.2.1's sign-off failed electrical: 5 pins at 0.516 ns of slew against the constraints'
+0.5 ns at ss, all on u_builder.udp_length[1]. The new mapping joins that register's Q (an
+sdfrtp_1) straight to B2 of bit 1's multiplexer, and the ECO stage's repair read the net under the
+limit on the router's extraction. Its project checks passed but for the scan shift through the
+final netlist, where the seven clk_core chains shift out after 1,789 or 1,790 cycles against the
+1,794 of the chain file (release 1.1's netlist gives 1,794). Its cause was not found. The run was
+stopped with its LVS and DRC still running, when the session had to end, so its last line is not
+below. Neither miss is mended.
 
 ::
 

@@ -687,5 +687,5 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - +0.070 (1.1), +0.082 (2.0), +0.076 (2.1)
      - none
      - clean
-     - SIGNOFF PASS amux: 30 passed; SIGNOFF PASS amux_core100: 30 passed; SIGNOFF PASS amux_core100_lp: 30 passed (2.1: 134.42 mW); every project check passing; release 1.2.1 not signed off
+     - SIGNOFF PASS amux: 30 passed; SIGNOFF PASS amux_core100: 30 passed; SIGNOFF PASS amux_core100_lp: 30 passed (2.1: 134.42 mW); every project check passing; release 1.2.1 failed electrical (5 pins at 0.516 ns on u_builder.udp_length[1]) and its scan shift check, and was stopped before its LVS and DRC ended
      - egress_pending.rst

@@ -44,7 +44,7 @@ layouts.
 | release | what it is | layout of the current RTL | sign-off (run pd-b) |
 |---|---|---|---|
 | 1.1 | the 83.33 MHz block | final DEF c890fd75...482c, with the packet builder's header registers held together | `SIGNOFF PASS amux: 30 passed`, every project check passing |
-| 1.2.1 | release 1.1 with the control word's length field, as an ECO on release 1.1's final layout | 20 cells added, none moved | not signed off in this layout: its sign-off was not run (see "Open") |
+| 1.2.1 | release 1.1 with the control word's length field, as an ECO on release 1.1's final layout | 20 cells added, none moved | **not signed off**: `SIGNOFF FAIL` on electrical in run pd-b (5 pins at 0.516 ns against 0.5 on u_builder.udp_length[1]), and the project's scan shift check fails (see "Open") |
 | 2.0 | the 100 MHz grade | final DEF d5afee79...235f, long nets of late paths on met3 and met4, one long clk_cell tap net split | `SIGNOFF PASS amux_core100: 30 passed`, every project check passing |
 | 2.1 | the 100 MHz grade with its power recovered | final DEF 3caf80a7...47c0, long nets of late paths routed again on met3 and met4 | `SIGNOFF PASS amux_core100_lp: 30 passed` (134.42 mW against 145), every project check passing |
 
@@ -145,9 +145,15 @@ Rows whose state reads "estimate" rest on the SRAM macro's timing view, which is
 | utilization | 45% at the start | 52.20% of the core, macros included | pd-b | noted |
 
 The change of release 1.2.1 has its own sign-off (signoff/amux_length_field.toml) on the ECO's
-final layout, with the same limits. That sign-off was not run on the ECO on release 1.1's current
-layout (final DEF c890fd75...482c), so release 1.2.1 is not signed off in it. The ECO stage
-itself added 20 cells, moved none and left 19 dead gates (runs/egress_pending.rst).
+final layout, with the same limits. On the ECO on release 1.1's current layout (final DEF
+c890fd75...482c) it failed in run pd-b, so release 1.2.1 is not signed off in it. The ECO stage
+added 20 cells, moved none and left 19 dead gates (runs/egress_pending.rst). Sign-off's electrical
+check found 5 pins at 0.516 ns of slew against the constraints' 0.5 ns at ss, all on
+u_builder.udp_length[1], which the new mapping joins straight to bit 1's multiplexer B2 from the
+register's Q, an sdfrtp_1. The stage's own repair read the net under the limit on the router's
+extraction. The project's scan shift check on its final netlist also failed: the seven clk_core
+chains shift out after 1,789 or 1,790 cycles where the chain file gives 1,794, while release
+1.1's netlist passes with 1,794. Its cause was not found.
 
 The 100 MHz grade has its own sign-off (signoff/amux_core100.toml, with the locked
 signoff/amux_core100.limits.toml) and its own layout. Figures come from run pd-b (the sign-off
@@ -244,8 +250,7 @@ Closed:
   project check beside it passing: release 1.1 (`amux: 30 passed`); release 2.0 (`amux_core100: 30
   passed`); release 2.1 (`amux_core100_lp: 30 passed`, 134.42 mW against the goal of 145).
 - The hand-off views of all four releases are committed in views/, views/length_field/,
-  views/core100/ and views/core100_lp/, and the rebuilt check passed on releases 1.1, 2.0 and
-  2.1 (release 1.2.1's sign-off was not run).
+  views/core100/ and views/core100_lp/, and the rebuilt check passed on every release.
 - Release 1.2.1's change (runs/length_field.rst): the patches, the review (doc/design_review.rst,
   "Control word length field review"), and the ECO stage on release 1.1's final layout with no
   cell moved or taken out. Its checks of the multiplexers were seen to fail on the mapping of an
@@ -289,11 +294,13 @@ Open:
   padded cell that waited up to a tick period and 128 core cycles too long would still pass.
 - Release 2.0's clk_pkt insertion is 3.150 ns at ss, at the edge of its 0.15 ns tolerance, in
   every layout tried for it.
-- Release 1.2.1's sign-off was not run on its layout of the current RTL (the ECO on release
-  1.1's final DEF c890fd75...482c), for lack of time; its last sign-off is run cu-b's, of the
+- Release 1.2.1 is not signed off on the current RTL: its sign-off in run pd-b failed electrical
+  (5 pins at 0.516 ns, limit 0.5, on u_builder.udp_length[1], a register Q that the new ECO
+  mapping loads directly) and its scan shift check failed on the seven clk_core chains (1,789 or
+  1,790 cycles against 1,794; cause not found). Its last passing sign-off is run cu-b's, of the
   RTL before the eight-entry pending list.
-- The seed sweep (`make seed-sweep`, 240 of 240 runs in sweep2) was not run again on the current
-  RTL.
+- The seed sweep ran 120 of 120 runs (seeds 1 to 10 of the twelve runs) on the current RTL
+  (`make seed-sweep SEEDS=10` at commit 9271104), not the 20 seeds of sweep2.
 - The register bank gates of runs/power.rst other than the free-list links and the closed-queue
   descriptors (the free-page map, the bundle fields and the builder's sequence numbers, about
   8 mW more) are not in release 2.1: with them the layout missed setup (runs/release-2.1.rst,
