@@ -171,8 +171,8 @@ Sign-offs (run pd-b)
 
 Each release was signed off alone on this checkout's build, with ``signoff run ... --record`` and
 the project's checks of ``make signoff``'s step beside it. The whole ``make signoff`` from a clean
-checkout was not run: it takes about four hours, and the layouts of run pd-a were ready only
-about three hours before the session had to end. No ``--release`` run was made.
+checkout was not run: it takes about four hours, more than was left once the layouts of run pd-a
+were ready. No ``--release`` run was made.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +208,7 @@ sdfrtp_1) straight to B2 of bit 1's multiplexer, and the ECO stage's repair read
 limit on the router's extraction. Its project checks passed but for the scan shift through the
 final netlist, where the seven clk_core chains shift out after 1,789 or 1,790 cycles against the
 1,794 of the chain file (release 1.1's netlist gives 1,794). Its cause was not found. The run was
-stopped with its LVS and DRC still running, when the session had to end, so its last line is not
-below. Neither miss is mended.
+stopped with its LVS and DRC still running, so its last line is not below. Neither miss is mended.
 
 ::
 
