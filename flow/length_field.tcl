@@ -563,7 +563,11 @@ while {[llength $pending]} {
 # size and is placed again, and a register that does gets a buffer beside it for the new gates
 # alone. The resizer's own repair, held to these nets, added 66 buffers in the first trial.
 # Other nets keep release 1.1's extracted wires, and the timer estimates the touched ones.
+# This extraction reads long wires up to 27% lighter than sign-off's (runs/extraction.rst), so
+# the touched nets are held to 75% of the data-path transition limit of constraints/func.sdc
+# (0.5 ns), the share at which release 2.0's slew ECO lists a driver on the same extraction.
 use_rc max
+set_max_transition -data_path [expr {0.75 * 0.5}] [get_clocks clk_core]
 
 proc touched_misses {file} {
   global block touched_nets
