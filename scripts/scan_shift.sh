@@ -13,8 +13,13 @@ fi
 mkdir -p "$work"
 
 # BUILD
+# The kit's models put UNIT_DELAY on the state elements of registers and latches only. With no
+# delay a register's Q changes in the time step of its clock edge, and a register whose clock
+# comes through more buffers of the skewed tree takes the new value in a later step of that same
+# time: the shift skips it, by the order in which the simulator takes the events. With 1 ns, Q
+# changes after every clock pin has seen the edge, as in the layout, where hold is met.
 if ! verilator --binary --timing -j 2 --top-module scan_shift_tb --timescale 1ns/1ps \
-    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    -DFUNCTIONAL '-DUNIT_DELAY=#1' --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style --Mdir "$work" -o scan_shift -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/sram_model.sv "$netlist" \
     tests/scan/scan_shift_tb.sv > "$work/build.log" 2>&1; then
