@@ -9,8 +9,9 @@ entering in the west and leaving in the east.
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
 the release build). The tables included now come from the final layouts of releases 1.1, 2.0 and
-2.1 of the current RTL and their sign-offs in run pd-b. Release 1.2.1's layout is release 1.1's
-with the change's 20 cells, and its clocks, pins and ports are the same.
+2.1 of the current RTL and their sign-offs in run pd-b, and the whole sign-off of run sg-a rebuilt
+the same final DEFs with the same figures. Release 1.2.1's layout is release 1.1's
+with the change's 23 cells, and its clocks, pins and ports are the same.
 
 
 RTL mends
@@ -45,13 +46,12 @@ Release 1.2.1 has the same function and replaces release 1.2, whose sign-off sta
 number of nets that its ECO rerouted.
 
 Release 1.2.1 is made as an ECO on release 1.1's routed layout: release 1.1's six multiplexers in
-front of control_high[5:0] are kept and rejoined to 15 new gates, and 5 buffers drive the span
+front of control_high[5:0] are kept and rejoined to 15 new gates, and 8 buffers drive the span
 from the UDP length registers, all in free sites beside those registers and control_high, with
-no cell moved or taken out (run pd-a). The 19 buffers and inverters that carried template store
+no cell moved or taken out (run sg-a). The 19 buffers and inverters that carried template store
 read data [21:16] to the multiplexers stay in the layout, driven as before, with no load. They
-are logic of release 1.1 that does nothing now. Their power was not measured on the current
-layout, whose release 1.2.1 sign-off failed and was stopped; on the layout of run cu-b they took 93.8 um2,
-0.032 uW of dynamic power and 0.092 nW of leakage at tt (``make length-field-dead-power``).
+are logic of release 1.1 that does nothing now. In run sg-a they take 168.91 um2, 0.064 uW of
+dynamic power and 0.107 nW of leakage at tt (``make length-field-dead-power``).
 A netlist reader sees their outputs as unloaded nets; the sign-off's structure, equivalence, LVS
 and electrical checks pass with them.
 

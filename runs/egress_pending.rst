@@ -90,7 +90,7 @@ its words 2 to 11 are not read yet. The send engine is busy with another cell wh
 paced by the egress, so the wait lasts most of a cell time, and the list runs empty before the
 next cell fills. More listed cells mean more connections that can make the data path wait, so
 a remedy lies rather in when the engine takes a listed cell or how far it reads ahead. That
-mend was not made.
+mend was not made on the delivered RTL (see the trial below).
 The run stays in the bench as a miss listed in tb/pending, which the rules bench prints and does
 not count as a failure. A listed run that passes fails the bench, which a listed passing run of
 ring_local was seen to do.
@@ -215,3 +215,162 @@ stopped with its LVS and DRC still running, so its last line is not below. Neith
     SIGNOFF PASS amux: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS amux_core100: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS amux_core100_lp: 30 passed; not applicable: frozen, levels, faults, record
+
+
+Release 1.2.1 and the whole sign-off (run sg-a)
+-----------------------------------------------
+
+Both misses of release 1.2.1 in run pd-b were mended before the whole run.
+
+- Slew on u_builder.udp_length[1]. The change stage repairs its touched nets on the router's
+  extraction, which reads long wires up to 27% lighter than sign-off's (runs/extraction.rst). It
+  now holds them to 75% of the data-path transition limit (0.375 ns), the share that release
+  2.0's slew ECO uses on the same extraction. The stage then sized 8 new gates and added 8
+  buffers (3 more, one of them between udp_length[1] and bit 1's multiplexer): 23 cells added,
+  none moved. Sign-off's electrical check alone on that layout passed 19 of 19 items.
+- Scan shift. The check simulates the final netlist with the kit's cell models and no delay.
+  With no delay a register's output changes in the time step of its clock edge, and a register
+  whose clock comes through more buffers of the skewed tree can take its neighbor's new value in
+  the same time step, depending on the order in which the simulator takes the events. Icarus
+  Verilog shifted both release 1.1's and release 1.2.1's netlists short on five clk_core
+  chains (1,789 to 1,792), so the difference between the two netlists was one of event order.
+  The kit's models put UNIT_DELAY on their state elements only, and the check now sets it to
+  1 ns (scripts/scan_shift.sh).
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan shift, clk_core chains
+     - release 1.1's netlist
+     - release 1.2.1's netlist
+   * - no delay, Verilator (the check's simulator)
+     - 1,794 on all seven
+     - 1,789 or 1,790 on all seven
+   * - no delay, Icarus Verilog
+     - 1,789 to 1,794, five chains short
+     - the same
+   * - 1 ns clock to Q, both
+     - 1,794 on all seven
+     - 1,794 on all seven
+
+The broken-chain case still fails the check (chain 4 has no marker).
+
+Run sg-a is ``make signoff SIGNOFF_JOBS=10`` on a clean clone of commit e13431a with a new build
+folder. It built the three layouts side by side (about 20 minutes), checked release 1.1's and
+release 2.0's final DEFs against their sums (both OK), and signed off one release at a time,
+each with ``--record`` and the project's checks beside it. The final DEFs of releases 1.1, 2.0
+and 2.1 are those of run pd-a, equal by checksum, and release 1.2.1's is 95da8e55...d4c0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - verdict
+     - setup
+     - hold
+     - power at tt
+     - project checks
+   * - 1.1
+     - SIGNOFF PASS amux: 30 passed
+     - +0.080 ns
+     - +0.070 ns
+     - 165.75 mW
+     - every one passing
+   * - 1.2.1
+     - SIGNOFF PASS amux_length_field: 31 passed
+     - +0.080 ns
+     - +0.070 ns
+     - 165.75 mW
+     - every one passing, scan shift 1,794 on every clk_core chain
+   * - 2.0
+     - SIGNOFF PASS amux_core100: 30 passed
+     - +0.104 ns
+     - +0.082 ns
+     - 189.16 mW
+     - every one passing
+   * - 2.1
+     - SIGNOFF PASS amux_core100_lp: 30 passed
+     - +0.240 ns
+     - +0.076 ns
+     - 134.42 mW
+     - every one passing
+
+Release 1.2.1's goals read 23 cells added (at most 38), 0 moved and 85 nets rerouted (at most
+118). The figures of releases 1.1, 2.0 and 2.1 in their sign-off reports are those of run pd-b,
+but for the run times of the simulations, and so are their project check logs. The dead chains
+of release 1.2.1 take 168.91 um2, 0.064 uW of dynamic power and 0.107 nW of leakage at tt.
+The landing test passed 15 of 15 steps on a clean clone of e13431a in 2005 s beside the run.
+
+::
+
+    SIGNOFF PASS amux: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS amux_length_field: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS amux_core100: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS amux_core100_lp: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS amux_core100_lp: 31 passed; not applicable: frozen, levels, faults
+
+The last line is release 2.1's ``--release`` run. The whole run took 3 h 44 min, with the landing
+test and two scratch studies beside it at low priority.
+
+
+Residual wait, trial of a copy buffer (run eg-t)
+------------------------------------------------
+
+In cell_packer the data path's interlock holds any write into store words 2 to 11 while the
+connection's full cell is pending (current_waits) or being sent and not yet read there. A
+pending cell leaves the list only at a take, and a take needs the engine free. The engine
+frees only after reading all 13 words of its cell, and its reads stop whenever the output
+queue and the egress FIFO's two cell slots are full, so takes come about once per cell time.
+The take order already puts the waited-on cell ahead of the oldest entry. A probe around 2301
+to 2315 us of egress_rate seed 16 saw the data path wait about ten times in a row, 40 to 55
+core cycles each and always at word 2, each wait ending at the next take. The list went from
+eight cells to none, no cell filled for about 2.4 us, and cell_out idled.
+
+We tried a mend on a scratch copy of rtl/ (runs/egress_copy_buffer.patch). When the data path
+waits on its connection's pending cell while the engine is busy, that cell's words 2 to 11 are
+copied on the store's second port, in cycles that the send reads leave free, into a buffer of
+ten clock-gated words. The data path may then write the words already copied, the copied cell
+is taken ahead of the oldest entry, and its send takes those words from the buffer. The path
+from a take to the egress FIFO is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on rtl/ at 12 ns
+     - seeds
+     - rtl/ as delivered
+     - with the copy buffer
+   * - egress_rate
+     - 1 to 32
+     - 31 pass, seed 16 idles 6 cycles (26.001)
+     - 32 pass, no idle cycle
+   * - egress_rate_mixed
+     - 1 to 48
+     - 46 pass, seeds 17 and 22 idle 3 and 16 cycles
+     - 48 pass, no idle cycle
+   * - egress_lockstep
+     - 1 to 8
+     - 36.874 to 37.000
+     - 36.820 to 36.943 (seed 6 36.919 to 36.921)
+   * - cu_timeout_write, cu_overload, pad_order, ring_local
+     - 1 to 8
+     - pass
+     - pass
+   * - reverse unit bench, short cells at 16 and 48 bundles
+     - 1
+     - pass, 31.1 and 31.9 clk_cell cycles per cell
+     - pass, 33.7 and 33.7
+   * - top-level bench (12 runs), coverage
+     - sign-off's
+     - pass
+     - pass
+
+The trial is not in rtl/. It slows two figures: the copy reads take the second port ahead of the
+CU timer scan, so in cu_overload the padded cell of connection 63 left up to 1.3 us later after
+its expiry (374 to 1712 ns on seed 1), with up to two more cells ahead of it, inside the bench's
+allowance but not the behavior that the interface states. Giving the scan priority over the copy
+brought that back and let egress_rate_mixed seed 17 idle again. The reverse unit bench's short
+cells also went from 31.1 to 33.7 clk_cell cycles per cell, for a cause not looked into. It adds
+about 320 flops (an estimate of about 2% of the block's standard-cell area), and it was not
+synthesized, timed, laid out or run through mutants or the gate-level runs. A four-word buffer
+gave the same results on the egress runs checked and was not run on the rest.

@@ -65,7 +65,7 @@ final database:
   that drives a register beside the register, any other gate at the median of its drivers, four
   fill sites away from any other cell. No other cell moves, and the stage fails if one does.
 - It repairs the touched nets alone, on estimates after placement and twice on extracted wires
-  after routing. A new gate takes one size up to size 4, and a gate at size 4 or a register gets
+  after routing, to 75% of the data-path transition limit (0.375 ns) since commit 0028db0. A new gate takes one size up to size 4, and a gate at size 4 or a register gets
   a buffer beside it for the new loads.
 - Global routing is incremental and accepts overflow, and detailed routing routes the touched
   nets while every other net gives way last. Fill goes back afterwards.

@@ -689,3 +689,23 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - SIGNOFF PASS amux: 30 passed; SIGNOFF PASS amux_core100: 30 passed; SIGNOFF PASS amux_core100_lp: 30 passed (2.1: 134.42 mW); every project check passing; release 1.2.1 failed electrical (5 pins at 0.516 ns on u_builder.udp_length[1]) and its scan shift check, and was stopped before its LVS and DRC ended
      - egress_pending.rst
+   * - sg-a
+     - e13431a (clean clone, ``make signoff SIGNOFF_JOBS=10``)
+     - the whole sign-off: the three layouts built again, equal to run pd-a's by checksum, release 1.2.1's ECO with its touched nets held to 75% of the transition limit, each release signed off with --record and its project checks beside it, and release 2.1's --release run
+     - +0.080 (1.1, 1.2.1), +0.104 (2.0), +0.240 (2.1)
+     - 0
+     - +0.070 (1.1, 1.2.1), +0.082 (2.0), +0.076 (2.1)
+     - none
+     - clean
+     - SIGNOFF PASS amux: 30 passed; SIGNOFF PASS amux_length_field: 31 passed (23 cells added, 85 nets rerouted); SIGNOFF PASS amux_core100: 30 passed; SIGNOFF PASS amux_core100_lp: 30 passed (134.42 mW); release 2.1's --release run SIGNOFF PASS amux_core100_lp: 31 passed; every project check passing
+     - egress_pending.rst
+   * - eg-t
+     - scratch copy of rtl/ at e13431a with runs/egress_copy_buffer.patch
+     - rules bench, reverse unit bench, top-level bench and coverage on the RTL at 12 ns
+     - none
+     - none
+     - none
+     - none
+     - none
+     - egress_rate seeds 1 to 32 and egress_rate_mixed 1 to 48 without an idle cycle; CU timer scan later under overload and slower short cells in the reverse unit bench; not synthesized
+     - egress_pending.rst

@@ -46,16 +46,16 @@ amux_core100_lp,timed_endpoints,76311
 amux_core100_lp,wire_length_um,5.79463e+06
 amux_length_field,bench_egress_cell_cycles,26
 amux_length_field,bench_ingress_cell_cycles,26
-amux_length_field,cell_area_um2,887686
+amux_length_field,cell_area_um2,913795
 amux_length_field,core_area_um2,6.78941e+06
 amux_length_field,die_area_um2,6.86595e+06
 amux_length_field,excepted_endpoints,1172
 amux_length_field,exceptions,14
-amux_length_field,hold_slack_ns,0.08403
+amux_length_field,hold_slack_ns,0.070385
 amux_length_field,max_delays_ns,22
 amux_length_field,period_ns,12
-amux_length_field,power_mw,163.972
-amux_length_field,setup_slack_ns,0.328675
-amux_length_field,synth_cells,41903
-amux_length_field,timed_endpoints,72989
-amux_length_field,wire_length_um,5.45842e+06
+amux_length_field,power_mw,165.754
+amux_length_field,setup_slack_ns,0.079706
+amux_length_field,synth_cells,42319
+amux_length_field,timed_endpoints,73377
+amux_length_field,wire_length_um,5.90966e+06

@@ -9,7 +9,7 @@ release 2.0), nine 512x32 SRAM macros and about 42,000 standard cells after synt
 
 ![Routed layout of amux](doc/img/routed.png)
 
-The picture is the routed layout of release 1.2.1 of the current RTL (run pd-a, `make length-field-picture`).
+The picture is the routed layout of release 1.2.1 of the current RTL (run sg-a's final DEF, `make length-field-picture`).
 The north row holds the page pool and the template store, the south row the partial-minicell and
 partial-cell stores. The clk_core root is east of the south row, and the MAC pins and clk_pkt sit
 over P0 and P1 on the north edge.
@@ -31,20 +31,19 @@ keeps one cell per 26 clk_cell cycles while the cells of different connections f
 times, but not when many connections' cells fill in step, and it can still idle for a few cycles
 on rare draws of small minicells on random connections (below, "Open").
 
-All four releases carry all five mends. Their layouts were built on this checkout's build (run
-pd-a, commits f05f7b0 to 48b510c) and signed off there one release at a time, each with the
-project's checks beside it (run pd-b, on the layouts of commit 48b510c). **The whole `make
-signoff` from a clean checkout was not run on these layouts.** It takes about four hours (the
-three layouts, four sign-offs of about 43 minutes each and release 2.1's `--release` run), more
-than was left after the layouts. The layouts are deterministic at the pinned thread counts, and
-`make signoff` checks release 1.1's and release 2.0's final DEFs against eco/length_field/start.sha256
-and grade/core100/final.sha256 before its sign-offs. No `--release` run was made of these
-layouts.
+All four releases carry all five mends. Run sg-a is the whole `make signoff` on a clean clone of
+commit e13431a with a new build folder: it built the three layouts side by side, checked release
+1.1's and release 2.0's final DEFs against eco/length_field/start.sha256 and
+grade/core100/final.sha256, and signed off releases 1.1, 1.2.1, 2.0 and 2.1 one at a time (each
+`--record`), each with the project's checks beside it, then made release 2.1's `--release` run.
+Its final DEFs of releases 1.1, 2.0 and 2.1 are those of run pd-a, equal by checksum.
+Every sign-off passed, every project check beside them passed, and release 2.1's `--release` run
+ended `SIGNOFF PASS amux_core100_lp: 31 passed`. The run took 3 h 44 min.
 
-| release | what it is | layout of the current RTL | sign-off (run pd-b) |
+| release | what it is | layout of the current RTL | sign-off (run sg-a) |
 |---|---|---|---|
 | 1.1 | the 83.33 MHz block | final DEF c890fd75...482c, with the packet builder's header registers held together | `SIGNOFF PASS amux: 30 passed`, every project check passing |
-| 1.2.1 | release 1.1 with the control word's length field, as an ECO on release 1.1's final layout | 20 cells added, none moved | **not signed off**: `SIGNOFF FAIL` on electrical in run pd-b (5 pins at 0.516 ns against 0.5 on u_builder.udp_length[1]), and the project's scan shift check fails (see "Open") |
+| 1.2.1 | release 1.1 with the control word's length field, as an ECO on release 1.1's final layout | final DEF 95da8e55...d4c0, 23 cells added, none moved, 85 nets rerouted | `SIGNOFF PASS amux_length_field: 31 passed`, every project check passing |
 | 2.0 | the 100 MHz grade | final DEF d5afee79...235f, long nets of late paths on met3 and met4, one long clk_cell tap net split | `SIGNOFF PASS amux_core100: 30 passed`, every project check passing |
 | 2.1 | the 100 MHz grade with its power recovered | final DEF 3caf80a7...47c0, long nets of late paths routed again on met3 and met4 | `SIGNOFF PASS amux_core100_lp: 30 passed` (134.42 mW against 145), every project check passing |
 
@@ -72,9 +71,10 @@ copy, and a stage keeps release 1.1's six multiplexers in front of control_high[
 two pins of each one's load product to the new gates, places them in fill with no cell moved or
 taken out, and routes only the touched nets (runs/length_field.rst). On release 1.1's current
 layout five of the multiplexers are a22o cells and one an a2bb2o, whose load product takes
-inverted sources (eco/length_field/rewire.tcl). The change adds 15 gates and 5 buffers and
-leaves 19 buffers and inverters of the old template-store path without a load
-(runs/egress_pending.rst).
+inverted sources (eco/length_field/rewire.tcl). The stage repairs the touched nets to 75% of the
+data-path transition limit, because its extraction reads long wires lighter than sign-off's. The
+change adds 15 gates and 8 buffers and leaves 19 buffers and inverters of the old template-store
+path without a load (runs/egress_pending.rst).
 
 **Release 2.0** is a drop-in for the 83.33 MHz block with clk_core at 10.0 ns: the same outline,
 pins, port budgets and neighbors' clocks, and release 1.2.1's function. Its RTL is release
@@ -106,9 +106,9 @@ The third picture is release 2.1's layout of the current RTL (run pd-a, `make co
 
 ## Targets and results
 
-Figures of release 1.1 come from run pd-b (the sign-off command and the project's checks on
-this checkout's build of the final layout, DEF c890fd75...482c), except where the run column
-names another run.
+Figures of release 1.1 come from run sg-a (the sign-off command and the project's checks in the
+whole `make signoff`, final DEF c890fd75...482c), except where the run column names another run.
+Run pd-b gave the same figures on the same final DEF.
 "Run" names the record in `runs/`. Timing is at every corner of both modes with extracted
 parasitics, 5% OCV and the locked uncertainty; latencies are at ss_100C_1v60.
 
@@ -118,103 +118,106 @@ Rows whose state reads "estimate" rest on the SRAM macro's timing view, which is
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| bench, 12 runs on the RTL | all pass | 18 of 18 sign-off items, and 24 of 24 on the synthesized and final netlists | pd-b | met |
+| bench, 12 runs on the RTL | all pass | 18 of 18 sign-off items, and 24 of 24 on the synthesized and final netlists | sg-a | met |
 | rules bench (ring-local frames, CU_TIMEOUT writes, egress rate with random and four-port traffic, cells that fill in step, padded cell order, CU timer under overload) | all pass | on rtl/ 71 of 72 runs pass and egress_rate seed 16 misses (listed in tb/pending); on the copies of releases 2.0 and 2.1 at 10 ns every run passes; all three in CI | pd-a | missed, listed |
-| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 on the bench's workload. With 4-byte minicells over 64 connections: on random connections 26.000 or less on 15 of 16 draws of 3 ms, seed 16 idles 6 cycles (26.001); to connections in turn 36.87 to 37.00 | pd-b, pd-a | missed for such traffic |
-| line and branch coverage | 90% | 98.8% and 97.9% | pd-b | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30, 95% of 20; of 14 hand mutants of the first three mends' lines 13 caught and 1 equivalent (runs/rtl_mends.rst) | pd-b | met |
-| cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 42,191 at BUNDLES 16 | pd-b | planned size corrected |
-| setup, every mode and corner | slack not negative | +0.080 ns | pd-b | met, estimate |
-| hold, every mode and corner | slack not negative | +0.070 ns | pd-b | met, estimate |
-| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | pd-b | met |
-| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.426 (clk_core), 3.033 (clk_cell), 2.989 (clk_pkt), 2.993 (clk_ring) | pd-b | met |
-| skew within a domain, every corner | 0.6 ns | 0.506 ns clk_core at ss; 0.346 ns or less elsewhere | pd-b | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.15 ns (-0.024 to +0.103 from plan) | pd-b | met, estimate |
-| SRAM reads | at most 2 cells and 100 um from dout pin to register | every read 1 cell and about 20 um, worst slack +4.295 ns | pd-b | met, estimate |
-| clock structure checks of the sign-off | pass | 28 of 28; worst register clock pin 143.05 ps at tt (150 allowed) | pd-b | met |
-| hold buffers | under 8% of standard-cell area | 0.42% | pd-b | met |
-| static IR drop | 3% per rail | 1.14% (20.5 mV) | pd-b | met |
-| DRC (kit deck) and LVS | clean | clean | pd-b | met |
-| antenna | clean | clean | pd-b | met |
-| routing | no open, short or rule violation | clean, 5.91 m of wire, no cell moved in the final stage | pd-b | met |
-| drop-in abstract | release 1.1's outline and pins (views/amux_pins.lef) | 142 signal pins and the outline equal (`make check-pins`) | pd-b | met |
-| hand-off views | committed views equal the rebuilt ones | 3 of 3 | pd-b | met |
-| crossings, equivalence, structure, gate-level runs | pass | pass (equivalence with the cloned gates) | pd-b | met |
-| scan shift through every chain, four-state reset runs on the RTL and the final netlist | pass | pass (10 chains; seeds 1 to 3 on the RTL and on the final netlist) | pd-b | met |
-| power (workload at tt) | reported | 165.8 mW, of it 35.7 mW clock network and 95.6 mW in the nine SRAMs | pd-b | noted |
-| utilization | 45% at the start | 52.20% of the core, macros included | pd-b | noted |
+| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 on the bench's workload. With 4-byte minicells over 64 connections: on random connections 26.000 or less on 15 of 16 draws of 3 ms, seed 16 idles 6 cycles (26.001); to connections in turn 36.87 to 37.00 | sg-a, pd-a | missed for such traffic |
+| line and branch coverage | 90% | 98.8% and 97.9% | sg-a | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30, 95% of 20; of 14 hand mutants of the first three mends' lines 13 caught and 1 equivalent (runs/rtl_mends.rst) | sg-a | met |
+| cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 42,191 at BUNDLES 16 | sg-a | planned size corrected |
+| setup, every mode and corner | slack not negative | +0.080 ns | sg-a | met, estimate |
+| hold, every mode and corner | slack not negative | +0.070 ns | sg-a | met, estimate |
+| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | sg-a | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.426 (clk_core), 3.033 (clk_cell), 2.989 (clk_pkt), 2.993 (clk_ring) | sg-a | met |
+| skew within a domain, every corner | 0.6 ns | 0.506 ns clk_core at ss; 0.346 ns or less elsewhere | sg-a | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.15 ns (-0.024 to +0.103 from plan) | sg-a | met, estimate |
+| SRAM reads | at most 2 cells and 100 um from dout pin to register | every read 1 cell and about 20 um, worst slack +4.295 ns | sg-a | met, estimate |
+| clock structure checks of the sign-off | pass | 28 of 28; worst register clock pin 143.05 ps at tt (150 allowed) | sg-a | met |
+| hold buffers | under 8% of standard-cell area | 0.42% | sg-a | met |
+| static IR drop | 3% per rail | 1.14% (20.5 mV) | sg-a | met |
+| DRC (kit deck) and LVS | clean | clean | sg-a | met |
+| antenna | clean | clean | sg-a | met |
+| routing | no open, short or rule violation | clean, 5.91 m of wire, no cell moved in the final stage | sg-a | met |
+| drop-in abstract | release 1.1's outline and pins (views/amux_pins.lef) | 142 signal pins and the outline equal (`make check-pins`) | sg-a | met |
+| hand-off views | committed views equal the rebuilt ones | 3 of 3 | sg-a | met |
+| crossings, equivalence, structure, gate-level runs | pass | pass (equivalence with the cloned gates) | sg-a | met |
+| scan shift through every chain, four-state reset runs on the RTL and the final netlist | pass | pass (10 chains; seeds 1 to 3 on the RTL and on the final netlist) | sg-a | met |
+| power (workload at tt) | reported | 165.8 mW, of it 35.7 mW clock network and 95.6 mW in the nine SRAMs | sg-a | noted |
+| utilization | 45% at the start | 52.20% of the core, macros included | sg-a | noted |
 
 The change of release 1.2.1 has its own sign-off (signoff/amux_length_field.toml) on the ECO's
-final layout, with the same limits. On the ECO on release 1.1's current layout (final DEF
-c890fd75...482c) it failed in run pd-b, so release 1.2.1 is not signed off in it. The ECO stage
-added 20 cells, moved none and left 19 dead gates (runs/egress_pending.rst). Sign-off's electrical
-check found 5 pins at 0.516 ns of slew against the constraints' 0.5 ns at ss, all on
-u_builder.udp_length[1], which the new mapping joins straight to bit 1's multiplexer B2 from the
-register's Q, an sdfrtp_1. The stage's own repair read the net under the limit on the router's
-extraction. The project's scan shift check on its final netlist also failed: the seven clk_core
-chains shift out after 1,789 or 1,790 cycles where the chain file gives 1,794, while release
-1.1's netlist passes with 1,794. Its cause was not found.
+final layout, with the same limits. In run sg-a it gave `SIGNOFF PASS amux_length_field: 31
+passed`: setup +0.080 ns and hold +0.070 ns as release 1.1, 23 cells added against at most 38,
+none moved, 85 nets rerouted against at most 118, slew clean on 19 of 19 items, 165.75 mW, and
+every project check passing on its final netlist, the scan shift through all ten chains among
+them. In run pd-b the same ECO with the stage's repair held to the full limit had failed
+electrical (5 pins at 0.516 ns on u_builder.udp_length[1], a register Q joined straight to bit 1's
+multiplexer), which the 75% limit mends with a buffer there. Its scan shift check had failed
+too, with the seven clk_core chains 4 or 5 registers short. That was a race of the simulation, not
+of the netlist: with no delay on the kit's register models a register whose clock comes through
+more buffers of the skewed tree can take its neighbor's new value in the same time step. The check
+now gives each register 1 ns from clock to Q, and both netlists shift 1,794 registers on every
+clk_core chain (runs/egress_pending.rst).
 
 The 100 MHz grade has its own sign-off (signoff/amux_core100.toml, with the locked
-signoff/amux_core100.limits.toml) and its own layout. Figures come from run pd-b (the sign-off
-run and the project checks on this checkout's build, final DEF d5afee79...235f), timed at every
+signoff/amux_core100.limits.toml) and its own layout. Figures come from run sg-a (the sign-off
+run and the project checks in the whole `make signoff`, final DEF d5afee79...235f), timed at every
 corner of both modes with extracted parasitics, 5% OCV and the grade's uncertainty; latencies are
-at ss_100C_1v60.
+at ss_100C_1v60. Run pd-b gave the same figures on the same final DEF.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clk_core period | 10.0 ns, setup uncertainty 0.30 ns | 10.0 ns in func; the other clocks, scan shift and port budgets as release 1.1 | pd-b | met |
-| setup, every mode and corner | slack not negative | +0.104 ns | pd-b | met, estimate |
-| hold, every mode and corner | slack not negative | +0.082 ns | pd-b | met, estimate |
-| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | pd-b | met |
-| bench at 10 ns (12 runs, locked bench with the length field's bench patch) | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | pd-b | met |
+| clk_core period | 10.0 ns, setup uncertainty 0.30 ns | 10.0 ns in func; the other clocks, scan shift and port budgets as release 1.1 | sg-a | met |
+| setup, every mode and corner | slack not negative | +0.104 ns | sg-a | met, estimate |
+| hold, every mode and corner | slack not negative | +0.082 ns | sg-a | met, estimate |
+| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | sg-a | met |
+| bench at 10 ns (12 runs, locked bench with the length field's bench patch) | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | sg-a | met |
 | rules bench on the grade's copy at 10 ns | all pass | every run of the seven (egress runs on seeds 1 to 16, the others on 1 to 8), in CI | pd-a | met |
-| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 on the bench's workload; as release 1.1 for the rules bench's egress traffic (36.73 to 36.88 for cells that fill in step) | pd-b | missed for such traffic |
-| coverage and mutants of the grade's RTL | 90%; 85% of 30 and 70% of 20 in control | 99.0% lines, 98.1% branches; 90% and 95% | pd-b | met |
-| equivalence, rtl, structure, crossings | pass | pass | pd-b | met |
-| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.525 (clk_core), 3.067 (clk_cell), 3.150 (clk_pkt), 2.979 (clk_ring) | pd-b | met (clk_pkt at the edge) |
-| skew within a domain, every corner | 0.6 ns | 0.524 ns clk_core at ss; 0.348 ns or less elsewhere | pd-b | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.051 to +0.078 from plan) | pd-b | met, estimate |
-| SRAM reads | at most 2 cells and 100 um; slack | every read 1 cell and about 20 um, worst slack +3.346 ns | pd-b | met, estimate |
-| clock-net slew (set_max_transition -clock_path in both modes) | 0.45 ns | worst 0.414 ns at ss (clk_cell_leaf_21/A) | pd-b | met |
-| register clock pins at tt (sign-off's clock check) | 150 ps | 136.06 ps | pd-b | met |
-| hold buffers | under 8% of standard-cell area | 0.15% | pd-b | met |
-| static IR drop | 3% per rail | 1.27% (22.8 mV) | pd-b | met |
-| DRC (kit deck), LVS, antenna, routing | clean | clean | pd-b | met |
-| drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux_pins.lef (`make check-core100-pins`) | pd-b | met |
-| hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100) | pd-b | met |
-| scan shift, four-state runs on the grade's RTL and final netlist | pass | pass (10 chains; seeds 1 to 3) | pd-b | met |
-| power (workload at tt) | reported | 189.2 mW, of it 43.2 mW clock network and 103.9 mW in the nine SRAMs | pd-b | noted |
-| utilization | 45% at the start | 52.59% of the core, macros included | pd-b | noted |
+| ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 on the bench's workload; as release 1.1 for the rules bench's egress traffic (36.73 to 36.88 for cells that fill in step) | sg-a | missed for such traffic |
+| coverage and mutants of the grade's RTL | 90%; 85% of 30 and 70% of 20 in control | 99.0% lines, 98.1% branches; 90% and 95% | sg-a | met |
+| equivalence, rtl, structure, crossings | pass | pass | sg-a | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.525 (clk_core), 3.067 (clk_cell), 3.150 (clk_pkt), 2.979 (clk_ring) | sg-a | met (clk_pkt at the edge) |
+| skew within a domain, every corner | 0.6 ns | 0.524 ns clk_core at ss; 0.348 ns or less elsewhere | sg-a | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.051 to +0.078 from plan) | sg-a | met, estimate |
+| SRAM reads | at most 2 cells and 100 um; slack | every read 1 cell and about 20 um, worst slack +3.346 ns | sg-a | met, estimate |
+| clock-net slew (set_max_transition -clock_path in both modes) | 0.45 ns | worst 0.414 ns at ss (clk_cell_leaf_21/A) | sg-a | met |
+| register clock pins at tt (sign-off's clock check) | 150 ps | 136.06 ps | sg-a | met |
+| hold buffers | under 8% of standard-cell area | 0.15% | sg-a | met |
+| static IR drop | 3% per rail | 1.27% (22.8 mV) | sg-a | met |
+| DRC (kit deck), LVS, antenna, routing | clean | clean | sg-a | met |
+| drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux_pins.lef (`make check-core100-pins`) | sg-a | met |
+| hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100) | sg-a | met |
+| scan shift, four-state runs on the grade's RTL and final netlist | pass | pass (10 chains; seeds 1 to 3) | sg-a | met |
+| power (workload at tt) | reported | 189.2 mW, of it 43.2 mW clock network and 103.9 mW in the nine SRAMs | sg-a | noted |
+| utilization | 45% at the start | 52.59% of the core, macros included | sg-a | noted |
 
 Release 2.1 has its own sign-off (signoff/amux_core100_lp.toml, with the locked
 signoff/amux_core100_lp.limits.toml) and its own layout in build/amux_core100_lp. Figures come
-from run pd-b (the sign-off run and the project checks on this checkout's build, final DEF
+from run sg-a (the sign-off run and the project checks in the whole `make signoff`, final DEF
 3caf80a7...47c0), at every corner of both modes with extracted parasitics, 5% OCV and the grade's
 uncertainty; latencies are at ss_100C_1v60. The project checks read the final SPEF files, which
-release 2.1 extracts as sign-off does.
+release 2.1 extracts as sign-off does. Run pd-b gave the same figures on the same final DEF.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| power on the workload at tt (the goal of release 2.1) | at most 145 mW | 134.42 mW: SRAMs 56.58, clock network 41.89, registers 30.88, combinational 5.08 | pd-b | met |
-| setup, every mode and corner | slack not negative | +0.240 ns | pd-b | met, estimate |
-| hold, every mode and corner | slack not negative | +0.076 ns | pd-b | met, estimate |
-| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items (run pd-a's first sign-off: 10 SCE pins at 1.53 ns) | pd-b | met |
-| bench at 10 ns, coverage, mutants, gate-level runs | as release 2.0 | 18 of 18; 99.0% lines and 98.0% branches; 90% and 95%; 24 of 24 | pd-b | met |
+| power on the workload at tt (the goal of release 2.1) | at most 145 mW | 134.42 mW: SRAMs 56.58, clock network 41.89, registers 30.88, combinational 5.08 | sg-a | met |
+| setup, every mode and corner | slack not negative | +0.240 ns | sg-a | met, estimate |
+| hold, every mode and corner | slack not negative | +0.076 ns | sg-a | met, estimate |
+| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items (run pd-a's first sign-off: 10 SCE pins at 1.53 ns) | sg-a | met |
+| bench at 10 ns, coverage, mutants, gate-level runs | as release 2.0 | 18 of 18; 99.0% lines and 98.0% branches; 90% and 95%; 24 of 24 | sg-a | met |
 | rules bench on the grade's copy at 10 ns | all pass | every run of the seven (egress runs on seeds 1 to 16, the others on 1 to 8), in CI | pd-a | met |
-| equivalence, rtl, structure, crossings, DRC, LVS, antenna, routing, IR drop | pass, clean, 3% | pass; IR drop 0.91% | pd-b | met |
-| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.454 (clk_core), 3.118 (clk_cell), 3.014 (clk_pkt), 3.039 (clk_ring) | pd-b | met |
-| skew within a domain, every corner | 0.6 ns | 0.496 ns clk_core at ss; 0.352 ns or less elsewhere | pd-b | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.15 ns (-0.025 to +0.111 from plan) | pd-b | met, estimate |
-| port clock gates | every SRAM clock pin behind its gate, enables met | 18 of 18; worst enable setup +1.346 ns at ss, hold +0.459 ns at ff | pd-b | met, estimate |
-| clock-net slew (set_max_transition -clock_path) | 0.45 ns | 0.442 ns at ss on macro_clock_driver_4/A | pd-b | met |
-| register clock pins at tt (sign-off's clock check) | 150 ps | 143.52 ps, with no clock gate copied | pd-b | met |
-| SRAM reads | at most 2 cells and 100 um | every read 1 cell and about 20 um, worst slack +3.523 ns | pd-b | met, estimate |
-| hold buffers | under 8% of standard-cell area | 0.13% | pd-b | met |
-| drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux_pins.lef | pd-b | met |
-| hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100_lp) | pd-b | met |
-| scan shift, four-state runs, gated SRAM unit bench | pass | pass (10 chains; seeds 1 to 3; the bench's bad case fails as it must) | pd-b | met |
-| utilization | 45% at the start | 52.47% of the core, macros included | pd-b | noted |
+| equivalence, rtl, structure, crossings, DRC, LVS, antenna, routing, IR drop | pass, clean, 3% | pass; IR drop 0.91% | sg-a | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.454 (clk_core), 3.118 (clk_cell), 3.014 (clk_pkt), 3.039 (clk_ring) | sg-a | met |
+| skew within a domain, every corner | 0.6 ns | 0.496 ns clk_core at ss; 0.352 ns or less elsewhere | sg-a | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.15 ns (-0.025 to +0.111 from plan) | sg-a | met, estimate |
+| port clock gates | every SRAM clock pin behind its gate, enables met | 18 of 18; worst enable setup +1.346 ns at ss, hold +0.459 ns at ff | sg-a | met, estimate |
+| clock-net slew (set_max_transition -clock_path) | 0.45 ns | 0.442 ns at ss on macro_clock_driver_4/A | sg-a | met |
+| register clock pins at tt (sign-off's clock check) | 150 ps | 143.52 ps, with no clock gate copied | sg-a | met |
+| SRAM reads | at most 2 cells and 100 um | every read 1 cell and about 20 um, worst slack +3.523 ns | sg-a | met, estimate |
+| hold buffers | under 8% of standard-cell area | 0.13% | sg-a | met |
+| drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux_pins.lef | sg-a | met |
+| hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100_lp) | sg-a | met |
+| scan shift, four-state runs, gated SRAM unit bench | pass | pass (10 chains; seeds 1 to 3; the bench's bad case fails as it must) | sg-a | met |
+| utilization | 45% at the start | 52.47% of the core, macros included | sg-a | noted |
 
 The specification's first estimate of 38,000 cells was corrected to a planned size of about
 42,000 at the smallest accepted BUNDLES (specification, "Sizing parameter"). The bundle state, the
@@ -231,7 +234,7 @@ Closed:
   models (`make model`, run outside CI) and doc/models.rst.
 - The whole RTL at full size, frozen with the outline (doc/specification.rst, "RTL freeze": die
   5,856.72 x 1,172.32 um, core 5,845.68 x 1,161.44 um), and the self-checking testbench with its
-  reference model. All twelve runs pass on the current RTL and on both netlists (run pd-b).
+  reference model. All twelve runs pass on the current RTL and on both netlists (run sg-a).
 - The five RTL mends (runs/rtl_mends.rst, runs/cu_timer.rst, runs/egress_pending.rst):
   ring-local frames answered by the node and never refused busy, CU timers that keep the timeout
   in force at their start, full cells that wait in the store, a pending list of eight of them,
@@ -245,16 +248,19 @@ Closed:
   gates and spans ended by load, buffers at the SRAM inputs, global and detailed routing, repair
   on extracted wires with a second clock trim, fill, and the final DEF, netlists, LEF abstract,
   per-corner SPEF and Liberty views, and the GDS streamed by KLayout.
-- `SIGNOFF PASS` of release 1.1, release 2.0, release 2.1 on their layouts of the current RTL in
-  run pd-b, one release at a time on this checkout's build of commit 48b510c, each with every
-  project check beside it passing: release 1.1 (`amux: 30 passed`); release 2.0 (`amux_core100: 30
-  passed`); release 2.1 (`amux_core100_lp: 30 passed`, 134.42 mW against the goal of 145).
+- The whole `make signoff` on a clean clone of commit e13431a (run sg-a): `SIGNOFF PASS` of all
+  four releases on their layouts of the current RTL, each with every project check beside it
+  passing, release 1.1 (`amux: 30 passed`), release 1.2.1 (`amux_length_field: 31 passed`),
+  release 2.0 (`amux_core100: 30 passed`) and release 2.1 (`amux_core100_lp: 30 passed`,
+  134.42 mW against the goal of 145), and release 2.1's `--release` run (`SIGNOFF PASS
+  amux_core100_lp: 31 passed`).
 - The hand-off views of all four releases are committed in views/, views/length_field/,
   views/core100/ and views/core100_lp/, and the rebuilt check passed on every release.
 - Release 1.2.1's change (runs/length_field.rst): the patches, the review (doc/design_review.rst,
   "Control word length field review"), and the ECO stage on release 1.1's final layout with no
-  cell moved or taken out. Its checks of the multiplexers were seen to fail on the mapping of an
-  earlier layout (runs/egress_pending.rst).
+  cell moved or taken out, its touched nets repaired to 75% of the transition limit. Its checks
+  of the multiplexers were seen to fail on the mapping of an earlier layout
+  (runs/egress_pending.rst).
 - Release 2.0, the 100 MHz grade (runs/core100.rst): the analysis at 10 ns, the grade's RTL patch,
   its constraints with every figure that follows the core period derived from it and a 0.45 ns
   limit on every clock net, and its layout with release 1.1's pins. The review findings 11 to 15
@@ -262,7 +268,7 @@ Closed:
 - The power recovery of release 2.1: the power analysis by group, port duty and bank
   (runs/power.rst), the extraction study and its setting (runs/extraction.rst), the SRAM port
   gates and two bank gates, the gated wrapper's unit bench in CI, and power_mw 134.42 against the
-  goal of 145 at sign-off of the current RTL (run pd-b; 134.18 in run release-2.1a). Findings 16
+  goal of 145 at sign-off of the current RTL (run sg-a; 134.18 in run release-2.1a). Findings 16
   and 17 each have a row in doc/design_review.rst.
 - The SRAM reads: every read is pin, enable mux and register, about 20 um, with 4.3 ns or more
   of setup slack at 12 ns (runs/sram_reads.rst, `make check-sram-reads`).
@@ -273,16 +279,16 @@ Closed:
   it last passed on).
 
 Open:
-- The whole `make signoff` was not run from a clean checkout on the layouts of the five mends
-  (commit 48b510c): release by release sign-offs on this checkout's build (run pd-b) stand in for
-  it, and no `--release` run was made. The whole run takes about four hours.
 - The egress can still idle on rare draws of 4-byte minicells on random connections:
   egress_rate seed 16 on rtl/ idles 6 clk_cell cycles at 2314.9 us (26.001 clk_cell cycles per
   cell over 3 ms), and egress_rate_mixed seeds 17 and 22, outside the CI list, idle 3 and 16
   cycles. The data path waits on a connection whose earlier full cell is listed or being sent,
   and the send engine is busy with a cell whose reads the egress paces, so the list runs empty.
-  Not mended. The seed-16 run is listed in tb/pending and printed by the rules bench as a miss
-  (runs/egress_pending.rst).
+  Not mended in rtl/. The seed-16 run is listed in tb/pending and printed by the rules bench as a
+  miss (runs/egress_pending.rst). A trial on a scratch copy (run eg-t, runs/egress_copy_buffer.patch)
+  copies the waited-on cell's words into a ten-word buffer and removes every idle cycle seen, but
+  it delays the CU timer scan under overload and slows the reverse unit bench's short cells, and
+  it was neither synthesized nor laid out, so it is not in the RTL.
 - When the cells of many connections fill in step (4-byte minicells to connections 0 to 63 in
   turn) the egress runs at 36.7 to 37.0 clk_cell cycles per cell, a miss of the requirement's 26
   for such traffic that the specification now states ("Data flow").
@@ -294,11 +300,6 @@ Open:
   padded cell that waited up to a tick period and 128 core cycles too long would still pass.
 - Release 2.0's clk_pkt insertion is 3.150 ns at ss, at the edge of its 0.15 ns tolerance, in
   every layout tried for it.
-- Release 1.2.1 is not signed off on the current RTL: its sign-off in run pd-b failed electrical
-  (5 pins at 0.516 ns, limit 0.5, on u_builder.udp_length[1], a register Q that the new ECO
-  mapping loads directly) and its scan shift check failed on the seven clk_core chains (1,789 or
-  1,790 cycles against 1,794; cause not found). Its last passing sign-off is run cu-b's, of the
-  RTL before the eight-entry pending list.
 - The seed sweep ran 120 of 120 runs (seeds 1 to 10 of the twelve runs) on the current RTL
   (`make seed-sweep SEEDS=10` at commit 9271104), not the 20 seeds of sweep2.
 - The register bank gates of runs/power.rst other than the free-list links and the closed-queue
@@ -307,16 +308,17 @@ Open:
   grade/core100_lp/bank_gates.patch). The CU timer scan still reads the partial-cell store on
   every free cycle (0.93 mW of edge power at most; runs/power.rst).
 - Register clock pins reach 143.05 ps at tt in release 1.1, 136.06 ps in release 2.0 and
-  143.52 ps in release 2.1 against the sign-off's 150 ps (run pd-b). The gate clones and
+  143.52 ps in release 2.1 against the sign-off's 150 ps (run sg-a). The gate clones and
   leaves were built to release 1.1's plan and not made smaller.
 - The repair stages of every release work on the router's extraction, which reads some wires
   about 25% lighter than sign-off (runs/extraction.rst). Releases 1.1 and 2.1 end in a slew ECO
-  on sign-off's extraction; release 2.0 keeps its slew ECO at three quarters of a limit.
+  on sign-off's extraction, and release 2.0's slew ECO and release 1.2.1's change stage hold their
+  nets to three quarters of a limit.
 - The grade's RTL keeps release 1.1's reset value of TICK_DIV (83), which gives a 0.84 us tick at
   100 MHz. The chip's software must write the grade's settings from the integration notes.
 - Release 1.2 (aabc007) stays `SIGNOFF OPEN` on nets_rerouted (126 against 118); release 1.2.1
   replaces it. Release 1.2.1 leaves 19 buffers and inverters of the old template-store path
-  without a load (0.032 uW dynamic and 0.092 nW leakage at tt on the layout of run cu-b).
+  without a load (168.91 um2, 0.064 uW dynamic and 0.107 nW leakage at tt in run sg-a).
 - Sign-off's draw of mutants may miss the new lines of a change. The four mutants of
   `make length-field-mutants` cover release 1.2.1's on the RTL, and the hand mutants of
   runs/rtl_mends.rst the lines of the first three mends (run by hand, not in CI).
@@ -340,9 +342,10 @@ Open:
 
 The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all 15
 steps, among them the rules bench's seven runs on rtl/ (with the listed egress miss) and on the
-copies of releases 2.0 and 2.1 and the reverse unit bench, at commit 48b510c in 2309 s (at low
-priority, beside run pd-b's sign-offs and layouts). The commits after it change only the README,
-the documents, the run records, the generated tables and the pictures.
+copies of releases 2.0 and 2.1 and the reverse unit bench, at commit e13431a in 2005 s (at low
+priority, beside run sg-a). The commits after it change only the README, the documents, the run
+records, the sign-off records, the pictures and runs/egress_copy_buffer.patch, which no build
+applies.
 
 ## Using the repository
 
