@@ -673,6 +673,29 @@ module tb_reverse;
   assert property (@(posedge clk) disable iff (!rst_n) full_chunk_held |-> &u_packer.pending_valid)
     else fail($sformatf("chunk that fills a cell held with pending_valid %b", u_packer.pending_valid));
 
+  // EXPIRED TIMER AHEAD OF THE LIST
+  int   timer_first_takes = 0;
+  logic timer_first_take;     // take that the timer's priority decides
+
+  assign timer_first_take = u_packer.pending_take && u_packer.timer_valid
+                         && (u_packer.timer_match != '0)
+                         && (u_packer.timer_match
+                             != (((u_packer.path_state == u_packer.PATH_RUN) && u_packer.current_waits)
+                                 ? u_packer.pending_match : 1));
+
+  always @(posedge clk) begin
+    if (rst_n && timer_first_take) begin
+      timer_first_takes++;
+    end
+  end
+
+  // the full cell of an expired connection leaves ahead of every other pending cell
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   u_packer.pending_take && u_packer.timer_valid && (u_packer.timer_match != '0)
+                   |-> (u_packer.take_conn == u_packer.timer_conn))
+    else fail($sformatf("take of conn %0d while conn %0d has expired with a full cell pending",
+                        u_packer.take_conn, u_packer.timer_conn));
+
   // MINICELL STREAM FORM
   int         stream_first_cycle [64];
   int         stream_left;
@@ -1203,6 +1226,38 @@ module tb_reverse;
     sink_ready_percent = 80;
     wait_quiet(100);
 
+    // expired timer ahead of the list: with the output stalled, five full cells go ahead, then
+    // a 48-byte minicell whose last byte starts a timed cell, then a full cell and a short
+    // minicell on which the data path waits. The expired connection's full cell must go first.
+    $display("expired timer ahead of the pending list");
+    cfg_put(1'b1, 12'h100, 32'd20);
+    sink_ready_percent = 0;
+    for (int index = 0; index < 5; index++) begin
+      make_packet(FAULT_NONE, 47, -1, 40, pending_conn(index));
+    end
+    make_packet(FAULT_NONE, 48, -1, 40, pending_conn(5));
+    begin
+      int waited;
+      waited = 0;
+      while (!(u_packer.timer_valid && (u_packer.timer_conn == 6'(pending_conn(5))))
+             && (waited < 2000)) begin
+        @(posedge clk);
+        waited++;
+      end
+      make_packet(FAULT_NONE, 47, -1, 40, pending_conn(6));
+      make_packet(FAULT_NONE, 10, -1, 5, pending_conn(6));
+      waited = 0;
+      while (!((u_packer.path_state == u_packer.PATH_RUN) && u_packer.current_waits
+               && (u_packer.current_conn == 6'(pending_conn(6))))
+             && (waited < 2000)) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    sink_ready_percent = 80;
+    wait_quiet(100);
+    cfg_put(1'b1, 12'h100, 32'd40);
+
     // drain: every partial cell leaves on its timer
     expire_timers(60000);
     wait_quiet(40 * TICK_PERIOD + 400);
@@ -1248,6 +1303,10 @@ module tb_reverse;
              chunk_held_cycles);
     if (list_full_cycles == 0) begin
       fail("the pending list was never full");
+    end
+    $display("FIGURE reverse_timer_first_takes %0d", timer_first_takes);
+    if (timer_first_takes == 0) begin
+      fail("no take was decided by an expired timer");
     end
     if (errors == 0) begin
       $display("PASS");
