@@ -344,4 +344,8 @@ cu_overload is read from the packer's stamp write, the only signal inside the bl
 rules bench reads, because no port shows when the minicell reaches the packer. The expiry is
 taken as the latest one allowed, so a padded cell that waits up to a tick period and 128 core
 cycles too long still passes. The depth of the pending list shows at no port, so the reverse
-unit bench checks it inside the packer.
+unit bench checks it inside the packer. The same bench checks the take order of the list: with
+the cell output stalled, it lists five full cells and then the full cell of a connection whose
+last byte starts a timed cell, waits for that timer to expire, and makes the data path wait on a
+seventh connection's listed cell. Every take while an expired connection has a full cell listed
+must be that connection's cell, and at least one take must be decided by the timer.

@@ -222,3 +222,80 @@ build, with its project checks beside it: ``SIGNOFF PASS amux_core100_lp: 30 pas
 Not run: the whole ``make signoff`` on a clean clone after commit d0bc94c, and release 2.1's
 ``--release`` run. Releases 1.1, 1.2.1 and 2.0 do not read the changed setting, and their final
 DEFs are those of run cu-b.
+
+Hand mutants of the mend (run mu-c)
+-----------------------------------
+
+Sign-off's draw of 30 mutants may miss the few lines of the mend, so nine single-fault mutants
+of them (tests/mutants/cu_timer, ``tests/mutants/cu_timer/run.sh NAME``) were run through the
+rules bench at the CI seeds and the reverse unit bench at 32, 16 and 48 bundles, on rtl/ of
+commit e13431a. Seven were caught. Two changed the order in which the send engine takes the
+pending list and survived: the padded-cell order of pad_order changed on every seed, but pad_order
+fails only when no padded cell follows its full cell, cu_overload's connection 63 never has a full
+cell listed, and the reverse unit bench never reached an expired timer with a full cell pending.
+
+The reverse unit bench now has a step that reaches that state with the cell output stalled:
+five full cells are listed, a 48-byte minicell on a sixth connection lists its cell and starts a
+timed one, and once that timer has expired a seventh connection's full cell and short minicell
+make the data path wait. An assertion requires that every take from the list while an expired
+connection has a full cell pending is that connection's cell, and the bench fails if no take was
+decided by the timer's priority (it counts one at each size). The step adds about 740 core
+cycles to each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - rules bench
+     - reverse unit bench before
+     - reverse unit bench after
+   * - 01_idle_only_take
+     - the timer takes the engine only with the data path idle
+     - cu_overload 1 to 8 (padded cell 27.1 us after the expiry)
+     - pass
+     - pass
+   * - 02_take_own_conn
+     - the timer takes it also during a minicell of its own connection
+     - pad_order 1 to 8
+     - fail
+     - fail
+   * - 03_chunk_ignores_take
+     - chunk_go no longer waits for a timer take
+     - pad_order, egress_rate seed 4
+     - fail
+     - fail
+   * - 04_waits_clear_any_take
+     - current_waits clears on any take
+     - pad_order, egress_rate seeds 9 and 13
+     - pass
+     - fail
+   * - 05_no_timer_priority
+     - the expired connection's pending cell loses its priority
+     - pass
+     - pass
+     - fail (take of conn 31 while conn 29 has expired with a full cell pending)
+   * - 06_waits_before_timer
+     - the waited-on entry goes ahead of the expired connection's
+     - pass
+     - pass
+     - fail (the same message)
+   * - 07_no_timer_waits
+     - the timer takes the engine while its own full cell is listed
+     - 21 runs
+     - pass
+     - fail
+   * - 08_take_same_conn_only
+     - the timer takes it only during a minicell of its own connection
+     - cu_overload, pad_order, egress_lockstep
+     - fail
+     - fail
+   * - 09_waits_clear_other_take
+     - current_waits clears only on another connection's take
+     - 55 runs
+     - fail (time-out)
+     - fail (time-out)
+
+On rtl/ the rules bench still gives 71 passes and the listed egress miss, the copies of releases
+2.0 and 2.1 pass all 72 runs, and the reverse unit bench passes at all three sizes. The mutants'
+rules benches were not run again, since the rules bench did not change.

@@ -709,3 +709,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - egress_rate seeds 1 to 32 and egress_rate_mixed 1 to 48 without an idle cycle; CU timer scan later under overload and slower short cells in the reverse unit bench; not synthesized
      - egress_pending.rst
+   * - mu-c
+     - rtl/ of e13431a with each patch of tests/mutants/cu_timer
+     - rules bench and reverse unit bench on nine mutants of the CU timer mend
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 7 of 9 caught, 05 and 06 survived; with the reverse unit bench's new step 9 of 9 caught, rtl/ and the copies passing
+     - cu_timer.rst

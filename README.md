@@ -122,7 +122,7 @@ Rows whose state reads "estimate" rest on the SRAM macro's timing view, which is
 | rules bench (ring-local frames, CU_TIMEOUT writes, egress rate with random and four-port traffic, cells that fill in step, padded cell order, CU timer under overload) | all pass | on rtl/ 71 of 72 runs pass and egress_rate seed 16 misses (listed in tb/pending); on the copies of releases 2.0 and 2.1 at 10 ns every run passes; all three in CI | pd-a | missed, listed |
 | ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 on the bench's workload. With 4-byte minicells over 64 connections: on random connections 26.000 or less on 15 of 16 draws of 3 ms, seed 16 idles 6 cycles (26.001); to connections in turn 36.87 to 37.00 | sg-a, pd-a | missed for such traffic |
 | line and branch coverage | 90% | 98.8% and 97.9% | sg-a | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30, 95% of 20; of 14 hand mutants of the first three mends' lines 13 caught and 1 equivalent (runs/rtl_mends.rst) | sg-a | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30, 95% of 20; of 14 hand mutants of the first three mends' lines 13 caught and 1 equivalent (runs/rtl_mends.rst); of 9 of the CU timer mend's lines 7 caught by the benches and 2 more by the reverse unit bench's new step (runs/cu_timer.rst) | sg-a, mu-c | met |
 | cells after synthesis | about 42,000 planned (first estimate 38,000, corrected in the specification's sizing section) | 42,191 at BUNDLES 16 | sg-a | planned size corrected |
 | setup, every mode and corner | slack not negative | +0.080 ns | sg-a | met, estimate |
 | hold, every mode and corner | slack not negative | +0.070 ns | sg-a | met, estimate |
@@ -242,7 +242,8 @@ Closed:
   bound that the interface's CU timer bullet states (with the design's own path figure from the
   send engine to cell_out). The rules bench (tb/rules_tb.sv) fails on the RTL before each and
   passes after, on rtl/ and on the grades' copies, in CI, but for the one listed egress miss
-  (below); the hand mutants of the first three mends' lines are caught or equivalent.
+  (below); the hand mutants of the first three mends' lines are caught or equivalent, and the
+  nine of the CU timer mend's are caught (runs/cu_timer.rst).
 - The flow from synthesis to GDS: scan insertion and stitching, placement with the reset trees
   and the SRAM read capture cells beside their pins, the designed clock structure with cloned
   gates and spans ended by load, buffers at the SRAM inputs, global and detailed routing, repair
@@ -295,9 +296,10 @@ Open:
 - The rules bench's path allowance for the padded cell (18 core and 6 clk_cell cycles) is not
   seen to matter: the smallest margin of every run is larger than the whole path, so a run with
   3 clk_cell cycles passes too.
-- No hand mutants were run on the lines of the CU timer mend; sign-off's draw of 30 mutants may
-  miss them. The rules bench's cu_overload run measures from the latest allowed expiry, so a
-  padded cell that waited up to a tick period and 128 core cycles too long would still pass.
+- The rules bench's cu_overload run measures from the latest allowed expiry, so a padded cell
+  that waited up to a tick period and 128 core cycles too long would still pass. The take order
+  of an expired connection's listed cell is checked only by the reverse unit bench's assertion
+  (runs/cu_timer.rst), not at the block's ports.
 - Release 2.0's clk_pkt insertion is 3.150 ns at ss, at the edge of its 0.15 ns tolerance, in
   every layout tried for it.
 - The seed sweep ran 120 of 120 runs (seeds 1 to 10 of the twelve runs) on the current RTL
