@@ -483,9 +483,6 @@ Open items
 - The GDS has no metal fill, and how the chip fills around the block is not settled.
 - In release 2.0, clk_pkt's insertion delay is 3.150 ns at ss, at the edge of the 0.15 ns
   tolerance around its 3.0 ns target.
-- Release 1.2.1 is not signed off on the current RTL: its sign-off failed on the slew of
-  u_builder.udp_length[1] (0.516 ns against 0.5 at ss), and its final netlist fails the project's
-  scan shift check on the clk_core chains (README, "Open").
 
 
 Generated figures

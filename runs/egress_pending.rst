@@ -309,7 +309,11 @@ The landing test passed 15 of 15 steps on a clean clone of e13431a in 2005 s bes
     SIGNOFF PASS amux_core100_lp: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS amux_core100_lp: 31 passed; not applicable: frozen, levels, faults
 
-The last line is release 2.1's ``--release`` run. The whole run took 3 h 44 min, with the landing
+The last line is release 2.1's ``--release`` run. After the run the reverse unit bench gained a
+step (runs/cu_timer.rst). ``make signoff`` copies that bench into release 1.2.1's patched copy,
+so on run sg-a's build at commit 0e0cdae the change's reference netlist was synthesized again.
+``make signoff-layouts``, ``length-field-start``, ``check-core100-def`` and ``length-field``
+then ran no layout stage, and the four final DEFs kept their sums. The whole run took 3 h 44 min, with the landing
 test and two scratch studies beside it at low priority.
 
 

@@ -344,10 +344,18 @@ Open:
 
 The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all 15
 steps, among them the rules bench's seven runs on rtl/ (with the listed egress miss) and on the
-copies of releases 2.0 and 2.1 and the reverse unit bench, at commit e13431a in 2005 s (at low
-priority, beside run sg-a). The commits after it change only the README, the documents, the run
-records, the sign-off records, the pictures and runs/egress_copy_buffer.patch, which no build
-applies.
+copies of releases 2.0 and 2.1 and the reverse unit bench, at commit 0e0cdae in 1358 s (at low
+priority), and at commit e13431a in 2005 s beside run sg-a. The commits after 0e0cdae change
+only the README, the integration notes and the record of the pending-list mend.
+
+Run sg-a ran at commit e13431a. The commits after it add the reverse unit bench's take-order step
+(tests/unit/reverse/tb_reverse.sv), the CU timer mutants (tests/mutants/cu_timer, run by hand),
+runs/egress_copy_buffer.patch (which no build applies), the documents, the run records, the
+sign-off records and the pictures. No layout stage and no sign-off check reads the reverse unit
+bench, but `make signoff` copies it into release 1.2.1's patched copy and so synthesizes the
+change's reference netlist again. On run sg-a's build at commit 0e0cdae, `make signoff-layouts`,
+`length-field-start`, `check-core100-def` and `length-field` ran no layout stage again and left
+all four final DEFs with their sums.
 
 ## Using the repository
 
