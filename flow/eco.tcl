@@ -540,21 +540,19 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # LONG CLOCK TAP NETS
-# In release 2.0's layout with the eight-entry pending list, the clk_cell tap at the east end of
-# its trunk drove four leaves over 1.15 mm of wire, at 0.454 ns of slew against the clock-path
-# limit of 0.45 ns. With CLOCK_SPLIT_TAP_UM set, each register tree's tap net with two loads or
-# more whose pins span that many um (half perimeter) gets a clkbuf_16 at the centroid of its
-# loads, which drives them. The buffer puts those registers about 0.2 ns later, so a balance
-# delay cell that drives the tap alone is taken out. With the buffer alone the domain's skew came
-# to 0.609 ns, a copy of the tap on the delay cell's net left 0.490 ns of slew, and the net at
-# the trunk's double width read 0.568 ns. This comes after the repair, which ended 0.19 ns worse
-# when the nets changed ahead of it.
+# With CLOCK_SPLIT_TAP_UM set (release 2.0), each register tree's tap net whose pins span that
+# many um (half perimeter) gets a clkbuf_16 after the routed repair. With two loads or more it
+# stands at the centroid of the loads and drives them; with one load it stands halfway between
+# the tap and the load, as a repeater. Such a net is held to the clock-path limit of 0.45 ns,
+# which one clkbuf_16 does not meet over a millimetre of wire at ss. The buffer puts its
+# registers later, so a balance delay cell that drives the tap alone is taken out. The split
+# comes after the repair, which ended 0.19 ns worse when the nets changed ahead of it.
 if {[info exists ::env(CLOCK_SPLIT_TAP_UM)] && $::env(CLOCK_SPLIT_TAP_UM) ne ""} {
   set split_nets {}
   foreach net [$block getNets] {
     if {![regexp {^clk_[a-z]+_tap_net_[0-9]+$} [$net getName]]} continue
     set box [$net getTermBBox]
-    if {[llength [$net getITerms]] > 2
+    if {[llength [$net getITerms]] > 1
         && [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] >= $::env(CLOCK_SPLIT_TAP_UM) * $dbu} {
       lappend split_nets $net
     }
@@ -601,6 +599,11 @@ if {[info exists ::env(CLOCK_SPLIT_TAP_UM)] && $::env(CLOCK_SPLIT_TAP_UM) ne ""}
 
       set x [expr {$sum_x / [llength $pins] / double($dbu)}]
       set y [expr {$sum_y / [llength $pins] / double($dbu)}]
+      if {[llength $pins] == 1} {
+        lassign [$tap getLocation] tap_x tap_y
+        set x [expr {($x + $tap_x / double($dbu)) / 2.0}]
+        set y [expr {($y + $tap_y / double($dbu)) / 2.0}]
+      }
       set held_insts {}
       foreach term [$net getITerms] {
         set inst [$term getInst]

@@ -23,8 +23,8 @@ C100_PATCHES := $(wildcard grade/core100/rtl.patch)
 C100_THREADS := 4
 # Long nets on paths within 0.3 ns of failing at placement keep to met3 and met4 from the global
 # route on (flow/route.tcl, "Long nets on late paths").
-# Clock tap nets of 1 mm or more get a buffer at their loads after the routed repair
-# (flow/eco.tcl, "Long clock tap nets").
+# Clock tap nets of 1 mm or more get a buffer after the routed repair: at the centroid of their
+# loads, or halfway to a single load (flow/eco.tcl, "Long clock tap nets").
 C100_VARS = CORE100_RUN=1 BUILD_DIR=$(C100_DIR) RTL_DIR=$(C100_SRC)/rtl FUNC_SDC=$(C100_SDC) \
   SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(C100_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
   FINAL_SOURCE=slew_eco EXTRACTION_SETUP=release SHARE=0.75 SLEW_ECO_SPLIT=0 LONG_NET_SLACK=0.3 BUILDER_HEADER_REGION= MOVED_CELLS= \
@@ -163,6 +163,7 @@ core100-picture:
 signoff-core100: core100-handoff
 	@status=0; \
 	signoff run $(C100_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory check-clock-slew-signoff $(C100_CHECKS) SIGNOFF_OUT=build/signoff/$(C100_NAME) || status=1; \
 	for target in checks check-power-sources xcheck xcheck-final; do \
 	  $(MAKE) -k --no-print-directory $$target $(C100_CHECKS) || status=1; \
 	done; \

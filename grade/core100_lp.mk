@@ -98,6 +98,7 @@ core100-lp-picture:
 signoff-core100-lp: core100-lp-handoff
 	@status=0; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory check-clock-slew-signoff $(LP_CHECKS) SIGNOFF_OUT=build/signoff/$(LP_NAME) || status=1; \
 	for target in checks check-power-sources xcheck xcheck-final; do \
 	  $(MAKE) -k --no-print-directory $$target $(LP_CHECKS) || status=1; \
 	done; \

@@ -39,7 +39,7 @@ define expect_miss
 endef
 
 .PHONY: checks checks-bad
-.PHONY: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-utilization check-scan-shift
+.PHONY: check-clock-tree check-skew-schedule check-hold-buffers check-clock-slew check-clock-slew-signoff check-utilization check-scan-shift
 .PHONY: check-clock-tree-bad check-skew-schedule-bad check-hold-buffers-bad check-clock-slew-bad check-scan-shift-bad
 .PHONY: check-sram-antenna check-sram-antenna-bad check-sram-reads check-sram-reads-bad
 
@@ -74,6 +74,15 @@ check-hold-buffers:
 
 check-clock-slew:
 	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/clock_slew.tcl,clock_slew)
+
+# The same check on the parasitics that a sign-off run extracted (SIGNOFF_OUT, its folder), which
+# read clock nets heavier than the flow's own: 0.450 against 0.414 ns at the far end of a tap net
+# of 1.24 mm in release 2.0. It runs after that sign-off run, and fails when a SPEF is missing.
+SIGNOFF_OUT ?= build/signoff/amux
+CHECK_SIGNOFF_RC = SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+  SPEF_TT=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+check-clock-slew-signoff:
+	$(call run_check,$(CHECK_FINAL) $(CHECK_SIGNOFF_RC) CHECKS_DIR=$(CHECKS_DIR)/signoff_rc $(CHECK_TCL) scripts/clock_slew.tcl,clock_slew_signoff)
 
 check-utilization:
 	$(call run_check,$(CHECK_FINAL) $(CHECK_TCL) scripts/utilization.tcl,utilization)
@@ -143,7 +152,8 @@ check-power-sources:
 # at a time: release 1.1, release 1.2's change on its final layout, release 2.0 and release 2.1,
 # each with its own configuration, and release 2.1's release run last. The project's checks on a
 # layout, and the next change's build, run beside each sign-off run, with their output in
-# build/signoff-steps and shown once the run ends. The sign-off figures are recorded in
+# build/signoff-steps and shown once the run ends; the clock-net slew check on the run's own
+# parasitics follows it. The sign-off figures are recorded in
 # runs/signoff.csv. Every step runs even after a failure, and the target fails if any step failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := build/signoff-steps
@@ -205,14 +215,18 @@ signoff:
 	$(call beside,1.1); \
 	signoff run signoff/amux.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(call joined,1.1); \
+	$(MAKE) --no-print-directory check-clock-slew-signoff SIGNOFF_OUT=build/signoff/amux || status=1; \
 	$(call beside,1.2.1); \
 	signoff run signoff/amux_length_field.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(call joined,1.2.1); \
+	$(MAKE) --no-print-directory check-clock-slew-signoff $(LF_CHECKS) SIGNOFF_OUT=build/signoff/amux_length_field || status=1; \
 	$(call beside,2.0); \
 	signoff run $(C100_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(call joined,2.0); \
+	$(MAKE) --no-print-directory check-clock-slew-signoff $(C100_CHECKS) SIGNOFF_OUT=build/signoff/$(C100_NAME) || status=1; \
 	$(call beside,2.1); \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(call joined,2.1); \
+	$(MAKE) --no-print-directory check-clock-slew-signoff $(LP_CHECKS) SIGNOFF_OUT=build/signoff/$(LP_NAME) || status=1; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release-2.1 || status=1; \
 	exit $$status
