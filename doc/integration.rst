@@ -8,9 +8,10 @@ entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
-the release build). The tables included now come from the final layouts of releases 1.1, 2.0 and
-2.1 of the current RTL and their sign-offs in run pd-b, and the whole sign-off of run sg-a rebuilt
-the same final DEFs with the same figures. Release 1.2.1's layout is release 1.1's
+the release build). The tables included now come from the final layouts of releases 1.1 and 2.1
+of the current RTL and their sign-offs in run pd-b (the whole sign-off of run sg-a rebuilt the
+same final DEFs with the same figures), and from release 2.0's final layout with a repeater on
+a long clk_cell tap net and its sign-off in run ct-a. Release 1.2.1's layout is release 1.1's
 with the change's 23 cells, and its clocks, pins and ports are the same.
 
 
@@ -100,7 +101,7 @@ chains and the 25 MHz shift are those of the 83.33 MHz grade.
      - 0.840 us, see "Timer settings of the 100 MHz grade"
    * - power on the sign-off workload at tt
      - 165.8 mW, of it 35.7 mW clock network and 95.6 mW SRAMs (run pd-b)
-     - 189.2 mW, of it 43.2 mW clock network and 103.9 mW SRAMs (run pd-b)
+     - 189.2 mW, of it 43.2 mW clock network and 103.9 mW SRAMs (run ct-a)
    * - views
      - views/amux.lef, views/length_field/
      - views/core100/ (abstract and Liberty at ss and ff)
@@ -109,7 +110,8 @@ chains and the 25 MHz shift are those of the 83.33 MHz grade.
      - the same files of ``make core100-handoff``, made from constraints/core100/
 
 The latencies that change are inside the core and are covered by handshakes, so no port's timing
-or protocol changes. Both power figures come from the sign-offs of run pd-b. The grade's clock
+or protocol changes. The power figures come from the sign-offs of run pd-b (release 1.1) and
+run ct-a (release 2.0). The grade's clock
 network, registers and SRAMs switch 1.2 times as often,
 while the workload's data and its combinational power stay the same.
 
@@ -143,7 +145,7 @@ the hand-off files in ``build/amux_core100_lp/handoff``.
      - clocked on every core cycle
      - clocked in the cycles in which the port is selected, every cycle in shift
    * - power on the sign-off workload at tt
-     - 189.2 mW (run pd-b)
+     - 189.2 mW (run ct-a)
      - 134.42 mW (run pd-b)
    * - views
      - views/core100/

@@ -467,3 +467,64 @@ Power
 Run power-1.1 is ``signoff run signoff/amux.toml --only power`` on release 1.1's build in this
 work (final DEF 7db55303...c7494), which gave the same 164.378 mW as release-1.1d and the split
 by group. The SRAM figures follow the macro's typical Liberty and are estimates.
+
+Clock-net slew on the sign-off's extraction (run ct-a)
+-------------------------------------------------------
+
+The grade's constraints hold every clock net to 0.45 ns (``set_max_transition -clock_path`` in
+both modes). On the layout of run sg-a (final DEF d5afee79...235f), clk_cell_tap_19 drove
+clk_cell_leaf_21 alone over 1.24 mm of wire, east of the clk_cell trunk's end. The flow's final
+SPEF read 0.414 ns at clk_cell_leaf_21/A at ss, and the project's clock-net slew check, which
+read that SPEF, passed it. The parasitics that the sign-off run extracts read 0.450 ns there
+(0.4363 ns at the tap's output), over the limit in both modes. The sign-off's own slew check
+judges Liberty's limit of 1.5 ns and passed.
+
+What changed:
+
+- flow/eco.tcl, "Long clock tap nets": a register tree's tap net of 1 mm or more (half
+  perimeter of its pins) with a single load now gets its clkbuf_16 halfway between the tap and
+  the load, as a repeater; nets with two loads or more keep theirs at the centroid of the loads.
+  The balance delay cell that drove the tap alone is taken out in both cases. Only release 2.0
+  sets CLOCK_SPLIT_TAP_UM. In the new layout the ECO split clk_cell_tap_net_18 (4 loads) and
+  clk_cell_tap_net_19 (1 load, buffer at 3472.5, 53.0).
+- ``make check-clock-slew-signoff`` runs the same clock-net slew check on the SPEF files of a
+  sign-off run (SIGNOFF_OUT). ``make signoff``, ``make signoff-core100`` and
+  ``make signoff-core100-lp`` run it after each sign-off run. Releases 1.1 and 1.2.1 set no
+  clock-path limit, so there it judges nothing and says so.
+
+The new check was seen to fail on the old layout: with sg-a's DEF and the parasitics of a
+``--only electrical`` sign-off run on it, it gave clk_cell 0.450 ns over 0.45 in func and shift
+at ss (2 of 24 rows missed, exit 1). With no SPEF in SIGNOFF_OUT it ends with exit 2.
+
+Run ct-a is ``make signoff-core100 SIGNOFF_JOBS=10`` on commit 112661e in a new build folder
+(release 2.0's layout built from synthesis, final DEF b9217886...908f; releases 1.1 and 2.1 built
+beside it with their final DEFs c890fd75...482c and 3caf80a7...47c0 unchanged):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 506 s
+   PASS  slack        45 of 45 items passed, 532 s
+   PASS  clocks       28 of 28 items passed, 700 s
+   PASS  drc          3 of 3 items passed, 3419 s
+   figures: ... power_mw=189.18 period_ns=10 setup_slack_ns=0.10456 hold_slack_ns=0.081586 ...
+   SIGNOFF PASS amux_core100: 30 passed; not applicable: frozen, levels, faults, record
+
+   mode   corner        clock       pins   worst  limit  over  result   worst pin
+   func   ss_100C_1v60  clk_core   18716   0.442   0.45     0  pass     macro_clock_pad_467980/A
+   func   ss_100C_1v60  clk_cell    1671   0.390   0.45     0  pass     clk_cell_tap_net_18_split84608/A
+   func   ss_100C_1v60  clk_pkt     2492   0.332   0.45     0  pass     clk_pkt_trunk_3/A
+   func   ss_100C_1v60  clk_ring     469   0.238   0.45     0  pass     clk_ring_leaf_8/A
+   clock_slew_signoff: exit 0
+
+clk_cell_leaf_21/A reads 0.295 ns on the flow's SPEF. The clk_cell registers behind leaf 21
+arrive about 0.16 ns later than before (3.45 against 3.29 ns at the leaf's output, derated, on
+the flow's SPEF), still inside the domain's spread: the project's clock tree check gives
+clk_cell at ss a mean of 3.068 ns (3.067 in run sg-a; target 3.0 +/- 0.15) and a skew of
+0.441 ns (0.439; limit 0.6). Setup and hold slack are those of run sg-a within a picosecond.
+The worst clock net left on the sign-off's extraction is macro_clock_pad_467980/A of clk_core at
+0.442 ns, 8 ps under the limit (0.403 ns on the flow's SPEF); it was 0.442 ns in run sg-a too.
+
+On release 2.1's final layout the same check on the parasitics of a ``--only electrical``
+sign-off run passed, worst 0.442 ns (macro_clock_driver_4/A of clk_core) and 0.423 ns
+(clk_pkt_trunk_2/A). Release 2.1 was not signed off again: its final DEF is unchanged, and its
+sign-off of run sg-a stands.

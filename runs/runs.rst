@@ -719,3 +719,13 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - none
      - 7 of 9 caught, 05 and 06 survived; with the reverse unit bench's new step 9 of 9 caught, rtl/ and the copies passing
      - cu_timer.rst
+   * - ct-a
+     - 112661e (``make signoff-core100 SIGNOFF_JOBS=10``, new build folder)
+     - release 2.0's layout from synthesis with a repeater on the single-load clk_cell tap net of 1.24 mm, signed off with --record and its project checks beside it; releases 1.1 and 2.1 built beside it with unchanged final DEFs
+     - +0.105 (2.0)
+     - 0
+     - +0.082 (2.0)
+     - none
+     - clean
+     - SIGNOFF PASS amux_core100: 30 passed; every project check passing; clock-net slew on the sign-off's parasitics worst 0.442 ns (clk_cell 0.390, was 0.450 on the layout of run sg-a)
+     - core100.rst

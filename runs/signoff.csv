@@ -16,19 +16,19 @@ amux,timed_endpoints,73377
 amux,wire_length_um,5.90921e+06
 amux_core100,bench_egress_cell_cycles,26
 amux_core100,bench_ingress_cell_cycles,26
-amux_core100,cell_area_um2,940050
+amux_core100,cell_area_um2,940069
 amux_core100,core_area_um2,6.78941e+06
 amux_core100,die_area_um2,6.86595e+06
 amux_core100,excepted_endpoints,1172
 amux_core100,exceptions,14
-amux_core100,hold_slack_ns,0.081598
+amux_core100,hold_slack_ns,0.081586
 amux_core100,max_delays_ns,22
 amux_core100,period_ns,10
-amux_core100,power_mw,189.165
-amux_core100,setup_slack_ns,0.103783
+amux_core100,power_mw,189.181
+amux_core100,setup_slack_ns,0.104561
 amux_core100,synth_cells,43560
 amux_core100,timed_endpoints,75571
-amux_core100,wire_length_um,6.18095e+06
+amux_core100,wire_length_um,6.18073e+06
 amux_core100_lp,bench_egress_cell_cycles,26
 amux_core100_lp,bench_ingress_cell_cycles,26
 amux_core100_lp,cell_area_um2,932061

@@ -17,7 +17,7 @@ over P0 and P1 on the north edge.
 ![Routed layout of the 100 MHz grade](doc/img/core100_routed.png)
 
 The second picture is the routed layout of release 2.0, the 100 MHz grade, of the current RTL (run
-pd-a, `make core100-picture`), with the same macros and pins.
+ct-a, `make core100-picture`), with the same macros and pins.
 
 ## Releases
 
@@ -40,11 +40,22 @@ Its final DEFs of releases 1.1, 2.0 and 2.1 are those of run pd-a, equal by chec
 Every sign-off passed, every project check beside them passed, and release 2.1's `--release` run
 ended `SIGNOFF PASS amux_core100_lp: 31 passed`. The run took 3 h 44 min.
 
-| release | what it is | layout of the current RTL | sign-off (run sg-a) |
+Release 2.0's current layout (final DEF b9217886...908f) is not run sg-a's: its single-load
+clk_cell tap net of 1.24 mm has a repeater, which keeps the net under the grade's clock-path
+limit of 0.45 ns on the sign-off's parasitics, where run sg-a's layout read 0.450 ns at ss
+(runs/core100.rst, "Clock-net slew on the sign-off's extraction"). Run ct-a is `make
+signoff-core100 SIGNOFF_JOBS=10` on commit 112661e in a new build folder, after `make
+signoff-layouts` built the layouts of releases 1.1, 2.0 and 2.1 again: releases 1.1 and 2.1 kept
+the final DEFs of run sg-a by checksum, and release 2.0 was signed off on its new layout with
+every project check beside it passing. The clock-net slew check now also reads the
+parasitics of each sign-off run (`make check-clock-slew-signoff`). No whole `make signoff` has
+run since the change.
+
+| release | what it is | layout of the current RTL | sign-off (run sg-a; release 2.0 run ct-a) |
 |---|---|---|---|
 | 1.1 | the 83.33 MHz block | final DEF c890fd75...482c, with the packet builder's header registers held together | `SIGNOFF PASS amux: 30 passed`, every project check passing |
 | 1.2.1 | release 1.1 with the control word's length field, as an ECO on release 1.1's final layout | final DEF 95da8e55...d4c0, 23 cells added, none moved, 85 nets rerouted | `SIGNOFF PASS amux_length_field: 31 passed`, every project check passing |
-| 2.0 | the 100 MHz grade | final DEF d5afee79...235f, long nets of late paths on met3 and met4, one long clk_cell tap net split | `SIGNOFF PASS amux_core100: 30 passed`, every project check passing |
+| 2.0 | the 100 MHz grade | final DEF b9217886...908f, long nets of late paths on met3 and met4, two long clk_cell tap nets split | `SIGNOFF PASS amux_core100: 30 passed`, every project check passing |
 | 2.1 | the 100 MHz grade with its power recovered | final DEF 3caf80a7...47c0, long nets of late paths routed again on met3 and met4 | `SIGNOFF PASS amux_core100_lp: 30 passed` (134.42 mW against 145), every project check passing |
 
 All four layouts take every pin from release 1.1's abstract of run release-1.1d
@@ -82,9 +93,9 @@ pins, port budgets and neighbors' clocks, and release 1.2.1's function. Its RTL 
 the configuration bus and a register slice between the extractor and the bundle multiplexer. A
 ring access therefore takes two core cycles longer, and a minicell one more on its way to its
 packet (runs/core100.rst). Nets of 300 um or more on paths within 0.3 ns of failing at placement
-keep to met3 and met4 (flow/route.tcl). A clk_cell tap net of 1 mm or more gets a clkbuf_16 at
-its loads after the routed repair, in place of the balance delay cell ahead of its tap
-(flow/eco.tcl, "Long clock tap nets"; one net in its current layout).
+keep to met3 and met4 (flow/route.tcl). A clk_cell tap net of 1 mm or more gets a clkbuf_16
+after the routed repair, at its loads or halfway to a single load, in place of the balance delay
+cell ahead of its tap (flow/eco.tcl, "Long clock tap nets"; two nets in its current layout).
 
 **Release 2.1** is release 2.0 with a clock gate on each of the 18 SRAM clock pins, enabled by
 the port select, and gates on the bundle multiplexer's 128 free-list links and 32 closed-queue
@@ -159,36 +170,37 @@ now gives each register 1 ns from clock to Q, and both netlists shift 1,794 regi
 clk_core chain (runs/egress_pending.rst).
 
 The 100 MHz grade has its own sign-off (signoff/amux_core100.toml, with the locked
-signoff/amux_core100.limits.toml) and its own layout. Figures come from run sg-a (the sign-off
-run and the project checks in the whole `make signoff`, final DEF d5afee79...235f), timed at every
-corner of both modes with extracted parasitics, 5% OCV and the grade's uncertainty; latencies are
-at ss_100C_1v60. Run pd-b gave the same figures on the same final DEF.
+signoff/amux_core100.limits.toml) and its own layout. Figures come from run ct-a (`make
+signoff-core100` at commit 112661e: the sign-off run and the project checks beside it, final DEF
+b9217886...908f), except where the run column names another run, timed at every corner of both
+modes with extracted parasitics, 5% OCV and the grade's uncertainty; latencies are at
+ss_100C_1v60.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| clk_core period | 10.0 ns, setup uncertainty 0.30 ns | 10.0 ns in func; the other clocks, scan shift and port budgets as release 1.1 | sg-a | met |
-| setup, every mode and corner | slack not negative | +0.104 ns | sg-a | met, estimate |
-| hold, every mode and corner | slack not negative | +0.082 ns | sg-a | met, estimate |
-| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | sg-a | met |
-| bench at 10 ns (12 runs, locked bench with the length field's bench patch) | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | sg-a | met |
+| clk_core period | 10.0 ns, setup uncertainty 0.30 ns | 10.0 ns in func; the other clocks, scan shift and port budgets as release 1.1 | ct-a | met |
+| setup, every mode and corner | slack not negative | +0.105 ns | ct-a | met, estimate |
+| hold, every mode and corner | slack not negative | +0.082 ns | ct-a | met, estimate |
+| slew, capacitance and fanout | Liberty's and the constraints' | clean, 19 of 19 items | ct-a | met |
+| bench at 10 ns (12 runs, locked bench with the length field's bench patch) | all pass | 18 of 18 sign-off items, 24 of 24 on both netlists | ct-a | met |
 | rules bench on the grade's copy at 10 ns | all pass | every run of the seven (egress runs on seeds 1 to 16, the others on 1 to 8), in CI | pd-a | met |
 | ingress and egress cells | at most 26 clk_cell cycles per cell | 26 and 26 on the bench's workload; as release 1.1 for the rules bench's egress traffic (36.73 to 36.88 for cells that fill in step) | sg-a | missed for such traffic |
-| coverage and mutants of the grade's RTL | 90%; 85% of 30 and 70% of 20 in control | 99.0% lines, 98.1% branches; 90% and 95% | sg-a | met |
-| equivalence, rtl, structure, crossings | pass | pass | sg-a | met |
-| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.525 (clk_core), 3.067 (clk_cell), 3.150 (clk_pkt), 2.979 (clk_ring) | sg-a | met (clk_pkt at the edge) |
-| skew within a domain, every corner | 0.6 ns | 0.524 ns clk_core at ss; 0.348 ns or less elsewhere | sg-a | met |
-| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.051 to +0.078 from plan) | sg-a | met, estimate |
-| SRAM reads | at most 2 cells and 100 um; slack | every read 1 cell and about 20 um, worst slack +3.346 ns | sg-a | met, estimate |
-| clock-net slew (set_max_transition -clock_path in both modes) | 0.45 ns | worst 0.414 ns at ss (clk_cell_leaf_21/A) | sg-a | met |
-| register clock pins at tt (sign-off's clock check) | 150 ps | 136.06 ps | sg-a | met |
-| hold buffers | under 8% of standard-cell area | 0.15% | sg-a | met |
-| static IR drop | 3% per rail | 1.27% (22.8 mV) | sg-a | met |
-| DRC (kit deck), LVS, antenna, routing | clean | clean | sg-a | met |
-| drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux_pins.lef (`make check-core100-pins`) | sg-a | met |
-| hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100) | sg-a | met |
-| scan shift, four-state runs on the grade's RTL and final netlist | pass | pass (10 chains; seeds 1 to 3) | sg-a | met |
-| power (workload at tt) | reported | 189.2 mW, of it 43.2 mW clock network and 103.9 mW in the nine SRAMs | sg-a | noted |
-| utilization | 45% at the start | 52.59% of the core, macros included | sg-a | noted |
+| coverage and mutants of the grade's RTL | 90%; 85% of 30 and 70% of 20 in control | 99.0% lines, 98.1% branches; 90% and 95% | ct-a | met |
+| equivalence, rtl, structure, crossings | pass | pass | ct-a | met |
+| insertion delay at ss | 3.5 ns clk_core, 3.0 ns others, within 0.15 ns | 3.525 (clk_core), 3.068 (clk_cell), 3.150 (clk_pkt), 2.979 (clk_ring) | ct-a | met (clk_pkt at the edge) |
+| skew within a domain, every corner | 0.6 ns | 0.524 ns clk_core and 0.441 ns clk_cell at ss; 0.348 ns or less elsewhere | ct-a | met |
+| SRAM clock offsets at ss | -0.5 ns, each within 0.15 ns | 18 of 18 within 0.1 ns (-0.051 to +0.079 from plan) | ct-a | met, estimate |
+| SRAM reads | at most 2 cells and 100 um; slack | every read 1 cell and about 20 um, worst slack +3.345 ns | ct-a | met, estimate |
+| clock-net slew (set_max_transition -clock_path in both modes) | 0.45 ns | worst at ss on the sign-off's parasitics 0.442 ns (macro_clock_pad_467980/A of clk_core), clk_cell 0.390 ns; on the flow's SPEF 0.403 ns | ct-a | met, 8 ps under the limit |
+| register clock pins at tt (sign-off's clock check) | 150 ps | 136.06 ps | ct-a | met |
+| hold buffers | under 8% of standard-cell area | 0.15% | ct-a | met |
+| static IR drop | 3% per rail | 1.27% (22.8 mV) | ct-a | met |
+| DRC (kit deck), LVS, antenna, routing | clean | clean | ct-a | met |
+| drop-in abstract | release 1.1's outline and pins | 142 signal pins and the outline equal to views/amux_pins.lef (`make check-core100-pins`) | ct-a | met |
+| hand-off views | committed views equal the rebuilt ones | 3 of 3 (views/core100) | ct-a | met |
+| scan shift, four-state runs on the grade's RTL and final netlist | pass | pass (10 chains; seeds 1 to 3) | ct-a | met |
+| power (workload at tt) | reported | 189.2 mW, of it 43.2 mW clock network and 103.9 mW in the nine SRAMs | ct-a | noted |
+| utilization | 45% at the start | 52.59% of the core, macros included | ct-a | noted |
 
 Release 2.1 has its own sign-off (signoff/amux_core100_lp.toml, with the locked
 signoff/amux_core100_lp.limits.toml) and its own layout in build/amux_core100_lp. Figures come
@@ -255,6 +267,11 @@ Closed:
   release 2.0 (`amux_core100: 30 passed`) and release 2.1 (`amux_core100_lp: 30 passed`,
   134.42 mW against the goal of 145), and release 2.1's `--release` run (`SIGNOFF PASS
   amux_core100_lp: 31 passed`).
+- Release 2.0's layout with a repeater on its long single-load clk_cell tap net, signed off alone
+  (run ct-a, `make signoff-core100` at commit 112661e: `SIGNOFF PASS amux_core100: 30 passed`,
+  every project check beside it passing). Every clock net is under the grade's 0.45 ns on the
+  sign-off's own parasitics (worst 0.442 ns), which the project's clock-net slew check now reads
+  after each sign-off run; that check failed on the layout before the repeater.
 - The hand-off views of all four releases are committed in views/, views/length_field/,
   views/core100/ and views/core100_lp/, and the rebuilt check passed on every release.
 - Release 1.2.1's change (runs/length_field.rst): the patches, the review (doc/design_review.rst,
@@ -302,6 +319,14 @@ Open:
   (runs/cu_timer.rst), not at the block's ports.
 - Release 2.0's clk_pkt insertion is 3.150 ns at ss, at the edge of its 0.15 ns tolerance, in
   every layout tried for it.
+- Release 2.0's worst clock net on the sign-off's parasitics, macro_clock_pad_467980/A of
+  clk_core, is 0.442 ns at ss, 8 ps under the grade's 0.45 ns (run ct-a; the same in run sg-a).
+  Release 2.1's worst is also 0.442 ns (macro_clock_driver_4/A). Neither was given more margin.
+- No whole `make signoff` has run since release 2.0's layout changed. Run ct-a signed off release
+  2.0 alone; releases 1.1 and 2.1 were built again beside it with run sg-a's final DEFs, so their
+  sign-offs of run sg-a stand, and release 1.2.1's change starts from release 1.1's unchanged
+  layout. Release 2.1's clock-net slew on sign-off parasitics was read from a `--only electrical`
+  run, not from a whole sign-off run.
 - The seed sweep ran 120 of 120 runs (seeds 1 to 10 of the twelve runs) on the current RTL
   (`make seed-sweep SEEDS=10` at commit 9271104), not the 20 seeds of sweep2.
 - The register bank gates of runs/power.rst other than the free-list links and the closed-queue
@@ -344,18 +369,25 @@ Open:
 
 The landing test (`bash .ci/run` on a clean clone with an empty HOME and CI=true) passed all 15
 steps, among them the rules bench's seven runs on rtl/ (with the listed egress miss) and on the
-copies of releases 2.0 and 2.1 and the reverse unit bench, at commit 0e0cdae in 1358 s (at low
-priority), and at commit e13431a in 2005 s beside run sg-a. The commits after 0e0cdae change
-only the README, the integration notes and the record of the pending-list mend.
+copies of releases 2.0 and 2.1 and the reverse unit bench, at commit 112661e in about 1880 s (at
+low priority, beside the project checks of run ct-a), and before that at commit 0e0cdae in
+1358 s and at commit e13431a in 2005 s. The commits after 112661e change only the README, the
+documents, the generated tables of release 2.0, its picture, the run records and
+runs/signoff.csv.
 
-Run sg-a ran at commit e13431a. The commits after it add the reverse unit bench's take-order step
-(tests/unit/reverse/tb_reverse.sv), the CU timer mutants (tests/mutants/cu_timer, run by hand),
-runs/egress_copy_buffer.patch (which no build applies), the documents, the run records, the
-sign-off records and the pictures. No layout stage and no sign-off check reads the reverse unit
-bench, but `make signoff` copies it into release 1.2.1's patched copy and so synthesizes the
-change's reference netlist again. On run sg-a's build at commit 0e0cdae, `make signoff-layouts`,
-`length-field-start`, `check-core100-def` and `length-field` ran no layout stage again and left
-all four final DEFs with their sums.
+Run sg-a ran at commit e13431a, and run ct-a at commit 112661e. The commits between them add the
+reverse unit bench's take-order step (tests/unit/reverse/tb_reverse.sv), the CU timer mutants
+(tests/mutants/cu_timer, run by hand), runs/egress_copy_buffer.patch (which no build applies),
+the repeater on release 2.0's single-load long clock tap net (flow/eco.tcl, which only release
+2.0 enables), the clock-net slew check on sign-off parasitics (scripts/checks.mk), release 2.0's
+views and final DEF sum, the documents, the run records and the pictures. Run ct-a built the
+layouts of releases 1.1 and 2.1 at 112661e with the final DEFs of run sg-a. No layout stage and
+no sign-off check reads the reverse unit bench, but `make signoff` copies it into release
+1.2.1's patched copy and so synthesizes the change's reference netlist again. On run sg-a's
+build at commit 0e0cdae, `make signoff-layouts`, `length-field-start`, `check-core100-def` and
+`length-field` ran no layout stage again and left all four final DEFs with their sums. Release
+1.2.1's change was not run again at 112661e; it starts from release 1.1's final DEF, which is
+unchanged.
 
 ## Using the repository
 
@@ -367,8 +399,9 @@ sky130hd platform in `$FLOW_HOME`. Every tool-specific command line lives in too
 |---|---|
 | `make ci` | the landing test (`.ci/run` calls it): sign-off checks lock, design, bench, coverage and mutants, the design, bench and coverage of release 1.2.1's patched copy, the design and bench of the grades' copies at 10 ns, the rules bench on rtl/ and on both grades' copies, the reverse and gated SRAM unit benches, the flow through placement, the floorplan check and its bad case, equivalence, and `signoff run --early` on the placed DEF |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages to the final DEF and GDS in `build/amux/final`, each redone only when its inputs' content changes |
-| `make signoff` | the layouts of releases 1.1, 2.0 and 2.1 side by side, the checks of 1.1's and 2.0's final DEFs against their release runs, then the sign-offs of releases 1.1, 1.2.1, 2.0 and 2.1 one at a time (each `--record`), each with the project's checks on its layout beside it, and release 2.1's `--release` run |
+| `make signoff` | the layouts of releases 1.1, 2.0 and 2.1 side by side, the checks of 1.1's and 2.0's final DEFs against their release runs, then the sign-offs of releases 1.1, 1.2.1, 2.0 and 2.1 one at a time (each `--record`), each with the project's checks on its layout beside it and the clock-net slew check on the run's own parasitics after it, and release 2.1's `--release` run |
 | `make checks`, `make xcheck`, `make xcheck-final` | the project's own checks of the targets that the sign-off command does not measure: insertion and skew, the skew schedule, hold buffers, clock slew, utilization, the SRAM reads, the scan shift through every chain, and the four-state reset simulation on the RTL and on the final netlist |
+| `make check-clock-slew-signoff SIGNOFF_OUT=DIR` | the clock-net slew check on the SPEF files that a sign-off run wrote in DIR/parasitics (with the release's check variables, as `make signoff` passes them) |
 | `make core100`, `make signoff-core100` | release 2.0, the 100 MHz grade: its patched copy with the design file at 10 ns, its layout in `build/amux_core100` and hand-off in `build/amux_core100/handoff`, then its sign-off (`signoff/amux_core100.toml --record`) and the project's checks on its layout; `make signoff` runs it after release 1.2.1 |
 | `make core100-analysis-routed`, `make core100-analysis-stage C100_STAGE=place` | the grade's analysis: the failing endpoints at 10 ns of release 1.2.1's layout, or of a stage of the grade's build, grouped by cause |
 | `make core100-views`, `make core100-docs DOC_RUN=NAME`, `make core100-picture`, `make check-core100-pins` | the grade's committed views in views/core100/, its skew schedule and integration tables, its routed picture, and the comparison of its abstract with views/amux.lef |
