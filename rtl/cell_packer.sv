@@ -181,6 +181,13 @@ module cell_packer (
   // Armed connections are visited in turn and their stamps read on port 1 in cycles the
   // send engine leaves free. An arm of the same connection while a read or a request is
   // in flight makes it void, because the stamp read may be the old one.
+  //
+  // The scan goes on while a timer waits for the engine. Each expiry it finds is queued once,
+  // so timers are taken in the order the scan found them, at most one round after they ran out.
+  // An arm of a queued connection means its cell filled, so its entry is passed over.
+  localparam int EXPIRY_DEPTH = 64;
+  localparam int EXPIRY_BITS  = $clog2(EXPIRY_DEPTH);
+
   logic [5:0]  scan_index;
   logic        scan_read;
   logic        scan_result;
@@ -193,9 +200,33 @@ module cell_packer (
   logic [5:0]  timer_conn;
   logic        timer_take;
   logic        send_read;
+  logic        send_copy_word;    // send read served by the copy buffer, port 1 free
 
-  assign scan_read = !send_read && conn_armed[scan_index]
+  logic [63:0]            timer_queued;        // expiry found and not yet taken
+  logic [5:0]             expiry_conn [EXPIRY_DEPTH];
+  logic [EXPIRY_BITS-1:0] expiry_head;
+  logic [EXPIRY_BITS-1:0] expiry_tail;
+  logic [EXPIRY_BITS:0]   expiry_count;
+  logic                   expiry_found;
+  logic                   expiry_direct;       // straight into the empty latch
+  logic                   expiry_push;
+  logic                   expiry_pop;
+  logic [5:0]             expiry_next;
+  logic                   expiry_live;
+  logic                   timer_clear;
+
+  assign scan_read = (!send_read || send_copy_word) && conn_armed[scan_index]
                   && !(arm_valid && (arm_conn == scan_index));
+
+  assign expiry_found  = scan_age_valid && !(arm_valid && (arm_conn == scan_age_conn))
+                      && (scan_age >= scan_timeout) && !timer_queued[scan_age_conn];
+  assign expiry_direct = expiry_found && !timer_valid && (expiry_count == '0);
+  assign expiry_push   = expiry_found && !expiry_direct
+                      && (expiry_count != (EXPIRY_BITS+1)'(EXPIRY_DEPTH));
+  assign expiry_pop    = !timer_valid && (expiry_count != '0);
+  assign expiry_next   = expiry_conn[expiry_head];
+  assign expiry_live   = timer_queued[expiry_next] && !(arm_valid && (arm_conn == expiry_next));
+  assign timer_clear   = timer_take || (arm_valid && (arm_conn == timer_conn));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,6 +237,10 @@ module cell_packer (
       scan_timeout   <= 16'd0;
       timer_valid    <= 1'b0;
       timer_conn     <= 6'd0;
+      timer_queued   <= 64'd0;
+      expiry_head    <= '0;
+      expiry_tail    <= '0;
+      expiry_count   <= '0;
     end else begin
       if (scan_read || !conn_armed[scan_index]) begin
         scan_index <= scan_index + 6'd1;
@@ -216,14 +251,55 @@ module cell_packer (
       scan_age       <= tick_count - pcs_p1_rdata[15:0];
       scan_timeout   <= pcs_p1_rdata[31:16];
 
-      if (timer_take || (arm_valid && (arm_conn == timer_conn))) begin
-        timer_valid <= 1'b0;
-      end else if (!timer_valid && scan_age_valid && !(arm_valid && (arm_conn == scan_age_conn))
-                   && (scan_age >= scan_timeout)) begin
+      if (timer_valid) begin
+        if (timer_clear) begin
+          timer_valid <= 1'b0;
+        end
+      end else if (expiry_pop) begin
+        timer_valid <= expiry_live;
+        timer_conn  <= expiry_next;
+      end else if (expiry_direct) begin
         timer_valid <= 1'b1;
         timer_conn  <= scan_age_conn;
       end
+
+      if (expiry_push || expiry_direct) begin
+        timer_queued[scan_age_conn] <= 1'b1;
+      end
+      if (timer_take) begin
+        timer_queued[timer_conn] <= 1'b0;
+      end
+      if (arm_valid) begin
+        timer_queued[arm_conn] <= 1'b0;
+      end
+
+      if (expiry_push) begin
+        expiry_tail <= expiry_tail + 1'b1;
+      end
+      if (expiry_pop) begin
+        expiry_head <= expiry_head + 1'b1;
+      end
+      expiry_count <= expiry_count + (EXPIRY_BITS+1)'(expiry_push) - (EXPIRY_BITS+1)'(expiry_pop);
     end
+  end
+
+  for (genvar entry = 0; entry < EXPIRY_DEPTH; entry++) begin : g_expiry
+    logic       entry_clk;
+    logic [5:0] conn;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (expiry_push && (expiry_tail == EXPIRY_BITS'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // written before read, no reset
+    always_ff @(posedge entry_clk) begin
+      conn <= scan_age_conn;
+    end
+
+    assign expiry_conn[entry] = conn;
   end
 
   // SEND ENGINE STATE
@@ -263,6 +339,19 @@ module cell_packer (
   logic [5:0]               take_conn;
   logic                     arrival_waits;
   logic                     current_waits;       // full cell of current_conn still pending
+
+  // COPY BUFFER STATE
+  localparam int COPY_WORDS = 10;                // store words 2 to 11
+
+  logic                     copy_busy;           // holds copy_conn's earlier cell until it is sent
+  logic                     copy_newest;         // no later cell of copy_conn is full
+  logic [5:0]               copy_conn;
+  logic [3:0]               copy_reads;
+  logic                     copy_start;
+  logic                     copy_read;
+  logic                     copy_covers;         // store word already copied, free to write
+  logic [PENDING_DEPTH-1:0] copy_match;
+  logic                     send_copied;         // send takes copied words from the buffer
 
   // DATA PATH
   typedef enum logic [1:0] {
@@ -352,9 +441,14 @@ module cell_packer (
   // Consecutive cells of a connection keep cell words 0 and 1 in alternate store words (0 and 1,
   // or 14 and 15), so the start of a cell never waits for the cell before it. A write into
   // words 2 to 11 waits until the earlier cell of the connection has been read there, whether
-  // that cell is being sent or still pending.
+  // that cell is being sent or still pending, or copied into the copy buffer. The chunk that
+  // fills the cell also waits until the copied cell is being sent with its head words read, so
+  // that a connection never has two cells pending and its next head words are free.
   assign store_address = {(head_word && current_bank) ? 3'b111 : store_word[3:1], store_word[0]};
-  assign interlock     = !head_word
+  assign copy_covers   = copy_busy && copy_newest && (copy_conn == current_conn)
+                      && (5'(store_word) < (5'(copy_reads) + 5'd2))
+                      && (!cell_full || (send_copied && (send_reads >= 4'd3)));
+  assign interlock     = !head_word && !copy_covers
                       && (current_waits
                           || (send_busy && (send_conn == current_conn)
                               && (5'(send_reads) < (5'(store_word) + 5'd2))));
@@ -513,6 +607,10 @@ module cell_packer (
       pcs_p0_wmask <= chunk_mask | ((current_fill == 6'd0) ? 4'b1000 : 4'b0000);
       pcs_p0_addr  <= {current_conn, store_address};
       pcs_p0_wdata <= (current_fill == 6'd0) ? {stf, rotated[23:0]} : rotated;
+    end else if (copy_read) begin
+      pcs_p0_en    <= 1'b1;
+      pcs_p0_we    <= 1'b0;
+      pcs_p0_addr  <= {copy_conn, copy_reads + 4'd2};
     end else begin
       pcs_p0_en <= 1'b0;
       pcs_p0_we <= 1'b0;
@@ -525,8 +623,8 @@ module cell_packer (
   // takes it, so the data path goes on packing, the next cell of the same connection included,
   // while the egress FIFO drains. A free engine takes a timer expiry first, then the pending cell
   // of the expired connection, then the pending cell that the data path waits on, then the
-  // oldest entry. A connection has at most one pending cell and its padded cell waits for it, so
-  // its own cells leave in order.
+  // copied cell, then the oldest entry. A connection has at most one pending cell and its padded
+  // cell waits for it, so its own cells leave in order.
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
@@ -548,10 +646,11 @@ module cell_packer (
   logic                   pop;
   logic                   discard;
   logic                   leave;
-  logic [2:0]             read_pending;
+  logic [2:0]             read_send;
   logic [2:0]             read_scan;
   logic [2:0]             read_void;
-  logic [5:0]             read_tag [3];
+  logic [3:0]             read_tag [3];
+  logic [5:0]             scan_tag [3];
   logic                   push;
   logic [3:0]             push_tag;
   logic [31:0]            push_data;
@@ -562,15 +661,94 @@ module cell_packer (
   assign head_load = (queue_count != '0) && (!head_valid || leave);
   assign send_read = send_busy && (send_reads != 4'd13) && !header_access
                   && ((queue_count + (QUEUE_BITS+1)'(inflight)) < (QUEUE_BITS+1)'(QUEUE_DEPTH));
-  assign push      = read_pending[2] && !read_scan[2];
-  assign push_tag  = read_tag[2][3:0];
+  assign push      = read_send[2];
+  assign push_tag  = read_tag[2];
 
-  assign scan_result      = read_pending[2] && read_scan[2] && !read_void[2];
-  assign scan_result_conn = read_tag[2];
+  assign scan_result      = read_scan[2] && !read_void[2];
+  assign scan_result_conn = scan_tag[2];
 
-  // bytes after the cell's fill go out as zero padding
+  // COPY BUFFER
+  // The engine holds its cell for most of a cell time, because the egress paces its reads. When
+  // the data path waits on a pending cell meanwhile, that cell's words 2 to 11 are read on
+  // port 0, which the waiting data path leaves free, and the data path may write each word once
+  // it is copied. The send of the copied cell takes the copied words from the buffer.
+  logic [2:0] copy_read_delay;
+  logic [3:0] copy_tag [3];
+
+  assign copy_start = !copy_busy && (path_state == PATH_RUN) && current_waits && !head_word
+                   && send_busy;
+  assign copy_read  = copy_busy && !send_copied && (copy_reads != 4'(COPY_WORDS))
+                   && !header_access && !arm_valid && !chunk_go;
+
+  // A send read of a copied word leaves the store alone, because the data path may be writing
+  // that word in the same cycle.
+  assign send_copy_word = send_copied && (send_reads >= 4'd3)
+                       && ((send_reads - 4'd3) < copy_reads);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_busy       <= 1'b0;
+      copy_newest     <= 1'b0;
+      copy_conn       <= 6'd0;
+      copy_reads      <= 4'd0;
+      copy_read_delay <= 3'd0;
+      for (int stage = 0; stage < 3; stage++) begin
+        copy_tag[stage] <= 4'd0;
+      end
+    end else begin
+      if (copy_start) begin
+        copy_busy   <= 1'b1;
+        copy_newest <= 1'b1;
+        copy_conn   <= current_conn;
+        copy_reads  <= 4'd0;
+      end else if (send_done && send_copied) begin
+        copy_busy <= 1'b0;
+      end
+
+      // The next cell of the connection may fill while the copied one is being sent, and the
+      // copy must then stop covering the store words of the cell after it.
+      if (pending_push && (start_conn == copy_conn)) begin
+        copy_newest <= 1'b0;
+      end
+      if (copy_read) begin
+        copy_reads <= copy_reads + 4'd1;
+      end
+
+      copy_read_delay <= {copy_read_delay[1:0], copy_read};
+      copy_tag[0]     <= copy_reads;
+      copy_tag[1]     <= copy_tag[0];
+      copy_tag[2]     <= copy_tag[1];
+    end
+  end
+
+  logic [31:0] copy_data [COPY_WORDS];
+
+  for (genvar word = 0; word < COPY_WORDS; word++) begin : g_copy
+    logic        word_clk;
+    logic [31:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (copy_read_delay[2] && (copy_tag[2] == 4'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    // written before read, no reset
+    always_ff @(posedge word_clk) begin
+      data <= pcs_p0_rdata;
+    end
+
+    assign copy_data[word] = data;
+  end
+
+  // Copied words replace the store's, which the data path may have written since. Bytes after
+  // the cell's fill go out as zero padding.
   always_comb begin
     push_data = pcs_p1_rdata;
+    if (send_copied && (push_tag >= 4'd3) && ((push_tag - 4'd3) < copy_reads)) begin
+      push_data = copy_data[push_tag - 4'd3];
+    end
     if (push_tag != 4'd0) begin
       for (int index = 0; index < 4; index++) begin
         if ((6'(push_tag - 4'd1) * 6'd4 + 6'(index)) > send_fill) begin
@@ -592,8 +770,13 @@ module cell_packer (
     assign timer_match[entry] = pending_valid[entry] && (pending_conn[entry] == timer_conn);
   end
 
+  for (genvar entry = 0; entry < PENDING_DEPTH; entry++) begin : g_copy_match
+    assign copy_match[entry] = pending_valid[entry] && (pending_conn[entry] == copy_conn);
+  end
+
   assign take_select = (timer_valid && (timer_match != '0))        ? timer_match
                      : ((path_state == PATH_RUN) && current_waits) ? pending_match
+                     : (copy_busy && (copy_match != '0))           ? copy_match
                                                                    : PENDING_DEPTH'(1);
 
   always_comb begin
@@ -669,14 +852,16 @@ module cell_packer (
       send_fill    <= 6'd0;
       send_bank    <= 1'b0;
       send_padded  <= 1'b0;
+      send_copied  <= 1'b0;
       send_reads   <= 4'd0;
       pcs_p1_en    <= 1'b0;
       pcs_p1_addr  <= 10'd0;
-      read_pending <= 3'd0;
+      read_send    <= 3'd0;
       read_scan    <= 3'd0;
       read_void    <= 3'd0;
       for (int stage = 0; stage < 3; stage++) begin
-        read_tag[stage] <= 6'd0;
+        read_tag[stage] <= 4'd0;
+        scan_tag[stage] <= 6'd0;
       end
       inflight <= 2'd0;
     end else begin
@@ -686,18 +871,20 @@ module cell_packer (
         send_fill   <= engine_fill;
         send_bank   <= engine_bank;
         send_padded <= engine_padded;
+        send_copied <= pending_take && copy_busy && (take_conn == copy_conn);
         send_reads  <= 4'd0;
       end else begin
         if (send_read) begin
           send_reads <= send_reads + 4'd1;
         end
         if (send_done) begin
-          send_busy <= 1'b0;
+          send_busy   <= 1'b0;
+          send_copied <= 1'b0;
         end
       end
 
-      pcs_p1_en <= send_read || scan_read;
-      if (send_read) begin
+      pcs_p1_en <= (send_read && !send_copy_word) || scan_read;
+      if (send_read && !send_copy_word) begin
         if (send_reads == 4'd0) begin
           pcs_p1_addr <= {send_conn, HEADER_WORD};
         end else begin
@@ -709,15 +896,18 @@ module cell_packer (
         pcs_p1_addr <= {scan_index, STAMP_WORD};
       end
 
-      read_pending <= {read_pending[1:0], send_read || scan_read};
-      read_scan    <= {read_scan[1:0], !send_read};
-      read_tag[0]  <= send_read ? 6'(send_reads) : scan_index;
+      read_send    <= {read_send[1:0], send_read};
+      read_scan    <= {read_scan[1:0], scan_read};
+      read_tag[0]  <= send_reads;
       read_tag[1]  <= read_tag[0];
       read_tag[2]  <= read_tag[1];
+      scan_tag[0]  <= scan_index;
+      scan_tag[1]  <= scan_tag[0];
+      scan_tag[2]  <= scan_tag[1];
       read_void[0] <= 1'b0;
       for (int stage = 1; stage < 3; stage++) begin
         read_void[stage] <= read_void[stage - 1]
-                         || (arm_valid && (arm_conn == read_tag[stage - 1]));
+                         || (arm_valid && (arm_conn == scan_tag[stage - 1]));
       end
 
       inflight <= inflight + 2'(send_read) - 2'(push);
