@@ -341,17 +341,25 @@ module cell_packer (
   logic                     current_waits;       // full cell of current_conn still pending
 
   // COPY BUFFER STATE
-  localparam int COPY_WORDS = 10;                // store words 2 to 11
+  localparam int COPY_BUFFERS = 2;
+  localparam int COPY_WORDS   = 10;              // store words 2 to 11
 
-  logic                     copy_busy;           // holds copy_conn's earlier cell until it is sent
-  logic                     copy_newest;         // no later cell of copy_conn is full
-  logic [5:0]               copy_conn;
-  logic [3:0]               copy_reads;
+  logic [COPY_BUFFERS-1:0]  copy_busy;           // holds copy_conn's earlier cell until it is sent
+  logic [COPY_BUFFERS-1:0]  copy_newest;         // no later cell of copy_conn is full
+  logic [5:0]               copy_conn [COPY_BUFFERS];
+  logic [3:0]               copy_reads [COPY_BUFFERS];
+  logic [COPY_BUFFERS-1:0]  copy_hit;            // holds current_conn's listed cell
+  logic [COPY_BUFFERS-1:0]  copy_open;           // copy still being read
+  logic [COPY_BUFFERS-1:0]  copy_covers;         // store word already copied, free to write
   logic                     copy_start;
+  logic                     copy_free;           // buffer that a copy starts in
   logic                     copy_read;
-  logic                     copy_covers;         // store word already copied, free to write
-  logic [PENDING_DEPTH-1:0] copy_match;
-  logic                     send_copied;         // send takes copied words from the buffer
+  logic                     copy_source;         // buffer that a copy read fills
+  logic [PENDING_DEPTH-1:0] copy_match;          // listed cells held in a buffer
+  logic [PENDING_DEPTH-1:0] copy_oldest;
+  logic                     send_copied;         // send takes copied words from a buffer
+  logic                     send_buffer;
+  logic [3:0]               send_copy_reads;
 
   // DATA PATH
   typedef enum logic [1:0] {
@@ -441,14 +449,20 @@ module cell_packer (
   // Consecutive cells of a connection keep cell words 0 and 1 in alternate store words (0 and 1,
   // or 14 and 15), so the start of a cell never waits for the cell before it. A write into
   // words 2 to 11 waits until the earlier cell of the connection has been read there, whether
-  // that cell is being sent or still pending, or copied into the copy buffer. The chunk that
+  // that cell is being sent or still pending, or copied into a copy buffer. The chunk that
   // fills the cell also waits until the copied cell is being sent with its head words read, so
   // that a connection never has two cells pending and its next head words are free.
   assign store_address = {(head_word && current_bank) ? 3'b111 : store_word[3:1], store_word[0]};
-  assign copy_covers   = copy_busy && copy_newest && (copy_conn == current_conn)
-                      && (5'(store_word) < (5'(copy_reads) + 5'd2))
-                      && (!cell_full || (send_copied && (send_reads >= 4'd3)));
-  assign interlock     = !head_word && !copy_covers
+  for (genvar buffer = 0; buffer < COPY_BUFFERS; buffer++) begin : g_copy_covers
+    assign copy_hit[buffer]    = copy_busy[buffer] && copy_newest[buffer]
+                              && (copy_conn[buffer] == current_conn);
+    assign copy_covers[buffer] = copy_hit[buffer]
+                              && (5'(store_word) < (5'(copy_reads[buffer]) + 5'd2))
+                              && (!cell_full || (send_copied && (send_buffer == 1'(buffer))
+                                                 && (send_reads >= 4'd3)));
+  end
+
+  assign interlock     = !head_word && (copy_covers == '0)
                       && (current_waits
                           || (send_busy && (send_conn == current_conn)
                               && (5'(send_reads) < (5'(store_word) + 5'd2))));
@@ -610,7 +624,7 @@ module cell_packer (
     end else if (copy_read) begin
       pcs_p0_en    <= 1'b1;
       pcs_p0_we    <= 1'b0;
-      pcs_p0_addr  <= {copy_conn, copy_reads + 4'd2};
+      pcs_p0_addr  <= {copy_conn[copy_source], copy_reads[copy_source] + 4'd2};
     end else begin
       pcs_p0_en <= 1'b0;
       pcs_p0_we <= 1'b0;
@@ -623,8 +637,8 @@ module cell_packer (
   // takes it, so the data path goes on packing, the next cell of the same connection included,
   // while the egress FIFO drains. A free engine takes a timer expiry first, then the pending cell
   // of the expired connection, then the pending cell that the data path waits on, then the
-  // copied cell, then the oldest entry. A connection has at most one pending cell and its padded
-  // cell waits for it, so its own cells leave in order.
+  // oldest copied cell, then the oldest entry. A connection has at most one pending cell and its
+  // padded cell waits for it, so its own cells leave in order.
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
@@ -669,85 +683,104 @@ module cell_packer (
 
   // COPY BUFFER
   // The engine holds its cell for most of a cell time, because the egress paces its reads. When
-  // the data path waits on a pending cell meanwhile, that cell's words 2 to 11 are read on
-  // port 0, which the waiting data path leaves free, and the data path may write each word once
-  // it is copied. The send of the copied cell takes the copied words from the buffer.
+  // the data path waits on a listed cell meanwhile, that cell's words 2 to 11 are read on port 0,
+  // which the waiting data path leaves free, into a free copy buffer, and the data path may write
+  // each word once it is copied. The send of a copied cell takes the copied words from its
+  // buffer. Two buffers are needed, because the data path can meet a second listed cell before
+  // the first copied one is sent.
   logic [2:0] copy_read_delay;
   logic [3:0] copy_tag [3];
+  logic [2:0] copy_tag_buffer;
 
-  assign copy_start = !copy_busy && (path_state == PATH_RUN) && current_waits && !head_word
-                   && send_busy;
-  assign copy_read  = copy_busy && !send_copied && (copy_reads != 4'(COPY_WORDS))
-                   && !header_access && !arm_valid && !chunk_go;
+  for (genvar buffer = 0; buffer < COPY_BUFFERS; buffer++) begin : g_copy_open
+    assign copy_open[buffer] = copy_busy[buffer] && (copy_reads[buffer] != 4'(COPY_WORDS))
+                            && !(send_copied && (send_buffer == 1'(buffer)));
+  end
+
+  assign copy_free   = copy_busy[0];
+  assign copy_start  = (copy_busy != '1) && (copy_hit == '0) && (path_state == PATH_RUN)
+                    && current_waits && !head_word && send_busy;
+  assign copy_source = !copy_open[0];
+  assign copy_read   = (copy_open != '0) && !header_access && !arm_valid && !chunk_go;
 
   // A send read of a copied word leaves the store alone, because the data path may be writing
   // that word in the same cycle.
-  assign send_copy_word = send_copied && (send_reads >= 4'd3)
-                       && ((send_reads - 4'd3) < copy_reads);
+  assign send_copy_reads = copy_reads[send_buffer];
+  assign send_copy_word  = send_copied && (send_reads >= 4'd3)
+                        && ((send_reads - 4'd3) < send_copy_reads);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy_busy       <= 1'b0;
-      copy_newest     <= 1'b0;
-      copy_conn       <= 6'd0;
-      copy_reads      <= 4'd0;
+      copy_busy       <= '0;
+      copy_newest     <= '0;
       copy_read_delay <= 3'd0;
+      copy_tag_buffer <= 3'd0;
+      for (int buffer = 0; buffer < COPY_BUFFERS; buffer++) begin
+        copy_conn[buffer]  <= 6'd0;
+        copy_reads[buffer] <= 4'd0;
+      end
       for (int stage = 0; stage < 3; stage++) begin
         copy_tag[stage] <= 4'd0;
       end
     end else begin
-      if (copy_start) begin
-        copy_busy   <= 1'b1;
-        copy_newest <= 1'b1;
-        copy_conn   <= current_conn;
-        copy_reads  <= 4'd0;
-      end else if (send_done && send_copied) begin
-        copy_busy <= 1'b0;
-      end
+      for (int buffer = 0; buffer < COPY_BUFFERS; buffer++) begin
+        // The next cell of the connection may fill while the copied one is being sent, and the
+        // copy must then stop covering the store words of the cell after it.
+        if (pending_push && (start_conn == copy_conn[buffer])) begin
+          copy_newest[buffer] <= 1'b0;
+        end
+        if (copy_read && (copy_source == 1'(buffer))) begin
+          copy_reads[buffer] <= copy_reads[buffer] + 4'd1;
+        end
 
-      // The next cell of the connection may fill while the copied one is being sent, and the
-      // copy must then stop covering the store words of the cell after it.
-      if (pending_push && (start_conn == copy_conn)) begin
-        copy_newest <= 1'b0;
-      end
-      if (copy_read) begin
-        copy_reads <= copy_reads + 4'd1;
+        if (copy_start && (copy_free == 1'(buffer))) begin
+          copy_busy[buffer]   <= 1'b1;
+          copy_newest[buffer] <= 1'b1;
+          copy_conn[buffer]   <= current_conn;
+          copy_reads[buffer]  <= 4'd0;
+        end else if (send_done && send_copied && (send_buffer == 1'(buffer))) begin
+          copy_busy[buffer] <= 1'b0;
+        end
       end
 
       copy_read_delay <= {copy_read_delay[1:0], copy_read};
-      copy_tag[0]     <= copy_reads;
+      copy_tag_buffer <= {copy_tag_buffer[1:0], copy_source};
+      copy_tag[0]     <= copy_reads[copy_source];
       copy_tag[1]     <= copy_tag[0];
       copy_tag[2]     <= copy_tag[1];
     end
   end
 
-  logic [31:0] copy_data [COPY_WORDS];
+  logic [31:0] copy_data [COPY_BUFFERS][COPY_WORDS];
 
-  for (genvar word = 0; word < COPY_WORDS; word++) begin : g_copy
-    logic        word_clk;
-    logic [31:0] data;
+  for (genvar buffer = 0; buffer < COPY_BUFFERS; buffer++) begin : g_copy
+    for (genvar word = 0; word < COPY_WORDS; word++) begin : g_word
+      logic        word_clk;
+      logic [31:0] data;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (copy_read_delay[2] && (copy_tag[2] == 4'(word))),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (copy_read_delay[2] && (copy_tag_buffer[2] == 1'(buffer))
+                      && (copy_tag[2] == 4'(word))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
 
-    // written before read, no reset
-    always_ff @(posedge word_clk) begin
-      data <= pcs_p0_rdata;
+      // written before read, no reset
+      always_ff @(posedge word_clk) begin
+        data <= pcs_p0_rdata;
+      end
+
+      assign copy_data[buffer][word] = data;
     end
-
-    assign copy_data[word] = data;
   end
 
   // Copied words replace the store's, which the data path may have written since. Bytes after
   // the cell's fill go out as zero padding.
   always_comb begin
     push_data = pcs_p1_rdata;
-    if (send_copied && (push_tag >= 4'd3) && ((push_tag - 4'd3) < copy_reads)) begin
-      push_data = copy_data[push_tag - 4'd3];
+    if (send_copied && (push_tag >= 4'd3) && ((push_tag - 4'd3) < send_copy_reads)) begin
+      push_data = copy_data[send_buffer][push_tag - 4'd3];
     end
     if (push_tag != 4'd0) begin
       for (int index = 0; index < 4; index++) begin
@@ -771,12 +804,17 @@ module cell_packer (
   end
 
   for (genvar entry = 0; entry < PENDING_DEPTH; entry++) begin : g_copy_match
-    assign copy_match[entry] = pending_valid[entry] && (pending_conn[entry] == copy_conn);
+    assign copy_match[entry] = pending_valid[entry]
+                            && ((copy_busy[0] && copy_newest[0] && (pending_conn[entry] == copy_conn[0]))
+                                || (copy_busy[1] && copy_newest[1]
+                                    && (pending_conn[entry] == copy_conn[1])));
   end
+
+  assign copy_oldest = copy_match & (~copy_match + PENDING_DEPTH'(1));
 
   assign take_select = (timer_valid && (timer_match != '0))        ? timer_match
                      : ((path_state == PATH_RUN) && current_waits) ? pending_match
-                     : (copy_busy && (copy_match != '0))           ? copy_match
+                     : (copy_match != '0)                          ? copy_oldest
                                                                    : PENDING_DEPTH'(1);
 
   always_comb begin
@@ -853,6 +891,7 @@ module cell_packer (
       send_bank    <= 1'b0;
       send_padded  <= 1'b0;
       send_copied  <= 1'b0;
+      send_buffer  <= 1'b0;
       send_reads   <= 4'd0;
       pcs_p1_en    <= 1'b0;
       pcs_p1_addr  <= 10'd0;
@@ -871,7 +910,10 @@ module cell_packer (
         send_fill   <= engine_fill;
         send_bank   <= engine_bank;
         send_padded <= engine_padded;
-        send_copied <= pending_take && copy_busy && (take_conn == copy_conn);
+        send_copied <= pending_take
+                    && ((copy_busy[0] && copy_newest[0] && (take_conn == copy_conn[0]))
+                        || (copy_busy[1] && copy_newest[1] && (take_conn == copy_conn[1])));
+        send_buffer <= copy_busy[1] && copy_newest[1] && (take_conn == copy_conn[1]);
         send_reads  <= 4'd0;
       end else begin
         if (send_read) begin
