@@ -163,9 +163,9 @@ Rules bench
 -----------
 
 ``tb/rules_tb.sv`` is a second top-level bench built from the locked bench's port components and
-reference model. Its seven runs check rules of "Diopside-AMUX interface" that the locked bench
-does not reach. Every clock runs up to 100 ppm off its nominal period with a random phase from
-the seed.
+reference model. Its nine runs check rules of "Diopside-AMUX interface" and "Diopside-AMUX
+specification" that the locked bench does not reach. Every clock runs up to 100 ppm off its
+nominal period with a random phase from the seed.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +193,9 @@ the seed.
        cell_out_ready 1, 3 ms measured after 40 us
      - 26.000 clk_cell cycles per cell, cell_out_valid 1 in every clk_cell cycle of the window,
        pkt_in held back at times, no padded cell, every minicell checked by the model
+   * - egress_random
+     - As egress_rate, 1.2 ms measured after 40 us
+     - as egress_rate
    * - egress_rate_mixed
      - As egress_rate, with the packets sent to four matched ports (0x5000 to 0x5003) and
        cell_in loaded at full rate with cells of all 64 connections, spread over bundles 0 to 3.
@@ -219,9 +222,20 @@ the seed.
        after the packer's stamp write), starts no earlier than CU_TIMEOUT - 1 tick periods after
        the stamp write, and follows at most four cells of other connections started after the
        expiry. pkt_in is held back, and every minicell is checked by the model
+   * - cu_order
+     - TICK_DIV 0, CU_TIMEOUT 150, 64 connections, cell_out_ready 1. 64 bundle packets to port
+       0x5000, each with one 4-byte minicell for a connection of its own. The connections come in
+       a random order, with 4 to 7 idle clk_pkt cycles before each packet (one packet in about
+       400 ns), so the padded cells fall due faster than cell_out can carry them
+     - every connection sends one padded cell, no earlier than CU_TIMEOUT - 1 tick periods after
+       its minicell's last byte on pkt_in, and no padded cell starts behind that of a connection
+       whose timer ran out more than 128 core cycles later ("Timer take order" below). Every
+       minicell is checked by the model
 
 ``make rules-bench`` runs seeds 1 to 8 on rtl/, except egress_rate and egress_rate_mixed, which
-run seeds 1 to 16 (RULES_EGRESS_SEEDS). ``make rules-bench-core100`` and
+run seeds 1 to 16 (RULES_EGRESS_SEEDS), egress_random, which runs seeds 1 to 64, 75, 106, 122,
+157, 173 and 283 (RULES_EGRESS_RANDOM_SEEDS), and cu_order, which runs seeds 1 to 12
+(RULES_CU_ORDER_SEEDS). ``make rules-bench-core100`` and
 ``make rules-bench-core100-lp`` run the same seeds on the patched copies of releases 2.0 and 2.1
 at 10 ns. All three targets run in CI. One egress_rate run takes 22 s on rtl/ and 28 s and 41 s
 on the copies of releases 2.0 and 2.1, egress_rate_mixed 20, 24 and 33 s, and egress_lockstep 5
@@ -318,17 +332,65 @@ are long.
      - 24
      - 1538.9 us
 
-The deeper list does not remove every idle cycle. On rtl/, seed 16 of egress_rate idles for the
-same 6 cycles at 2314.9 us, and of seeds 17 to 48, egress_rate_mixed idles on seed 17 (3 cycles
-at 1049.4 us) and seed 22 (16 cycles at 794.9 us). All other seeds from 1 to 48 of both runs
-pass. In the 10 us before the idle cycles of seed 16 the list holds at most six cells. The
-packer's input waits again and again on the interlock of a connection whose earlier cell is
-still listed or being sent, and the list runs empty before the next cell fills.
-That wait is not removed, so egress_rate seed 16 on rtl/ stays a miss. tb/pending lists it
-(key rules.rtl.egress_rate.16, the folder name of the copy, the run and the seed), and the rules
-bench prints it as a listed miss without failing. A listed run that passes fails the bench, so
-that its row is taken out (seen with ring_local seed 1 listed by hand). On the copies at 10 ns,
-seeds 1 to 16 of both runs pass.
+The deeper list alone does not remove every idle cycle. Without the packer's copy buffers, seed
+16 of egress_rate idles for the same 6 cycles at 2314.9 us, and of seeds 17 to 48,
+egress_rate_mixed idles on seed 17 (3 cycles at 1049.4 us) and seed 22 (16 cycles at 794.9 us).
+The packer's input waits again and again on the interlock of a connection whose earlier cell is
+still listed, and the list runs empty before the next cell fills. The copy buffers take the
+listed cell's words out of the way (specification, "Data flow"), and seeds 1 to 16 of both runs
+pass on rtl/ and on the copies at 10 ns.
+
+tb/pending lists runs that are known to fail, by the key rules.COPY.TEST.SEED (the folder name of
+the copy, the run and the seed). The rules bench prints such a run as a listed miss without
+failing, and a listed run that passes fails the bench, so that its row is taken out (seen with
+ring_local seed 1 listed by hand). The file holds no row.
+
+egress_random runs the traffic of egress_rate on a 1.2 ms window, so that many more draws fit in
+the bench's time. "Diopside-AMUX specification" (Data flow) asks for one cell per 26 clk_cell
+cycles in each direction, and 4-byte minicells on random connections are ordinary traffic for
+it. A single clk_cell cycle without a beat on cell_out fails the run, because pkt_in_valid is 1
+throughout the window. Without the copy buffers, seven of seeds 1 to 400 idle cell_out, each in
+one burst while pkt_in is being taken at full rate (table below). The run's list holds seeds 1
+to 64 and the six of them above 64. With a single copy buffer seed 173 still idles (18 cycles at
+1249.5 us). A seed draws the same traffic in egress_rate, whose longer window shows the same idle
+cycles (seen on seeds 59 and 122).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 24 32
+
+   * - seed
+     - cycles per cell
+     - idle cycles
+     - first idle cycle
+   * - 59
+     - 26.008
+     - 15
+     - 161.5 us
+   * - 75
+     - 26.006
+     - 11
+     - 922.5 us
+   * - 106
+     - 26.001
+     - 1
+     - 748.0 us
+   * - 122
+     - 26.003
+     - 6
+     - 151.5 us
+   * - 157
+     - 26.001
+     - 1
+     - 1073.8 us
+   * - 173
+     - 26.016
+     - 29
+     - 1249.5 us
+   * - 283
+     - 26.006
+     - 11
+     - 858.3 us
 
 egress_lockstep runs at 36.87 to 37.00 clk_cell cycles per cell on rtl/ (36.936 on seed 1 and
 37.000 on seed 2) and at 36.73 to 36.88 on the copies at 10 ns, with cell_out idle in about
@@ -349,3 +411,114 @@ the cell output stalled, it lists five full cells and then the full cell of a co
 last byte starts a timed cell, waits for that timer to expire, and makes the data path wait on a
 seventh connection's listed cell. Every take while an expired connection has a full cell listed
 must be that connection's cell, and at least one take must be decided by the timer.
+
+Timer take order
+~~~~~~~~~~~~~~~~
+
+cu_order checks that expired CU timers are taken in the order in which they ran out, as
+"Diopside-AMUX interface" (Reverse path) requires. Timers that run out within 128 core cycles of
+each other may be taken in either order, because the scan finds an expiry up to 128 core cycles
+after it.
+
+The order is judged at the ports. For each connection we take the moment at which its
+minicell's last byte is taken on pkt_in. The timer starts at the packer's stamp write, after
+pkt_rx, the ingress FIFO, the matcher and the pipeline registers to the packer. The interface
+gives no figure for this path, so we allow 48 core cycles (576 ns) and fail the run when a stamp
+write falls outside them. On rtl/ the path measures 204 to 228 ns. With a tick in every core
+cycle a timer therefore runs out 1.79 to 2.38 us after the last byte (CU_TIMEOUT - 1 ticks, and
+CU_TIMEOUT ticks plus the allowance). A padded cell fails the run when it starts behind the
+padded cell of a connection whose earliest run-out is more than 128 core cycles after its own
+latest run-out. The order is thus enforced between minicells whose last bytes are more than
+2.12 us apart, about five packets. The log lists every connection with its run-out window, the
+start of its padded cell and its position among the cells started after its latest expiry (the
+run-out plus 128 core cycles).
+
+Without the packer's expiry FIFO every seed from 1 to 16 fails, and the table gives the default
+seeds. The timer taken next is then the next expired one that the scan meets after the previous
+take, so the takes follow the scan's position in connection order rather than the run-outs. A
+scratch copy of the packer that takes the earliest deadline seen over a scan round passes seeds
+1 to 12 with no cell overtaken, so the windows do not fail an in-order take. egress_random takes
+3 to 8 s a seed on rtl/ and cu_order about 1 s, so the two runs add about 2 minutes at four jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 20 18 20
+
+   * - seed
+     - padded cells overtaken
+     - out-of-order pairs
+     - later timers ahead of the worst cell
+     - last byte of the latest of them, after its own
+     - worst cell's start after its latest expiry
+   * - 1
+     - 28
+     - 205
+     - 41
+     - 19.0 us
+     - 34.1 us
+   * - 2
+     - 26
+     - 221
+     - 31
+     - 14.4 us
+     - 30.5 us
+   * - 3
+     - 25
+     - 225
+     - 33
+     - 15.5 us
+     - 30.6 us
+   * - 4
+     - 25
+     - 247
+     - 25
+     - 14.7 us
+     - 25.9 us
+   * - 5
+     - 26
+     - 179
+     - 28
+     - 16.9 us
+     - 26.5 us
+   * - 6
+     - 27
+     - 173
+     - 19
+     - 10.5 us
+     - 17.4 us
+   * - 7
+     - 24
+     - 246
+     - 33
+     - 15.1 us
+     - 31.1 us
+   * - 8
+     - 27
+     - 223
+     - 28
+     - 18.5 us
+     - 25.1 us
+   * - 9
+     - 27
+     - 250
+     - 22
+     - 13.2 us
+     - 24.6 us
+   * - 10
+     - 26
+     - 208
+     - 25
+     - 15.0 us
+     - 25.7 us
+   * - 11
+     - 27
+     - 202
+     - 26
+     - 13.1 us
+     - 26.6 us
+   * - 12
+     - 22
+     - 161
+     - 23
+     - 11.3 us
+     - 26.8 us

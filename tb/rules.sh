@@ -9,7 +9,9 @@ out=${RULES_OUT:-build/rules}
 jobs=${RULES_JOBS:-4}
 seeds=${RULES_SEEDS:-1 2 3 4 5 6 7 8}
 egress_seeds=${RULES_EGRESS_SEEDS:-1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
-tests=${RULES_TESTS:-ring_local cu_timeout_write egress_rate egress_rate_mixed egress_lockstep pad_order cu_overload}
+random_seeds=${RULES_EGRESS_RANDOM_SEEDS:-$(seq -s " " 1 64) 75 106 122 157 173 283}
+order_seeds=${RULES_CU_ORDER_SEEDS:-1 2 3 4 5 6 7 8 9 10 11 12}
+tests=${RULES_TESTS:-ring_local cu_timeout_write egress_rate egress_random egress_rate_mixed egress_lockstep pad_order cu_overload cu_order}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # A patched copy (build/amux_core100/src) brings its own model and clk_core period.
@@ -31,11 +33,14 @@ verilator --binary --timing -j "$jobs" --top-module rules_tb --timescale 1ns/1ps
   > "$out/build.log" 2>&1 || { grep -m 20 '%Error' "$out/build.log"; exit 2; }
 
 # RUNS
-# The egress_rate runs have their own seed list, because the egress fault they look for shows on
-# few draws.
+# The egress runs have their own seed lists, because the egress fault they look for shows on
+# few draws. Seeds 75 to 283 of egress_random are draws above 64 that idle cell_out when the
+# packer has no copy buffer. cu_order takes about a second a draw and has a list of its own.
 seeds_of() {
   case $1 in
     egress_rate|egress_rate_mixed) echo $egress_seeds ;;
+    egress_random) echo $random_seeds ;;
+    cu_order) echo $order_seeds ;;
     *) echo $seeds ;;
   esac
 }

@@ -587,6 +587,7 @@ module rules_tb;
     if ($value$plusargs("window_ns=%f", window_ns)) return window_ns;
     case (name)
       "egress_rate": return 3.0e6;
+      "egress_random": return 1.2e6;
       "egress_rate_mixed": return 2.4e6;
       "egress_lockstep": return 400000.0;
       default: return 0.0;
@@ -753,11 +754,12 @@ module rules_tb;
     wait_delivered(200000.0, name);
   endtask
 
-  task automatic run_egress_rate();
+  // egress_random is egress_rate on a shorter window, run on many more seeds
+  task automatic run_egress_rate(input string name);
     real warm_up_ns;
     real window_ns;
     if (!$value$plusargs("warm_up_ns=%f", warm_up_ns)) warm_up_ns = 40000.0;
-    window_ns = rate_window_ns("egress_rate");
+    window_ns = rate_window_ns(name);
     configure_rate(1, 0);
 
     // make_packet draws each entry's connection from all 64, since none is in CONN_CFG
@@ -770,9 +772,9 @@ module rules_tb;
     sb.rev_budget = -1;
     u_cell_out.mode = 0;
     measure_rate(warm_up_ns, window_ns);
-    report_rate("egress_rate");
-    check_rate("egress_rate");
-    drain_rate("egress_rate");
+    report_rate(name);
+    check_rate(name);
+    drain_rate(name);
   endtask
 
   task automatic run_egress_rate_mixed();
@@ -1154,6 +1156,166 @@ module rules_tb;
                         others, OTHER_CELLS_MAX));
   endtask
 
+  // TEST: CU_ORDER
+  // Each connection gets one 4-byte minicell in a packet of its own, the 64 connections in a
+  // random order. No cell fills, and with a tick in every core cycle the padded cells fall due
+  // faster than cell_out carries them, so the expired timers queue for the send engine. They must
+  // be taken in the order in which they ran out, and in either order when they ran out within
+  // one scan round of each other.
+  localparam int ORDER_CU          = 150;
+  localparam int SCAN_CYCLES       = 128;   // run-out to the take, at most
+  localparam int ORDER_PATH_CYCLES = 48;    // last byte on pkt_in to the stamp write, at most
+
+  bit order_watch = 0;
+  realtime order_stamp[CONNS];
+
+  // The stamp write only confirms the path allowance. The order is judged from the ports.
+  always @(posedge clk_core)
+    if (order_watch && dut.u_packer.arm_valid) order_stamp[dut.u_packer.arm_conn] = $realtime;
+
+  task automatic run_cu_order();
+    int order[$];
+    packet_item item[CONNS];
+    realtime arrival[CONNS];
+    realtime early[CONNS];
+    realtime late[CONNS];
+    realtime start[CONNS];
+    int index[CONNS];
+    int overtaken[CONNS];
+    int overtaker[CONNS];
+    int position[CONNS];
+    realtime path_ns;
+    realtime round_ns;
+    realtime limit;
+    realtime path_min;
+    realtime path_max;
+    int pairs;
+    int worst;
+    int deepest;
+    int overtaken_conns;
+
+    // CONFIGURATION
+    post_write(REG_TICK_DIV, 32'd0);
+    post_write(REG_CU_TIMEOUT, 32'(ORDER_CU));
+    for (int c = 0; c < CONNS; c++) post_write(REG_ATM_HEADER + 16'(c), sb.test_random.word());
+    u_ring.flush();
+    for (int c = 0; c < CONNS; c++) post_write(REG_PACK_CFG + 16'(c), 32'h8000_0000);
+    post_write(REG_MATCH_CFG + 16'd0, 32'h8000_5000);
+    u_ring.flush();
+
+    // TRAFFIC
+    for (int c = 0; c < CONNS; c++) order.push_back(c);
+    for (int i = CONNS - 1; i > 0; i--) begin
+      int j;
+      int c;
+      j = sb.test_random.range(i, 0);
+      c = order[i];
+      order[i] = order[j];
+      order[j] = c;
+    end
+    u_cell_out.mode = 0;
+    order_watch = 1;
+    foreach (order[i]) begin
+      item[order[i]] = single_entry_packet(order[i], 0);
+      item[order[i]].gap = sb.test_random.range(7, 4);
+      sb.packet_queue.push_back(item[order[i]]);
+    end
+    limit = $realtime + 200000.0;
+    while (sb.cells_seen < CONNS && $realtime < limit) #(100.0);
+    #(5000.0);
+    order_watch = 0;
+    wait_delivered(20000.0, "cu_order");
+    if (sb.cells_seen != CONNS)
+      sb.fail($sformatf("cu_order: %0d cells on cell_out, expected %0d", sb.cells_seen, CONNS));
+
+    // RUN-OUT WINDOWS
+    // A timer runs out CU_TIMEOUT - 1 to CU_TIMEOUT ticks after the stamp write, which follows
+    // the last byte on pkt_in by the path through pkt_rx, the ingress FIFO, the matcher and its
+    // pipeline registers.
+    path_ns = ORDER_PATH_CYCLES * period[0];
+    round_ns = SCAN_CYCLES * period[0];
+    path_min = 1.0e9;
+    path_max = 0;
+    for (int c = 0; c < CONNS; c++) begin
+      arrival[c] = item[c].t_done;
+      early[c] = arrival[c] + (ORDER_CU - 1) * period[0];
+      late[c] = arrival[c] + path_ns + ORDER_CU * period[0];
+      if (order_stamp[c] - arrival[c] < path_min) path_min = order_stamp[c] - arrival[c];
+      if (order_stamp[c] - arrival[c] > path_max) path_max = order_stamp[c] - arrival[c];
+    end
+    $display("FIGURE cu_order run-out %0.1f to %0.1f ns after the last byte on pkt_in, order kept for last bytes more than %0.1f ns apart",
+             early[0] - arrival[0], late[0] - arrival[0],
+             round_ns + late[0] - early[0]);
+    $display("FIGURE cu_order path from the last byte to the stamp write %0.1f to %0.1f ns, allowance %0.1f ns (%0d clk_core cycles)",
+             path_min, path_max, path_ns, ORDER_PATH_CYCLES);
+    if (path_min < 0 || path_max > path_ns)
+      sb.fail($sformatf("cu_order: the path to the stamp write takes %0.1f to %0.1f ns, outside the allowance of %0.1f ns",
+                        path_min, path_max, path_ns));
+
+    // PADDED CELLS
+    for (int c = 0; c < CONNS; c++) begin
+      index[c] = -1;
+      foreach (sb.cell_out_conn_log[i])
+        if (sb.cell_out_conn_log[i] == c) begin
+          if (index[c] >= 0) sb.fail($sformatf("cu_order: conn %0d sent more than one cell", c));
+          else index[c] = i;
+        end
+      if (index[c] < 0) begin
+        sb.fail($sformatf("cu_order: conn %0d sent no cell", c));
+        return;
+      end
+      start[c] = sb.cell_out_time[index[c]];
+      if (!sb.cell_out_padded_log[index[c]]) sb.fail($sformatf("cu_order: conn %0d's cell is not padded", c));
+      if (start[c] < early[c])
+        sb.fail($sformatf("cu_order: conn %0d's padded cell started at %0.1f ns, before its earliest run-out at %0.1f ns",
+                          c, start[c], early[c]));
+    end
+
+    // TAKE ORDER
+    // A padded cell is overtaken by one whose timer ran out more than a scan round later.
+    pairs = 0;
+    overtaken_conns = 0;
+    worst = order[0];
+    deepest = order[0];
+    for (int a = 0; a < CONNS; a++) begin
+      overtaken[a] = 0;
+      overtaker[a] = -1;
+      position[a] = 1;
+      for (int b = 0; b < CONNS; b++) begin
+        if (b == a) continue;
+        if (start[b] > late[a] + round_ns && start[b] < start[a]) position[a]++;
+        if (start[b] < start[a] && early[b] - late[a] > round_ns) begin
+          overtaken[a]++;
+          if (overtaker[a] < 0 || arrival[b] > arrival[overtaker[a]]) overtaker[a] = b;
+        end
+      end
+      pairs += overtaken[a];
+      if (overtaken[a] > 0) begin
+        overtaken_conns++;
+        sb.fail($sformatf("cu_order: conn %0d's padded cell started at %0.3f us behind those of %0d connections whose timers ran out more than %0.1f ns later, the last of them conn %0d with its minicell %0.3f us later",
+                          a, start[a] / 1000.0, overtaken[a], round_ns, overtaker[a],
+                          (arrival[overtaker[a]] - arrival[a]) / 1000.0));
+      end
+      if (overtaken[a] > overtaken[worst]) worst = a;
+      if (position[a] > position[deepest]) deepest = a;
+    end
+    foreach (order[i]) begin
+      int c;
+      c = order[i];
+      $display("cu_order conn %2d: last byte at %9.3f us, runs out %9.3f to %9.3f us, padded cell at %9.3f us, cell %2d after the latest expiry, overtaken by %0d",
+               c, arrival[c] / 1000.0, early[c] / 1000.0, late[c] / 1000.0, start[c] / 1000.0,
+               position[c], overtaken[c]);
+    end
+    $display("FIGURE cu_order padded cells %0d, overtaken %0d, out-of-order pairs %0d", CONNS,
+             overtaken_conns, pairs);
+    if (overtaken[worst] > 0)
+      $display("FIGURE cu_order worst overtaking: conn %0d behind %0d later timers, the last of them %0.3f us later (conn %0d), its padded cell %0.3f us after its latest expiry",
+               worst, overtaken[worst], (arrival[overtaker[worst]] - arrival[worst]) / 1000.0,
+               overtaker[worst], (start[worst] - late[worst] - round_ns) / 1000.0);
+    $display("FIGURE cu_order padded cell position after the latest expiry at most %0d (conn %0d, %0.3f us after it)",
+             position[deepest], deepest, (start[deepest] - late[deepest] - round_ns) / 1000.0);
+  endtask
+
   // MAIN
   initial begin
     real value;
@@ -1190,11 +1352,13 @@ module rules_tb;
     case (test_name)
       "ring_local": run_ring_local();
       "cu_timeout_write": run_cu_timeout_write();
-      "egress_rate": run_egress_rate();
+      "egress_rate": run_egress_rate("egress_rate");
+      "egress_random": run_egress_rate("egress_random");
       "egress_rate_mixed": run_egress_rate_mixed();
       "egress_lockstep": run_egress_lockstep();
       "pad_order": run_pad_order();
       "cu_overload": run_cu_overload();
+      "cu_order": run_cu_order();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     sb.final_check();
@@ -1218,8 +1382,8 @@ module rules_tb;
   initial begin
     realtime limit;
     #(1.0);
-    limit = (test_name inside {"egress_rate", "egress_rate_mixed", "egress_lockstep", "pad_order",
-                               "cu_overload"}) ? 1.2e6 : 0.6e6;
+    limit = (test_name inside {"egress_rate", "egress_random", "egress_rate_mixed",
+                               "egress_lockstep", "pad_order", "cu_overload"}) ? 1.2e6 : 0.6e6;
     limit += rate_window_ns(test_name);
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
