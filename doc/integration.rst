@@ -29,8 +29,7 @@ views/core100_lp/ are of those layouts.
 
 The egress keeps one cell per 26 clk_cell cycles while the cells of different connections fill
 at different times. When the cells of many connections fill in step, as with equal small
-minicells to every connection in turn, it can fall to about one cell per 37 clk_cell cycles, and
-with 4-byte minicells on random connections cell_out can idle for a few cycles on rare draws
+minicells to every connection in turn, it can fall to about one cell per 37 clk_cell cycles
 (specification, "Data flow"). Traffic shaped like that is below the requirement's rate, and the
 chip's cell scheduler should not count on the full rate for it.
 

@@ -422,9 +422,10 @@ cell_packer builds one cell at a time per connection:
   between), and its first beat is on cell_out at most
   6 clk_cell cycles after that (the FIFO's synchronizer, with a cycle for its capture, the FIFO's
   output register and two registers in cell_tx). The path is therefore at most 370 ns at
-  83.33 MHz and 335 ns at 100 MHz. Timers
-  that run out together are taken one at a time, and the scan finds the next one up to 128 core
-  cycles after the take of the one before, which counts as its expiry. The timeout in force when
+  83.33 MHz and 335 ns at 100 MHz. Expired
+  timers wait in the order in which the scan finds them and are taken one at a time, so a timer
+  is never passed over by one that ran out more than 128 core cycles after it. While timers wait,
+  the take of the one before counts as the expiry of the next. The timeout in force when
   the first byte arrives holds for that cell. A padded cell holds only whole minicells, with at its
   start the tail of a minicell continued from the previous cell.
 - The header bytes come from ATM_HEADER of the connection.

@@ -50,11 +50,11 @@ all timers count.
 Each direction sustains one cell per 26 clk_cell cycles (668.7 ns, or 55.7 core cycles). The
 egress keeps this rate while the cells of different connections fill at different times. A full
 cell waits in the partial-cell store until it is sent, and until then the connection's next cell
-can take only its first 7 bytes. When the cells of many connections fill in step, as with equal
-small minicells sent to every connection in turn, the egress can therefore fall to about one cell
-per 37 clk_cell cycles (4-byte minicells to connections 0 to 63 in turn). With 4-byte minicells
-on connections drawn at random, cell_out can also idle for a few clk_cell cycles on rare draws
-(verification notes, "Egress rate"). The testbench measures this over its sustained workload and prints ``FIGURE ingress_cell_cycles`` and
+can take only its first 7 bytes, unless the full cell is held in one of the packer's two copy
+buffers. When the cells of many connections fill in step, as with equal small minicells sent to
+every connection in turn, the egress can therefore fall to about one cell per 37 clk_cell cycles
+(4-byte minicells to connections 0 to 63 in turn). With 4-byte minicells on connections drawn at
+random the egress keeps the rate (verification notes, "Egress rate"). The testbench measures this over its sustained workload and prints ``FIGURE ingress_cell_cycles`` and
 ``FIGURE egress_cell_cycles``, the mean clk_cell cycles per cell, and both must be at most 26.
 
 
@@ -164,7 +164,12 @@ registers. cell_packer keeps byte count, SN, carry-over and bank of each connect
 the cell bytes, ATM header and CU timer start in the partial-cell store. A full cell waits in the
 store, listed for sending (up to eight cells), while packing goes on. Consecutive cells of a
 connection keep their first two words in alternate store words, so the next cell starts at once,
-and only its later words wait until the cell before it has been read there. The egress therefore
+and only its later words wait until the cell before it has been read there. When packing waits
+on a listed cell while the send engine is busy, the listed cell's later words are copied on the
+store's write port, which the waiting data path leaves free, into one of two ten-word copy
+buffers. Packing then goes on, and the copied cell is sent from its buffer ahead of the oldest
+listed cell. Expired CU timers queue in a 64-entry FIFO in the order the scan finds them. The
+egress therefore
 runs several cells ahead of cell_tx, and the store absorbs the uneven arrival of full cells when
 small minicells are spread over many connections. The CU timer start stamp carries the CU_TIMEOUT
 in force when the cell's first byte arrived, so a later write does not move a running timer.
