@@ -13,6 +13,13 @@ DIE_OUTLINE ?= 5856.72 1172.32
 # Release 1.1 holds the packet builder's header registers in the north lane at x 4.95 to 5.30 mm
 # for release 1.2.1's ECO (flow/floorplan.tcl); the grades set it empty.
 BUILDER_HEADER_REGION ?= 4950 5300
+# Release 1.1 keeps long nets of late paths on met3 and met4 from the global route on (0.3 ns of
+# slack at placement) and routes them again on met3 and met4 before the routed repair (0.5 ns on
+# the routed wires), as the grades do (flow/route.tcl, flow/eco.tcl). Its layout of the
+# copy-buffer RTL without them missed setup by 1.27 ns on a free-list read of the packet builder
+# that crossed the strip twice.
+LONG_NET_SLACK ?= 0.3
+ECO_LONG_NET_SLACK ?= 0.5
 # Cells to move by a site for pin access that the sign-off's routing check flagged
 # (flow/final.tcl). Release 1.1's layout of run mends-d moved _33801_; no layout needs one now.
 MOVED_CELLS ?=
