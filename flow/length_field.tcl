@@ -391,8 +391,9 @@ proc is_free {inst} {
 # A gate goes to the median of its placed pins: the pins that drive its inputs and the placed
 # cells that it drives, here the registers and the reused multiplexers. With an even count the
 # drivers' median counts once more, so that a gate between one driver and one load sits by the
-# driver and its own output, which repair can size, takes the long wire. The inverter ahead of
-# the four a22o multiplexers then sits with them, and gates of UDP length bits with the registers.
+# driver and its own output, which repair can size, takes the long wire. The AND of base_pipe[2]
+# and the length range then sits with the six multiplexers, and gates of UDP length bits with the
+# registers.
 proc pin_centre {term} {
   set box [$term getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

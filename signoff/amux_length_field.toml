@@ -24,15 +24,21 @@ reason = "the change takes out no cell: the six multiplexers are kept and rewire
 # Fill taken out to make room for the new gates, as the stage lists it in
 # build/length_field/reports/length_field.change.tcl. The frozen check counts no fill, and a name
 # in except that matches no change fails it (seen in a trial run), so the names stand here.
-#   FILLER_416_11491 FILLER_426_11447 FILLER_423_11469 FILLER_423_11477 FILLER_418_11460
-#   FILLER_399_10770 FILLER_399_10778 FILLER_410_11466 FILLER_418_11475 FILLER_426_11431
-#   FILLER_426_11439 FILLER_419_11477 FILLER_419_11461 FILLER_422_11472 FILLER_422_11480
-#   FILLER_414_11475 FILLER_414_11483 FILLER_419_11489 FILLER_413_11477 FILLER_413_11485
-#   FILLER_415_11491 FILLER_398_10779 FILLER_398_10787 FILLER_411_11473 FILLER_411_11481
-#   FILLER_397_10774 FILLER_397_10782 FILLER_398_11491 FILLER_398_11499 FILLER_415_11499
-#   FILLER_396_10776 FILLER_396_10784 FILLER_396_10792 FILLER_407_11469 FILLER_407_11477
-#   FILLER_422_11456 FILLER_422_11464 FILLER_395_10777 FILLER_395_10785 FILLER_420_11439
-#   FILLER_420_11447 FILLER_420_11455 FILLER_414_11431 FILLER_414_11439 FILLER_414_11447
+#   FILLER_417_11489 FILLER_423_11477 FILLER_410_11479 FILLER_402_11491 FILLER_401_10773
+#   FILLER_397_11500 FILLER_421_11469 FILLER_421_11477 FILLER_410_11491 FILLER_404_11491
+#   FILLER_409_11477 FILLER_413_11485 FILLER_413_11493 FILLER_407_11492 FILLER_405_11493
+#   FILLER_420_10771 FILLER_420_10779 FILLER_409_11461 FILLER_409_11469 FILLER_412_11467
+#   FILLER_412_11475 FILLER_412_11483 FILLER_418_10771 FILLER_418_10779 FILLER_399_11485
+#   FILLER_399_11493 FILLER_415_11469 FILLER_415_11477 FILLER_407_10765 FILLER_397_11508
+#   FILLER_401_10757 FILLER_401_10765 FILLER_406_11475 FILLER_406_11483 FILLER_410_11455
+#   FILLER_410_11463 FILLER_414_11455 FILLER_414_11463 FILLER_414_11471 FILLER_414_11479
+#   FILLER_417_10774 FILLER_417_10782 FILLER_395_11504 FILLER_395_11512 FILLER_404_10748
+#   FILLER_404_10756 FILLER_404_10764 FILLER_405_11477 FILLER_403_11501 FILLER_403_11509
+#   FILLER_401_11498 FILLER_401_11506 FILLER_411_11461 FILLER_411_11469 FILLER_409_11448
+#   FILLER_413_11461 FILLER_413_11469 FILLER_398_11491 FILLER_398_11499 FILLER_416_10779
+#   FILLER_401_10741 FILLER_401_10749 FILLER_402_11472 FILLER_402_11480 FILLER_400_11518
+#   FILLER_400_11526 FILLER_414_10771 FILLER_414_10779 FILLER_408_11450 FILLER_408_11458
+#   FILLER_394_11491 FILLER_394_11499 FILLER_397_11469 FILLER_397_11477
 
 # Targets of the change, from the reference netlist's difference (runs/length_field.rst):
 # 19 gates added and 59 nets changed, added or removed, of which twice may stand in the layout.

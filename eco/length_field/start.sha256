@@ -1,1 +1,1 @@
-c890fd75bc82d09e3a805befe09a1f164196553e1628cf831280b5c7735a482c  amux.def
+b2778392817e7a9f9c04ec6d82178497b9ff422839be216bf6a951706e73e544  amux.def
