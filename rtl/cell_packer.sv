@@ -228,6 +228,14 @@ module cell_packer (
   assign expiry_live   = timer_queued[expiry_next] && !(arm_valid && (arm_conn == expiry_next));
   assign timer_clear   = timer_take || (arm_valid && (arm_conn == timer_conn));
 
+  // the connection that the latch holds in the next cycle
+  logic [5:0] timer_conn_next;
+
+  assign timer_conn_next = timer_valid   ? timer_conn
+                         : expiry_pop    ? expiry_next
+                         : expiry_direct ? scan_age_conn
+                                         : timer_conn;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_index     <= 6'd0;
@@ -257,11 +265,10 @@ module cell_packer (
         end
       end else if (expiry_pop) begin
         timer_valid <= expiry_live;
-        timer_conn  <= expiry_next;
       end else if (expiry_direct) begin
         timer_valid <= 1'b1;
-        timer_conn  <= scan_age_conn;
       end
+      timer_conn <= timer_conn_next;
 
       if (expiry_push || expiry_direct) begin
         timer_queued[scan_age_conn] <= 1'b1;
@@ -327,6 +334,7 @@ module cell_packer (
   logic [PENDING_DEPTH-1:0] kept_bank;
   logic                     take_bank;
   logic                     timer_waits;         // timer_conn has a full cell pending
+  logic                     timer_waits_next;
   logic [PENDING_DEPTH-1:0] pending_match;
   logic [PENDING_DEPTH-1:0] timer_match;         // pending cell of the expired connection
   logic [PENDING_DEPTH-1:0] take_select;
@@ -861,14 +869,20 @@ module cell_packer (
         pending_conn[entry] <= push_place[entry] ? start_conn : kept_conn[entry];
       end
 
-      // A padded cell of a connection leaves only after its pending full cell. The flag is a
-      // cycle late after a take, which only delays the timer.
-      timer_waits <= 1'b0;
-      for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
-        if (pending_valid[entry] && (pending_conn[entry] == timer_conn)) begin
-          timer_waits <= 1'b1;
-        end
-      end
+      timer_waits <= timer_waits_next;
+    end
+  end
+
+  // A padded cell of a connection leaves only after its pending full cell. The flag is
+  // registered to keep the list compare off the timer take, and it is formed from the list and
+  // the latched connection of the next cycle, so it is the list's match with timer_conn in every
+  // cycle: in the first cycle of a newly latched connection and in the cycle after a take too.
+  always_comb begin
+    timer_waits_next = pending_push && (start_conn == timer_conn_next);
+    for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
+      timer_waits_next = timer_waits_next
+                      || (pending_valid[entry] && !(pending_take && take_select[entry])
+                          && (pending_conn[entry] == timer_conn_next));
     end
   end
 
