@@ -11,7 +11,8 @@ seeds=${RULES_SEEDS:-1 2 3 4 5 6 7 8}
 egress_seeds=${RULES_EGRESS_SEEDS:-1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
 random_seeds=${RULES_EGRESS_RANDOM_SEEDS:-$(seq -s " " 1 64) 75 106 122 157 173 283}
 order_seeds=${RULES_CU_ORDER_SEEDS:-1 2 3 4 5 6 7 8 9 10 11 12}
-tests=${RULES_TESTS:-ring_local cu_timeout_write egress_rate egress_random egress_rate_mixed egress_lockstep pad_order cu_overload cu_order}
+own_order_seeds=${RULES_OWN_ORDER_SEEDS:-1 2 3 4 5 6 7 8}
+tests=${RULES_TESTS:-ring_local cu_timeout_write egress_rate egress_random egress_rate_mixed egress_lockstep pad_order cu_overload cu_order cu_own_order}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # A patched copy (build/amux_core100/src) brings its own model and clk_core period.
@@ -28,7 +29,7 @@ mkdir -p "$out"
 echo "rules: building on $src/rtl with $model, clk_core $period ns"
 verilator --binary --timing -j "$jobs" --top-module rules_tb --timescale 1ns/1ps \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/obj" -o bench \
+  -Wno-fatal -Wno-lint -Wno-style -Itb --Mdir "$out/obj" -o bench \
   "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" $rtl_files $bench_files \
   > "$out/build.log" 2>&1 || { grep -m 20 '%Error' "$out/build.log"; exit 2; }
 
@@ -41,6 +42,7 @@ seeds_of() {
     egress_rate|egress_rate_mixed) echo $egress_seeds ;;
     egress_random) echo $random_seeds ;;
     cu_order) echo $order_seeds ;;
+    cu_own_order) echo $own_order_seeds ;;
     *) echo $seeds ;;
   esac
 }

@@ -590,6 +590,7 @@ module rules_tb;
       "egress_random": return 1.2e6;
       "egress_rate_mixed": return 2.4e6;
       "egress_lockstep": return 400000.0;
+      "cu_own_order": return 1.5e6;
       default: return 0.0;
     endcase
   endfunction
@@ -1316,6 +1317,8 @@ module rules_tb;
              position[deepest], deepest, (start[deepest] - late[deepest] - round_ns) / 1000.0);
   endtask
 
+  `include "rules_own_order.sv"
+
   // MAIN
   initial begin
     real value;
@@ -1359,6 +1362,7 @@ module rules_tb;
       "pad_order": run_pad_order();
       "cu_overload": run_cu_overload();
       "cu_order": run_cu_order();
+      "cu_own_order": run_cu_own_order();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     sb.final_check();
