@@ -19,11 +19,17 @@ proc report_route_violations {file} {
 
 # Repair on extracted wires: each round is routed and extracted again, and a round that makes
 # timing worse is taken back.
+# With ECO_ANY_GAIN set, a round is routed for any gain, and a narrow miss at the end shortens
+# late nets that go round and moves the clocks of late registers.
 proc repair_routed {rules rounds setup_margin hold_margin limit_margin bottom top} {
+  set gains {}
+  if {[info exists ::env(ECO_ANY_GAIN)] && $::env(ECO_ANY_GAIN) ne ""} {
+    set gains -all_gains
+  }
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top] {*}$gains
 }
 
 # Routing layers that the routers and repairs keep to on the given nets.
