@@ -20,13 +20,17 @@ BUILDER_HEADER_REGION ?= 4950 5300
 # that crossed the strip twice.
 LONG_NET_SLACK ?= 0.3
 ECO_LONG_NET_SLACK ?= 0.5
+# The routed repair of release 1.1 routes a round for any gain. Without it the rounds stopped at
+# +0.029 ns on their own extraction and the final timing read -0.090 ns, on a configuration
+# table read that crosses the strip from the extractor's request address to the assembly's tags.
+ECO_ANY_GAIN ?= 1
 # Cells to move by a site for pin access that the sign-off's routing check flagged
 # (flow/final.tcl). Release 1.1's layout of run mends-d moved _33801_; no layout needs one now.
 MOVED_CELLS ?=
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export BUILDER_HEADER_REGION MOVED_CELLS BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK CLOCK_SPLIT_TAP_UM
+export BUILDER_HEADER_REGION MOVED_CELLS BUILD_DIR DIE_OUTLINE FUNC_SDC SHIFT_SDC PIN_SOURCE_LEF LONG_NET_SLACK LONG_NET_REROUTE ECO_LONG_NET_SLACK CLOCK_SPLIT_TAP_UM ECO_ANY_GAIN
 
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -176,7 +180,7 @@ $(BUILD_DIR)/route.odb: $(STAMP_DIR)/route.sum
 eco: $(BUILD_DIR)/eco.odb
 
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS)$(if $(ECO_LONG_NET_SLACK), ECO_LONG_NET_SLACK=$(ECO_LONG_NET_SLACK))$(if $(CLOCK_SPLIT_TAP_UM), CLOCK_SPLIT_TAP_UM=$(CLOCK_SPLIT_TAP_UM)))
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC) tools/tools.mk tools/layout_hooks.tcl,THREADS=$(THREADS)$(if $(ECO_LONG_NET_SLACK), ECO_LONG_NET_SLACK=$(ECO_LONG_NET_SLACK))$(if $(CLOCK_SPLIT_TAP_UM), CLOCK_SPLIT_TAP_UM=$(CLOCK_SPLIT_TAP_UM))$(if $(ECO_ANY_GAIN), ECO_ANY_GAIN=$(ECO_ANY_GAIN)))
 
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	$(call timed,$(LAYOUT_STEP) flow/eco.tcl,eco)
