@@ -24,21 +24,17 @@ reason = "the change takes out no cell: the six multiplexers are kept and rewire
 # Fill taken out to make room for the new gates, as the stage lists it in
 # build/length_field/reports/length_field.change.tcl. The frozen check counts no fill, and a name
 # in except that matches no change fails it (seen in a trial run), so the names stand here.
-#   FILLER_417_11489 FILLER_423_11477 FILLER_410_11479 FILLER_402_11491 FILLER_401_10773
-#   FILLER_397_11500 FILLER_421_11469 FILLER_421_11477 FILLER_410_11491 FILLER_404_11491
-#   FILLER_409_11477 FILLER_413_11485 FILLER_413_11493 FILLER_407_11492 FILLER_405_11493
-#   FILLER_420_10771 FILLER_420_10779 FILLER_409_11461 FILLER_409_11469 FILLER_412_11467
-#   FILLER_412_11475 FILLER_412_11483 FILLER_418_10771 FILLER_418_10779 FILLER_399_11485
-#   FILLER_399_11493 FILLER_415_11469 FILLER_415_11477 FILLER_407_10765 FILLER_397_11508
-#   FILLER_401_10757 FILLER_401_10765 FILLER_406_11475 FILLER_406_11483 FILLER_410_11455
-#   FILLER_410_11463 FILLER_414_11455 FILLER_414_11463 FILLER_414_11471 FILLER_414_11479
-#   FILLER_417_10774 FILLER_417_10782 FILLER_395_11504 FILLER_395_11512 FILLER_404_10748
-#   FILLER_404_10756 FILLER_404_10764 FILLER_405_11477 FILLER_403_11501 FILLER_403_11509
-#   FILLER_401_11498 FILLER_401_11506 FILLER_411_11461 FILLER_411_11469 FILLER_409_11448
-#   FILLER_413_11461 FILLER_413_11469 FILLER_398_11491 FILLER_398_11499 FILLER_416_10779
-#   FILLER_401_10741 FILLER_401_10749 FILLER_402_11472 FILLER_402_11480 FILLER_400_11518
-#   FILLER_400_11526 FILLER_414_10771 FILLER_414_10779 FILLER_408_11450 FILLER_408_11458
-#   FILLER_394_11491 FILLER_394_11499 FILLER_397_11469 FILLER_397_11477
+#   FILLER_420_11403 FILLER_405_11390 FILLER_419_11417 FILLER_414_11371 FILLER_404_11294
+#   FILLER_404_11302 FILLER_415_11384 FILLER_419_11389 FILLER_417_11386 FILLER_414_11379
+#   FILLER_418_11387 FILLER_418_11395 FILLER_417_11378 FILLER_413_11382 FILLER_418_11379
+#   FILLER_413_11529 FILLER_417_11370 FILLER_402_11283 FILLER_402_11291 FILLER_402_11299
+#   FILLER_419_11373 FILLER_419_11381 FILLER_412_11523 FILLER_412_11531 FILLER_407_11297
+#   FILLER_407_11305 FILLER_409_11289 FILLER_409_11297 FILLER_400_11275 FILLER_400_11283
+#   FILLER_400_11291 FILLER_416_11359 FILLER_422_11387 FILLER_399_11269 FILLER_416_11343
+#   FILLER_416_11351 FILLER_412_11371 FILLER_412_11379 FILLER_399_11303 FILLER_399_11311
+#   FILLER_411_11366 FILLER_411_11374 FILLER_419_11349 FILLER_419_11357 FILLER_419_11365
+#   FILLER_403_11306 FILLER_403_11314 FILLER_422_11379 FILLER_414_11387 FILLER_414_11395
+#   FILLER_414_11403 FILLER_414_11354 FILLER_414_11362 FILLER_415_11401 FILLER_415_11409
 
 # Targets of the change, from the reference netlist's difference (runs/length_field.rst):
 # 19 gates added and 59 nets changed, added or removed, of which twice may stand in the layout.

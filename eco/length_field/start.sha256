@@ -1,1 +1,1 @@
-b2778392817e7a9f9c04ec6d82178497b9ff422839be216bf6a951706e73e544  amux.def
+a731ecef63d66d4a5ec5d3c2fb65c4aff8760ee9caef3ec3ff8c367607b44ebe  amux.def
