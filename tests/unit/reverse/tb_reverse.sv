@@ -696,6 +696,38 @@ module tb_reverse;
     else fail($sformatf("take of conn %0d while conn %0d has expired with a full cell pending",
                         u_packer.take_conn, u_packer.timer_conn));
 
+  // TIMER WAIT FLAG
+  int         timer_flag_errors = 0;
+  int         timer_push_cycles = 0;
+  logic       pushed;
+  logic [5:0] pushed_conn;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed <= 1'b0;
+    end else begin
+      pushed      <= u_packer.pending_push;
+      pushed_conn <= u_packer.start_conn;
+    end
+  end
+
+  // full cell of the latched connection pushed in the cycle before
+  always @(posedge clk) begin
+    if (rst_n && pushed && u_packer.timer_valid && (u_packer.timer_conn == pushed_conn)) begin
+      timer_push_cycles++;
+    end
+  end
+
+  // timer_waits must be the list's match with the latched connection in every cycle
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   u_packer.timer_valid |-> (u_packer.timer_waits == (u_packer.timer_match != '0)))
+    else begin
+      timer_flag_errors++;
+      fail($sformatf("conn %0d at %0d ns: timer_waits %b, timer_match %b",
+                     $sampled(u_packer.timer_conn), $time, $sampled(u_packer.timer_waits),
+                     $sampled(u_packer.timer_match)));
+    end
+
   // MINICELL STREAM FORM
   int         stream_first_cycle [64];
   int         stream_left;
@@ -1307,6 +1339,11 @@ module tb_reverse;
     $display("FIGURE reverse_timer_first_takes %0d", timer_first_takes);
     if (timer_first_takes == 0) begin
       fail("no take was decided by an expired timer");
+    end
+    $display("timer flag: %0d pushes of the latched connection, %0d mismatches", timer_push_cycles,
+             timer_flag_errors);
+    if (timer_push_cycles == 0) begin
+      fail("no full cell of the latched connection was pushed");
     end
     if (errors == 0) begin
       $display("PASS");
