@@ -231,11 +231,21 @@ nominal period with a random phase from the seed.
        its minicell's last byte on pkt_in, and no padded cell starts behind that of a connection
        whose timer ran out more than 128 core cycles later ("Timer take order" below). Every
        minicell is checked by the model
+   * - cu_own_order
+     - TICK_DIV 0, CU_TIMEOUT 60 to 300 written again after about one packet in three, connections
+       0 to 23, cell_out_ready 1 or random at 80% (drawn per seed). For 1.5 ms, back-to-back bundle
+       packets to port 0x5000 with 2 to 5 minicells of 47 bytes on connections 8 to 23, and at a
+       random place a 47-byte minicell and then a 4- to 12-byte one for a trial connection (0 to
+       7 in turn)
+     - every connection's cells keep their SN sequence, OSF and bytes in the order of its
+       minicells, every minicell is delivered, pkt_in is held back, and at least one padded cell
+       leaves right after its own full cell ("Own full cell first" below)
 
 ``make rules-bench`` runs seeds 1 to 8 on rtl/, except egress_rate and egress_rate_mixed, which
 run seeds 1 to 16 (RULES_EGRESS_SEEDS), egress_random, which runs seeds 1 to 64, 75, 106, 122,
-157, 173 and 283 (RULES_EGRESS_RANDOM_SEEDS), and cu_order, which runs seeds 1 to 12
-(RULES_CU_ORDER_SEEDS). ``make rules-bench-core100`` and
+157, 173 and 283 (RULES_EGRESS_RANDOM_SEEDS), cu_order, which runs seeds 1 to 12
+(RULES_CU_ORDER_SEEDS), and cu_own_order, which runs seeds 1 to 8 (RULES_OWN_ORDER_SEEDS).
+``make rules-bench-core100`` and
 ``make rules-bench-core100-lp`` run the same seeds on the patched copies of releases 2.0 and 2.1
 at 10 ns. All three targets run in CI. One egress_rate run takes 22 s on rtl/ and 28 s and 41 s
 on the copies of releases 2.0 and 2.1, egress_rate_mixed 20, 24 and 33 s, and egress_lockstep 5
@@ -522,3 +532,21 @@ scratch copy of the packer that takes the earliest deadline seen over a scan rou
      - 23
      - 11.3 us
      - 26.8 us
+
+Own full cell first
+~~~~~~~~~~~~~~~~~~~
+
+cu_own_order checks that an expired timer's padded cell never leaves ahead of its connection's
+own listed full cell. The 47-byte minicells keep the pending list full, so each trial
+connection's full cell waits behind others, and the CU timer of the cell that its short minicell
+opens runs out meanwhile. We follow every connection's cells on cell_out against its minicells.
+A cell with the wrong SN, OSF or bytes fails the run, and so does a minicell that is not
+delivered once the traffic has drained. A draw takes 11 to 16 s at 12 ns.
+
+With the cell packer of commit 2343976, whose wait flag for the latched connection was the
+previous connection's in the first cycle after a new one entered the latch, the run failed on
+seeds 1, 2, 3, 4, 5, 7 and 9 of 1 to 12, 1 to 3 times a draw, each time with a padded cell (SN 1,
+OSF 0) ahead of its own full cell. On rtl/ every seed from 1 to 12 passes, and 214 to 261 of the
+325 to 419 trials of a draw send the padded cell right after its own full cell. The default seeds
+1 to 8 fail six times on that packer. The run checks order and delivery at the ports only; the
+moment of each take is left to cu_overload.
