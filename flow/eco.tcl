@@ -438,6 +438,177 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 read_constraints
 set_propagated_clock [all_clocks]
 
+# FEED TAPS BESIDE THE NEXT TRUNK REPEATER
+# With CLOCK_FEED_NEXT_UM set (release 2.0), an SRAM feed tap that hangs on a clk_core trunk net
+# and stands within that many um of a trunk repeater on the same net moves to that repeater's
+# output net. In release 2.0's layout of the mended packer clk_core_trunk_net_32 ran 870 um to
+# trunk_33 and three feed taps beside it, and read 0.457 ns at ss on the flow's extraction
+# against the clock-path limit of 0.45 ns. Its SRAM pins come one trunk stage later, and the
+# SRAM clock trim below brings them back to plan.
+if {[info exists ::env(CLOCK_FEED_NEXT_UM)] && $::env(CLOCK_FEED_NEXT_UM) ne ""} {
+  set next_limit [expr {$::env(CLOCK_FEED_NEXT_UM) * $dbu}]
+  set shifted {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^macro_clock_tap_[0-9]+$} [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set trunk [$input getNet]
+    if {![regexp {^clk_core_trunk_net_[0-9]+$} [$trunk getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach term [$trunk getITerms] {
+      set next [$term getInst]
+      if {[$term isOutputSignal] || ![regexp {^clk_core_trunk_[0-9]+$} [$next getName]]} continue
+      lassign [$next getLocation] next_x next_y
+      if {abs($next_x - $x) + abs($next_y - $y) > $next_limit} continue
+      lappend shifted [list $inst $trunk [[$next findITerm X] getNet] $next]
+      break
+    }
+  }
+  puts "eco: [llength $shifted] SRAM feed taps beside the next trunk repeater"
+  if {[llength $shifted]} {
+    global_route -start_incremental
+    set touched {}
+    foreach entry $shifted {
+      lassign $entry inst trunk out next
+      foreach object [list $inst $trunk $out] { $object setDoNotTouch 0 }
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $out
+      lappend touched $trunk $out
+      puts "eco: [$inst getName] moves from [$trunk getName] to [$out getName] of [$next getName]"
+    }
+    foreach wired [lsort -unique $touched] {
+      if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+      $wired clearGuides
+      foreach term [$wired getITerms] {
+        set term_inst [$term getInst]
+        set held [$term_inst isDoNotTouch]
+        $term_inst setDoNotTouch 0
+        $term disconnect
+        $term connect $wired
+        $term_inst setDoNotTouch $held
+      }
+    }
+    foreach entry $shifted {
+      lassign $entry inst trunk out
+      foreach object [list $inst $trunk $out] { $object setDoNotTouch 1 }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  }
+}
+
+# LONG SRAM FEED NETS
+# With CLOCK_SPLIT_TAP_UM set (releases 2.0 and 2.1), an SRAM clock feed whose tap on the trunk
+# lies that many um (half perimeter) or more from its one load at the pin is cut into segments of
+# at most 650 um, as the long clock tap nets below. In the layouts of the mended packer a feed of
+# 1.27 mm read 0.458 ns at ss on the sign-off's extraction (release 2.0), against the clock-path
+# limit of 0.45 ns. This comes ahead of the SRAM clock trim, which then brings each pin back to
+# plan. Where the feed ends in a port clock gate (MACRO_CLOCK_GATES, release 2.1), the feed's
+# driver and its delay cells move to the middle of the feed, which adds no stage: with clkbuf_16
+# repeaters, release 2.1's two long feeds came out 0.236 and 0.309 ns late with every delay cell
+# taken out, since the gate at the pin leaves the feed less delay to give back. Elsewhere
+# clkbuf_16 repeaters stand evenly on the way.
+set feed_segment_um 650
+if {[info exists ::env(CLOCK_SPLIT_TAP_UM)] && $::env(CLOCK_SPLIT_TAP_UM) ne ""} {
+  set feed_nets {}
+  foreach net [$block getNets] {
+    if {![regexp {^macro_clock_tap_net_[0-9]+$} [$net getName]]} continue
+    if {[llength [$net getITerms]] != 2} continue
+    set box [$net getTermBBox]
+    if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] >= $::env(CLOCK_SPLIT_TAP_UM) * $dbu} {
+      lappend feed_nets $net
+    }
+  }
+  puts "eco: [llength $feed_nets] SRAM clock feeds of $::env(CLOCK_SPLIT_TAP_UM) um or more: [lmap net $feed_nets { $net getName }]"
+  if {[llength $feed_nets]} {
+    global_route -start_incremental
+    foreach net $feed_nets {
+      set name [$net getName]
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set tap [$term getInst] } else { set load $term }
+      }
+      lassign [$tap getLocation] tap_x tap_y
+      lassign [[$load getInst] getLocation] load_x load_y
+      set tap_x [expr {$tap_x / double($dbu)}]
+      set tap_y [expr {$tap_y / double($dbu)}]
+      set load_x [expr {$load_x / double($dbu)}]
+      set load_y [expr {$load_y / double($dbu)}]
+      set distance [expr {abs($load_x - $tap_x) + abs($load_y - $tap_y)}]
+      set segments [expr {int(ceil($distance / $feed_segment_um))}]
+      set load_inst [$load getInst]
+      if {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)
+          && $distance <= 2 * $feed_segment_um + 100} {
+        # The delay cells and the driver, in feed order, and the nets that they touch
+        set moved {}
+        set touched [list $net]
+        set inst $load_inst
+        while {[regexp {^macro_clock_(pad|driver)_} [$inst getName]]} {
+          lappend moved $inst
+          set out [[$inst findITerm X] getNet]
+          lappend touched $out
+          if {[string match macro_clock_driver_* [$inst getName]]} break
+          set next ""
+          foreach term [$out getITerms] { if {![$term isOutputSignal]} { set next [$term getInst] } }
+          if {$next eq ""} break
+          set inst $next
+        }
+        set middle_x [expr {($tap_x + $load_x) / 2.0}]
+        set middle_y [expr {($tap_y + $load_y) / 2.0}]
+        foreach inst $moved {
+          set held [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst setLocation [expr {int($middle_x * $dbu)}] [expr {int($middle_y * $dbu)}]
+          $inst setPlacementStatus PLACED
+          $inst setDoNotTouch $held
+        }
+        foreach wired $touched {
+          if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+          $wired clearGuides
+          set held_net [$wired isDoNotTouch]
+          $wired setDoNotTouch 0
+          foreach term [$wired getITerms] {
+            set inst [$term getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $term disconnect
+            $term connect $wired
+            $inst setDoNotTouch $held
+          }
+          $wired setDoNotTouch $held_net
+        }
+        puts [format "eco: %s's driver and %d delay cells moved to (%.1f, %.1f), halfway on %.0f um" \
+          $name [expr {[llength $moved] - 1}] $middle_x $middle_y $distance]
+        continue
+      }
+      set held [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      set repeater_load [get_pins [$load_inst getName]/[[$load getMTerm] getName]]
+      set repeaters {}
+      for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+        set repeat_x [expr {$tap_x + ($load_x - $tap_x) * $k / double($segments)}]
+        set repeat_y [expr {$tap_y + ($load_y - $tap_y) * $k / double($segments)}]
+        [$block findNet $name] setDoNotTouch 0
+        set repeater [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+          -load_pins $repeater_load -location [list $repeat_x $repeat_y] \
+          -buffer_name ${name}_repeat$k -net_name ${name}_repeat$k]]
+        set repeater_load [get_pins $repeater/A]
+        lappend repeaters $repeater
+        puts [format "eco: %s repeats at (%.1f, %.1f) through %s, %d segments of %.0f um" \
+          $name $repeat_x $repeat_y $repeater $segments [expr {$distance / $segments}]]
+      }
+      $load_inst setDoNotTouch $held
+      foreach inst_name $repeaters {
+        set inst [$block findInst $inst_name]
+        $inst setDoNotTouch 1
+        foreach pin {A X} { [[$inst findITerm $pin] getNet] setDoNotTouch 1 }
+      }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  }
+}
+
 # SRAM CLOCK TRIM
 # The feeds are trimmed after the last detailed route, with the extraction rules of the final
 # SPEF at the slow corner, since every reroute before it moved the long feed wires. A round adds or takes out a
@@ -540,13 +711,18 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # LONG CLOCK TAP NETS
-# With CLOCK_SPLIT_TAP_UM set (release 2.0), each register tree's tap net whose pins span that
-# many um (half perimeter) gets a clkbuf_16 after the routed repair. With two loads or more it
-# stands at the centroid of the loads and drives them; with one load it stands halfway between
-# the tap and the load, as a repeater. Such a net is held to the clock-path limit of 0.45 ns,
-# which one clkbuf_16 does not meet over a millimetre of wire at ss. The buffer puts its
-# registers later, so a balance delay cell that drives the tap alone is taken out. The split
-# comes after the repair, which ended 0.19 ns worse when the nets changed ahead of it.
+# With CLOCK_SPLIT_TAP_UM set (releases 2.0 and 2.1), each register tree's tap net whose pins
+# span that many um (half perimeter) is cut after the routed repair by clkbuf_16 repeaters spaced
+# evenly from the tap to the centroid of its loads, so that no segment is longer than 650 um: a
+# segment of 620 um read 0.390 ns on the sign-off's extraction, and one of 1.24 mm 0.450 ns
+# (runs/core100.rst), against the clock-path limit of 0.45 ns. The repeater nearest the loads
+# drives them all. A single load gets at least one repeater, at halfway, and loads that lie within
+# one segment of the tap get one buffer at their centroid. The repeaters put their registers
+# later, so a balance delay cell that drives the tap alone is taken out. The split comes after
+# the repair, which ended 0.19 ns worse when the nets changed ahead of it. In the layouts of the
+# mended packer one buffer at the centroid stood up to 1.68 mm from its tap, and a further buffer
+# at the centroid behind the repeaters put its registers 0.45 ns after the rest of clk_cell.
+set split_segment_um 650
 if {[info exists ::env(CLOCK_SPLIT_TAP_UM)] && $::env(CLOCK_SPLIT_TAP_UM) ne ""} {
   set split_nets {}
   foreach net [$block getNets] {
@@ -597,32 +773,129 @@ if {[info exists ::env(CLOCK_SPLIT_TAP_UM)] && $::env(CLOCK_SPLIT_TAP_UM) ne ""}
         puts "eco: the balance delay cell ahead of [$tap getName] taken out"
       }
 
+      # Repeaters from the tap to the centroid of the loads, evenly spaced: the one nearest the
+      # loads drives them all. A single load gets one at halfway, and loads within one segment
+      # of the tap one buffer at their centroid.
       set x [expr {$sum_x / [llength $pins] / double($dbu)}]
       set y [expr {$sum_y / [llength $pins] / double($dbu)}]
-      if {[llength $pins] == 1} {
-        lassign [$tap getLocation] tap_x tap_y
-        set x [expr {($x + $tap_x / double($dbu)) / 2.0}]
-        set y [expr {($y + $tap_y / double($dbu)) / 2.0}]
-      }
+      lassign [$tap getLocation] tap_x tap_y
+      set tap_x [expr {$tap_x / double($dbu)}]
+      set tap_y [expr {$tap_y / double($dbu)}]
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      set segments [expr {int(ceil($distance / $split_segment_um))}]
+      if {[llength $pins] == 1} { set segments [expr {max(2, $segments)}] }
       set held_insts {}
       foreach term [$net getITerms] {
         set inst [$term getInst]
         lappend held_insts [list $inst [$inst isDoNotTouch]]
         $inst setDoNotTouch 0
       }
-      unset_dont_touch [get_nets $name]
-      set buffer [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
-        -location [list $x $y] -buffer_name ${name}_split -net_name ${name}_split]]
+      set repeater_load $pins
+      set repeaters {}
+      for {set k [expr {max($segments - 1, 1)}]} {$k >= 1} {incr k -1} {
+        set part [expr {$k / double(max($segments, 1))}]
+        set repeat_x [expr {$tap_x + ($x - $tap_x) * $part}]
+        set repeat_y [expr {$tap_y + ($y - $tap_y) * $part}]
+        unset_dont_touch [get_nets $name]
+        set repeater [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+          -load_pins $repeater_load -location [list $repeat_x $repeat_y] \
+          -buffer_name ${name}_repeat$k -net_name ${name}_repeat$k]]
+        set repeater_load [get_pins $repeater/A]
+        lappend repeaters $repeater
+        puts [format "eco: %s repeats at (%.1f, %.1f) through %s, %d segments of %.0f um, %d loads" \
+          $name $repeat_x $repeat_y $repeater $segments [expr {$distance / max($segments, 1)}] [llength $pins]]
+      }
       foreach entry $held_insts { [lindex $entry 0] setDoNotTouch [lindex $entry 1] }
-      set split_inst [$block findInst $buffer]
-      $split_inst setDoNotTouch 1
-      foreach pin {A X} { [[$split_inst findITerm $pin] getNet] setDoNotTouch 1 }
-      puts [format "eco: %s drives its %d loads through %s at (%.1f, %.1f)" $name [llength $pins] $buffer $x $y]
+      foreach inst_name $repeaters {
+        set inst [$block findInst $inst_name]
+        $inst setDoNotTouch 1
+        foreach pin {A X} { [[$inst findITerm $pin] getNet] setDoNotTouch 1 }
+      }
     }
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
   }
+}
+
+# WIDE TRUNK NETS
+# A trunk net takes the taps, gates and balance delay cells that lie along it, and in release
+# 1.1's and release 2.1's layouts of the mended packer one clk_pkt trunk net took 34 and 26 of
+# them, over the constraints' fanout of 20. Such a net's repeater is copied beside itself, on
+# the same input net, and the copy takes the loads on its far side in x, so that every load
+# keeps one repeater stage from the trunk. A copy adds one clkbuf_16 input to the net ahead.
+set fanout_limit 20
+set wide_nets {}
+foreach net [$block getNets] {
+  if {![regexp {^clk_[a-z]+_trunk_net_[0-9]+$} [$net getName]]} continue
+  if {[llength [$net getITerms]] - 1 > $fanout_limit} { lappend wide_nets $net }
+}
+puts "eco: [llength $wide_nets] trunk nets over a fanout of $fanout_limit: [lmap net $wide_nets { $net getName }]"
+if {[llength $wide_nets]} {
+  global_route -start_incremental
+  foreach net $wide_nets {
+    set name [$net getName]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set repeater [$term getInst]
+        continue
+      }
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list $x $term]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    lassign [$repeater getLocation] repeater_x repeater_y
+    set count [llength $loads]
+    set moved [lrange $loads [expr {$count / 2}] end]
+    set middle [lindex $loads [expr {$count / 2}] 0]
+    if {$middle < $repeater_x} {
+      set moved [lrange $loads 0 [expr {$count - $count / 2 - 1}]]
+    }
+
+    set input_net [[$repeater findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$repeater getMaster] ${name}_copy]
+    $copy setLocation $repeater_x $repeater_y
+    $copy setOrient [$repeater getOrient]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block ${name}_copy]
+    $copy_net setSigType CLOCK
+    foreach object [list $net $input_net] { $object setDoNotTouch 0 }
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    foreach entry $moved {
+      set term [lindex $entry 1]
+      set inst [$term getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $term disconnect
+      $term connect $copy_net
+      $inst setDoNotTouch $held
+    }
+    foreach wired [list $net $input_net] {
+      if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+      $wired clearGuides
+    }
+    global_connect
+    assign_ndr -ndr clock_trunk -net [$copy_net getName]
+    foreach object [list $net $input_net $copy_net $copy] { $object setDoNotTouch 1 }
+    puts "eco: $name keeps [expr {$count - [llength $moved]}] loads, ${name}_copy takes [llength $moved]"
+  }
+  detailed_placement
+  foreach net $wide_nets {
+    $net setDoNotTouch 0
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $term disconnect
+      $term connect $net
+      $inst setDoNotTouch $held
+    }
+    $net setDoNotTouch 1
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 }
 
 # FILL

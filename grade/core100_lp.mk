@@ -23,11 +23,14 @@ LP_THREADS := 4
 # (flow/eco.tcl, "Long nets of late paths"). The slew ECO copies each clock gate that drives a
 # register clock pin over 145 ps at tt (the sign-off allows 150 ps; flow/slew_eco.tcl).
 # Its slew list also covers the scan_en and scan_mode trees (scripts/slew_violators.tcl).
+# Clock tap nets of 1 mm or more get clkbuf_16 repeaters after the routed repair, at most 650 um
+# apart, and the driver of an SRAM feed of 1 mm or more moves to the feed's middle (flow/eco.tcl,
+# "Long clock tap nets" and "Long SRAM feed nets").
 LP_VARS = CORE100_RUN=1 BUILD_DIR=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl FUNC_SDC=$(C100_SDC) \
   SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(LP_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
   FINAL_SOURCE=slew_eco MACRO_CLOCK_GATES=1 EXTRACTION_SETUP=correlated SHARE=1.0 SLEW_ECO_SPLIT=1 \
-  BUNDLE_BUFFER_REGION=1 LONG_NET_SLACK= ECO_LONG_NET_SLACK=0.5 BUILDER_HEADER_REGION= CLOCK_PIN_SLEW_PS=145 MOVED_CELLS= CLOCK_SPLIT_TAP_UM= \
-  SLEW_ECO_SCAN=1 ECO_ANY_GAIN=
+  BUNDLE_BUFFER_REGION=1 LONG_NET_SLACK= ECO_LONG_NET_SLACK=0.5 BUILDER_HEADER_REGION= CLOCK_PIN_SLEW_PS=145 MOVED_CELLS= CLOCK_SPLIT_TAP_UM=1000 \
+  SLEW_ECO_SCAN=1 ECO_ANY_GAIN= CLOCK_FEED_NEXT_UM=
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: core100-lp-src core100-lp core100-lp-place core100-lp-cts core100-lp-route-global core100-lp-handoff \
