@@ -438,65 +438,6 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 read_constraints
 set_propagated_clock [all_clocks]
 
-# FEED TAPS BESIDE THE NEXT TRUNK REPEATER
-# With CLOCK_FEED_NEXT_UM set (release 2.0), an SRAM feed tap that hangs on a clk_core trunk net
-# and stands within that many um of a trunk repeater on the same net moves to that repeater's
-# output net. In release 2.0's layout of the mended packer clk_core_trunk_net_32 ran 870 um to
-# trunk_33 and three feed taps beside it, and read 0.457 ns at ss on the flow's extraction
-# against the clock-path limit of 0.45 ns. Its SRAM pins come one trunk stage later, and the
-# SRAM clock trim below brings them back to plan.
-if {[info exists ::env(CLOCK_FEED_NEXT_UM)] && $::env(CLOCK_FEED_NEXT_UM) ne ""} {
-  set next_limit [expr {$::env(CLOCK_FEED_NEXT_UM) * $dbu}]
-  set shifted {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^macro_clock_tap_[0-9]+$} [$inst getName]]} continue
-    set input [$inst findITerm A]
-    set trunk [$input getNet]
-    if {![regexp {^clk_core_trunk_net_[0-9]+$} [$trunk getName]]} continue
-    lassign [$inst getLocation] x y
-    foreach term [$trunk getITerms] {
-      set next [$term getInst]
-      if {[$term isOutputSignal] || ![regexp {^clk_core_trunk_[0-9]+$} [$next getName]]} continue
-      lassign [$next getLocation] next_x next_y
-      if {abs($next_x - $x) + abs($next_y - $y) > $next_limit} continue
-      lappend shifted [list $inst $trunk [[$next findITerm X] getNet] $next]
-      break
-    }
-  }
-  puts "eco: [llength $shifted] SRAM feed taps beside the next trunk repeater"
-  if {[llength $shifted]} {
-    global_route -start_incremental
-    set touched {}
-    foreach entry $shifted {
-      lassign $entry inst trunk out next
-      foreach object [list $inst $trunk $out] { $object setDoNotTouch 0 }
-      set input [$inst findITerm A]
-      $input disconnect
-      $input connect $out
-      lappend touched $trunk $out
-      puts "eco: [$inst getName] moves from [$trunk getName] to [$out getName] of [$next getName]"
-    }
-    foreach wired [lsort -unique $touched] {
-      if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
-      $wired clearGuides
-      foreach term [$wired getITerms] {
-        set term_inst [$term getInst]
-        set held [$term_inst isDoNotTouch]
-        $term_inst setDoNotTouch 0
-        $term disconnect
-        $term connect $wired
-        $term_inst setDoNotTouch $held
-      }
-    }
-    foreach entry $shifted {
-      lassign $entry inst trunk out
-      foreach object [list $inst $trunk $out] { $object setDoNotTouch 1 }
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
-  }
-}
-
 # LONG SRAM FEED NETS
 # With CLOCK_SPLIT_TAP_UM set (releases 2.0 and 2.1), an SRAM clock feed whose tap on the trunk
 # lies that many um (half perimeter) or more from its one load at the pin is cut into segments of

@@ -25,13 +25,11 @@ C100_THREADS := 4
 # route on (flow/route.tcl, "Long nets on late paths"), and those within 0.5 ns of failing on the
 # routed wires are routed again on met3 and met4 before the routed repair (flow/eco.tcl).
 # Clock tap nets and SRAM feeds of 1 mm or more get clkbuf_16 repeaters after the routed repair,
-# at most 650 um apart (flow/eco.tcl, "Long clock tap nets" and "Long SRAM feed nets"). SRAM
-# feed taps within 100 um of the next clk_core trunk repeater hang on its output (flow/eco.tcl,
-# "Feed taps beside the next trunk repeater").
+# at most 650 um apart (flow/eco.tcl, "Long clock tap nets" and "Long SRAM feed nets").
 C100_VARS = CORE100_RUN=1 BUILD_DIR=$(C100_DIR) RTL_DIR=$(C100_SRC)/rtl FUNC_SDC=$(C100_SDC) \
   SHIFT_SDC=$(C100_SHIFT_SDC) CORE_PERIOD_NS=$(C100_PERIOD_NS) THREADS=$(C100_THREADS) PIN_SOURCE_LEF=views/amux_pins.lef \
   FINAL_SOURCE=slew_eco EXTRACTION_SETUP=release SHARE=0.75 SLEW_ECO_SPLIT=0 LONG_NET_SLACK=0.3 BUILDER_HEADER_REGION= MOVED_CELLS= \
-  CLOCK_SPLIT_TAP_UM=1000 SLEW_ECO_SCAN= ECO_LONG_NET_SLACK=0.5 ECO_ANY_GAIN= CLOCK_FEED_NEXT_UM=100
+  CLOCK_SPLIT_TAP_UM=1000 SLEW_ECO_SCAN= ECO_LONG_NET_SLACK=0.5 ECO_ANY_GAIN=
 C100_MAKE = $(MAKE) --no-print-directory $(C100_VARS)
 
 .PHONY: core100-src core100 core100-place core100-route-global core100-handoff core100-views signoff-core100
