@@ -183,6 +183,89 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# WIDE TRUNK NETS
+# A trunk net takes the taps, gates and balance delay cells that lie along it, and in release
+# 1.1's and release 2.1's layouts of the mended packer one clk_pkt trunk net took 34 and 26 of
+# them, over the constraints' fanout of 20. Such a net's repeater is copied beside itself, on
+# the same input net, and the copy takes the loads on its far side in x, so that every load
+# keeps one repeater stage from the trunk. A copy adds one clkbuf_16 input to the net ahead.
+# The split comes ahead of the clock trims, which then set each domain's mean: made after them,
+# it left release 1.1's clk_pkt registers 0.235 ns ahead of the 3.0 ns target on average.
+set fanout_limit 20
+set wide_nets {}
+foreach net [$block getNets] {
+  if {![regexp {^clk_[a-z]+_trunk_net_[0-9]+$} [$net getName]]} continue
+  if {[llength [$net getITerms]] - 1 > $fanout_limit} { lappend wide_nets $net }
+}
+puts "eco: [llength $wide_nets] trunk nets over a fanout of $fanout_limit: [lmap net $wide_nets { $net getName }]"
+if {[llength $wide_nets]} {
+  global_route -start_incremental
+  foreach net $wide_nets {
+    set name [$net getName]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set repeater [$term getInst]
+        continue
+      }
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list $x $term]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    lassign [$repeater getLocation] repeater_x repeater_y
+    set count [llength $loads]
+    set moved [lrange $loads [expr {$count / 2}] end]
+    set middle [lindex $loads [expr {$count / 2}] 0]
+    if {$middle < $repeater_x} {
+      set moved [lrange $loads 0 [expr {$count - $count / 2 - 1}]]
+    }
+
+    set input_net [[$repeater findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$repeater getMaster] ${name}_copy]
+    $copy setLocation $repeater_x $repeater_y
+    $copy setOrient [$repeater getOrient]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block ${name}_copy]
+    $copy_net setSigType CLOCK
+    foreach object [list $net $input_net] { $object setDoNotTouch 0 }
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    foreach entry $moved {
+      set term [lindex $entry 1]
+      set inst [$term getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $term disconnect
+      $term connect $copy_net
+      $inst setDoNotTouch $held
+    }
+    foreach wired [list $net $input_net] {
+      if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+      $wired clearGuides
+    }
+    global_connect
+    assign_ndr -ndr clock_trunk -net [$copy_net getName]
+    foreach object [list $net $input_net $copy_net $copy] { $object setDoNotTouch 1 }
+    puts "eco: $name keeps [expr {$count - [llength $moved]}] loads, ${name}_copy takes [llength $moved]"
+  }
+  detailed_placement
+  foreach net $wide_nets {
+    $net setDoNotTouch 0
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $term disconnect
+      $term connect $net
+      $inst setDoNotTouch $held
+    }
+    $net setDoNotTouch 1
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+}
+
 global_route -start_incremental
 extract_parasitics -ext_model_file $rules_max -for_timing
 unset_timing_derate
@@ -757,86 +840,6 @@ if {[info exists ::env(CLOCK_SPLIT_TAP_UM)] && $::env(CLOCK_SPLIT_TAP_UM) ne ""}
     global_route -end_incremental
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
   }
-}
-
-# WIDE TRUNK NETS
-# A trunk net takes the taps, gates and balance delay cells that lie along it, and in release
-# 1.1's and release 2.1's layouts of the mended packer one clk_pkt trunk net took 34 and 26 of
-# them, over the constraints' fanout of 20. Such a net's repeater is copied beside itself, on
-# the same input net, and the copy takes the loads on its far side in x, so that every load
-# keeps one repeater stage from the trunk. A copy adds one clkbuf_16 input to the net ahead.
-set fanout_limit 20
-set wide_nets {}
-foreach net [$block getNets] {
-  if {![regexp {^clk_[a-z]+_trunk_net_[0-9]+$} [$net getName]]} continue
-  if {[llength [$net getITerms]] - 1 > $fanout_limit} { lappend wide_nets $net }
-}
-puts "eco: [llength $wide_nets] trunk nets over a fanout of $fanout_limit: [lmap net $wide_nets { $net getName }]"
-if {[llength $wide_nets]} {
-  global_route -start_incremental
-  foreach net $wide_nets {
-    set name [$net getName]
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set repeater [$term getInst]
-        continue
-      }
-      lassign [[$term getInst] getLocation] x y
-      lappend loads [list $x $term]
-    }
-    set loads [lsort -integer -index 0 $loads]
-    lassign [$repeater getLocation] repeater_x repeater_y
-    set count [llength $loads]
-    set moved [lrange $loads [expr {$count / 2}] end]
-    set middle [lindex $loads [expr {$count / 2}] 0]
-    if {$middle < $repeater_x} {
-      set moved [lrange $loads 0 [expr {$count - $count / 2 - 1}]]
-    }
-
-    set input_net [[$repeater findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$repeater getMaster] ${name}_copy]
-    $copy setLocation $repeater_x $repeater_y
-    $copy setOrient [$repeater getOrient]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block ${name}_copy]
-    $copy_net setSigType CLOCK
-    foreach object [list $net $input_net] { $object setDoNotTouch 0 }
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm X] connect $copy_net
-    foreach entry $moved {
-      set term [lindex $entry 1]
-      set inst [$term getInst]
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $term disconnect
-      $term connect $copy_net
-      $inst setDoNotTouch $held
-    }
-    foreach wired [list $net $input_net] {
-      if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
-      $wired clearGuides
-    }
-    global_connect
-    assign_ndr -ndr clock_trunk -net [$copy_net getName]
-    foreach object [list $net $input_net $copy_net $copy] { $object setDoNotTouch 1 }
-    puts "eco: $name keeps [expr {$count - [llength $moved]}] loads, ${name}_copy takes [llength $moved]"
-  }
-  detailed_placement
-  foreach net $wide_nets {
-    $net setDoNotTouch 0
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $term disconnect
-      $term connect $net
-      $inst setDoNotTouch $held
-    }
-    $net setDoNotTouch 1
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 }
 
 # FILL
