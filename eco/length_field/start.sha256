@@ -1,1 +1,1 @@
-a731ecef63d66d4a5ec5d3c2fb65c4aff8760ee9caef3ec3ff8c367607b44ebe  amux.def
+3818370bd3717c774631a1d0f76c3de3e046e1edc20c4230434cbcb5672e2665  amux.def
