@@ -222,7 +222,9 @@ if {[llength $wide_nets]} {
     }
 
     set input_net [[$repeater findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$repeater getMaster] ${name}_copy]
+    # The copy is named after the repeater and its net after the net: an instance and a net of
+    # one name left the net without parasitics when the sign-off read its own SPEF.
+    set copy [odb::dbInst_create $block [$repeater getMaster] [$repeater getName]_copy]
     $copy setLocation $repeater_x $repeater_y
     $copy setOrient [$repeater getOrient]
     $copy setPlacementStatus PLACED
@@ -247,7 +249,7 @@ if {[llength $wide_nets]} {
     global_connect
     assign_ndr -ndr clock_trunk -net [$copy_net getName]
     foreach object [list $net $input_net $copy_net $copy] { $object setDoNotTouch 1 }
-    puts "eco: $name keeps [expr {$count - [llength $moved]}] loads, ${name}_copy takes [llength $moved]"
+    puts "eco: $name keeps [expr {$count - [llength $moved]}] loads, [$copy getName] drives ${name}_copy with [llength $moved]"
   }
   detailed_placement
   foreach net $wide_nets {

@@ -1,1 +1,1 @@
-3818370bd3717c774631a1d0f76c3de3e046e1edc20c4230434cbcb5672e2665  amux.def
+1e150a0149991785f5e9406b00529900b70bd6251e3dbd5a5b81fdf11a5ea340  amux.def
