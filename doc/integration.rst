@@ -8,11 +8,9 @@ entering in the west and leaving in the east.
 
 Figures that change with the layout are kept in the tables of the last section, which are
 generated from the final layout and the sign-off report (``make integration-doc DOC_RUN=NAME`` on
-the release build). The tables included now come from the final layouts of releases 1.1 and 2.1
-of the current RTL and their sign-offs in run pd-b (the whole sign-off of run sg-a rebuilt the
-same final DEFs with the same figures), and from release 2.0's final layout with a repeater on
-a long clk_cell tap net and its sign-off in run ct-a. Release 1.2.1's layout is release 1.1's
-with the change's 23 cells, and its clocks, pins and ports are the same.
+the release build). The tables included now come from the layouts of releases 1.1, 2.0 and 2.1 of commit 7b9ee82
+and their sign-offs in run sg-d. Release 1.2.1's layout is release 1.1's with the change's 20
+cells, and its clocks, pins and ports are the same; it was not signed off on this layout.
 
 
 RTL mends
@@ -46,12 +44,14 @@ Release 1.2.1 has the same function and replaces release 1.2, whose sign-off sta
 number of nets that its ECO rerouted.
 
 Release 1.2.1 is made as an ECO on release 1.1's routed layout: release 1.1's six multiplexers in
-front of control_high[5:0] are kept and rejoined to 15 new gates, and 8 buffers drive the span
+front of control_high[5:0] are kept and rejoined to 14 new gates, and 6 buffers drive the span
 from the UDP length registers, all in free sites beside those registers and control_high, with
-no cell moved or taken out (run sg-a). The 19 buffers and inverters that carried template store
-read data [21:16] to the multiplexers stay in the layout, driven as before, with no load. They
-are logic of release 1.1 that does nothing now. In run sg-a they take 168.91 um2, 0.064 uW of
-dynamic power and 0.107 nW of leakage at tt (``make length-field-dead-power``).
+no cell moved or taken out (the change's stage on release 1.1's layout of commit 7b9ee82). The 14
+buffers and inverters that carried template store read data [21:16] to the multiplexers stay in
+the layout, driven as before, with no load. They are logic of release 1.1 that does nothing now.
+On an earlier layout with 19 such cells (run sg-a) they took 168.91 um2, 0.064 uW of dynamic
+power and 0.107 nW of leakage at tt (``make length-field-dead-power``); on the delivered layout
+this was not measured, since it reads the change's sign-off report.
 A netlist reader sees their outputs as unloaded nets; the sign-off's structure, equivalence, LVS
 and electrical checks pass with them.
 

@@ -729,3 +729,63 @@ and DRC are "none" where the run stopped before the stage that measures them.
      - clean
      - SIGNOFF PASS amux_core100: 30 passed; every project check passing; clock-net slew on the sign-off's parasitics worst 0.442 ns (clk_cell 0.390, was 0.450 on the layout of run sg-a)
      - core100.rst
+   * - ow-a
+     - 315bc2a to f8f3531 (this checkout's build, 4 threads a layout)
+     - the three layouts from synthesis of the mended packer, three trials of release 1.1's routed repair (ow-t1 to ow-t3), release 1.2.1's ECO mapped again
+     - +0.012 (1.1), +0.081 (2.0), +0.086 (2.1), flow's final timing
+     - 0
+     - +0.063 (1.1), +0.044 (2.0), +0.061 (2.1)
+     - none
+     - clean
+     - final DEFs a731ecef...4ebe, b684e6d8...4c76, 85e794c2...35b3; the flow's reports listed clk_pkt trunk nets of 34 (1.1) and 26 (2.1) loads over the fanout limit of 20, not read before run sg-b
+     - packer_order.rst
+   * - mu-d
+     - rtl/ of e2e24ca with mutants 10 and 11 of tests/mutants/cu_timer
+     - rules bench runs pad_order, cu_overload, cu_order and cu_own_order, and the reverse unit bench at 32, 16 and 48 bundles
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 10 caught by cu_own_order (6 of 8 seeds) and the reverse unit bench; 11 passes the rules bench and is caught by the reverse unit bench's flag check only
+     - packer_order.rst
+   * - sg-b
+     - 814e4c5 (clean clone, ``make signoff SIGNOFF_JOBS=10``)
+     - the three layouts rebuilt with run ow-a's final DEFs, release 1.1 signed off; stopped during release 1.2.1's sign-off
+     - as ow-a
+     - 0
+     - as ow-a
+     - none
+     - clean
+     - SIGNOFF FAIL amux (not signed off): 29 passed; failed: electrical (clk_pkt_trunk_2/X fanout 34 against 20 in all six items); releases 1.2.1, 2.0 and 2.1 not signed off
+     - packer_order.rst
+   * - ow-b
+     - e2e24ca to 2a95f6f (this checkout's build, 4 threads a layout)
+     - the three layouts again from the ECO stage with wide trunk nets split and the grades' long clock tap nets and SRAM feeds cut; ``signoff run --only electrical,slack`` and the project's clock checks on each candidate
+     - +0.015 (1.1), +0.106 (2.0), +0.083 (2.1), flow's final timing
+     - 0
+     - +0.069 (1.1), +0.044 (2.0), +0.053 (2.1)
+     - none
+     - clean
+     - final DEFs 3818370b...2665, 3b2c9f67...bc14, 6c078fab...eb7e; release 2.0's clk_pkt insertion +0.157 ns and clk_core_trunk_net_32 0.457 ns on its own extraction, release 2.1's clk_core insertion +0.197 ns, against 0.15 and 0.45
+     - packer_order.rst
+   * - sg-c
+     - 2a95f6f (clean clone, ``make signoff SIGNOFF_JOBS=10``, new build folder)
+     - the three layouts rebuilt with run ow-b's final DEFs (both sums matched), release 1.1 signed off with its project checks beside it; stopped during release 1.2.1's sign-off; CI on a clean clone of the same commit beside it
+     - +0.018 (1.1)
+     - 0
+     - +0.058 (1.1)
+     - none
+     - clean (1.1)
+     - SIGNOFF FAIL amux (not signed off): 22 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, all from an instance and a net both named clk_pkt_trunk_net_2_copy; CI 15 of 15 passed
+     - packer_order.rst
+   * - sg-d
+     - 7b9ee82 (this checkout's build)
+     - releases 1.1, 2.0 and 2.1 signed off with --record side by side (6, 4 and 4 jobs), the project's checks run after them; release 1.2.1 and the --release run not made
+     - +0.018 (1.1), +0.082 (2.1)
+     - 0
+     - +0.069 (1.1), +0.053 (2.1)
+     - none
+     - clean (2.1)
+     - SIGNOFF PASS amux_core100_lp: 30 passed (142.37 mW); releases 1.1 (22 passed) and 2.0 (15 passed) had not ended at the session end, no check failed
+     - packer_order.rst

@@ -31,19 +31,19 @@ amux_core100,timed_endpoints,75571
 amux_core100,wire_length_um,6.18073e+06
 amux_core100_lp,bench_egress_cell_cycles,26
 amux_core100_lp,bench_ingress_cell_cycles,26
-amux_core100_lp,cell_area_um2,932061
+amux_core100_lp,cell_area_um2,1.00531e+06
 amux_core100_lp,core_area_um2,6.78941e+06
 amux_core100_lp,die_area_um2,6.86595e+06
 amux_core100_lp,excepted_endpoints,1172
 amux_core100_lp,exceptions,14
-amux_core100_lp,hold_slack_ns,0.076244
+amux_core100_lp,hold_slack_ns,0.053496
 amux_core100_lp,max_delays_ns,22
 amux_core100_lp,period_ns,10
-amux_core100_lp,power_mw,134.424
-amux_core100_lp,setup_slack_ns,0.239589
-amux_core100_lp,synth_cells,44035
-amux_core100_lp,timed_endpoints,76311
-amux_core100_lp,wire_length_um,5.79463e+06
+amux_core100_lp,power_mw,142.374
+amux_core100_lp,setup_slack_ns,0.082117
+amux_core100_lp,synth_cells,47449
+amux_core100_lp,timed_endpoints,81382
+amux_core100_lp,wire_length_um,6.11171e+06
 amux_length_field,bench_egress_cell_cycles,26
 amux_length_field,bench_ingress_cell_cycles,26
 amux_length_field,cell_area_um2,913795
