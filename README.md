@@ -264,6 +264,10 @@ Open:
   leaves toward the latest register), and two SRAM clock pins stand +0.162 and +0.182 ns off
   their offset from that mean (u_pms.g_ram[1] clk0, u_tpl.g_ram[0] clk1; 0.15 allowed). Both
   call for a change to the clock stage, which was not tried.
+- The generated integration tables and skew schedules in doc/ were not made again: they still
+  come from runs pd-b and ct-a, of layouts of the RTL before the packer's mends, and the
+  sentences around them in doc/integration.rst and doc/skew_schedule.rst still say so. Release
+  2.0's scan shift check was not rerun after it failed to build from a wrapper make call.
 - Release 1.2.1 has no sign-off on the delivered layouts, and no whole `make signoff` and no
   `--release` run were made on the delivered flow (commit 7b9ee82). The last whole sign-off that
   ended is run sg-a's, of commit e13431a, whose RTL lacks the packer's mends.
